@@ -1,0 +1,263 @@
+terrace-dft specification
+=========================
+
+terrace-dft is the multicarrier demodulator of a DTMB (GB 20600) receiver. It takes
+the 3780-sample body of each frame from the synchronizer and channel estimator,
+transforms it with a 3780-point prime-factor DFT held in place in eight SRAM banks,
+divides each carrier by the channel and sends the equalized carriers, with a
+channel-state value each, to the deinterleaver. It also runs inverse transforms for
+the estimator's tail-cancellation loop and returns them over the same link.
+
+The block is one flat level, ``terrace_dft``, in IHP SG13G2 at 125 MHz. Ports,
+registers, handshakes and resets are specified in :doc:`interface`. This document
+gives the algorithm, the arithmetic, the memory organization, the cycle budget, the
+clocking and the floorplan.
+
+Frame sequence
+--------------
+
+Every input block carries a kind. Blocks are processed one at a time, in arrival
+order, and a frame normally brings four of them:
+
+#. The channel impulse response (CIR, at most 945 taps) is transformed forward.
+   Each carrier of the result is turned into a weight and a channel-state value
+   (CSI), which are written to the weight memories.
+#. Two inverse requests are transformed inverse and returned over the link at two
+   samples per cycle.
+#. The frame body is transformed forward, multiplied by the stored weights and
+   sent out at one carrier per cycle, in carrier order.
+
+A block passes through three phases: load (two samples per cycle from the link),
+transform (six passes over the banks) and readout (weight computation, carrier
+output or inverse return, by kind). The next block is loaded only after the
+readout has finished, because the readout frees the banks.
+
+Every readout reads each bank word exactly once and writes zero behind the read on
+the other port, so the banks are all zero when the next load starts. After
+``rst_n`` the banks are cleared in 512 cycles before the input is first ready. A
+load therefore writes only the samples it receives, and zero padding costs no
+cycles.
+
+The configuration that a block uses (per-pass scaling, header mode, equalizer
+shifts) is copied from the register file when a CIR block starts and is kept for
+every block up to the next CIR. The weights, the body that they are applied to and
+the inverse blocks of a frame are therefore always processed with one set of
+values, whatever software writes in between.
+
+Transform
+---------
+
+Index maps
+~~~~~~~~~~
+
+N = 3780 = 4 x 27 x 5 x 7. The four factors are coprime, so the DFT
+
+   X[k] = sum over n of x[n] W^(nk),  W = exp(-j 2 pi / 3780)
+
+is computed as a four-dimensional DFT without twiddles between the dimensions
+(Good-Thomas). A point has the coordinates (a, p, q, r, s, t) with a in 0..3,
+p, q, r in 0..2 (the base-3 digits of a 27-point index) and s in 0..4, t in 0..6.
+
+Input sample n is stored at
+
+   a = n mod 4,  m = 11 n mod 27,  p = m div 9,  q = (m div 3) mod 3,  r = m mod 3,
+   s = n mod 5,  t = n mod 7.
+
+After the six passes, output k is found at
+
+   a = k mod 4,  u = k mod 27,  p = u mod 3,  q = (u div 3) mod 3,  r = u div 9,
+   s = k mod 5,  t = k mod 7.
+
+The 27-point dimension is computed as three radix-3 passes in decimation in
+frequency, so its output index appears with the digits reversed.
+
+Passes
+~~~~~~
+
+Each pass runs butterflies along one coordinate, with the others fixed, in place.
+
+======  ===========  ==========  =========================  ==============
+pass    coordinate   points      twiddle on output k        butterflies
+======  ===========  ==========  =========================  ==============
+0       a            4           none                       945
+1       p            3           W27^(k (3q + r))           1,260
+2       q            3           W27^(3 k r)                1,260
+3       r            3           none                       1,260
+4       s            5           none                       756
+5       t            7           none                       540
+======  ===========  ==========  =========================  ==============
+
+W27 = exp(-j 2 pi / 27). In pass 1, q and r are the butterfly's own coordinates. In
+pass 2, r is. Only passes 1 and 2 multiply by twiddles.
+
+Arithmetic
+~~~~~~~~~~
+
+Bank words hold one complex sample, 16-bit two's complement I in bits 15:0 and Q
+in bits 31:16. All operations below are exact integer operations, and the reference
+model implements them literally. The RTL must match it bit for bit.
+
+Rounding shift and saturation:
+
+   rnd(v, s) = floor((v + 2^(s-1)) / 2^s) for s > 0, and v for s = 0
+   sat16(v) = min(max(v, -32768), 32767)
+
+Coefficients are C_M[m] = (cr, ci) with cr = floor(16384 cos(2 pi m / M) + 0.5) and
+ci = floor(-16384 sin(2 pi m / M) + 0.5). Complex products are
+(xr + j xi)(cr + j ci) = (xr cr - xi ci) + j (xr ci + xi cr).
+
+=====  ================================================================================
+M      C_M[m] for m = 0 .. M-1, as (cr, ci)
+=====  ================================================================================
+3      (16384, 0) (-8192, -14189) (-8192, 14189)
+4      (16384, 0) (0, -16384) (-16384, 0) (0, 16384)
+5      (16384, 0) (5063, -15582) (-13255, -9630) (-13255, 9630) (5063, 15582)
+7      (16384, 0) (10215, -12810) (-3646, -15973) (-14761, -7109) (-14761, 7109)
+       (-3646, 15973) (10215, 12810)
+27     (16384, 0) (15942, -3778) (14641, -7353) (12551, -10531) (9784, -13142)
+       (6489, -15044) (2845, -16135) (-953, -16356) (-4699, -15696) (-8192, -14189)
+       (-11243, -11917) (-13689, -9003) (-15396, -5604) (-16273, -1902)
+       (-16273, 1902) (-15396, 5604) (-13689, 9003) (-11243, 11917) (-8192, 14189)
+       (-4699, 15696) (-953, 16356) (2845, 16135) (6489, 15044) (9784, 13142)
+       (12551, 10531) (14641, 7353) (15942, 3778)
+=====  ================================================================================
+
+A butterfly of M points with inputs x_0 .. x_(M-1) and pass shift s (a field of
+``SCALE_FWD`` or ``SCALE_INV``) gives, for each output k, separately in I and Q:
+
+   B_k = rnd( sum over i of x_i C_M[(i k) mod M], 14 )
+   y_k = sat16( rnd(B_k C_27[w_k], 14 + s) )   in passes 1 and 2, with w_k from the table
+   y_k = sat16( rnd(B_k, s) )                   in the other passes
+
+For M = 4 the sum is an exact multiple of 16384, so B_k is the plain sum with
+signs and swaps. Since C_M[M - m] is the conjugate of C_M[m], the pairs
+x_i + x_(M-i) and x_i - x_(M-i) can be formed first, and the 5- and 7-point
+butterflies need 6 and 12 constant multiplications per component. B_k fits in 20
+bits. A saturation in sat16 sets the pass's overflow event (``EVENTS`` bits 5:0).
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+An inverse block is computed as swap(DFT(swap(x))), where swap exchanges I and Q.
+The input mapper swaps on the way in and the link output swaps on the way out. The
+result is 3780 times the inverse DFT, divided by the pass shifts of ``SCALE_INV``.
+No value is negated, so a saturated sample stays within one LSB of the true
+result.
+
+Input and output scaling
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 12-bit input component v is stored as 8 v (three bits of headroom below the
+16-bit word). Samples 0 .. L-1 of a CIR block are stored, where L is the header
+mode's tap limit, and a body or inverse block stores samples 0 .. 3779. Samples
+beyond these limits are discarded.
+
+Bank map
+--------
+
+Eight two-port 512 x 32 banks hold the 3780 points. With the linear index
+
+   G = (((p 3 + q) 3 + r) 5 + s) 7 + t,  0 .. 944,
+
+point (a, p, q, r, s, t) lies in
+
+   bank = (2a + p + 3q + r + s + 3t) mod 8,  address = G div 2.
+
+Because every weight but a's is odd and every coordinate but a has an odd size,
+consecutive values of G always give banks of opposite parity. The four points of
+one G share an address and occupy the four banks of that parity, so (bank,
+address) is unique. Each bank uses 472 or 473 addresses.
+
+The map meets three conditions, which the reference model checks over every case:
+
+* Two butterflies of one pass, one per radix unit, read eight distinct banks in a
+  cycle. In pass 0 the two units take consecutive G (banks of opposite parity). In
+  the other passes they take a and a + 2 with the other coordinates equal (banks 4
+  apart). A 5- or 7-point butterfly reads points 0-3 in its first cycle and the rest
+  in its second, which keeps the two sets apart in both cycles.
+* The input mapper writes samples n and n + 1 to different banks for every n.
+* The link output reads outputs 2m and 2m + 1 from different banks for every m.
+
+Pass 0 has 945 butterflies, so its last cycle uses one unit.
+
+Schedule
+~~~~~~~~
+
+A pass issues one butterfly pair per cycle (two cycles for 5- and 7-point
+butterflies). Butterflies are issued in order of increasing G with a counting
+from 0 (unit 0 takes a = 0 and 1, unit 1 takes a = 2 and 3) in passes 1 to 5, and
+in order of G in pass 0. A pass waits until its last write has been made before
+the next pass reads, because it reads what the previous pass wrote.
+
+==========  ============  =====================  ============
+pass        butterflies   cycles, 2 units        1 unit
+==========  ============  =====================  ============
+0           945           473                    945
+1, 2, 3     1,260 each    630 each               1,260 each
+4           756           756                    1,512
+5           540           540                    1,080
+drains      6 x 13        78                     78
+transform                 3,737                  7,396
+==========  ============  =====================  ============
+
+A transform is counted from the first read of pass 0 to the last write of pass 5.
+The limit is 4,000 cycles.
+
+Bank loop
+~~~~~~~~~
+
+A bank word read in one pass is written back exactly 13 cycles later:
+
+======  ========================================================
+cycles  stage
+======  ========================================================
+1       read address register at the bank
+1       SRAM read into the DOUT register
+1       read crossbar and wire into the radix unit's input register
+8       radix unit: gather (5 and 7 points), butterfly, twiddle product, rounding, saturation
+1       write crossbar and wire into the bank's write register
+1       SRAM write
+======  ========================================================
+
+The write address and enables travel with the data in a delay line of the
+scheduler. Nothing in this loop stalls.
+
+Equalizer
+---------
+
+The equalizer reads the CIR's transform H[k] one carrier per cycle, in carrier
+order k = 0 .. 3779, and computes with the shifts F, C (``EQ_CONFIG``):
+
+   P = Hi^2 + Hq^2
+   Wi = sat12( trunc( Hi 2^F / P ) ),  Wq = sat12( trunc( -Hq 2^F / P ) ),  W = 0 if P = 0
+   CSI = min( floor(P / 2^C), 255 )
+
+trunc rounds toward zero and sat12 clips to -2048 .. 2047; a clip sets ``EVENTS``
+bit 6. For the body, Z[k] is read in the same order and
+
+   Y = Z W (complex),  carrier = sat16( rnd(Y, G) )
+
+with the shift G, where a clip sets ``EVENTS`` bit 7.
+
+Carrier k lies in weight memory (k div 2) mod 4 at address k div 8, in the low
+half of the 64-bit word for even k. Each half holds Wi in bits 11:0, Wq in bits 23:12
+and CSI in bits 31:24. The equalizer writes a word once both of its carriers are
+computed.
+
+Cycle budget
+------------
+
+================================================  ==================
+step, two radix units                             cycles
+================================================  ==================
+loads: CIR of 945 taps, three blocks of 3780      473 + 3 x 1,890
+four transforms                                   4 x 3,737
+weight computation, one carrier a cycle           3,780
+carrier output, one carrier a cycle               3,780
+two inverse readouts, two samples a cycle         2 x 1,890
+frame, serial, with about 40 cycles of latency     about 32,450
+================================================  ==================
+
+The frame limit is 40,000 cycles, against 69,400 in the shortest DTMB frame
+(PN420 frame of 4,200 symbols at 7.56 Msymbol/s, 555.6 us at 125 MHz). With one
+radix unit the transforms take 7,396 cycles each and the frame about 47,100.
