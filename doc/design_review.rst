@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed twice by reading, before design work, by reviewers who had
+no part in it. Each row gives the failing case that was shown, its severity, the
+change that the specification made, and the test or run that covers it. Test
+names are runs of the top-level testbench (``+test=NAME``) unless a script or a
+flow stage is named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A map that serves the butterflies and the input pairs put outputs 0 to 3 in
+       one bank, so 130 of 189 link output pairs collided.
+     - serious
+     - The bank map also reads every output pair (2m, 2m+1) in one cycle
+       (:doc:`plan`, Bank map).
+     - ``model/check_bank_map.py`` (exhaustive); ``inverse`` run measures the link
+       rate
+   * - R2
+     - Registered ready inputs lost or repeated a beat when ready fell for one
+       cycle, and the first beat after ``sync_in_last`` went into a busy bank.
+     - serious
+     - Valid and ready drive the load enables directly, with a two-entry skid
+       buffer; the input holds a beat after a last until the banks are free.
+     - ``backpressure``, ``cir_edges``
+   * - R3
+     - A carrier was lost in the DOUT register when ``carrier_ready`` fell during a
+       readout.
+     - serious
+     - Credit-based readout: a read is issued only against a free entry of the
+       port FIFO, and nothing between DOUT and the FIFO stalls.
+     - ``backpressure``
+   * - R4
+     - Filling the zeros after a CIR pushed the transform to 4,095 to 4,213 cycles.
+     - serious
+     - Every readout writes zero behind its reads and the banks are cleared after
+       ``rst_n``; a transform is counted from its first pass read.
+     - ``workload`` (``FIGURE transform_cycles``), ``cir_edges``
+   * - R5
+     - The ECO's moved carrier registers would find no free clock leaf.
+     - serious
+     - The carrier FIFO and port registers are placed near the future south pins
+       in the base.
+     - placement run (register locations), clock tree run (leaf capacity)
+   * - R6
+     - A register reset during a pass changed the scaling at an arbitrary cycle.
+     - serious
+     - Configuration copies in the core and status capture in the register file,
+       each only while the other domain's flag says that it is out of reset.
+     - ``reset_register``, ``reset_core``
+   * - R7
+     - The bank loop had no room for wire cycles or the 5- and 7-point gather.
+     - serious
+     - Wire inside the crossbar cycles; the radix unit's 8 cycles hold one gather
+       cycle.
+     - every run (bit-exact outputs); placed timing
+   * - R8
+     - The SRAM read slack (0.49 ns) was smaller than the allowed skew.
+     - serious
+     - Each macro's clock pins arrive within 0.15 ns of its DOUT flip-flops.
+     - placed timing (read slack); clock tree run (skew script)
+   * - R9
+     - Insertion delay from the north port exceeded 3.0 ns with stock buffering.
+     - serious
+     - A trunk of strong buffers on the upper metals, planned at 2.4 ns.
+     - clock tree run
+   * - R10
+     - The south row's gap had fewer tracks than signals through it.
+     - serious
+     - Gap widened to 135 um; the carrier bus runs on TopMetal1 over the row.
+     - global route congestion map
+   * - R11
+     - A box recomputed at 1.3:1 could be narrower than the bank rows.
+     - serious
+     - The box width is set by the bank rows (at least 2,900 um).
+     - floorplan check script
+   * - R12
+     - Conjugation turned a saturated -32,768 into -32,768 again.
+     - minor
+     - The inverse swaps I and Q in and out, with no negation.
+     - ``fullscale``
+   * - R13
+     - The band came out denser than planned.
+     - minor
+     - Band planned at no more than 68%; the trial placement moves the boundary.
+     - placement run (region utilization)
+   * - R14
+     - Hold into the SRAM inputs needs many delay cells.
+     - minor
+     - About 1,000 delay cells budgeted at the bank edges.
+     - clock tree and route runs (hold)
+   * - R15
+     - Abutted macros short on Metal2 and Metal3.
+     - minor
+     - At least 10 um between neighbouring macros.
+     - floorplan check script
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``reg_rst_n`` falling just before a block start cleared the configuration
+       while the core still saw the register domain as alive, so the copies took
+       a mix of old and cleared bits.
+     - serious
+     - Each reset drops its flag at once and clears the registers that the other
+       domain reads only after that domain has seen the flag fall (three
+       ``reg_clk`` cycles, eight ``clk`` cycles); the minimum reset lengths cover it.
+     - ``reset_phases``
+   * - S2
+     - An odd-length CIR had no way to mark a one-sample last beat, so an undefined
+       sample became an extra tap.
+     - serious
+     - ``sync_in_single`` marks a one-sample last beat, whose high half is not
+       written.
+     - ``cir_edges``
+   * - S3
+     - After a core-only reset the rest of an interrupted block was taken as a new
+       block.
+     - serious
+     - ``sync_in_first`` marks a block's start; after ``rst_n`` beats are dropped
+       until one, and bodies are dropped until a CIR has completed its weights.
+     - ``reset_core``, ``protocol``
+   * - S4
+     - A scaling change between the CIR and the body of a frame gave weights and
+       body different scales.
+     - serious
+     - Scaling, header mode and equalizer shifts are copied only when a CIR starts
+       and serve every block up to the next CIR.
+     - ``config_change``

@@ -1,0 +1,40 @@
+include = "signoff/terrace_dft.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "reg_clk"]]
+
+[files]
+synth = "build/terrace_dft/1_synth.v"
+def = "build/terrace_dft/6_final.def"
+gds = "build/terrace_dft/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/terrace_dft_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/terrace_dft_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode both resets reach their flip-flops straight from the pins, held by the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through two-stage synchronizers"
