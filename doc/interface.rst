@@ -82,7 +82,9 @@ Beats are accepted and dropped, with ``sync_in_ready`` high, in these cases:
 
 A beat with ``sync_in_first`` inside an open block ends that block: its samples are
 discarded, the banks are cleared (512 cycles, ``sync_in_ready`` low), ``EVENTS.ABORT``
-is set, and the beat starts a new block.
+is set, and the beat starts a new block. An aborted CIR also invalidates the
+weights, because its configuration copy has already replaced the previous one, so
+bodies are dropped until a CIR completes.
 
 ``sync_in_ready`` is low while ``rst_n`` is asserted, until the bank clear after
 ``rst_n`` has finished (at most 520 cycles after its release), while
@@ -137,7 +139,7 @@ address  name             access  reset         fields
 0x04     ``CONTROL``      RW      0x00000004    ENABLE (0), HEADER (2:1): 0 PN420, 1 PN595, 2 and 3 PN945
 0x08     ``SCALE_FWD``    RW      0x00000a56    shift of pass i in bits 2i+1:2i, forward transforms
 0x0c     ``SCALE_INV``    RW      0x00000a56    the same for inverse transforms
-0x10     ``EQ_CONFIG``    RW      0x00100814    F (4:0), G (12:8), C (20:16)
+0x10     ``EQ_CONFIG``    RW      0x00040a0f    F (4:0), G (12:8), C (20:16)
 0x14     ``STATUS``       RO      0x00000000    BUSY (0), WEIGHTS (1), CORE_RESET (2)
 0x18     ``EVENTS``       W1C     0x00000000    OVERFLOW (5:0), WEIGHT_CLIP (6), CARRIER_CLIP (7), ABORT (8),
                                                 NO_WEIGHTS (9), EXCESS (10), RESERVED (11)
@@ -147,7 +149,8 @@ address  name             access  reset         fields
 Unlisted bits read as zero. ``CONTROL.ENABLE`` acts at once on the input. The
 header mode, both scaling registers and ``EQ_CONFIG`` are copied when a CIR block
 starts (its first beat is taken), and the copies serve every block up to the next
-CIR. Before the first CIR after ``rst_n`` the reset values serve.
+CIR. A write whose response has been given before a CIR's first beat is transferred
+is taken by that CIR. Before the first CIR after ``rst_n`` the reset values serve.
 
 ``STATUS.BUSY`` is high from a block's first beat until its readout ends.
 ``STATUS.WEIGHTS`` is high once a CIR has completed its weights since ``rst_n``.

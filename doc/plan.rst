@@ -197,7 +197,7 @@ pass        butterflies   cycles, 2 units        1 unit
 4           756           756                    1,512
 5           540           540                    1,080
 drains      6 x 13        78                     78
-transform                 3,737                  7,396
+transform                 3,737                  7,395
 ==========  ============  =====================  ============
 
 A transform is counted from the first read of pass 0 to the last write of pass 5.
@@ -255,9 +255,9 @@ four transforms                                   4 x 3,737
 weight computation, one carrier a cycle           3,780
 carrier output, one carrier a cycle               3,780
 two inverse readouts, two samples a cycle         2 x 1,890
-frame, serial, with about 40 cycles of latency     about 32,450
+frame, serial, with about 40 cycles of latency     about 32,470
 ================================================  ==================
 
 The frame limit is 40,000 cycles, against 69,400 in the shortest DTMB frame
 (PN420 frame of 4,200 symbols at 7.56 Msymbol/s, 555.6 us at 125 MHz). With one
-radix unit the transforms take 7,396 cycles each and the frame about 47,100.
+radix unit the transforms take 7,395 cycles each and the frame about 47,100.
