@@ -1,0 +1,667 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_files import BANK, WEIGHT, ParseError, Def, buffer_sense, kit_files, read_lefs, read_liberty, \
+    read_settings, turn_box
+
+EDGE = 0.01
+MAX_UTILIZATION = 70.0
+TARGET_UTILIZATION = 62.0
+SCAN_CHAINS = 16
+CHAIN_RATIO = 1.05
+NORTH_PORTS = ("clk", "reg_clk", "rst_n", "reg_rst_n", "s_axi_*")
+WEST_PORTS = ("sync_in_*", "sync_out_*", "scan_*", "test_mode")
+CARRIER_ORDER = ("carrier_valid", "carrier_ready", "carrier_i", "carrier_q", "carrier_csi", "carrier_last")
+
+results = []
+
+
+def report(rule, figure, passed):
+    results.append(passed)
+    print(f"{rule:<34} {figure:<70} {'PASS' if passed else 'FAIL'}")
+
+
+def overlap(first, second):
+    x0 = max(first[0], second[0])
+    y0 = max(first[1], second[1])
+    x1 = min(first[2], second[2])
+    y1 = min(first[3], second[3])
+    if x1 <= x0 or y1 <= y0:
+        return None
+    return (x0, y0, x1, y1)
+
+
+def area(box):
+    return 0.0 if box is None else (box[2] - box[0]) * (box[3] - box[1])
+
+
+def covered_area(region, boxes):
+    pieces = [piece for piece in (overlap(region, box) for box in boxes) if piece]
+    if not pieces:
+        return 0.0
+    xs = sorted({value for piece in pieces for value in (piece[0], piece[2])})
+    ys = sorted({value for piece in pieces for value in (piece[1], piece[3])})
+    covered = numpy.zeros((len(xs) - 1, len(ys) - 1), dtype=bool)
+    for x0, y0, x1, y1 in pieces:
+        covered[xs.index(x0):xs.index(x1), ys.index(y0):ys.index(y1)] = True
+    widths = numpy.diff(xs)
+    heights = numpy.diff(ys)
+    return float(widths @ covered @ heights)
+
+
+def gap(first, second):
+    dx = max(0.0, second[0] - first[2], first[0] - second[2])
+    dy = max(0.0, second[1] - first[3], first[1] - second[3])
+    return math.hypot(dx, dy)
+
+
+def matches(name, patterns):
+    return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in patterns)
+
+
+def bus_of(name):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+# outline
+
+def check_outline(layout, outline):
+    points = layout.die
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    box = (min(xs), min(ys), max(xs), max(ys))
+    corners = {(box[0], box[1]), (box[0], box[3]), (box[2], box[3]), (box[2], box[1])}
+    missing = corners - set(points)
+    manhattan = all(a[0] == b[0] or a[1] == b[1] for a, b in zip(points, points[1:] + points[:1]))
+    is_l = len(points) == 6 and manhattan and missing == {(box[2], box[1])}
+    notch = None
+    if is_l:
+        notch_x = max((x for x, y in points if y == box[1] and x < box[2]), default=box[0])
+        notch_y = min((y for x, y in points if x == box[2] and y > box[1]), default=box[3])
+        notch = (notch_x, box[1], box[2], notch_y)
+        is_l = (notch_x, notch_y) in points and box[0] < notch_x < box[2] and box[1] < notch_y < box[3]
+    report("outline shape", f"{len(points)} vertices, " + ("notch at the south-east corner" if is_l else
+                                                          "not a box with its south-east corner notched"), is_l)
+    if not is_l:
+        return box, None
+
+    width = box[2] - box[0]
+    height = box[3] - box[1]
+    report("outline width", f"{width:.2f} um, at least {outline['min_width']:.0f}", width >= outline["min_width"])
+    ratio = width / height
+    report("outline aspect ratio", f"{ratio:.3f}, {outline['aspect_ratio']} +- {outline['aspect_tolerance']}",
+           abs(ratio - outline["aspect_ratio"]) <= outline["aspect_tolerance"])
+    share = area(notch) / area(box)
+    report("notch share of the box", f"{share:.3f}, {outline['notch_share']} +- {outline['notch_share_tolerance']}",
+           abs(share - outline["notch_share"]) <= outline["notch_share_tolerance"])
+
+    recorded = (0.0, 0.0, outline["outline_width"], outline["outline_height"])
+    recorded_notch = (outline["notch_x"], 0.0, outline["outline_width"], outline["notch_y"])
+    inside = (box[0] >= recorded[0] and box[1] >= recorded[1] and box[2] <= recorded[2] + EDGE
+              and box[3] <= recorded[3] + EDGE and notch[0] <= recorded_notch[0] + EDGE
+              and notch[3] >= recorded_notch[3] - EDGE)
+    kind = "frozen" if outline["outline_frozen"] else "recorded"
+    report(f"outline within {kind} outline",
+           f"box {width:.0f} x {height:.0f}, notch from ({notch[0]:.0f}, {notch[3]:.0f}); "
+           f"{kind} {recorded[2]:.0f} x {recorded[3]:.0f}, ({recorded_notch[0]:.0f}, {recorded_notch[3]:.0f})",
+           inside)
+    return box, notch
+
+
+# macros
+
+def pin_edge(master):
+    counts = defaultdict(int)
+    for pin in master.pins.values():
+        if pin.use in ("POWER", "GROUND"):
+            continue
+        for _, (x0, y0, x1, y1) in pin.rects:
+            if y0 <= EDGE:
+                counts["south"] += 1
+            elif y1 >= master.height - EDGE:
+                counts["north"] += 1
+            elif x0 <= EDGE:
+                counts["west"] += 1
+            elif x1 >= master.width - EDGE:
+                counts["east"] += 1
+    if not counts:
+        return None
+    edge = max(counts, key=counts.get)
+    return edge if counts[edge] >= 0.9 * sum(counts.values()) else None
+
+
+DIRECTIONS = {"north": (0, 1), "south": (0, -1), "east": (1, 0), "west": (-1, 0)}
+
+
+def placed_edge(edge, orientation):
+    x, y = DIRECTIONS[edge]
+    box = turn_box((0, 0, x, y), orientation)
+    vector = (box[0] + box[2], box[1] + box[3])
+    for name, direction in DIRECTIONS.items():
+        if direction == vector:
+            return name
+    return None
+
+
+def check_macros(layout, lef, outline, box, notch):
+    macros = {}
+    for component in layout.components.values():
+        master = lef.masters.get(component.master)
+        if master and master.kind.startswith("BLOCK"):
+            macros[component.name] = (component, layout.component_box(component, lef))
+    banks = {name: item for name, item in macros.items() if item[0].master == BANK}
+    weights = {name: item for name, item in macros.items() if item[0].master == WEIGHT}
+    others = len(macros) - len(banks) - len(weights)
+    report("macro count", f"{len(banks)} banks, {len(weights)} weight memories, {others} other",
+           len(banks) == 8 and len(weights) == 4 and others == 0)
+    placed = all(item[0].status in ("PLACED", "FIXED") for item in macros.values())
+    if not placed:
+        report("macro placement", "some macros are unplaced", False)
+        return None
+
+    edges = {}
+    for name, (component, _) in macros.items():
+        edge = pin_edge(lef.masters[component.master])
+        edges[name] = placed_edge(edge, component.orientation) if edge else None
+    unknown = [name for name, edge in edges.items() if edge is None]
+    if unknown:
+        report("macro pin edges", f"no single pin edge found in the LEF of {unknown[0]}", False)
+
+    rows = defaultdict(list)
+    for name, (_, macro_box) in banks.items():
+        rows[round(macro_box[1], 1)].append(name)
+    row_sizes = sorted(len(names) for names in rows.values())
+    report("bank rows", f"{len(rows)} rows of {row_sizes}", row_sizes == [4, 4])
+    north_row = south_row = None
+    if row_sizes == [4, 4]:
+        south_y, north_y = sorted(rows)
+        north_row = sorted(rows[north_y], key=lambda name: banks[name][1][0])
+        south_row = sorted(rows[south_y], key=lambda name: banks[name][1][0])
+        for label, row, wanted in ("north row", north_row, "south"), ("south row", south_row, "north"):
+            facing = [edges[name] for name in row]
+            report(f"{label} pin edges", f"{', '.join(str(edge) for edge in facing)}; must face {wanted}",
+                   all(edge == wanted for edge in facing))
+
+    columns = defaultdict(list)
+    for name, (_, macro_box) in weights.items():
+        columns[round(macro_box[0], 1)].append(name)
+    column_ok = len(columns) == 1 and len(weights) == 4
+    report("weight column", f"{len(columns)} column(s) of {[len(names) for names in columns.values()]}", column_ok)
+    if column_ok:
+        stack = sorted(weights, key=lambda name: weights[name][1][1])
+        faults = []
+        for lower, upper in (stack[0], stack[1]), (stack[2], stack[3]):
+            if edges[lower] != "north" or edges[upper] != "south":
+                faults.append(f"{lower} {edges[lower]} / {upper} {edges[upper]}")
+                continue
+            low_box = weights[lower][1]
+            up_box = weights[upper][1]
+            channel = (0.0, low_box[3], low_box[0], up_box[1])
+            blocked = [name for name, (_, macro_box) in macros.items() if overlap(channel, macro_box)]
+            if blocked:
+                faults.append(f"channel above {lower} blocked to the west by {blocked[0]}")
+            if abs(low_box[2] - notch[0]) > 1.0 or abs(up_box[2] - notch[0]) > 1.0:
+                faults.append(f"channel above {lower} does not end on the notch")
+        report("weight pairs", "two facing pairs, channels open to the west" if not faults else faults[0],
+               not faults)
+
+    worst = None
+    for first in sorted(macros):
+        for second in sorted(macros):
+            if first < second:
+                distance = gap(macros[first][1], macros[second][1])
+                if worst is None or distance < worst[0]:
+                    worst = (distance, first, second)
+    if worst:
+        report("macro spacing", f"{worst[0]:.2f} um ({worst[1]}, {worst[2]}), at least {outline['macro_spacing']:.0f}",
+               worst[0] >= outline["macro_spacing"] - EDGE)
+
+    outside = [name for name, (_, macro_box) in macros.items()
+               if macro_box[0] < box[0] - EDGE or macro_box[1] < box[1] - EDGE or macro_box[2] > box[2] + EDGE
+               or macro_box[3] > box[3] + EDGE or overlap(macro_box, notch)]
+    report("macros inside the core", f"{len(outside)} outside" + (f" ({outside[0]})" if outside else ""),
+           not outside)
+    return {"macros": macros, "north_row": north_row, "south_row": south_row, "weights": weights, "banks": banks}
+
+
+# utilization
+
+def check_utilization(layout, lef, outline, box, notch, placement):
+    cells = []
+    unplaced = 0
+    for component in layout.components.values():
+        master = lef.masters.get(component.master)
+        if master is None or master.kind.startswith("BLOCK") or master.kind == "CORE SPACER":
+            continue
+        if component.status == "UNPLACED":
+            unplaced += 1
+            continue
+        cells.append(layout.component_box(component, lef))
+    report("placed standard cells", f"{len(cells)} placed, {unplaced} unplaced", unplaced == 0 and len(cells) > 0)
+    if not cells or placement is None:
+        return
+
+    macros = placement["macros"]
+    halo = outline["macro_halo"]
+    blocked = [notch] + [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for _, b in macros.values()]
+    boxes = numpy.array(cells)
+
+    def utilization(region):
+        clipped_x = numpy.clip(numpy.minimum(boxes[:, 2], region[2]) - numpy.maximum(boxes[:, 0], region[0]), 0, None)
+        clipped_y = numpy.clip(numpy.minimum(boxes[:, 3], region[3]) - numpy.maximum(boxes[:, 1], region[1]), 0, None)
+        cell_area = float(numpy.sum(clipped_x * clipped_y))
+        free = area(overlap(region, box)) - covered_area(region, blocked)
+        return cell_area, free
+
+    regions = [("utilization, core", box, f"target {TARGET_UTILIZATION:.0f}%")]
+    north_row = placement["north_row"]
+    south_row = placement["south_row"]
+    if north_row and south_row:
+        banks = placement["banks"]
+        band_low = max(banks[name][1][3] for name in south_row)
+        band_high = min(banks[name][1][1] for name in north_row)
+        regions.append(("utilization, radix band", (box[0], band_low, box[2], band_high), "plan 68%"))
+        if placement["weights"]:
+            column_west = min(item[1][0] for item in placement["weights"].values())
+            south_low = min(banks[name][1][1] for name in south_row)
+            regions.append(("utilization, lower west", (box[0], box[1], column_west, south_low), "plan 50%"))
+    else:
+        report("utilization regions", "bank rows not found, band and lower west not measured", False)
+    for label, region, plan in regions:
+        cell_area, free = utilization(region)
+        percent = 100.0 * cell_area / free if free > 0 else float("inf")
+        report(label, f"{percent:.1f}% ({cell_area / 1e6:.3f} of {free / 1e6:.3f} mm2), {plan}, "
+                      f"at most {MAX_UTILIZATION:.0f}%", percent <= MAX_UTILIZATION)
+
+
+# keep-out and pins
+
+def signal_ports(layout):
+    return {name: port for name, port in layout.ports.items() if port.use not in ("POWER", "GROUND")}
+
+
+def check_keepout(layout, lef, outline, box, notch):
+    keepout = outline["notch_keepout"]
+    zone = (notch[0] - keepout, notch[1] - keepout, notch[2] + keepout, notch[3] + keepout)
+    inside = []
+    for component in layout.components.values():
+        master = lef.masters.get(component.master)
+        if master is None or master.kind.startswith("BLOCK") or component.status == "UNPLACED":
+            continue
+        if overlap(layout.component_box(component, lef), zone):
+            inside.append(component.name)
+    report("cells near the notch", f"{len(inside)} within {keepout:.0f} um" + (f" ({inside[0]})" if inside else ""),
+           not inside)
+
+    for label, supply in ("signal pins near the notch", False), ("supply pins near the notch", True):
+        near = [name for name, port in layout.ports.items()
+                if (port.use in ("POWER", "GROUND")) == supply
+                and any(overlap(shape, zone) for _, shape in port.shapes)]
+        report(label, f"{len(near)} within {keepout:.0f} um" + (f" ({near[0]})" if near else ""), not near)
+
+    on_edge = []
+    for name, port in layout.ports.items():
+        for _, (x0, y0, x1, y1) in port.shapes:
+            on_west = abs(x1 - notch[0]) <= EDGE and y0 < notch[3]
+            on_north = abs(y0 - notch[3]) <= EDGE and x1 > notch[0]
+            if on_west or on_north:
+                on_edge.append(name)
+                break
+    report("pins on the notch edges", f"{len(on_edge)}" + (f" ({on_edge[0]})" if on_edge else ""), not on_edge)
+
+
+def edge_of(shape, box):
+    x0, y0, x1, y1 = shape
+    if abs(y1 - box[3]) <= EDGE:
+        return "north"
+    if abs(x0 - box[0]) <= EDGE:
+        return "west"
+    if abs(x1 - box[2]) <= EDGE:
+        return "east"
+    if abs(y0 - box[1]) <= EDGE:
+        return "south"
+    return None
+
+
+def check_pins(layout, box, notch, placement):
+    ports = signal_ports(layout)
+    unplaced = sorted(name for name, port in ports.items() if not port.shapes)
+    report("pins placed", f"{len(ports) - len(unplaced)} of {len(ports)}" +
+           (f" ({unplaced[0]} has no shape)" if unplaced else ""), not unplaced and bool(ports))
+
+    def shape(name):
+        return ports[name].shapes[0][1]
+
+    placed = {name for name in ports if ports[name].shapes}
+    north = sorted(name for name in placed if matches(name, NORTH_PORTS))
+    west = sorted(name for name in placed if matches(name, WEST_PORTS))
+    carrier = sorted(name for name in placed if name.startswith("carrier_"))
+    others = sorted(placed - set(north) - set(west) - set(carrier))
+    report("pins without a side rule", f"{len(others)}" + (f" ({others[0]})" if others else ""), not others)
+
+    if placement and placement["north_row"]:
+        banks = placement["banks"]
+        middle = placement["north_row"][1:3]
+        gap_low = banks[middle[0]][1][2]
+        gap_high = banks[middle[1]][1][0]
+        centre = (box[0] + box[2]) / 2
+        wrong = [name for name in north if edge_of(shape(name), box) != "north"
+                 or shape(name)[0] < gap_low or shape(name)[2] > gap_high]
+        spread = max((abs((shape(name)[0] + shape(name)[2]) / 2 - centre) for name in north), default=0.0)
+        report("north pins in the centre gap",
+               f"{len(north)} pins, {len(wrong)} outside x {gap_low:.1f}-{gap_high:.1f}, "
+               f"{spread:.1f} um from the centre" + (f" ({wrong[0]})" if wrong else ""),
+               bool(north) and not wrong)
+        south_low = min(banks[name][1][1] for name in placement["south_row"])
+        wrong = [name for name in west if edge_of(shape(name), box) != "west" or shape(name)[3] > south_low]
+        report("west pins below the south row", f"{len(west)} pins, {len(wrong)} elsewhere" +
+               (f" ({wrong[0]})" if wrong else ""), bool(west) and not wrong)
+    else:
+        report("north and west pin sides", "bank rows not found", False)
+
+    wrong = [name for name in carrier if edge_of(shape(name), box) != "east" or shape(name)[1] < notch[3]]
+    report("carrier pins east above the notch", f"{len(carrier)} pins, {len(wrong)} elsewhere" +
+           (f" ({wrong[0]})" if wrong else ""), len(carrier) == 43 and not wrong)
+
+    along = sorted(carrier, key=lambda name: shape(name)[1])
+    groups = []
+    bits = defaultdict(list)
+    for name in along:
+        bus, bit = bus_of(name)
+        if not groups or groups[-1] != bus:
+            groups.append(bus)
+        if bit is not None:
+            bits[bus].append(bit)
+    in_order = all(values in (sorted(values), sorted(values, reverse=True)) for values in bits.values())
+    directions = {values[1] > values[0] for values in bits.values() if len(values) > 1}
+    ordered = tuple(groups) in (CARRIER_ORDER, CARRIER_ORDER[::-1]) and in_order and len(directions) == 1
+    report("carrier pin order", " ".join(groups) if groups else "no carrier pins", ordered)
+
+
+# routing layers
+
+def check_routing(layout, lef, settings_path):
+    setting = None
+    if os.path.exists(settings_path):
+        with open(settings_path) as handle:
+            text = handle.read()
+        match = re.search(r"^\s*set\s+signal_layers\s+\S+-(\S+)\s*$", text, re.M) or \
+            re.search(r"^\s*(?:export\s+)?MAX_ROUTING_LAYER\s*\??=\s*(\S+)", text, re.M)
+        setting = match.group(1) if match else None
+    report("maximum routing layer setting", f"{setting or 'not found'} in {settings_path}", setting == "TopMetal1")
+
+    routed = [net for net in layout.nets.values() if net.layers]
+    if not routed:
+        return
+    layers = lef.routing_layers()
+    top = layers.index("TopMetal1")
+    above = set(layers[top + 1:])
+    offenders = []
+    for net in routed:
+        used = set(net.layers)
+        for via in net.vias:
+            if via in layout.vias:
+                used.update(layout.vias[via]["layers"])
+            elif via in lef.vias:
+                used.update(layer for layer, _ in lef.vias[via])
+        if used & above:
+            offenders.append(net.name)
+    report("signal wires above TopMetal1", f"{len(offenders)} of {len(routed)} routed nets" +
+           (f" ({offenders[0]})" if offenders else ""), not offenders)
+
+
+# scan
+
+class Netlist:
+    def __init__(self, layout, lef, cells):
+        self.layout = layout
+        self.lef = lef
+        self.cells = cells
+        self.net_of = {}
+        for net in layout.nets.values():
+            for inst, pin in net.connections:
+                self.net_of[(inst, pin)] = net.name
+        self.root_cache = {}
+
+    def kind(self, inst):
+        return self.cells.get(self.layout.components[inst].master)
+
+    def direction(self, inst, pin):
+        if inst == "PIN":
+            port = self.layout.ports.get(pin)
+            return "OUTPUT" if port and port.direction == "INPUT" else "INPUT"
+        master = self.lef.masters.get(self.layout.components[inst].master)
+        return master.pins[pin].direction if master and pin in master.pins else ""
+
+    def driver(self, net_name):
+        net = self.layout.nets.get(net_name)
+        if net is None:
+            return None
+        for inst, pin in net.connections:
+            if self.direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def loads(self, net_name):
+        net = self.layout.nets.get(net_name)
+        return [] if net is None else [(inst, pin) for inst, pin in net.connections
+                                       if self.direction(inst, pin) != "OUTPUT"]
+
+    def through_buffers(self, net_name):
+        found = []
+        seen = set()
+        pending = [net_name]
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in self.loads(current):
+                if inst == "PIN":
+                    if pin.startswith("scan_out["):
+                        found.append(("PIN", pin))
+                    continue
+                kind = self.kind(inst)
+                if kind and kind.flop and pin == "SCD":
+                    found.append((inst, pin))
+                elif kind and kind.latch and pin == "D":
+                    found.append((inst, pin))
+                elif buffer_sense(kind):
+                    output = self.net_of.get((inst, kind.outputs[0]))
+                    if output:
+                        pending.append(output)
+        return found
+
+    def constant(self, net_name, depth=0):
+        source = self.driver(net_name)
+        if source is None or source[0] == "PIN" or depth > 20:
+            return None
+        kind = self.kind(source[0])
+        if kind is None:
+            return None
+        if not kind.inputs and kind.functions.get(source[1]) in ("0", "1"):
+            return int(kind.functions[source[1]])
+        sense = buffer_sense(kind)
+        if sense:
+            value = self.constant(self.net_of.get((source[0], kind.inputs[0])), depth + 1)
+            return None if value is None else (value if sense > 0 else 1 - value)
+        return None
+
+    def clock_root(self, net_name):
+        trail = []
+        root = None
+        while net_name is not None:
+            if net_name in self.root_cache:
+                root = self.root_cache[net_name]
+                break
+            trail.append(net_name)
+            source = self.driver(net_name)
+            if source is None:
+                break
+            inst, _ = source
+            if inst == "PIN":
+                root = source[1]
+                break
+            kind = self.kind(inst)
+            if kind and kind.clock_gate:
+                clock_pins = [pin for pin in kind.inputs if pin in ("CLK", "CK", "GCLK_IN")]
+                net_name = self.net_of.get((inst, clock_pins[0])) if clock_pins else None
+            elif buffer_sense(kind):
+                net_name = self.net_of.get((inst, kind.inputs[0]))
+            else:
+                break
+            if len(trail) > 200:
+                break
+        for name in trail:
+            self.root_cache[name] = root
+        return root
+
+
+def check_scan(layout, lef, cells, before_stitching):
+    netlist = Netlist(layout, lef, cells)
+    flops = {name for name, component in layout.components.items()
+             if component.master in cells and cells[component.master].flop}
+    scan_ins = sorted((name for name in layout.ports if re.fullmatch(r"scan_in\[\d+\]", name)), key=lambda n: bus_of(n)[1])
+    stitched = any(item[1] == "SCD" for name in scan_ins for item in netlist.through_buffers(layout.ports[name].net))
+    if not stitched:
+        if before_stitching:
+            print(f"{'scan':<34} {'not stitched yet, waived before stitching':<70} WAIVED")
+        else:
+            report("scan", "not stitched yet", False)
+        return
+
+    chains = []
+    problems = []
+    for port in scan_ins:
+        index = bus_of(port)[1]
+        chain = []
+        net_name = layout.ports[port].net
+        visited = set()
+        while True:
+            following = netlist.through_buffers(net_name)
+            if len(following) != 1:
+                problems.append(f"chain {index} " + ("breaks" if not following else "branches") +
+                                f" after {chain[-1] if chain else port}")
+                break
+            inst, pin = following[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{index}]":
+                    problems.append(f"chain {index} ends at {pin}")
+                break
+            if inst in visited:
+                problems.append(f"chain {index} loops at {inst}")
+                break
+            visited.add(inst)
+            chain.append(inst)
+            net_name = netlist.net_of.get((inst, "Q"))
+            if net_name is None:
+                problems.append(f"chain {index}: {inst} has no Q net")
+                break
+        chains.append(chain)
+    report("scan chains traced", f"{len(chains)} from scan_in to scan_out" +
+           (f"; {len(problems)} faults ({problems[0]})" if problems else ""),
+           len(chains) == SCAN_CHAINS and not problems)
+
+    lengths = [sum(1 for inst in chain if inst in flops) for chain in chains]
+    if lengths and min(lengths) > 0:
+        ratio = max(lengths) / min(lengths)
+        report("scan chain balance", f"{min(lengths)} to {max(lengths)} flops, ratio {ratio:.3f}, "
+                                     f"at most {CHAIN_RATIO}", ratio <= CHAIN_RATIO)
+    else:
+        report("scan chain balance", "an empty chain", False)
+
+    on_chain = {inst for chain in chains for inst in chain}
+    off = sorted(flops - on_chain)
+    report("flops on a chain", f"{len(flops) - len(off)} of {len(flops)}" + (f" ({off[0]} is not)" if off else ""),
+           not off)
+
+    ending = []
+    for chain in chains:
+        last = next((inst for inst in reversed(chain) if inst in flops), None)
+        if last is None:
+            continue
+        constant_one = netlist.constant(netlist.net_of.get((last, "D"))) == 1
+        named = re.search(r"reset.*/(first_stage|stage1)\b", last) is not None
+        if constant_one or named:
+            ending.append(last)
+    report("chain ends", f"{len(ending)} chains end on a reset synchronizer's first stage" +
+           (f" ({ending[0]})" if ending else ""), not ending)
+
+    crossings = 0
+    missing = []
+    unknown = set()
+    for chain in chains:
+        previous = None
+        latch_between = False
+        for inst in chain:
+            if inst not in flops:
+                latch_between = True
+                continue
+            root = netlist.clock_root(netlist.net_of.get((inst, "CLK")))
+            if root is None:
+                unknown.add(inst)
+            if previous is not None and root != previous:
+                crossings += 1
+                if not latch_between:
+                    missing.append(inst)
+            previous = root
+            latch_between = False
+    report("lockup latches", f"{crossings} clock changes, {len(missing)} without a latch, "
+                             f"{len(unknown)} flops with no clock port" + (f" ({missing[0]})" if missing else ""),
+           not missing and not unknown)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--outline", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "outline.tcl"))
+    parser.add_argument("--settings", default="flow/terrace_dft/setup.tcl")
+    parser.add_argument("--before-stitching", action="store_true")
+    arguments = parser.parse_args()
+
+    try:
+        outline = read_settings(arguments.outline)
+        lefs, liberty = kit_files()
+        lef = read_lefs(lefs)
+        cells = read_liberty(liberty)
+        layout = Def(arguments.def_file)
+    except (ParseError, OSError, KeyError, ValueError) as error:
+        report("input", str(error), False)
+        print("floorplan: 0 passed, 1 failed")
+        return 1
+
+    report("input", f"{arguments.def_file}, {len(layout.components)} components, {len(layout.ports)} pins, "
+                    f"{len(layout.problems)} unparsed" + (f" ({layout.problems[0]})" if layout.problems else ""),
+           not layout.problems)
+    unknown = sorted({component.master for component in layout.components.values()
+                      if component.master not in lef.masters})
+    if unknown:
+        report("masters", f"{len(unknown)} not in the LEF files ({unknown[0]})", False)
+
+    box, notch = check_outline(layout, outline)
+    if notch is None:
+        report("floorplan rules", "outline not understood, the remaining rules are not run", False)
+    else:
+        placement = check_macros(layout, lef, outline, box, notch)
+        check_utilization(layout, lef, outline, box, notch, placement)
+        check_keepout(layout, lef, outline, box, notch)
+        check_pins(layout, box, notch, placement)
+    check_routing(layout, lef, arguments.settings)
+    check_scan(layout, lef, cells, arguments.before_stitching)
+
+    failed = results.count(False)
+    print(f"floorplan: {len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

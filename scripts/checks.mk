@@ -1,0 +1,40 @@
+CHECK_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+CHECK_OPENROAD ?= openroad
+CHECK_REPORTS ?= build/$(DESIGN)/reports
+CHECK_SETTINGS ?= flow/$(DESIGN)/setup.tcl
+
+FLOORPLAN_DEF ?= build/$(DESIGN)/3_place.def
+FLOORPLAN_OPTIONS ?=
+TM2_LAYOUT ?= build/$(DESIGN)/6_final.def
+CLOCK_DEF ?= build/$(DESIGN)/4_cts.def
+CLOCK_SDC ?= constraints/$(DESIGN)_func.sdc
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+SELFTEST_DEF ?= build/$(DESIGN)/3_place.def
+
+.PHONY: check-floorplan check-tm2 check-clock-tree check-selftest
+
+# the full log stays in the reports folder, the rule lines are shown
+define run_check
+	@mkdir -p $(CHECK_REPORTS)
+	@$(2) > $(CHECK_REPORTS)/$(1).log 2>&1; status=$$?; \
+	grep -E ' (PASS|FAIL|WAIVED)$$|: [0-9]+ passed, [0-9]+ failed$$' $(CHECK_REPORTS)/$(1).log \
+	    || tail -20 $(CHECK_REPORTS)/$(1).log; \
+	exit $$status
+endef
+
+check-floorplan:
+	$(call run_check,check_floorplan,$(CHECK_PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) \
+	    --settings $(CHECK_SETTINGS) $(FLOORPLAN_OPTIONS))
+
+check-tm2:
+	$(call run_check,check_tm2_spacing,$(CHECK_PYTHON) scripts/check_tm2_spacing.py $(TM2_LAYOUT))
+
+check-clock-tree:
+	$(call run_check,check_clock_tree,CHECK_DEF=$(CLOCK_DEF) CHECK_SDC=$(CLOCK_SDC) \
+	    CHECK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CHECK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
+	    $(CHECK_OPENROAD) -exit -no_splash -threads 4 scripts/check_clock_tree.tcl)
+
+check-selftest:
+	$(call run_check,check_selftest,$(CHECK_PYTHON) scripts/selftest.py $(SELFTEST_DEF) \
+	    --settings $(CHECK_SETTINGS) --work build/checks/selftest)

@@ -1,0 +1,498 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+import klayout.db as kdb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_files import BANK, WEIGHT, Def, kit_files, read_lefs, read_liberty
+from check_floorplan import Netlist
+
+SCRIPTS = os.path.dirname(os.path.abspath(__file__))
+OPENROAD = os.environ.get("OPENROAD_EXE", "openroad")
+
+outcomes = []
+
+
+def escape(name):
+    return re.sub(r"([\[\]/])", r"\\\1", name)
+
+
+def run(command, environment=None):
+    merged = dict(os.environ, **(environment or {}))
+    done = subprocess.run(command, capture_output=True, text=True, env=merged)
+    return done.returncode, done.stdout + done.stderr
+
+
+def status_of(output, rule):
+    for line in output.splitlines():
+        if line.startswith(rule + " ") and line.rstrip().endswith(("PASS", "FAIL", "WAIVED")):
+            return line.rstrip().rsplit(None, 1)[1], line
+    return "missing", ""
+
+
+# a bad input must fail the named rules and the whole check, a good one must pass the named rules
+def expect(label, command, rules, wanted, environment=None):
+    code, output = run(command, environment)
+    faults = []
+    if wanted == "FAIL" and code == 0:
+        faults.append("exit status 0")
+    for rule in rules:
+        status, line = status_of(output, rule)
+        if status != wanted:
+            faults.append(f"'{rule}' is {status}")
+    outcomes.append(not faults)
+    print(f"{label + (': ' + '; '.join(faults) if faults else ''):<100} {'PASS' if not faults else 'FAIL'}")
+    if faults:
+        tail = [line for line in output.splitlines() if line.rstrip().endswith("FAIL")][:5]
+        for line in tail or output.splitlines()[-5:]:
+            print(f"     {line}")
+    return output
+
+
+# def text edits
+
+class DefText:
+    def __init__(self, path):
+        with open(path) as handle:
+            self.lines = handle.read().split("\n")
+
+    def write(self, path):
+        with open(path, "w") as handle:
+            handle.write("\n".join(self.lines))
+
+    def section(self, name):
+        start = next(i for i, line in enumerate(self.lines) if line.startswith(name + " "))
+        end = next(i for i in range(start, len(self.lines)) if self.lines[i].startswith("END " + name))
+        return start, end
+
+    def component(self, name):
+        start, end = self.section("COMPONENTS")
+        token = f"- {escape(name)} "
+        for i in range(start, end):
+            if self.lines[i].lstrip().startswith(token):
+                return i
+        raise KeyError(name)
+
+    def place(self, name, x, y, orientation=None):
+        i = self.component(name)
+        line = self.lines[i]
+        line = re.sub(r"\(\s*-?\d+\s+-?\d+\s*\)", f"( {round(x * 1000)} {round(y * 1000)} )", line, count=1)
+        if orientation:
+            line = re.sub(r"\)\s*(\w+)\s*;", f") {orientation} ;", line)
+        self.lines[i] = line
+
+    def add_components(self, lines):
+        _, end = self.section("COMPONENTS")
+        self.lines[end:end] = lines
+
+    def add_nets(self, lines):
+        _, end = self.section("NETS")
+        self.lines[end:end] = lines
+
+    def pin_location(self, name):
+        start, end = self.section("PINS")
+        for i in range(start, end):
+            if self.lines[i].lstrip().startswith(f"- {name} "):
+                for j in range(i + 1, end):
+                    if re.search(r"\+ (FIXED|PLACED) \(", self.lines[j]):
+                        return j
+        raise KeyError(name)
+
+    def net_lines(self):
+        start, end = self.section("NETS")
+        statement = []
+        for i in range(start + 1, end):
+            statement.append(i)
+            if self.lines[i].rstrip().endswith(";"):
+                yield statement
+                statement = []
+
+    def find_connection(self, inst, pin):
+        token = f"( {escape(inst)} {pin} )"
+        for statement in self.net_lines():
+            for i in statement:
+                if token in self.lines[i]:
+                    return i, token
+        raise KeyError(f"{inst} {pin}")
+
+    def disconnect(self, inst, pin):
+        i, token = self.find_connection(inst, pin)
+        self.lines[i] = self.lines[i].replace(" " + token, "").replace(token, "")
+
+    def connect(self, net_of_inst, net_pin, inst, pin):
+        i, token = self.find_connection(net_of_inst, net_pin)
+        self.lines[i] = self.lines[i].replace(token, f"{token} ( {escape(inst)} {pin} )")
+
+
+# floorplan cases
+
+def floorplan_cases(source, settings, work):
+    check = [sys.executable, os.path.join(SCRIPTS, "check_floorplan.py")]
+    layout = Def(source)
+    lef = read_lefs(kit_files()[0])
+    cells = read_liberty(kit_files()[1])
+
+    def bad(label, edit, rules, extra=()):
+        text = DefText(source)
+        edit(text)
+        path = os.path.join(work, re.sub(r"\W+", "_", label) + ".def")
+        text.write(path)
+        expect(f"floorplan, {label}", check + [path, "--settings", settings, *extra], rules, "FAIL")
+
+    targeted = ["outline within recorded outline", "macro spacing", "south row pin edges", "cells near the notch",
+                "pins on the notch edges", "signal pins near the notch", "carrier pin order", "utilization, lower west",
+                "maximum routing layer setting", "scan chains traced", "chain ends", "lockup latches",
+                "flops on a chain", "scan chain balance", "weight pairs"]
+    expect("floorplan, good input", check + [source, "--settings", settings], targeted, "PASS")
+
+    banks = sorted(name for name, item in layout.components.items() if item.master == BANK)
+    weights = sorted((name for name, item in layout.components.items() if item.master == WEIGHT),
+                     key=lambda name: layout.components[name].y)
+    first = layout.component_box(layout.components[banks[0]], lef)
+    bad("bank 1 at 5 um from bank 0",
+        lambda text: text.place(banks[1], first[2] + 5.0, first[1]), ["macro spacing"])
+
+    south = min(banks, key=lambda name: (layout.components[name].y, layout.components[name].x))
+    bad("south bank turned to face south", lambda text: text.place(south, layout.components[south].x,
+                                                                    layout.components[south].y, "N"),
+        ["south row pin edges"])
+
+    lowest = weights[0]
+    bad("weight memory turned away from its pair", lambda text: text.place(lowest, layout.components[lowest].x,
+                                                                         layout.components[lowest].y, "N"),
+        ["weight pairs"])
+
+    def grow(text):
+        i = next(i for i, line in enumerate(text.lines) if line.startswith("DIEAREA"))
+        width = max(x for x, _ in layout.die)
+        text.lines[i] = text.lines[i].replace(f"( {round(width * 1000)} ", f"( {round((width + 20) * 1000)} ")
+    bad("die 20 um wider than recorded", grow, ["outline within recorded outline"])
+
+    xs = sorted({x for x, _ in layout.die})
+    notch_x = xs[1]
+    cell = next(name for name, item in layout.components.items()
+                if item.status == "PLACED" and lef.masters[item.master].kind == "CORE")
+    bad("cell placed 15 um west of the notch", lambda text: text.place(cell, notch_x - 15.0, 500.0),
+        ["cells near the notch"])
+
+    def pin_to_notch(text):
+        i = text.pin_location("carrier_last")
+        text.lines[i] = re.sub(r"\(\s*-?\d+\s+-?\d+\s*\)", f"( {round((notch_x - 0.36) * 1000)} 500000 )", text.lines[i])
+    bad("carrier_last on the notch's west edge", pin_to_notch, ["pins on the notch edges", "signal pins near the notch"])
+
+    def swap(text):
+        first_line = text.pin_location("carrier_valid")
+        last_line = text.pin_location("carrier_last")
+        text.lines[first_line], text.lines[last_line] = text.lines[last_line], text.lines[first_line]
+    bad("carrier_valid and carrier_last swapped", swap, ["carrier pin order"])
+
+    def crowd(text):
+        filler = "sg13g2_buf_16"
+        area = lef.masters[filler].width * lef.masters[filler].height
+        count = int(0.8 * 825 * 1000 / area) + 1
+        text.add_components([f"    - selftest_{i} {filler} + PLACED ( {(i % 40) * 20000} {(i // 40) % 250 * 3780} ) N ;"
+                             for i in range(count)])
+    bad("lower west region crowded", crowd, ["utilization, lower west"])
+
+    settings_copy = os.path.join(work, "setup_top_tm2.tcl")
+    with open(settings) as handle:
+        text = handle.read()
+    with open(settings_copy, "w") as handle:
+        handle.write(re.sub(r"(set\s+signal_layers\s+\S+-)TopMetal1", r"\1TopMetal2", text))
+    expect("floorplan, routing up to TopMetal2 in the settings", check + [source, "--settings", settings_copy],
+           ["maximum routing layer setting"], "FAIL")
+
+    def wire_on_tm2(text):
+        for statement in text.net_lines():
+            line = text.lines[statement[-1]]
+            if "( PIN clk )" not in line and "SCD" in line:
+                text.lines[statement[-1]] = line.replace(" ;", " + ROUTED TopMetal2 ( 100000 100000 ) ( 200000 100000 ) ;")
+                return
+    text = DefText(source)
+    wire_on_tm2(text)
+    path = os.path.join(work, "signal_wire_on_tm2.def")
+    text.write(path)
+    expect("floorplan, a signal wire on TopMetal2", check + [path, "--settings", settings],
+           ["signal wires above TopMetal1"], "FAIL")
+
+    netlist = Netlist(layout, lef, cells)
+    scd = [inst for inst, pin in (connection for net in layout.nets.values() for connection in net.connections)
+           if pin == "SCD"]
+    if not scd:
+        print(f"{'floorplan, scan cases: the good input is not stitched':<100} FAIL")
+        outcomes.append(False)
+        return
+    bad("scan input of one flop cut", lambda text: text.disconnect(scd[len(scd) // 2], "SCD"),
+        ["scan chains traced", "flops on a chain"])
+
+    def last_flop():
+        net = layout.ports["scan_out[0]"].net
+        while True:
+            inst, pin = netlist.driver(net)
+            kind = netlist.kind(inst)
+            if kind.flop:
+                return inst
+            net = netlist.net_of[(inst, kind.inputs[0])]
+
+    last = last_flop()
+
+    def tie_end(text):
+        text.disconnect(last, "D")
+        text.add_components(["    - selftest_tie sg13g2_tiehi + PLACED ( 10000 10000 ) N ;"])
+        text.add_nets([f"    - selftest_one ( selftest_tie L_HI ) ( {escape(last)} D ) + USE SIGNAL ;"])
+    bad("chain 0 ends on a flop with its data tied high", tie_end, ["chain ends"])
+
+    latches = sorted(name for name, item in layout.components.items()
+                     if item.master in cells and cells[item.master].latch)
+    if latches:
+        latch = latches[0]
+        following = [item for item in netlist.through_buffers(netlist.net_of[(latch, "Q")]) if item[1] == "SCD"]
+
+        def bypass(text):
+            text.disconnect(latch, "D")
+            text.disconnect(following[0][0], "SCD")
+            driver_net = netlist.net_of[(latch, "D")]
+            source_inst, source_pin = netlist.driver(driver_net)
+            text.connect(source_inst, source_pin, following[0][0], "SCD")
+        bad("lockup latch bypassed", bypass, ["lockup latches"])
+
+    def shorten(text):
+        start = layout.ports["scan_in[1]"].net
+        order = [item for item in netlist.through_buffers(start) if item[1] == "SCD"][:1]
+        while len(order) < 31:
+            order.append(netlist.through_buffers(netlist.net_of[(order[-1][0], "Q")])[0])
+        text.disconnect(*order[-1])
+        port_net = next(statement for statement in text.net_lines()
+                        if "( PIN scan_out[1] )" in " ".join(text.lines[i] for i in statement))
+        for i in port_net:
+            text.lines[i] = text.lines[i].replace(" ( PIN scan_out[1] )", "")
+        i, token = text.find_connection(order[-2][0], "Q")
+        text.lines[i] = text.lines[i].replace(token, f"{token} ( PIN scan_out[1] )")
+    bad("chain 1 cut after 30 flops", shorten, ["scan chain balance"])
+
+    floorplan = os.path.join(os.path.dirname(source), "2_floorplan.def")
+    if os.path.exists(floorplan):
+        expect("floorplan, floorplan stage before stitching", check + [floorplan, "--settings", settings],
+               ["scan"], "FAIL")
+        expect("floorplan, same with --before-stitching", check + [floorplan, "--settings", settings,
+                                                                  "--before-stitching"], ["scan"], "WAIVED")
+
+
+# tm2 cases
+
+def tm2_cases(source, work):
+    check = [sys.executable, os.path.join(SCRIPTS, "check_tm2_spacing.py")]
+    expect("tm2, good input", check + [source], ["TM2.bR spacing"], "PASS")
+
+    layout = Def(source)
+    straps = [box for _, layer, box in layout.special_shapes
+              if layer == "TopMetal2" and box[2] - box[0] > 100 and box[3] - box[1] > 5]
+    if not straps:
+        print(f"{'tm2, the good input has no TopMetal2 strap':<100} FAIL")
+        outcomes.append(False)
+        return
+    strap = max(straps, key=lambda box: box[3])
+    low = strap[3] + 3.0
+    text = DefText(source)
+    _, end = text.section("SPECIALNETS")
+    text.lines[end:end] = [f"    - selftest_strap ( * VDD ) + USE POWER + ROUTED TopMetal2 8000 + SHAPE STRIPE "
+                           f"( {round(strap[0] * 1000)} {round((low + 4) * 1000)} ) "
+                           f"( {round(strap[2] * 1000)} {round((low + 4) * 1000)} ) ;"]
+    path = os.path.join(work, "tm2_strap_at_3um.def")
+    text.write(path)
+    expect("tm2, added strap 3 um from a strap", check + [path], ["TM2.bR spacing"], "FAIL")
+
+    cases = [
+        ("two 8 um lines 3 um apart over 100 um", [(0, 0, 100, 8), (0, 11, 100, 19)], "FAIL"),
+        ("two 8 um lines 6 um apart over 100 um", [(0, 0, 100, 8), (0, 14, 100, 22)], "PASS"),
+        ("two 8 um lines 3 um apart over 40 um", [(0, 0, 40, 8), (0, 11, 40, 19)], "PASS"),
+        ("two 4 um lines 3 um apart over 100 um", [(0, 0, 100, 4), (0, 7, 100, 11)], "PASS"),
+        ("a 6 um and a 1 um line 3 um apart over 100 um", [(0, 0, 100, 6), (0, 9, 100, 10)], "FAIL"),
+    ]
+    for label, boxes, wanted in cases:
+        gds = kdb.Layout()
+        gds.dbu = 0.001
+        top = gds.create_cell("selftest")
+        layer = gds.layer(134, 0)
+        for box in boxes:
+            top.shapes(layer).insert(kdb.DBox(*box))
+        path = os.path.join(work, re.sub(r"\W+", "_", label) + ".gds")
+        gds.write(path)
+        expect(f"tm2, gds, {label}", check + [path], ["TM2.bR spacing"], wanted)
+
+
+# clock tree cases
+
+def clock_def(path, variant):
+    components = []
+    nets = {}
+    pins = []
+
+    def place(name, master, x, y, orientation="N", status="PLACED"):
+        components.append(f"    - {name} {master} + {status} ( {round(x * 1000)} {round(y * 1000)} ) {orientation} ;")
+
+    def connect(net, inst, pin):
+        nets.setdefault(net, []).append(f"( {inst} {pin} )")
+
+    def port(name, x, y, direction="INPUT"):
+        pins.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n"
+                    f"      + LAYER Metal5 ( -360 -360 ) ( 360 360 ) + PLACED ( {round(x * 1000)} {round(y * 1000)} ) N ;")
+        connect(name, "PIN", name)
+
+    port("clk", 700, 1500)
+    port("reg_clk", 760, 1500)
+    place("bank", BANK, 60, 1200, status="FIXED")
+    place("weight", WEIGHT, 825.52, 10, "FS", status="FIXED")
+
+    place("root", "sg13g2_buf_16", 700, 700)
+    connect("clk", "root", "A")
+    trunk = "root_out"
+    connect(trunk, "root", "X")
+
+    leaf_sources = {}
+    delays = {"insertion": 4, "skew": 1}.get(variant, 0)
+    chain_net = trunk
+    for index in range(delays):
+        place(f"delay_{index}", "sg13g2_dlygate4sd3_1", 300 + 10 * index, 600)
+        connect(chain_net, f"delay_{index}", "A")
+        chain_net = f"delay_{index}_out"
+        connect(chain_net, f"delay_{index}", "X")
+    leaf_sources["west_0"] = chain_net
+
+    # bank leaf: both clock pins and the dout flops of port B
+    place("bank_leaf", "sg13g2_buf_4", 400, 1150)
+    connect(trunk, "bank_leaf", "A")
+    connect("bank_leaf_out", "bank_leaf", "X")
+    if variant == "sram":
+        place("sram_delay", "sg13g2_dlygate4sd3_1", 380, 1160)
+        place("sram_leaf", "sg13g2_buf_4", 390, 1170)
+        connect(trunk, "sram_delay", "A")
+        connect("sram_delay_out", "sram_delay", "X")
+        connect("sram_delay_out", "sram_leaf", "A")
+        connect("sram_leaf_out", "sram_leaf", "X")
+        connect("sram_leaf_out", "bank", "A_CLK")
+        connect("sram_leaf_out", "bank", "B_CLK")
+    else:
+        connect("bank_leaf_out", "bank", "A_CLK")
+        connect("bank_leaf_out", "bank", "B_CLK")
+    for bit in range(6):
+        flop = f"dout_{bit}"
+        place(flop, "sg13g2_dfrbpq_1", 380 + 14 * bit, 1180)
+        connect("bank_leaf_out", flop, "CLK")
+        if variant == "dout" and bit == 0:
+            place("dout_buffer", "sg13g2_buf_1", 380, 1190)
+            connect("dout_0_data", "bank", f"B_DOUT[{bit}]")
+            connect("dout_0_data", "dout_buffer", "A")
+            connect("dout_0_buffered", "dout_buffer", "X")
+            connect("dout_0_buffered", flop, "D")
+        else:
+            connect(f"dout_{bit}_data", "bank", f"B_DOUT[{bit}]")
+            connect(f"dout_{bit}_data", flop, "D")
+
+    # weight memory leaf
+    place("weight_leaf", "sg13g2_buf_4", 1150, 210)
+    connect(trunk, "weight_leaf", "A")
+    connect("weight_leaf_out", "weight_leaf", "X")
+    connect("weight_leaf_out", "weight", "A_CLK")
+
+    # lower west leaves, two sinks each unless full
+    sinks_per_leaf = 8 if variant == "full" else 2
+    for leaf in range(8):
+        name = f"west_{leaf}"
+        x = 250 + 60 * leaf
+        place(name, "sg13g2_buf_4", x, 500)
+        connect(leaf_sources.get(name, trunk), name, "A")
+        connect(f"{name}_out", name, "X")
+        for sink in range(sinks_per_leaf):
+            flop = f"{name}_flop_{sink}"
+            place(flop, "sg13g2_dfrbpq_1", x + 14 * (sink % 4), 510 + 4 * (sink // 4))
+            connect(f"{name}_out", flop, "CLK")
+
+    # reg_clk
+    place("register_root", "sg13g2_buf_16", 760, 1000)
+    connect("reg_clk", "register_root", "A")
+    connect("register_root_out", "register_root", "X")
+    place("register_leaf", "sg13g2_buf_4", 900, 1100)
+    connect("register_root_out", "register_leaf", "A")
+    connect("register_leaf_out", "register_leaf", "X")
+    for sink in range(4):
+        flop = f"register_{sink}"
+        place(flop, "sg13g2_dfrbpq_1", 900 + 14 * sink, 1110)
+        connect("register_leaf_out", flop, "CLK")
+
+    with open(path, "w") as handle:
+        handle.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN selftest ;\n"
+                     "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 1500000 1500000 ) ;\n")
+        handle.write(f"COMPONENTS {len(components)} ;\n" + "\n".join(components) + "\nEND COMPONENTS\n")
+        handle.write(f"PINS {len(pins)} ;\n" + "\n".join(pins) + "\nEND PINS\n")
+        handle.write(f"NETS {len(nets)} ;\n")
+        for net, connections in nets.items():
+            handle.write(f"    - {net} {' '.join(connections)} + USE {'CLOCK' if 'dout' not in net else 'SIGNAL'} ;\n")
+        handle.write("END NETS\nEND DESIGN\n")
+
+
+def clock_cases(work):
+    sdc = os.path.join(work, "clock_selftest.sdc")
+    with open(sdc, "w") as handle:
+        handle.write("create_clock -name clk -period 8.0 [get_ports clk]\n"
+                     "create_clock -name reg_clk -period 16.0 [get_ports reg_clk]\n")
+    check = [OPENROAD, "-exit", "-no_splash", "-threads", "1", os.path.join(SCRIPTS, "check_clock_tree.tcl")]
+    variants = [
+        ("good", "tree meeting every limit", None,
+         ["insertion delay, slow", "skew, slow", "skew, fast", "sram dout flops", "sram clock to dout flops, slow",
+          "free leaf capacity, lower west"]),
+        ("insertion", "four delay cells ahead of one leaf", "FAIL", ["insertion delay, slow"]),
+        ("skew", "one delay cell ahead of one leaf", "FAIL", ["skew, slow"]),
+        ("sram", "SRAM clock pins behind a delay cell", "FAIL", ["sram clock to dout flops, slow"]),
+        ("dout", "buffer between B_DOUT[0] and its flop", "FAIL", ["sram dout flops"]),
+        ("full", "lower west leaves loaded with 8 sinks", "FAIL", ["free leaf capacity, lower west"]),
+    ]
+    for variant, label, wanted, rules in variants:
+        path = os.path.join(work, f"clock_{variant}.def")
+        clock_def(path, variant)
+        environment = {"CHECK_DEF": path, "CHECK_SDC": sdc}
+        if wanted is None:
+            code, output = run(check, environment)
+            failing = [line for line in output.splitlines() if line.rstrip().endswith("FAIL")]
+            ok = code == 0 and not failing and all(status_of(output, rule)[0] == "PASS" for rule in rules)
+            outcomes.append(ok)
+            print(f"{'clock tree, ' + label:<100} {'PASS' if ok else 'FAIL'}")
+            for line in failing or ([] if ok else output.splitlines()[-8:]):
+                print(f"     {line}")
+        else:
+            expect(f"clock tree, {label}", check, rules, wanted, environment)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("placed_def", help="placed and stitched DEF used as the good input")
+    parser.add_argument("--settings", default="flow/terrace_dft/setup.tcl")
+    parser.add_argument("--work", default="build/checks/selftest")
+    parser.add_argument("--only", choices=["floorplan", "tm2", "clock"])
+    arguments = parser.parse_args()
+    os.makedirs(arguments.work, exist_ok=True)
+
+    for needed in arguments.placed_def, arguments.settings:
+        if not os.path.exists(needed):
+            print(f"{'missing ' + needed:<100} FAIL")
+            print("selftest: 0 passed, 1 failed")
+            return 1
+
+    if arguments.only in (None, "floorplan"):
+        floorplan_cases(arguments.placed_def, arguments.settings, arguments.work)
+    if arguments.only in (None, "tm2"):
+        tm2_cases(arguments.placed_def, arguments.work)
+    if arguments.only in (None, "clock"):
+        clock_cases(arguments.work)
+
+    failed = outcomes.count(False)
+    print(f"selftest: {len(outcomes) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
