@@ -42,7 +42,8 @@ port                   dir    width   description
 
 Samples are two's complement. In functional mode ``test_mode`` and ``scan_en`` are
 0. Every output is driven by a flip-flop, and no path leads from an input to an
-output.
+output. Reset clears every output register, so no output is unknown after reset,
+payload outputs included.
 
 Streams
 -------

@@ -90,8 +90,11 @@ module readout_buffer #(
       port_valid <= stored != '0;
   end
 
-  always_ff @(posedge clk) begin
-    if (pop)
+  // reset keeps the port outputs known before the first word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      port_data <= '0;
+    else if (pop)
       port_data <= head;
   end
 

@@ -158,7 +158,13 @@ module register_file (
       write_high <= s_axi_wdata[20:16];
       write_strobe <= s_axi_wstrb[2:0];
     end
-    if (write_now)
+  end
+
+  // response registers are reset so that no output is unknown after reset
+  always_ff @(posedge reg_clk or negedge register_alive) begin
+    if (!register_alive)
+      write_error <= 1'b0;
+    else if (write_now)
       write_error <= write_outside;
   end
 
@@ -278,16 +284,20 @@ module register_file (
     end
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (read_accept)
+  always_ff @(posedge reg_clk or negedge register_alive) begin
+    if (!register_alive)
+      read_error <= 1'b0;
+    else if (read_accept)
       read_error <= read_outside;
   end
 
   // bits that read zero in every register have no flip-flop
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_read_bit
     if (READ_BITS[bit_index]) begin : g_stored
-      always_ff @(posedge reg_clk) begin
-        if (read_accept)
+      always_ff @(posedge reg_clk or negedge register_alive) begin
+        if (!register_alive)
+          read_data[bit_index] <= 1'b0;
+        else if (read_accept)
           read_data[bit_index] <= read_value[bit_index];
       end
     end else begin : g_zero
