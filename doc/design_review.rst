@@ -25,28 +25,28 @@ First review
      - serious
      - The bank map also reads every output pair (2m, 2m+1) in one cycle
        (:doc:`plan`, Bank map).
-     - ``model/check_bank_map.py`` (exhaustive); ``inverse`` run measures the link
-       rate
+     - ``model/check_bank_map.py`` (exhaustive); ``workload`` (link output at two
+       samples per cycle)
    * - R2
      - Registered ready inputs lost or repeated a beat when ready fell for one
        cycle, and the first beat after ``sync_in_last`` went into a busy bank.
      - serious
      - Valid and ready drive the load enables directly, with a two-entry skid
        buffer; the input holds a beat after a last until the banks are free.
-     - ``backpressure``, ``cir_edges``
+     - ``stalls``, ``taps``
    * - R3
      - A carrier was lost in the DOUT register when ``carrier_ready`` fell during a
        readout.
      - serious
      - Credit-based readout: a read is issued only against a free entry of the
        port FIFO, and nothing between DOUT and the FIFO stalls.
-     - ``backpressure``
+     - ``stalls``
    * - R4
      - Filling the zeros after a CIR pushed the transform to 4,095 to 4,213 cycles.
      - serious
      - Every readout writes zero behind its reads and the banks are cleared after
        ``rst_n``; a transform is counted from its first pass read.
-     - ``workload`` (``FIGURE transform_cycles``), ``cir_edges``
+     - ``workload`` (``FIGURE transform_cycles``), ``taps``
    * - R5
      - The ECO's moved carrier registers would find no free clock leaf.
      - serious
@@ -58,7 +58,7 @@ First review
      - serious
      - Configuration copies in the core and status capture in the register file,
        each only while the other domain's flag says that it is out of reset.
-     - ``reset_register``, ``reset_core``
+     - ``reg_reset``, ``core_reset``, ``config_sweep``
    * - R7
      - The bank loop had no room for wire cycles or the 5- and 7-point gather.
      - serious
@@ -126,25 +126,25 @@ Second review
      - Each reset drops its flag at once and clears the registers that the other
        domain reads only after that domain has seen the flag fall (three
        ``reg_clk`` cycles, eight ``clk`` cycles); the minimum reset lengths cover it.
-     - ``reset_phases``
+     - ``config_sweep``, ``status_sweep``
    * - S2
      - An odd-length CIR had no way to mark a one-sample last beat, so an undefined
        sample became an extra tap.
      - serious
      - ``sync_in_single`` marks a one-sample last beat, whose high half is not
        written.
-     - ``cir_edges``
+     - ``taps``
    * - S3
      - After a core-only reset the rest of an interrupted block was taken as a new
        block.
      - serious
      - ``sync_in_first`` marks a block's start; after ``rst_n`` beats are dropped
        until one, and bodies are dropped until a CIR has completed its weights.
-     - ``reset_core``, ``protocol``
+     - ``core_reset``, ``drops``
    * - S4
      - A scaling change between the CIR and the body of a frame gave weights and
        body different scales.
      - serious
      - Scaling, header mode and equalizer shifts are copied only when a CIR starts
        and serve every block up to the next CIR.
-     - ``config_change``
+     - ``config``
