@@ -1,0 +1,10 @@
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+
+# synthesis reads its settings from the environment that the Makefile exports
+run_synthesis = $(SYNTHESIS) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1
+
+# one layout session: stage name, script
+run_layout = $(LAYOUT) -exit -no_splash -threads $(THREADS) -log $(LOGS)/$(1).log $(2) > /dev/null
+
+TOOL_FILES := tools/tools.mk tools/synth.tcl
