@@ -1,0 +1,108 @@
+DESIGN := terrace_dft
+THREADS ?= 8
+RADIX_UNITS ?=
+RTL_LIST ?= rtl/files.f
+FLOW_SDC ?= constraints/$(DESIGN)_flow.sdc
+# synthesis times the functional mode, where case analysis cuts the test paths but keeps their logic
+SYNTH_SDC ?= constraints/$(DESIGN)_func.sdc
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD_DIR := build/$(DESIGN)
+LOGS := $(BUILD_DIR)/logs
+FLOW_DIR := flow
+BLOCK_DIR := flow/$(DESIGN)
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+BANK := RM_IHPSG13_2P_512x32_c2_bm_bist
+WEIGHT := RM_IHPSG13_1P_512x64_c2_bm_bist
+# sign-off reads the layout with the platform's LEF, so the vias that the DEF names come from it
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(BANK).lef $(KIT)/sg13g2_sram/lef/$(WEIGHT).lef
+SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_SLOW_LIBS := $(KIT)/sg13g2_sram/lib/$(BANK)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(WEIGHT)_slow_1p08V_125C.lib
+
+# synthesis; delay cells are left to hold repair, scan flops to the swap after the floorplan
+SYNTH_DONT_USE := sg13g2_dlygate4sd* sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp
+SYNTH_UNITS := input_mapper bank_scheduler radix_unit twiddle_engine read_crossbar write_crossbar \
+    equalizer carrier_output link_output transform_control register_file
+SYNTH_EFFORT ?= medium
+SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
+SYNTH_STAGES := $(BUILD_DIR)/synth_stages
+SYNTH_REPORT_DIR := $(BUILD_DIR)/reports
+
+export DESIGN THREADS RADIX_UNITS RTL_LIST FLOW_SDC PDK_ROOT FLOW_HOME BUILD_DIR FLOW_DIR BLOCK_DIR
+export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB MACRO_SLOW_LIBS
+export SYNTH_DONT_USE SYNTH_UNITS SYNTH_EFFORT SYNTH_NETLIST SYNTH_STAGES SYNTH_REPORT_DIR
+export SYNTH_SDC
+export NETLIST := $(SYNTH_NETLIST)
+
+include tools/tools.mk
+
+RTL_FILES := $(RTL_LIST) $(wildcard $(dir $(RTL_LIST))*.sv $(dir $(RTL_LIST))*.svh $(dir $(RTL_LIST))*.v)
+FLOW_LIB := $(wildcard $(FLOW_DIR)/lib/*.tcl)
+BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl
+
+.PHONY: synth floorplan place cts route picture clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+picture: $(BUILD_DIR)/place.png
+
+# A stage reruns when the digest of its inputs changes. The digest file is rewritten only then,
+# so its date moves with the content of the inputs and not with their dates.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+$(BUILD_DIR)/1_synth.digest: FORCE
+	$(call digest,$(RTL_FILES) $(SYNTH_SDC) $(FLOW_DIR)/unit_cells.awk $(TOOL_FILES),$(RADIX_UNITS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(SYNTH_UNITS) $(TECH_LEF) $(SLOW_LIB))
+
+$(BUILD_DIR)/2_floorplan.digest: $(SYNTH_NETLIST) FORCE
+	$(call digest,$(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(BLOCK_DIR)/floorplan.tcl $(FLOW_DIR)/stages/floorplan.tcl $(TOOL_FILES),)
+
+$(BUILD_DIR)/3_place.digest: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call digest,$(BUILD_DIR)/2_floorplan.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/place.tcl $(TOOL_FILES),)
+
+$(BUILD_DIR)/4_cts.digest: $(BUILD_DIR)/3_place.odb FORCE
+	$(call digest,$(BUILD_DIR)/3_place.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(BLOCK_DIR)/clock.tcl $(FLOW_DIR)/stages/cts.tcl $(TOOL_FILES),)
+
+$(BUILD_DIR)/5_route.digest: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call digest,$(BUILD_DIR)/4_cts.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/route.tcl $(TOOL_FILES),)
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/1_synth.digest
+	@mkdir -p $(LOGS) $(SYNTH_REPORT_DIR)
+	$(run_synthesis)
+	awk -f $(FLOW_DIR)/unit_cells.awk $(SYNTH_NETLIST) > $(SYNTH_REPORT_DIR)/synth_units.rpt
+	cat $(SYNTH_REPORT_DIR)/synth_units.rpt
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.digest
+	@mkdir -p $(LOGS)
+	$(call run_layout,2_floorplan,$(FLOW_DIR)/stages/floorplan.tcl)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.digest
+	@mkdir -p $(LOGS)
+	$(call run_layout,3_place,$(FLOW_DIR)/stages/place.tcl)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.digest
+	$(call run_layout,4_cts,$(FLOW_DIR)/stages/cts.tcl)
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.digest
+	$(call run_layout,5_route,$(FLOW_DIR)/stages/route.tcl)
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/3_place.odb
+	PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads $(THREADS) $(FLOW_DIR)/stages/picture.tcl > $(LOGS)/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,231 @@
+proc read_libraries {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach lef $::macro_lefs {
+        read_lef $lef
+    }
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {name} {
+    read_libraries
+    read_db $::build_dir/$name.odb
+    read_sdc $::env(FLOW_SDC)
+    source $::rc_file
+    set_dont_use $::layout_dont_use
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+}
+
+proc instances_of_master {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            dict set found [$inst getName] $inst
+        }
+    }
+    set ordered {}
+    foreach name [lsort -dictionary [dict keys $found]] {
+        lappend ordered [dict get $found $name]
+    }
+    return $ordered
+}
+
+# macro origins go on the manufacturing grid
+proc place_macro_at {inst x y orientation} {
+    set grid [expr {[[ord::get_db_tech] getManufacturingGrid] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set x [expr {round($x / $grid) * $grid}]
+    set y [expr {round($y / $grid) * $grid}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach port [get_ports -quiet $pattern] {
+            lappend matched [get_full_name $port]
+        }
+        if {$matched eq {}} {
+            error "no port matches $pattern"
+        }
+        lappend names {*}[lsort -command compare_bits $matched]
+    }
+    return $names
+}
+
+proc compare_bits {first second} {
+    if {[regexp {^(.*)\[(\d+)\]$} $first -> first_bus first_bit]
+        && [regexp {^(.*)\[(\d+)\]$} $second -> second_bus second_bit]
+        && $first_bus eq $second_bus} {
+        return [expr {$first_bit - $second_bit}]
+    }
+    return [string compare $first $second]
+}
+
+# a run of pins along one edge, the first at start and each next one a pitch further
+proc place_pin_run {ports edge start pitch layer} {
+    set position $start
+    foreach port $ports {
+        switch $edge {
+            north { set location [list $position $::die_height] }
+            south { set location [list $position 0] }
+            west  { set location [list 0 $position] }
+            east  { set location [list $::die_width $position] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        set position [expr {$position + $pitch}]
+    }
+    return $position
+}
+
+# fence the cells of the named instances into a box, all but the SRAM wrappers, which stay by their
+# macro; the fence keeps all other cells out
+proc assign_region {name box instances} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+
+    set wrappers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend wrappers [file dirname [string map {\\ {}} [$inst getName]]]/
+        }
+    }
+
+    set count 0
+    foreach inst [$block getInsts] {
+        set path [string map {\\ {}} [$inst getName]]
+        set member 0
+        foreach prefix $instances {
+            if {[string match $prefix/* $path]} {
+                set member 1
+            }
+        }
+        foreach wrapper $wrappers {
+            if {[string first $wrapper $path] == 0} {
+                set member 0
+            }
+        }
+        if {$member} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "region $name: $count cells of $instances"
+}
+
+# Cells that repair and the trees add join no group, so the legalizer would push them out of the
+# regions. Those that stand inside a region join its group before every legalization.
+proc adopt_region_cells {} {
+    set block [ord::get_db_block]
+    set regions {}
+    foreach region [$block getRegions] {
+        foreach group [$region getGroups] {
+            foreach box [$region getBoundaries] {
+                lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach region $regions {
+            lassign $region group x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    puts "regions: $count added cells joined their region"
+}
+
+proc release_regions {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+}
+
+proc macro_output_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# the registers that an SRAM's outputs drive are fenced into whole rows along its pin edge
+proc fence_macro_outputs {depth halo} {
+    set block [ord::get_db_block]
+    set depth [ord::microns_to_dbu $depth]
+    set halo [ord::microns_to_dbu $halo]
+    set index 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set registers {}
+        set pin_y {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            lappend pin_y [[$iterm getBBox] yMin]
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isOutputSignal]} {
+                    dict set registers [[$load getInst] getName] [$load getInst]
+                }
+            }
+        }
+        if {[dict size $registers] == 0} {
+            continue
+        }
+
+        set box [$inst getBBox]
+        set pin [lindex $pin_y 0]
+        if {$pin - [$box yMin] < [$box yMax] - $pin} {
+            set y1 [expr {[$box yMin] - $halo}]
+            set y0 [expr {$y1 - $depth}]
+        } else {
+            set y0 [expr {[$box yMax] + $halo}]
+            set y1 [expr {$y0 + $depth}]
+        }
+        set row [[[lindex [$block getRows] 0] getSite] getHeight]
+        set y0 [expr {($y0 / $row) * $row}]
+        set y1 [expr {(($y1 + $row - 1) / $row) * $row}]
+        set name "sram_outputs_$index"
+        incr index
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+        $region setRegionType INCLUSIVE
+        set group [odb::dbGroup_create $region $name]
+        foreach register [dict values $registers] {
+            $group addInst $register
+        }
+    }
+    puts "regions: output registers of $index SRAMs fenced along their pins"
+}

@@ -1,0 +1,82 @@
+source $::env(BLOCK_DIR)/setup.tcl
+foreach script [glob $::env(FLOW_DIR)/lib/*.tcl] {
+    source $script
+}
+set_thread_count $::env(THREADS)
+
+load_stage 2_floorplan
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# regions of the plan, and the SRAM output registers at their pins
+foreach {name box instances} $unit_regions {
+    assign_region $name $box $instances
+}
+fence_macro_outputs $output_strip $macro_halo
+
+# Placement is timed in the functional view. The scan enable and the resets are left unbuffered
+# until the tree below, which is built by location after the chains are stitched.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set tree_nets [high_fanout_nets {SCE RESET_B} $tree_threshold]
+foreach net $tree_nets {
+    $net setDoNotTouch 1
+}
+
+# SRAM outputs go straight into their registers, with no buffer between
+foreach net [macro_output_nets] {
+    $net setDoNotTouch 1
+}
+
+# global placement
+set timing_flags {}
+if {$timing_driven} {
+    set timing_flags -timing_driven
+}
+global_placement -density $place_density {*}$timing_flags
+
+# scan chains
+scan_stitch [dict values $scan_pairs] $scan_chains $scan_clocks
+
+# scan enable and reset trees
+foreach net $tree_nets {
+    $net setDoNotTouch 0
+    puts "tree on [$net getName]: [build_buffer_tree $net $tree_buffer 8] buffers"
+}
+
+# repair
+estimate_parasitics -placement
+buffer_ports
+repair_design -max_wire_length $max_wire_length
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+
+# setup repair, as after the clock tree; what it starts from shows the paths that the RTL may need to shorten
+set reports $build_dir/reports
+file mkdir $reports
+report_wns -digits 3 > $reports/3_place_timing_before_repair.rpt
+report_tns -digits 3 >> $reports/3_place_timing_before_repair.rpt
+report_checks -path_delay max -format end -group_path_count 20 >> $reports/3_place_timing_before_repair.rpt
+repair_timing -setup -setup_margin 0
+
+# legalize
+adopt_region_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# The regions have done their work once the cells stand. The tree builder would keep its buffers
+# out of them, so they go before the clock tree.
+release_regions
+
+save_stage 3_place
+
+# reports
+estimate_parasitics -placement
+report_region_utilization $reports/3_place_utilization.rpt
+report_placed_timing $reports/3_place_timing.rpt
+
+# the flow's own view, with the test pins free
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_placed_timing $reports/3_place_timing_flow.rpt

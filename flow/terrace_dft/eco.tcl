@@ -1,0 +1,1 @@
+# the carrier pin move is written against the routed base once it exists

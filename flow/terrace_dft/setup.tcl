@@ -1,0 +1,77 @@
+set design terrace_dft
+set build_dir $::env(BUILD_DIR)
+
+# libraries; the technology and cell LEF are the platform's, which sign-off reads the layout with
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set weight_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_lefs {}
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master [list $bank_master $weight_master] {
+    lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
+    lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set rc_file $platform/setRC.tcl
+
+# cells kept out of layout; the delay cells stay free for hold repair
+set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# rows
+set site CoreSite
+
+# outline: a box with its south-east corner notched out for the analog front end
+set die_height 2230.0
+set notch_x 1610.0
+set notch_y 1000.0
+set notch_keepout 20.0
+
+# macros
+set macro_spacing 10.0
+set edge_margin 10.0
+set north_gap 118.0
+set south_gap 135.0
+# the weight column reaches up to 10 um under the south row, so that its channels can carry the buses out
+set weight_column {825.0 0.0 1610.0 990.0}
+set macro_halo 6.0
+
+# regions of the utilization report as {x0 y0 x1 y1}; the band spans the die
+set band_y {1230.0 2010.0}
+set lower_west {0.0 0.0 825.0 1000.0}
+
+# layers
+set signal_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set north_pin_layers {Metal2 Metal4}
+set west_pin_layer Metal3
+set east_pin_layer Metal5
+set pin_pitch 2.52
+
+# scan
+set scan_chains 16
+set scan_pairs {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set lockup_latch sg13g2_dllrq_1
+set scan_clocks {clk reg_clk}
+
+# placement; the carrier output sits in the lower west region already, where its pins go at the late change
+set unit_regions [list lower_west $lower_west {u_input_mapper u_link_output u_equalizer u_carrier_output}]
+set output_strip 8.0
+set place_density 0.70
+set max_wire_length 500
+set tree_threshold 64
+set tree_buffer sg13g2_buf_4
+set timing_driven 1
+
+# clock tree and repair; hold into the SRAM inputs needs a margin
+set hold_margin 0.1
+
+# routing; decap cells break Metal1 spacing next to some cells, so the rows are filled with plain fillers
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform/IHP_rcx_patterns.rules

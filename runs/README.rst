@@ -1,0 +1,64 @@
+Runs
+====
+
+Every run below is of the full design (``RADIX_UNITS`` = 2) at full size, with ``make`` from a clean
+or partly built ``build/terrace_dft``. Timing is at the slow corner with 5% derates and the clock
+uncertainty, in the functional view (test pins held low). Placed and clock-tree figures use
+estimated wires, routed ones extracted parasitics, and the column "timed" says which stage the
+figures come from. Hold is the worst hold slack, which at placement is still before hold repair. Area is the
+standard-cell area of the stage's database. The RTL was still being written during these runs, so the
+cell counts move by a few hundred between them.
+
+====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
+run   change                      reached       timed   WNS ns  TNS ns   hold ns  overflow             DRC  area
+                                                                                                            mm2
+====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
+1     first synthesis and place   place         place   -0.560  -2.827   -0.593   not routed           --   1.562
+2     functional constraints in   global route  cts     -0.217  -2.175   +0.011   4,490 nets across    --   --
+      synthesis, lower west                                                       2,328 tracks
+      fence
+3     SRAM wrappers out of the    global route  place   -0.528  -0.575   --       3,359 nets across    --   --
+      fence, weight column to                                                     2,331 tracks
+      990 um, placed repair
+4     location trees for scan     route         route   0.000   0.000    +0.127   4 gcell edges at     0    1.594
+      enable and resets, fence                                                    capacity, all with
+      released before the tree                                                    free tracks
+5     strap keep-out at the       route         route   0.000   0.000    +0.106   34 gcell edges at    0    1.593
+      notch, clean rebuild                                                        capacity, all with
+                                                                                  free tracks
+6     SRAM output registers at    route         route   0.000   0.000    +0.132   33 gcell edges at    0    1.598
+      their pins, output nets                                                     capacity, all with
+      untouched                                                                   free tracks
+7     platform technology and     route         route   0.000   0.000    +0.132   33 gcell edges at    0    1.598
+      cell LEF                                                                    capacity, all with
+                                                                                  free tracks
+====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
+
+Run 7 is the reference. From a clean ``build/terrace_dft``, ``make route`` took about 65 s of wall
+time on 8 threads with a peak of 1.35 GB, and ``make place`` about 20 s of it. The placed design holds
+89,828 synthesized cells (11,755 flip-flops, all scan flops in 16 chains of 734 to 735 with three
+lockup latches) and 100,914 cells with buffers, trees and ties. Placed utilization is 45.5% in the
+radix band, 59.5% in the lower west region and 48.2% over the core, at 1.560 mm2 of cells. Before the
+placement repair the placed WNS was -1.192 ns (TNS -63.2 ns), mostly on the carrier outputs, whose
+3.4 mm route to the east pins is not yet buffered then. After it the
+tightest setup paths are the SRAM reads into their output registers. The clock tree of ``clk`` has
+1.74 to 2.08 ns of latency and 343 ps of skew, and ``reg_clk`` 0.58 to 0.60 ns.
+
+The records of the runs that decided something:
+
+- ``synthesis-constraints.rst``, runs 1 and 2
+- ``lower-west-congestion.rst``, runs 2 to 4
+- ``notch-keepout.rst``, run 5
+- ``sram-outputs.rst``, run 6
+
+Run 6 used the kit's technology LEF, whose via rules (``viaTop1Array``) sign-off's reader does not
+know, since it reads the layout with the flow platform's LEF. Run 7 uses the platform's technology
+and cell LEF and gives the same layout figures. Sign-off's early check on its placed DEF passes lock,
+constrained (19 items) and exceptions, finds no taps to judge on this kit, and fails sdc on one item
+of the shift constraints, where ``sync_in_*`` also names the output ``sync_in_ready`` in a
+``set_input_delay``.
+
+The project's clock tree check fails on run 7: ``reg_clk`` is not yet padded to the mean latency of
+``clk`` (2.0 ns of skew across the two trees against 0.6), and the SRAM clock pins arrive up to
+0.41 ns from their output registers against 0.15. Not yet checked on these runs: the fast corner in
+the flow's own repair, and antenna rules beyond the router's repair.
