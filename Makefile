@@ -40,6 +40,8 @@ export SYNTH_SDC
 export NETLIST := $(SYNTH_NETLIST)
 
 include tools/tools.mk
+include scripts/checks.mk
+include tests/scan/scan.mk
 
 RTL_FILES := $(RTL_LIST) $(wildcard $(dir $(RTL_LIST))*.sv $(dir $(RTL_LIST))*.svh $(dir $(RTL_LIST))*.v)
 FLOW_LIB := $(wildcard $(FLOW_DIR)/lib/*.tcl)

@@ -22,7 +22,7 @@ set_load 0.030 [all_outputs]
 # port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
-set timed_inputs [get_ports {scan_in* rst_n reg_rst_n sync_in_* sync_out_ready carrier_ready s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set timed_inputs [get_ports {scan_in* rst_n reg_rst_n sync_in_valid sync_in_data* sync_in_kind* sync_in_first sync_in_last sync_in_single sync_out_ready carrier_ready s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
 set_input_delay {*}$tester -max 16.0 $timed_inputs
 set_input_delay {*}$tester -min 0.0 $timed_inputs
 set_output_delay {*}$tester -max 16.0 [all_outputs]
