@@ -261,3 +261,108 @@ frame, serial, with about 40 cycles of latency     about 32,470
 The frame limit is 40,000 cycles, against 69,400 in the shortest DTMB frame
 (PN420 frame of 4,200 symbols at 7.56 Msymbol/s, 555.6 us at 125 MHz). With one
 radix unit the transforms take 7,395 cycles each and the frame about 47,100.
+
+Size
+----
+
+The size parameter ``RADIX_UNITS`` is the number of radix units, accepted from 1 to
+2. The first synthesis counted every unit:
+
+=====================================  ========  ==========
+unit                                   cells     flip-flops
+=====================================  ========  ==========
+radix unit (each of two)               26,300    2,371
+equalizer with weight divider          18,100    3,069
+carrier output and link output         6,900     1,615
+bank scheduler                         3,200     840
+read and write crossbars               4,950     320
+input mapper                           1,200     230
+register file and transform control    1,050     267
+bank wrappers and top level            1,600     672
+total                                  89,800    11,755
+=====================================  ========  ==========
+
+Two units give 89,800 synthesized cells and about 101,000 placed cells with
+buffers, trees and ties, against the planned 105,000. One unit would give about
+63,000, so ``RADIX_UNITS`` stays at 2.
+
+Clocks and resets
+-----------------
+
+=========  ======================  ========  =========================================
+clock      source                  period    mode
+=========  ======================  ========  =========================================
+clk        port ``clk``            8.0 ns    functional
+reg_clk    port ``reg_clk``        16.0 ns   functional; clk divided by two outside
+scan_clk   ports ``clk`` and       40.0 ns   scan shift
+           ``reg_clk``
+=========  ======================  ========  =========================================
+
+The two functional clocks are timed as one synchronous pair, so the ``reg_clk`` tree
+is padded to the mean insertion delay of the ``clk`` tree. Insertion delay is held
+to 3.0 ns and skew to 0.6 ns at every corner, with setup uncertainty 0.25 ns, hold
+uncertainty 0.05 ns and 5% derates.
+
+A register-to-register path at the slow corner keeps about 6.7 ns for logic and
+wire: 8.0 ns less 0.25 ns of uncertainty, 0.31 ns of scan-flop setup, about 0.35
+ns of clock-to-output and 5% derate on the rest. The SRAM read is the tightest
+path. Its 6.62 ns access at the slow corner, derated by 5%, leaves 8.0 - 0.25 -
+6.95 - 0.31 = 0.49 ns, so every DOUT bit goes straight into a flip-flop at the
+macro's pin edge and the macro's clock pin arrives within 0.15 ns of those
+flip-flops.
+
+The resets are sequenced as :doc:`interface` states: each one drops its flag to
+the other domain at once and clears the registers that the other domain reads
+only after that domain has seen the flag fall.
+
+Modes are functional (``test_mode`` = 0, ``scan_en`` = 0) and scan shift (both 1).
+Every flip-flop is a scan flop, in 16 chains of near-equal length stitched by
+location, with a lockup latch where a chain passes from one clock tree to the
+other. Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) take ``scan_en`` as
+their test enable.
+
+Floorplan
+---------
+
+The outline is a box with its south-east corner notched out for the front-end ADC
+and its reference. The box width is set by the south bank row: four banks of
+685.49 um, the 135 um gap over the lower west logic, two 10 um spacings and 10 um
+at each die edge give 2,916.96 um, rounded to 2,920 um. The first cut is 2,920 x
+2,230 um with the notch at x >= 1,610 um and y < 1,000 um (a fifth of the box).
+The outline is recomputed once at RTL freeze from the scanned netlist's cell area
+at 62% of the area left by macros, halos and the notch, with the width kept, and
+never grows afterwards.
+
+================  ============================================================
+region            contents
+================  ============================================================
+north bank row    B0, B1, a 118 um pin gap at the centre, B2, B3, pins south
+radix band        radix units, twiddle engines, crossbars, scheduler, transform
+                  control, register file at the north gap
+south bank row    B4, the 135 um gap, B5, B6, B7, pins north; B6 and B7 stand on
+                  the notch's north edge
+lower west        input mapper, link output, equalizer, carrier output, x 0 to
+                  825 um, y 0 to 1,000 um
+weight column     four weight memories in two facing pairs, channels opening
+                  west, x 825 to 1,610 um, y 0 to 990 um
+================  ============================================================
+
+Macros keep at least 10 um apart, because the banks run Metal3 to their side
+edges. No pin, cell or strap lies in the notch, and a 20 um keep-out runs along its
+edges. Data enters at the west edge, crosses the south row's gap into the write
+crossbar, circulates between banks and radix units in the band, and returns
+through the same gap to the equalizer and the link output. The carrier output's
+FIFO and port registers are placed in the lower west region, near the pins that
+the late change moves to the south edge of the west arm. The scripts and the
+derivation of each size are described in the flow's reference, "Implementation
+flow".
+
+Power
+-----
+
+Metal1 rails follow the rows. Metal5 stripes over each SRAM cross its Metal4 supply
+pins. TopMetal1 straps run north to south and TopMetal2 straps east to west. The
+TopMetal2 straps are the block's supply pins, where the chip grid lands, and a
+TopMetal2 line wider than 5 um keeps 5 um to any neighbour with more than 50 um of
+common run. Signal routing uses Metal1 to Metal5 and TopMetal1. The static IR drop
+is at most 3% per rail.
