@@ -56,6 +56,7 @@ module register_file (
   logic core_running;
   logic toggle_seen;
   logic new_event;
+  logic counted_block;
 
   logic address_held;
   logic data_held;
@@ -234,8 +235,10 @@ module register_file (
   assign busy_next = core_running ? core_busy : busy;
   assign weights_next = core_running ? weights_valid : weights;
   assign events_next = (events & ~events_clear) | (new_event ? event_bits : 12'd0);
-  assign block_count_next = new_event ? block_count + 1'b1 : block_count;
-  assign last_kind_next = new_event ? event_kind : last_kind;
+  // dropped blocks (no weights, reserved kind) hand over events but are not counted
+  assign counted_block = new_event & ~event_bits[9] & ~event_bits[11];
+  assign block_count_next = counted_block ? block_count + 1'b1 : block_count;
+  assign last_kind_next = counted_block ? event_kind : last_kind;
 
   always_ff @(posedge reg_clk or negedge register_alive) begin
     if (!register_alive) begin

@@ -414,13 +414,13 @@ module register_file_tb;
     @(posedge reg_clk);
     #9;
     event_toggle = ~event_toggle;
-    event_bits = 12'h800;
+    event_bits = 12'h400;
     event_kind = 2'd0;
     #2;
     s_axi_arvalid = 1'b1;
     step();
     s_axi_arvalid = 1'b0;
-    check(s_axi_rvalid && s_axi_rdata == 32'h800, "event within one clk cycle");
+    check(s_axi_rvalid && s_axi_rdata == 32'h400, "event within one clk cycle");
     read_register(8'h1c, data, response);
     check(data[17:16] == 2'd0, "last kind");
   endtask

@@ -10,6 +10,8 @@ OKAY, SLVERR = 0, 2
 
 IDENTIFICATION = 0x54444654
 RESET_VALUES = {0x04: 0x00000004, 0x08: 0x00000a56, 0x0C: 0x00000a56, 0x10: 0x00040A0F}
+NO_WEIGHTS = 1 << 9
+RESERVED = 1 << 11
 WRITE_MASKS = {0x04: 0x00000007, 0x08: 0x00000FFF, 0x0C: 0x00000FFF, 0x10: 0x001F1F1F}
 EVENTS_MASK = 0x00000FFF
 
@@ -57,8 +59,9 @@ class RegisterMap:
         if self.core_reset:
             return
         self.events |= bits
-        self.count = (self.count + 1) & 0xFFFF
-        self.last_kind = kind
+        if not bits & (NO_WEIGHTS | RESERVED):
+            self.count = (self.count + 1) & 0xFFFF
+            self.last_kind = kind
 
 
 def operations(rng, count):
