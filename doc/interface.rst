@@ -88,7 +88,7 @@ weights, because its configuration copy has already replaced the previous one, s
 bodies are dropped until a CIR completes.
 
 ``sync_in_ready`` is low while ``rst_n`` is asserted, until the bank clear after
-``rst_n`` has finished (at most 520 cycles after its release), while
+``rst_n`` has finished, while
 ``CONTROL.ENABLE`` is 0, and while the banks hold the previous block. After a last
 beat the input takes at most two more beats into its buffer and then waits until
 the previous block's readout has ended.
@@ -196,8 +196,10 @@ only while its flag says that the core is out of reset.
 
 After release, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise at the
 third rising ``reg_clk`` edge. A request that is valid from the first cycle after
-release is accepted then. ``sync_in_ready`` rises when the bank clear has ended,
-if ``CONTROL.ENABLE`` is 1.
+release is accepted then. After ``rst_n`` is released, ``sync_in_ready`` rises at
+the 517th rising ``clk`` edge (two synchronizer stages, the 512-cycle bank clear
+and three cycles of pipeline) if ``CONTROL.ENABLE`` is 1, and a beat that is valid
+from the first cycle after release is taken then.
 
 In shift mode (``test_mode`` = 1) both resets go to their flip-flops straight
 from the pins.
