@@ -47,7 +47,7 @@ RTL_FILES := $(RTL_LIST) $(wildcard $(dir $(RTL_LIST))*.sv $(dir $(RTL_LIST))*.s
 FLOW_LIB := $(wildcard $(FLOW_DIR)/lib/*.tcl)
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl
 
-.PHONY: synth floorplan place cts route picture clean FORCE
+.PHONY: synth floorplan place cts route final views picture clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -55,6 +55,8 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.gds
+views: $(BUILD_DIR)/views/$(DESIGN).lef
 picture: $(BUILD_DIR)/place.png
 
 # A stage reruns when the digest of its inputs changes. The digest file is rewritten only then,
@@ -80,6 +82,12 @@ $(BUILD_DIR)/4_cts.digest: $(BUILD_DIR)/3_place.odb FORCE
 $(BUILD_DIR)/5_route.digest: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call digest,$(BUILD_DIR)/4_cts.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/route.tcl $(TOOL_FILES),)
 
+$(BUILD_DIR)/6_final.digest: $(BUILD_DIR)/5_route.odb FORCE
+	$(call digest,$(BUILD_DIR)/5_route.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/final.tcl $(TOOL_FILES),)
+
+$(BUILD_DIR)/views.digest: $(BUILD_DIR)/6_final.odb FORCE
+	$(call digest,$(BUILD_DIR)/6_final.odb $(MODE_SDCS) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/views.tcl $(TOOL_FILES),$(VIEW_CORNERS))
+
 $(SYNTH_NETLIST): $(BUILD_DIR)/1_synth.digest
 	@mkdir -p $(LOGS) $(SYNTH_REPORT_DIR)
 	$(run_synthesis)
@@ -99,6 +107,30 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.digest
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.digest
 	$(call run_layout,5_route,$(FLOW_DIR)/stages/route.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.digest
+	$(call run_layout,6_final,$(FLOW_DIR)/stages/final.tcl)
+	cat $(BUILD_DIR)/reports/6_final_layout.rpt
+
+# the layout of every cell and SRAM comes from the kit's GDS, the LEF only places them
+GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(KIT)/sg13g2_sram/gds/$(BANK).gds $(KIT)/sg13g2_sram/gds/$(WEIGHT).gds
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/stages/gds.py
+	$(GDS_PYTHON) $(FLOW_DIR)/stages/gds.py --def $(BUILD_DIR)/6_final.def --top $(DESIGN) \
+	    --map $(PLATFORM)/sg13g2.map $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) \
+	    $(addprefix --gds ,$(CELL_GDS) $(MACRO_GDS)) $@ > $(LOGS)/6_final_gds.log 2>&1 || { tail $(LOGS)/6_final_gds.log; exit 1; }
+	tail -1 $(LOGS)/6_final_gds.log
+
+# hand-off views, one layout session for each corner
+MODE_SDCS := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+export MODE_SDCS
+$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views.digest
+	@mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(call run_layout,views_$$corner,$(FLOW_DIR)/stages/views.tcl) || exit 1; \
+	done
 
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/3_place.odb
 	PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \

@@ -4,18 +4,97 @@ foreach script [glob $::env(FLOW_DIR)/lib/*.tcl] {
 }
 set_thread_count $::env(THREADS)
 
+# Sign-off times hold at the fast corner, where the SRAM inputs had 3 ps left after a repair at the
+# slow corner alone, so this stage times and repairs both.
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master [list $bank_master $weight_master] {
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
-load_stage 4_cts
+read_sdc $::env(FLOW_SDC)
+source $rc_file
+set_dont_use $layout_dont_use
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustments {
+
+# The placement's Metal2 and Metal3 adjustments left the write crossbar's pins (up to 800 in a
+# 40 um square) without global-route capacity, so the router gets more of both layers.
+set route_layer_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The carrier bus would otherwise take Metal4 through the south row's gap, which the crossbars and
+# the link need. Its long nets, from the port registers through the repeaters to the output
+# buffers, go on Metal5 and TopMetal1, so that they cross the south row over the banks.
+set block [ord::get_db_block]
+set carrier_nets {}
+foreach port [get_ports carrier_*] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq {}} {
+            break
+        }
+        set box [$net getTermBBox]
+        if {[ord::dbu_to_microns [expr {[$box getDX] + [$box getDY]}]] > 200.0} {
+            lappend carrier_nets [$net getName]
+        }
+        set inputs {}
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1 || [[[$driver getInst] getMaster] isSequential]} {
+            break
+        }
+        set net [lindex $inputs 0]
+    }
+}
+set carrier_nets [lsort -unique $carrier_nets]
+set_net_routing -layers Metal5-TopMetal1 [get_nets $carrier_nets]
+puts "carrier bus: [llength $carrier_nets] nets on Metal5 and TopMetal1"
+
+# The gates behind the input ports have no diode, so a long wire of the chip top could break the
+# antenna rule on them. Each input gets a diode beside the first cell on its net.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach port [all_inputs] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    set load [[lindex [$net getITerms] 0] getInst]
+    set inst [odb::dbInst_create $block $diode "port_diode_$diodes"]
+    $inst setLocation {*}[$load getLocation]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr diodes
+}
+puts "input ports: $diodes diodes"
+detailed_placement
+global_connect
 
 # global route and repair on its wires
 set reports $build_dir/reports
 file mkdir $reports
-global_route -congestion_report_file $reports/5_route_congestion.rpt
+global_route -congestion_report_file $reports/5_route_congestion_first.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -23,17 +102,18 @@ repair_timing -setup -setup_margin 0.02
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion.rpt
 
 # detailed route
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_route_antenna.rpt
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
 save_stage 5_route
 
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_placed_timing $reports/5_route_timing_flow.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_placed_timing $reports/5_route_timing.rpt
