@@ -32,6 +32,15 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
 7     platform technology and     route         route   0.000   0.000    +0.132   33 gcell edges at    0    1.598
       cell LEF                                                                    capacity, all with
                                                                                   free tracks
+8     route adjustments of its    final         final   0.000   0.000    +0.163   20 gcell edges at    0    1.621
+      own, carrier bus on Metal5                                                  capacity, all with
+      and TopMetal1, input                                                        free tracks
+      diodes, fast-corner hold,
+      extracted timing
+9     SRAM branches, reg_clk      route         route   0.000   0.000    +0.054   15 gcell edges at    0    1.608
+      delay, both corners in                                                      capacity, all with
+      the tree stage, chains                                                      free tracks
+      end on reset flops
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 Run 7 is the reference. From a clean ``build/terrace_dft``, ``make route`` took about 65 s of wall
@@ -50,6 +59,8 @@ The records of the runs that decided something:
 - ``lower-west-congestion.rst``, runs 2 to 4
 - ``notch-keepout.rst``, run 5
 - ``sram-outputs.rst``, run 6
+- ``routing-final.rst``, run 8
+- ``clock-tree.rst``, run 9
 
 Run 6 used the kit's technology LEF, whose via rules (``viaTop1Array``) sign-off's reader does not
 know, since it reads the layout with the flow platform's LEF. Run 7 uses the platform's technology

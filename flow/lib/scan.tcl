@@ -47,18 +47,46 @@ proc instance_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# a flop whose D is held high by a tie cell is the first stage of a reset synchronizer
-proc is_synchronizer_first_stage {flop} {
-    set net [[$flop findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match *tiehi* [[[$iterm getInst] getMaster] getName]]} {
-            return 1
+# The value that a tie cell holds a net at, through buffers and inverters, or empty. Timing-driven
+# placement buffers the tie nets, so the tie cell is seldom the driver itself.
+proc tied_value {net} {
+    set inverted 0
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
         }
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match *tiehi* $master]} {
+            return [expr {!$inverted}]
+        }
+        if {[string match *tielo* $master]} {
+            return $inverted
+        }
+        if {[string match *_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match *_buf_* $master] && ![string match *dlygate* $master]} {
+            return {}
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    return 0
+    return {}
+}
+
+# a flop whose D is held high is the first stage of a reset synchronizer
+proc is_synchronizer_first_stage {flop} {
+    return [expr {[tied_value [[$flop findITerm D] getNet]] eq "1"}]
+}
+
+# a flop with RESET_B on a reset net, not held high
+proc has_reset {flop} {
+    set reset [$flop findITerm RESET_B]
+    return [expr {$reset ne "NULL" && [$reset getNet] ne "NULL" && [tied_value [$reset getNet]] eq {}}]
 }
 
 proc sort_by {flops axis {descending 0}} {
@@ -188,6 +216,56 @@ proc scan_stitch {masters chains clocks} {
         lappend tiles {*}[split_even [sort_by $band 0] $columns]
     }
 
+    # Every chain ends on a flop that reset makes known. A tile of datapath flops alone takes the
+    # nearest such flop from a tile that holds several, which moves one flop between two chains.
+    set endings {}
+    foreach tile $tiles {
+        set found {}
+        foreach flop $tile {
+            if {[has_reset $flop] && ![is_synchronizer_first_stage $flop]} {
+                lappend found $flop
+            }
+        }
+        lappend endings $found
+    }
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        if {[llength [lindex $endings $chain]] > 0} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach flop [lindex $tiles $chain] {
+            lassign [instance_centre $flop] flop_x flop_y
+            set x [expr {$x + $flop_x}]
+            set y [expr {$y + $flop_y}]
+        }
+        set x [expr {$x / [llength [lindex $tiles $chain]]}]
+        set y [expr {$y / [llength [lindex $tiles $chain]]}]
+        set best {}
+        for {set donor 0} {$donor < $chains} {incr donor} {
+            if {[llength [lindex $endings $donor]] < 2} {
+                continue
+            }
+            foreach flop [lindex $endings $donor] {
+                lassign [instance_centre $flop] flop_x flop_y
+                set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+                if {$best eq {} || $distance < [lindex $best 0]} {
+                    set best [list $distance $donor $flop]
+                }
+            }
+        }
+        if {$best eq {}} {
+            error "scan: no flop with a reset is left for chain $chain"
+        }
+        lassign $best distance donor flop
+        set at [lsearch -exact [lindex $tiles $donor] $flop]
+        lset tiles $donor [lreplace [lindex $tiles $donor] $at $at]
+        set at [lsearch -exact [lindex $endings $donor] $flop]
+        lset endings $donor [lreplace [lindex $endings $donor] $at $at]
+        lset tiles $chain [concat [lindex $tiles $chain] [list $flop]]
+        lset endings $chain [list $flop]
+    }
+
     set band_height [ord::microns_to_dbu 40.0]
     set lockups 0
     set lengths {}
@@ -203,10 +281,24 @@ proc scan_stitch {masters chains clocks} {
             lappend order {*}[snake_order $members $band_height]
         }
 
-        # never end a chain on a synchronizer's first stage
-        set position [expr {[llength $order] - 1}]
-        while {$position > 0 && [is_synchronizer_first_stage [lindex $order $position]]} {
-            incr position -1
+        # The last flop drives scan_out in functional mode too, so it must be one that reset makes
+        # known, and never a synchronizer's first stage. It comes from the last clock group where
+        # one is, so that the chain needs no second lockup latch.
+        set last_clock [dict get $domain_of [[lindex $order end] getName]]
+        set other {}
+        for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+            set flop [lindex $order $position]
+            if {[has_reset $flop] && ![is_synchronizer_first_stage $flop]} {
+                if {[dict get $domain_of [$flop getName]] eq $last_clock} {
+                    break
+                }
+                if {$other eq {}} {
+                    set other $position
+                }
+            }
+        }
+        if {$position < 0} {
+            set position $other
         }
         set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
 

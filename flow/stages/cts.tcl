@@ -4,7 +4,25 @@ foreach script [glob $::env(FLOW_DIR)/lib/*.tcl] {
 }
 set_thread_count $::env(THREADS)
 
-load_stage 3_place
+# Hold into the SRAM inputs is tightest at the fast corner, which sign-off times too, so the stage
+# times and repairs both corners.
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master [list $bank_master $weight_master] {
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+read_db $build_dir/3_place.odb
+read_sdc $::env(FLOW_SDC)
+source $rc_file
+set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
