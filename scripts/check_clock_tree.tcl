@@ -39,7 +39,9 @@ proc ns {seconds} {
 set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
 set def_file [setting CHECK_DEF ""]
 set sdc_file [setting CHECK_SDC constraints/terrace_dft_func.sdc]
-set rc_file [setting CHECK_RC [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl]
+# the layout names the flow platform's vias, so its technology and cell LEF are read
+set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
+set rc_file [setting CHECK_RC $platform/setRC.tcl]
 set spef(slow) [setting CHECK_SPEF_SLOW ""]
 set spef(fast) [setting CHECK_SPEF_FAST ""]
 set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
@@ -53,8 +55,8 @@ foreach file [list $def_file $sdc_file] {
 }
 
 set loading {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
     foreach master $macro_masters {
         read_lef $kit/sg13g2_sram/lef/$master.lef
     }

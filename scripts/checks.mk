@@ -6,10 +6,11 @@ CHECK_SETTINGS ?= flow/$(DESIGN)/setup.tcl
 FLOORPLAN_DEF ?= build/$(DESIGN)/3_place.def
 FLOORPLAN_OPTIONS ?=
 TM2_LAYOUT ?= build/$(DESIGN)/6_final.def
-CLOCK_DEF ?= build/$(DESIGN)/4_cts.def
+# the final layout with its extracted parasitics, as sign-off times it
+CLOCK_DEF ?= build/$(DESIGN)/6_final.def
 CLOCK_SDC ?= constraints/$(DESIGN)_func.sdc
-CLOCK_SPEF_SLOW ?=
-CLOCK_SPEF_FAST ?=
+CLOCK_SPEF_SLOW ?= build/$(DESIGN)/views/$(DESIGN)_slow_1p08V_125C.spef
+CLOCK_SPEF_FAST ?= build/$(DESIGN)/views/$(DESIGN)_fast_1p32V_m40C.spef
 SELFTEST_DEF ?= build/$(DESIGN)/3_place.def
 
 .PHONY: check-floorplan check-tm2 check-clock-tree check-selftest
