@@ -2,10 +2,16 @@ include = "signoff/terrace_dft.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "reg_clk"]]
 
+[vars]
+layout = "build/terrace_dft"
+
 [files]
-synth = "build/terrace_dft/1_synth.v"
-def = "build/terrace_dft/6_final.def"
-gds = "build/terrace_dft/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
