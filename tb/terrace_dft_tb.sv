@@ -464,8 +464,12 @@ module terrace_dft_tb;
         if (!rst_n && sync_in_ready) fail("sync_in_ready high while rst_n is asserted");
         if (rst_n && core_release_cycle >= 0) begin
           automatic longint since = cycle - core_release_cycle;
-          if (since <= 511 && sync_in_ready) begin
-            fail($sformatf("sync_in_ready high %0d cycles after rst_n release, before the 512-cycle bank clear", since));
+          if (since <= 516 && sync_in_ready) begin
+            fail($sformatf("sync_in_ready high %0d rising clk edges after rst_n release, before the 517th", since));
+          end
+          if (since == 517 && core_ready_due && !sync_in_ready && enable_expected && reg_rst_n
+              && cycle >= enable_settle_cycle) begin
+            fail("sync_in_ready not high after the 517th rising clk edge after rst_n release with CONTROL.ENABLE set");
           end
           if (core_ready_due && sync_in_ready) core_ready_due = 1'b0;
           if (core_ready_due && since > 520) begin

@@ -29,6 +29,16 @@
     end
   endtask
 
+  // sync_in_ready rises at the 517th edge after the release of rst_n, so a beat
+  // offered from the first cycle is taken at the 518th
+  task automatic check_first_beat(longint release_cycle, string what);
+    wait (first_accept_cycle >= 0);
+    if (first_accept_cycle != release_cycle + 518) begin
+      fail($sformatf("%s: beat valid from the first cycle after rst_n release taken at edge %0d, expected 518",
+                     what, first_accept_cycle - release_cycle));
+    end
+  endtask
+
   bit background_stop = 1'b0;
 
   task automatic background_reads();
@@ -57,7 +67,8 @@
   endtask
 
   // random gaps on the input, random back-pressure on both outputs, and both
-  // outputs held off until their valid has waited, so that valid cannot follow ready
+  // outputs held off at the start of every readout until their valid has waited,
+  // so that valid cannot follow ready and each output buffer fills to its credits
   task automatic test_stalls();
     cycle_limit = 160000;
     start_up();
@@ -70,11 +81,17 @@
     $display("stalls: input gaps %0d%%, carrier ready %0d%%, link ready %0d%%", input_gap_percent,
              carrier_ready_percent, link_ready_percent);
     fork
-      begin
+      for (int body = 0; ; body++) begin
+        wait (carrier_index >= body * CARRIERS);
+        carrier_policy = READY_NEVER;
+        wait (carrier_valid_run == 0);
         wait (carrier_valid_run >= hold_after_valid);
         carrier_policy = READY_RANDOM;
       end
-      begin
+      for (int inverse = 0; ; inverse++) begin
+        wait (link_index >= inverse * LINK_BEATS);
+        link_policy = READY_NEVER;
+        wait (link_valid_run == 0);
         wait (link_valid_run >= hold_after_valid);
         link_policy = READY_RANDOM;
       end
@@ -319,6 +336,7 @@
   task automatic test_core_reset();
     int position;
     int ticket;
+    longint release_cycle;
     cycle_limit = 110000;
     start_up();
 
@@ -350,12 +368,14 @@
     repeat (16) @(posedge clk);
     #(period_ns / 4.0);
     core_reset_release();
+    release_cycle = core_release_cycle;
     input_stop = beat_count;
     queue_read(ID_ADDRESS);
     wait_bus_idle();
     if (!read_results[ticket][STATUS_CORE_RESET]) fail("STATUS.CORE_RESET not set while rst_n is asserted");
     wait_cycles(24);
     check_registers(0, 1'b0, 1'b1);
+    check_first_beat(release_cycle, "rst_n during a carrier output");
     carrier_ready_percent = 70;
 
     // cut again while the CIR loads, at the other phase of reg_clk
@@ -430,6 +450,7 @@
   // mid-traffic at the other phase
   task automatic test_both_resets();
     int position;
+    longint release_cycle;
     cycle_limit = 60000;
     repeat (40) @(posedge clk);
 
@@ -445,12 +466,14 @@
       #(period_ns / 4.0);
       core_reset_release();
       reg_reset_release();
+      release_cycle = core_release_cycle;
       queue_write(CONTROL_ADDRESS, CONTROL_RESET | 32'h1);
       queue_read(ID_ADDRESS);
       input_stop = beat_count;
       check_first_requests($sformatf("both resets, round %0d", round));
       position = 0;
       make_writes(position, 0);
+      check_first_beat(release_cycle, $sformatf("both resets, round %0d", round));
       if (round > 0) finish_case();
     end
   endtask
