@@ -271,8 +271,16 @@ module transform_control #(
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n)
       pass_shift <= 2'd0;
-    else
-      pass_shift <= scale[{radix_pass, 1'b0} +: 2];
+    else begin
+      case (radix_pass)
+        3'd0: pass_shift <= scale[1:0];
+        3'd1: pass_shift <= scale[3:2];
+        3'd2: pass_shift <= scale[5:4];
+        3'd3: pass_shift <= scale[7:6];
+        3'd4: pass_shift <= scale[9:8];
+        default: pass_shift <= scale[11:10];
+      endcase
+    end
   end
 
   // events of the open block
