@@ -1,5 +1,8 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+TOOL_PROGRAMS := $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE)
 
 # synthesis reads its settings from the environment that the Makefile exports
 run_synthesis = $(SYNTHESIS) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1
@@ -8,3 +11,6 @@ run_synthesis = $(SYNTHESIS) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1
 run_layout = $(LAYOUT) -exit -no_splash -threads $(THREADS) -log $(LOGS)/$(1).log $(2) > /dev/null
 
 TOOL_FILES := tools/tools.mk tools/synth.tcl
+
+# the equivalence job, for the targets of ci.mk
+include tools/eqcheck.mk

@@ -1,0 +1,52 @@
+# The checker refuses a path through a symbolic link and inputs in its own working folder, so a job
+# runs in the resolved work folder (first argument below) with every input one level down, in in/.
+
+EQUIVALENCE_BUDGET ?= 1800
+EQUIVALENCE_LIBS = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+
+comma := ,
+space := $(subst ,, )
+quoted_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
+yaml_map = {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(1))))}
+
+# reference: the RTL as one flat module, with the SRAMs as boxes and the scan outputs removed
+equivalence_reference = $(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
+    $(foreach port,$(EQUIVALENCE_REMOVED_PORTS),--remove-port $(port)) \
+    $(if $(RADIX_UNITS),-G RADIX_UNITS=$(RADIX_UNITS)) -f $(RTL_LIST) --threads $(THREADS) \
+    --findings $(1)/in/reference.findings -o $(1)/in/reference.v > $(1)/reference.log 2>&1
+
+# One job: work folder, job name, golden files, candidate files (relative to the work folder), and
+# the keys of its kind. Several clocks need control_rule off, which leaves glitches on clocks and
+# resets and the crossings between the two clocks unchecked.
+define equivalence_job
+cd $(1) && { \
+    echo "input_paths:"; \
+    echo "  - [$(call quoted_list,$(3))]"; \
+    echo "  - [$(call quoted_list,$(4))]"; \
+    echo "verilog_design1_top: '$(DESIGN)'"; \
+    echo "verilog_design2_top: '$(DESIGN)'"; \
+    echo "liberty_files: [$(call quoted_list,$(EQUIVALENCE_LIBS))]"; \
+    echo "mode: replace"; \
+    echo "clock: [$(call quoted_list,$(EQUIVALENCE_CLOCKS))]"; \
+    echo "reset: $(call yaml_map,$(EQUIVALENCE_RESETS))"; \
+    echo "reset_cycles: 2"; \
+    echo "constants: $(call yaml_map,$(EQUIVALENCE_CONSTANTS))"; \
+    echo "control_rule: off"; \
+    $(5) \
+    echo "budget_wall_s: $(EQUIVALENCE_BUDGET)"; \
+    echo "threads: $(THREADS)"; \
+    echo "report_json: '$(2).json'"; \
+    echo "log_file: '$(2).detail.log'"; \
+} > $(2).yaml && $(EQUIVALENCE) --config $(2).yaml > $(2).log 2>&1
+endef
+
+# RTL against a netlist: the reference holds word-level cells, and the inner stages of synthesis
+# guide the search. The reference reads an x where transform_control indexes past the end of its
+# table, so an x of the reference may take any value there.
+equivalence_rtl_keys = echo "coarse_cells: true"; echo "golden_x: dont_care"; \
+    echo "hints: [$(call quoted_list,$(1))]";
+
+# the verdict of a job, in short and in full; exit 0 alone passes, 1 is a difference and 2 no
+# answer within the budget
+equivalence_verdict = sed -n 's/.*Verdict: \([^:]*\).*/\1/p' $(1)/$(2).log | tail -1
+equivalence_claim = sed -n 's/.*Verdict: //p' $(1)/$(2).log | tail -1
