@@ -39,9 +39,13 @@ export SYNTH_DONT_USE SYNTH_UNITS SYNTH_EFFORT SYNTH_NETLIST SYNTH_STAGES SYNTH_
 export SYNTH_SDC
 export NETLIST := $(SYNTH_NETLIST)
 
+.DEFAULT_GOAL := final
+
 include tools/tools.mk
 include scripts/checks.mk
 include tests/scan/scan.mk
+include signoff.mk
+include ci.mk
 
 RTL_FILES := $(RTL_LIST) $(wildcard $(dir $(RTL_LIST))*.sv $(dir $(RTL_LIST))*.svh $(dir $(RTL_LIST))*.v)
 FLOW_LIB := $(wildcard $(FLOW_DIR)/lib/*.tcl)

@@ -41,6 +41,12 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
       delay, both corners in                                                      capacity, all with
       the tree stage, chains                                                      free tracks
       end on reset flops
+10    CI from a clean clone,      final         final   0.000   0.000    +0.146   15 gcell edges at    0    1.612
+      equivalence and flow gate                                                   capacity, all with
+      (commit 59fd5e9)                                                            free tracks
+11    sign-off's supply feed at   final         final   0.000   0.000    +0.146   15 gcell edges at    0    1.612
+      the strap ends, grid                                                        capacity, all with
+      unchanged                                                                   free tracks
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 Run 7 is the reference. From a clean ``build/terrace_dft``, ``make route`` took about 65 s of wall
@@ -61,6 +67,8 @@ The records of the runs that decided something:
 - ``sram-outputs.rst``, run 6
 - ``routing-final.rst``, run 8
 - ``clock-tree.rst``, run 9
+- ``equivalence.rst``, run 10
+- ``supply-drop.rst``, run 11
 
 Run 6 used the kit's technology LEF, whose via rules (``viaTop1Array``) sign-off's reader does not
 know, since it reads the layout with the flow platform's LEF. Run 7 uses the platform's technology

@@ -59,3 +59,59 @@ reason = "OKAY and SLVERR both have bit 0 low, and these read data bits are zero
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb[3]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are word aligned, so address bits 1:0 are ignored, and no register has a bit in these write data positions or in byte 3"
+
+[power]
+# the chip grid's TopMetal2 lines continue the straps past the die edge, so each strap is fed at its ends there, and a strap beside the notch at its west end alone
+sources.VDD = [
+    ["TopMetal2", 4, 36],
+    ["TopMetal2", 4, 116],
+    ["TopMetal2", 4, 196],
+    ["TopMetal2", 4, 276],
+    ["TopMetal2", 4, 356],
+    ["TopMetal2", 4, 436],
+    ["TopMetal2", 4, 516],
+    ["TopMetal2", 4, 596],
+    ["TopMetal2", 4, 676],
+    ["TopMetal2", 4, 756],
+    ["TopMetal2", 4, 836],
+    ["TopMetal2", 4, 916],
+    ["TopMetal2", 4, 996],
+    ["TopMetal2", 4, 1076], ["TopMetal2", 2915.84, 1076],
+    ["TopMetal2", 4, 1156], ["TopMetal2", 2915.84, 1156],
+    ["TopMetal2", 4, 1236], ["TopMetal2", 2915.84, 1236],
+    ["TopMetal2", 4, 1316], ["TopMetal2", 2915.84, 1316],
+    ["TopMetal2", 4, 1396], ["TopMetal2", 2915.84, 1396],
+    ["TopMetal2", 4, 1476], ["TopMetal2", 2915.84, 1476],
+    ["TopMetal2", 4, 1556], ["TopMetal2", 2915.84, 1556],
+    ["TopMetal2", 4, 1636], ["TopMetal2", 2915.84, 1636],
+    ["TopMetal2", 4, 1716], ["TopMetal2", 2915.84, 1716],
+    ["TopMetal2", 4, 1796], ["TopMetal2", 2915.84, 1796],
+    ["TopMetal2", 4, 1876], ["TopMetal2", 2915.84, 1876],
+]
+sources.VSS = [
+    ["TopMetal2", 4, 20],
+    ["TopMetal2", 4, 100],
+    ["TopMetal2", 4, 180],
+    ["TopMetal2", 4, 260],
+    ["TopMetal2", 4, 340],
+    ["TopMetal2", 4, 420],
+    ["TopMetal2", 4, 500],
+    ["TopMetal2", 4, 580],
+    ["TopMetal2", 4, 660],
+    ["TopMetal2", 4, 740],
+    ["TopMetal2", 4, 820],
+    ["TopMetal2", 4, 900],
+    ["TopMetal2", 4, 980],
+    ["TopMetal2", 4, 1060], ["TopMetal2", 2915.84, 1060],
+    ["TopMetal2", 4, 1140], ["TopMetal2", 2915.84, 1140],
+    ["TopMetal2", 4, 1220], ["TopMetal2", 2915.84, 1220],
+    ["TopMetal2", 4, 1300], ["TopMetal2", 2915.84, 1300],
+    ["TopMetal2", 4, 1380], ["TopMetal2", 2915.84, 1380],
+    ["TopMetal2", 4, 1460], ["TopMetal2", 2915.84, 1460],
+    ["TopMetal2", 4, 1540], ["TopMetal2", 2915.84, 1540],
+    ["TopMetal2", 4, 1620], ["TopMetal2", 2915.84, 1620],
+    ["TopMetal2", 4, 1700], ["TopMetal2", 2915.84, 1700],
+    ["TopMetal2", 4, 1780], ["TopMetal2", 2915.84, 1780],
+    ["TopMetal2", 4, 1860], ["TopMetal2", 2915.84, 1860],
+    ["TopMetal2", 4, 1940], ["TopMetal2", 2915.84, 1940],
+]

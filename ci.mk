@@ -1,0 +1,127 @@
+ifndef ci_included
+ci_included := 1
+
+CI_LOGS := build/ci
+# the last stage of the flow: final once the Makefile has it, route until then
+CI_FLOW ?= $(if $(shell sed -n '/^final:/p' Makefile),final,route)
+CI_STAGE ?= $(if $(filter final,$(CI_FLOW)),6_final,5_route)
+CI_PYTHON ?= python3
+# the steps call make with both files, so they work whether or not the Makefile includes this one
+CI_MAKE = $(MAKE) --no-print-directory -f Makefile -f ci.mk
+CI_SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+
+# equivalence: the last netlist of the flow and the synthesized one, against the RTL
+EQUIVALENCE_WORK := build/equivalence
+EQUIVALENCE_LAYOUT ?= $(BUILD_DIR)/$(CI_STAGE)$(if $(filter 6_final,$(CI_STAGE)),.v,.def)
+EQUIVALENCE_CLOCKS := clk reg_clk
+EQUIVALENCE_RESETS := rst_n=0 reg_rst_n=0
+# functional mode; the scan chains that layout stitches are off and their outputs are left out
+EQUIVALENCE_CONSTANTS := scan_en=0 test_mode=0
+EQUIVALENCE_REMOVED_PORTS := scan_out
+
+.PHONY: equivalence equivalence-fault equivalence-inputs flow-gate ci ci-programs
+
+# Inputs of the jobs. The hints are the inner stages of synthesis, copied so that they lie below the
+# work folder as well.
+equivalence-inputs:
+	@rm -rf $(EQUIVALENCE_WORK)
+	@mkdir -p $(EQUIVALENCE_WORK)/in
+	@work=$$(cd $(EQUIVALENCE_WORK) && pwd -P); \
+	if ! $(call equivalence_reference,$$work); then \
+	    tail -20 $$work/reference.log; echo "reference not written from $(RTL_LIST)"; exit 1; \
+	fi; \
+	echo "reference: $(EQUIVALENCE_WORK)/in/reference.v from $(RTL_LIST)"
+	@if [ -d $(SYNTH_STAGES) ]; then cp -r $(SYNTH_STAGES) $(EQUIVALENCE_WORK)/in/stages; \
+	else mkdir -p $(EQUIVALENCE_WORK)/in/stages; echo "note: no $(SYNTH_STAGES), the jobs run without hints"; fi
+	@test -f $(SYNTH_NETLIST) || { echo "$(SYNTH_NETLIST) missing"; exit 1; }
+	@$(CI_PYTHON) scripts/remove_ports.py $(SYNTH_NETLIST) $(EQUIVALENCE_WORK)/in/synth.v --top $(DESIGN) \
+	    $(foreach port,$(EQUIVALENCE_REMOVED_PORTS),--port $(port))
+	@case "$(EQUIVALENCE_LAYOUT)" in \
+	  *.v) cp $(EQUIVALENCE_LAYOUT) $(EQUIVALENCE_WORK)/layout_full.v ;; \
+	  *) test -f $(EQUIVALENCE_LAYOUT) || { echo "$(EQUIVALENCE_LAYOUT) missing"; exit 1; }; \
+	     SCAN_DEF=$(EQUIVALENCE_LAYOUT) SCAN_NETLIST=$(EQUIVALENCE_WORK)/layout_full.v \
+	         openroad -exit -no_splash -threads 4 tests/scan/write_netlist.tcl > $(EQUIVALENCE_WORK)/layout_netlist.log 2>&1 \
+	     || { tail -5 $(EQUIVALENCE_WORK)/layout_netlist.log; echo "no netlist written from $(EQUIVALENCE_LAYOUT)"; exit 1; } ;; \
+	esac
+	@$(CI_PYTHON) scripts/remove_ports.py $(EQUIVALENCE_WORK)/layout_full.v $(EQUIVALENCE_WORK)/in/layout.v \
+	    --top $(DESIGN) $(foreach port,$(EQUIVALENCE_REMOVED_PORTS),--port $(port))
+	@rm $(EQUIVALENCE_WORK)/layout_full.v
+
+# One line a job: name, golden, candidate, keys, what is compared. The full verdict follows it,
+# with what the proof assumed.
+define equivalence_line
+start=$$(date +%s); \
+if ( $(call equivalence_job,$$work,$(1),$(2),$(3),$(4)) ); then result=PASS; \
+else result=FAIL; failed=$$((failed + 1)); fi; \
+printf '%-20s %-70s %4d s  %s\n' "equivalence $(1)" "$(5): $$($(call equivalence_verdict,$$work,$(1)))" \
+    $$(($$(date +%s) - start)) $$result; \
+$(call equivalence_claim,$$work,$(1)) | fold -s -w 100 | sed 's/^/    /';
+endef
+
+# The layout netlist is proved equal to the synthesized one, which is proved equal to the RTL. A
+# direct proof against the RTL ran out of time on the butterfly adders, whose structure the repairs
+# of layout change; between two netlists it takes seconds.
+equivalence: equivalence-inputs
+	@work=$$(cd $(EQUIVALENCE_WORK) && pwd -P); failed=0; \
+	$(call equivalence_line,synth,in/reference.v in/reference.v.boxes,in/synth.v in/reference.v.boxes,$(call equivalence_rtl_keys,in/stages),RTL = $(notdir $(SYNTH_NETLIST))) \
+	$(call equivalence_line,layout,in/synth.v,in/layout.v,,$(notdir $(SYNTH_NETLIST)) = $(notdir $(EQUIVALENCE_LAYOUT))) \
+	echo "equivalence: $$((2 - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# A job on a copy of a netlist with the inputs of one gate swapped, which must fail: the layout
+# job by default, the RTL job with EQUIVALENCE_FAULT=synth.
+EQUIVALENCE_FAULT ?= layout
+equivalence-fault: equivalence-inputs
+	@$(CI_PYTHON) scripts/swap_gate_inputs.py $(EQUIVALENCE_WORK)/in/$(EQUIVALENCE_FAULT).v $(EQUIVALENCE_WORK)/in/fault.v
+	@work=$$(cd $(EQUIVALENCE_WORK) && pwd -P); failed=0; \
+	$(if $(filter synth,$(EQUIVALENCE_FAULT)), \
+	    $(call equivalence_line,fault,in/reference.v in/reference.v.boxes,in/fault.v in/reference.v.boxes,$(call equivalence_rtl_keys,in/stages),RTL = altered $(notdir $(SYNTH_NETLIST))), \
+	    $(call equivalence_line,fault,in/synth.v,in/fault.v,,$(notdir $(SYNTH_NETLIST)) = altered $(notdir $(EQUIVALENCE_LAYOUT)))) \
+	status=$$(sed -n 's/.*(exit \([0-9]\)).*/\1/p' $$work/fault.log | tail -1); \
+	if [ "$$status" = 1 ]; then echo "the altered netlist fails the check, as it must"; exit 0; fi; \
+	echo "the altered netlist was not shown to differ (exit $${status:-none})"; exit 1
+
+# reports and database of the last stage; the libraries come from the Makefile's exports
+flow-gate:
+	@$(CI_PYTHON) scripts/ci_flow_gate.py --stage $(CI_STAGE) --def $(BUILD_DIR)/$(CI_STAGE).def \
+	    --reports $(BUILD_DIR)/reports --work $(CI_LOGS)
+
+ci-programs:
+	@missing=""; \
+	for program in $(TOOL_PROGRAMS) openroad signoff $(CI_PYTHON) sha256sum awk timeout; do \
+	    command -v $$program > /dev/null || missing="$$missing $$program"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "missing programs:$$missing"; exit 1; fi; \
+	echo "programs: $(TOOL_PROGRAMS) openroad signoff $(CI_PYTHON) found"
+
+# One line a step, its log in build/ci. A failed step shows the end of its log and the later steps
+# still run, so that one run reports every failure.
+define ci_step
+start=$$(date +%s); \
+if ( $(2) ) > $(CI_LOGS)/$(1).log 2>&1 < /dev/null; then result=PASS; passed=$$((passed + 1)); \
+else result=FAIL; failed=$$((failed + 1)); tail -n 25 $(CI_LOGS)/$(1).log | sed 's/^/    | /'; fi; \
+printf '%-16s %-56s %5d s  %s\n' $(1) "$(3)" $$(($$(date +%s) - start)) $$result;
+endef
+
+# sign-off passes on PARTIAL or OPEN; FAIL and ERROR fail, as does a run that ends with no verdict
+signoff_verdict = tail -1 $(CI_LOGS)/$(1).log | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
+
+ci: | ci-programs
+	@mkdir -p $(CI_LOGS); passed=0; failed=0; ci_start=$$(date +%s); \
+	$(call ci_step,bank-map,$(CI_PYTHON) model/check_bank_map.py,reference model bank map) \
+	$(call ci_step,model-selftest,$(CI_PYTHON) model/selftest.py,reference model self-test) \
+	$(call ci_step,signoff,signoff run $(CI_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) && $(call signoff_verdict,signoff),sign-off $(CI_SIGNOFF_CHECKS)) \
+	$(call ci_step,flow,$(CI_MAKE) $(CI_FLOW),flow through $(CI_FLOW) at full size) \
+	$(call ci_step,flow-gate,$(CI_MAKE) flow-gate,reports and database of $(CI_STAGE)) \
+	$(call ci_step,signoff-early,signoff run $(CI_SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def && $(call signoff_verdict,signoff-early),early sign-off of 3_place.def) \
+	$(call ci_step,equivalence,$(CI_MAKE) equivalence,synthesized and $(CI_STAGE) netlists against the RTL) \
+	$(call ci_step,floorplan,$(CI_MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def,floorplan check of $(CI_STAGE).def) \
+	$(call ci_step,checks-selftest,$(CI_MAKE) check-selftest,layout checks on altered layouts) \
+	$(call ci_step,scan-sim,$(CI_MAKE) scan-sim SCAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def,scan shift of every chain) \
+	$(call ci_step,x-check,$(CI_MAKE) x-check SCAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def,control outputs known after reset) \
+	echo "ci: $$(($$(date +%s) - ci_start)) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+endif

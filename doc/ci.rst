@@ -1,0 +1,100 @@
+Continuous integration
+======================
+
+Every change to ``terrace_dft`` is checked by ``make ci``, which builds the block from the RTL to the
+final layout at full size and judges it. CI runs ``bash .ci/run`` in a fresh clone, where ``build``
+is a plain folder. The script gives an empty or unwritable ``HOME`` a scratch folder, installs the
+Debian packages it calls when they are missing, checks for the kit, the flow platform and NumPy, and
+runs ``make ci``. The design programs and the sign-off command are part of the machine, and
+``make ci-programs`` stops the run when one of them is not found.
+
+Steps
+-----
+
+Every step runs, also after a failure, so that one run shows every fault. Each prints one line with
+its time and PASS or FAIL, a failed step also prints the end of its log, and the last line is
+``N passed, M failed``. ``make ci`` exits non-zero when a step fails. The logs are in ``build/ci``. A
+run from a clean clone takes about 12 minutes on 8 threads (``runs/equivalence.rst``).
+
+==================  =============================================  ===================================
+step                command                                        passes when
+==================  =============================================  ===================================
+bank-map            ``python3 model/check_bank_map.py``            exit 0
+model-selftest      ``python3 model/selftest.py``                  exit 0
+signoff             ``signoff run signoff/terrace_dft.toml         the verdict is PASS, OPEN or
+                    --only lock,design,bench``                     PARTIAL
+flow                ``make final`` (``make route`` with a          exit 0
+                    Makefile that has no final stage)
+flow-gate           ``make flow-gate``                             every item below passes
+signoff-early       ``signoff run ... --early                      the verdict is PASS, OPEN or
+                    build/terrace_dft/3_place.def``                PARTIAL
+equivalence         ``make equivalence``                           both netlists proved equal
+floorplan           ``make check-floorplan`` on the last DEF       every rule passes
+checks-selftest     ``make check-selftest``                        every altered layout is caught
+scan-sim            ``make scan-sim``                              every chain shifts its pattern
+x-check             ``make x-check``                               control outputs known after reset
+==================  =============================================  ===================================
+
+``CI_FLOW`` and ``CI_STAGE`` select the last stage (``final`` and ``6_final`` by default).
+
+Flow gate
+---------
+
+``make flow-gate`` runs ``scripts/ci_flow_gate.py``, which reads the reports of the last stage in
+``build/terrace_dft/reports`` and opens its DEF in OpenROAD (``scripts/ci_flow_gate.tcl``), once for
+each mode of ``signoff/terrace_dft.toml``. A report that is missing or cannot be parsed fails its
+item. The OpenROAD logs are in ``build/ci``.
+
+==========================  ======================================  ================================
+item                        source                                  fails on
+==========================  ======================================  ================================
+timing func setup, hold     ``<stage>_timing.rpt``                  negative slack not in
+                                                                    ``signoff/pending``
+timing flow hold            ``<stage>_timing_flow.rpt``             negative slack not in
+                                                                    ``signoff/pending``
+router drc                  ``<stage>_drc.rpt``                     any marker
+router, antenna, wiring     ``6_final_layout.rpt``                  a count above zero
+constraints matched         the mode's SDC read on the DEF          a name that matches nothing
+endpoints constrained       ``check_setup`` in each mode            an unconstrained endpoint
+macros legal                the DEF                                 a macro unplaced, off the
+                                                                    manufacturing grid, outside the
+                                                                    die or overlapping another
+placement legal             ``check_placement``                     any fault
+supply pins connected       the DEF                                 a supply pin on no net or on a
+                                                                    net of the other kind
+supply net                  ``check_power_grid``                    a net with no pin, no wires or
+                                                                    unconnected shapes
+nets routed                 the DEF                                 a net of two pins or more
+                                                                    without wires
+==========================  ======================================  ================================
+
+Setup in the flow's view is printed and not judged, because that view times ``scan_en`` as a
+functional input within one ``clk`` period. Slack is waived only by a row of ``signoff/pending``
+whose key matches ``terrace_dft:slack:setup/func/slow_1p08V_125C`` (or ``hold/...``), such as
+``terrace_dft:slack:setup/func/*``.
+
+Equivalence
+-----------
+
+The synthesized netlist is proved equal to the RTL, and the netlist of the last layout stage equal
+to the synthesized one, so the layout netlist equals the RTL. A direct proof of the routed netlist
+against the RTL left the adders of the wide butterfly undecided after 20 minutes, because the
+repairs of layout change their structure, while the proof between two netlists takes seconds
+(``runs/equivalence.rst``). Both are proved in the functional mode (``scan_en`` and ``test_mode``
+low) after reset, with ``scan_out`` left out and the SRAMs compared at their pins. Glitches on clocks
+and resets and the crossings between ``clk`` and ``reg_clk`` are not checked. The job settings are
+listed in ``tools/README.rst``.
+
+=====================  ==============================================  ================
+target                 what is compared                                typical time
+=====================  ==============================================  ================
+``equivalence``        RTL with ``1_synth.v``, then ``1_synth.v``      3 minutes
+                       with ``6_final.v`` (or the netlist of
+                       ``5_route.def``)
+``equivalence-fault``  ``1_synth.v`` with a copy of the layout         10 seconds
+                       netlist in which the inputs ``A1`` and ``B1``
+                       of one ``sg13g2_a22oi_1`` in the register file
+                       are swapped, which must fail
+=====================  ==============================================  ================
+
+The jobs, their logs and the verdicts with their assumptions are in ``build/equivalence``.
