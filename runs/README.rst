@@ -47,6 +47,19 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
 11    sign-off's supply feed at   final         final   0.000   0.000    +0.146   15 gcell edges at    0    1.612
       the strap ends, grid                                                        capacity, all with
       unchanged                                                                   free tracks
+12    SRAM output registers at    final         final   0.000   0.000    -0.036   18 gcell edges at    0    1.614
+      their own pins                                                              capacity, all with
+                                                                                  free tracks
+13    outline 2,920 x 1,950 um    global route  cts     0.000   0.000    +0.100   1,192 nets across    --   --
+      from 62% at RTL freeze                                                      577 tracks
+14    weight channels in the      global route  cts     0.000   0.000    +0.100   1,307 nets across    --   --
+      lower west fence, gap                                                       702 tracks
+      blocked, density 0.75
+15    channels and gap blocked    global route  cts     0.000   0.000    +0.100   1,485 nets across    --   --
+                                                                                  635 tracks
+16    weight wrappers fenced      final         final   -0.650  -1.087   +0.175   3,836 gcell edges    0    1.611
+      into their channels, gap                                                    over capacity, all
+      blocked (not kept)                                                          with free tracks
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 Run 7 is the reference. From a clean ``build/terrace_dft``, ``make route`` took about 65 s of wall
@@ -69,6 +82,8 @@ The records of the runs that decided something:
 - ``clock-tree.rst``, run 9
 - ``equivalence.rst``, run 10
 - ``supply-drop.rst``, run 11
+- ``sram-output-pins.rst``, run 12
+- ``outline-freeze.rst``, runs 13 to 16
 
 Run 6 used the kit's technology LEF, whose via rules (``viaTop1Array``) sign-off's reader does not
 know, since it reads the layout with the flow platform's LEF. Run 7 uses the platform's technology

@@ -178,6 +178,50 @@ proc macro_output_nets {} {
     return $nets
 }
 
+# the registers that an SRAM's outputs drive, as {pin_x load_iterm}
+proc macro_output_bits {inst} {
+    set bits {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+                lappend bits [list $pin_x $load]
+            }
+        }
+    }
+    return $bits
+}
+
+# whole rows covering depth beyond the halo along the SRAM's pin edge, as {y0 y1 side}
+proc macro_output_strip {inst depth halo} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set pin_y {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin_y [[$iterm getBBox] yMin]
+            break
+        }
+    }
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+        set side below
+        set y1 [expr {[$box yMin] - $halo}]
+        set y0 [expr {$y1 - $depth}]
+    } else {
+        set side above
+        set y0 [expr {[$box yMax] + $halo}]
+        set y1 [expr {$y0 + $depth}]
+    }
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    set y0 [expr {($y0 / $row) * $row}]
+    set y1 [expr {(($y1 + $row - 1) / $row) * $row}]
+    return [list $y0 $y1 $side]
+}
+
 # the registers that an SRAM's outputs drive are fenced into whole rows along its pin edge
 proc fence_macro_outputs {depth halo} {
     set block [ord::get_db_block]
@@ -188,44 +232,74 @@ proc fence_macro_outputs {depth halo} {
         if {![[$inst getMaster] isBlock]} {
             continue
         }
-        set registers {}
-        set pin_y {}
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            lappend pin_y [[$iterm getBBox] yMin]
-            foreach load [[$iterm getNet] getITerms] {
-                if {![$load isOutputSignal]} {
-                    dict set registers [[$load getInst] getName] [$load getInst]
-                }
-            }
-        }
-        if {[dict size $registers] == 0} {
+        set bits [macro_output_bits $inst]
+        if {$bits eq {}} {
             continue
         }
 
         set box [$inst getBBox]
-        set pin [lindex $pin_y 0]
-        if {$pin - [$box yMin] < [$box yMax] - $pin} {
-            set y1 [expr {[$box yMin] - $halo}]
-            set y0 [expr {$y1 - $depth}]
-        } else {
-            set y0 [expr {[$box yMax] + $halo}]
-            set y1 [expr {$y0 + $depth}]
-        }
-        set row [[[lindex [$block getRows] 0] getSite] getHeight]
-        set y0 [expr {($y0 / $row) * $row}]
-        set y1 [expr {(($y1 + $row - 1) / $row) * $row}]
+        lassign [macro_output_strip $inst $depth $halo] y0 y1
         set name "sram_outputs_$index"
         incr index
         set region [odb::dbRegion_create $block $name]
         odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
         $region setRegionType INCLUSIVE
         set group [odb::dbGroup_create $region $name]
-        foreach register [dict values $registers] {
-            $group addInst $register
+        foreach bit $bits {
+            $group addInst [[lindex $bit 1] getInst]
         }
     }
     puts "regions: output registers of $index SRAMs fenced along their pins"
+}
+
+# Global placement leaves the output registers anywhere along their fence, up to 700 um from their
+# pin, and the unbuffered output net then runs along the channel. Each register goes to the x of its
+# own pin, with its input pin over the SRAM pin. A scan flop (16.8 um) is wider than the weight
+# memories' pin pitch (11.24 um), so the bits alternate between the two rows nearest the pin edge.
+proc place_macro_outputs {depth halo} {
+    set block [ord::get_db_block]
+    set depth [ord::microns_to_dbu $depth]
+    set halo [ord::microns_to_dbu $halo]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set bits [macro_output_bits $inst]
+        if {$bits eq {}} {
+            continue
+        }
+
+        # rows of the strip, nearest to the pin edge first
+        set box [$inst getBBox]
+        lassign [macro_output_strip $inst $depth $halo] y0 y1 side
+        set rows {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] >= $y0 && [$row_box yMax] <= $y1
+                && [$row_box xMax] > [$box xMin] && [$row_box xMin] < [$box xMax]} {
+                dict set rows [$row_box yMin] [$row getOrient]
+            }
+        }
+        set order [expr {$side eq "below" ? "-decreasing" : "-increasing"}]
+        set row_y [lrange [lsort -integer $order [dict keys $rows]] 0 1]
+        if {$row_y eq {}} {
+            puts "regions: no row beside the pins of [$inst getName]"
+            continue
+        }
+
+        set index 0
+        foreach bit [lsort -integer -index 0 $bits] {
+            lassign $bit pin_x load
+            set register [$load getInst]
+            set y [lindex $row_y [expr {$index % [llength $row_y]}]]
+            $register setOrient [dict get $rows $y]
+            set offset [expr {([[$load getBBox] xMin] + [[$load getBBox] xMax]) / 2 - [[$register getBBox] xMin]}]
+            $register setLocation [expr {$pin_x - $offset}] $y
+            $register setPlacementStatus PLACED
+            incr index
+            incr moved
+        }
+    }
+    puts "regions: $moved output registers moved to their SRAM pins"
 }

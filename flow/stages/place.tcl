@@ -5,6 +5,13 @@ foreach script [glob $::env(FLOW_DIR)/lib/*.tcl] {
 set_thread_count $::env(THREADS)
 
 load_stage 2_floorplan
+
+# scanned cell area over the free rows, before any buffer; the outline is sized from it
+set die [[ord::get_db_block] getDieArea]
+lassign [region_utilization [list 0.0 0.0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]] cells rows
+puts [format "outline: %.4f mm2 of scanned cells on %.4f mm2 of rows, %.1f%%" [expr {$cells / 1e6}] \
+    [expr {$rows / 1e6}] [expr {100.0 * $cells / $rows}]]
+
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -35,6 +42,7 @@ if {$timing_driven} {
     set timing_flags -timing_driven
 }
 global_placement -density $place_density {*}$timing_flags
+place_macro_outputs $output_strip $macro_halo
 
 # scan chains
 scan_stitch [dict values $scan_pairs] $scan_chains $scan_clocks
