@@ -14,7 +14,7 @@ Steps
 Every step runs, also after a failure, so that one run shows every fault. Each prints one line with
 its time and PASS or FAIL, a failed step also prints the end of its log, and the last line is
 ``N passed, M failed``. ``make ci`` exits non-zero when a step fails. The logs are in ``build/ci``. A
-run from a clean clone takes about 12 minutes on 8 threads (``runs/equivalence.rst``).
+run from a clean clone takes about 12 minutes on 8 threads (run record "Equivalence of the netlists and CI from a clean clone").
 
 ==================  =============================================  ===================================
 step                command                                        passes when
@@ -80,10 +80,10 @@ The synthesized netlist is proved equal to the RTL, and the netlist of the last 
 to the synthesized one, so the layout netlist equals the RTL. A direct proof of the routed netlist
 against the RTL left the adders of the wide butterfly undecided after 20 minutes, because the
 repairs of layout change their structure, while the proof between two netlists takes seconds
-(``runs/equivalence.rst``). Both are proved in the functional mode (``scan_en`` and ``test_mode``
+(run record "Equivalence of the netlists and CI from a clean clone"). Both are proved in the functional mode (``scan_en`` and ``test_mode``
 low) after reset, with ``scan_out`` left out and the SRAMs compared at their pins. Glitches on clocks
 and resets and the crossings between ``clk`` and ``reg_clk`` are not checked. The job settings are
-listed in ``tools/README.rst``.
+listed in the tool reference ("Tools").
 
 =====================  ==============================================  ================
 target                 what is compared                                typical time

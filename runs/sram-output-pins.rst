@@ -9,7 +9,7 @@ corner and in both modes:
     fail capacitance/func/slow_1p08V_125C: 21 pins over; worst u_equalizer/u_weight[2].u_memory/u_sram/A_DOUT[12] 122.1 fF (at most 64)
     fail capacitance/func/fast_1p32V_m40C: 11 pins over; worst u_equalizer/u_weight[2].u_memory/u_sram/A_DOUT[12] 96.89 fF (at most 64)
 
-The output registers were fenced into the 8 um strip along the pin edge (``sram-outputs.rst``), but
+The output registers were fenced into the 8 um strip along the pin edge (record "SRAM output registers"), but
 global placement put them anywhere along the strip. ``u_equalizer/u_weight[2].u_memory/read_data[12]``
 stood at x = 1,564.8 um against its pin at x = 971 um, and the output net, which no repair may buffer,
 ran 600 um along the channel. At placement the registers of W2 were a median 212 um and up to 703 um

@@ -8,7 +8,7 @@ the feed and then with feed points at the strap ends. The power grid was not cha
 Cause of the earlier figure
 ---------------------------
 
-The 7.5% on VDD and 8.8% on VSS in ``routing-final.rst`` came from ``analyze_power_grid`` in the
+The 7.5% on VDD and 8.8% on VSS in the record "Routing for sign-off and the final stage" came from ``analyze_power_grid`` in the
 layout tool on the timer's vectorless power, with an input activity of 0.2 and every clock tree
 running. That gives 442 to 454 mW and puts the largest currents on the gated clock trees of the radix
 units around y = 1,570 um. Repeated on run 10's layout with the 43 feed points below, it still reads
