@@ -24,7 +24,7 @@ First review
        one bank, so 130 of 189 link output pairs collided.
      - serious
      - The bank map also reads every output pair (2m, 2m+1) in one cycle
-       (:doc:`plan`, Bank map).
+       (the specification ("terrace-dft specification"), Bank map).
      - ``model/check_bank_map.py`` (exhaustive); ``workload`` (link output at two
        samples per cycle)
    * - R2

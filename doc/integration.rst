@@ -3,7 +3,7 @@ Integration notes
 
 terrace-dft is delivered as one hard macro, ``terrace_dft``, with its own power grid
 and clock trees. This page lists what the chip top must provide and what it
-receives. The ports and their behaviour are specified in :doc:`interface`.
+receives. The ports and their behaviour are specified in the interface document ("terrace-dft interface").
 
 Outline and pins
 ----------------
@@ -12,13 +12,13 @@ The outline is a box with its south-east corner removed for the front-end ADC an
 its reference. The notch carries no pins and no power straps, and a 20 um band
 along its edges holds no standard cells. Pins are placed by interface:
 
-=====================================  ==================================  ==================
-interface                              edge                                layer
-=====================================  ==================================  ==================
-``clk``, ``reg_clk``, resets, AXI4-Lite north, centre gap between B1 and B2   see the pin list
-synchronizer link, test pins           west, below the south bank row      see the pin list
-carrier output                         east, south end above the notch     see the pin list
-=====================================  ==================================  ==================
+==========================================  ======================================  ===================
+interface                                   edge                                    layer
+==========================================  ======================================  ===================
+``clk``, ``reg_clk``, resets, AXI4-Lite     north, centre gap between B1 and B2     Metal2 and Metal4
+synchronizer link, test pins                west, below the south bank row          Metal3
+carrier output                              east, south end above the notch         Metal5
+==========================================  ======================================  ===================
 
 The exact pin list with coordinates and layers is written by ``make views`` for
 each revision. The ECO revision moves the 43 carrier pins, in the same order, to

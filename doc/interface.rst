@@ -4,7 +4,7 @@ terrace-dft interface
 This document specifies what is seen at the ports and registers of ``terrace_dft``.
 A testbench that drives the ports as described here and compares the outputs with
 the reference model verifies the block. The arithmetic and the cycle budget are in
-:doc:`plan`.
+the specification ("terrace-dft specification").
 
 Ports
 -----

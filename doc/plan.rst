@@ -9,7 +9,7 @@ channel-state value each, to the deinterleaver. It also runs inverse transforms 
 the estimator's tail-cancellation loop and returns them over the same link.
 
 The block is one flat level, ``terrace_dft``, in IHP SG13G2 at 125 MHz. Ports,
-registers, handshakes and resets are specified in :doc:`interface`. This document
+registers, handshakes and resets are specified in the interface document ("terrace-dft interface"). This document
 gives the algorithm, the arithmetic, the memory organization, the cycle budget, the
 clocking and the floorplan.
 
@@ -311,7 +311,7 @@ path. Its 6.62 ns access at the slow corner, derated by 5%, leaves 8.0 - 0.25 -
 macro's pin edge and the macro's clock pin arrives within 0.15 ns of those
 flip-flops.
 
-The resets are sequenced as :doc:`interface` states: each one drops its flag to
+The resets are sequenced as the interface document ("terrace-dft interface") states: each one drops its flag to
 the other domain at once and clears the registers that the other domain reads
 only after that domain has seen the flag fall.
 

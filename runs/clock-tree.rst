@@ -1,5 +1,5 @@
 Clock tree: SRAM branches, reg_clk delay and chain ends
-======================================================
+=======================================================
 
 Run 7's tree met the insertion limit but failed three clock targets. The ``reg_clk`` tree
 (141 sinks at the register file) ended at 0.58 to 0.67 ns while ``clk`` ended at 2.11 to 2.59 ns,
