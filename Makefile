@@ -51,7 +51,7 @@ RTL_FILES := $(RTL_LIST) $(wildcard $(dir $(RTL_LIST))*.sv $(dir $(RTL_LIST))*.s
 FLOW_LIB := $(wildcard $(FLOW_DIR)/lib/*.tcl)
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl
 
-.PHONY: synth floorplan place cts route final views picture clean FORCE
+.PHONY: synth floorplan place cts route hold_eco final views picture clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -59,6 +59,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+hold_eco: $(BUILD_DIR)/5_hold_eco.odb
 final: $(BUILD_DIR)/6_final.gds
 views: $(BUILD_DIR)/views/$(DESIGN).lef
 picture: $(BUILD_DIR)/place.png
@@ -86,8 +87,11 @@ $(BUILD_DIR)/4_cts.digest: $(BUILD_DIR)/3_place.odb FORCE
 $(BUILD_DIR)/5_route.digest: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call digest,$(BUILD_DIR)/4_cts.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/route.tcl $(TOOL_FILES),)
 
-$(BUILD_DIR)/6_final.digest: $(BUILD_DIR)/5_route.odb FORCE
-	$(call digest,$(BUILD_DIR)/5_route.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/final.tcl $(TOOL_FILES),)
+$(BUILD_DIR)/5_hold_eco.digest: $(BUILD_DIR)/5_route.odb FORCE
+	$(call digest,$(BUILD_DIR)/5_route.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/hold_eco.tcl $(TOOL_FILES),)
+
+$(BUILD_DIR)/6_final.digest: $(BUILD_DIR)/5_hold_eco.odb FORCE
+	$(call digest,$(BUILD_DIR)/5_hold_eco.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/final.tcl $(TOOL_FILES),)
 
 $(BUILD_DIR)/views.digest: $(BUILD_DIR)/6_final.odb FORCE
 	$(call digest,$(BUILD_DIR)/6_final.odb $(MODE_SDCS) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/views.tcl $(TOOL_FILES),$(VIEW_CORNERS))
@@ -111,6 +115,10 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.digest
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.digest
 	$(call run_layout,5_route,$(FLOW_DIR)/stages/route.tcl)
+
+$(BUILD_DIR)/5_hold_eco.odb: $(BUILD_DIR)/5_hold_eco.digest
+	$(call run_layout,5_hold_eco,$(FLOW_DIR)/stages/hold_eco.tcl)
+	tail -3 $(BUILD_DIR)/reports/5_hold_eco.rpt
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.digest
 	$(call run_layout,6_final,$(FLOW_DIR)/stages/final.tcl)

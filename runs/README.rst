@@ -60,6 +60,9 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
 16    weight wrappers fenced      final         final   -0.650  -1.087   +0.175   3,836 gcell edges    0    1.611
       into their channels, gap                                                    over capacity, all
       blocked (not kept)                                                          with free tracks
+17    hold repair on the          final         final   0.000   0.000    +0.251   39 gcell edges at    0    1.617
+      extracted wires, routed                                                     capacity, all with
+      again incrementally                                                         free tracks
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 Run 7 is the reference. From a clean ``build/terrace_dft``, ``make route`` took about 65 s of wall
@@ -84,6 +87,7 @@ The records of the runs that decided something:
 - ``supply-drop.rst``, run 11
 - ``sram-output-pins.rst``, run 12
 - ``outline-freeze.rst``, runs 13 to 16
+- ``hold-eco.rst``, run 17
 
 Run 6 used the kit's technology LEF, whose via rules (``viaTop1Array``) sign-off's reader does not
 know, since it reads the layout with the flow platform's LEF. Run 7 uses the platform's technology

@@ -5,7 +5,7 @@ foreach script [glob $::env(FLOW_DIR)/lib/*.tcl] {
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 5_hold_eco
 set_propagated_clock [all_clocks]
 set reports $build_dir/reports
 file mkdir $reports
