@@ -60,7 +60,26 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
 16    weight wrappers fenced      final         final   -0.650  -1.087   +0.175   3,836 gcell edges    0    1.611
       into their channels, gap                                                    over capacity, all
       blocked (not kept)                                                          with free tracks
-17    hold repair on the          final         final   0.000   0.000    +0.251   39 gcell edges at    0    1.617
+17    scan enable and reset       detailed      cts     0.000   0.000    --       4,723 gcell edges    --   --
+      trees per zone, stranded    route                                           over capacity
+      cells join their loads'     (stopped)
+      region
+18    constant nets held          final         final   0.000   0.000    +0.183   38 gcell edges over  0    1.603
+      through global placement                                                    capacity, all with
+                                                                                  free tracks
+19    south row's gap open,       final         final   0.000   0.000    +0.164   44 gcell edges over  0    1.594
+      unused SRAM pins share                                                      capacity, all with
+      tie cells                                                                   free tracks
+20    wire length limit of        final         final   0.000   0.000    +0.143   20 gcell edges over  0    1.587
+      repair 1,500 um                                                             capacity, all with
+                                                                                  free tracks
+21    placement density 0.70      final         final   0.000   0.000    +0.185   24 gcell edges over  1    1.602
+      (not kept)                                                                  capacity, all with
+                                                                                  free tracks
+22    fixes of runs 17 to 20      final         final   0.000   0.000    +0.081   6 gcell edges over   0    1.589
+      at 2,230 um                                                                 capacity, all with
+                                                                                  free tracks
+23    hold repair on the          final         final   0.000   0.000    +0.251   39 gcell edges at    0    1.617
       extracted wires, routed                                                     capacity, all with
       again incrementally                                                         free tracks
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
@@ -86,8 +105,10 @@ The records of the runs that decided something:
 - ``equivalence.rst``, run 10
 - ``supply-drop.rst``, run 11
 - ``sram-output-pins.rst``, run 12
-- ``outline-freeze.rst``, runs 13 to 16
-- ``hold-eco.rst``, run 17
+- ``outline-freeze.rst``, runs 13 to 22
+- ``hold-eco.rst``, run 23
+- ``placed-review-figures.rst``, run 12
+- ``signoff-first.rst``, sign-off of run 9
 
 Run 6 used the kit's technology LEF, whose via rules (``viaTop1Array``) sign-off's reader does not
 know, since it reads the layout with the flow platform's LEF. Run 7 uses the platform's technology

@@ -10,7 +10,7 @@ of standard cells after scan replacement, and the rows cover 3.2346 mm2 at a hei
     outline: 1.4925 mm2 of scanned cells on 3.2346 mm2 of rows, 46.1%
 
 At 62% the cells need 2.4073 mm2 of rows. Each band row of 3.78 um spans the full width (0.01104
-mm2), so the height drops by 283.3 um to 1,946.7 um, rounded up to 1,950 um. Runs 13 to 16 use that
+mm2), so the height drops by 283.3 um to 1,946.7 um, rounded up to 1,950 um. Runs 13 to 21 use that
 box (notch unchanged, ``die_height`` 1,950 um, band 1,230 to 1,730 um in the reports), with the SRAM
 output registers at their pins as in run 12:
 
@@ -61,40 +61,119 @@ The carrier bus detours through that crowd, and three carrier outputs miss setup
 (``carrier_i[13]`` by 0.650 ns, 1.47 ns of slew on the port register's output), although the route
 stage's repair saw +0.375 ns on global-route wires. Detailed routing took 283 s against 24 s.
 
+Run 17 took up the cause that run 16 named. The scan enable and reset trees are built per zone, so
+the loads in the lower west region and in each half of the weight column get a tree of their own
+with one root buffer on their side of the south row, and the tree nets are held while setup repair
+runs, which would otherwise rebuild them. A cell that repair leaves on a macro, its halo, a
+blockage or an output strip joins the region of its loads when they all lie in one (an SRAM counts
+as the region of its wrapper), instead of going to the nearest unfenced row. The nets across the
+south row fell from 1,688 to 972 at placement, but global routing left 4,723 gcell edges over
+capacity, and 2,244 of the 3,735 congested gcells that it reported lie over the south row. The run
+was stopped in detailed routing with 5,966 violations after four iterations.
+
+Its placement showed the cause behind most of the crossing. Synthesis leaves one tie-high net of
+11,193 loads (the reset pins of the flops without reset and the SRAMs' test, mask and enable pins)
+and one tie-low net. Timing-driven global placement buffers both like signals, with some 2,100
+buffers in trees that start at one tie cell in the band and end at pins under the south row, for
+example:
+
+::
+
+    net2158 (7) <- rebuffer2158 sg13g2_buf_1 (372.0,1239.84)
+    net16954 (2) <- max_length16970 sg13g2_buf_1 (806.88,1357.02)
+    net2155 (3) <- rebuffer2155 sg13g2_inv_4 (2080.8,1428.84)
+    net22123 (2) <- rebuffer2155_22139 sg13g2_tiehi (2078.88,1428.84)
+
+Run 18 holds the two constant nets through global placement. Repair then gives them 4,292 tie cells
+of up to 8 pins each, next to their loads, and every SRAM pin a tie cell of its own. The tie repair
+that followed was dropped, because it would have made 14,076 tie cells, one for each pin.
+447 nets cross the south row, 118 of them from the input mapper's registers, and global routing
+leaves 42 gcell edges over capacity, all with free tracks:
+
+::
+
+    [INFO GRT-9010] 42 gcell edges exceed the adjusted capacity by 43 tracks; all have free tracks.
+
+Detailed routing ends with no violation in 44 s, and setup and hold are met on extracted wires, the
+carrier outputs included. ``check_floorplan.py`` then fails the radix band at 72.0% against at most
+70%. Of the band's 1.028 mm2 of cells, 0.93 mm2 belongs to the units that the plan puts there and
+the rest is buffers, ties, clock tree and hold cells.
+
+Runs 19 to 21 worked on the band. Run 19 opened the south row's gap to placement again, since its
+buses no longer overflow, and let the SRAM pins that the macro ignores share tie cells, up to 8
+neighbouring pins of one value within 60 um. These are the test buses, read only while the test
+enable is asserted, and the write data and mask of the banks' read port, whose write enable is tied
+off. Enables and functional pins keep a tie cell each. The shared nets are kept from repair, which
+would split them again. The gap then held 0.011 mm2 of radix unit 1 and transform control cells, and
+the band came to 70.8%. No cell left in the band connects only to cells under the south row. Run 20
+raised the repair's wire length limit from 500 to 1,500 um, above the 1,484 um under which repair
+warns that a limit adds delay. Repair buffered 80 long wires instead of 1,272, and the band came to
+70.4%. Run 21 went back to a placement density of 0.70. With the channels and the lower west region
+fenced, a lower target can only push band cells into the two gaps of the bank rows, and the band
+stood at 69.4% after placement, but the clock tree and the repairs added more cells than in run 20
+(70.6% in the final layout), and detailed routing ended with one violation and 198 nets over the
+antenna rule. Run 20 is the best of the runs. Two trials stopped after placement were not kept
+either. Placement without buffers of its own left more to repair, which added 5,123 buffers, and the
+band did not fall (72.0% against 71.9% in run 18). Area recovery after setup repair took 0.0025 mm2
+out of the band for 0.4 ns of the placed setup slack.
+
+Run 22 is the flow with the weight channel fences of run 16 and the fixes of runs 17 to 20, at the
+recorded outline of 2,230 um and the placement density of 0.70. The band is 45.1% full there. Global
+routing leaves 6 gcell edges over capacity (18 in run 12), all with free tracks, and the slow-corner
+hold slack comes to +0.081 ns against -0.036 ns in run 12. These fixes are kept in the flow.
+
 Results
 -------
 
 Placed utilization is ``3_place_utilization.rpt`` (rows without the placement blockage), timing is
-at the slow corner on extracted wires, from the final stage.
+at the slow corner on extracted wires, from the final stage. The band in ``check_floorplan.py`` runs
+from the south row's top edge to the north row's bottom edge and counts the cells of the final
+layout. A net crosses the south row when it has pins both under the row and above it, so cells in
+the gap count on neither side.
 
-=============================================  =================  =================
-figure                                         run 12, 2,230 um   run 16, 1,950 um
-=============================================  =================  =================
-scanned cells over free rows                   46.1%              61.7%
-radix band, placed                             45.7%              72.3%
-lower west, placed                             60.3%              60.3%
-whole core, placed                             48.5%              65.5%
-placed WNS before / after repair, ns           -1.212 / 0.000     -1.853 / -0.101
-edges over adjusted capacity, before detail    18                 3,836
-router violations                              0                  0
-setup WNS / TNS, ns                            0.000 / 0.000      -0.650 / -1.087
-hold, slow, ns                                 -0.036             +0.175
-SRAM output pin, worst                         9.6 fF             not run
-standard-cell area, mm2                        1.614              1.611
-=============================================  =================  =================
+=============================================  ================  ================  ================
+figure                                         run 12, 2,230 um  run 16, 1,950 um  run 20, 1,950 um
+=============================================  ================  ================  ================
+scanned cells over free rows                   46.1%             61.7%             61.6%
+radix band, placed                             45.7%             72.3%             69.9%
+lower west, placed                             60.3%             60.3%             61.3%
+whole core, placed                             48.5%             65.5%             64.3%
+nets across the south row, placed              358               1,688             216
+placed WNS before / after repair, ns           -1.212 / 0.000    -1.853 / -0.101   -0.349 / 0.000
+edges over adjusted capacity, before detail    18                3,836             20
+router violations                              0                 0                 0
+setup WNS / TNS, ns                            0.000 / 0.000     -0.650 / -1.087   0.000 / 0.000
+hold, slow, ns                                 -0.036            +0.175            +0.143
+radix band, ``check_floorplan.py``             --                71.5%             70.4%
+standard-cell area, mm2                        1.614             1.611             1.587
+=============================================  ================  ================  ================
 
-``make check-floorplan`` on run 16 fails two rules, the aspect ratio (1.497) and the radix band
-(71.5% against at most 70%). The clock tree check, the scan simulations and sign-off were not run on
-runs 13 to 16, since their box was not kept. The changes of runs 14 to 16 were taken back, so the
-flow is that of run 12.
+Sign-off on run 20 (``signoff run signoff/terrace_dft.toml --only slack,electrical,routing,placement``)
+passes slack (42 items, three corners in both modes, worst setup +0.359 ns at the slow corner and
+worst hold +0.010 ns at the fast corner), electrical (19 items), routing and placement. ``make
+check-floorplan`` on its final layout fails two rules, the aspect ratio (1.497, left as a failure)
+and the radix band:
+
+::
+
+    utilization, radix band            70.4% (1.005 of 1.428 mm2), plan 68%, at most 70%                      FAIL
+
+The clock tree check and the scan simulations were not run on runs 17 to 21, since their box was
+not kept. On run 22 ``make check-floorplan`` passes on the final layout (35 rules),
+``make check-clock-tree`` passes (10), ``make scan-sim`` passes (33) and ``make x-check`` passes
+(52). Sign-off on run 22 passes the same four groups, with a worst setup slack of +0.347 ns and a
+worst hold slack of +0.018 ns, where run 12 missed hold by 10 ps at the fast corner.
 
 Open
 ----
 
-The band holds the two radix units (0.74 mm2), the crossbars, the scheduler, the transform control
-and the register file. None of them has its connections toward the lower west region (the scheduler
-and the crossbars talk to all eight banks), so no unit can move there to bring the band down to the
-68% planned. At 62% overall the band comes out near 72%. A frozen outline needs either a lower
-overall utilization than the specification's 62% or band logic that may stand in the channels, and
-in either case the reset and scan enable trees must keep their repeaters on the side of their loads
-before the crossing of the south row can route.
+The band holds the two radix units (0.73 mm2), the crossbars, the scheduler, the transform control
+and the bank wrappers' registers, 0.91 mm2 in all, which is 64% of its free rows before any buffer,
+tie, clock or hold cell. None of these units has its connections toward the lower west region (the
+scheduler and the crossbars talk to all eight banks), so none can move there. The cells that the
+flow adds come to 0.095 mm2 in run 20, among them 0.033 mm2 of buffers from timing-driven placement,
+0.020 mm2 of clock tree and 0.010 mm2 of hold cells, whose worst paths end at the SRAM inputs, since
+their clock pins hang on a late branch. The band ends 0.005 mm2 over its limit, and what the stages
+after placement add varies from run to run (run 21 left placement 0.5% lower than run 20 and ended
+0.2% higher). A frozen outline at 62% needs the band's added cells cut further, above all the hold
+cells and the clock tree's share, or an overall utilization slightly under the specification's 62%.

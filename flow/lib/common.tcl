@@ -84,14 +84,16 @@ proc place_pin_run {ports edge start pitch layer} {
     return $position
 }
 
-# fence the cells of the named instances into a box, all but the SRAM wrappers, which stay by their
-# macro; the fence keeps all other cells out
-proc assign_region {name box instances} {
+# fence the cells of the named instances into boxes, all but the SRAM wrappers inside them, which stay
+# by their macro; the fence keeps all other cells out
+proc assign_region {name boxes instances} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    }
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region $name]
 
@@ -107,13 +109,13 @@ proc assign_region {name box instances} {
         set path [string map {\\ {}} [$inst getName]]
         set member 0
         foreach prefix $instances {
-            if {[string match $prefix/* $path]} {
+            if {[string first $prefix/ $path] == 0} {
                 set member 1
-            }
-        }
-        foreach wrapper $wrappers {
-            if {[string first $wrapper $path] == 0} {
-                set member 0
+                foreach wrapper $wrappers {
+                    if {[string first $wrapper $path] == 0 && [string length $wrapper] > [string length $prefix/]} {
+                        set member 0
+                    }
+                }
             }
         }
         if {$member} {
@@ -125,12 +127,16 @@ proc assign_region {name box instances} {
 }
 
 # Cells that repair and the trees add join no group, so the legalizer would push them out of the
-# regions. Those that stand inside a region join its group before every legalization.
+# regions. Those that stand inside a region join its group before every legalization, except in
+# the output strips, which are left to the output registers.
 proc adopt_region_cells {} {
     set block [ord::get_db_block]
     set regions {}
     foreach region [$block getRegions] {
         foreach group [$region getGroups] {
+            if {[string match sram_outputs_* [$group getName]]} {
+                continue
+            }
             foreach box [$region getBoundaries] {
                 lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
@@ -152,6 +158,120 @@ proc adopt_region_cells {} {
         }
     }
     puts "regions: $count added cells joined their region"
+    adopt_stranded_cells
+}
+
+# A cell that repair leaves on a macro, its halo, a blockage or an output strip has no free row
+# nearby, and the legalizer takes it to the nearest row that no fence holds, which for the weight
+# memories' tie cells and the lower west region's repeaters is the band, 900 um away. Such a cell
+# joins the region of its loads when they are all in one, an SRAM counting as the region of its
+# wrapper's cells.
+proc adopt_stranded_cells {} {
+    set block [ord::get_db_block]
+    set halo [ord::microns_to_dbu $::macro_halo]
+    set blocked {}
+    set wrappers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+            dict set wrappers [file dirname [string map {\\ {}} [$inst getName]]]/ [$inst getName]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach region [$block getRegions] {
+        if {[string match sram_outputs_* [$region getName]]} {
+            foreach box [$region getBoundaries] {
+                lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    # the region of each SRAM's wrapper, from the cells of the wrapper outside the output strips
+    set macro_group {}
+    foreach inst [$block getInsts] {
+        set group [$inst getGroup]
+        if {$group eq "NULL" || [string match sram_outputs_* [$group getName]]} {
+            continue
+        }
+        set path [string map {\\ {}} [$inst getName]]
+        dict for {wrapper macro} $wrappers {
+            if {[string first $wrapper $path] == 0} {
+                dict set macro_group $macro $group
+            }
+        }
+    }
+
+    set stranded {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach area $blocked {
+            lassign $area x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                lappend stranded $inst
+                break
+            }
+        }
+    }
+
+    # repeat, since a buffer of a tree finds its region only once the buffers below it have theirs
+    set count 0
+    set joined 1
+    while {$joined} {
+        set joined 0
+        set left {}
+        foreach inst $stranded {
+            set groups {}
+            set complete 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isOutputSignal]} {
+                        continue
+                    }
+                    set cell [$load getInst]
+                    if {[[$cell getMaster] isBlock]} {
+                        set group [expr {[dict exists $macro_group [$cell getName]] ? [dict get $macro_group [$cell getName]] : "NULL"}]
+                    } else {
+                        set group [$cell getGroup]
+                    }
+                    if {$group eq "NULL"} {
+                        set complete 0
+                    } else {
+                        dict set groups [$group getName] $group
+                    }
+                }
+            }
+            # a load in an output strip counts for the channel beside it, if the cell has loads there too
+            if {[dict size $groups] > 1} {
+                foreach name [dict keys $groups] {
+                    if {[string match sram_outputs_* $name]} {
+                        dict unset groups $name
+                    }
+                }
+            }
+            if {$complete && [dict size $groups] == 1} {
+                [lindex [dict values $groups] 0] addInst $inst
+                incr count
+                set joined 1
+            } else {
+                lappend left $inst
+            }
+        }
+        set stranded $left
+    }
+    puts "regions: $count cells on macros or blockages joined the region of their loads, [llength $stranded] left"
 }
 
 proc release_regions {} {

@@ -18,8 +18,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # regions of the plan, and the SRAM output registers at their pins
-foreach {name box instances} $unit_regions {
-    assign_region $name $box $instances
+foreach {name boxes instances} $unit_regions {
+    assign_region $name $boxes $instances
 }
 fence_macro_outputs $output_strip $macro_halo
 
@@ -28,6 +28,14 @@ fence_macro_outputs $output_strip $macro_halo
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set tree_nets [high_fanout_nets {SCE RESET_B} $tree_threshold]
 foreach net $tree_nets {
+    $net setDoNotTouch 1
+}
+
+# Timing-driven placement buffers the two constant nets like signals, from one tie cell out to
+# 11,000 unused resets and SRAM test pins across the die. They are held until repair, which gives
+# every few pins a tie cell of their own.
+set constant_nets [constant_nets]
+foreach net $constant_nets {
     $net setDoNotTouch 1
 }
 
@@ -50,15 +58,17 @@ scan_stitch [dict values $scan_pairs] $scan_chains $scan_clocks
 # scan enable and reset trees
 foreach net $tree_nets {
     $net setDoNotTouch 0
-    puts "tree on [$net getName]: [build_buffer_tree $net $tree_buffer 8] buffers"
+    puts "tree on [$net getName]: [build_buffer_tree $net $tree_buffer 8 $tree_zones] buffers"
 }
 
 # repair
+foreach net $constant_nets {
+    $net setDoNotTouch 0
+}
 estimate_parasitics -placement
 buffer_ports
 repair_design -max_wire_length $max_wire_length
-repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+share_macro_ties 8 $tie_span
 
 # setup repair, as after the clock tree; what it starts from shows the paths that the RTL may need to shorten
 set reports $build_dir/reports
@@ -66,7 +76,19 @@ file mkdir $reports
 report_wns -digits 3 > $reports/3_place_timing_before_repair.rpt
 report_tns -digits 3 >> $reports/3_place_timing_before_repair.rpt
 report_checks -path_delay max -format end -group_path_count 20 >> $reports/3_place_timing_before_repair.rpt
+
+# setup repair would rebuild the trees around their zones, so they are held while it runs
+set held_nets {}
+foreach net $tree_nets {
+    lappend held_nets {*}[buffer_tree_nets $net]
+}
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 repair_timing -setup -setup_margin 0
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 # legalize
 adopt_region_cells

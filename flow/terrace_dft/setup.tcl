@@ -61,12 +61,25 @@ set lockup_latch sg13g2_dllrq_1
 set scan_clocks {clk reg_clk}
 
 # placement; the carrier output sits in the lower west region already, where its pins go at the late change
-set unit_regions [list lower_west $lower_west {u_input_mapper u_link_output u_equalizer u_carrier_output}]
+# The weight memories' wrappers are fenced into the channel that they face, between its output strips,
+# so that their input registers stay by their macro and no other logic takes the channels.
+set unit_regions [list \
+    lower_west [list $lower_west] {u_input_mapper u_link_output u_equalizer u_carrier_output} \
+    weight_channel_0 {{825.0 207.9 1590.0 283.5}} {u_equalizer/u_weight[0].u_memory u_equalizer/u_weight[1].u_memory} \
+    weight_channel_1 {{825.0 706.86 1590.0 782.46}} {u_equalizer/u_weight[2].u_memory u_equalizer/u_weight[3].u_memory}]
 set output_strip 8.0
 set place_density 0.70
-set max_wire_length 500
+# repair warns that a limit under 1,484 um adds delay, and at 500 um it buffered 1,272 wires
+set max_wire_length 1500
+set tie_span 60.0
 set tree_threshold 64
 set tree_buffer sg13g2_buf_4
+# the loads under the south row get trees of their own, rooted on their side of it
+set tree_zones {
+    lower_west {0.0 0.0 825.0 1000.0}
+    weight_channel_0 {825.0 0.0 1610.0 495.0}
+    weight_channel_1 {825.0 495.0 1610.0 1000.0}
+}
 set timing_driven 1
 
 # clock tree and repair; hold into the SRAM inputs needs a margin
