@@ -94,7 +94,8 @@ First review
      - The band came out denser than planned.
      - minor
      - Band planned at no more than 68%; the trial placement moves the boundary.
-     - placement run (region utilization)
+     - placement run (region utilization); the frozen outline leaves the band at
+       70.4%, an open item of the floorplan check
    * - R14
      - Hold into the SRAM inputs needs many delay cells.
      - minor

@@ -286,6 +286,13 @@ Two units give 89,800 synthesized cells and about 101,000 placed cells with
 buffers, trees and ties, against the planned 105,000. One unit would give about
 63,000, so ``RADIX_UNITS`` stays at 2.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 958d22c, the last change to ``rtl/``. The outline was
+recomputed from that netlist (Floorplan, below) and never grows. A later change to
+the RTL needs a reason from a report, a review or a failing test.
+
 Clocks and resets
 -----------------
 
@@ -329,9 +336,16 @@ and its reference. The box width is set by the south bank row: four banks of
 685.49 um, the 135 um gap over the lower west logic, two 10 um spacings and 10 um
 at each die edge give 2,916.96 um, rounded to 2,920 um. The first cut is 2,920 x
 2,230 um with the notch at x >= 1,610 um and y < 1,000 um (a fifth of the box).
-The outline is recomputed once at RTL freeze from the scanned netlist's cell area
-at 62% of the area left by macros, halos and the notch, with the width kept, and
-never grows afterwards.
+
+The outline was recomputed at RTL freeze from the scanned netlist's cell area at
+62% of the area left by macros, halos and the notch, with the width kept. The
+scanned netlist holds 1.4895 mm2 of standard cells, which need 2.4024 mm2 of rows
+at 62%. The first cut's rows cover 3.2346 mm2, and every 3.78 um band row that is
+removed spans the full width, so the height drops by 285 um to 1,945 um, rounded
+up to 1,950 um. The frozen outline is 2,920 x 1,950 um with the notch of 1,310 x
+1,000 um, a die area of 4,384,000 um2, and it never grows. The box is 1.50:1
+rather than about 1.3:1 and the notch is 23% of it, because the width is set by
+the bank rows and the height by the area.
 
 ================  ============================================================
 region            contents

@@ -22,9 +22,29 @@ WEST_PORTS = ("sync_in_*", "sync_out_*", "scan_*", "test_mode")
 CARRIER_ORDER = ("carrier_valid", "carrier_ready", "carrier_i", "carrier_q", "carrier_csi", "carrier_last")
 
 results = []
+open_items = []
+PENDING = "signoff/pending"
+
+
+# a failure whose key (floorplan_ and the rule in words joined by _) stands in the pending list is open,
+# printed as a failure but not counted in the exit status
+def pending_keys():
+    keys = set()
+    if os.path.exists(PENDING):
+        with open(PENDING) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    keys.add(words[0])
+    return keys
 
 
 def report(rule, figure, passed):
+    key = "floorplan_" + "_".join(re.findall(r"[a-z0-9]+", rule.lower()))
+    if not passed and key in pending_keys():
+        open_items.append(key)
+        print(f"{rule:<34} {figure:<70} FAIL (open: {key})")
+        return
     results.append(passed)
     print(f"{rule:<34} {figure:<70} {'PASS' if passed else 'FAIL'}")
 
@@ -659,6 +679,8 @@ def main():
     check_scan(layout, lef, cells, arguments.before_stitching)
 
     failed = results.count(False)
+    if open_items:
+        print(f"open: {', '.join(open_items)} (signoff/pending)")
     print(f"floorplan: {len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -19,7 +19,7 @@ SELFTEST_DEF ?= build/$(DESIGN)/3_place.def
 define run_check
 	@mkdir -p $(CHECK_REPORTS)
 	@$(2) > $(CHECK_REPORTS)/$(1).log 2>&1; status=$$?; \
-	grep -E ' (PASS|FAIL|WAIVED)$$|: [0-9]+ passed, [0-9]+ failed$$' $(CHECK_REPORTS)/$(1).log \
+	grep -E ' (PASS|FAIL|WAIVED)$$|\(open: [a-z_]+\)$$|: [0-9]+ passed, [0-9]+ failed$$' $(CHECK_REPORTS)/$(1).log \
 	    || tail -20 $(CHECK_REPORTS)/$(1).log; \
 	exit $$status
 endef

@@ -1,11 +1,11 @@
 # outline in um: a box with its south-east corner notched out
 set outline_width 2920.0
-set outline_height 2230.0
+set outline_height 1950.0
 set notch_x 1610.0
 set notch_y 1000.0
 
 # set to 1 at RTL freeze, after which the numbers above only shrink
-set outline_frozen 0
+set outline_frozen 1
 
 # floorplan figures held by check_floorplan
 set min_width 2900.0

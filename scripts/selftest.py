@@ -11,6 +11,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_files import BANK, WEIGHT, Def, kit_files, read_lefs, read_liberty
 from check_floorplan import Netlist
 
+# the floorplan check names the rule after the state of the recorded outline
+with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "outline.tcl")) as _outline:
+    OUTLINE_RULE = ("outline within frozen outline" if re.search(r"^set outline_frozen 1", _outline.read(), re.M)
+                    else "outline within recorded outline")
+
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 OPENROAD = os.environ.get("OPENROAD_EXE", "openroad")
 
@@ -143,7 +148,7 @@ def floorplan_cases(source, settings, work):
         text.write(path)
         expect(f"floorplan, {label}", check + [path, "--settings", settings, *extra], rules, "FAIL")
 
-    targeted = ["outline within recorded outline", "macro spacing", "south row pin edges", "cells near the notch",
+    targeted = [OUTLINE_RULE, "macro spacing", "south row pin edges", "cells near the notch",
                 "pins on the notch edges", "signal pins near the notch", "carrier pin order", "utilization, lower west",
                 "maximum routing layer setting", "scan chains traced", "chain ends", "lockup latches",
                 "flops on a chain", "scan chain balance", "weight pairs"]
@@ -170,7 +175,7 @@ def floorplan_cases(source, settings, work):
         i = next(i for i, line in enumerate(text.lines) if line.startswith("DIEAREA"))
         width = max(x for x, _ in layout.die)
         text.lines[i] = text.lines[i].replace(f"( {round(width * 1000)} ", f"( {round((width + 20) * 1000)} ")
-    bad("die 20 um wider than recorded", grow, ["outline within recorded outline"])
+    bad("die 20 um wider than recorded", grow, [OUTLINE_RULE])
 
     xs = sorted({x for x, _ in layout.die})
     notch_x = xs[1]

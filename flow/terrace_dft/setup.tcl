@@ -23,7 +23,7 @@ set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennan
 set site CoreSite
 
 # outline: a box with its south-east corner notched out for the analog front end
-set die_height 2230.0
+set die_height 1950.0
 set notch_x 1610.0
 set notch_y 1000.0
 set notch_keepout 20.0
@@ -38,7 +38,7 @@ set weight_column {825.0 0.0 1610.0 990.0}
 set macro_halo 6.0
 
 # regions of the utilization report as {x0 y0 x1 y1}; the band spans the die
-set band_y {1230.0 2010.0}
+set band_y {1230.0 1730.0}
 set lower_west {0.0 0.0 825.0 1000.0}
 
 # layers
@@ -68,7 +68,7 @@ set unit_regions [list \
     weight_channel_0 {{825.0 207.9 1590.0 283.5}} {u_equalizer/u_weight[0].u_memory u_equalizer/u_weight[1].u_memory} \
     weight_channel_1 {{825.0 706.86 1590.0 782.46}} {u_equalizer/u_weight[2].u_memory u_equalizer/u_weight[3].u_memory}]
 set output_strip 8.0
-set place_density 0.70
+set place_density 0.75
 # repair warns that a limit under 1,484 um adds delay, and at 500 um it buffered 1,272 wires
 set max_wire_length 1500
 set tie_span 60.0
