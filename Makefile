@@ -144,6 +144,11 @@ $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views.digest
 	    VIEW_CORNER=$$corner $(call run_layout,views_$$corner,$(FLOW_DIR)/stages/views.tcl) || exit 1; \
 	done
 
+# the README's picture, committed with this rule as its generator
+doc/layout.png: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/stages/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads $(THREADS) $(FLOW_DIR)/stages/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/3_place.odb
 	PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -threads $(THREADS) $(FLOW_DIR)/stages/picture.tcl > $(LOGS)/picture.log 2>&1

@@ -7,5 +7,5 @@ foreach lef $macro_lefs {
 read_def $::env(PICTURE_DEF)
 
 # the supply nets and Metal1 rails would hide the cells
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Layers/Metal1 false} $::env(PICTURE)
