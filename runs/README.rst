@@ -82,17 +82,19 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
 23    hold repair on the          final         final   0.000   0.000    +0.251   39 gcell edges at    0    1.617
       extracted wires, routed                                                     capacity, all with
       again incrementally                                                         free tracks
+24    frozen outline 2,920 x      final         final   0.000   0.000    +0.105   20 gcell edges at    0    1.590
+      1,950 um, density 0.75,                                                     capacity, all with
+      hold repair stage                                                           free tracks
+      (commit b6163e3)
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
-Run 7 is the reference. From a clean ``build/terrace_dft``, ``make route`` took about 65 s of wall
-time on 8 threads with a peak of 1.35 GB, and ``make place`` about 20 s of it. The placed design holds
-89,828 synthesized cells (11,755 flip-flops, all scan flops in 16 chains of 734 to 735 with three
-lockup latches) and 100,914 cells with buffers, trees and ties. Placed utilization is 45.5% in the
-radix band, 59.5% in the lower west region and 48.2% over the core, at 1.560 mm2 of cells. Before the
-placement repair the placed WNS was -1.192 ns (TNS -63.2 ns), mostly on the carrier outputs, whose
-3.4 mm route to the east pins is not yet buffered then. After it the
-tightest setup paths are the SRAM reads into their output registers. The clock tree of ``clk`` has
-1.74 to 2.08 ns of latency and 343 ps of skew, and ``reg_clk`` 0.58 to 0.60 ns.
+Run 24 is the reference: the RTL frozen at 958d22c on the frozen outline, built by ``make final``
+from commit b6163e3 in about 2 minutes on 8 threads. The placed design holds 90,261 synthesized cells
+(11,839 flip-flops, all scan flops in 16 chains of 737 to 741 with four lockup latches) and about
+100,700 cells with buffers, trees and ties. Placed utilization is 69.9% in the radix band, 61.3% in
+the lower west region and 64.3% over the core. Hold is the flow's own fast-corner figure after the
+hold repair stage, which added 252 buffers and rerouted 515 nets. The sign-off runs of the reference
+are recorded in "First full sign-off" (on run 9) and in the sign-off table below.
 
 The records of the runs that decided something:
 
@@ -107,17 +109,6 @@ The records of the runs that decided something:
 - ``sram-output-pins.rst``, run 12
 - ``outline-freeze.rst``, runs 13 to 22
 - ``hold-eco.rst``, run 23
+- ``outline-freeze.rst`` and ``placed-review-figures.rst``, run 24
 - ``placed-review-figures.rst``, run 12
 - ``signoff-first.rst``, sign-off of run 9
-
-Run 6 used the kit's technology LEF, whose via rules (``viaTop1Array``) sign-off's reader does not
-know, since it reads the layout with the flow platform's LEF. Run 7 uses the platform's technology
-and cell LEF and gives the same layout figures. Sign-off's early check on its placed DEF passes lock,
-constrained (19 items) and exceptions, finds no taps to judge on this kit, and fails sdc on one item
-of the shift constraints, where ``sync_in_*`` also names the output ``sync_in_ready`` in a
-``set_input_delay``.
-
-The project's clock tree check fails on run 7: ``reg_clk`` is not yet padded to the mean latency of
-``clk`` (2.0 ns of skew across the two trees against 0.6), and the SRAM clock pins arrive up to
-0.41 ns from their output registers against 0.15. Not yet checked on these runs: the fast corner in
-the flow's own repair, and antenna rules beyond the router's repair.
