@@ -343,7 +343,7 @@ scanned netlist holds 1.4895 mm2 of standard cells, which need 2.4024 mm2 of row
 at 62%. The first cut's rows cover 3.2346 mm2, and every 3.78 um band row that is
 removed spans the full width, so the height drops by 285 um to 1,945 um, rounded
 up to 1,950 um. The frozen outline is 2,920 x 1,950 um with the notch of 1,310 x
-1,000 um, a die area of 4,384,000 um2, and it never grows. The box is 1.50:1
+1,000 um: the box is 5,694,000 um2 and the die without the notch 4,384,000 um2, and the outline never grows. The box is 1.50:1
 rather than about 1.3:1 and the notch is 23% of it, because the width is set by
 the bank rows and the height by the area.
 

@@ -1,0 +1,15 @@
+name,figure,value
+terrace_dft,bench_frame_cycles,32472
+terrace_dft,bench_transform_cycles,3752
+terrace_dft,cell_area_um2,1.58901e+06
+terrace_dft,core_area_um2,5.68405e+06
+terrace_dft,die_area_um2,5.694e+06
+terrace_dft,excepted_endpoints,0
+terrace_dft,exceptions,4
+terrace_dft,hold_slack_ns,0.049581
+terrace_dft,period_ns,8
+terrace_dft,power_mw,93.4537
+terrace_dft,setup_slack_ns,0.358741
+terrace_dft,synth_cells,90249
+terrace_dft,timed_endpoints,50490
+terrace_dft,wire_length_um,4.95912e+06
