@@ -112,3 +112,4 @@ The records of the runs that decided something:
 - ``outline-freeze.rst`` and ``placed-review-figures.rst``, run 24
 - ``placed-review-figures.rst``, run 12
 - ``signoff-first.rst``, sign-off of run 9
+- ``signoff-frozen.rst``, sign-off of run 24
