@@ -1,0 +1,22 @@
+# Read by tests/unit/run.sh. Poppy compiles and runs in one step, in four states,
+# and exits 1 on $error or $fatal. It exits with 124 when UNIT_TIMEOUT seconds run out.
+unit_sim() {
+  # $1 file list, $2 top, $3 seed, $4 log, then NAME=VALUE parameters and +plusargs
+  files=$1
+  top=$2
+  seed=$3
+  log=$4
+  shift 4
+
+  options=""
+  for argument in "$@"; do
+    case "$argument" in
+      +*) options="$options $argument" ;;
+      *=*) options="$options -G $argument" ;;
+    esac
+  done
+
+  # shellcheck disable=SC2086
+  timeout "${UNIT_TIMEOUT:-300}" poppy sim -f "$files" --top "$top" --seed "$seed" \
+    --threads "${UNIT_THREADS:-4}" $options > "$log" 2>&1
+}
