@@ -44,6 +44,7 @@ export NETLIST := $(SYNTH_NETLIST)
 include tools/tools.mk
 include scripts/checks.mk
 include tests/scan/scan.mk
+include tests/unit/unit.mk
 include signoff.mk
 include ci.mk
 
