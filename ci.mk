@@ -111,6 +111,7 @@ ci: | ci-programs
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; ci_start=$$(date +%s); \
 	$(call ci_step,bank-map,$(CI_PYTHON) model/check_bank_map.py,reference model bank map) \
 	$(call ci_step,model-selftest,$(CI_PYTHON) model/selftest.py,reference model self-test) \
+	$(call ci_step,unit,$(CI_MAKE) unit,unit testbenches) \
 	$(call ci_step,signoff,signoff run $(CI_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci && $(call signoff_verdict,signoff),sign-off $(CI_SIGNOFF_CHECKS)) \
 	$(call ci_step,flow,$(CI_MAKE) $(CI_FLOW),flow through $(CI_FLOW) at full size) \
 	$(call ci_step,flow-gate,$(CI_MAKE) flow-gate,reports and database of $(CI_STAGE)) \

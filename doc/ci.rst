@@ -21,6 +21,7 @@ step                command                                        passes when
 ==================  =============================================  ===================================
 bank-map            ``python3 model/check_bank_map.py``            exit 0
 model-selftest      ``python3 model/selftest.py``                  exit 0
+unit                ``make unit``                                  every unit run passes
 signoff             ``signoff run signoff/terrace_dft.toml         the verdict is PASS, OPEN or
                     --only lock,design,bench,coverage,mutants``    PARTIAL
 flow                ``make final`` (``make route`` with a          exit 0
