@@ -17,7 +17,7 @@ to back, 525 us) on the final netlist instead, which is 93.2 mW at the typical c
 in the SRAMs and 14.1 mW in the clock trees. Over the rows this is 0.022 W/mm2 on average and up to
 0.13 W/mm2 in 40 um squares of the write crossbar's cluster above B5.
 
-Two more effects inflate an analysis of our own. The layout tool's solver reads about twice
+Two more effects inflate the project's own analysis. The layout tool's solver reads about twice
 sign-off's drop on the same powers and feed points (0.49% and 0.50% against 0.25%). OpenROAD with a
 Liberty file read ignores the power set for each instance and draws the timer's own (7.8 mV against
 0.54 mV on the same layout), so such a script must read no Liberty, as sign-off does.
