@@ -23,8 +23,8 @@ took 19 minutes with six cores and wrote ``runs/signoff.csv``.
     SIGNOFF PASS terrace_dft: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The kit's extra DRC rules were left out, as at a release of this size. The rtl
-check rests 1,353 of its compare points on 20,000 random cycles, because the
-bank scheduler's item counters were not proved, and the equivalence of the
+check rests 1,353 of its compare points, the bank scheduler's item counters
+among them, on 20,000 random cycles instead of a proof. The equivalence of the
 final netlist with the RTL is proved in two steps by CI.
 
 =================================  ===============  ===============  =============
