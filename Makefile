@@ -45,6 +45,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include tests/scan/scan.mk
 include tests/unit/unit.mk
+include eco/eco.mk
 include signoff.mk
 include ci.mk
 

@@ -121,6 +121,9 @@ ci: | ci-programs
 	$(call ci_step,checks-selftest,$(CI_MAKE) check-selftest,layout checks on altered layouts) \
 	$(call ci_step,scan-sim,$(CI_MAKE) scan-sim SCAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def,scan shift of every chain) \
 	$(call ci_step,x-check,$(CI_MAKE) x-check SCAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def,control outputs known after reset) \
+	$(call ci_step,eco,$(CI_MAKE) eco,ECO revision on the routed base) \
+	$(call ci_step,eco-floorplan,$(CI_MAKE) check-floorplan FLOORPLAN_DEF=build/$(DESIGN)_eco/6_final.def FLOORPLAN_OPTIONS=--carrier-edge=south,floorplan check of the ECO revision) \
+	$(call ci_step,eco-equivalence,$(CI_MAKE) equivalence EQUIVALENCE_LAYOUT=build/$(DESIGN)_eco/6_final.v,ECO netlist against the RTL) \
 	echo "ci: $$(($$(date +%s) - ci_start)) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -34,6 +34,9 @@ floorplan           ``make check-floorplan`` on the last DEF       every rule pa
 checks-selftest     ``make check-selftest``                        every altered layout is caught
 scan-sim            ``make scan-sim``                              every chain shifts its pattern
 x-check             ``make x-check``                               control outputs known after reset
+eco                 ``make eco``                                   exit 0
+eco-floorplan       ``make check-floorplan`` on the ECO DEF        every rule passes, carrier pins south
+eco-equivalence     ``make equivalence`` on the ECO netlist        both netlists proved equal
 ==================  =============================================  ===================================
 
 ``CI_FLOW`` and ``CI_STAGE`` select the last stage (``final`` and ``6_final`` by default).

@@ -19,6 +19,7 @@ SCAN_CHAINS = 16
 CHAIN_RATIO = 1.05
 NORTH_PORTS = ("clk", "reg_clk", "rst_n", "reg_rst_n", "s_axi_*")
 WEST_PORTS = ("sync_in_*", "sync_out_*", "scan_*", "test_mode")
+CARRIER_EDGE = "east"
 CARRIER_ORDER = ("carrier_valid", "carrier_ready", "carrier_i", "carrier_q", "carrier_csi", "carrier_last")
 
 results = []
@@ -388,11 +389,17 @@ def check_pins(layout, box, notch, placement):
     else:
         report("north and west pin sides", "bank rows not found", False)
 
-    wrong = [name for name in carrier if edge_of(shape(name), box) != "east" or shape(name)[1] < notch[3]]
-    report("carrier pins east above the notch", f"{len(carrier)} pins, {len(wrong)} elsewhere" +
-           (f" ({wrong[0]})" if wrong else ""), len(carrier) == 43 and not wrong)
-
-    along = sorted(carrier, key=lambda name: shape(name)[1])
+    # the late change moves the carrier pins to the south edge of the west arm
+    if CARRIER_EDGE == "south":
+        wrong = [name for name in carrier if edge_of(shape(name), box) != "south" or shape(name)[2] > notch[0]]
+        report("carrier pins south on the west arm", f"{len(carrier)} pins, {len(wrong)} elsewhere" +
+               (f" ({wrong[0]})" if wrong else ""), len(carrier) == 43 and not wrong)
+        along = sorted(carrier, key=lambda name: shape(name)[0])
+    else:
+        wrong = [name for name in carrier if edge_of(shape(name), box) != "east" or shape(name)[1] < notch[3]]
+        report("carrier pins east above the notch", f"{len(carrier)} pins, {len(wrong)} elsewhere" +
+               (f" ({wrong[0]})" if wrong else ""), len(carrier) == 43 and not wrong)
+        along = sorted(carrier, key=lambda name: shape(name)[1])
     groups = []
     bits = defaultdict(list)
     for name in along:
@@ -646,7 +653,10 @@ def main():
     parser.add_argument("--outline", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "outline.tcl"))
     parser.add_argument("--settings", default="flow/terrace_dft/setup.tcl")
     parser.add_argument("--before-stitching", action="store_true")
+    parser.add_argument("--carrier-edge", choices=("east", "south"), default="east")
     arguments = parser.parse_args()
+    global CARRIER_EDGE
+    CARRIER_EDGE = arguments.carrier_edge
 
     try:
         outline = read_settings(arguments.outline)

@@ -1,0 +1,362 @@
+source $::env(BLOCK_DIR)/setup.tcl
+source $::env(BLOCK_DIR)/eco.tcl
+foreach script [glob $::env(FLOW_DIR)/lib/*.tcl] {
+    source $script
+}
+set_thread_count $::env(THREADS)
+
+# worst slack by group at each corner, setup with the test pins low and hold with them free
+proc report_corner_slacks {file title} {
+    foreach corner {slow fast} {
+        foreach check {setup hold} {
+            set report [open $file a]
+            puts $report "$title, $check at the $corner corner"
+            close $report
+            if {$check eq "setup"} {
+                set_case_analysis 0 [get_ports {scan_en test_mode}]
+                report_checks -path_delay max -corner $corner -format slack_only -digits 3 >> $file
+                unset_case_analysis [get_ports {scan_en test_mode}]
+            } else {
+                report_checks -path_delay min -corner $corner -format slack_only -digits 3 >> $file
+            }
+        }
+    }
+}
+
+proc is_buffer {inst} {
+    return [regexp $::buffer_masters [[$inst getMaster] getName]]
+}
+
+proc signal_iterms {inst direction} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+            continue
+        }
+        if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master [list $bank_master $weight_master] {
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+read_db $base_dir/$base_stage.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $rc_file
+set_dont_use $layout_dont_use
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+
+# the route stage's adjustments, so that the new guides see the same capacity as the old ones
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set reports $build_dir/reports
+file mkdir $reports
+set summary $reports/eco.rpt
+file delete $summary
+
+# base timing under the new budgets, pins still on the east edge
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+report_corner_slacks $summary "base"
+
+set block [ord::get_db_block]
+remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
+
+set carrier_ports [port_names $carrier_patterns]
+if {[llength $carrier_ports] != 43} {
+    error "expected 43 carrier ports, found [llength $carrier_ports]"
+}
+
+# Each output pin goes back onto its register's net. The repeaters between them, inverter pairs
+# among them, stood along the old route to the east edge and are taken out. A net that branches
+# ends the walk, and so does an odd count of inverters.
+set removed_repeaters 0
+foreach name $carrier_ports {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set port_net [$bterm getNet]
+    set net $port_net
+    set chain {}
+    set inversions 0
+    set length 0
+    set source $port_net
+    while 1 {
+        set driver {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driver eq {} || $loads != ($net eq $port_net ? 0 : 1)} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp $inverter_masters $master]} {
+            incr inversions
+        } elseif {![regexp $buffer_masters $master]} {
+            break
+        }
+        lappend chain $driver
+        set net [[lindex [signal_iterms $driver in] 0] getNet]
+        if {$inversions % 2 == 0} {
+            set length [llength $chain]
+            set source $net
+        }
+    }
+    if {$length == 0} {
+        continue
+    }
+    set old_nets {}
+    foreach inst [lrange $chain 0 [expr {$length - 1}]] {
+        lappend old_nets [[lindex [signal_iterms $inst out] 0] getNet]
+        odb::dbInst_destroy $inst
+        incr removed_repeaters
+    }
+    $bterm connect $source
+    foreach old $old_nets {
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+}
+puts "carrier outputs: $removed_repeaters repeaters removed"
+
+# buffers on the carrier_ready net, from the pin forward to its loads
+set buffers {}
+foreach name $carrier_ports {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set nets [list [$bterm getNet]]
+    while {$nets ne {}} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_buffer $inst]} {
+                lappend buffers [$inst getName]
+                lappend nets [[lindex [signal_iterms $inst out] 0] getNet]
+            }
+        }
+    }
+}
+set buffers [lsort -unique $buffers]
+puts "carrier inputs: [llength $buffers] buffers removed"
+
+# remove_buffers without a name strips every buffer of the design, the clock tree too
+if {$buffers eq {}} {
+    error "no buffer found on the carrier inputs"
+}
+remove_buffers {*}$buffers
+
+# The route stage kept the carrier bus on Metal5 and TopMetal1 to cross the south row, which it no
+# longer does. The limit is dropped before the new buffers inherit it.
+set carrier_nets {}
+foreach name $carrier_ports {
+    lappend carrier_nets [[$block findBTerm $name] getNet]
+}
+set_net_routing -reset [get_nets [lmap net $carrier_nets {$net getName}]]
+
+# pins to the south edge of the west arm, in port order from the west
+set start [expr {$carrier_pin_centre - $south_pin_pitch * ([llength $carrier_ports] - 1) / 2.0}]
+set end [place_pin_run $carrier_ports south $start $south_pin_pitch $south_pin_layer]
+lassign $west_arm arm_west arm_east
+if {$start < $arm_west || $end > $arm_east} {
+    error "carrier pins from $start to $end um leave the west arm"
+}
+puts [format "carrier pins: south edge, x %.2f to %.2f um on %s" $start [expr {$end - $south_pin_pitch}] $south_pin_layer]
+
+# Every other net is held while the ports get new buffers, because buffer_ports takes the whole
+# design and would buffer ports that the ECO must keep.
+set held {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+foreach name $carrier_ports {
+    [[$block findBTerm $name] getNet] setDoNotTouch 0
+}
+buffer_ports
+
+# buffer_ports hands the input diode to the inner net with the other loads, where it would stay by
+# the old pin on the east edge. It goes back on the port net, beside the new input buffer.
+foreach name $carrier_ports {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set inner [[lindex [signal_iterms $buffer out] 0] getNet]
+    foreach iterm [$inner getITerms] {
+        set diode [$iterm getInst]
+        if {[[$diode getMaster] getName] eq "sg13g2_antennanp"} {
+            $iterm disconnect
+            $iterm connect $net
+            $diode setLocation {*}[$buffer getLocation]
+            $diode setPlacementStatus PLACED
+        }
+    }
+}
+
+# The carrier nets keep the parasitics that were extracted from their old wires to the east edge,
+# and repair would size every port buffer for those. All nets are estimated from placement instead,
+# and every cell of the base is held, so that repair changes only the new buffers and their nets.
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+repair_design -max_wire_length $max_wire_length
+
+# setup and hold repair on the carrier nets alone
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.05
+
+foreach object $held {
+    $object setDoNotTouch 0
+}
+
+# the new buffers' nets take the old layer limit over, so it is dropped on them too
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+        lappend new_cells [$inst getName]
+    }
+}
+set_net_routing -reset [get_nets -of_objects [get_pins -of_objects [get_cells $new_cells]]]
+
+# only new, resized and moved cells may move again
+set added 0
+set modified 0
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set cell [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells $name]} {
+        incr added
+        lappend changed $inst
+    } elseif {[dict get $cells $name] ne $cell} {
+        incr modified
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set removed {}
+foreach name [dict keys $cells] {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend removed $name
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# start cells that the ECO removed, resized or moved, for the frozen check's exceptions
+set listing [open $reports/eco_cells.rpt w]
+foreach name [lsort -dictionary $removed] {
+    puts $listing "$name removed"
+}
+foreach inst $changed {
+    set name [$inst getName]
+    if {[dict exists $cells $name]} {
+        set cell [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        puts $listing "$name [expr {[lindex $cell 0] ne [lindex [dict get $cells $name] 0] ? "resized" : "moved"}]"
+    }
+}
+close $listing
+
+# every net on a changed cell or a carrier pin loses its wires and is routed again
+set nets {}
+foreach name $carrier_ports {
+    set net [[$block findBTerm $name] getNet]
+    dict set nets [$net getName] $net
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# the ECO's final database, written before extraction drops the router's patches
+save_stage 6_final
+write_verilog -remove_cells $filler_cells $build_dir/6_final.v
+
+# layout checks
+detailed_route -check_only -output_drc $reports/6_final_drc.rpt
+set routed [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/6_final_antenna.rpt]
+set wiring [check_wiring]
+set instances 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $filler_cells} {
+        incr instances
+    }
+}
+set report [open $summary a]
+puts $report "cells added $added, resized or moved $modified, removed [llength $removed], nets routed again [dict size $nets]"
+puts $report [format "changed cells %.2f%% of %d instances without fillers" [expr {100.0 * ($added + $modified + [llength $removed]) / $instances}] $instances]
+puts $report "router violations $routed"
+puts $report "antenna violations $antennas"
+puts $report "wiring faults $wiring"
+close $report
+tee -append -file $summary {report_wire_length -summary -detailed_route}
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+report_corner_slacks $summary "eco"
+report_placed_timing $reports/6_final_timing_flow.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_placed_timing $reports/6_final_timing.rpt
+report_checks -path_delay max -to [get_ports carrier_*] -format end -group_path_count 43 > $reports/eco_carrier.rpt
+report_checks -path_delay max -from [get_ports carrier_ready] -digits 3 >> $reports/eco_carrier.rpt
