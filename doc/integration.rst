@@ -20,9 +20,10 @@ synchronizer link, test pins                west, below the south bank row      
 carrier output                              east, south end above the notch         Metal5
 ==========================================  ======================================  ===================
 
-The exact pin list with coordinates and layers is written by ``make views`` for
-each revision. The ECO revision moves the 43 carrier pins, in the same order, to
-the south edge of the west arm below the equalizer; all other pins stay.
+The exact pin list with coordinates and layers is written by ``make views`` and
+``make eco-views``. The ECO revision moves the 43 carrier pins, in the same order,
+to the south edge of the west arm below the equalizer, on Metal4 from x = 479.52 to
+600.48 um; all other pins stay. Its carrier budget is 4.0 ns.
 
 Clocks
 ------

@@ -185,3 +185,37 @@ that edge, so it fails "carrier pins east above the notch" and "carrier pin orde
 Its other rules give the same results as on the base, with the two open items. Sign-off's DRC left
 out the kit's extra rules and density, as on the base. The port registers stay where the base
 placed them, since the carrier outputs meet the new budget without moving them.
+
+Sign-off
+--------
+
+The whole sign-off of the revision ran on the ECO layout of commit 0e3f9ca, built
+on the base of run 24, and wrote its figures to ``runs/signoff.csv``:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 180 s
+    PASS  slack        42 of 42 items passed, 285 s
+    PASS  frozen       6 of 6 items passed, 395 s
+    PASS  routing      6 of 6 items passed, 592 s
+    PASS  drc          3 of 3 items passed, 1039 s
+    PASS  rtl          7 of 7 items passed, 1043 s
+    SIGNOFF PASS terrace_dft_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+===========================  ==========  ==========
+figure                       base        ECO
+===========================  ==========  ==========
+setup slack, slow, ns        +0.359      +0.383
+hold slack, fast, ns         +0.050      +0.073
+carrier output slack, ns     +1.28       +0.81
+carrier output budget, ns    3.6         4.0
+cells added, removed         none        56, 87
+static drop, %               0.28        0.28
+===========================  ==========  ==========
+
+The carrier output slack of the ECO is against its 4.0 ns budget at the south
+pins, and that of the base against 3.6 ns at the east pins. The project's own
+checks on the ECO layout passed: floorplan with the carrier pins on the south edge
+in port order (33 rules, the same two open rules as the base), TopMetal2 spacing,
+clock tree (10 rules), scan shift (33) and the four-state check (52). The ECO
+netlist is proved equal to the RTL in CI.

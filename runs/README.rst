@@ -86,6 +86,9 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
       1,950 um, density 0.75,                                                     capacity, all with
       hold repair stage                                                           free tracks
       (commit b6163e3)
+25    carrier pins to the south   ECO           final   0.000   0.000    +0.073   incremental, 0       0    1.589
+      edge by the ECO stage on                                                    violations
+      run 24 (commit 0e3f9ca)
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 Run 24 is the reference: the RTL frozen at 958d22c on the frozen outline, built by ``make final``
@@ -113,3 +116,4 @@ The records of the runs that decided something:
 - ``placed-review-figures.rst``, run 12
 - ``signoff-first.rst``, sign-off of run 9
 - ``signoff-frozen.rst``, sign-off of run 24
+- ``eco/README.rst`` ("Carrier pin ECO"), run 25 and its sign-off
