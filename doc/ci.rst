@@ -14,7 +14,7 @@ Steps
 Every step runs, also after a failure, so that one run shows every fault. Each prints one line with
 its time and PASS or FAIL, a failed step also prints the end of its log, and the last line is
 ``N passed, M failed``. ``make ci`` exits non-zero when a step fails. The logs are in ``build/ci``. A
-run from a clean clone takes about 12 minutes on 8 threads (run record "Equivalence of the netlists and CI from a clean clone").
+run from a clean clone takes about 15 minutes on 8 threads (891 s for commit 3a68e94, with the ECO steps).
 
 ==================  =============================================  ===================================
 step                command                                        passes when
