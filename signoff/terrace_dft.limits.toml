@@ -1,5 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# cells is the size check's base, set at twice the specification's estimate of about 105,000
 cells = 210000
 
 [limits]
@@ -74,3 +75,8 @@ max = 4000
 [[goal]]
 figure = "bench_frame_cycles"
 max = 40000
+
+# the outline frozen at RTL freeze never grows
+[[goal]]
+figure = "die_area_um2"
+max = 5694000
