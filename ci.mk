@@ -89,7 +89,7 @@ flow-gate:
 
 ci-programs:
 	@missing=""; \
-	for program in $(TOOL_PROGRAMS) openroad signoff $(CI_PYTHON) sha256sum awk timeout; do \
+	for program in $(TOOL_PROGRAMS) openroad signoff verilator $(CI_PYTHON) sha256sum awk timeout; do \
 	    command -v $$program > /dev/null || missing="$$missing $$program"; \
 	done; \
 	if [ -n "$$missing" ]; then echo "missing programs:$$missing"; exit 1; fi; \
@@ -112,6 +112,7 @@ ci: | ci-programs
 	$(call ci_step,bank-map,$(CI_PYTHON) model/check_bank_map.py,reference model bank map) \
 	$(call ci_step,model-selftest,$(CI_PYTHON) model/selftest.py,reference model self-test) \
 	$(call ci_step,unit,$(CI_MAKE) unit,unit testbenches) \
+	$(call ci_step,bench,BENCH_WORK=build/tb sh tb/run.sh,bench with the clock-gate checks) \
 	$(call ci_step,signoff,signoff run $(CI_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci && $(call signoff_verdict,signoff),sign-off $(CI_SIGNOFF_CHECKS)) \
 	$(call ci_step,flow,$(CI_MAKE) $(CI_FLOW),flow through $(CI_FLOW) at full size) \
 	$(call ci_step,flow-gate,$(CI_MAKE) flow-gate,reports and database of $(CI_STAGE)) \

@@ -328,6 +328,71 @@ location, with a lockup latch where a chain passes from one clock tree to the
 other. Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) take ``scan_en`` as
 their test enable.
 
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates stop the clock of logic that holds no beat. Each radix unit has one
+for its datapath, which includes its butterflies and its twiddle engine, and its
+valid bits run on ``clk``. The input mapper has one for its two input registers and
+its sample registers, and its valid bits and state run on ``clk``. The equalizer has
+one for all its logic, valid bits and the weight divider included, and for the
+weight memories.
+
+A gate passes a rising ``clk`` edge when its enable is high before that edge. The
+enable is the OR of the cell's ``GATE`` and ``SCE`` pins, and ``SCE`` is
+``scan_en``, so every gate passes every edge in scan shift and ``GATE`` alone
+decides in functional mode. The enables of the radix units and the equalizer are
+registers of the transform control. The input mapper's enable is formed from its
+own inputs and state in the same cycle.
+
+In functional mode each gate passes exactly the edges given below. Edges are
+counted from the edge of the event, which is edge 0.
+
+==========================================  ===================================================  ===========================================
+gate                                        opens (first edge passed)                            closes (last edge passed)
+==========================================  ===================================================  ===========================================
+``u_radix[0]``, ``u_radix[1]`` (together)   edge 2 after the load of a processed block ends      edge 9 after the readout of that block starts
+``u_equalizer``                             edge 2 after the readout of a CIR or body starts     edge 9 after that readout ends
+``u_input_mapper``                          every edge that transfers a link input beat or       every other edge
+                                            takes the beat in the input register onward
+==========================================  ===================================================  ===========================================
+
+The events are these edges:
+
+* The load ends at the edge at which the input mapper takes the last beat of a
+  processed block out of its input register. Dropped and aborted blocks do not
+  open the radix gates.
+* The readout starts at the edge at which the transform control ends the drain of
+  pass 5. The radix gates stay open through all six passes and their drains.
+* A CIR's readout ends at the edge after the one that writes the last weight word
+  into its weight memory. A body's readout ends at the edge at which carrier 3,779
+  leaves the equalizer for the carrier output buffer.
+* The input mapper takes the beat in its input register onward (to start, load or
+  drop it) at every edge at which it holds one and is not waiting for the banks. A
+  first beat that arrives inside an open block is not taken, because it aborts the
+  block and waits for the bank clear. The mapper waits after the last beat of a
+  processed block, after an aborting first beat and after ``rst_n``, and takes
+  beats again from the second edge after the transform control releases the banks
+  at the readout end or at the end of the bank clear.
+
+For a check in every cycle, the window of the radix gates is the cycles from the
+one after the load end up to the one that ends with the readout start (the
+control's settle and pass states). The window of the equalizer is the cycles from
+the one after a CIR or body readout starts up to the one that ends with its end
+(the readout state). The enable before edge n must then be high exactly when the
+gate's window held in at least one of the nine cycles that end with edges n - 9 to
+n - 1. The transform control holds each enable for eight cycles after its window,
+and the register adds one.
+
+The tail of the radix gates covers the last beats of pass 5, which are still in
+the radix pipeline when the readout starts. The equalizer's readout ends only after
+its pipeline has emptied, so its tail is margin. Outside the beats an extra or a
+missing edge changes no output, only the power, and only a check of the enables
+themselves finds it.
+
+``rst_n`` closes every gate at once and ends every window, so no tail runs on
+after a core reset. After release each gate stays closed until its rule opens it.
+
 Floorplan
 ---------
 

@@ -11,6 +11,7 @@ mkdir -p "$work/logs"
 # sources, with simulation models of the SRAM macros and the clock gate cell
 cat > "$work/bench.f" <<LIST
 +define+FUNCTIONAL
++define+RTL_HIERARCHY
 +incdir+tb
 tb/terrace_dft_tb_pkg.sv
 tb/terrace_dft_tb.sv

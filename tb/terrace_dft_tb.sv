@@ -1345,6 +1345,12 @@ module terrace_dft_tb;
   // tests
   `include "terrace_dft_tb_tests.svh"
 
+  // tb/run.sh defines RTL_HIERARCHY. The clock gate checks read names inside
+  // the design, which netlists lack and which the portable bench must not use.
+`ifdef RTL_HIERARCHY
+  `include "terrace_dft_tb_clock_gates.svh"
+`endif
+
   task automatic finish_run();
     if (carrier_faults > 6) $display("BENCH FAIL %0d carrier faults in all", carrier_faults);
     if (link_faults > 6) $display("BENCH FAIL %0d link output faults in all", link_faults);
