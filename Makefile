@@ -146,14 +146,16 @@ $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views.digest
 	    VIEW_CORNER=$$corner $(call run_layout,views_$$corner,$(FLOW_DIR)/stages/views.tcl) || exit 1; \
 	done
 
-# the README's picture, committed with this rule as its generator
-doc/layout.png: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/stages/picture.tcl
-	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash -threads $(THREADS) $(FLOW_DIR)/stages/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+# the README's pictures of both revisions, committed with these rules as their generator
+PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+doc/layout.png: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/stages/picture.py
+	$(PICTURE_PYTHON) $(FLOW_DIR)/stages/picture.py $(BUILD_DIR)/6_final.def $@ --width 640
 
-$(BUILD_DIR)/place.png: $(BUILD_DIR)/3_place.odb
-	PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash -threads $(THREADS) $(FLOW_DIR)/stages/picture.tcl > $(LOGS)/picture.log 2>&1
+doc/layout_eco.png: $(ECO_DIR)/6_final.odb $(FLOW_DIR)/stages/picture.py
+	$(PICTURE_PYTHON) $(FLOW_DIR)/stages/picture.py $(ECO_DIR)/6_final.def $@ --width 640
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/stages/picture.py
+	$(PICTURE_PYTHON) $(FLOW_DIR)/stages/picture.py $(BUILD_DIR)/3_place.def $@ --width 1600
 
 clean:
 	rm -rf $(BUILD_DIR)

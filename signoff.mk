@@ -3,10 +3,29 @@ SIGNOFF_ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_CORES ?= 6
 ECO_BUILD := build/$(DESIGN)_eco
 
-.PHONY: signoff signoff-record own-checks own-checks-eco
+.PHONY: signoff signoff-record own-checks own-checks-eco power-sources check-power-sources
+.PHONY: frozen-exceptions check-frozen-exceptions
+
+# The sign-off configurations feed the supply at the ends of the TopMetal2 straps. The tables are
+# written from the final DEF by power-sources and committed, and check-power-sources fails when a
+# table no longer matches the straps.
+power-sources: final
+	$(CHECK_PYTHON) scripts/power_sources.py $(BUILD_DIR)/6_final.def $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG)
+
+check-power-sources: final
+	$(CHECK_PYTHON) scripts/power_sources.py --check $(BUILD_DIR)/6_final.def $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG)
 
 # own checks that the sign-off command does not make, on the base and on the ECO revision
+# The ECO's [frozen] exceptions are the cells that the ECO stage removed, resized or moved, written
+# from its list and committed; check-frozen-exceptions fails when the list no longer matches.
+frozen-exceptions: eco
+	$(CHECK_PYTHON) scripts/frozen_exceptions.py $(ECO_BUILD)/reports/eco_cells.rpt $(SIGNOFF_ECO_CONFIG)
+
+check-frozen-exceptions: eco
+	$(CHECK_PYTHON) scripts/frozen_exceptions.py --check $(ECO_BUILD)/reports/eco_cells.rpt $(SIGNOFF_ECO_CONFIG)
+
 own-checks: final views
+	$(MAKE) check-power-sources
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def
 	$(MAKE) check-tm2
 	$(MAKE) check-clock-tree
@@ -14,6 +33,7 @@ own-checks: final views
 	$(MAKE) x-check SCAN_DEF=$(BUILD_DIR)/6_final.def
 
 own-checks-eco: eco eco-views
+	$(MAKE) check-frozen-exceptions
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def FLOORPLAN_OPTIONS="--carrier-edge south"
 	$(MAKE) check-tm2 TM2_LAYOUT=$(ECO_BUILD)/6_final.def
 	$(MAKE) check-clock-tree CLOCK_DEF=$(ECO_BUILD)/6_final.def \

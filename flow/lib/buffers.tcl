@@ -189,6 +189,7 @@ proc share_macro_ties {fanout span} {
     set before 0
     set after 0
     foreach macro $macros {
+        set upright [expr {[macro_pin_side $macro] in {west east}}]
         set tied {}
         foreach iterm [$macro getITerms] {
             set net [$iterm getNet]
@@ -200,7 +201,8 @@ proc share_macro_ties {fanout span} {
                 set tie [$other getInst]
                 if {[$other isOutputSignal] && [regexp {^sg13g2_tie(hi|lo)$} [[$tie getMaster] getName] -> value]} {
                     set box [$iterm getBBox]
-                    lappend tied [list $value [expr {([$box xMin] + [$box xMax]) / 2}] $iterm $tie $other]
+                    set along [expr {$upright ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+                    lappend tied [list $value $along $iterm $tie $other]
                 }
             }
         }
@@ -228,7 +230,11 @@ proc share_macro_ties {fanout span} {
                     $shared setDoNotTouch 1
                     lassign [$tie getLocation] x y
                     set middle [expr {([lindex $run 0 1] + [lindex $run end 1]) / 2}]
-                    $tie setLocation [expr {$middle - [[$tie getBBox] getDX] / 2}] $y
+                    if {$upright} {
+                        $tie setLocation $x [expr {$middle - [[$tie getBBox] getDY] / 2}]
+                    } else {
+                        $tie setLocation [expr {$middle - [[$tie getBBox] getDX] / 2}] $y
+                    }
                     incr after
                     set run {}
                 }

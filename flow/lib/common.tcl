@@ -44,6 +44,11 @@ proc place_macro_at {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
+proc macro_box_microns {inst} {
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -180,6 +185,9 @@ proc adopt_stranded_cells {} {
         }
     }
     foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] > 0 || [$blockage isSoft]} {
+            continue
+        }
         set box [$blockage getBBox]
         lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -298,7 +306,7 @@ proc macro_output_nets {} {
     return $nets
 }
 
-# the registers that an SRAM's outputs drive, as {pin_x load_iterm}
+# the registers that an SRAM's outputs drive, as {pin_x load_iterm pin_y}
 proc macro_output_bits {inst} {
     set bits {}
     foreach iterm [$inst getITerms] {
@@ -307,42 +315,67 @@ proc macro_output_bits {inst} {
         }
         set pin [$iterm getBBox]
         set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
         foreach load [[$iterm getNet] getITerms] {
             if {![$load isOutputSignal]} {
-                lappend bits [list $pin_x $load]
+                lappend bits [list $pin_x $load $pin_y]
             }
         }
     }
     return $bits
 }
 
-# whole rows covering depth beyond the halo along the SRAM's pin edge, as {y0 y1 side}
+# the edge of an SRAM that its output pins stand on: below, above, west or east
+proc macro_pin_side {inst} {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [$iterm getBBox]
+            set distances [dict create \
+                below [expr {[$pin yMin] - [$box yMin]}] above [expr {[$box yMax] - [$pin yMax]}] \
+                west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}]]
+            return [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+        }
+    }
+    return {}
+}
+
+# The strip beside the SRAM's pin edge, beyond the halo, as {x0 y0 x1 y1 side}. Along a horizontal
+# edge it is whole rows covering depth; along an upright edge it is three times as deep, so that a
+# scan flop fits across it.
 proc macro_output_strip {inst depth halo} {
     set block [ord::get_db_block]
     set box [$inst getBBox]
-    set pin_y {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set pin_y [[$iterm getBBox] yMin]
-            break
+    set side [macro_pin_side $inst]
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    switch $side {
+        below {
+            set y1 [expr {[$box yMin] - $halo}]
+            set y0 [expr {(($y1 - $depth) / $row) * $row}]
+            set y1 [expr {(($y1 + $row - 1) / $row) * $row}]
+            return [list [$box xMin] $y0 [$box xMax] $y1 $side]
+        }
+        above {
+            set y0 [expr {[$box yMax] + $halo}]
+            set y1 [expr {(($y0 + $depth + $row - 1) / $row) * $row}]
+            set y0 [expr {($y0 / $row) * $row}]
+            return [list [$box xMin] $y0 [$box xMax] $y1 $side]
+        }
+        west {
+            set x1 [expr {[$box xMin] - $halo}]
+            return [list [expr {$x1 - 3 * $depth}] [$box yMin] $x1 [$box yMax] $side]
+        }
+        east {
+            set x0 [expr {[$box xMax] + $halo}]
+            return [list $x0 [$box yMin] [expr {$x0 + 3 * $depth}] [$box yMax] $side]
         }
     }
-    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
-        set side below
-        set y1 [expr {[$box yMin] - $halo}]
-        set y0 [expr {$y1 - $depth}]
-    } else {
-        set side above
-        set y0 [expr {[$box yMax] + $halo}]
-        set y1 [expr {$y0 + $depth}]
-    }
-    set row [[[lindex [$block getRows] 0] getSite] getHeight]
-    set y0 [expr {($y0 / $row) * $row}]
-    set y1 [expr {(($y1 + $row - 1) / $row) * $row}]
-    return [list $y0 $y1 $side]
+    error "no output pin found on [$inst getName]"
 }
 
-# the registers that an SRAM's outputs drive are fenced into whole rows along its pin edge
+# The registers that an SRAM's outputs drive are fenced into the strip along a horizontal pin edge.
+# Along an upright edge a strip would keep a quarter of the bank pair's channel from all other cells,
+# so those registers are placed at their pins after global placement instead.
 proc fence_macro_outputs {depth halo} {
     set block [ord::get_db_block]
     set depth [ord::microns_to_dbu $depth]
@@ -357,12 +390,14 @@ proc fence_macro_outputs {depth halo} {
             continue
         }
 
-        set box [$inst getBBox]
-        lassign [macro_output_strip $inst $depth $halo] y0 y1
+        lassign [macro_output_strip $inst $depth $halo] x0 y0 x1 y1 side
+        if {$side in {west east}} {
+            continue
+        }
         set name "sram_outputs_$index"
         incr index
         set region [odb::dbRegion_create $block $name]
-        odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
         $region setRegionType INCLUSIVE
         set group [odb::dbGroup_create $region $name]
         foreach bit $bits {
@@ -373,13 +408,16 @@ proc fence_macro_outputs {depth halo} {
 }
 
 # Global placement leaves the output registers anywhere along their fence, up to 700 um from their
-# pin, and the unbuffered output net then runs along the channel. Each register goes to the x of its
-# own pin, with its input pin over the SRAM pin. A scan flop (16.8 um) is wider than the weight
-# memories' pin pitch (11.24 um), so the bits alternate between the two rows nearest the pin edge.
+# pin, and the unbuffered output net then runs along the channel. Each register goes to its own pin,
+# with its input pin over the SRAM pin. Along a horizontal edge a scan flop (16.8 um) is wider than
+# the weight memories' pin pitch (11.24 um), so the bits alternate between the two rows nearest the
+# edge. Along an upright edge each register takes the row at its pin, next to the halo, and stays
+# there while legalization moves the cells that global placement left on that spot.
 proc place_macro_outputs {depth halo} {
     set block [ord::get_db_block]
     set depth [ord::microns_to_dbu $depth]
     set halo [ord::microns_to_dbu $halo]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set moved 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -391,33 +429,56 @@ proc place_macro_outputs {depth halo} {
         }
 
         # rows of the strip, nearest to the pin edge first
-        set box [$inst getBBox]
-        lassign [macro_output_strip $inst $depth $halo] y0 y1 side
+        lassign [macro_output_strip $inst $depth $halo] x0 y0 x1 y1 side
         set rows {}
         foreach row [$block getRows] {
             set row_box [$row getBBox]
-            if {[$row_box yMin] >= $y0 && [$row_box yMax] <= $y1
-                && [$row_box xMax] > [$box xMin] && [$row_box xMin] < [$box xMax]} {
-                dict set rows [$row_box yMin] [$row getOrient]
+            if {[$row_box yMin] >= $y0 && [$row_box yMax] <= $y1 && [$row_box xMax] > $x0 && [$row_box xMin] < $x1} {
+                dict set rows [$row_box yMin] [list [$row getOrient] [$row_box xMin]]
             }
         }
-        set order [expr {$side eq "below" ? "-decreasing" : "-increasing"}]
-        set row_y [lrange [lsort -integer $order [dict keys $rows]] 0 1]
-        if {$row_y eq {}} {
+        if {$rows eq {}} {
             puts "regions: no row beside the pins of [$inst getName]"
             continue
         }
 
-        set index 0
-        foreach bit [lsort -integer -index 0 $bits] {
-            lassign $bit pin_x load
+        if {$side in {below above}} {
+            set order [expr {$side eq "below" ? "-decreasing" : "-increasing"}]
+            set row_y [lrange [lsort -integer $order [dict keys $rows]] 0 1]
+            set index 0
+            foreach bit [lsort -integer -index 0 $bits] {
+                lassign $bit pin_x load
+                set register [$load getInst]
+                set y [lindex $row_y [expr {$index % [llength $row_y]}]]
+                $register setOrient [lindex [dict get $rows $y] 0]
+                set offset [expr {([[$load getBBox] xMin] + [[$load getBBox] xMax]) / 2 - [[$register getBBox] xMin]}]
+                $register setLocation [expr {$pin_x - $offset}] $y
+                $register setPlacementStatus PLACED
+                incr index
+                incr moved
+            }
+            continue
+        }
+
+        foreach bit $bits {
+            lassign $bit - load pin_y
             set register [$load getInst]
-            set y [lindex $row_y [expr {$index % [llength $row_y]}]]
-            $register setOrient [dict get $rows $y]
-            set offset [expr {([[$load getBBox] xMin] + [[$load getBBox] xMax]) / 2 - [[$register getBBox] xMin]}]
-            $register setLocation [expr {$pin_x - $offset}] $y
-            $register setPlacementStatus PLACED
-            incr index
+            set y [lindex [lsort -integer [dict keys $rows]] 0]
+            foreach row_y [dict keys $rows] {
+                if {abs($row_y + [[$register getMaster] getHeight] / 2 - $pin_y) < abs($y + [[$register getMaster] getHeight] / 2 - $pin_y)} {
+                    set y $row_y
+                }
+            }
+            lassign [dict get $rows $y] orient row_x
+            $register setOrient $orient
+            set width [[$register getMaster] getWidth]
+            if {$side eq "east"} {
+                set x [expr {$row_x + (($x0 - $row_x + $site_width - 1) / $site_width) * $site_width}]
+            } else {
+                set x [expr {$row_x + (($x1 - $width - $row_x) / $site_width) * $site_width}]
+            }
+            $register setLocation $x $y
+            $register setPlacementStatus FIRM
             incr moved
         }
     }

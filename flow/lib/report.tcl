@@ -34,7 +34,7 @@ proc box_of {object} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# standard-cell area over the row area that no placement blockage covers
+# standard-cell area over the row area that no full placement blockage covers
 proc region_utilization {region_microns} {
     set block [ord::get_db_block]
     set region {}
@@ -43,7 +43,9 @@ proc region_utilization {region_microns} {
     }
     set blockages {}
     foreach blockage [$block getBlockages] {
-        lappend blockages [box_of $blockage]
+        if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} {
+            lappend blockages [box_of $blockage]
+        }
     }
     set rows 0.0
     foreach row [$block getRows] {
@@ -65,17 +67,33 @@ proc region_utilization {region_microns} {
     return [list [expr {$cells / 1e6}] [expr {$rows / 1e6}]]
 }
 
+# regions of the plan: the bank block is the bounding box of the banks, and the radix band is the rest of
+# the core north of the lower west region
 proc report_region_utilization {file} {
     set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
-    set regions [list \
-        "radix band" [list 0.0 [lindex $::band_y 0] $die_width [lindex $::band_y 1]] \
-        "lower west" $::lower_west \
-        "whole core" [list 0.0 0.0 $die_width $::die_height]]
+    set banks {}
+    foreach inst [instances_of_master $::bank_master] {
+        lappend banks [macro_box_microns $inst]
+    }
+    set bank_block [list [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 0}]] \
+        [tcl::mathfunc::min {*}[lmap box $banks {lindex $box 1}]] \
+        [tcl::mathfunc::max {*}[lmap box $banks {lindex $box 2}]] \
+        [tcl::mathfunc::max {*}[lmap box $banks {lindex $box 3}]]]
+    set boundary [lindex $::lower_west 3]
+    lassign [region_utilization [list 0.0 $boundary $die_width $::die_height]] north_cells north_rows
+    lassign [region_utilization $bank_block] block_cells block_rows
+    set figures [list \
+        "radix band" [list [expr {$north_cells - $block_cells}] [expr {$north_rows - $block_rows}]] \
+        "bank block" [list $block_cells $block_rows] \
+        "lower west" [region_utilization $::lower_west] \
+        "weight column" [region_utilization [list [lindex $::lower_west 2] 0.0 $::notch_x $boundary]] \
+        "whole core" [region_utilization [list 0.0 0.0 $die_width $::die_height]]]
     set handle [open $file w]
-    puts $handle [format "%-12s %12s %12s %8s" region "cells um2" "rows um2" util]
-    foreach {name region} $regions {
-        lassign [region_utilization $region] cells rows
-        set line [format "%-12s %12.0f %12.0f %7.1f%%" $name $cells $rows [expr {100.0 * $cells / max($rows, 1.0)}]]
+    puts $handle [format "%-14s %12s %12s %8s" region "cells mm2" "rows mm2" util]
+    foreach {name figure} $figures {
+        lassign $figure cells rows
+        set line [format "%-14s %12.4f %12.4f %7.1f%%" $name [expr {$cells / 1e6}] [expr {$rows / 1e6}] \
+            [expr {100.0 * $cells / max($rows, 1.0)}]]
         puts $handle $line
         puts $line
     }

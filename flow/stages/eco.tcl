@@ -183,8 +183,24 @@ foreach name $carrier_ports {
 }
 set_net_routing -reset [get_nets [lmap net $carrier_nets {$net getName}]]
 
-# pins to the south edge of the west arm, in port order from the west
-set start [expr {$carrier_pin_centre - $south_pin_pitch * ([llength $carrier_ports] - 1) / 2.0}]
+# pins to the south edge of the west arm, in port order from the west, centred under the registers
+# that drive them
+set driver_x {}
+foreach name $carrier_ports {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend driver_x [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 0]]
+        }
+    }
+}
+set carrier_pin_centre [expr {[tcl::mathop::+ {*}$driver_x] / [llength $driver_x]}]
+set half_run [expr {$south_pin_pitch * ([llength $carrier_ports] - 1) / 2.0}]
+set carrier_pin_centre [expr {min(max($carrier_pin_centre, [lindex $west_arm 0] + $half_run + 10.0), [lindex $west_arm 1] - $half_run - 10.0)}]
+set start [expr {$carrier_pin_centre - $half_run}]
 set end [place_pin_run $carrier_ports south $start $south_pin_pitch $south_pin_layer]
 lassign $west_arm arm_west arm_east
 if {$start < $arm_west || $end > $arm_east} {

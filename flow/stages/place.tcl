@@ -17,6 +17,25 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# weight channels between the facing pairs of the column, less the output strips along both sides in
+# whole rows, and the column's halves as zones of the scan enable and reset trees
+set weights [lsort -real -index {1 1} [lmap inst [instances_of_master $weight_master] {list $inst [macro_box_microns $inst]}]]
+set margin [expr {$macro_halo + $output_strip}]
+set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set zone_y 0.0
+set index 0
+foreach {lower upper} $weights units $weight_channel_units {
+    lassign [lindex $lower 1] x0 - x1 y0
+    set y1 [lindex $upper 1 1]
+    set bottom [expr {ceil(($y0 + $margin) / $row_height) * $row_height}]
+    set top [expr {floor(($y1 - $margin) / $row_height) * $row_height}]
+    lappend unit_regions weight_channel_$index [list [list $x0 $bottom $x1 $top]] $units
+    set zone_top [expr {$index == 0 ? ([lindex $upper 1 3] + [lindex $weights 2 1 1]) / 2.0 : [lindex $lower_west 3]}]
+    lappend tree_zones weight_half_$index [list [lindex $lower_west 2] $zone_y [expr {$notch_x - $notch_keepout}] $zone_top]
+    set zone_y $zone_top
+    incr index
+}
+
 # regions of the plan, and the SRAM output registers at their pins
 foreach {name boxes instances} $unit_regions {
     assign_region $name $boxes $instances
@@ -49,7 +68,7 @@ set timing_flags {}
 if {$timing_driven} {
     set timing_flags -timing_driven
 }
-global_placement -density $place_density {*}$timing_flags
+global_placement -density $place_density -overflow $place_overflow {*}$timing_flags
 place_macro_outputs $output_strip $macro_halo
 
 # scan chains
@@ -68,7 +87,7 @@ foreach net $constant_nets {
 estimate_parasitics -placement
 buffer_ports
 repair_design -max_wire_length $max_wire_length
-share_macro_ties 8 $tie_span
+share_macro_ties $tie_fanout $tie_span
 
 # setup repair, as after the clock tree; what it starts from shows the paths that the RTL may need to shorten
 set reports $build_dir/reports

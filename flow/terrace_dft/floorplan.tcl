@@ -7,11 +7,6 @@ set bank_height [ord::dbu_to_microns [$bank getHeight]]
 set weight_width [ord::dbu_to_microns [$weight getWidth]]
 set weight_height [ord::dbu_to_microns [$weight getHeight]]
 
-# die width from the longer bank row, at least 2900 um, rounded up to 10 um
-set north_row [expr {4 * $bank_width + $north_gap + 2 * $macro_spacing + 2 * $edge_margin}]
-set south_row [expr {4 * $bank_width + $south_gap + 2 * $macro_spacing + 2 * $edge_margin}]
-set die_width [expr {max(2900.0, 10.0 * ceil(max($north_row, $south_row) / 10.0))}]
-
 # outline
 set outline [list 0 0 $notch_x 0 $notch_x $notch_y $die_width $notch_y $die_width $die_height 0 $die_height]
 initialize_floorplan -die_area $outline -core_area $outline -site $site
@@ -29,31 +24,28 @@ if {[llength $banks] != 8 || [llength $weights] != 4} {
     error "expected 8 banks and 4 weight memories, found [llength $banks] and [llength $weights]"
 }
 
-# north bank row, pins facing south toward the band
-set centre [expr {$die_width / 2.0}]
-set north_y [expr {$die_height - $edge_margin - $bank_height}]
-set b1_x [expr {$centre - $north_gap / 2.0 - $bank_width}]
-set b2_x [expr {$centre + $north_gap / 2.0}]
-place_macro_at [lindex $banks 0] [expr {$b1_x - $macro_spacing - $bank_width}] $north_y R0
-place_macro_at [lindex $banks 1] $b1_x $north_y R0
-place_macro_at [lindex $banks 2] $b2_x $north_y R0
-place_macro_at [lindex $banks 3] [expr {$b2_x + $bank_width + $macro_spacing}] $north_y R0
-
-# south bank row on the notch's north edge, pins facing north
-set x $edge_margin
-place_macro_at [lindex $banks 4] $x $notch_y MX
-set x [expr {$x + $bank_width + $south_gap}]
-foreach inst [lrange $banks 5 7] {
-    place_macro_at $inst $x $notch_y MX
-    set x [expr {$x + $bank_width + $macro_spacing}]
+# Bank pairs along the north edge. An upright bank is bank_height wide, and its pins face the pair's
+# channel: R90 turns the pin edge east, R270 west. The pin gap between the second and third pairs
+# holds the north pins.
+set upright_width $bank_height
+set upright_height $bank_width
+set pair_width [expr {2 * $upright_width + $pair_channel}]
+set block_width [expr {4 * $pair_width + 2 * $pair_back_gap + $north_gap}]
+set x [expr {($die_width - $block_width) / 2.0}]
+set bank_y [expr {$die_height - $edge_margin - $upright_height}]
+set index 0
+foreach gap [list $pair_back_gap $north_gap $pair_back_gap 0] {
+    place_macro_at [lindex $banks $index] $x $bank_y R90
+    set x [expr {$x + $upright_width + $pair_channel}]
+    place_macro_at [lindex $banks [expr {$index + 1}]] $x $bank_y R270
+    set x [expr {$x + $upright_width + $gap}]
+    incr index 2
 }
 
-# weight column: two facing pairs, channels open to the west, east ends on the notch
-set weight_x [expr {$notch_x - $weight_width}]
-set column_top [lindex $weight_column 3]
-set channel [expr {($column_top - 4 * $weight_height - $macro_spacing) / 2.0}]
-set y [lindex $weight_column 1]
-foreach inst $weights orientation {MX R0 MX R0} gap [list $channel $macro_spacing $channel 0] {
+# weight column: two facing pairs, channels open to the west, backs on the notch's keep-out
+set weight_x [expr {$notch_x - $notch_keepout - $weight_width}]
+set y 0.0
+foreach inst $weights orientation {MX R0 MX R0} gap [list $weight_channel $macro_spacing $weight_channel 0] {
     place_macro_at $inst $weight_x $y $orientation
     set y [expr {$y + $weight_height + $gap}]
 }
@@ -76,7 +68,7 @@ foreach strip [list [list $keepout_x 0 $notch_x $keepout_y] [list $keepout_x $no
     create_blockage -region $strip
 }
 
-# north pins in the gap between B1 and B2, alternating layers
+# north pins centred in the gap between the second and third bank pairs, alternating layers
 set north_ports [port_names {clk reg_clk rst_n reg_rst_n
     s_axi_awaddr[*] s_axi_awvalid s_axi_awready
     s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_wready
@@ -84,6 +76,7 @@ set north_ports [port_names {clk reg_clk rst_n reg_rst_n
     s_axi_araddr[*] s_axi_arvalid s_axi_arready
     s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_rready}]
 set north_pitch 1.0
+set centre [expr {$die_width / 2.0}]
 set x [expr {$centre - $north_pitch * ([llength $north_ports] - 1) / 2.0}]
 set index 0
 foreach port $north_ports {
@@ -93,20 +86,20 @@ foreach port $north_ports {
     incr index
 }
 
-# west pins below the south row, link input nearest the row's gap
+# west pins in the west arm, link input at the top
 set sync_in_ports [port_names {sync_in_valid sync_in_ready sync_in_data[*] sync_in_kind[*]
     sync_in_first sync_in_last sync_in_single}]
 set sync_out_ports [port_names {sync_out_valid sync_out_ready sync_out_data[*] sync_out_last}]
 set test_ports [port_names {scan_en test_mode scan_in[*] scan_out[*]}]
 set interface_gap 40.0
-set y [expr {$notch_y - $interface_gap - $pin_pitch * ([llength $sync_in_ports] - 1)}]
+set y [expr {[lindex $lower_west 3] - $interface_gap - $pin_pitch * ([llength $sync_in_ports] - 1)}]
 place_pin_run $sync_in_ports west $y $pin_pitch $west_pin_layer
 set y [expr {$y - $interface_gap - $pin_pitch * [llength $sync_out_ports]}]
 place_pin_run $sync_out_ports west $y $pin_pitch $west_pin_layer
 set y [expr {$y - $interface_gap - $pin_pitch * [llength $test_ports]}]
 place_pin_run $test_ports west $y $pin_pitch $west_pin_layer
 
-# carrier pins on the east edge, upward from the notch's keep-out; Metal5 crosses B7, which blocks Metal1 to Metal4
+# carrier pins on the east edge, upward from the notch's keep-out
 set carrier_ports [port_names {carrier_valid carrier_ready carrier_i[*] carrier_q[*] carrier_csi[*] carrier_last}]
 place_pin_run $carrier_ports east [expr {$keepout_y + 5.0}] $pin_pitch $east_pin_layer
 
@@ -139,10 +132,15 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 8.0 -pitch 80.0 -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# the SRAMs' supply pins run upright on Metal4, so Metal5 stripes cross them and meet the TopMetal1 straps
-define_pdn_grid -name sram -macro -cells [list $bank_master $weight_master] -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 24.0 -offset 6.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+# The SRAMs' supply pins run on Metal4 along the macro's short side. In a weight memory they are
+# upright, so Metal5 stripes cross them and meet the TopMetal1 straps. In an upright bank they run
+# east-west, so the TopMetal1 straps cross them and take stacked vias down to Metal4.
+define_pdn_grid -name weight -macro -cells $weight_master -grid_over_boundary
+add_pdn_stripe -grid weight -layer Metal5 -width 2.0 -spacing 2.0 -pitch 24.0 -offset 6.0
+add_pdn_connect -grid weight -layers {Metal4 Metal5}
+add_pdn_connect -grid weight -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name bank -macro -cells $bank_master -grid_over_boundary
+add_pdn_connect -grid bank -layers {Metal4 TopMetal1}
 
 pdngen

@@ -23,23 +23,25 @@ set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennan
 set site CoreSite
 
 # outline: a box with its south-east corner notched out for the analog front end
-set die_height 1950.0
-set notch_x 1610.0
-set notch_y 1000.0
+set die_width 2695.0
+set die_height 2073.0
+set notch_x 1530.0
+set notch_y 995.0
 set notch_keepout 20.0
 
-# macros
+# macros; the banks stand upright in facing pairs along the north edge, the weight memories in a
+# column whose backs stand on the notch's keep-out
 set macro_spacing 10.0
 set edge_margin 10.0
-set north_gap 118.0
-set south_gap 135.0
-# the weight column reaches up to 10 um under the south row, so that its channels can carry the buses out
-set weight_column {825.0 0.0 1610.0 990.0}
 set macro_halo 6.0
+set pair_channel 110.0
+set pair_back_gap 15.0
+set north_gap 140.0
+set weight_channel 75.6
 
-# regions of the utilization report as {x0 y0 x1 y1}; the band spans the die
-set band_y {1230.0 1730.0}
-set lower_west {0.0 0.0 825.0 1000.0}
+# regions of the utilization report as {x0 y0 x1 y1}; the lower west region's top is the boundary
+# with the radix band, set at trial placement
+set lower_west {0.0 0.0 719.5 920.0}
 
 # layers
 set signal_layers Metal2-TopMetal1
@@ -61,25 +63,26 @@ set lockup_latch sg13g2_dllrq_1
 set scan_clocks {clk reg_clk}
 
 # placement; the carrier output sits in the lower west region already, where its pins go at the late change
+set unit_regions [list lower_west [list $lower_west] {u_input_mapper u_equalizer u_carrier_output}]
 # The weight memories' wrappers are fenced into the channel that they face, between its output strips,
 # so that their input registers stay by their macro and no other logic takes the channels.
-set unit_regions [list \
-    lower_west [list $lower_west] {u_input_mapper u_link_output u_equalizer u_carrier_output} \
-    weight_channel_0 {{825.0 207.9 1590.0 283.5}} {u_equalizer/u_weight[0].u_memory u_equalizer/u_weight[1].u_memory} \
-    weight_channel_1 {{825.0 706.86 1590.0 782.46}} {u_equalizer/u_weight[2].u_memory u_equalizer/u_weight[3].u_memory}]
+set weight_channel_units {
+    {u_equalizer/u_weight[0].u_memory u_equalizer/u_weight[1].u_memory}
+    {u_equalizer/u_weight[2].u_memory u_equalizer/u_weight[3].u_memory}
+}
 set output_strip 8.0
-set place_density 0.75
+set place_density 0.65
+set place_overflow 0.05
 # repair warns that a limit under 1,484 um adds delay, and at 500 um it buffered 1,272 wires
 set max_wire_length 1500
+# unused SRAM inputs share tie cells, four to a cell, since a bank edge gives few tracks to reach them
+set tie_fanout 4
 set tie_span 60.0
 set tree_threshold 64
 set tree_buffer sg13g2_buf_4
-# the loads under the south row get trees of their own, rooted on their side of it
-set tree_zones {
-    lower_west {0.0 0.0 825.0 1000.0}
-    weight_channel_0 {825.0 0.0 1610.0 495.0}
-    weight_channel_1 {825.0 495.0 1610.0 1000.0}
-}
+# the loads in the west arm and in each half of the weight column get trees of their own, rooted on their
+# side of the column
+set tree_zones [list lower_west $lower_west]
 set timing_driven 1
 
 # clock tree and repair; hold into the SRAM inputs needs a margin
