@@ -13,14 +13,17 @@ from layout_files import BANK, WEIGHT, ParseError, Def, buffer_sense, kit_files,
     read_settings, turn_box
 
 EDGE = 0.01
-MAX_UTILIZATION = 70.0
-TARGET_UTILIZATION = 62.0
 SCAN_CHAINS = 16
 CHAIN_RATIO = 1.05
 NORTH_PORTS = ("clk", "reg_clk", "rst_n", "reg_rst_n", "s_axi_*")
 WEST_PORTS = ("sync_in_*", "sync_out_*", "scan_*", "test_mode")
 CARRIER_EDGE = "east"
 CARRIER_ORDER = ("carrier_valid", "carrier_ready", "carrier_i", "carrier_q", "carrier_csi", "carrier_last")
+UPRIGHT = ("W", "E", "FW", "FE")
+LIMITS = ("outline_width", "outline_height", "notch_x", "notch_y", "outline_frozen", "max_die_area",
+          "aspect_min", "aspect_max", "notch_share_min", "notch_share_max", "notch_keepout", "macro_spacing",
+          "macro_halo", "edge_margin_max", "pair_channel_min", "centre_offset_max", "start_utilization_min",
+          "start_utilization_max", "region_utilization_max")
 
 results = []
 open_items = []
@@ -78,6 +81,10 @@ def covered_area(region, boxes):
     return float(widths @ covered @ heights)
 
 
+def bounding_box(boxes):
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
 def gap(first, second):
     dx = max(0.0, second[0] - first[2], first[0] - second[2])
     dy = max(0.0, second[1] - first[3], first[1] - second[3])
@@ -93,9 +100,24 @@ def bus_of(name):
     return (match.group(1), int(match.group(2))) if match else (name, None)
 
 
+# the top of the lower west region is the boundary between the west arm and the radix band
+def arm_boundary(settings_path):
+    if not os.path.exists(settings_path):
+        return None, f"{settings_path} not found"
+    with open(settings_path) as handle:
+        match = re.search(r"^\s*set\s+lower_west\s+\{([^}]*)\}", handle.read(), re.M)
+    values = match.group(1).split() if match else []
+    try:
+        if len(values) == 4:
+            return float(values[3]), None
+    except ValueError:
+        pass
+    return None, f"no lower_west {{x0 y0 x1 y1}} in {settings_path}"
+
+
 # outline
 
-def check_outline(layout, outline):
+def outline_of(layout):
     points = layout.die
     xs = [x for x, _ in points]
     ys = [y for _, y in points]
@@ -103,27 +125,35 @@ def check_outline(layout, outline):
     corners = {(box[0], box[1]), (box[0], box[3]), (box[2], box[3]), (box[2], box[1])}
     missing = corners - set(points)
     manhattan = all(a[0] == b[0] or a[1] == b[1] for a, b in zip(points, points[1:] + points[:1]))
-    is_l = len(points) == 6 and manhattan and missing == {(box[2], box[1])}
-    notch = None
-    if is_l:
-        notch_x = max((x for x, y in points if y == box[1] and x < box[2]), default=box[0])
-        notch_y = min((y for x, y in points if x == box[2] and y > box[1]), default=box[3])
-        notch = (notch_x, box[1], box[2], notch_y)
-        is_l = (notch_x, notch_y) in points and box[0] < notch_x < box[2] and box[1] < notch_y < box[3]
-    report("outline shape", f"{len(points)} vertices, " + ("notch at the south-east corner" if is_l else
-                                                          "not a box with its south-east corner notched"), is_l)
-    if not is_l:
+    if len(points) != 6 or not manhattan or missing != {(box[2], box[1])}:
+        return box, None
+    notch_x = max((x for x, y in points if y == box[1] and x < box[2]), default=box[0])
+    notch_y = min((y for x, y in points if x == box[2] and y > box[1]), default=box[3])
+    if (notch_x, notch_y) not in points or not box[0] < notch_x < box[2] or not box[1] < notch_y < box[3]:
+        return box, None
+    return box, (notch_x, box[1], box[2], notch_y)
+
+
+def check_outline(layout, outline):
+    box, notch = outline_of(layout)
+    report("outline shape", f"{len(layout.die)} vertices, " + ("notch at the south-east corner" if notch else
+                                                               "not a box with its south-east corner notched"),
+           notch is not None)
+    if notch is None:
         return box, None
 
     width = box[2] - box[0]
     height = box[3] - box[1]
-    report("outline width", f"{width:.2f} um, at least {outline['min_width']:.0f}", width >= outline["min_width"])
     ratio = width / height
-    report("outline aspect ratio", f"{ratio:.3f}, {outline['aspect_ratio']} +- {outline['aspect_tolerance']}",
-           abs(ratio - outline["aspect_ratio"]) <= outline["aspect_tolerance"])
+    report("outline aspect ratio", f"{ratio:.3f} ({width:.1f} x {height:.1f} um), "
+                                   f"{outline['aspect_min']:g} to {outline['aspect_max']:g}",
+           outline["aspect_min"] <= ratio <= outline["aspect_max"])
     share = area(notch) / area(box)
-    report("notch share of the box", f"{share:.3f}, {outline['notch_share']} +- {outline['notch_share_tolerance']}",
-           abs(share - outline["notch_share"]) <= outline["notch_share_tolerance"])
+    report("notch share of the box", f"{share:.3f} ({notch[2] - notch[0]:.1f} x {notch[3] - notch[1]:.1f} um), "
+                                     f"{outline['notch_share_min']:g} to {outline['notch_share_max']:g}",
+           outline["notch_share_min"] <= share <= outline["notch_share_max"])
+    report("die area", f"{area(box):,.0f} um2, at most {outline['max_die_area']:,.0f}",
+           area(box) <= outline["max_die_area"])
 
     recorded = (0.0, 0.0, outline["outline_width"], outline["outline_height"])
     recorded_notch = (outline["notch_x"], 0.0, outline["outline_width"], outline["notch_y"])
@@ -173,6 +203,52 @@ def placed_edge(edge, orientation):
     return None
 
 
+def check_banks(outline, box, banks, edges):
+    turned = sorted(name for name, (component, _) in banks.items() if component.orientation not in UPRIGHT)
+    report("bank orientation", f"{len(banks) - len(turned)} of {len(banks)} upright" +
+           (f" ({turned[0]} is {banks[turned[0]][0].orientation})" if turned else ""), bool(banks) and not turned)
+
+    order = sorted(banks, key=lambda name: banks[name][1][0])
+    if len(order) != 8:
+        for rule in "bank pairs", "pair channels":
+            report(rule, f"{len(order)} banks, four pairs need 8", False)
+    else:
+        pairs = [(order[index], order[index + 1]) for index in range(0, 8, 2)]
+        faults = []
+        for number, (west, east) in enumerate(pairs, 1):
+            west_box = banks[west][1]
+            east_box = banks[east][1]
+            if edges[west] != "east" or edges[east] != "west":
+                faults.append(f"pair {number} has its pins facing {edges[west]} and {edges[east]}")
+            if abs(west_box[1] - east_box[1]) > EDGE:
+                faults.append(f"pair {number} stands at y {west_box[1]:.2f} and {east_box[1]:.2f}")
+        margins = [box[3] - banks[name][1][3] for name in order]
+        if max(margins) > outline["edge_margin_max"] + EDGE:
+            low = order[margins.index(max(margins))]
+            faults.append(f"{low} is {max(margins):.1f} um under the north edge, at most "
+                          f"{outline['edge_margin_max']:.0f}")
+        report("bank pairs", faults[0] if faults else
+               f"4 facing pairs, {min(margins):.1f} to {max(margins):.1f} um under the north edge", not faults)
+
+        channels = [banks[east][1][0] - banks[west][1][2] for west, east in pairs]
+        backs = [banks[pairs[index + 1][0]][1][0] - banks[pairs[index][1]][1][2] for index in (0, 2)]
+        pin_gap = banks[order[4]][1][0] - banks[order[3]][1][2]
+        report("pair channels", ", ".join(f"{width:.1f}" for width in channels) +
+               f" um, at least {outline['pair_channel_min']:.0f}; backs " +
+               " and ".join(f"{width:.1f}" for width in backs) + f", pin gap {pin_gap:.1f}",
+               min(channels) >= outline["pair_channel_min"] - EDGE)
+
+    if not banks:
+        report("bank block centred", "no banks", False)
+        return order, None
+    block = bounding_box([macro_box for _, macro_box in banks.values()])
+    offset = (block[0] + block[2]) / 2 - (box[0] + box[2]) / 2
+    report("bank block centred", f"x {block[0]:.1f} to {block[2]:.1f}, {offset:+.1f} um from the die's centre, "
+                                 f"at most {outline['centre_offset_max']:.0f}",
+           abs(offset) <= outline["centre_offset_max"] + EDGE)
+    return order, block
+
+
 def check_macros(layout, lef, outline, box, notch):
     macros = {}
     for component in layout.components.values():
@@ -197,27 +273,17 @@ def check_macros(layout, lef, outline, box, notch):
     if unknown:
         report("macro pin edges", f"no single pin edge found in the LEF of {unknown[0]}", False)
 
-    rows = defaultdict(list)
-    for name, (_, macro_box) in banks.items():
-        rows[round(macro_box[1], 1)].append(name)
-    row_sizes = sorted(len(names) for names in rows.values())
-    report("bank rows", f"{len(rows)} rows of {row_sizes}", row_sizes == [4, 4])
-    north_row = south_row = None
-    if row_sizes == [4, 4]:
-        south_y, north_y = sorted(rows)
-        north_row = sorted(rows[north_y], key=lambda name: banks[name][1][0])
-        south_row = sorted(rows[south_y], key=lambda name: banks[name][1][0])
-        for label, row, wanted in ("north row", north_row, "south"), ("south row", south_row, "north"):
-            facing = [edges[name] for name in row]
-            report(f"{label} pin edges", f"{', '.join(str(edge) for edge in facing)}; must face {wanted}",
-                   all(edge == wanted for edge in facing))
+    order, block = check_banks(outline, box, banks, edges)
 
     columns = defaultdict(list)
     for name, (_, macro_box) in weights.items():
         columns[round(macro_box[0], 1)].append(name)
     column_ok = len(columns) == 1 and len(weights) == 4
     report("weight column", f"{len(columns)} column(s) of {[len(names) for names in columns.values()]}", column_ok)
+    column_west = None
     if column_ok:
+        column_west = min(macro_box[0] for _, macro_box in weights.values())
+        back_line = notch[0] - outline["notch_keepout"]
         stack = sorted(weights, key=lambda name: weights[name][1][1])
         faults = []
         for lower, upper in (stack[0], stack[1]), (stack[2], stack[3]):
@@ -230,10 +296,14 @@ def check_macros(layout, lef, outline, box, notch):
             blocked = [name for name, (_, macro_box) in macros.items() if overlap(channel, macro_box)]
             if blocked:
                 faults.append(f"channel above {lower} blocked to the west by {blocked[0]}")
-            if abs(low_box[2] - notch[0]) > 1.0 or abs(up_box[2] - notch[0]) > 1.0:
-                faults.append(f"channel above {lower} does not end on the notch")
-        report("weight pairs", "two facing pairs, channels open to the west" if not faults else faults[0],
+            for name in lower, upper:
+                if abs(weights[name][1][2] - back_line) > 1.0:
+                    faults.append(f"{name} ends at x {weights[name][1][2]:.1f}, off the keep-out at {back_line:.1f}")
+        report("weight pairs", faults[0] if faults else
+               f"two facing pairs, channels open to the west, backs on the keep-out at x {back_line:.1f}",
                not faults)
+    else:
+        report("weight pairs", "no single column of four", False)
 
     worst = None
     for first in sorted(macros):
@@ -251,17 +321,35 @@ def check_macros(layout, lef, outline, box, notch):
                or macro_box[3] > box[3] + EDGE or overlap(macro_box, notch)]
     report("macros inside the core", f"{len(outside)} outside" + (f" ({outside[0]})" if outside else ""),
            not outside)
-    return {"macros": macros, "north_row": north_row, "south_row": south_row, "weights": weights, "banks": banks}
+    return {"macros": macros, "banks": banks, "order": order, "block": block, "column_west": column_west}
 
 
 # utilization
 
-def check_utilization(layout, lef, outline, box, notch, placement):
+def standard_cell(master):
+    return master is not None and master.kind.split()[:1] == ["CORE"] and \
+        master.kind not in ("CORE SPACER", "CORE WELLTAP")
+
+
+# the notch, the macros with their halo and the keep-out strips along the notch's west and north edges
+def blocked_boxes(outline, notch, macro_boxes):
+    halo = outline["macro_halo"]
+    keepout = outline["notch_keepout"]
+    strips = [(notch[0] - keepout, notch[1], notch[0], notch[3] + keepout),
+              (notch[0] - keepout, notch[3], notch[2], notch[3] + keepout)]
+    return [notch] + strips + [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in macro_boxes]
+
+
+def free_area(region, box, blocked):
+    inside = overlap(region, box)
+    return 0.0 if inside is None else area(inside) - covered_area(inside, blocked)
+
+
+def check_utilization(layout, lef, outline, box, notch, placement, boundary, boundary_fault):
     cells = []
     unplaced = 0
     for component in layout.components.values():
-        master = lef.masters.get(component.master)
-        if master is None or master.kind.startswith("BLOCK") or master.kind == "CORE SPACER":
+        if not standard_cell(lef.masters.get(component.master)):
             continue
         if component.status == "UNPLACED":
             unplaced += 1
@@ -271,37 +359,85 @@ def check_utilization(layout, lef, outline, box, notch, placement):
     if not cells or placement is None:
         return
 
-    macros = placement["macros"]
-    halo = outline["macro_halo"]
-    blocked = [notch] + [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for _, b in macros.values()]
+    blocked = blocked_boxes(outline, notch, [macro_box for _, macro_box in placement["macros"].values()])
     boxes = numpy.array(cells)
 
-    def utilization(region):
+    def measure(region):
+        if region is None:
+            return 0.0, 0.0
         clipped_x = numpy.clip(numpy.minimum(boxes[:, 2], region[2]) - numpy.maximum(boxes[:, 0], region[0]), 0, None)
         clipped_y = numpy.clip(numpy.minimum(boxes[:, 3], region[3]) - numpy.maximum(boxes[:, 1], region[1]), 0, None)
-        cell_area = float(numpy.sum(clipped_x * clipped_y))
-        free = area(overlap(region, box)) - covered_area(region, blocked)
-        return cell_area, free
+        return float(numpy.sum(clipped_x * clipped_y)), free_area(region, box, blocked)
 
-    regions = [("utilization, core", box, f"target {TARGET_UTILIZATION:.0f}%")]
-    north_row = placement["north_row"]
-    south_row = placement["south_row"]
-    if north_row and south_row:
-        banks = placement["banks"]
-        band_low = max(banks[name][1][3] for name in south_row)
-        band_high = min(banks[name][1][1] for name in north_row)
-        regions.append(("utilization, radix band", (box[0], band_low, box[2], band_high), "plan 68%"))
-        if placement["weights"]:
-            column_west = min(item[1][0] for item in placement["weights"].values())
-            south_low = min(banks[name][1][1] for name in south_row)
-            regions.append(("utilization, lower west", (box[0], box[1], column_west, south_low), "plan 50%"))
+    block = placement["block"]
+    column_west = placement["column_west"]
+    regions = [("utilization, core", measure(box), None),
+               ("utilization, bank block", measure(block), None if block else "no banks")]
+    if boundary is None:
+        for label in "radix band", "lower west", "weight column":
+            regions.append((f"utilization, {label}", None, boundary_fault))
     else:
-        report("utilization regions", "bank rows not found, band and lower west not measured", False)
-    for label, region, plan in regions:
-        cell_area, free = utilization(region)
-        percent = 100.0 * cell_area / free if free > 0 else float("inf")
-        report(label, f"{percent:.1f}% ({cell_area / 1e6:.3f} of {free / 1e6:.3f} mm2), {plan}, "
-                      f"at most {MAX_UTILIZATION:.0f}%", percent <= MAX_UTILIZATION)
+        # the radix band is the box north of the boundary less the bank block
+        north = (box[0], boundary, box[2], box[3])
+        whole = measure(north)
+        inner = measure(overlap(north, block)) if block else (0.0, 0.0)
+        regions.append(("utilization, radix band", (whole[0] - inner[0], whole[1] - inner[1]), None))
+        if column_west is None:
+            for label in "lower west", "weight column":
+                regions.append((f"utilization, {label}", None, "weight column not found"))
+        else:
+            split = column_west - outline["macro_halo"]
+            regions.append(("utilization, lower west", measure((box[0], box[1], split, boundary)), None))
+            regions.append(("utilization, weight column", measure((split, box[1], notch[0], boundary)), None))
+
+    limit = outline["region_utilization_max"]
+    for label, figures, fault in regions:
+        if fault or figures[1] <= 0:
+            report(label, fault or "no free area", False)
+            continue
+        cell_area, free = figures
+        percent = 100.0 * cell_area / free
+        report(label, f"{percent:.1f}% ({cell_area / 1e6:.3f} of {free / 1e6:.3f} mm2), at most {limit:.0f}%",
+               percent <= limit)
+
+
+# The floorplan-stage DEF holds the whole netlist unplaced and no placement buffers, so its cell area
+# over the core's free area is the utilization that placement starts from.
+def check_start(path, lef, outline):
+    rule = "starting utilization"
+    if not path:
+        report(rule, "no floorplan DEF given", False)
+        return
+    try:
+        start = Def(path)
+    except (ParseError, OSError) as error:
+        report(rule, str(error), False)
+        return
+    box, notch = outline_of(start)
+    unknown = sorted({component.master for component in start.components.values()
+                      if component.master not in lef.masters})
+    macros = [component for component in start.components.values()
+              if lef.masters.get(component.master) and lef.masters[component.master].kind.startswith("BLOCK")]
+    unplaced = [component.name for component in macros if component.status == "UNPLACED"]
+    fault = (f"{len(start.problems)} unparsed statements in {path}" if start.problems else
+             f"outline of {path} not understood" if notch is None else
+             f"{len(unknown)} masters not in the LEF files ({unknown[0]})" if unknown else
+             f"{len(macros)} macros in {path}, 12 expected" if len(macros) != 12 else
+             f"{unplaced[0]} is unplaced in {path}" if unplaced else None)
+    if fault:
+        report(rule, fault, False)
+        return
+
+    cells = [lef.masters[component.master] for component in start.components.values()
+             if standard_cell(lef.masters[component.master])]
+    cell_area = sum(master.width * master.height for master in cells)
+    blocked = blocked_boxes(outline, notch, [start.component_box(component, lef) for component in macros])
+    free = free_area(box, box, blocked)
+    percent = 100.0 * cell_area / free
+    low = outline["start_utilization_min"]
+    high = outline["start_utilization_max"]
+    report(rule, f"{percent:.1f}% ({len(cells)} cells, {cell_area / 1e6:.3f} of {free / 1e6:.3f} mm2), "
+                 f"{low:.0f} to {high:.0f}%", low <= percent <= high)
 
 
 # keep-out and pins
@@ -353,7 +489,7 @@ def edge_of(shape, box):
     return None
 
 
-def check_pins(layout, box, notch, placement):
+def check_pins(layout, outline, box, notch, placement, boundary, boundary_fault):
     ports = signal_ports(layout)
     unplaced = sorted(name for name, port in ports.items() if not port.shapes)
     report("pins placed", f"{len(ports) - len(unplaced)} of {len(ports)}" +
@@ -369,36 +505,47 @@ def check_pins(layout, box, notch, placement):
     others = sorted(placed - set(north) - set(west) - set(carrier))
     report("pins without a side rule", f"{len(others)}" + (f" ({others[0]})" if others else ""), not others)
 
-    if placement and placement["north_row"]:
+    # north pins between the middle pairs
+    order = placement["order"] if placement else []
+    if len(order) == 8:
         banks = placement["banks"]
-        middle = placement["north_row"][1:3]
-        gap_low = banks[middle[0]][1][2]
-        gap_high = banks[middle[1]][1][0]
+        gap_low = banks[order[3]][1][2]
+        gap_high = banks[order[4]][1][0]
         centre = (box[0] + box[2]) / 2
         wrong = [name for name in north if edge_of(shape(name), box) != "north"
-                 or shape(name)[0] < gap_low or shape(name)[2] > gap_high]
-        spread = max((abs((shape(name)[0] + shape(name)[2]) / 2 - centre) for name in north), default=0.0)
+                 or shape(name)[0] < gap_low - EDGE or shape(name)[2] > gap_high + EDGE]
+        offset = sum((shape(name)[0] + shape(name)[2]) / 2 for name in north) / len(north) - centre if north else 0.0
+        tolerance = outline["centre_offset_max"]
         report("north pins in the centre gap",
-               f"{len(north)} pins, {len(wrong)} outside x {gap_low:.1f}-{gap_high:.1f}, "
-               f"{spread:.1f} um from the centre" + (f" ({wrong[0]})" if wrong else ""),
-               bool(north) and not wrong)
-        south_low = min(banks[name][1][1] for name in placement["south_row"])
-        wrong = [name for name in west if edge_of(shape(name), box) != "west" or shape(name)[3] > south_low]
-        report("west pins below the south row", f"{len(west)} pins, {len(wrong)} elsewhere" +
-               (f" ({wrong[0]})" if wrong else ""), bool(west) and not wrong)
+               f"{len(north)} pins, {len(wrong)} outside x {gap_low:.1f}-{gap_high:.1f}, mean {offset:+.1f} um "
+               f"from the centre, at most {tolerance:.0f}" + (f" ({wrong[0]})" if wrong else ""),
+               bool(north) and not wrong and abs(offset) <= tolerance + EDGE)
     else:
-        report("north and west pin sides", "bank rows not found", False)
+        report("north pins in the centre gap", "the eight banks were not found", False)
+
+    if boundary is None:
+        report("west pins in the west arm", boundary_fault, False)
+    else:
+        wrong = [name for name in west if edge_of(shape(name), box) != "west" or shape(name)[3] > boundary + EDGE]
+        report("west pins in the west arm", f"{len(west)} pins, {len(wrong)} not on the west edge below y "
+                                            f"{boundary:.1f}" + (f" ({wrong[0]})" if wrong else ""),
+               bool(west) and not wrong)
 
     # the late change moves the carrier pins to the south edge of the west arm
+    keepout = outline["notch_keepout"]
     if CARRIER_EDGE == "south":
-        wrong = [name for name in carrier if edge_of(shape(name), box) != "south" or shape(name)[2] > notch[0]]
-        report("carrier pins south on the west arm", f"{len(carrier)} pins, {len(wrong)} elsewhere" +
-               (f" ({wrong[0]})" if wrong else ""), len(carrier) == 43 and not wrong)
+        limit = notch[0] - keepout
+        wrong = [name for name in carrier if edge_of(shape(name), box) != "south" or shape(name)[0] > limit + EDGE]
+        report("carrier pins south on the west arm", f"{len(carrier)} pins, {len(wrong)} not on the south edge "
+                                                     f"west of x {limit:.1f}" + (f" ({wrong[0]})" if wrong else ""),
+               len(carrier) == 43 and not wrong)
         along = sorted(carrier, key=lambda name: shape(name)[0])
     else:
-        wrong = [name for name in carrier if edge_of(shape(name), box) != "east" or shape(name)[1] < notch[3]]
-        report("carrier pins east above the notch", f"{len(carrier)} pins, {len(wrong)} elsewhere" +
-               (f" ({wrong[0]})" if wrong else ""), len(carrier) == 43 and not wrong)
+        limit = notch[3] + keepout
+        wrong = [name for name in carrier if edge_of(shape(name), box) != "east" or shape(name)[1] < limit - EDGE]
+        report("carrier pins east above the notch", f"{len(carrier)} pins, {len(wrong)} not on the east edge "
+                                                    f"above y {limit:.1f}" + (f" ({wrong[0]})" if wrong else ""),
+               len(carrier) == 43 and not wrong)
         along = sorted(carrier, key=lambda name: shape(name)[1])
     groups = []
     bits = defaultdict(list)
@@ -648,15 +795,20 @@ def check_scan(layout, lef, cells, before_stitching):
 
 
 def main():
+    global CARRIER_EDGE, PENDING
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--outline", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "outline.tcl"))
     parser.add_argument("--settings", default="flow/terrace_dft/setup.tcl")
+    parser.add_argument("--start-def", help="floorplan-stage DEF for the starting utilization")
+    parser.add_argument("--placed-def", help="placement-stage DEF whose cells the region utilization counts; "
+                                             "the checked DEF when not given")
+    parser.add_argument("--pending", default=PENDING)
     parser.add_argument("--before-stitching", action="store_true")
     parser.add_argument("--carrier-edge", choices=("east", "south"), default="east")
     arguments = parser.parse_args()
-    global CARRIER_EDGE
     CARRIER_EDGE = arguments.carrier_edge
+    PENDING = arguments.pending
 
     try:
         outline = read_settings(arguments.outline)
@@ -669,6 +821,12 @@ def main():
         print("floorplan: 0 passed, 1 failed")
         return 1
 
+    missing = [name for name in LIMITS if not isinstance(outline.get(name), float)]
+    if missing:
+        report("input", f"{arguments.outline} sets no number for {', '.join(missing)}", False)
+        print("floorplan: 0 passed, 1 failed")
+        return 1
+
     report("input", f"{arguments.def_file}, {len(layout.components)} components, {len(layout.ports)} pins, "
                     f"{len(layout.problems)} unparsed" + (f" ({layout.problems[0]})" if layout.problems else ""),
            not layout.problems)
@@ -677,20 +835,34 @@ def main():
     if unknown:
         report("masters", f"{len(unknown)} not in the LEF files ({unknown[0]})", False)
 
+    boundary, boundary_fault = arm_boundary(arguments.settings)
     box, notch = check_outline(layout, outline)
     if notch is None:
         report("floorplan rules", "outline not understood, the remaining rules are not run", False)
     else:
         placement = check_macros(layout, lef, outline, box, notch)
-        check_utilization(layout, lef, outline, box, notch, placement)
+        # the regions are held to their limit after placement, before the clock tree and hold repair
+        placed = layout
+        if arguments.placed_def and os.path.abspath(arguments.placed_def) != os.path.abspath(arguments.def_file):
+            try:
+                placed = Def(arguments.placed_def)
+            except (ParseError, OSError) as error:
+                report("placed input", str(error), False)
+                placed = None
+            if placed is not None:
+                report("placed input", f"{arguments.placed_def}, {len(placed.components)} components, "
+                                       f"{len(placed.problems)} unparsed", not placed.problems)
+        if placed is not None:
+            check_utilization(placed, lef, outline, box, notch, placement, boundary, boundary_fault)
         check_keepout(layout, lef, outline, box, notch)
-        check_pins(layout, box, notch, placement)
+        check_pins(layout, outline, box, notch, placement, boundary, boundary_fault)
+    check_start(arguments.start_def, lef, outline)
     check_routing(layout, lef, arguments.settings)
     check_scan(layout, lef, cells, arguments.before_stitching)
 
     failed = results.count(False)
     if open_items:
-        print(f"open: {', '.join(open_items)} (signoff/pending)")
+        print(f"open: {', '.join(open_items)} ({PENDING})")
     print(f"floorplan: {len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -4,6 +4,9 @@ CHECK_REPORTS ?= build/$(DESIGN)/reports
 CHECK_SETTINGS ?= flow/$(DESIGN)/setup.tcl
 
 FLOORPLAN_DEF ?= build/$(DESIGN)/3_place.def
+FLOORPLAN_START_DEF ?= build/$(DESIGN)/2_floorplan.def
+# region utilization is held after placement, whichever stage the other rules read
+FLOORPLAN_PLACED_DEF ?= build/$(DESIGN)/3_place.def
 FLOORPLAN_OPTIONS ?=
 TM2_LAYOUT ?= build/$(DESIGN)/6_final.def
 # the final layout with its extracted parasitics, as sign-off times it
@@ -26,7 +29,8 @@ endef
 
 check-floorplan:
 	$(call run_check,check_floorplan,$(CHECK_PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) \
-	    --settings $(CHECK_SETTINGS) $(FLOORPLAN_OPTIONS))
+	    --settings $(CHECK_SETTINGS) --start-def $(FLOORPLAN_START_DEF) \
+	    --placed-def $(FLOORPLAN_PLACED_DEF) $(FLOORPLAN_OPTIONS))
 
 check-tm2:
 	$(call run_check,check_tm2_spacing,$(CHECK_PYTHON) scripts/check_tm2_spacing.py $(TM2_LAYOUT))

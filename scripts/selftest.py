@@ -8,8 +8,9 @@ import sys
 import klayout.db as kdb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_files import BANK, WEIGHT, Def, kit_files, read_lefs, read_liberty
-from check_floorplan import Netlist
+from layout_files import BANK, WEIGHT, Def, kit_files, read_lefs, read_liberty, read_settings
+from check_floorplan import CARRIER_ORDER, NORTH_PORTS, Netlist, arm_boundary, bus_of, matches, outline_of, \
+    standard_cell
 
 # the floorplan check names the rule after the state of the recorded outline
 with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "outline.tcl")) as _outline:
@@ -90,6 +91,10 @@ class DefText:
             line = re.sub(r"\)\s*(\w+)\s*;", f") {orientation} ;", line)
         self.lines[i] = line
 
+    def set_die(self, points):
+        i = next(i for i, line in enumerate(self.lines) if line.startswith("DIEAREA"))
+        self.lines[i] = "DIEAREA " + " ".join(f"( {round(x * 1000)} {round(y * 1000)} )" for x, y in points) + " ;"
+
     def add_components(self, lines):
         _, end = self.section("COMPONENTS")
         self.lines[end:end] = lines
@@ -106,6 +111,11 @@ class DefText:
                     if re.search(r"\+ (FIXED|PLACED) \(", self.lines[j]):
                         return j
         raise KeyError(name)
+
+    def move_pin(self, name, x, y):
+        i = self.pin_location(name)
+        self.lines[i] = re.sub(r"\(\s*-?\d+\s+-?\d+\s*\)", f"( {round(x * 1000)} {round(y * 1000)} )", self.lines[i],
+                               count=1)
 
     def net_lines(self):
         start, end = self.section("NETS")
@@ -135,59 +145,175 @@ class DefText:
 
 # floorplan cases
 
+def largest_cell(lef):
+    cells = [master for master in lef.masters.values() if standard_cell(master)]
+    return max(cells, key=lambda master: master.width * master.height)
+
+
+# abutted copies of one cell over the whole region, so that their area alone is the region's
+def crowd(text, region, master):
+    lines = []
+    columns = int((region[2] - region[0]) // master.width)
+    rows = int((region[3] - region[1]) // master.height)
+    for row in range(rows):
+        for column in range(columns):
+            x = region[0] + column * master.width
+            y = region[1] + row * master.height
+            lines.append(f"    - selftest_{row}_{column} {master.name} + PLACED "
+                         f"( {round(x * 1000)} {round(y * 1000)} ) N ;")
+    text.add_components(lines)
+
+
 def floorplan_cases(source, settings, work):
     check = [sys.executable, os.path.join(SCRIPTS, "check_floorplan.py")]
     layout = Def(source)
     lef = read_lefs(kit_files()[0])
     cells = read_liberty(kit_files()[1])
+    limits = read_settings(os.path.join(SCRIPTS, "outline.tcl"))
+    box, notch = outline_of(layout)
+    boundary, fault = arm_boundary(settings)
+    if notch is None or boundary is None:
+        print(f"{'floorplan, the good input: ' + (fault or 'outline not understood'):<100} FAIL")
+        outcomes.append(False)
+        return
 
-    def bad(label, edit, rules, extra=()):
-        text = DefText(source)
+    # The cases run against an empty pending list, so that a rule held open at sign-off still fails.
+    # Each bad placed DEF goes with the good floorplan DEF, so only the edit can fail it.
+    pending = os.path.join(work, "pending")
+    open(pending, "w").close()
+    start = os.path.join(os.path.dirname(source), "2_floorplan.def")
+    options = ["--settings", settings, "--pending", pending]
+
+    def bad(label, edit, rules, extra=(), base=source):
+        text = DefText(base)
         edit(text)
         path = os.path.join(work, re.sub(r"\W+", "_", label) + ".def")
         text.write(path)
-        expect(f"floorplan, {label}", check + [path, "--settings", settings, *extra], rules, "FAIL")
+        arguments = [path, *options, "--start-def", start, *extra] if base == source else \
+            [source, *options, "--start-def", path, *extra]
+        expect(f"floorplan, {label}", check + arguments, rules, "FAIL")
 
-    targeted = [OUTLINE_RULE, "macro spacing", "south row pin edges", "cells near the notch",
-                "pins on the notch edges", "signal pins near the notch", "carrier pin order", "utilization, lower west",
+    targeted = [OUTLINE_RULE, "outline aspect ratio", "notch share of the box", "die area", "bank orientation",
+                "bank pairs", "pair channels", "bank block centred", "weight pairs", "macro spacing",
+                "utilization, core", "utilization, bank block", "utilization, radix band", "utilization, lower west",
+                "utilization, weight column", "starting utilization", "cells near the notch",
+                "pins on the notch edges", "signal pins near the notch", "north pins in the centre gap",
+                "west pins in the west arm", "carrier pins east above the notch", "carrier pin order",
                 "maximum routing layer setting", "scan chains traced", "chain ends", "lockup latches",
-                "flops on a chain", "scan chain balance", "weight pairs"]
-    expect("floorplan, good input", check + [source, "--settings", settings], targeted, "PASS")
+                "flops on a chain", "scan chain balance"]
+    expect("floorplan, good input", check + [source, *options, "--start-def", start], targeted, "PASS")
 
-    banks = sorted(name for name, item in layout.components.items() if item.master == BANK)
+    # outline
+    width = box[2] - box[0]
+    height = box[3] - box[1]
+
+    def outline(east, north, notch_x, notch_y):
+        return lambda text: text.set_die([(0.0, 0.0), (0.0, north), (east, north), (east, notch_y),
+                                          (notch_x, notch_y), (notch_x, 0.0)])
+    tall = width / (limits["aspect_min"] - 0.05)
+    bad(f"die raised to {tall:.0f} um, aspect ratio {limits['aspect_min'] - 0.05:.2f}",
+        outline(box[2], tall, notch[0], notch[3]), ["outline aspect ratio"])
+    notch_y = (limits["notch_share_max"] + 0.02) * width * height / (notch[2] - notch[0])
+    bad(f"notch raised to {notch_y:.0f} um", outline(box[2], box[3], notch[0], notch_y), ["notch share of the box"])
+    scale = 1.01 * (limits["max_die_area"] / (width * height)) ** 0.5
+    bad(f"outline scaled by {scale:.3f}", outline(box[2] * scale, box[3] * scale, notch[0] * scale, notch[3] * scale),
+        ["die area"])
+    bad("die 20 um wider than recorded", outline(box[2] + 20.0, box[3], notch[0], notch[3]), [OUTLINE_RULE])
+
+    # banks, counted from the west
+    order = sorted((name for name, item in layout.components.items() if item.master == BANK),
+                   key=lambda name: layout.components[name].x)
+    bank = [layout.components[name] for name in order]
+    bank_box = [layout.component_box(component, lef) for component in bank]
+    bad("bank 0 turned to R0", lambda text: text.place(order[0], bank[0].x, bank[0].y, "N"), ["bank orientation"])
+    bad("bank 1 turned like bank 0", lambda text: text.place(order[1], bank[1].x, bank[1].y, bank[0].orientation),
+        ["bank pairs"])
+    bad("bank 1 1 um lower than bank 0", lambda text: text.place(order[1], bank[1].x, bank[1].y - 1.0),
+        ["bank pairs"])
+    drop = 2 * limits["edge_margin_max"]
+
+    def lower_pair(text):
+        for index in 6, 7:
+            text.place(order[index], bank[index].x, bank[index].y - drop)
+    bad(f"banks 6 and 7 {drop:.0f} um lower", lower_pair, ["bank pairs"])
+    channel = limits["pair_channel_min"] - 5.0
+    bad(f"channel of banks 0 and 1 {channel:.0f} um wide",
+        lambda text: text.place(order[1], bank_box[0][2] + channel, bank[1].y), ["pair channels"])
+    bad("bank 1 at 5 um from bank 0", lambda text: text.place(order[1], bank_box[0][2] + 5.0, bank[1].y),
+        ["macro spacing"])
+    shift = limits["centre_offset_max"] + 5.0
+
+    def shift_banks(text):
+        for name, component in zip(order, bank):
+            text.place(name, component.x + shift, component.y)
+    bad(f"banks {shift:.0f} um east", shift_banks, ["bank block centred"])
+
+    # weight memories
     weights = sorted((name for name, item in layout.components.items() if item.master == WEIGHT),
                      key=lambda name: layout.components[name].y)
-    first = layout.component_box(layout.components[banks[0]], lef)
-    bad("bank 1 at 5 um from bank 0",
-        lambda text: text.place(banks[1], first[2] + 5.0, first[1]), ["macro spacing"])
-
-    south = min(banks, key=lambda name: (layout.components[name].y, layout.components[name].x))
-    bad("south bank turned to face south", lambda text: text.place(south, layout.components[south].x,
-                                                                    layout.components[south].y, "N"),
-        ["south row pin edges"])
-
-    lowest = weights[0]
-    bad("weight memory turned away from its pair", lambda text: text.place(lowest, layout.components[lowest].x,
-                                                                         layout.components[lowest].y, "N"),
+    lowest = layout.components[weights[0]]
+    bad("weight memory turned away from its pair", lambda text: text.place(weights[0], lowest.x, lowest.y, "N"),
         ["weight pairs"])
 
-    def grow(text):
-        i = next(i for i, line in enumerate(text.lines) if line.startswith("DIEAREA"))
-        width = max(x for x, _ in layout.die)
-        text.lines[i] = text.lines[i].replace(f"( {round(width * 1000)} ", f"( {round((width + 20) * 1000)} ")
-    bad("die 20 um wider than recorded", grow, [OUTLINE_RULE])
+    def pull_column(text):
+        for name in weights:
+            text.place(name, layout.components[name].x - 5.0, layout.components[name].y)
+    bad("weight column 5 um west of the keep-out", pull_column, ["weight pairs"])
 
-    xs = sorted({x for x, _ in layout.die})
-    notch_x = xs[1]
+    # utilization
+    master = largest_cell(lef)
+    block = (bank_box[0][0], min(b[1] for b in bank_box), bank_box[-1][2], max(b[3] for b in bank_box))
+    split = min(layout.component_box(layout.components[name], lef)[0] for name in weights) - limits["macro_halo"]
+    regions = [("core", box), ("bank block", block), ("radix band", (box[0], boundary, box[2], block[1])),
+               ("lower west", (box[0], box[1], split, boundary)),
+               ("weight column", (split, box[1], notch[0], boundary))]
+    for label, region in regions:
+        bad(f"{label} filled with {master.name}", lambda text, region=region: crowd(text, region, master),
+            [f"utilization, {label}"])
+
+    # starting utilization
+    expect("floorplan, no floorplan DEF given", check + [source, *options], ["starting utilization"], "FAIL")
+    bad("floorplan DEF with a tenth of the die's area in added cells",
+        lambda text: text.add_components([f"    - selftest_{index} {master.name} ;" for index in
+                                          range(int(0.1 * width * height / (master.width * master.height)))]),
+        ["starting utilization"], base=start)
+
+    def thin(text):
+        begin, end = text.section("COMPONENTS")
+        cell_lines = [index for index in range(begin + 1, end)
+                      if standard_cell(lef.masters.get((text.lines[index].split() + ["", "", ""])[2]))]
+        for index in reversed(cell_lines[::10]):
+            del text.lines[index]
+    bad("floorplan DEF with every tenth cell removed", thin, ["starting utilization"], base=start)
+
+    # keep-out
     cell = next(name for name, item in layout.components.items()
-                if item.status == "PLACED" and lef.masters[item.master].kind == "CORE")
-    bad("cell placed 15 um west of the notch", lambda text: text.place(cell, notch_x - 15.0, 500.0),
+                if item.status == "PLACED" and standard_cell(lef.masters[item.master]))
+    bad("cell placed 15 um west of the notch", lambda text: text.place(cell, notch[0] - 15.0, notch[3] / 2),
         ["cells near the notch"])
+    bad("carrier_last on the notch's west edge", lambda text: text.move_pin("carrier_last", notch[0] - 0.36,
+                                                                             notch[3] / 2),
+        ["pins on the notch edges", "signal pins near the notch"])
 
-    def pin_to_notch(text):
-        i = text.pin_location("carrier_last")
-        text.lines[i] = re.sub(r"\(\s*-?\d+\s+-?\d+\s*\)", f"( {round((notch_x - 0.36) * 1000)} 500000 )", text.lines[i])
-    bad("carrier_last on the notch's west edge", pin_to_notch, ["pins on the notch edges", "signal pins near the notch"])
+    # pins
+    def centre(name):
+        x0, y0, x1, y1 = layout.ports[name].shapes[0][1]
+        return (x0 + x1) / 2, (y0 + y1) / 2
+    north = [name for name in layout.ports if matches(name, NORTH_PORTS)]
+    bad("clk above bank 3", lambda text: text.move_pin("clk", bank_box[3][0] + 20.0, centre("clk")[1]),
+        ["north pins in the centre gap"])
+
+    def stack_north(text):
+        for name in north:
+            text.move_pin(name, bank_box[4][0] - 1.0, centre(name)[1])
+    bad("north pins stacked at the east end of the gap", stack_north, ["north pins in the centre gap"])
+    bad("scan_in[0] 20 um above the west arm", lambda text: text.move_pin("scan_in[0]", centre("scan_in[0]")[0],
+                                                                          boundary + 20.0),
+        ["west pins in the west arm"])
+    keepout = limits["notch_keepout"]
+    bad("carrier_valid in the notch's keep-out on the east edge",
+        lambda text: text.move_pin("carrier_valid", centre("carrier_valid")[0], notch[3] + keepout / 2),
+        ["carrier pins east above the notch"])
 
     def swap(text):
         first_line = text.pin_location("carrier_valid")
@@ -195,20 +321,52 @@ def floorplan_cases(source, settings, work):
         text.lines[first_line], text.lines[last_line] = text.lines[last_line], text.lines[first_line]
     bad("carrier_valid and carrier_last swapped", swap, ["carrier pin order"])
 
-    def crowd(text):
-        filler = "sg13g2_buf_16"
-        area = lef.masters[filler].width * lef.masters[filler].height
-        count = int(0.8 * 825 * 1000 / area) + 1
-        text.add_components([f"    - selftest_{i} {filler} + PLACED ( {(i % 40) * 20000} {(i // 40) % 250 * 3780} ) N ;"
-                             for i in range(count)])
-    bad("lower west region crowded", crowd, ["utilization, lower west"])
+    # the revision with the carrier pins on the south edge, at its own pitch from the west arm's corner
+    carrier = sorted((name for name in layout.ports if name.startswith("carrier_")),
+                     key=lambda name: (CARRIER_ORDER.index(bus_of(name)[0]), bus_of(name)[1] or 0))
+    half_height = (layout.ports[carrier[0]].shapes[0][1][3] - layout.ports[carrier[0]].shapes[0][1][1]) / 2
 
-    settings_copy = os.path.join(work, "setup_top_tm2.tcl")
+    def south(text, last_x=None):
+        for index, name in enumerate(carrier):
+            text.move_pin(name, 60.0 + 2.52 * index, half_height)
+        if last_x is not None:
+            text.move_pin(carrier[-1], last_x, half_height)
+    text = DefText(source)
+    south(text)
+    path = os.path.join(work, "carrier_pins_south.def")
+    text.write(path)
+    expect("floorplan, carrier pins on the south edge of the west arm",
+           check + [path, *options, "--start-def", start, "--carrier-edge", "south"],
+           ["carrier pins south on the west arm", "carrier pin order"], "PASS")
+    bad("carrier_last 5 um into the keep-out on the south edge",
+        lambda text: south(text, notch[0] - keepout + 5.0), ["carrier pins south on the west arm"],
+        ["--carrier-edge", "south"])
+
+    # settings
+    with open(os.path.join(SCRIPTS, "outline.tcl")) as handle:
+        text = handle.read()
+    outline_copy = os.path.join(work, "outline_without_pair_channel_min.tcl")
+    with open(outline_copy, "w") as handle:
+        handle.write(re.sub(r"^set pair_channel_min .*\n", "", text, flags=re.M))
+    expect("floorplan, outline settings without pair_channel_min",
+           check + [source, *options, "--start-def", start, "--outline", outline_copy], ["input"], "FAIL")
+
     with open(settings) as handle:
         text = handle.read()
+    settings_copy = os.path.join(work, "setup_without_lower_west.tcl")
+    with open(settings_copy, "w") as handle:
+        handle.write(re.sub(r"^\s*set\s+lower_west\s.*\n", "", text, flags=re.M))
+    expect("floorplan, settings without lower_west",
+           check + [source, "--settings", settings_copy, "--pending", pending, "--start-def", start],
+           ["utilization, radix band", "utilization, lower west", "utilization, weight column",
+            "west pins in the west arm"], "FAIL")
+
+    # routing layers
+    settings_copy = os.path.join(work, "setup_top_tm2.tcl")
     with open(settings_copy, "w") as handle:
         handle.write(re.sub(r"(set\s+signal_layers\s+\S+-)TopMetal1", r"\1TopMetal2", text))
-    expect("floorplan, routing up to TopMetal2 in the settings", check + [source, "--settings", settings_copy],
+    expect("floorplan, routing up to TopMetal2 in the settings",
+           check + [source, "--settings", settings_copy, "--pending", pending, "--start-def", start],
            ["maximum routing layer setting"], "FAIL")
 
     def wire_on_tm2(text):
@@ -217,13 +375,9 @@ def floorplan_cases(source, settings, work):
             if "( PIN clk )" not in line and "SCD" in line:
                 text.lines[statement[-1]] = line.replace(" ;", " + ROUTED TopMetal2 ( 100000 100000 ) ( 200000 100000 ) ;")
                 return
-    text = DefText(source)
-    wire_on_tm2(text)
-    path = os.path.join(work, "signal_wire_on_tm2.def")
-    text.write(path)
-    expect("floorplan, a signal wire on TopMetal2", check + [path, "--settings", settings],
-           ["signal wires above TopMetal1"], "FAIL")
+    bad("a signal wire on TopMetal2", wire_on_tm2, ["signal wires above TopMetal1"])
 
+    # scan
     netlist = Netlist(layout, lef, cells)
     scd = [inst for inst, pin in (connection for net in layout.nets.values() for connection in net.connections)
            if pin == "SCD"]
@@ -266,8 +420,8 @@ def floorplan_cases(source, settings, work):
         bad("lockup latch bypassed", bypass, ["lockup latches"])
 
     def shorten(text):
-        start = layout.ports["scan_in[1]"].net
-        order = [item for item in netlist.through_buffers(start) if item[1] == "SCD"][:1]
+        begin = layout.ports["scan_in[1]"].net
+        order = [item for item in netlist.through_buffers(begin) if item[1] == "SCD"][:1]
         while len(order) < 31:
             order.append(netlist.through_buffers(netlist.net_of[(order[-1][0], "Q")])[0])
         text.disconnect(*order[-1])
@@ -279,12 +433,10 @@ def floorplan_cases(source, settings, work):
         text.lines[i] = text.lines[i].replace(token, f"{token} ( PIN scan_out[1] )")
     bad("chain 1 cut after 30 flops", shorten, ["scan chain balance"])
 
-    floorplan = os.path.join(os.path.dirname(source), "2_floorplan.def")
-    if os.path.exists(floorplan):
-        expect("floorplan, floorplan stage before stitching", check + [floorplan, "--settings", settings],
-               ["scan"], "FAIL")
-        expect("floorplan, same with --before-stitching", check + [floorplan, "--settings", settings,
-                                                                  "--before-stitching"], ["scan"], "WAIVED")
+    if os.path.exists(start):
+        expect("floorplan, floorplan stage before stitching", check + [start, *options], ["scan"], "FAIL")
+        expect("floorplan, same with --before-stitching", check + [start, *options, "--before-stitching"],
+               ["scan"], "WAIVED")
 
 
 # tm2 cases

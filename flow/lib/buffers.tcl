@@ -175,6 +175,8 @@ proc constant_nets {} {
 # the rows beside the pins. Bus pins that the SRAM ignores share a tie cell instead, up to fanout
 # neighbouring pins of one value within span um: the test buses, read until the test enable is
 # asserted, and the write data and mask of a bank's read port, whose write enable is tied off.
+# Only bits of one bus share a cell, since the pins of neighbouring buses stand 0.51 um apart, and a
+# bank's pins on an upright edge joined along it broke M2.b in the macro.
 # The shared nets are kept from repair, which would split them again. The enables and the
 # functional pins keep their own tie cells, since a glitch on them would reach the array.
 proc share_macro_ties {fanout span} {
@@ -202,14 +204,15 @@ proc share_macro_ties {fanout span} {
                 if {[$other isOutputSignal] && [regexp {^sg13g2_tie(hi|lo)$} [[$tie getMaster] getName] -> value]} {
                     set box [$iterm getBBox]
                     set along [expr {$upright ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
-                    lappend tied [list $value $along $iterm $tie $other]
+                    regexp {^([^\[]+)} [[$iterm getMTerm] getName] -> bus
+                    lappend tied [list $value/$bus $along $iterm $tie $other]
                 }
             }
         }
         incr before [llength $tied]
 
-        foreach value {hi lo} {
-            set pins [lsort -integer -index 1 [lsearch -all -inline -index 0 $tied $value]]
+        foreach value [lsort -unique [lmap item $tied {lindex $item 0}]] {
+            set pins [lsort -integer -index 1 [lsearch -all -exact -inline -index 0 $tied $value]]
             set run {}
             foreach pin [concat $pins [list {}]] {
                 if {[llength $run] > 0 && ($pin eq {} || [llength $run] == $fanout

@@ -89,6 +89,11 @@ buffer_ports
 repair_design -max_wire_length $max_wire_length
 share_macro_ties $tie_fanout $tie_span
 
+# The output registers, tree buffers, ties and repair buffers above went mostly to the pair channels,
+# which global placement had filled as densely as the band, and packed them 6 points above it. An
+# incremental round spreads all cells again at the target density.
+global_placement -incremental -density $place_density -overflow $place_overflow
+
 # setup repair, as after the clock tree; what it starts from shows the paths that the RTL may need to shorten
 set reports $build_dir/reports
 file mkdir $reports

@@ -34,42 +34,7 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The carrier bus would otherwise take Metal4 through the south row's gap, which the crossbars and
-# the link need. Its long nets, from the port registers through the repeaters to the output
-# buffers, go on Metal5 and TopMetal1, so that they cross the south row over the banks.
 set block [ord::get_db_block]
-set carrier_nets {}
-foreach port [get_ports carrier_*] {
-    set net [[$block findBTerm [get_full_name $port]] getNet]
-    while {$net ne "NULL"} {
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq {}} {
-            break
-        }
-        set box [$net getTermBBox]
-        if {[ord::dbu_to_microns [expr {[$box getDX] + [$box getDY]}]] > 200.0} {
-            lappend carrier_nets [$net getName]
-        }
-        set inputs {}
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
-            }
-        }
-        if {[llength $inputs] != 1 || [[[$driver getInst] getMaster] isSequential]} {
-            break
-        }
-        set net [lindex $inputs 0]
-    }
-}
-set carrier_nets [lsort -unique $carrier_nets]
-set_net_routing -layers Metal5-TopMetal1 [get_nets $carrier_nets]
-puts "carrier bus: [llength $carrier_nets] nets on Metal5 and TopMetal1"
 
 # The gates behind the input ports have no diode, so a long wire of the chip top could break the
 # antenna rule on them. Each input gets a diode beside the first cell on its net.

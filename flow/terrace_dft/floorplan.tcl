@@ -42,6 +42,21 @@ foreach gap [list $pair_back_gap $north_gap $pair_back_gap 0] {
     incr index 2
 }
 
+# The router reached some upright bank pins by a Metal2 jog up to 0.7 um inside the macro, where the
+# macro's own Metal2 broke M2.b. A Metal2 blockage over each bank from 0.5 um behind its pin edge keeps
+# the access outside; the pins end 0.26 um inside the edge.
+set tech [ord::get_db_tech]
+foreach inst $banks {
+    lassign [macro_box_microns $inst] x0 y0 x1 y1
+    if {[$inst getOrient] eq "R90"} {
+        set x1 [expr {$x1 - $bank_pin_depth}]
+    } else {
+        set x0 [expr {$x0 + $bank_pin_depth}]
+    }
+    odb::dbObstruction_create $block [$tech findLayer Metal2] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+}
+
 # weight column: two facing pairs, channels open to the west, backs on the notch's keep-out
 set weight_x [expr {$notch_x - $notch_keepout - $weight_width}]
 set y 0.0

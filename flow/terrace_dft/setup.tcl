@@ -23,8 +23,8 @@ set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennan
 set site CoreSite
 
 # outline: a box with its south-east corner notched out for the analog front end
-set die_width 2695.0
-set die_height 2073.0
+set die_width 2690.0
+set die_height 2069.0
 set notch_x 1530.0
 set notch_y 995.0
 set notch_keepout 20.0
@@ -32,11 +32,12 @@ set notch_keepout 20.0
 # macros; the banks stand upright in facing pairs along the north edge, the weight memories in a
 # column whose backs stand on the notch's keep-out
 set macro_spacing 10.0
-set edge_margin 10.0
+set edge_margin 6.0
 set macro_halo 6.0
-set pair_channel 110.0
-set pair_back_gap 15.0
-set north_gap 140.0
+set pair_channel 125.0
+set pair_back_gap 12.0
+set north_gap 160.0
+set bank_pin_depth 0.5
 set weight_channel 75.6
 
 # regions of the utilization report as {x0 y0 x1 y1}; the lower west region's top is the boundary
