@@ -4,9 +4,10 @@ ECO_LOGS := $(ECO_DIR)/logs
 ECO_FLOW_SDC := constraints/$(DESIGN)_eco_flow.sdc
 ECO_MODE_SDCS := constraints/$(DESIGN)_eco_func.sdc constraints/$(DESIGN)_eco_shift.sdc
 
-.PHONY: eco eco-views
+.PHONY: eco eco-views eco-views-compare eco-views-readback
 eco: $(ECO_DIR)/6_final.gds
-eco-views: $(ECO_DIR)/views/$(DESIGN).lef
+eco-views: $(ECO_DIR)/views/$(DESIGN).lef $(ECO_DIR)/views/$(DESIGN)_pins.txt $(ECO_DIR)/views/$(DESIGN).gds \
+    $(ECO_DIR)/views/$(DESIGN).odb
 
 # private, so that a base stage rebuilt on the way keeps its own logs
 $(ECO_DIR)/6_final.odb: private LOGS := $(ECO_LOGS)
@@ -32,3 +33,11 @@ $(ECO_DIR)/views/$(DESIGN).lef: $(ECO_DIR)/6_final.odb $(ECO_MODE_SDCS) $(FLOW_D
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner BUILD_DIR=$(ECO_DIR) MODE_SDCS="$(ECO_MODE_SDCS)" $(call run_layout,views_$$corner,$(FLOW_DIR)/stages/views.tcl) || exit 1; \
 	done
+
+# the revision's views held to its own timing and read back as a chip top would (flow/views.mk)
+eco-views-compare eco-views-readback: private LOGS := $(ECO_LOGS)
+eco-views-compare: eco-views
+	$(call compare_views,$(ECO_DIR))
+
+eco-views-readback: eco-views
+	$(call readback_views,$(ECO_DIR))

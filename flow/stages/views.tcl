@@ -67,12 +67,48 @@ dict for {mode file} $modes {
     write_sdc -mode $mode $views/${design}_$mode.sdc
 }
 
-# The abstract blocks every layer over the whole box. TopMetal2 carries only the supply pins and
-# belongs to the chip grid, and the notch belongs to the chip, so both are left open.
+# The abstract blocks every layer over the die, and the obstruction follows the die's outline, so
+# a notch stays open for the chip. TopMetal2 carries only the supply pins and belongs to the chip
+# grid, so it is left open too.
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
-set die [[ord::get_db_block] getDieArea]
-set width [ord::dbu_to_microns [$die xMax]]
-set outline [format "RECT 0 0 %g %g ; RECT %g %g %g %g ;" $notch_x $die_height $notch_x $notch_y $width $die_height]
+set block [ord::get_db_block]
+set outline [[$block getDieAreaPolygon] getPoints]
+set sides {}
+foreach from $outline to [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+    lappend sides [concat $from $to]
+}
+
+# the die as rectangles, one for each stretch of x over which its extent in y stays the same
+set xs [lsort -integer -unique [lmap point $outline {lindex $point 0}]]
+set rects {}
+set open {}
+foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+    set middle [expr {($x0 + $x1) / 2.0}]
+    set crossings {}
+    foreach side $sides {
+        lassign $side ax ay bx by
+        if {$ay == $by && $middle > min($ax, $bx) && $middle < max($ax, $bx)} {
+            lappend crossings $ay
+        }
+    }
+    set next {}
+    foreach {y0 y1} [lsort -integer $crossings] {
+        if {[dict exists $open $y0,$y1]} {
+            set index [dict get $open $y0,$y1]
+            lset rects $index 2 $x1
+        } else {
+            set index [llength $rects]
+            lappend rects [list $x0 $y0 $x1 $y1]
+        }
+        dict set next $y0,$y1 $index
+    }
+    set open $next
+}
+set obstruction_rects {}
+foreach rect $rects {
+    append obstruction_rects "RECT [join [lmap value $rect {format %.3f [ord::dbu_to_microns $value]}]] ; "
+}
+
 set source [open $views/$design.lef]
 set lines [split [read $source] \n]
 close $source
@@ -86,7 +122,7 @@ foreach line $lines {
     } elseif {$obstruction && [string match *RECT* $line]} {
         if {$layer ne "TopMetal2"} {
             puts $sink "    LAYER $layer ;"
-            puts $sink "      $outline"
+            puts $sink "      [string trim $obstruction_rects]"
         }
         continue
     } elseif {$obstruction && [string trim $line] eq "END"} {
@@ -99,11 +135,10 @@ foreach line $lines {
 close $sink
 file copy -force $build_dir/6_final.v $views/$design.v
 
-# pin list
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set pins [open $views/${design}_pins.txt w]
-puts $pins [format "%-24s %-9s %-6s %-10s %10s %10s" name direction edge layer x y]
+# Pin shapes, each with the side of the die that it faces, found from the outline's own edges so
+# that a pin on an inner edge of a notch gets its side too. Clock and budget are added from the
+# mode constraints after the sessions.
+set pins [open $build_dir/views_work/${design}_pin_shapes.txt w]
 foreach port [$block getBTerms] {
     set supply [expr {[$port getSigType] in {POWER GROUND}}]
     foreach pin [$port getBPins] {
@@ -113,21 +148,28 @@ foreach port [$block getBTerms] {
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             if {$supply && ($layer ne "TopMetal2" || [$box getDX] < [$box getDY])} {
                 continue
-            } elseif {$supply} {
-                set edge top
-            } elseif {[$box xMin] <= [$die xMin]} {
-                set edge west
-            } elseif {[$box xMax] >= [$die xMax]} {
-                set edge east
-            } elseif {[$box yMin] <= [$die yMin]} {
-                set edge south
-            } elseif {[$box yMax] >= [$die yMax]} {
-                set edge north
-            } else {
-                set edge inside
             }
-            puts $pins [format "%-24s %-9s %-6s %-10s %10.3f %10.3f" [$port getName] [$port getIoType] $edge \
-                $layer [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            set edge [expr {$supply ? "top" : "inside"}]
+            foreach side $sides {
+                lassign $side ax ay bx by
+                if {$supply} {
+                    break
+                } elseif {$ax == $bx && [$box yMin] >= min($ay, $by) && [$box yMax] <= max($ay, $by)} {
+                    if {[$box xMin] == $ax} {
+                        set edge west
+                    } elseif {[$box xMax] == $ax} {
+                        set edge east
+                    }
+                } elseif {$ay == $by && [$box xMin] >= min($ax, $bx) && [$box xMax] <= max($ax, $bx)} {
+                    if {[$box yMin] == $ay} {
+                        set edge south
+                    } elseif {[$box yMax] == $ay} {
+                        set edge north
+                    }
+                }
+            }
+            puts $pins [join [list [$port getName] [$port getIoType] [$port getSigType] $edge $layer \
+                [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]]]]
         }
     }
 }

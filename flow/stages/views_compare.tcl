@@ -1,0 +1,94 @@
+source $::env(BLOCK_DIR)/setup.tcl
+set_thread_count $::env(THREADS)
+
+set corner $::env(VIEW_CORNER)
+set views $build_dir/views
+set work $build_dir/views_work
+
+# The block from its netlist, timed as its model was written: same constraints, same parasitics.
+# The fast SRAM views are characterized at -55 C, the cells at -40 C.
+set sram_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+foreach master [list $bank_master $weight_master] {
+    read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $sram_corners $corner].lib
+}
+read_verilog $views/$design.v
+link_design $design
+set ::clock_tree_built 1
+read_sdc $work/func_undriven.sdc
+set_propagated_clock [all_clocks]
+
+# The model holds no clock uncertainty, since the chip top adds its own, so the block is timed
+# without it here.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+read_spef $views/${design}_$corner.spef
+
+# The arcs of a port, in the time frame of the capture or launch edge. Input delays and reference
+# pins cancel out: a setup arc is the capture edge less the time required at the port, a hold arc
+# the time required at the port less the capture edge. Path ends give times after the launch edge
+# of the check, path points after the clock's own edge, and their difference is the launch edge.
+set sink [open $work/compare_$corner.txt w]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+        continue
+    }
+    set direction [get_property $port direction]
+    set found 0
+    foreach side {max min} {
+        set worst {}
+        if {$direction eq "input"} {
+            set arc [expr {$side eq "max" ? "setup" : "hold"}]
+            set paths [find_timing_paths -from $port -path_delay $side -group_path_count 10000 -endpoint_path_count 1]
+        } else {
+            set arc $side
+            set paths {}
+            foreach clock [all_clocks] {
+                lappend paths {*}[find_timing_paths -from $clock -to $port -path_delay $side \
+                    -group_path_count 10 -endpoint_path_count 10]
+            }
+        }
+        foreach path $paths {
+            set points [get_property $path points]
+            if {$direction eq "input"} {
+                set clock [get_property $path endpoint_clock]
+                set edge [sta::time_sta_ui [$path target_clk_time]]
+                if {abs(fmod($edge, [get_property $clock period])) > 1e-6} {
+                    error "$name: captured on a falling edge of [get_full_name $clock]"
+                }
+                set launch [expr {[get_property $path arrival] - [get_property [lindex $points end] arrival]}]
+                set slack [get_property $path slack]
+                set required [expr {[get_property [lindex $points 0] arrival] + $launch + ($side eq "max" ? $slack : -$slack)}]
+                set value [expr {$side eq "max" ? $edge - $required : $required - $edge}]
+                set pick max
+                set clock [get_full_name $clock]
+            } else {
+                set clock [get_full_name [get_property $path startpoint_clock]]
+                set value [get_property [lindex $points end] arrival]
+                set pick $side
+            }
+            if {[dict exists $worst $clock]} {
+                set value [tcl::mathfunc::$pick $value [dict get $worst $clock]]
+            }
+            dict set worst $clock $value
+        }
+        dict for {clock value} $worst {
+            set clock_slew [get_property [lindex [get_property [get_clocks $clock] sources] 0] slew_$side]
+            set port_slew [expr {$direction eq "input" ? [get_property $port slew_$side] : "-"}]
+            puts $sink [format "%-24s %-6s %-8s %-5s %10.6f %8s %8.4f" $name $direction $clock $arc $value $port_slew $clock_slew]
+            incr found
+        }
+    }
+    if {!$found} {
+        puts $sink [format "%-24s %-6s %-8s %-5s" $name $direction - none]
+    }
+}
+puts $sink end
+close $sink

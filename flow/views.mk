@@ -1,0 +1,75 @@
+# hand-off views: pin list, links to the layout, and the views held to the block
+VIEWS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+# test ports take their clock and budget from the shift mode
+VIEW_MODE_OF := scan_*=shift test_mode=shift
+# port groups of the comparison; a group whose name ends in ? may have no arcs
+VIEW_GROUPS := link=sync_in_*,sync_out_* carrier=carrier_* bus=s_axi_* reset?=rst_n,reg_rst_n test?=scan_*,test_mode
+VIEW_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+# largest difference between the model and the block's own timing, in ns (integration notes, "Views")
+VIEW_TOLERANCE := 0.010
+
+.PHONY: views-compare views-readback
+
+views: $(BUILD_DIR)/views/$(DESIGN)_pins.txt $(BUILD_DIR)/views/$(DESIGN).gds $(BUILD_DIR)/views/$(DESIGN).odb
+
+# the modes, named as the views stage names them, the functional mode first
+view_modes = $(foreach file,$(MODE_SDCS),$(lastword $(subst _, ,$(basename $(notdir $(file))))))
+
+# one rule for every build folder: the base and the ECO revision
+%/views/$(DESIGN)_pins.txt: %/views/$(DESIGN).lef scripts/pin_list.py scripts/port_constraints.py
+	$(VIEWS_PYTHON) scripts/pin_list.py $*/views_work/$(DESIGN)_pin_shapes.txt \
+	    $(foreach mode,$(view_modes),--sdc $(mode)=$*/views/$(DESIGN)_$(mode).sdc) \
+	    $(foreach rule,$(VIEW_MODE_OF),--mode-of '$(rule)') --output $@
+
+%/views/$(DESIGN).gds: %/6_final.gds
+	ln -sfn ../6_final.gds $@
+
+%/views/$(DESIGN).odb: %/6_final.odb
+	ln -sfn ../6_final.odb $@
+
+# the views that the hand-off holds: build folder
+hand_off_views = $(addprefix $(1)/views/$(DESIGN),.gds .odb .lef .v _pins.txt \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(view_modes),_$(mode).sdc))
+
+# The model against the block's own timing, one layout session for each corner: build folder.
+# The comparison runs also after a failed session and reports what is missing.
+define compare_views
+	@mkdir -p $(LOGS)
+	@status=0; for corner in $(VIEW_CHECK_CORNERS); do \
+	    rm -f $(1)/views_work/compare_$$corner.txt; \
+	    VIEW_CORNER=$$corner BUILD_DIR=$(1) $(call run_layout,views_compare_$$corner,$(FLOW_DIR)/stages/views_compare.tcl) || status=1; \
+	done; \
+	$(VIEWS_PYTHON) scripts/compare_views.py --title "$(DESIGN) in $(1): Liberty model against the block's own timing" \
+	    $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner)=$(1)/views/$(DESIGN)_$(corner).lib,$(1)/views_work/compare_$(corner).txt) \
+	    --sdc $(1)/views/$(DESIGN)_func.sdc $(foreach group,$(VIEW_GROUPS),--group '$(group)') \
+	    --tolerance $(VIEW_TOLERANCE) --output $(1)/views/compare.txt || status=1; \
+	exit $$status
+endef
+
+# The views read back as a chip top would: build folder. The report is written also when a step fails.
+define readback_views
+	@mkdir -p $(LOGS)
+	@work=$(1)/views_work/readback; report=$(1)/views/readback.txt; status=0; \
+	rm -rf $$work; mkdir -p $$work; \
+	echo "$(DESIGN) in $(1): views read back as a chip top would" > $$report; \
+	$(VIEWS_PYTHON) scripts/views_readback.py wrapper --design $(DESIGN) --netlist $(1)/views/$(DESIGN).v \
+	    --lef $(1)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),--liberty $(1)/views/$(DESIGN)_$(corner).lib) \
+	    $(foreach view,$(call hand_off_views,$(1)),--view $(view)) --cells $(SLOW_LIB) --constants $$work/constant_outputs.txt \
+	    --output $$work/chip_wrapper.v >> $$report 2>&1 || status=1; \
+	for corner in $(VIEW_CHECK_CORNERS); do \
+	    $(VIEWS_PYTHON) scripts/views_readback.py constraints --design $(DESIGN) --sdc $(1)/views/$(DESIGN)_func.sdc \
+	        --liberty $(1)/views/$(DESIGN)_$$corner.lib --output $$work/chip_wrapper_$$corner.sdc >> $$report 2>&1 || status=1; \
+	    VIEW_CORNER=$$corner BUILD_DIR=$(1) $(call run_layout,views_readback_$$corner,$(FLOW_DIR)/stages/views_readback.tcl) || status=1; \
+	    cat $$work/session_$$corner.txt >> $$report 2>/dev/null || { echo "FAIL $$corner: the layout session wrote no result" >> $$report; status=1; }; \
+	done; \
+	$(VIEWS_PYTHON) scripts/views_readback.py layout --design $(DESIGN) --gds $(1)/6_final.gds \
+	    --lef $(1)/views/$(DESIGN).lef --map $(PLATFORM)/sg13g2.map >> $$report 2>&1 || status=1; \
+	if [ $$status = 0 ]; then echo "views readback: PASS" >> $$report; else echo "views readback: FAIL" >> $$report; fi; \
+	cat $$report; exit $$status
+endef
+
+views-compare: views
+	$(call compare_views,$(BUILD_DIR))
+
+views-readback: views
+	$(call readback_views,$(BUILD_DIR))
