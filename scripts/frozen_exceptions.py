@@ -4,6 +4,9 @@ import re
 import sys
 
 KINDS = ("removed", "resized", "moved")
+# Sign-off's frozen check does not count the input diodes that the route stage adds (port_diode_N),
+# and it fails on an exception that matches no change, so a moved diode is left out.
+UNCOUNTED = re.compile(r"^port_diode_\d+$")
 WIDTH = 100
 
 
@@ -16,7 +19,9 @@ def read_cells(path):
                 continue
             if len(words) != 2 or words[1] not in KINDS:
                 raise ValueError(f"{path}:{number}: not 'cell {'|'.join(KINDS)}': {line.rstrip()}")
-            cells.append(words[0].replace("\\", ""))
+            name = words[0].replace("\\", "")
+            if not UNCOUNTED.match(name):
+                cells.append(name)
     if not cells:
         raise ValueError(f"{path}: no cell listed")
     return sorted(set(cells), key=lambda name: [int(part) if part.isdigit() else part

@@ -42,9 +42,8 @@ foreach gap [list $pair_back_gap $north_gap $pair_back_gap 0] {
     incr index 2
 }
 
-# The router reached some upright bank pins by a Metal2 jog up to 0.7 um inside the macro, where the
-# macro's own Metal2 broke M2.b. A Metal2 blockage over each bank from 0.5 um behind its pin edge keeps
-# the access outside; the pins end 0.26 um inside the edge.
+# A bank's own Metal2 starts 0.3 um behind its pin edge, and the pins end 0.26 um inside it. A Metal2
+# blockage over each bank from 0.5 um behind the edge keeps the router's pin access on the pins.
 set tech [ord::get_db_tech]
 foreach inst $banks {
     lassign [macro_box_microns $inst] x0 y0 x1 y1
