@@ -5,7 +5,7 @@ set notch_x 1530.0
 set notch_y 995.0
 
 # set to 1 at the re-derivation's freeze, after which the numbers above only shrink
-set outline_frozen 0
+set outline_frozen 1
 
 # floorplan figures held by check_floorplan
 set max_die_area 5694000.0
