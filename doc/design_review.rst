@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice by reading, before design work, by reviewers who had
-no part in it. Each row gives the failing case that was shown, its severity, the
+The plan was reviewed twice by reading, before design work, and its floorplan
+revision once more before the revised layout's first full run, each time by
+reviewers who had no part in it. Each row gives the failing case that was shown, its severity, the
 change that the specification made, and the test or run that covers it. Test
 names are runs of the top-level testbench (``+test=NAME``) unless a script or a
 flow stage is named.
@@ -94,8 +95,8 @@ First review
      - The band came out denser than planned.
      - minor
      - Band planned at no more than 68%; the trial placement moves the boundary.
-     - placement run (region utilization); the frozen outline leaves the band at
-       70.4%, an open item of the floorplan check
+     - floorplan check (region utilization after placement); the upright bank pairs
+       leave the band at 66.1% (runs 26 to 30)
    * - R14
      - Hold into the SRAM inputs needs many delay cells.
      - minor
@@ -149,3 +150,102 @@ Second review
      - Scaling, header mode and equalizer shifts are copied only when a CIR starts
        and serve every block up to the next CIR.
      - ``config``
+
+Floorplan revision
+------------------
+
+The first five rows come from the review of the revised plan. The others were
+found by the review of the revised specification, which worked the cases through
+the numbers that it states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - The revised outline is taller than the frozen 2,920 x 1,950 um and its notch
+       smaller, although the outline was fixed at RTL freeze.
+     - serious
+     - The change stands, since the frozen box misses 1.3:1 and a 1.3:1 box at 62%
+       cannot fit inside it. It is made once, the box stays at or under the frozen
+       5,694,000 um2, the notch stays at 0.20 to 0.23 of the box, and the
+       integration notes state it.
+     - floorplan check (outline rules, die area); sign-off goal on
+       ``die_area_um2``
+   * - R17
+     - An upright bank's Metal4 supply pins run east-west, parallel to the Metal5
+       stripes that served the horizontal banks, so no bank reaches the grid.
+     - serious
+     - The TopMetal1 straps cross the banks and reach the pins by stacked vias.
+     - sign-off ``grid``, ``ir`` and ``lvs`` (run 30)
+   * - R18
+     - Three banks a row with two upright leave 29 um of rows at the DOUT pins,
+       push the north pins off centre and pinch the gap again.
+     - serious
+     - That arrangement was dropped.
+     - none needed
+   * - R19
+     - With the notch at x >= 1,560 um the west arm is at most 745 um wide, and its
+       logic would fill it to 66 to 70%.
+     - minor
+     - The lower west region is drawn from the notch's position (719.5 um), and
+       its boundary with the band is set at trial placement.
+     - floorplan check (lower west 62.8%, runs 26 to 30)
+   * - R20
+     - The base carrier outputs miss 3.6 ns once the insertion delay of the lower
+       west registers is counted.
+     - minor
+     - None: the budgets count from the mean clock arrival at the registers.
+     - sign-off ``slack`` on the base (run 30)
+   * - R21
+     - By the Size table the band and the lower west hold 1.33 mm2 before
+       placement adds anything, so both cannot stay at or under 68% unless band
+       logic moves into the pair channels, which were sized for signals alone.
+     - serious
+     - The channels are widened to 125 um so that they take band logic, and an
+       incremental placement round spreads the cells that the trees, ties and
+       repair add.
+     - floorplan check (bank block 67.5%, band 66.1%, run 29)
+   * - R22
+     - The pin gap cannot hold the bank scheduler: its 840 scan flops alone fill
+       87% of the gap's rows.
+     - serious
+     - The scheduler is not held to the gap. The placer spreads it over the gap
+       and the two channels beside it, and the specification says so.
+     - floorplan check (bank block 67.5%, run 29)
+   * - R23
+     - The box shrinks, but the block without the notch grows from 4,384,000 um2
+       and the notch shrinks by 11.5%.
+     - serious
+     - None beyond R16: the frozen box is the ceiling that the revision keeps. At
+       2,690 x 2,069 um the block without the notch is 4,411,410 um2, 0.6% above
+       the frozen figure, and the notch 1,160 x 995 um; the integration notes
+       state both for the chip top.
+     - floorplan check (die area, notch share)
+   * - R24
+     - With the carrier port registers by the south edge of the west arm, the base
+       carrier outputs fail 3.6 ns if the insertion delay reaches the allowed
+       3.0 ns.
+     - minor
+     - None: the registers stand at the top of the west arm, and the measured
+       insertion delay is 2.2 ns.
+     - sign-off ``slack`` on the base; clock tree check (run 30)
+   * - R25
+     - The notch's north edge at 995 um does not follow from the weight column,
+       whose top with its halo and the keep-out needs only 953 um.
+     - minor
+     - The specification gives the real reason: the notch's height is set with
+       the box so that the notch is a fifth of the box and the rows give 61 to 63%.
+     - floorplan check (notch share, starting utilization)
+   * - R26
+     - The Size table's cells sum to 89,600, not 89,800, and the SRAM read margin
+       leaves out the 0.15 ns allowed between an SRAM's clock and its output
+       registers.
+     - minor
+     - Both are corrected in the specification (0.34 ns of read margin).
+     - clock tree check (SRAM clock to output registers)

@@ -279,19 +279,20 @@ read and write crossbars               4,950     320
 input mapper                           1,200     230
 register file and transform control    1,050     267
 bank wrappers and top level            1,600     672
-total                                  89,800    11,755
+total                                  89,600    11,755
 =====================================  ========  ==========
 
-Two units give 89,800 synthesized cells and about 101,000 placed cells with
+Two units give 89,600 synthesized cells and about 101,000 placed cells with
 buffers, trees and ties, against the planned 105,000. One unit would give about
-63,000, so ``RADIX_UNITS`` stays at 2.
+63,300, so ``RADIX_UNITS`` stays at 2.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 958d22c, the last change to ``rtl/``. The outline was
-recomputed from that netlist (Floorplan, below) and never grows. A later change to
-the RTL needs a reason from a report, a review or a failing test.
+recomputed from that netlist, and derived once more with the banks upright
+(Floorplan, below). It is frozen again at commit 1026626 and never grows. A
+later change to the RTL needs a reason from a report, a review or a failing test.
 
 Clocks and resets
 -----------------
@@ -314,9 +315,10 @@ A register-to-register path at the slow corner keeps about 6.7 ns for logic and
 wire: 8.0 ns less 0.25 ns of uncertainty, 0.31 ns of scan-flop setup, about 0.35
 ns of clock-to-output and 5% derate on the rest. The SRAM read is the tightest
 path. Its 6.62 ns access at the slow corner, derated by 5%, leaves 8.0 - 0.25 -
-6.95 - 0.31 = 0.49 ns, so every DOUT bit goes straight into a flip-flop at the
-macro's pin edge and the macro's clock pin arrives within 0.15 ns of those
-flip-flops.
+6.95 - 0.31 = 0.49 ns, and 0.34 ns once the macro's clock pin arrives up to 0.15
+ns after its output registers. Every DOUT bit therefore goes straight into a
+flip-flop at the macro's pin edge, and the macro's clock pin arrives within 0.15
+ns of those flip-flops.
 
 The resets are sequenced as the interface document ("terrace-dft interface") states: each one drops its flag to
 the other domain at once and clears the registers that the other domain reads
@@ -396,52 +398,136 @@ after a core reset. After release each gate stays closed until its rule opens it
 Floorplan
 ---------
 
-The outline is a box with its south-east corner notched out for the front-end ADC
-and its reference. The box width is set by the south bank row: four banks of
-685.49 um, the 135 um gap over the lower west logic, two 10 um spacings and 10 um
-at each die edge give 2,916.96 um, rounded to 2,920 um. The first cut is 2,920 x
-2,230 um with the notch at x >= 1,610 um and y < 1,000 um (a fifth of the box).
+The outline is a box of 1.3:1 with its south-east corner notched out for the
+front-end ADC and its reference. The eight banks stand upright along the north edge
+in four facing pairs, the weight memories form a column on the notch's west side,
+and the logic fills the band between them and the west arm below.
 
-The outline was recomputed at RTL freeze from the scanned netlist's cell area at
-62% of the area left by macros, halos and the notch, with the width kept. The
-scanned netlist holds 1.4895 mm2 of standard cells, which need 2.4024 mm2 of rows
-at 62%. The first cut's rows cover 3.2346 mm2, and every 3.78 um band row that is
-removed spans the full width, so the height drops by 285 um to 1,945 um, rounded
-up to 1,950 um. The frozen outline is 2,920 x 1,950 um with the notch of 1,310 x
-1,000 um: the box is 5,694,000 um2 and the die without the notch 4,384,000 um2, and the outline never grows. The box is 1.50:1
-rather than about 1.3:1 and the notch is 23% of it, because the width is set by
-the bank rows and the height by the area.
+The first floorplan set the box's width by two rows of four horizontal banks, at
+least 2,900 um. At RTL freeze the scanned netlist held 1.49 mm2 of cells instead of
+about 1.9, so only the height could shrink, and the frozen outline came out at
+2,920 x 1,950 um (1.50:1) with its radix band at 70.4%. The outline was therefore
+derived once more, with the banks turned upright so that no row of them sets the
+width. The box's area stays at or below the frozen 5,694,000 um2, which never grows.
 
-================  ============================================================
-region            contents
-================  ============================================================
-north bank row    B0, B1, a 118 um pin gap at the centre, B2, B3, pins south
-radix band        radix units, twiddle engines, crossbars, scheduler, transform
-                  control, register file at the north gap
-south bank row    B4, the 135 um gap, B5, B6, B7, pins north; B6 and B7 stand on
-                  the notch's north edge
-lower west        input mapper, link output, equalizer, carrier output, x 0 to
-                  825 um, y 0 to 1,000 um
-weight column     four weight memories in two facing pairs, channels opening
-                  west, x 825 to 1,610 um, y 0 to 990 um
-================  ============================================================
+Outline
+~~~~~~~
+
+The outline is measured against the area left by macros, their 6 um halos and
+the 20 um keep-outs along the notch. The scanned netlist holds 1.4895 mm2 of
+standard cells, which need 2.4024 mm2 of that area at 62%. The notch's west edge
+follows from the west arm: the lower west region (719.5 um), the weight column's
+halo (6 um), the weight memories (784.48 um) and the keep-out (20 um) put it at
+x = 1,530 um. The weight column is 926.56 um tall (four memories of 191.34 um, two
+channels of 75.6 um and 10 um between the pairs) and needs the notch no higher
+than y = 953 um. The notch's north edge is set at 995 um instead, with the box's
+height, so that the notch is about a fifth of the box and the starting
+utilization falls within 61% to 63%. A first cut of 2,720 x 2,093 um gave 59.7%.
+The box was narrowed and lowered at 1.3:1 until the area came to 2.438 mm2.
+
+==================================  ==============================
+figure                              value
+==================================  ==============================
+box                                 2,690 x 2,069 um, 1.300:1
+box area                            5,565,610 um2 (frozen ceiling
+                                    5,694,000 um2)
+notch                               x >= 1,530 um, y < 995 um,
+                                    1,160 x 995 um, 0.207 of the box
+die area without the notch          4,411,410 um2
+area left by macros, halos and the  2.438 mm2
+notch keep-outs
+starting utilization                61.1% (61% to 63%)
+==================================  ==============================
+
+Compared with the frozen outline, the box is 230 um narrower and 119 um taller,
+its area 2.3% smaller, and the notch 150 um narrower and 5 um lower. The die
+without the notch is 0.6% larger. The integration notes ("terrace-dft integration
+notes") state the change for the chip top.
+
+Macros
+~~~~~~
+
+A bank measures 685.49 x 219.77 um with all its signal pins on one long edge.
+Turned upright (R90 or R270) it is 219.77 um wide and 685.49 um tall, and its pins
+face east (R90) or west (R270). Each pair holds a bank at R90 and one at R270 with
+their pin edges facing across a pin channel. The backs of neighbouring pairs stand
+12 um apart, the banks 6 um under the north edge, and the pin gap between the
+second and third pairs holds the north pins.
+
+The pin channel carries both banks' signals: 32 output bits, 32 write data bits,
+two 9-bit addresses and four enables and clocks each, about 176 in all, which leave
+the channel southward on Metal2 and Metal4. With the global routing adjustments of
+0.65 on Metal2 and 0.15 on Metal4, a channel of width w offers about
+w / 0.48 x (0.35 + 0.85) = 2.5 w vertical tracks, so the signals need about 70 um.
+The channel also takes cells. By the Size table the band's own units hold about
+1.33 mm2 with the lower west's, more than 68% of those two regions allows, so
+part of the band's logic (radix unit cells, the read crossbar and the bank
+scheduler) is placed in the channels beside the banks' wrappers and output
+registers. At 90 um the trial placement packed the bank block to 71% and at
+110 um to 69%, so the channels are 125 um, with 312 vertical tracks for the 176
+signals. The pin gap is 160 um: 102 north pins at 1 um pitch span 101 um, and the
+rows beside them hold the register file and part of the bank scheduler. The
+scheduler's 840 flip-flops alone would fill 87% of the gap, so it spreads over the
+gap and the two channels beside it.
+
+==============  =====================================  ===============================
+region          extent (um)                            contents
+==============  =====================================  ===============================
+bank block      x 123.9 to 2,566.1, y 1,377.5 to       B0 to B7 in pairs, output
+                2,063; pairs of 219.77 + 125 +         registers at the pins, bank
+                219.77, backs 12 apart, pin gap 160    wrappers, register file, bank
+                                                       scheduler, read crossbar and
+                                                       radix unit cells
+radix band      y 920 up to the bank block at the      radix units, twiddle engines,
+                full width, and the strips beside      write crossbar, transform
+                the bank block                         control, link output
+lower west      x 0 to 719.5, y 0 to 920               input mapper, equalizer,
+                                                       carrier output
+weight column   x 725.5 to 1,510, y 0 to 926.6         four weight memories in two
+                                                       facing pairs, channels of 75.6
+                                                       opening west, backs on the
+                                                       notch's keep-out
+==============  =====================================  ===============================
+
+The bank block is centred on the die, so the north pins stay at the centre of the
+north edge and the clock trunk keeps its length. The boundary between the radix
+band and the lower west region was set at trial placement. At 1,100 um the band
+reached 72%, so the boundary came down, and the link output, which talks to the
+banks and to the west pins alike, sits at the band's west end. At 920 um every
+region is at or below 68% after placement.
+
+Global placement spreads the cells evenly, but the output registers, the scan
+enable and reset trees, the tie cells and the repair buffers that follow it went
+mostly into the channels and packed the bank block 6 points above the band. An
+incremental placement round after them spreads all cells again. After placement
+the bank block is at 67.5%, the radix band at 66.1%, the lower west region at
+62.8% and the weight column, whose channels hold only the weight memories' own
+registers, at 38.7%.
 
 Macros keep at least 10 um apart, because the banks run Metal3 to their side
-edges. No pin, cell or strap lies in the notch, and a 20 um keep-out runs along its
-edges. Data enters at the west edge, crosses the south row's gap into the write
-crossbar, circulates between banks and radix units in the band, and returns
-through the same gap to the equalizer and the link output. The carrier output's
-FIFO and port registers are placed in the lower west region, near the pins that
-the late change moves to the south edge of the west arm. The scripts and the
-derivation of each size are described in the flow's reference, "Implementation
-flow".
+edges. No pin, cell or strap lies in the notch, and a 20 um keep-out runs along both
+of its inner edges. Every output register of an SRAM stands next to its own pin:
+along a bank's upright edge in the row at the pin, along a weight memory's edge in
+the two rows nearest to it. Unused SRAM inputs share tie cells only within one
+bus, since the router joined neighbouring pins of different buses, 0.51 um apart
+on an upright edge, through the macro's pin area. Data enters at the west edge, is
+written into the banks from the band, circulates between banks and radix units
+through the pair channels, and leaves the banks southward to the equalizer and the
+link output. The carrier output's FIFO and port registers are placed in the lower
+west region, at its top, about 0.8 mm above the south-edge pins of the late change.
+The scripts and the derivation of each size are described in the flow's
+reference, "Implementation flow".
 
 Power
 -----
 
-Metal1 rails follow the rows. Metal5 stripes over each SRAM cross its Metal4 supply
-pins. TopMetal1 straps run north to south and TopMetal2 straps east to west. The
-TopMetal2 straps are the block's supply pins, where the chip grid lands, and a
-TopMetal2 line wider than 5 um keeps 5 um to any neighbour with more than 50 um of
-common run. Signal routing uses Metal1 to Metal5 and TopMetal1. The static IR drop
-is at most 3% per rail.
+Metal1 rails follow the rows. TopMetal1 straps run north to south and TopMetal2
+straps east to west. The TopMetal2 straps are the block's supply pins, where the
+chip grid lands, and a TopMetal2 line wider than 5 um keeps 5 um to any neighbour
+with more than 50 um of common run. No strap crosses the notch or its keep-out.
+
+An SRAM's supply pins run on Metal4 along its short side. In a weight memory they
+are upright, so Metal5 stripes cross them and meet the TopMetal1 straps. In an
+upright bank they run east to west, so the TopMetal1 straps cross them and take
+stacked vias down to Metal4. Signal routing uses Metal1 to Metal5 and TopMetal1. The
+static IR drop is at most 3% per rail.
