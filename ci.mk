@@ -93,7 +93,7 @@ ci-programs:
 	    command -v $$program > /dev/null || missing="$$missing $$program"; \
 	done; \
 	if [ -n "$$missing" ]; then echo "missing programs:$$missing"; exit 1; fi; \
-	echo "programs: $(TOOL_PROGRAMS) openroad signoff $(CI_PYTHON) found"
+	echo "programs: $(TOOL_PROGRAMS) openroad signoff verilator $(CI_PYTHON) found"
 
 # One line a step, its log in build/ci. A failed step shows the end of its log and the later steps
 # still run, so that one run reports every failure.

@@ -34,13 +34,14 @@ own-checks: final views
 
 own-checks-eco: eco eco-views
 	$(MAKE) check-frozen-exceptions
-	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def FLOORPLAN_OPTIONS="--carrier-edge south"
-	$(MAKE) check-tm2 TM2_LAYOUT=$(ECO_BUILD)/6_final.def
-	$(MAKE) check-clock-tree CLOCK_DEF=$(ECO_BUILD)/6_final.def \
+	$(MAKE) check-floorplan CHECK_REPORTS=$(ECO_BUILD)/reports FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def \
+	    FLOORPLAN_OPTIONS="--carrier-edge south"
+	$(MAKE) check-tm2 CHECK_REPORTS=$(ECO_BUILD)/reports TM2_LAYOUT=$(ECO_BUILD)/6_final.def
+	$(MAKE) check-clock-tree CHECK_REPORTS=$(ECO_BUILD)/reports CLOCK_DEF=$(ECO_BUILD)/6_final.def \
 	    CLOCK_SPEF_SLOW=$(ECO_BUILD)/views/$(DESIGN)_slow_1p08V_125C.spef \
 	    CLOCK_SPEF_FAST=$(ECO_BUILD)/views/$(DESIGN)_fast_1p32V_m40C.spef
-	$(MAKE) scan-sim SCAN_DEF=$(ECO_BUILD)/6_final.def
-	$(MAKE) x-check SCAN_DEF=$(ECO_BUILD)/6_final.def
+	$(MAKE) scan-sim SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
+	$(MAKE) x-check SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
 
 # both revisions from the RTL, the whole sign-off of each, then the own checks; every step runs even after a failure
 signoff: final views eco eco-views

@@ -3,123 +3,243 @@ Layout checks
 
 The layout of ``terrace_dft`` is held to the floorplan, clock and power targets of
 the specification by three scripts in ``scripts/``. They measure what the sign-off
-command does not: the outline and its notch, utilization, pin sides, macro
-arrangement, routing layers, scan chains, the clock tree's insertion delay, skew and
-free leaf capacity, and the TopMetal2 spacing rule TM2.bR. Each script prints one
-line per rule with the measured figure and PASS or FAIL, then a summary line, and
-exits non-zero when a rule fails. A rule that cannot be measured (a missing file, an
-unparsed DEF statement, no pins, no clock arrivals) fails as well.
+command does not: the outline and its notch, the bank pairs and the weight column,
+utilization by region, pin sides, routing layers, scan chains, the clock tree's
+insertion delay, skew and free leaf capacity, and the TopMetal2 spacing rule TM2.bR.
+Each script prints one line per rule with the measured figure and PASS or FAIL, then
+a summary line, and exits non-zero when a rule fails. A rule that cannot be measured
+(a missing file, an unparsed DEF statement, no pins, no clock arrivals) fails as well.
+Two generators keep the sign-off configurations in step with the layout, and each has
+a mode that fails when a committed table no longer matches it.
 
-All three read the IHP SG13G2 technology and cell LEF, the LEF of the two SRAM
-macros and the slow-corner cell Liberty from ``$PDK_ROOT``.
+The Python scripts read the IHP SG13G2 technology and cell LEF, the LEF of the two
+SRAM macros and the slow-corner cell Liberty from ``$PDK_ROOT``. The clock tree check
+reads the flow platform's technology and cell LEF, because the layout names the
+platform's vias, with the kit's SRAM LEF and the slow and fast Liberty files.
 
-====================  ==================================  ==================================
+Targets
+-------
+
+The targets are defined in ``scripts/checks.mk``. Each writes the full output of its
+script to ``check_*.log`` in ``CHECK_REPORTS`` and shows the rule lines and the
+summary, or the last 20 lines of the log when it holds none, and exits with the
+script's status.
+
+====================  ==================================  ==========================================
 make target           script                              default input
-====================  ==================================  ==================================
+====================  ==================================  ==========================================
 ``check-floorplan``   ``scripts/check_floorplan.py``      ``build/terrace_dft/3_place.def``
 ``check-tm2``         ``scripts/check_tm2_spacing.py``    ``build/terrace_dft/6_final.def``
-``check-clock-tree``  ``scripts/check_clock_tree.tcl``    ``build/terrace_dft/4_cts.def``
+``check-clock-tree``  ``scripts/check_clock_tree.tcl``    ``build/terrace_dft/6_final.def`` with the
+                                                          SPEF of the hand-off views
 ``check-selftest``    ``scripts/selftest.py``             ``build/terrace_dft/3_place.def``
-====================  ==================================  ==================================
+====================  ==================================  ==========================================
 
-The targets are defined in ``scripts/checks.mk``. The inputs can be changed with
-``FLOORPLAN_DEF``, ``TM2_LAYOUT`` (DEF or GDS), ``CLOCK_DEF``, ``CLOCK_SDC``,
-``CLOCK_SPEF_SLOW`` and ``CLOCK_SPEF_FAST``. The full output goes to
-``build/terrace_dft/reports/check_*.log``. The Python scripts need NumPy, and the
-TopMetal2 check and the self-test also need the ``klayout`` module, so make runs
-them with ``$PYTHON_EXE`` when it is set.
+========================  ==============================================  ==========================================
+variable                  default                                         use
+========================  ==============================================  ==========================================
+``FLOORPLAN_DEF``         ``build/terrace_dft/3_place.def``               the DEF that the floorplan check reads
+``FLOORPLAN_START_DEF``   ``build/terrace_dft/2_floorplan.def``           ``--start-def``
+``FLOORPLAN_PLACED_DEF``  ``build/terrace_dft/3_place.def``               ``--placed-def``
+``FLOORPLAN_OPTIONS``     empty                                           further options, such as
+                                                                          ``--carrier-edge south``
+``TM2_LAYOUT``            ``build/terrace_dft/6_final.def``               DEF or GDS of the TopMetal2 check
+``CLOCK_DEF``             ``build/terrace_dft/6_final.def``               ``CHECK_DEF`` of the clock tree check
+``CLOCK_SDC``             ``constraints/terrace_dft_func.sdc``            ``CHECK_SDC``
+``CLOCK_SPEF_SLOW``       ``terrace_dft_slow_1p08V_125C.spef`` in         ``CHECK_SPEF_SLOW``
+                          ``build/terrace_dft/views``
+``CLOCK_SPEF_FAST``       ``terrace_dft_fast_1p32V_m40C.spef`` in         ``CHECK_SPEF_FAST``
+                          ``build/terrace_dft/views``
+``SELFTEST_DEF``          ``build/terrace_dft/3_place.def``               the good input of the self-test
+``CHECK_SETTINGS``        ``flow/terrace_dft/setup.tcl``                  ``--settings`` of the floorplan check
+                                                                          and the self-test
+``CHECK_REPORTS``         ``build/terrace_dft/reports``                   folder of the full logs
+``CHECK_PYTHON``          ``$PYTHON_EXE`` when set, else ``python3``      runs the Python scripts
+``CHECK_OPENROAD``        ``openroad``                                    runs the clock tree check on 4 threads
+========================  ==============================================  ==========================================
+
+The Python scripts need NumPy, and the TopMetal2 check and the self-test also need
+the ``klayout`` module, which ``$PYTHON_EXE`` has.
 
 Outline file
 ------------
 
 ``scripts/outline.tcl`` records the outline that the layout is held to and the
-floorplan figures of the checks. It contains only ``set`` commands, so the
-floorplan script can source it too.
+floorplan figures of the checks. It contains only ``set`` commands. The floorplan
+check and the self-test read it, and the clock tree check sources it. The floorplan
+check fails its ``input`` rule when one of these names has no number. The flow builds
+the outline from its own settings in ``flow/terrace_dft/setup.tcl``, and this file
+is what the result is held to.
 
-==========================  ========  ===============================================
-name                        value     meaning
-==========================  ========  ===============================================
-``outline_width``           2920 um   box width
-``outline_height``          2230 um   box height
-``notch_x``, ``notch_y``    1610 um,  the notch is x >= notch_x and y < notch_y
-                            1000 um
-``outline_frozen``          0         set to 1 at RTL freeze
-``min_width``               2900 um   narrowest box that holds a bank row
-``aspect_ratio``            1.3       box width over height, within 0.1
-``notch_share``             0.2       notch area over box area, within 0.05
-``notch_keepout``           20 um     no cell or pin this close to the notch
-``macro_spacing``           10 um     between any two macros
-``macro_halo``              6 um      halo taken out of the area for utilization
-==========================  ========  ===============================================
+==========================  =============  =====================================================
+name                        value          meaning
+==========================  =============  =====================================================
+``outline_width``           2,690 um       box width
+``outline_height``          2,069 um       box height
+``notch_x``                 1,530 um       west edge of the notch, which covers x >= ``notch_x``
+``notch_y``                 995 um         north edge of the notch, which covers y < ``notch_y``
+``outline_frozen``          0              set to 1 when the outline is frozen, after which the
+                                           four figures above are only ever reduced
+``max_die_area``            5,694,000 um2  largest box area, that of the outline frozen at RTL
+                                           freeze
+``aspect_min``              1.25           lowest box width over height
+``aspect_max``              1.35           highest box width over height
+``notch_share_min``         0.20           smallest notch area over box area
+``notch_share_max``         0.23           largest notch area over box area
+``notch_keepout``           20 um          no cell or pin this close to the notch
+``macro_spacing``           10 um          between any two macros
+``macro_halo``              6 um           taken out of the free area around every macro
+``edge_margin_max``         15 um          largest gap between a bank and the north edge
+``pair_channel_min``        80 um          narrowest pin channel of a bank pair
+``centre_offset_max``       10 um          largest offset of the bank block and of the north
+                                           pins from the die's centre line
+``start_utilization_min``   61%            lowest starting utilization
+``start_utilization_max``   63%            highest starting utilization
+``region_utilization_max``  68%            highest utilization of every region after placement
+==========================  =============  =====================================================
 
-The box width follows from the south bank row, which is four banks of 685.49 um, the
-135 um gap, two spacings of 10 um and two edge margins of 10 um (2,916.96 um), so
-2,920 um after rounding. The die must lie within the recorded outline at every
-stage. When the box is recomputed at RTL freeze, the new figures are entered here
-and ``outline_frozen`` is set, after which they are only ever reduced.
+The outline, the keep-out, the macro spacing and halo and the utilization limits are
+those of the specification ("terrace-dft specification", section "Floorplan"), and
+the other limits are tolerances of the check. The die must lie within the recorded outline at every stage. While
+``outline_frozen`` is 0 the rule is named "outline within recorded outline", and
+once it is 1, "outline within frozen outline".
 
 Floorplan check
 ---------------
 
-``check_floorplan.py DEF [--settings FILE] [--before-stitching]`` reads a DEF of any
-stage from placement on, and the flow settings file for the routing layer. It finds
-macros by master name, derives each macro's pin edge from the signal pin shapes in
-its LEF and turns that edge by the placed orientation, so orientation names are
-never compared. The radix band is the full width between the two bank rows, and the
-lower west region runs from the west edge to the weight column and from the south
-edge to the south bank row.
+::
 
-===============================  ==========================================================
-rule                             limit
-===============================  ==========================================================
-outline shape                    six corners, a box with its south-east corner notched out
-outline width                    at least 2,900 um
-outline aspect ratio             1.3 +- 0.1
-notch share of the box           0.2 +- 0.05
-outline within recorded outline  box no larger and notch no smaller than ``outline.tcl``
-macro count                      8 banks, 4 weight memories, no other macro
-bank rows                        two rows of four banks
-north row pin edges              every bank's pins face south
-south row pin edges              every bank's pins face north
-weight column                    one column of four weight memories
-weight pairs                     two pairs facing each other, no macro west of the channel
-                                 between a pair, east ends on the notch's west edge
-macro spacing                    at least 10 um between any two macros
-macros inside the core           every macro inside the outline
-placed standard cells            none unplaced
-utilization (core, radix band,   at most 70% each
-lower west)
-cells near the notch             no standard cell within 20 um of the notch
-signal pins near the notch       none within 20 um
-supply pins near the notch       no TopMetal2 supply pin shape within 20 um
-pins on the notch edges          none
-pins placed                      every signal pin has a shape
-pins without a side rule         none, every signal pin belongs to one of the sides below
-north pins in the centre gap     ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n`` and
-                                 ``s_axi_*`` on the north edge between the two middle banks
-west pins below the south row    ``sync_in_*``, ``sync_out_*``, ``scan_*`` and ``test_mode``
-                                 on the west edge below the south bank row
-carrier pins east above notch    all 43 ``carrier_*`` pins on the box's east edge above
-                                 the notch
-carrier pin order                ``carrier_valid``, ``carrier_ready``, ``carrier_i``,
-                                 ``carrier_q``, ``carrier_csi``, ``carrier_last`` along the
-                                 edge, each bus in one bit order
-maximum routing layer setting    ``signal_layers`` in ``flow/terrace_dft/setup.tcl`` ends at
-                                 TopMetal1
-signal wires above TopMetal1     none (only once the DEF holds routed nets)
-scan chains traced               16 chains from ``scan_in[k]`` to ``scan_out[k]``
-scan chain balance               longest over shortest at most 1.05
-flops on a chain                 every flip-flop
-chain ends                       no chain ends on a reset synchronizer's first stage
-lockup latches                   a latch wherever a chain changes clock tree
-===============================  ==========================================================
+    check_floorplan.py DEF [--settings FILE] [--outline FILE] [--start-def DEF]
+                       [--placed-def DEF] [--pending FILE] [--carrier-edge east|south]
+                       [--before-stitching]
 
-Utilization is the standard cell area (fill and decap cells excluded) over the
-area of the region that is left after the notch and every macro with its halo are
-taken out. The specification starts the layout at 62%, and the plan allows 68% in
-the radix band. The limit of 70% leaves room for the hold buffers (about 1,000 delay
-cells at the bank edges) and the clock tree, which are added after placement. Above
-it the band, which also carries both crossbars, is not expected to route.
+The check reads a DEF of any stage from placement on. It finds macros by master
+name, derives each macro's pin edge from the signal pin shapes in its LEF (the edge
+that holds at least 90% of them) and turns that edge by the placed orientation, so
+orientation names are never compared. Banks are counted from the west and taken in
+pairs.
+
+======================  ==============================  ===============================================
+option                  default                         effect
+======================  ==============================  ===============================================
+``--settings``          ``flow/terrace_dft/setup.tcl``  read for ``signal_layers`` and ``lower_west``,
+                                                        whose top is the boundary between the west arm
+                                                        and the radix band
+``--outline``           ``scripts/outline.tcl``         the outline file
+``--start-def``         none                            floorplan-stage DEF of the starting
+                                                        utilization, which fails without it
+``--placed-def``        the checked DEF                 placement-stage DEF whose standard cells the
+                                                        region utilization counts
+``--pending``           ``signoff/pending``             list of open rules
+``--carrier-edge``      ``east``                        ``south`` holds the carrier pins to the south
+                                                        edge of the west arm, as in the ECO revision
+``--before-stitching``  off                             the scan rule reads WAIVED instead of failing
+======================  ==============================  ===============================================
+
+The regions are those of the specification. The bank block is the bounding box of
+the eight banks, channels and pin gap included. The radix band is the box north of
+the boundary (920 um) less the bank block, so it also holds the strips beside the
+bank block. The lower west region runs from the west edge to the weight column's west
+edge less the halo (719.5 um), and the weight column from there to the notch's west
+edge, both from the south edge up to the boundary.
+
+====================================  ===============================================================
+rule                                  limit
+====================================  ===============================================================
+input                                 the DEF parses without an unparsed statement, and the outline
+                                      file sets every figure
+outline shape                         six corners, a box with its south-east corner notched out
+outline aspect ratio                  1.25 to 1.35
+notch share of the box                0.20 to 0.23
+die area                              box area at most 5,694,000 um2
+outline within recorded outline       box no larger and notch no smaller than ``outline.tcl``
+macro count                           8 banks, 4 weight memories, no other macro
+bank orientation                      every bank upright (R90, R270 or their mirrors)
+bank pairs                            in each pair from the west, the west bank's pins face east and
+                                      the east bank's west, both at one height, and every bank at
+                                      most 15 um under the north edge
+pair channels                         every channel between the banks of a pair at least 80 um (the
+                                      backs and the pin gap are printed)
+bank block centred                    centre of the bank block within 10 um of the die's centre line
+weight column                         the four weight memories in one column
+weight pairs                          two facing pairs, the lower memory's pins north and the upper
+                                      one's south, no macro west of a channel, and the east edges
+                                      within 1 um of the keep-out line (x = 1,510 um)
+macro spacing                         at least 10 um between any two macros
+macros inside the core                every macro inside the box and off the notch
+placed input                          the placed DEF parses (printed only when it differs from the
+                                      checked DEF)
+placed standard cells                 none unplaced
+utilization, core and regions         at most 68% each in the core, bank block, radix band,
+                                      lower west and weight column
+starting utilization                  61% to 63%
+cells near the notch                  no cell but a macro within 20 um of the notch
+signal pins near the notch            none within 20 um
+supply pins near the notch            no supply pin shape within 20 um
+pins on the notch edges               none
+pins placed                           every signal pin has a shape
+pins without a side rule              none, every signal pin belongs to one of the sides below
+north pins in the centre gap          ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n`` and ``s_axi_*`` on
+                                      the north edge between the second and third bank pairs, their
+                                      mean within 10 um of the die's centre line
+west pins in the west arm             ``sync_in_*``, ``sync_out_*``, ``scan_*`` and ``test_mode`` on
+                                      the west edge, none above the boundary
+carrier pins east above the notch     all 43 ``carrier_*`` pins on the box's east edge, none below the
+                                      keep-out (y = 1,015 um)
+carrier pins south on the west arm    with ``--carrier-edge south``, all 43 on the south edge, none
+                                      east of the keep-out (x = 1,510 um)
+carrier pin order                     ``carrier_valid``, ``carrier_ready``, ``carrier_i``,
+                                      ``carrier_q``, ``carrier_csi``, ``carrier_last`` along the edge,
+                                      every bus in one bit order and all buses in the same direction
+maximum routing layer setting         ``signal_layers`` in the settings ends at TopMetal1
+signal wires above TopMetal1          none (only once the DEF holds routed nets)
+scan chains traced                    16 chains from ``scan_in[k]`` to ``scan_out[k]``, none broken,
+                                      branching or looping
+scan chain balance                    longest over shortest at most 1.05
+flops on a chain                      every flip-flop
+chain ends                            no chain ends on a reset synchronizer's first stage
+lockup latches                        a latch wherever a chain changes clock tree, and every flip-flop
+                                      traced to a clock port
+====================================  ===============================================================
+
+A few more lines appear only on a fault: ``masters`` when a component's master is
+in no LEF file, ``macro placement`` when a macro is unplaced, ``macro pin edges`` when
+a macro's LEF has no single pin edge, and ``floorplan rules`` when the outline is not
+understood, in which case the macro, utilization, keep-out and pin rules are not run.
+
+Utilization is the area of the standard cells (fill, decap and well-tap cells
+excluded), clipped to the region, over the region's free area. The free area is what
+is left of the region inside the box after the notch, the 20 um keep-out strips
+along the notch's west and north edges, and every macro with its 6 um halo are taken
+out. The specification holds every region at or below 68% after placement, before
+the clock tree, hold repair and fillers add cells, so the region rules count the
+standard cells of ``--placed-def`` against the macros of the checked DEF.
+``make check-floorplan`` passes ``build/terrace_dft/3_place.def`` whichever DEF it
+checks.
+
+The starting utilization is the area of every standard cell of the floorplan-stage
+DEF, placed or not, over the free area of the whole box, measured in the same way
+from that DEF's outline and macros. That DEF holds the scanned netlist and no
+placement buffers. It must parse, its outline must be understood, its masters must
+be known and it must hold the twelve macros placed, or the rule fails. The place
+stage prints a figure of its own on its ``outline:`` line, which divides the same
+cells by the row area instead (61.6% of 2.4197 mm2 on the current build).
+
+On the current build, ``make check-floorplan FLOORPLAN_DEF=build/terrace_dft/6_final.def``
+passes 40 rules and fails none. Its utilization lines::
+
+    utilization, core                  64.3% (1.568 of 2.438 mm2), at most 68%          PASS
+    utilization, bank block            67.5% (0.278 of 0.411 mm2), at most 68%          PASS
+    utilization, radix band            66.1% (0.836 of 1.264 mm2), at most 68%          PASS
+    utilization, lower west            62.8% (0.415 of 0.662 mm2), at most 68%          PASS
+    utilization, weight column         38.7% (0.039 of 0.101 mm2), at most 68%          PASS
+    starting utilization               61.1% (90249 cells, 1.489 of 2.438 mm2), 61 to 63%  PASS
+
+A failure whose key is listed in the pending file is printed as FAIL with
+``(open: KEY)`` and is not counted in the exit status, and a line ``open:`` names
+those keys before the summary. The key is ``floorplan_`` followed by the rule's words
+joined by underscores, such as ``floorplan_utilization_radix_band``.
+``signoff/pending`` lists no floorplan rule now.
 
 Chains are traced from each ``scan_in`` port along scan data pins, through buffers
 and inverters, to the matching ``scan_out`` port. A lockup latch is any latch met on
@@ -150,11 +270,12 @@ Clock tree check
 ``check_clock_tree.tcl`` runs in OpenROAD and takes its inputs from the environment:
 ``CHECK_DEF`` (required), ``CHECK_SDC`` (default
 ``constraints/terrace_dft_func.sdc``), and ``CHECK_SPEF_SLOW`` with
-``CHECK_SPEF_FAST``. Without SPEF the parasitics are estimated from placement with
-the platform's layer RC. It defines a slow corner (cells 1.08 V 125 C, SRAMs 1.08 V
-125 C) and a fast corner (cells 1.32 V -40 C, SRAMs 1.32 V -55 C), propagates the
-clocks and takes the OCV derates of the constraints out, because the limits apply to
-the tree itself.
+``CHECK_SPEF_FAST``. Without both SPEF files the parasitics are estimated from
+placement with the platform's layer RC (``CHECK_RC``). The make target checks the
+final DEF with the SPEF of the hand-off views, as sign-off times it. The script
+defines a slow corner (cells 1.08 V 125 C, SRAMs 1.08 V 125 C) and a fast corner
+(cells 1.32 V -40 C, SRAMs 1.32 V -55 C), propagates the clocks and takes the OCV
+derates of the constraints out, because the limits apply to the tree itself.
 
 The sinks are the clock pins of every register and SRAM, without the clock gates.
 Their arrival is the rising clock at the pin, less the time of the clock edge that
@@ -179,53 +300,164 @@ free leaf capacity, lower west      at least 42 free slots on leaf buffers in th
 ==================================  ==================================================
 
 A leaf buffer is a buffer or inverter that drives a sink. Its free slots are the
-fanout limit of 8 less its loads. The lower west region runs from the west edge to
-the weight column and from the south edge to ``notch_y``. The minimum of 42 is one
-slot for each output register of the carrier interface (``carrier_valid``, 16 bits
-of ``carrier_i`` and ``carrier_q``, 8 of ``carrier_csi``, ``carrier_last``), because
-the ECO may move these registers onto the nearest existing leaf and must not
-overload one.
+fanout limit of 8 less its loads. For this rule the lower west region runs from the
+west edge to the west edge of the weight memories (725.5 um) and from the south edge
+to ``notch_y`` (995 um). The minimum of 42 is one slot for each output register of
+the carrier interface (``carrier_valid``, 16 bits of ``carrier_i`` and
+``carrier_q``, 8 of ``carrier_csi``, ``carrier_last``), so that the registers can
+be moved onto the nearest existing leaf without overloading it.
+
+``make check-clock-tree`` on the current build, with the instance names shortened::
+
+    insertion delay, slow              2.118 ns (clk 1.777-1.968, reg_clk 2.104-2.118), at most 3.0  PASS
+    skew, slow                         0.341 ns over clk and reg_clk, at most 0.6                    PASS
+    insertion delay, fast              0.906 ns (clk 0.748-0.841, reg_clk 0.900-0.906), at most 3.0  PASS
+    skew, fast                         0.158 ns over clk and reg_clk, at most 0.6                    PASS
+    sram dout flops                    512 dout bits, 512 straight into a flop                       PASS
+    sram clock to dout flops, slow     0.060 ns (u_bank[2]...B_CLK to ...read_data[25]...), at most 0.15  PASS
+    sram clock to dout flops, fast     0.025 ns (u_bank[1]...B_CLK to ...read_data[2]...), at most 0.15   PASS
+    free leaf capacity, lower west     773 free slots on 388 of 592 leaf buffers in x 0-726, y 0-995; at least 42  PASS
+    clock tree: 10 passed, 0 failed
 
 Self-test
 ---------
 
-``selftest.py DEF`` writes bad inputs to ``build/checks/selftest/`` and runs the
-checks on them. A case passes when the check exits non-zero and the named rules
-fail on the bad input, or when the named rules pass on the good one. It prints
-``N passed, M failed`` and exits non-zero on a failed case. The floorplan and
-TopMetal2 cases are edits of the placed DEF given. The clock tree cases are small
-generated designs with one bank, one weight memory, a buffered ``clk`` and
-``reg_clk`` tree and eight leaves in the lower west region, timed with a two-clock
-SDC of their own.
+``selftest.py DEF [--settings FILE] [--work FOLDER] [--only floorplan|tm2|clock]``
+writes bad inputs to the work folder (``build/checks/selftest/`` from
+``make check-selftest``) and runs the checks on them. A case passes when the check
+exits non-zero and the named rules fail on the bad input, or when the named rules
+pass on the good one. The script prints ``N passed, M failed`` and exits non-zero on
+a failed case. A full run takes about 5 minutes.
 
-=========  ===================================================  ==========================================
-check      bad input                                            rule seen to fail
-=========  ===================================================  ==========================================
-floorplan  bank 1 placed 5 um from bank 0                       macro spacing
-floorplan  one south bank turned to R0                          south row pin edges
-floorplan  lowest weight memory turned to R0                    weight pairs
-floorplan  die 20 um wider than recorded                        outline within recorded outline
-floorplan  a cell placed 15 um west of the notch                cells near the notch
-floorplan  ``carrier_last`` on the notch's west edge            pins on the notch edges, signal pins near
-                                                                the notch
-floorplan  ``carrier_valid`` and ``carrier_last`` swapped       carrier pin order
-floorplan  lower west region filled to 83%                      utilization, lower west
-floorplan  settings with ``signal_layers`` up to TopMetal2      maximum routing layer setting
-floorplan  a signal net routed on TopMetal2                     signal wires above TopMetal1
-floorplan  scan data pin of one flip-flop cut                   scan chains traced, flops on a chain
-floorplan  last flip-flop of chain 0 with data tied high        chain ends
-floorplan  a lockup latch bypassed                              lockup latches
-floorplan  chain 1 cut after 30 flip-flops                      scan chain balance
-floorplan  floorplan-stage DEF, not stitched                    scan (WAIVED with ``--before-stitching``)
-tm2        strap added 3 um from a TopMetal2 strap              TM2.bR spacing
-tm2        GDS, two 8 um lines 3 um apart over 100 um           TM2.bR spacing
-tm2        GDS, a 6 um and a 1 um line 3 um apart over 100 um   TM2.bR spacing
-clock      four delay cells ahead of one leaf                   insertion delay, slow
-clock      one delay cell ahead of one leaf                     skew, slow
-clock      SRAM clock pins behind a delay cell                  sram clock to dout flops, slow
-clock      a buffer between ``B_DOUT[0]`` and its flip-flop     sram dout flops
-clock      lower west leaves loaded with 8 sinks each           free leaf capacity, lower west
-=========  ===================================================  ==========================================
+The floorplan and TopMetal2 cases are edits of the placed DEF given. Each bad placed
+DEF is checked with the good floorplan DEF beside it (``2_floorplan.def``), and each
+bad floorplan DEF with the good placed one, so only the edit can fail the rule. The
+floorplan cases use an empty pending list, so that a rule held open still fails.
+The clock tree cases are small generated designs with one bank, one weight memory,
+a buffered ``clk`` and ``reg_clk`` tree and eight leaves in the lower west region,
+timed with a two-clock SDC of their own.
 
-Three GDS cases must pass: two 8 um lines 6 um apart over 100 um, two 8 um lines
+=========  =========================================================  ==========================================
+check      bad input                                                  rule seen to fail
+=========  =========================================================  ==========================================
+floorplan  die raised to an aspect ratio of 1.20                      outline aspect ratio
+floorplan  notch raised until it is 0.25 of the box                   notch share of the box
+floorplan  outline scaled by 1.022, past the die area limit           die area
+floorplan  die 20 um wider than recorded                              outline within recorded outline
+floorplan  bank 0 turned to R0                                        bank orientation
+floorplan  bank 1 turned like bank 0                                  bank pairs
+floorplan  bank 1 1 um lower than bank 0                              bank pairs
+floorplan  banks 6 and 7 30 um lower                                  bank pairs
+floorplan  channel of banks 0 and 1 75 um wide                        pair channels
+floorplan  bank 1 5 um from bank 0                                    macro spacing
+floorplan  all banks 15 um east                                       bank block centred
+floorplan  lowest weight memory turned away from its pair             weight pairs
+floorplan  weight column 5 um west of the keep-out                    weight pairs
+floorplan  each region filled with the largest cell, five cases       utilization of that region
+floorplan  no floorplan DEF given                                     starting utilization
+floorplan  floorplan DEF with a tenth of the die's area in added      starting utilization
+           cells
+floorplan  floorplan DEF with every tenth cell removed                starting utilization
+floorplan  a cell placed 15 um west of the notch                      cells near the notch
+floorplan  ``carrier_last`` on the notch's west edge                  pins on the notch edges, signal pins near
+                                                                      the notch
+floorplan  ``clk`` above bank 3                                       north pins in the centre gap
+floorplan  north pins stacked at the east end of the gap              north pins in the centre gap
+floorplan  ``scan_in[0]`` 20 um above the west arm                    west pins in the west arm
+floorplan  ``carrier_valid`` in the notch's keep-out on the east      carrier pins east above the notch
+           edge
+floorplan  ``carrier_valid`` and ``carrier_last`` swapped             carrier pin order
+floorplan  ``carrier_last`` 5 um into the keep-out on the south edge  carrier pins south on the west arm
+           (``--carrier-edge south``)
+floorplan  outline file without ``pair_channel_min``                  input
+floorplan  settings without ``lower_west``                            utilization of the band, lower west and
+                                                                      weight column, west pins in the west arm
+floorplan  settings with ``signal_layers`` up to TopMetal2            maximum routing layer setting
+floorplan  a signal net routed on TopMetal2                           signal wires above TopMetal1
+floorplan  scan data pin of one flip-flop cut                         scan chains traced, flops on a chain
+floorplan  last flip-flop of chain 0 with data tied high              chain ends
+floorplan  a lockup latch bypassed                                    lockup latches
+floorplan  chain 1 cut after 30 flip-flops                            scan chain balance
+floorplan  floorplan-stage DEF, not stitched                          scan (WAIVED with ``--before-stitching``)
+tm2        strap added 3 um from a TopMetal2 strap                    TM2.bR spacing
+tm2        GDS, two 8 um lines 3 um apart over 100 um                 TM2.bR spacing
+tm2        GDS, a 6 um and a 1 um line 3 um apart over 100 um         TM2.bR spacing
+clock      four delay cells ahead of one leaf                         insertion delay, slow
+clock      one delay cell ahead of one leaf                           skew, slow
+clock      SRAM clock pins behind a delay cell                        sram clock to dout flops, slow
+clock      a buffer between ``B_DOUT[0]`` and its flip-flop           sram dout flops
+clock      lower west leaves loaded with 8 sinks each                 free leaf capacity, lower west
+=========  =========================================================  ==========================================
+
+Some inputs must pass. The good input of each group must pass every rule that its
+cases aim at, and the good clock tree design every rule. The carrier pins moved to
+the south edge of the west arm in port order must pass "carrier pins south on the
+west arm" and "carrier pin order" with ``--carrier-edge south``. Three GDS cases
+must pass the TopMetal2 check: two 8 um lines 6 um apart over 100 um, two 8 um lines
 3 um apart over only 40 um, and two 4 um lines 3 um apart over 100 um.
+
+Sign-off tables
+---------------
+
+Two tables of the sign-off configurations are written from the layout by scripts
+and committed. ``power_sources.py`` replaces the ``[power]`` table, with the comments
+above it, and everything after it, so the table stands last in each configuration.
+``frozen_exceptions.py`` replaces the ``except`` list and its comment inside the
+``[frozen]`` table. With ``--check`` a script writes nothing and exits with 1 when a
+table differs from what it would write.
+
+==========================  ================================  =============================================
+script                      writes                            from
+==========================  ================================  =============================================
+``power_sources.py``        the ``[power]`` table of          the TopMetal2 straps of
+                            ``signoff/terrace_dft.toml`` and  ``build/terrace_dft/6_final.def``
+                            ``signoff/terrace_dft_eco.toml``
+``frozen_exceptions.py``    the ``except`` list of the        the cells that the ECO stage removed, resized
+                            ``[frozen]`` table of             or moved, as listed in
+                            ``signoff/terrace_dft_eco.toml``  ``build/terrace_dft_eco/reports/eco_cells.rpt``
+==========================  ================================  =============================================
+
+The chip grid's TopMetal2 lines continue the straps past the die edge, so sign-off
+feeds the supply at the ends of the straps. ``power_sources.py`` puts a feed point
+4 um inside the west end of every VDD and VSS strap and, where the strap reaches the
+east edge, another 4 um inside its east end. The straps beside the notch end at its
+keep-out and are fed at their west end alone. A strap that does not start at the
+west edge, or a net without straps, stops the script. The current tables hold 39
+feed points for each net.
+
+``frozen_exceptions.py`` reads lines of a cell name and ``removed``, ``resized`` or
+``moved`` and fails on any other line. It leaves out the input diodes that the route
+stage adds (``port_diode_N``), because sign-off's frozen check does not count them
+and fails on an exception that matches no change. The list is sorted and holds each
+cell once. It now holds 98 cells.
+
+Both checks were seen to fail: ``power_sources.py --check`` exited with 1 on a copy
+of the base configuration with one feed point moved by 1 um, and
+``frozen_exceptions.py --check`` exited with 1 on a cell list with one extra line.
+
+The targets are defined in ``signoff.mk``:
+
+=============================  ==========================================================
+target                         action
+=============================  ==========================================================
+``power-sources``              writes both ``[power]`` tables, after ``make final``
+``check-power-sources``        ``power_sources.py --check``
+``frozen-exceptions``          writes the ECO's ``except`` list, after ``make eco``
+``check-frozen-exceptions``    ``frozen_exceptions.py --check``
+``own-checks``                 on the base, after ``final`` and ``views``:
+                               ``check-power-sources``, ``check-floorplan`` on
+                               ``6_final.def``, ``check-tm2``, ``check-clock-tree``,
+                               ``scan-sim`` and ``x-check`` on ``6_final.def``
+``own-checks-eco``             on the ECO revision, after ``eco`` and ``eco-views``:
+                               ``check-frozen-exceptions``, ``check-floorplan`` on its
+                               ``6_final.def`` with ``--carrier-edge south``,
+                               ``check-tm2`` and ``check-clock-tree`` on its DEF and SPEF,
+                               ``scan-sim`` and ``x-check`` on its DEF
+=============================  ==========================================================
+
+``make signoff`` runs the sign-off command on both configurations and then
+``own-checks`` and ``own-checks-eco``, every step also after a failure. Both targets
+write the logs of the ``check-*`` targets to ``build/terrace_dft/reports``, so the
+logs of ``own-checks-eco`` replace those of ``own-checks``. The ECO's floorplan check
+counts the region utilization on the base's placed DEF and the starting utilization
+on the base's floorplan DEF, since the ECO revision has neither stage of its own.

@@ -5,16 +5,19 @@ Every change to ``terrace_dft`` is checked by ``make ci``, which builds the bloc
 final layout at full size and judges it. CI runs ``bash .ci/run`` in a fresh clone, where ``build``
 is a plain folder. The script gives an empty or unwritable ``HOME`` a scratch folder, installs the
 Debian packages it calls when they are missing, checks for the kit, the flow platform and NumPy, and
-runs ``make ci``. The design programs and the sign-off command are part of the machine, and
-``make ci-programs`` stops the run when one of them is not found.
+runs ``make ci``. The design programs, Verilator and the sign-off command are part of the
+machine. ``make ci-programs`` checks for them and for OpenROAD, Python, ``sha256sum``, ``awk`` and
+``timeout``, and stops the run when one is missing.
 
 Steps
 -----
 
 Every step runs, also after a failure, so that one run shows every fault. Each prints one line with
 its time and PASS or FAIL, a failed step also prints the end of its log, and the last line is
-``N passed, M failed``. ``make ci`` exits non-zero when a step fails. The logs are in ``build/ci``. A
-run from a clean clone takes about 15 minutes on 8 threads (891 s for commit 3a68e94, with the ECO steps).
+``N passed, M failed``. ``make ci`` exits non-zero when a step fails. The logs are in ``build/ci``.
+An earlier run from a clean clone took 891 s on 8 threads, for commit 3a68e94 with the ECO steps,
+before the bench step was added and before the floorplan of upright bank pairs. The bench's own
+build and run times are given in the testbench reference ("Testbench", section "Running").
 
 ==================  =============================================  ===================================
 step                command                                        passes when
@@ -22,6 +25,10 @@ step                command                                        passes when
 bank-map            ``python3 model/check_bank_map.py``            exit 0
 model-selftest      ``python3 model/selftest.py``                  exit 0
 unit                ``make unit``                                  every unit run passes
+bench               ``sh tb/run.sh`` (``BENCH_WORK=build/tb``)     the bench builds under Verilator
+                                                                   and every run of ``tb/runs.txt``
+                                                                   passes, the clock-gate checks
+                                                                   included
 signoff             ``signoff run signoff/terrace_dft.toml         the verdict is PASS, OPEN or
                     --only lock,design,bench,coverage,mutants``    PARTIAL
 flow                ``make final`` (``make route`` with a          exit 0
@@ -30,12 +37,15 @@ flow-gate           ``make flow-gate``                             every item be
 signoff-early       ``signoff run ... --early                      the verdict is PASS, OPEN or
                     build/terrace_dft/3_place.def``                PARTIAL
 equivalence         ``make equivalence``                           both netlists proved equal
-floorplan           ``make check-floorplan`` on the last DEF       every rule passes
+floorplan           ``make check-floorplan`` on the last DEF,      every rule passes
+                    with ``3_place.def`` and ``2_floorplan.def``
+                    for utilization
 checks-selftest     ``make check-selftest``                        every altered layout is caught
 scan-sim            ``make scan-sim``                              every chain shifts its pattern
 x-check             ``make x-check``                               control outputs known after reset
 eco                 ``make eco``                                   exit 0
-eco-floorplan       ``make check-floorplan`` on the ECO DEF        every rule passes, carrier pins south
+eco-floorplan       ``make check-floorplan`` on the ECO DEF with   every rule passes, carrier pins south
+                    ``--carrier-edge=south``
 eco-equivalence     ``make equivalence`` on the ECO netlist        both netlists proved equal
 ==================  =============================================  ===================================
 
