@@ -43,11 +43,12 @@ own-checks-eco: eco eco-views
 	$(MAKE) scan-sim SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
 	$(MAKE) x-check SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
 
-# both revisions from the RTL, the whole sign-off of each, then the own checks; every step runs even after a failure
+# Both revisions from the RTL, the whole sign-off of each at the release bars, then the own checks;
+# every step runs even after a failure.
 signoff: final views eco eco-views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN)_eco || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	exit $$status

@@ -119,8 +119,7 @@ from ``flow/terrace_dft/eco.tcl``. The steps are:
 5. All other nets and all cells of the base are held (dont touch). ``buffer_ports`` gives the
    carrier ports new buffers, and the diode of ``carrier_ready`` moves back to the port net beside
    the new input buffer. All nets are estimated from placement, and ``repair_design`` and setup and
-   hold repair then change only the new cells and their nets. Any layer limit on the new buffers'
-   nets is cleared.
+   hold repair then change only the new cells and their nets.
 6. Only the new and changed cells are legalized, the others being locked. The start cells that the
    stage removed, resized or moved are listed in ``reports/eco_cells.rpt``.
 7. Every net on a changed cell and every carrier net loses its wires, and the incremental global

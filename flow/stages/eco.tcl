@@ -175,14 +175,6 @@ if {$buffers eq {}} {
 }
 remove_buffers {*}$buffers
 
-# The route stage kept the carrier bus on Metal5 and TopMetal1 to cross the south row, which it no
-# longer does. The limit is dropped before the new buffers inherit it.
-set carrier_nets {}
-foreach name $carrier_ports {
-    lappend carrier_nets [[$block findBTerm $name] getNet]
-}
-set_net_routing -reset [get_nets [lmap net $carrier_nets {$net getName}]]
-
 # pins to the south edge of the west arm, in port order from the west, centred under the registers
 # that drive them
 set driver_x {}
@@ -264,15 +256,6 @@ repair_timing -hold -hold_margin 0.05
 foreach object $held {
     $object setDoNotTouch 0
 }
-
-# the new buffers' nets take the old layer limit over, so it is dropped on them too
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $cells [$inst getName]]} {
-        lappend new_cells [$inst getName]
-    }
-}
-set_net_routing -reset [get_nets -of_objects [get_pins -of_objects [get_cells $new_cells]]]
 
 # only new, resized and moved cells may move again
 set added 0
