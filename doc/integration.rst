@@ -2,75 +2,310 @@ Integration notes
 =================
 
 terrace-dft is delivered as one hard macro, ``terrace_dft``, with its own power grid
-and clock trees. This page lists what the chip top must provide and what it
-receives. The ports and their behaviour are specified in the interface document ("terrace-dft interface").
+and clock trees, in two revisions. The base revision has the carrier output on the
+east edge. The ECO revision moves the carrier pins to the south edge of the west
+arm, for the chip floorplan in which the deinterleaver sits below the block. That
+floorplan waits on the package owner's approval, so both revisions are delivered
+and the chip top takes the one that matches its floorplan. This page lists what
+the chip top must provide and what it receives. The ports and their behaviour are
+specified in the interface document ("terrace-dft interface").
 
-Outline and pins
-----------------
+Outline
+-------
 
-The outline is a box with its south-east corner removed for the front-end ADC and
-its reference. The notch carries no pins and no power straps, and a 20 um band
-along its edges holds no standard cells. Pins are placed by interface:
+The outline is a box of 2,690 x 2,069 um (1.300:1) with its south-east corner
+removed for the front-end ADC and its reference. The notch covers x >= 1,530 um
+and y < 995 um (1,160 x 995 um, 0.207 of the box). The box is 5,565,610 um2 and the
+block without the notch 4,411,410 um2. Both revisions have the same outline.
 
-==========================================  ======================================  ===================
-interface                                   edge                                    layer
-==========================================  ======================================  ===================
-``clk``, ``reg_clk``, resets, AXI4-Lite     north, centre gap between B1 and B2     Metal2 and Metal4
-synchronizer link, test pins                west, below the south bank row          Metal3
-carrier output                              east, south end above the notch         Metal5
-==========================================  ======================================  ===================
+The notch carries no pins, no power straps and no cells, and a 20 um keep-out runs
+along both of its inner edges, in which the block places no cell and no strap.
+The chip top may use the notch and must keep its own shapes 0.63 um from the
+outline, because the block's GDS reaches that far beyond it (TopMetal1 via stacks
+and Metal1 rails below the south edge, wells of the edge cells beyond the west
+edge).
 
-The exact pin list with coordinates and layers is written by ``make views`` and
-``make eco-views``. The ECO revision moves the 43 carrier pins, in the same order,
-to the south edge of the west arm below the equalizer, on Metal4 from x = 479.52 to
-600.48 um; all other pins stay. Its carrier budget is 4.0 ns.
+The outline is not the one frozen at RTL freeze (2,920 x 1,950 um with a notch of
+1,310 x 1,000 um). That box was 1.50:1, because two rows of four horizontal banks
+set its width, against the specification's 1.3:1. The banks were turned upright
+and the outline derived once more, with the box 2.3% smaller. The block without
+the notch is 0.6% larger than the frozen one (4,384,000 um2), and the notch is 150
+um narrower and 5 um lower. The new outline is frozen in turn.
+
+Pins
+----
+
+Pins are placed by interface. Positions are the centres of the pin shapes, in um
+from the lower left corner of the box. The exact list, with each pin's layer,
+position, clock and budget, is written by ``make views`` and ``make eco-views``.
+
+======================================  ======  ===============  ========================  ============  =========
+interface                               edge    layer            position                  clock         budget
+======================================  ======  ===============  ========================  ============  =========
+``clk``, ``reg_clk``                    north   Metal2, Metal4   x 1,294.6 and 1,295.5     own           clock
+``rst_n``, ``reg_rst_n``                north   Metal2, Metal4   x 1,296.5 and 1,297.4     ``clk``,      3.2 ns
+                                                                                           ``reg_clk``
+AXI4-Lite (``s_axi_*``, 98 pins)        north   Metal2, Metal4   x 1,298.4 to 1,395.4, 1   ``reg_clk``   6.4 ns of
+                                                                 um apart                                16 ns
+synchronizer link in (``sync_in_*``)    west    Metal3           y 743.8 to 879.9          ``clk``       4.0 ns
+synchronizer link out (``sync_out_*``)  west    Metal3           y 535.1 to 701.4          ``clk``       4.0 ns
+test (``scan_en``, ``test_mode``,       west    Metal3           y 409.5 to 492.7          scan clock    16 ns of
+``scan_in``, ``scan_out``)                                                                               40 ns
+carrier output, base                    east    Metal5           y 1,020.2 to 1,126.0,     ``clk``       3.6 ns
+                                                                 2.52 um apart
+carrier output, ECO                     south   Metal4           x 440.7 to 561.7, 2.88    ``clk``       4.0 ns
+                                                                 um apart
+======================================  ======  ===============  ========================  ============  =========
+
+The north pins stand in the 160 um gap between the second and third bank pairs, at
+the centre of the north edge. The west pins stand on the west arm, below y = 920 um.
+Budgets count from the mean clock arrival at the block's registers. Every input is
+assumed to be driven by ``sg13g2_buf_2`` and every output to see 30 fF. The
+synchronizer link is already closed at 4.0 ns in the base, the budget that it gets
+after the late change, because its pins and logic stay frozen in the ECO. The
+chip top may therefore use 4.0 ns for the link in both revisions.
+
+The late change
+---------------
+
+The ECO revision moves only the 43 carrier pins, in the same order
+(``carrier_valid``, ``carrier_ready``, ``carrier_i[0]`` to ``[15]``, ``carrier_q[0]``
+to ``[15]``, ``carrier_csi[0]`` to ``[7]``, ``carrier_last``), from the east edge
+above the notch to the south edge of the west arm, below the equalizer and the
+carrier output's port registers. The chip top moved the deinterleaver below the
+block, and the move shortens the carrier route to it. The carrier budget becomes
+4.0 ns. The clock tree, the macros, every other pin and the logic stay as in the
+base, no sequential cell is added, and 0.15% of the instances change (the
+repeaters of the old route to the east edge are removed and the port buffers built
+again). Both revisions are proved equal to the frozen RTL.
 
 Clocks
 ------
 
 ``reg_clk`` must be ``clk`` divided by two, with its rising edges aligned with
-alternate rising edges of ``clk``. The block times all paths between the two
-clocks as synchronous, so the top must deliver both with the skew that the
-block's Liberty model states. In scan shift the tester drives one 25 MHz clock on
-both clock ports.
+alternate rising edges of ``clk``. The block times every path between the two as
+synchronous, and pads its ``reg_clk`` tree to the mean insertion delay of its
+``clk`` tree, so the chip top must deliver both clocks with their edges aligned at
+the pins, within the skew it budgets for any synchronous pair. Insertion delay
+inside the block is 1.93 to 2.18 ns at the slow corner and 0.82 to 0.94 ns at the
+fast corner, and the skew over both trees 0.25 ns and 0.11 ns. The Liberty models
+give the earliest and latest arrival as clock tree arcs. In scan shift the tester
+drives one 25 MHz clock on both clock ports.
 
 Resets
 ------
 
-Both resets may be asserted asynchronously. ``rst_n`` must stay low for at least 16
-``clk`` cycles and ``reg_rst_n`` for at least 8 ``reg_clk`` cycles, with both clocks
-running, because each reset clears the registers that the other domain reads only
-after that domain has stopped reading them.
+Both resets are asserted asynchronously and released through two-stage
+synchronizers inside the block, ``rst_n`` on ``clk`` and ``reg_rst_n`` on
+``reg_clk``. ``rst_n`` must stay low for at least 16 ``clk`` cycles and
+``reg_rst_n`` for at least 8 ``reg_clk`` cycles, with both clocks running, because
+each reset clears the registers that the other domain reads only after that domain
+has stopped reading them. Either reset alone, or both together, may come at any
+time. In scan shift both resets reach their flip-flops straight from the pins and
+are held by the tester.
 
-Timing budgets
---------------
+Hold at the ports
+-----------------
 
-================================  ===========  ==================================
-interface                         clock        budget outside the block
-================================  ===========  ==================================
-synchronizer link in and out      ``clk``      3.2 ns (4.0 ns after the ECO); the base
-                                               already closes at 4.0 ns
-carrier output                    ``clk``      3.6 ns (4.0 ns on the south edge after the ECO)
-AXI4-Lite                         ``reg_clk``  6.4 ns of the 16 ns period
-test pins                         scan clock   16 ns of the 40 ns period
-================================  ===========  ==================================
-
-Budgets count from the mean clock arrival at the block's registers. Every input
-is assumed to be driven by ``sg13g2_buf_2`` and every output to see 30 fF.
+Read back from the views at the fast corner, the block leaves 0.106 ns of hold at
+its worst port (``s_axi_arready``) when the chip top drives and loads the ports as
+the budgets assume, with no clock uncertainty. The chip top must keep its own
+uncertainty and the skew between its clock and the block's pins inside that
+margin, or add delay on its side.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are brought to the block on TopMetal2 straps running east-west,
-which are the block's supply pins and where the chip grid lands. Signal routing
-uses Metal1 to Metal5 and TopMetal1, so TopMetal2 above the block belongs to the
-chip grid. The block's own static drop, from its TopMetal2 pins to the cells, is
-signed off at 3% per rail. The chip grid's drop adds to it, so the chip budget
-must leave that share to the block.
+``VDD`` and ``VSS`` come to the block on TopMetal2 straps running east-west, 8 um
+wide and 80 um apart (VDD and VSS alternating at 8 um spacing), which are the
+block's supply pins and where the chip grid lands. The chip grid's TopMetal2 lines
+continue the straps past the die edge, so the block is fed at both ends of each
+strap, and a strap beside the notch at its west end alone. Signal routing uses
+Metal1 to Metal5 and TopMetal1, so TopMetal2 above the block belongs to the chip
+grid. The block's own static drop, from those feed points to the cells, is 3.9 mV (0.33%)
+on the workload's 95.5 mW, as sign-off measured it on run 30, and the ECO revision's
+the same. The chip grid's drop adds to it, and the 3% of the chip budget must leave
+that share to the block.
+
+What the chip top provides
+--------------------------
+
+* ``clk`` at 125 MHz and ``reg_clk`` at 62.5 MHz, derived from it by two and aligned
+  as above, both on the north pins.
+* ``rst_n`` and ``reg_rst_n`` at their minimum lengths, with both clocks running.
+* The port budgets of the pin table, counted from the block's mean clock arrival,
+  with drivers and loads no weaker than ``sg13g2_buf_2`` and 30 fF, and the hold
+  margin above.
+* The supply on TopMetal2 at the strap ends, with its own drop within its share.
+* The notch and its keep-out kept free of the block's pins and straps, and 0.63 um
+  between its own shapes and the block's outline.
+* In scan shift, one 25 MHz clock on both clock ports, ``test_mode`` and
+  ``scan_en`` high, and the 16 chains from ``scan_in`` to ``scan_out``.
 
 Views
 -----
 
-For each revision the hand-off holds GDS, the routed database, an abstract LEF, a
-Liberty timing model per corner, the netlist, the SPEF per corner, the SDC of each
-mode and the pin list.
+Each revision is handed off as one set of files. ``make views`` writes the base
+revision's set to ``build/terrace_dft/views`` and ``make eco-views`` the ECO
+revision's to ``build/terrace_dft_eco/views``. None of them is committed.
+
+=====================================  ==========================================================
+file                                   contents
+=====================================  ==========================================================
+``terrace_dft.gds``                    link to ``6_final.gds``, the merged layout
+``terrace_dft.odb``                    link to ``6_final.odb``, the routed database
+``terrace_dft.lef``                    abstract: pins, and every layer but TopMetal2 obstructed
+                                       over the outline, notch left open
+``terrace_dft_<corner>.lib``           timing model at slow, typical and fast
+``terrace_dft_<corner>.spef``          parasitics at slow, typical and fast
+``terrace_dft.v``                      final netlist
+``terrace_dft_func.sdc``,              constraints of each mode as the timer holds them
+``terrace_dft_shift.sdc``
+``terrace_dft_pins.txt``               pin list: name, direction, edge, layer, position, mode,
+                                       clock, period, budget
+``compare.txt``                        timing model against the block's own timing
+                                       (``make views-compare``)
+``readback.txt``                       views read back as a chip top would
+                                       (``make views-readback``)
+=====================================  ==========================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. Each
+model is written in a layout session that has only its own corner loaded, because
+with several corners loaded the fast model takes the slow clock-to-output times and
+hides hold misses at the top. The models are written from the functional
+constraints without their ``set_driving_cell`` lines, because the driving cell of
+the clock port would otherwise enter every arc.
+
+The chip top must take the following into account.
+
+* The clock-to-output arcs are nominal. The top's timer reproduces the block's own
+  times only with the block's derates applied, 1.05 late and 0.95 early.
+* The setup and hold arcs already hold the block's derates and must not be derated
+  again.
+* No arc holds clock uncertainty. The top applies its own.
+* The capacitance of an output pin is the block's wire from its output buffer to the
+  pin. The timer adds it to the load of the net.
+* Nine outputs are tied low in the netlist and have no arcs: ``s_axi_bresp[0]``,
+  ``s_axi_rresp[0]`` and ``s_axi_rdata`` bits 21, 23, 24, 25, 27, 29 and 31. The
+  inputs ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_wdata`` bits 13 to 15
+  and 21 to 31 and ``s_axi_wstrb[3]`` reach no register, and ``scan_en`` and
+  ``test_mode`` are held low in the functional mode, so none of them has an arc
+  either.
+
+Model and block
+~~~~~~~~~~~~~~~
+
+``make views-compare`` (``make eco-views-compare`` for the ECO revision) times the
+block from its netlist with the SPEF of the corner and the same constraints that
+the model was written from, with the clock uncertainty set to zero, in one layout
+session for the slow and one for the fast corner. A setup arc is the capture edge
+less the time required at the port, and a hold arc the time required at the port
+less the capture edge, so input delays and their reference pins cancel out. A
+clock-to-output arc is the arrival at the port after the launching edge. The
+Liberty file is read as the top's timer reads it, each table at the transitions of
+port and clock that the block sees and outputs at 30 fF plus the pin's own
+capacitance. For each group of ports the table gives the worst arc, in ns, model
+and block, their difference, and the largest difference of a single port. The
+comparison fails when a port of the model or of the block lacks an arc that the
+other has, when a group has no arcs, when a value cannot be read, or when a
+difference exceeds the tolerance.
+
+Base revision (run 30)::
+
+    group            arc    corner           ports     model     block difference    by port
+    link inputs      setup  slow_1p08V_125C     55    1.0300    1.0300     0.0000     0.0010
+    link inputs      hold   slow_1p08V_125C     55    1.2205    1.2205     0.0000     0.0000
+    link outputs     max    slow_1p08V_125C     67    4.0475    4.0475     0.0000     0.0003
+    link outputs     min    slow_1p08V_125C     67    2.3854    2.3861    -0.0007    -0.0010
+    carrier inputs   setup  slow_1p08V_125C      1    1.1962    1.1962     0.0000     0.0000
+    carrier inputs   hold   slow_1p08V_125C      1    0.7567    0.7567     0.0000     0.0000
+    carrier outputs  max    slow_1p08V_125C     42    4.5657    4.5654     0.0003     0.0032
+    carrier outputs  min    slow_1p08V_125C     42    2.9456    2.9458    -0.0002    -0.0015
+    bus inputs       setup  slow_1p08V_125C     38    1.8187    1.8187     0.0000     0.0021
+    bus inputs       hold   slow_1p08V_125C     38    1.5850    1.5850     0.0000     0.0000
+    bus outputs      max    slow_1p08V_125C     32    3.4088    3.4087     0.0001     0.0015
+    bus outputs      min    slow_1p08V_125C     32    2.4683    2.4684    -0.0002    -0.0004
+    reset inputs     setup  slow_1p08V_125C      2   -0.6847   -0.6847     0.0000     0.0000
+    reset inputs     hold   slow_1p08V_125C      2    1.2648    1.2648     0.0000     0.0000
+    test inputs      setup  slow_1p08V_125C     16    0.3693    0.3693     0.0000     0.0000
+    test inputs      hold   slow_1p08V_125C     16    1.3655    1.3655     0.0000     0.0000
+    test outputs     max    slow_1p08V_125C     16    4.7928    4.7929    -0.0001     0.0016
+    test outputs     min    slow_1p08V_125C     16    2.5523    2.5531    -0.0007    -0.0022
+    link inputs      setup  fast_1p32V_m40C     55    0.4225    0.4225     0.0000     0.0013
+    link inputs      hold   fast_1p32V_m40C     55    0.5167    0.5167     0.0000     0.0000
+    link outputs     max    fast_1p32V_m40C     67    1.6744    1.6742     0.0002     0.0003
+    link outputs     min    fast_1p32V_m40C     67    1.0017    1.0023    -0.0006    -0.0008
+    carrier inputs   setup  fast_1p32V_m40C      1    0.4857    0.4857     0.0000     0.0000
+    carrier inputs   hold   fast_1p32V_m40C      1    0.3153    0.3153     0.0000     0.0000
+    carrier outputs  max    fast_1p32V_m40C     42    1.9285    1.9285     0.0001     0.0016
+    carrier outputs  min    fast_1p32V_m40C     42    1.2485    1.2486     0.0000    -0.0011
+    bus inputs       setup  fast_1p32V_m40C     38    0.7126    0.7126     0.0001     0.0033
+    bus inputs       hold   fast_1p32V_m40C     38    0.6843    0.6843     0.0000     0.0000
+    bus outputs      max    fast_1p32V_m40C     32    1.4354    1.4353     0.0000     0.0003
+    bus outputs      min    fast_1p32V_m40C     32    1.0475    1.0476    -0.0001    -0.0002
+    reset inputs     setup  fast_1p32V_m40C      2   -0.3081   -0.3081     0.0000     0.0000
+    reset inputs     hold   fast_1p32V_m40C      2    0.5532    0.5532     0.0000     0.0000
+    test inputs      setup  fast_1p32V_m40C     16    0.0836    0.0836     0.0000     0.0000
+    test inputs      hold   fast_1p32V_m40C     16    0.5876    0.5876     0.0000     0.0000
+    test outputs     max    fast_1p32V_m40C     16    2.0158    2.0161    -0.0003    -0.0010
+    test outputs     min    fast_1p32V_m40C     16    1.0684    1.0693    -0.0009    -0.0014
+
+ECO revision (run 31), the carrier rows. In the other rows the model and the block
+differ from the base's by at most 10.2 ps, and their difference from the base's
+difference by 0.1 ps::
+
+    group            arc    corner           ports     model     block difference    by port
+    carrier inputs   setup  slow_1p08V_125C      1    1.6391    1.6391     0.0000     0.0000
+    carrier inputs   hold   slow_1p08V_125C      1    0.3611    0.3611     0.0000     0.0000
+    carrier outputs  max    slow_1p08V_125C     42    4.2177    4.2176     0.0001     0.0006
+    carrier outputs  min    slow_1p08V_125C     42    2.3327    2.3329    -0.0003    -0.0016
+    carrier inputs   setup  fast_1p32V_m40C      1    0.6979    0.6979     0.0000     0.0000
+    carrier inputs   hold   fast_1p32V_m40C      1    0.1268    0.1267     0.0000     0.0000
+    carrier outputs  max    fast_1p32V_m40C     42    1.7672    1.7671     0.0000     0.0004
+    carrier outputs  min    fast_1p32V_m40C     42    0.9805    0.9807    -0.0002    -0.0002
+
+The largest difference of a single port is 3.3 ps in both revisions
+(``s_axi_araddr[3]``, setup at the fast corner). It comes from the linear
+interpolation between the load and transition points of the tables. With every
+output loaded with 5, 100 or 250 fF, or every input and clock given a transition of
+0.2 or 0.8 ns, the largest difference on the frozen layout stayed at 5.3 ps. The
+chip top can rely on the model to within 10 ps, about twice the largest difference
+seen, which leaves a margin for loads and transitions outside the ranges tried.
+``views-compare`` fails above this tolerance (``VIEW_TOLERANCE`` in
+``flow/views.mk``).
+
+Read-back
+~~~~~~~~~
+
+``make views-readback`` (``make eco-views-readback``) uses the views as a chip top
+would. It writes a wrapper, ``chip_wrapper``, with the block as its one instance
+``u_terrace`` and every port of the block joined to a port of the wrapper, and
+checks that the netlist, the LEF and the three models name the same pins with the
+same directions and that every file of the hand-off is there. For the slow and then
+the fast corner a layout session reads the technology and cell LEF, the abstract and
+the corner's model, links the wrapper, makes a die 50 um larger than the block on
+every side, places the block with ``place_macro`` and then the wrapper's pins, and
+times the wrapper with the block's clocks, derates, drivers, loads and budgets. The
+session fails on an unlinked instance or pin, an unplaced pin, and every
+unconstrained item except an output that the netlist ties to a constant. Last, the
+GDS is held to the abstract: the outline against the LEF's size and each layer's
+obstruction, and every pin shape and label against the LEF's pin shapes, with one
+database unit allowed.
+
+========  ======  ===========  ==========  ====================================
+revision  corner  setup, ns    hold, ns    unconstrained
+========  ======  ===========  ==========  ====================================
+base      slow    0.769        0.337       9 outputs tied to a constant
+base      fast    2.502        0.106       9 outputs tied to a constant
+ECO       slow    0.434        0.337       9 outputs tied to a constant
+ECO       fast    2.333        0.106       9 outputs tied to a constant
+========  ======  ===========  ==========  ====================================
+
+In both revisions every instance and pin linked and all 301 wrapper pins were
+placed. The GDS outline (six corners, 2,690 x 2,069 um) equals the LEF's size, all
+953 pin shapes of the LEF stand in the GDS on the same layer, and each of the 303
+pins has its label at the centre of one of its shapes. Both checks were run once on
+bad inputs and failed as they should: a model with one setup arc removed, a model
+with one hold table raised by 20 ps, a LEF with one pin moved by 0.5 um, a model
+without the arcs of ``carrier_valid``, and a mode constraint file with a line that
+the pin list's parser does not know. A pin moved by one database unit passes.

@@ -89,7 +89,32 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
 25    carrier pins to the south   ECO           final   0.000   0.000    +0.073   incremental, 0       0    1.589
       edge by the ECO stage on                                                    violations
       run 24 (commit 0e3f9ca)
+26    upright bank pairs, first   place         --      --      --       --       not routed           --   --
+      cut 2,720 x 2,093 um        (stopped)
+27    2,690 x 2,070 um, upright   place         place   0.000   0.000    --       not routed           --   --
+      banks' output registers
+      at their pins unfenced
+28    channels 110 um, pin gap    final         final   0.000   0.000    +0.237   1 open, then 1       2    --
+      140 um, lower west to                                                       ring; 27 gcell
+      920 um                                                                      edges over capacity
+29    2,690 x 2,069 um, channels  place         place   0.000   0.000    --       not routed           --   --
+      125 um, gap 160 um,
+      incremental placement
+30    the upright-pair layout     final         final   0.000   0.000    +0.246   27 gcell edges over  0    1.615
+      (commit 74bdaa7)                                                            capacity, all with
+                                                                                  free tracks
+31    carrier pins to the south   ECO           final   0.000   0.000    +0.107   incremental, 0       0    1.615
+      edge by the ECO stage on                                                    violations
+      run 30 (commit 74bdaa7)
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
+
+Run 30 is the reference now: the same frozen RTL on the upright-pair outline of
+2,690 x 2,069 um, built by ``make final`` in about 2 minutes on 8 threads. The
+placed design holds about 99,000 cells and the final one 103,018 without fillers.
+After placement the bank block is at 67.5%, the radix band at 66.1%, the lower west
+region at 62.8% and the core at 64.3%. Run 31 is its ECO revision. Their sign-off
+runs are recorded in "Sign-off of the upright pairs". Run 24 stays the reference
+of the frozen outline:
 
 Run 24 is the reference: the RTL frozen at 958d22c on the frozen outline, built by ``make final``
 from commit b6163e3 in about 2 minutes on 8 threads. The placed design holds 90,261 synthesized cells
@@ -117,3 +142,5 @@ The records of the runs that decided something:
 - ``signoff-first.rst``, sign-off of run 9
 - ``signoff-frozen.rst``, sign-off of run 24
 - ``eco/README.rst`` ("Carrier pin ECO"), run 25 and its sign-off
+- ``upright-pairs.rst``, runs 26 to 30
+- ``signoff-upright.rst``, sign-off of runs 30 and 31

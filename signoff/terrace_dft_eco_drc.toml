@@ -1,0 +1,23 @@
+# The kit's extra DRC rules on the ECO revision's GDS, run once a release outside CI with
+# --only drc, because the main configuration leaves them out above 10,000 cells.
+include = "signoff/terrace_dft_eco.limits.toml"
+name = "terrace_dft_eco"
+design = "design.json"
+
+[vars]
+base = "build/terrace_dft"
+layout = "build/terrace_dft_eco"
+
+[files]
+synth = "$base/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[decks]
+extra_rules = true
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
