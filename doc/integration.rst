@@ -87,8 +87,9 @@ alternate rising edges of ``clk``. The block times every path between the two as
 synchronous, and pads its ``reg_clk`` tree to the mean insertion delay of its
 ``clk`` tree, so the chip top must deliver both clocks with their edges aligned at
 the pins, within the skew it budgets for any synchronous pair. Insertion delay
-inside the block is 1.93 to 2.18 ns at the slow corner and 0.82 to 0.94 ns at the
-fast corner, and the skew over both trees 0.25 ns and 0.11 ns. The Liberty models
+inside the block is 1.77 to 2.12 ns at the slow corner and 0.75 to 0.91 ns at the
+fast corner, and the skew over both trees 0.34 ns and 0.16 ns (the project's clock
+tree check on run 30). The Liberty models
 give the earliest and latest arrival as clock tree arcs. In scan shift the tester
 drives one 25 MHz clock on both clock ports.
 
