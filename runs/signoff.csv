@@ -1,29 +1,29 @@
 name,figure,value
 terrace_dft,bench_frame_cycles,32472
 terrace_dft,bench_transform_cycles,3752
-terrace_dft,cell_area_um2,1.58901e+06
-terrace_dft,core_area_um2,5.68405e+06
-terrace_dft,die_area_um2,5.694e+06
+terrace_dft,cell_area_um2,1.61524e+06
+terrace_dft,core_area_um2,5.56184e+06
+terrace_dft,die_area_um2,5.56561e+06
 terrace_dft,excepted_endpoints,0
 terrace_dft,exceptions,4
-terrace_dft,hold_slack_ns,0.049581
+terrace_dft,hold_slack_ns,0.03012
 terrace_dft,period_ns,8
-terrace_dft,power_mw,93.4537
-terrace_dft,setup_slack_ns,0.358741
+terrace_dft,power_mw,95.4526
+terrace_dft,setup_slack_ns,0.390615
 terrace_dft,synth_cells,90249
-terrace_dft,timed_endpoints,50490
-terrace_dft,wire_length_um,4.95912e+06
+terrace_dft,timed_endpoints,50488
+terrace_dft,wire_length_um,5.5075e+06
 terrace_dft_eco,bench_frame_cycles,32472
 terrace_dft_eco,bench_transform_cycles,3752
-terrace_dft_eco,cell_area_um2,1.58876e+06
-terrace_dft_eco,core_area_um2,5.68405e+06
-terrace_dft_eco,die_area_um2,5.694e+06
+terrace_dft_eco,cell_area_um2,1.61483e+06
+terrace_dft_eco,core_area_um2,5.56184e+06
+terrace_dft_eco,die_area_um2,5.56561e+06
 terrace_dft_eco,excepted_endpoints,0
 terrace_dft_eco,exceptions,4
-terrace_dft_eco,hold_slack_ns,0.073209
+terrace_dft_eco,hold_slack_ns,0.029769
 terrace_dft_eco,period_ns,8
-terrace_dft_eco,power_mw,93.3088
-terrace_dft_eco,setup_slack_ns,0.383306
+terrace_dft_eco,power_mw,95.3615
+terrace_dft_eco,setup_slack_ns,0.140107
 terrace_dft_eco,synth_cells,90249
-terrace_dft_eco,timed_endpoints,50490
-terrace_dft_eco,wire_length_um,4.90199e+06
+terrace_dft_eco,timed_endpoints,50488
+terrace_dft_eco,wire_length_um,5.45586e+06
