@@ -455,9 +455,10 @@ target                         action
                                ``scan-sim`` and ``x-check`` on its DEF
 =============================  ==========================================================
 
-``make signoff`` runs the sign-off command on both configurations and then
-``own-checks`` and ``own-checks-eco``, every step also after a failure. Both targets
-write the logs of the ``check-*`` targets to ``build/terrace_dft/reports``, so the
-logs of ``own-checks-eco`` replace those of ``own-checks``. The ECO's floorplan check
+``make signoff`` runs the sign-off command on both configurations at the release
+bars and then ``own-checks`` and ``own-checks-eco``, every step also after a failure.
+``own-checks`` writes the logs of the ``check-*`` targets to
+``build/terrace_dft/reports``, ``own-checks-eco`` to ``build/terrace_dft_eco/reports``,
+and its scan runs work in ``build/scan-eco``. The ECO's floorplan check
 counts the region utilization on the base's placed DEF and the starting utilization
 on the base's floorplan DEF, since the ECO revision has neither stage of its own.
