@@ -144,3 +144,5 @@ The records of the runs that decided something:
 - ``eco/README.rst`` ("Carrier pin ECO"), run 25 and its sign-off
 - ``upright-pairs.rst``, runs 26 to 30
 - ``signoff-upright.rst``, sign-off of runs 30 and 31
+- ``release-1.0.rst``, the release run of runs 30 and 31 from a clean clone, and the
+  kit's extra DRC rules

@@ -88,8 +88,8 @@ The worst setup path of the base is an SRAM read into its output register
 (+0.140 ns). The worst hold is in scan shift at the fast corner in both (+0.030
 ns); in the functional mode it is +0.106 ns. The kit's extra DRC rules were left out,
 as at a release of this size; they ran in configurations of their own, recorded in
-"Release 1.0". The rtl check rests 1,353 of its compare points on 20,000 random
-cycles instead of a proof, as on the frozen layout.
+"Release 1.0". The rtl check rests 1,352 of its compare points on 20,000 random
+cycles instead of a proof, against 1,353 on the frozen layout.
 
 Own checks
 ----------
