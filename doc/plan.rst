@@ -422,7 +422,7 @@ x = 1,530 um. The weight column is 926.56 um tall (four memories of 191.34 um, t
 channels of 75.6 um and 10 um between the pairs) and needs the notch no higher
 than y = 953 um. The notch's north edge is set at 995 um instead, with the box's
 height, so that the notch is about a fifth of the box and the starting
-utilization falls within 61% to 63%. A first cut of 2,720 x 2,093 um gave 59.7%.
+utilization falls within 61% to 63%. A first cut of 2,720 x 2,093 um left 2.497 mm2 of rows, 59.7%.
 The box was narrowed and lowered at 1.3:1 until the area came to 2.438 mm2.
 
 ==================================  ==============================

@@ -201,3 +201,14 @@ The walk of those runs took out buffers only. The port registers were left drivi
 pairs that the base had placed along the route to the east edge, so the wire went out toward the
 east edge and back to the south pins. The worst carrier output slack was then +0.25 ns, and with the
 inverter pairs removed it rose to +0.76 ns.
+
+Sign-off
+--------
+
+On the upright-pair base (run 30) the revision is run 31. Its whole sign-off gave
+SIGNOFF PASS with 30 checks, the frozen check included, and its own checks passed
+(record "Sign-off of the upright pairs"). At the release bars, from a clean clone,
+it gave SIGNOFF PASS with 31 checks (record "Release 1.0"). Sign-off's worst setup
+path is ``carrier_ready`` into the enables of the carrier output's port registers,
++0.140 ns at its 4.0 ns budget, and hold keeps +0.030 ns in scan shift at the fast
+corner. The kit's extra DRC rules found no marker on its GDS.
