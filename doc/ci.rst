@@ -15,9 +15,9 @@ Steps
 Every step runs, also after a failure, so that one run shows every fault. Each prints one line with
 its time and PASS or FAIL, a failed step also prints the end of its log, and the last line is
 ``N passed, M failed``. ``make ci`` exits non-zero when a step fails. The logs are in ``build/ci``.
-An earlier run from a clean clone took 891 s on 8 threads, for commit 3a68e94 with the ECO steps,
-before the bench step was added and before the floorplan of upright bank pairs. The bench's own
-build and run times are given in the testbench reference ("Testbench", section "Running").
+A run of ``.ci/run`` from a clean clone of commit b9558ca, with an empty ``HOME``, passed all 16
+steps in 1,147 s on 8 threads; the self-test of the layout checks took 247 s of it and the two
+equivalence proofs 165 s and 163 s.
 
 ==================  =============================================  ===================================
 step                command                                        passes when
