@@ -76,7 +76,7 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_corner_slacks $summary "base"
 
 set block [ord::get_db_block]
-remove_fillers
+remove_filler_cells $filler_cells
 set cells {}
 foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -329,7 +329,7 @@ check_placement -verbose
 
 # the ECO's final database, written before extraction drops the router's patches
 save_stage 6_final
-write_verilog -remove_cells $filler_cells $build_dir/6_final.v
+write_verilog -remove_cells [concat $filler_cells $decap_cells] $build_dir/6_final.v
 
 # layout checks
 detailed_route -check_only -output_drc $reports/6_final_drc.rpt
@@ -338,13 +338,13 @@ set antennas [check_antennas -report_file $reports/6_final_antenna.rpt]
 set wiring [check_wiring]
 set instances 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $filler_cells} {
+    if {[[$inst getMaster] getName] ni [concat $filler_cells $decap_cells]} {
         incr instances
     }
 }
 set report [open $summary a]
 puts $report "cells added $added, resized or moved $modified, removed [llength $removed], nets routed again [dict size $nets]"
-puts $report [format "changed cells %.2f%% of %d instances without fillers" [expr {100.0 * ($added + $modified + [llength $removed]) / $instances}] $instances]
+puts $report [format "changed cells %.2f%% of %d instances without fillers and decoupling cells" [expr {100.0 * ($added + $modified + [llength $removed]) / $instances}] $instances]
 puts $report "router violations $routed"
 puts $report "antenna violations $antennas"
 puts $report "wiring faults $wiring"

@@ -12,7 +12,7 @@ file mkdir $reports
 
 # extract_parasitics drops the router's patches, so the database is written first
 save_stage 6_final
-write_verilog -remove_cells $filler_cells $build_dir/6_final.v
+write_verilog -remove_cells [concat $filler_cells $decap_cells] $build_dir/6_final.v
 
 # layout checks
 detailed_route -check_only -output_drc $reports/6_final_drc.rpt

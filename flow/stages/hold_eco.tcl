@@ -59,7 +59,7 @@ report_corner_slacks $summary "routed"
 
 # repair
 set block [ord::get_db_block]
-remove_fillers
+remove_filler_cells $filler_cells
 set cells {}
 foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]

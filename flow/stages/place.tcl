@@ -71,6 +71,9 @@ if {$timing_driven} {
 global_placement -density $place_density -overflow $place_overflow {*}$timing_flags
 place_macro_outputs $output_strip $macro_halo
 
+# spare clusters, fixed where global placement left the least logic, before the trees and repair
+place_spare_clusters $spare_clusters $spare_reach $spare_reach_margin
+
 # scan chains
 scan_stitch [dict values $scan_pairs] $scan_chains $scan_clocks
 
@@ -92,7 +95,16 @@ share_macro_ties $tie_fanout $tie_span
 # The output registers, tree buffers, ties and repair buffers above went mostly to the pair channels,
 # which global placement had filled as densely as the band, and packed them 6 points above it. An
 # incremental round spreads all cells again at the target density.
+# The spare clusters add to the bank block, the densest region, so a partial blockage there gives
+# some of its logic to the radix band during this round.
+lassign [dict get [spare_regions] bank_box] x0 y0 x1 y1
+create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $bank_block_density
 global_placement -incremental -density $place_density -overflow $place_overflow
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # setup repair, as after the clock tree; what it starts from shows the paths that the RTL may need to shorten
 set reports $build_dir/reports

@@ -69,6 +69,10 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion.rpt
 
+# decoupling cells before detailed routing, so that the router sees their Metal1
+place_decaps $decap_share $decap_cells
+global_connect
+
 # detailed route
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_route_antenna.rpt

@@ -86,9 +86,27 @@ set tree_buffer sg13g2_buf_4
 set tree_zones [list lower_west $lower_west]
 set timing_driven 1
 
+# spare clusters of two rows, each row's inputs shared between its own two ties; clusters by region,
+# and the reach from every flip-flop to its nearest cluster, less a margin for later placement
+set spare_cluster_rows {
+    {{tie_0 sg13g2_tielo} {inv_0 sg13g2_inv_2} {nand2_0 sg13g2_nand2_1} {nor2_0 sg13g2_nor2_1}
+        {and2 sg13g2_and2_1} {a21oi sg13g2_a21oi_1} {xor2 sg13g2_xor2_1} {tie_1 sg13g2_tielo}}
+    {{tie_2 sg13g2_tielo} {inv_1 sg13g2_inv_2} {nand2_1 sg13g2_nand2_1} {nor2_1 sg13g2_nor2_1}
+        {or2 sg13g2_or2_1} {o21ai sg13g2_o21ai_1} {mux2 sg13g2_mux2_1} {buf sg13g2_buf_4} {tie_3 sg13g2_tielo}}
+}
+set spare_tie_master sg13g2_tielo
+set spare_clusters {bank_block 9 radix_band 58 lower_west 31 weight_column 8}
+set spare_reach {bank_block 210.0 radix_band 130.0 lower_west 130.0 weight_column 130.0}
+set spare_reach_margin 10.0
+# The clusters took the bank block from 67.5% to 68.4% after placement. A partial blockage over it in
+# the incremental round, at 97% of its area, moves about a point of logic into the radix band.
+set bank_block_density 97
+
 # clock tree and repair; hold into the SRAM inputs needs a margin
 set hold_margin 0.1
 
-# routing; decap cells break Metal1 spacing next to some cells, so the rows are filled with plain fillers
+# routing; decoupling cells take a share of each free gap before detailed routing, fillers the rest after it
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 0.5
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $platform/IHP_rcx_patterns.rules
