@@ -1,5 +1,8 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+SIGNOFF_CSI_CONFIG := signoff/$(DESIGN)_csi.toml
+SIGNOFF_ECO_CSI_CONFIG := signoff/$(DESIGN)_eco_csi.toml
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_CSI_CONFIG) $(SIGNOFF_ECO_CSI_CONFIG)
 SIGNOFF_CORES ?= 6
 ECO_BUILD := build/$(DESIGN)_eco
 
@@ -10,10 +13,10 @@ ECO_BUILD := build/$(DESIGN)_eco
 # written from the final DEF by power-sources and committed, and check-power-sources fails when a
 # table no longer matches the straps.
 power-sources: final
-	$(CHECK_PYTHON) scripts/power_sources.py $(BUILD_DIR)/6_final.def $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG)
+	$(CHECK_PYTHON) scripts/power_sources.py $(BUILD_DIR)/6_final.def $(SIGNOFF_CONFIGS)
 
 check-power-sources: final
-	$(CHECK_PYTHON) scripts/power_sources.py --check $(BUILD_DIR)/6_final.def $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG)
+	$(CHECK_PYTHON) scripts/power_sources.py --check $(BUILD_DIR)/6_final.def $(SIGNOFF_CONFIGS)
 
 # own checks that the sign-off command does not make, on the base and on the ECO revision
 # The ECO's [frozen] exceptions are the cells that the ECO stage removed, resized or moved, written
