@@ -20,6 +20,8 @@ WEST_PORTS = ("sync_in_*", "sync_out_*", "scan_*", "test_mode")
 CARRIER_EDGE = "east"
 CARRIER_ORDER = ("carrier_valid", "carrier_ready", "carrier_i", "carrier_q", "carrier_csi", "carrier_last")
 UPRIGHT = ("W", "E", "FW", "FE")
+SPARE = "spare_"
+DECAP = "sg13g2_decap_"
 LIMITS = ("outline_width", "outline_height", "notch_x", "notch_y", "outline_frozen", "max_die_area",
           "aspect_min", "aspect_max", "notch_share_min", "notch_share_max", "notch_keepout", "macro_spacing",
           "macro_halo", "edge_margin_max", "pair_channel_min", "centre_offset_max", "start_utilization_min",
@@ -273,16 +275,14 @@ def check_macros(layout, lef, outline, box, notch):
     if unknown:
         report("macro pin edges", f"no single pin edge found in the LEF of {unknown[0]}", False)
 
-    order, block = check_banks(outline, box, banks, edges)
+    order, _ = check_banks(outline, box, banks, edges)
 
     columns = defaultdict(list)
     for name, (_, macro_box) in weights.items():
         columns[round(macro_box[0], 1)].append(name)
     column_ok = len(columns) == 1 and len(weights) == 4
     report("weight column", f"{len(columns)} column(s) of {[len(names) for names in columns.values()]}", column_ok)
-    column_west = None
     if column_ok:
-        column_west = min(macro_box[0] for _, macro_box in weights.values())
         back_line = notch[0] - outline["notch_keepout"]
         stack = sorted(weights, key=lambda name: weights[name][1][1])
         faults = []
@@ -321,6 +321,7 @@ def check_macros(layout, lef, outline, box, notch):
                or macro_box[3] > box[3] + EDGE or overlap(macro_box, notch)]
     report("macros inside the core", f"{len(outside)} outside" + (f" ({outside[0]})" if outside else ""),
            not outside)
+    block, column_west = macro_frame(layout, lef)
     return {"macros": macros, "banks": banks, "order": order, "block": block, "column_west": column_west}
 
 
@@ -329,6 +330,19 @@ def check_macros(layout, lef, outline, box, notch):
 def standard_cell(master):
     return master is not None and master.kind.split()[:1] == ["CORE"] and \
         master.kind not in ("CORE SPACER", "CORE WELLTAP")
+
+
+# decoupling cells are spacers in the LEF, but they take area that the plain fillers would leave free
+def decap(master):
+    return master is not None and master.name.startswith(DECAP)
+
+
+def utilized(master):
+    return standard_cell(master) or decap(master)
+
+
+def spare(name):
+    return name.startswith(SPARE)
 
 
 # the notch, the macros with their halo and the keep-out strips along the notch's west and north edges
@@ -345,68 +359,94 @@ def free_area(region, box, blocked):
     return 0.0 if inside is None else area(inside) - covered_area(inside, blocked)
 
 
+# The regions as {label: (box, box taken out of it, fault)}. The radix band is the box north of the
+# arm boundary less the bank block, and the weight column starts at the column's halo.
+def utilization_regions(outline, box, notch, block, column_west, boundary, boundary_fault):
+    regions = {"bank block": (block, None, None if block else "no banks")}
+    if boundary is None:
+        for label in "radix band", "lower west", "weight column":
+            regions[label] = (None, None, boundary_fault)
+        return regions
+    north = (box[0], boundary, box[2], box[3])
+    regions["radix band"] = (north, overlap(north, block) if block else None, None)
+    if column_west is None:
+        for label in "lower west", "weight column":
+            regions[label] = (None, None, "weight column not found")
+    else:
+        split = column_west - outline["macro_halo"]
+        regions["lower west"] = ((box[0], box[1], split, boundary), None, None)
+        regions["weight column"] = ((split, box[1], notch[0], boundary), None, None)
+    return regions
+
+
+# the bank block and the weight column's west edge, as the macro rules find them, without their reports
+def macro_frame(layout, lef):
+    banks = []
+    weights = []
+    for component in layout.components.values():
+        if component.status == "UNPLACED" or component.master not in (BANK, WEIGHT):
+            continue
+        (banks if component.master == BANK else weights).append(layout.component_box(component, lef))
+    block = bounding_box(banks) if banks else None
+    column = len(weights) == 4 and len({round(weight[0], 1) for weight in weights}) == 1
+    return block, min(weight[0] for weight in weights) if column else None
+
+
 def check_utilization(layout, lef, outline, box, notch, placement, boundary, boundary_fault):
     cells = []
+    kinds = []
     unplaced = 0
     for component in layout.components.values():
-        if not standard_cell(lef.masters.get(component.master)):
+        master = lef.masters.get(component.master)
+        if not utilized(master):
             continue
         if component.status == "UNPLACED":
             unplaced += 1
             continue
         cells.append(layout.component_box(component, lef))
+        kinds.append((spare(component.name), decap(master)))
     report("placed standard cells", f"{len(cells)} placed, {unplaced} unplaced", unplaced == 0 and len(cells) > 0)
     if not cells or placement is None:
         return
 
     blocked = blocked_boxes(outline, notch, [macro_box for _, macro_box in placement["macros"].values()])
     boxes = numpy.array(cells)
+    spares, decaps = numpy.array(kinds, dtype=bool).T
 
-    def measure(region):
-        if region is None:
-            return 0.0, 0.0
+    def measure(region, cut=None):
         clipped_x = numpy.clip(numpy.minimum(boxes[:, 2], region[2]) - numpy.maximum(boxes[:, 0], region[0]), 0, None)
         clipped_y = numpy.clip(numpy.minimum(boxes[:, 3], region[3]) - numpy.maximum(boxes[:, 1], region[1]), 0, None)
-        return float(numpy.sum(clipped_x * clipped_y)), free_area(region, box, blocked)
+        inside = clipped_x * clipped_y
+        figures = numpy.array([numpy.sum(inside), free_area(region, box, blocked),
+                               numpy.count_nonzero(spares & (inside > 0)), numpy.count_nonzero(decaps & (inside > 0))])
+        return figures - measure(cut) if cut else figures
 
-    block = placement["block"]
-    column_west = placement["column_west"]
-    regions = [("utilization, core", measure(box), None),
-               ("utilization, bank block", measure(block), None if block else "no banks")]
-    if boundary is None:
-        for label in "radix band", "lower west", "weight column":
-            regions.append((f"utilization, {label}", None, boundary_fault))
-    else:
-        # the radix band is the box north of the boundary less the bank block
-        north = (box[0], boundary, box[2], box[3])
-        whole = measure(north)
-        inner = measure(overlap(north, block)) if block else (0.0, 0.0)
-        regions.append(("utilization, radix band", (whole[0] - inner[0], whole[1] - inner[1]), None))
-        if column_west is None:
-            for label in "lower west", "weight column":
-                regions.append((f"utilization, {label}", None, "weight column not found"))
-        else:
-            split = column_west - outline["macro_halo"]
-            regions.append(("utilization, lower west", measure((box[0], box[1], split, boundary)), None))
-            regions.append(("utilization, weight column", measure((split, box[1], notch[0], boundary)), None))
-
+    regions = {"core": (box, None, None)}
+    regions.update(utilization_regions(outline, box, notch, placement["block"], placement["column_west"],
+                                       boundary, boundary_fault))
     limit = outline["region_utilization_max"]
-    for label, figures, fault in regions:
-        if fault or figures[1] <= 0:
-            report(label, fault or "no free area", False)
+    for label, (region, cut, fault) in regions.items():
+        figures = None if fault else measure(region, cut)
+        if figures is None or figures[1] <= 0:
+            report(f"utilization, {label}", fault or "no free area", False)
             continue
-        cell_area, free = figures
+        cell_area, free, spare_count, decap_count = figures
         percent = 100.0 * cell_area / free
-        report(label, f"{percent:.1f}% ({cell_area / 1e6:.3f} of {free / 1e6:.3f} mm2), at most {limit:.0f}%",
-               percent <= limit)
+        report(f"utilization, {label}", f"{percent:.1f}% ({cell_area / 1e6:.3f} of {free / 1e6:.3f} mm2, "
+                                        f"{spare_count:.0f} spare and {decap_count:.0f} decap cells), "
+                                        f"at most {limit:.0f}%", percent <= limit)
 
 
 # The floorplan-stage DEF holds the whole netlist unplaced and no placement buffers, so its cell area
-# over the core's free area is the utilization that placement starts from.
-def check_start(path, lef, outline):
+# over the core's free area is the utilization that placement starts from. The spare cells are made
+# after global placement, so their area is taken from the placed DEF.
+def check_start(path, lef, outline, placed):
     rule = "starting utilization"
     if not path:
         report(rule, "no floorplan DEF given", False)
+        return
+    if placed is None:
+        report(rule, "no placed DEF to take the spare cells from", False)
         return
     try:
         start = Def(path)
@@ -429,14 +469,21 @@ def check_start(path, lef, outline):
         return
 
     cells = [lef.masters[component.master] for component in start.components.values()
-             if standard_cell(lef.masters[component.master])]
-    cell_area = sum(master.width * master.height for master in cells)
+             if utilized(lef.masters[component.master]) and not spare(component.name)]
+    decaps = sum(1 for master in cells if decap(master))
+    spares = [lef.masters.get(component.master) for component in placed.components.values()
+              if spare(component.name)]
+    if None in spares:
+        report(rule, f"a spare cell of {placed.path} has a master in no LEF file", False)
+        return
+    cell_area = sum(master.width * master.height for master in cells + spares)
     blocked = blocked_boxes(outline, notch, [start.component_box(component, lef) for component in macros])
     free = free_area(box, box, blocked)
     percent = 100.0 * cell_area / free
     low = outline["start_utilization_min"]
     high = outline["start_utilization_max"]
-    report(rule, f"{percent:.1f}% ({len(cells)} cells, {cell_area / 1e6:.3f} of {free / 1e6:.3f} mm2), "
+    report(rule, f"{percent:.1f}% ({len(cells)} cells, {decaps} of them decap, and {len(spares)} spare cells from "
+                 f"{os.path.basename(placed.path)}, {cell_area / 1e6:.3f} of {free / 1e6:.3f} mm2), "
                  f"{low:.0f} to {high:.0f}%", low <= percent <= high)
 
 
@@ -837,26 +884,26 @@ def main():
 
     boundary, boundary_fault = arm_boundary(arguments.settings)
     box, notch = check_outline(layout, outline)
+    # the regions are held to their limit after placement, before the clock tree and hold repair
+    placed = layout
+    if arguments.placed_def and os.path.abspath(arguments.placed_def) != os.path.abspath(arguments.def_file):
+        try:
+            placed = Def(arguments.placed_def)
+        except (ParseError, OSError) as error:
+            report("placed input", str(error), False)
+            placed = None
+        if placed is not None:
+            report("placed input", f"{arguments.placed_def}, {len(placed.components)} components, "
+                                   f"{len(placed.problems)} unparsed", not placed.problems)
     if notch is None:
         report("floorplan rules", "outline not understood, the remaining rules are not run", False)
     else:
         placement = check_macros(layout, lef, outline, box, notch)
-        # the regions are held to their limit after placement, before the clock tree and hold repair
-        placed = layout
-        if arguments.placed_def and os.path.abspath(arguments.placed_def) != os.path.abspath(arguments.def_file):
-            try:
-                placed = Def(arguments.placed_def)
-            except (ParseError, OSError) as error:
-                report("placed input", str(error), False)
-                placed = None
-            if placed is not None:
-                report("placed input", f"{arguments.placed_def}, {len(placed.components)} components, "
-                                       f"{len(placed.problems)} unparsed", not placed.problems)
         if placed is not None:
             check_utilization(placed, lef, outline, box, notch, placement, boundary, boundary_fault)
         check_keepout(layout, lef, outline, box, notch)
         check_pins(layout, outline, box, notch, placement, boundary, boundary_fault)
-    check_start(arguments.start_def, lef, outline)
+    check_start(arguments.start_def, lef, outline, placed)
     check_routing(layout, lef, arguments.settings)
     check_scan(layout, lef, cells, arguments.before_stitching)
 

@@ -8,6 +8,9 @@ FLOORPLAN_START_DEF ?= build/$(DESIGN)/2_floorplan.def
 # region utilization is held after placement, whichever stage the other rules read
 FLOORPLAN_PLACED_DEF ?= build/$(DESIGN)/3_place.def
 FLOORPLAN_OPTIONS ?=
+SPARES_DEF ?= build/$(DESIGN)/3_place.def
+# --allow-used for the metal-only revisions, whose used spares are counted instead of failed
+SPARES_OPTIONS ?=
 TM2_LAYOUT ?= build/$(DESIGN)/6_final.def
 # the final layout with its extracted parasitics, as sign-off times it
 CLOCK_DEF ?= build/$(DESIGN)/6_final.def
@@ -16,7 +19,7 @@ CLOCK_SPEF_SLOW ?= build/$(DESIGN)/views/$(DESIGN)_slow_1p08V_125C.spef
 CLOCK_SPEF_FAST ?= build/$(DESIGN)/views/$(DESIGN)_fast_1p32V_m40C.spef
 SELFTEST_DEF ?= build/$(DESIGN)/3_place.def
 
-.PHONY: check-floorplan check-tm2 check-clock-tree check-selftest
+.PHONY: check-floorplan check-spares check-tm2 check-clock-tree check-selftest
 
 # the full log stays in the reports folder, the rule lines are shown
 define run_check
@@ -31,6 +34,10 @@ check-floorplan:
 	$(call run_check,check_floorplan,$(CHECK_PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) \
 	    --settings $(CHECK_SETTINGS) --start-def $(FLOORPLAN_START_DEF) \
 	    --placed-def $(FLOORPLAN_PLACED_DEF) $(FLOORPLAN_OPTIONS))
+
+check-spares:
+	$(call run_check,check_spares,$(CHECK_PYTHON) scripts/check_spares.py $(SPARES_DEF) \
+	    --settings $(CHECK_SETTINGS) $(SPARES_OPTIONS))
 
 check-tm2:
 	$(call run_check,check_tm2_spacing,$(CHECK_PYTHON) scripts/check_tm2_spacing.py $(TM2_LAYOUT))

@@ -6,11 +6,13 @@ import subprocess
 import sys
 
 import klayout.db as kdb
+import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_files import BANK, WEIGHT, Def, kit_files, read_lefs, read_liberty, read_settings
-from check_floorplan import CARRIER_ORDER, NORTH_PORTS, Netlist, arm_boundary, bus_of, matches, outline_of, \
-    standard_cell
+from check_floorplan import CARRIER_ORDER, NORTH_PORTS, Netlist, arm_boundary, bus_of, macro_frame, matches, \
+    outline_of, standard_cell, utilization_regions
+from check_spares import CLUSTER, NAME, REGIONS, Connections, region_label, region_of, spare_settings
 
 # the floorplan check names the rule after the state of the recorded outline
 with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "outline.tcl")) as _outline:
@@ -142,6 +144,27 @@ class DefText:
         i, token = self.find_connection(net_of_inst, net_pin)
         self.lines[i] = self.lines[i].replace(token, f"{token} ( {escape(inst)} {pin} )")
 
+    # cells with their connections, and the named nets
+    def remove_cells(self, names, nets=()):
+        escaped = {escape(name) for name in names}
+        tokens = re.compile(r" ?\( (" + "|".join(re.escape(name) for name in escaped) + r") \S+ \)")
+        doomed = set()
+        start, end = self.section("COMPONENTS")
+        for i in range(start + 1, end):
+            words = self.lines[i].split()
+            if words[:1] == ["-"] and words[1] in escaped:
+                doomed.add(i)
+        for statement in self.net_lines():
+            words = self.lines[statement[0]].split()
+            if words[:1] == ["-"] and words[1] in nets:
+                doomed.update(statement)
+        for section in "NETS", "SPECIALNETS":
+            start, end = self.section(section)
+            for i in range(start + 1, end):
+                if any(name in self.lines[i] for name in escaped):
+                    self.lines[i] = tokens.sub("", self.lines[i])
+        self.lines = [line for i, line in enumerate(self.lines) if i not in doomed]
+
 
 # floorplan cases
 
@@ -271,8 +294,17 @@ def floorplan_cases(source, settings, work):
         bad(f"{label} filled with {master.name}", lambda text, region=region: crowd(text, region, master),
             [f"utilization, {label}"])
 
+    decap = lef.masters["sg13g2_decap_8"]
+    bad(f"lower west filled with {decap.name}", lambda text: crowd(text, regions[3][1], decap),
+        ["utilization, lower west"])
+
     # starting utilization
     expect("floorplan, no floorplan DEF given", check + [source, *options], ["starting utilization"], "FAIL")
+    inverter = lef.masters["sg13g2_inv_2"]
+    bad("placed DEF with a tenth of the die's area in added spare cells",
+        lambda text: text.add_components([f"    - spare_{index}_selftest {inverter.name} ;" for index in
+                                          range(int(0.1 * width * height / (inverter.width * inverter.height)))]),
+        ["starting utilization"])
     bad("floorplan DEF with a tenth of the die's area in added cells",
         lambda text: text.add_components([f"    - selftest_{index} {master.name} ;" for index in
                                           range(int(0.1 * width * height / (master.width * master.height)))]),
@@ -437,6 +469,113 @@ def floorplan_cases(source, settings, work):
         expect("floorplan, floorplan stage before stitching", check + [start, *options], ["scan"], "FAIL")
         expect("floorplan, same with --before-stitching", check + [start, *options, "--before-stitching"],
                ["scan"], "WAIVED")
+
+
+# spare cases
+
+def spare_cases(source, settings, work):
+    check = [sys.executable, os.path.join(SCRIPTS, "check_spares.py")]
+    options = ["--settings", settings]
+    start = os.path.join(os.path.dirname(source), "2_floorplan.def")
+    if os.path.exists(start):
+        expect("spares, floorplan DEF from before the spares are made", check + [start, *options], ["spare cells"],
+               "FAIL")
+
+    layout = Connections(source)
+    lef = read_lefs(kit_files()[0])
+    cells = read_liberty(kit_files()[1])
+    clusters = {}
+    for name in layout.components:
+        match = NAME.fullmatch(name)
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append(name)
+    if not clusters:
+        print(f"{'spares, the good input has no spare clusters':<100} FAIL")
+        outcomes.append(False)
+        return
+    rules = ["spare clusters complete", "spare cells fixed", "spare inputs tied", "tie net loads", "spare outputs open",
+             "spare total"]
+    rules += [f"{kind}, {region_label(region)}" for region in REGIONS for kind in ("spares", "spare reach")]
+    expect("spares, good input", check + [source, *options], rules, "PASS")
+
+    def bad(label_text, edit, rules, extra=()):
+        text = DefText(source)
+        edit(text)
+        path = os.path.join(work, re.sub(r"\W+", "_", label_text) + ".def")
+        text.write(path)
+        expect(f"spares, {label_text}", check + [path, *options, *extra], rules, "FAIL")
+        return path
+
+    def tie_nets(number):
+        return [f"spare_{number}_{function}" for function in CLUSTER if function.startswith("tie_")]
+
+    # the cluster whose removal leaves a flip-flop furthest beyond its region's reach
+    _, reach = spare_settings(settings)
+    box, notch = outline_of(layout)
+    block, column_west = macro_frame(layout, lef)
+    boundary, fault = arm_boundary(settings)
+    regions = utilization_regions(read_settings(os.path.join(SCRIPTS, "outline.tcl")), box, notch, block,
+                                  column_west, boundary, fault)
+    numbers = sorted(clusters)
+    centres = []
+    for number in numbers:
+        boxes = [layout.component_box(layout.components[name], lef) for name in clusters[number]]
+        centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    flops = []
+    for name, component in layout.components.items():
+        if component.master in cells and cells[component.master].flop:
+            x0, y0, x1, y1 = layout.component_box(component, lef)
+            region = region_of(((x0 + x1) / 2, (y0 + y1) / 2), regions)
+            if region:
+                flops.append((name, (x0 + x1) / 2, (y0 + y1) / 2, region))
+    points = numpy.array(centres)
+    where = numpy.array([(x, y) for _, x, y, _ in flops])
+    limits = numpy.array([reach[region] for _, _, _, region in flops])
+    distances = numpy.hypot(where[:, None, 0] - points[None, :, 0], where[:, None, 1] - points[None, :, 1])
+    order = numpy.argsort(distances, axis=1)
+    rows = numpy.arange(len(flops))
+    excess = distances[rows, order[:, 1]] - limits
+    worst = int(excess.argmax())
+    if excess[worst] > 0:
+        removed = [numbers[order[worst, 0]]]
+    else:
+        # no single cluster matters, so every cluster within reach of the worst flip-flop goes
+        removed = [numbers[index] for index in order[worst] if distances[worst, index] <= limits[worst]]
+    flop, _, _, region = flops[worst]
+    bad(f"{', '.join(f'spare_{number}' for number in removed)} removed, {flop} out of reach",
+        lambda text: text.remove_cells([name for number in removed for name in clusters[number]],
+                                       [net for number in removed for net in tie_nets(number)]),
+        [f"spare reach, {region_label(region)}"])
+
+    number = numbers[len(numbers) // 2]
+    bad(f"spare_{number}_mux2 removed", lambda text: text.remove_cells([f"spare_{number}_mux2"]),
+        ["spare clusters complete"])
+
+    # the tie with most loads takes inputs from the cluster's other ties up to eight
+    loads = {net: [item for item in layout.nets[net].connections if item[1] != "L_LO"] for net in tie_nets(number)}
+    fullest = max(loads, key=lambda net: len(loads[net]))
+    moved = [item for net in loads if net != fullest for item in loads[net]][:8 - len(loads[fullest])]
+
+    def crowd_tie(text):
+        for inst, pin in moved:
+            text.disconnect(inst, pin)
+            text.connect(fullest, "L_LO", inst, pin)
+    bad(f"{fullest} with eight loads", crowd_tie, ["tie net loads"])
+
+    # a spare buffer put in front of a flip-flop's data input, as a metal-only revision would
+    target = flops[0][0]
+    data = next(net.name for net in layout.nets.values() if (target, "D") in net.connections)
+    buffer = f"spare_{number}_buf"
+
+    def use_buffer(text):
+        text.disconnect(buffer, "A")
+        text.disconnect(target, "D")
+        text.connect(*next(item for item in layout.nets[data].connections if item != (target, "D")), buffer, "A")
+        text.add_nets([f"    - selftest_used ( {buffer} X ) ( {escape(target)} D ) + USE SIGNAL ;"])
+    path = bad(f"{buffer} driving {target}", use_buffer, ["spare outputs open", "spare inputs tied"])
+    expect("spares, same with --allow-used", check + [path, *options, "--allow-used"],
+           ["spare outputs open", "spare inputs tied"], "PASS")
 
 
 # tm2 cases
@@ -629,7 +768,7 @@ def main():
     parser.add_argument("placed_def", help="placed and stitched DEF used as the good input")
     parser.add_argument("--settings", default="flow/terrace_dft/setup.tcl")
     parser.add_argument("--work", default="build/checks/selftest")
-    parser.add_argument("--only", choices=["floorplan", "tm2", "clock"])
+    parser.add_argument("--only", choices=["floorplan", "spares", "tm2", "clock"])
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -641,6 +780,8 @@ def main():
 
     if arguments.only in (None, "floorplan"):
         floorplan_cases(arguments.placed_def, arguments.settings, arguments.work)
+    if arguments.only in (None, "spares"):
+        spare_cases(arguments.placed_def, arguments.settings, arguments.work)
     if arguments.only in (None, "tm2"):
         tm2_cases(arguments.placed_def, arguments.work)
     if arguments.only in (None, "clock"):
