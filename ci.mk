@@ -19,6 +19,9 @@ EQUIVALENCE_RESETS := rst_n=0 reg_rst_n=0
 # functional mode; the scan chains that layout stitches are off and their outputs are left out
 EQUIVALENCE_CONSTANTS := scan_en=0 test_mode=0
 EQUIVALENCE_REMOVED_PORTS := scan_out
+# the CSI fix against the patched RTL, through that RTL's own synthesis
+CSI_EQUIVALENCE = RTL_LIST=$(CSI_SRC)/rtl/files.f SYNTH_NETLIST=$(CSI_DIR)/1_synth.v SYNTH_STAGES=$(CSI_DIR)/synth_stages \
+    EQUIVALENCE_LAYOUT=$(CSI_DIR)/6_final.v EQUIVALENCE_WORK=build/equivalence-csi
 
 .PHONY: equivalence equivalence-fault equivalence-inputs flow-gate ci ci-programs
 
@@ -125,6 +128,11 @@ ci: | ci-programs
 	$(call ci_step,eco,$(CI_MAKE) eco,ECO revision on the routed base) \
 	$(call ci_step,eco-floorplan,$(CI_MAKE) check-floorplan FLOORPLAN_DEF=build/$(DESIGN)_eco/6_final.def FLOORPLAN_OPTIONS=--carrier-edge=south,floorplan check of the ECO revision) \
 	$(call ci_step,eco-equivalence,$(CI_MAKE) equivalence EQUIVALENCE_LAYOUT=build/$(DESIGN)_eco/6_final.v,ECO netlist against the RTL) \
+	$(call ci_step,spares,$(CI_MAKE) check-spares SPARES_DEF=$(BUILD_DIR)/$(CI_STAGE).def,spare clusters of $(CI_STAGE).def) \
+	$(call ci_step,csi-bench,$(CI_MAKE) csi-source && signoff run $(SIGNOFF_CSI_CONFIG) --only design$(comma)bench --out build/signoff-ci-csi && $(call signoff_verdict,csi-bench),patched bench on the patched RTL) \
+	$(call ci_step,csi,$(CI_MAKE) csi,CSI fix on the routed base) \
+	$(call ci_step,csi-flow-gate,mkdir -p $(CI_LOGS)/csi && $(CI_PYTHON) scripts/ci_flow_gate.py --stage 6_final --def $(CSI_DIR)/6_final.def --reports $(CSI_DIR)/reports --config $(SIGNOFF_CSI_CONFIG) --work $(CI_LOGS)/csi,reports and database of the CSI fix) \
+	$(call ci_step,csi-equivalence,$(CI_MAKE) csi-synth && $(CI_MAKE) equivalence $(CSI_EQUIVALENCE),CSI fix netlist against the patched RTL) \
 	echo "ci: $$(($$(date +%s) - ci_start)) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -30,6 +30,7 @@ check-frozen-exceptions: eco
 own-checks: final views
 	$(MAKE) check-power-sources
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def
+	$(MAKE) check-spares SPARES_DEF=$(BUILD_DIR)/6_final.def
 	$(MAKE) check-tm2
 	$(MAKE) check-clock-tree
 	$(MAKE) scan-sim SCAN_DEF=$(BUILD_DIR)/6_final.def
@@ -39,6 +40,7 @@ own-checks-eco: eco eco-views
 	$(MAKE) check-frozen-exceptions
 	$(MAKE) check-floorplan CHECK_REPORTS=$(ECO_BUILD)/reports FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def \
 	    FLOORPLAN_OPTIONS="--carrier-edge south"
+	$(MAKE) check-spares CHECK_REPORTS=$(ECO_BUILD)/reports SPARES_DEF=$(ECO_BUILD)/6_final.def
 	$(MAKE) check-tm2 CHECK_REPORTS=$(ECO_BUILD)/reports TM2_LAYOUT=$(ECO_BUILD)/6_final.def
 	$(MAKE) check-clock-tree CHECK_REPORTS=$(ECO_BUILD)/reports CLOCK_DEF=$(ECO_BUILD)/6_final.def \
 	    CLOCK_SPEF_SLOW=$(ECO_BUILD)/views/$(DESIGN)_slow_1p08V_125C.spef \
@@ -46,17 +48,43 @@ own-checks-eco: eco eco-views
 	$(MAKE) scan-sim SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
 	$(MAKE) x-check SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
 
-# Both revisions from the RTL, the whole sign-off of each at the release bars, then the own checks;
-# every step runs even after a failure.
-signoff: final views eco eco-views
+# the own checks of a CSI revision: build folder, floorplan options, work folder of the simulations
+define own_checks_csi
+	$(MAKE) check-floorplan CHECK_REPORTS=$(1)/reports FLOORPLAN_DEF=$(1)/6_final.def FLOORPLAN_OPTIONS="$(2)"
+	$(MAKE) check-spares CHECK_REPORTS=$(1)/reports SPARES_DEF=$(1)/6_final.def SPARES_OPTIONS=--allow-used
+	$(MAKE) check-tm2 CHECK_REPORTS=$(1)/reports TM2_LAYOUT=$(1)/6_final.def
+	$(MAKE) check-clock-tree CHECK_REPORTS=$(1)/reports CLOCK_DEF=$(1)/6_final.def \
+	    CLOCK_SPEF_SLOW=$(1)/views/$(DESIGN)_slow_1p08V_125C.spef \
+	    CLOCK_SPEF_FAST=$(1)/views/$(DESIGN)_fast_1p32V_m40C.spef
+	$(MAKE) scan-sim SCAN_DEF=$(1)/6_final.def SCAN_WORK=$(3)
+	$(MAKE) x-check SCAN_DEF=$(1)/6_final.def SCAN_WORK=$(3)
+endef
+
+.PHONY: own-checks-csi own-checks-eco-csi
+own-checks-csi: csi csi-views
+	$(call own_checks_csi,$(CSI_DIR),,build/scan-csi)
+
+own-checks-eco-csi: eco-csi eco-csi-views
+	$(call own_checks_csi,$(ECO_CSI_DIR),--carrier-edge south,build/scan-eco-csi)
+
+# All four revisions from the RTL, the whole sign-off of each at the release bars, two at a time,
+# then the own checks; every step runs even after a failure.
+SIGNOFF_RELEASE = signoff run $(1) --release -j $(SIGNOFF_CORES) --out build/signoff/$(basename $(notdir $(1)))
+
+signoff: final views eco eco-views csi-source csi-synth csi csi-views eco-csi eco-csi-views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN) || status=1; \
-	signoff run $(SIGNOFF_ECO_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN)_eco || status=1; \
+	$(call SIGNOFF_RELEASE,$(SIGNOFF_CONFIG)) & first=$$!; \
+	$(call SIGNOFF_RELEASE,$(SIGNOFF_ECO_CONFIG)) & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	$(call SIGNOFF_RELEASE,$(SIGNOFF_CSI_CONFIG)) & first=$$!; \
+	$(call SIGNOFF_RELEASE,$(SIGNOFF_ECO_CSI_CONFIG)) & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) own-checks-csi || status=1; \
+	$(MAKE) own-checks-eco-csi || status=1; \
 	exit $$status
 
 # renews runs/signoff.csv from full runs, to be committed
-signoff-record: final views eco eco-views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) --record
+signoff-record: final views eco eco-views csi-source csi-synth csi csi-views eco-csi eco-csi-views
+	for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j $(SIGNOFF_CORES) --record || exit 1; done

@@ -100,3 +100,7 @@ eco-csi-views-compare: eco-csi-views
 
 eco-csi-views-readback: eco-csi-views
 	$(call readback_views,$(ECO_CSI_DIR))
+
+# the README's picture of the fixed base, with the clusters that the fix used in red
+doc/layout_csi.png: $(CSI_DIR)/6_final.odb $(FLOW_DIR)/stages/picture.py
+	$(PICTURE_PYTHON) $(FLOW_DIR)/stages/picture.py $(CSI_DIR)/6_final.def $@ --width 640

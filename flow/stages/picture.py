@@ -21,8 +21,12 @@ STYLE = {
     "west": (6, 0x40d040, 0x40d040, 0),
     "carrier": (7, 0xff5080, 0xff5080, 0),
     "labels": (8, 0x000000, 0x000000, 1),
+    "spares": (9, 0x202060, 0x202060, 0),
+    "used_spares": (10, 0xe02020, 0xe02020, 0),
 }
 PIN_SIZE = 14.0
+# a cluster is 23 um wide, a few pixels at the README's width, so it is drawn as a larger square
+SPARE_SIZE = 30.0
 
 
 def pin_group(name):
@@ -75,6 +79,27 @@ def draw(layout_def, lef, keepout):
         elif master.kind != "CORE SPACER":
             cells.insert(kdb.Box(round(x0 * 1000), round(y0 * 1000), round(x1 * 1000), round(y1 * 1000)))
     top.shapes(layers["cells"]).insert(cells.merged())
+
+    # spare clusters, in red where a change has connected any of their outputs
+    clusters = {}
+    for component in layout_def.components.values():
+        match = re.match(r"spare_(\d+)_", component.name)
+        if match and component.master in lef.masters:
+            clusters.setdefault(match.group(1), []).append(layout_def.component_box(component, lef))
+    used = set()
+    for net in layout_def.nets.values():
+        if re.match(r"spare_\d+_tie_", net.name):
+            continue
+        for instance, _ in net.connections:
+            match = re.match(r"spare_(\d+)_", instance)
+            if match:
+                used.add(match.group(1))
+    half = SPARE_SIZE / 2
+    for index, boxes in clusters.items():
+        x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2
+        y = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2
+        layer = layers["used_spares" if index in used else "spares"]
+        top.shapes(layer).insert(box(x - half, y - half, x + half, y + half))
 
     half = PIN_SIZE / 2
     for name, port in layout_def.ports.items():
