@@ -19,8 +19,10 @@ EQUIVALENCE_RESETS := rst_n=0 reg_rst_n=0
 # functional mode; the scan chains that layout stitches are off and their outputs are left out
 EQUIVALENCE_CONSTANTS := scan_en=0 test_mode=0
 EQUIVALENCE_REMOVED_PORTS := scan_out
+EQUIVALENCE_SYNTH ?= $(SYNTH_NETLIST)
+EQUIVALENCE_STAGES ?= $(SYNTH_STAGES)
 # the CSI fix against the patched RTL, through that RTL's own synthesis
-CSI_EQUIVALENCE = RTL_LIST=$(CSI_SRC)/rtl/files.f SYNTH_NETLIST=$(CSI_DIR)/1_synth.v SYNTH_STAGES=$(CSI_DIR)/synth_stages \
+CSI_EQUIVALENCE = RTL_LIST=$(CSI_SRC)/rtl/files.f EQUIVALENCE_SYNTH=$(CSI_DIR)/1_synth.v EQUIVALENCE_STAGES=$(CSI_DIR)/synth_stages \
     EQUIVALENCE_LAYOUT=$(CSI_DIR)/6_final.v EQUIVALENCE_WORK=build/equivalence-csi
 
 .PHONY: equivalence equivalence-fault equivalence-inputs flow-gate ci ci-programs
@@ -35,10 +37,10 @@ equivalence-inputs:
 	    tail -20 $$work/reference.log; echo "reference not written from $(RTL_LIST)"; exit 1; \
 	fi; \
 	echo "reference: $(EQUIVALENCE_WORK)/in/reference.v from $(RTL_LIST)"
-	@if [ -d $(SYNTH_STAGES) ]; then cp -r $(SYNTH_STAGES) $(EQUIVALENCE_WORK)/in/stages; \
-	else mkdir -p $(EQUIVALENCE_WORK)/in/stages; echo "note: no $(SYNTH_STAGES), the jobs run without hints"; fi
-	@test -f $(SYNTH_NETLIST) || { echo "$(SYNTH_NETLIST) missing"; exit 1; }
-	@$(CI_PYTHON) scripts/remove_ports.py $(SYNTH_NETLIST) $(EQUIVALENCE_WORK)/in/synth.v --top $(DESIGN) \
+	@if [ -d $(EQUIVALENCE_STAGES) ]; then cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_WORK)/in/stages; \
+	else mkdir -p $(EQUIVALENCE_WORK)/in/stages; echo "note: no $(EQUIVALENCE_STAGES), the jobs run without hints"; fi
+	@test -f $(EQUIVALENCE_SYNTH) || { echo "$(EQUIVALENCE_SYNTH) missing"; exit 1; }
+	@$(CI_PYTHON) scripts/remove_ports.py $(EQUIVALENCE_SYNTH) $(EQUIVALENCE_WORK)/in/synth.v --top $(DESIGN) \
 	    $(foreach port,$(EQUIVALENCE_REMOVED_PORTS),--port $(port))
 	@case "$(EQUIVALENCE_LAYOUT)" in \
 	  *.v) cp $(EQUIVALENCE_LAYOUT) $(EQUIVALENCE_WORK)/layout_full.v ;; \
@@ -67,8 +69,8 @@ endef
 # of layout change; between two netlists it takes seconds.
 equivalence: equivalence-inputs
 	@work=$$(cd $(EQUIVALENCE_WORK) && pwd -P); failed=0; \
-	$(call equivalence_line,synth,in/reference.v in/reference.v.boxes,in/synth.v in/reference.v.boxes,$(call equivalence_rtl_keys,in/stages),RTL = $(notdir $(SYNTH_NETLIST))) \
-	$(call equivalence_line,layout,in/synth.v,in/layout.v,,$(notdir $(SYNTH_NETLIST)) = $(notdir $(EQUIVALENCE_LAYOUT))) \
+	$(call equivalence_line,synth,in/reference.v in/reference.v.boxes,in/synth.v in/reference.v.boxes,$(call equivalence_rtl_keys,in/stages),RTL = $(notdir $(EQUIVALENCE_SYNTH))) \
+	$(call equivalence_line,layout,in/synth.v,in/layout.v,,$(notdir $(EQUIVALENCE_SYNTH)) = $(notdir $(EQUIVALENCE_LAYOUT))) \
 	echo "equivalence: $$((2 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -79,8 +81,8 @@ equivalence-fault: equivalence-inputs
 	@$(CI_PYTHON) scripts/swap_gate_inputs.py $(EQUIVALENCE_WORK)/in/$(EQUIVALENCE_FAULT).v $(EQUIVALENCE_WORK)/in/fault.v
 	@work=$$(cd $(EQUIVALENCE_WORK) && pwd -P); failed=0; \
 	$(if $(filter synth,$(EQUIVALENCE_FAULT)), \
-	    $(call equivalence_line,fault,in/reference.v in/reference.v.boxes,in/fault.v in/reference.v.boxes,$(call equivalence_rtl_keys,in/stages),RTL = altered $(notdir $(SYNTH_NETLIST))), \
-	    $(call equivalence_line,fault,in/synth.v,in/fault.v,,$(notdir $(SYNTH_NETLIST)) = altered $(notdir $(EQUIVALENCE_LAYOUT)))) \
+	    $(call equivalence_line,fault,in/reference.v in/reference.v.boxes,in/fault.v in/reference.v.boxes,$(call equivalence_rtl_keys,in/stages),RTL = altered $(notdir $(EQUIVALENCE_SYNTH))), \
+	    $(call equivalence_line,fault,in/synth.v,in/fault.v,,$(notdir $(EQUIVALENCE_SYNTH)) = altered $(notdir $(EQUIVALENCE_LAYOUT)))) \
 	status=$$(sed -n 's/.*(exit \([0-9]\)).*/\1/p' $$work/fault.log | tail -1); \
 	if [ "$$status" = 1 ]; then echo "the altered netlist fails the check, as it must"; exit 0; fi; \
 	echo "the altered netlist was not shown to differ (exit $${status:-none})"; exit 1

@@ -507,7 +507,7 @@ def spare_cases(source, settings, work):
         return path
 
     def tie_nets(number):
-        return [f"spare_{number}_{function}" for function in CLUSTER if function.startswith("tie_")]
+        return [f"spare_{number}_{function}_low" for function in CLUSTER if function.startswith("tie_")]
 
     # the cluster whose removal leaves a flip-flop furthest beyond its region's reach
     _, reach = spare_settings(settings)

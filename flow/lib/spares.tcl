@@ -264,7 +264,8 @@ proc make_cluster {index box segments} {
             lappend cells $inst
             incr x [$master getWidth]
             if {$master_name eq $::spare_tie_master} {
-                set net [odb::dbNet_create $block spare_${index}_$function]
+                # a net named as its instance would share a name with it in the parasitics file
+                set net [odb::dbNet_create $block spare_${index}_${function}_low]
                 foreach iterm [$inst getITerms] {
                     if {[$iterm isOutputSignal]} {
                         $iterm connect $net

@@ -88,7 +88,7 @@ def draw(layout_def, lef, keepout):
             clusters.setdefault(match.group(1), []).append(layout_def.component_box(component, lef))
     used = set()
     for net in layout_def.nets.values():
-        if re.match(r"spare_\d+_tie_", net.name):
+        if re.match(r"spare_\d+_tie_\d+_low$", net.name):
             continue
         for instance, _ in net.connections:
             match = re.match(r"spare_(\d+)_", instance)
