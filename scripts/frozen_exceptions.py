@@ -4,9 +4,10 @@ import re
 import sys
 
 KINDS = ("removed", "resized", "moved")
-# Sign-off's frozen check does not count the input diodes that the route stage adds (port_diode_N),
-# and it fails on an exception that matches no change, so a moved diode is left out.
-UNCOUNTED = re.compile(r"^port_diode_\d+$")
+# Sign-off's frozen check does not count the input diodes that the route stage adds (port_diode_N)
+# or the decoupling cells that it places before detailed routing (decap_N), and it fails on an
+# exception that matches no change, so a moved diode or decoupling cell is left out.
+UNCOUNTED = re.compile(r"^(port_diode|decap)_\d+$")
 WIDTH = 100
 
 
