@@ -2,15 +2,16 @@ Layout checks
 =============
 
 The layout of ``terrace_dft`` is held to the floorplan, clock and power targets of
-the specification by three scripts in ``scripts/``. They measure what the sign-off
+the specification by four scripts in ``scripts/``. They measure what the sign-off
 command does not: the outline and its notch, the bank pairs and the weight column,
-utilization by region, pin sides, routing layers, scan chains, the clock tree's
-insertion delay, skew and free leaf capacity, and the TopMetal2 spacing rule TM2.bR.
-Each script prints one line per rule with the measured figure and PASS or FAIL, then
-a summary line, and exits non-zero when a rule fails. A rule that cannot be measured
-(a missing file, an unparsed DEF statement, no pins, no clock arrivals) fails as well.
-Two generators keep the sign-off configurations in step with the layout, and each has
-a mode that fails when a committed table no longer matches it.
+utilization by region, pin sides, routing layers, scan chains, the spare clusters
+and their reach, the clock tree's insertion delay, skew and free leaf capacity, and
+the TopMetal2 spacing rule TM2.bR. Each script prints one line per rule with the
+measured figure and PASS or FAIL, then a summary line, and exits non-zero when a
+rule fails. A rule that cannot be measured (a missing file, an unparsed DEF
+statement, no pins, no clock arrivals) fails as well. Two generators keep the
+sign-off configurations in step with the layout, and each has a mode that fails when
+a committed table no longer matches it.
 
 The Python scripts read the IHP SG13G2 technology and cell LEF, the LEF of the two
 SRAM macros and the slow-corner cell Liberty from ``$PDK_ROOT``. The clock tree check
@@ -29,6 +30,7 @@ script's status.
 make target           script                              default input
 ====================  ==================================  ==========================================
 ``check-floorplan``   ``scripts/check_floorplan.py``      ``build/terrace_dft/3_place.def``
+``check-spares``      ``scripts/check_spares.py``         ``build/terrace_dft/3_place.def``
 ``check-tm2``         ``scripts/check_tm2_spacing.py``    ``build/terrace_dft/6_final.def``
 ``check-clock-tree``  ``scripts/check_clock_tree.tcl``    ``build/terrace_dft/6_final.def`` with the
                                                           SPEF of the hand-off views
@@ -43,6 +45,8 @@ variable                  default                                         use
 ``FLOORPLAN_PLACED_DEF``  ``build/terrace_dft/3_place.def``               ``--placed-def``
 ``FLOORPLAN_OPTIONS``     empty                                           further options, such as
                                                                           ``--carrier-edge south``
+``SPARES_DEF``            ``build/terrace_dft/3_place.def``               the DEF that the spare check reads
+``SPARES_OPTIONS``        empty                                           ``--allow-used`` on the CSI revisions
 ``TM2_LAYOUT``            ``build/terrace_dft/6_final.def``               DEF or GDS of the TopMetal2 check
 ``CLOCK_DEF``             ``build/terrace_dft/6_final.def``               ``CHECK_DEF`` of the clock tree check
 ``CLOCK_SDC``             ``constraints/terrace_dft_func.sdc``            ``CHECK_SDC``
@@ -51,8 +55,8 @@ variable                  default                                         use
 ``CLOCK_SPEF_FAST``       ``terrace_dft_fast_1p32V_m40C.spef`` in         ``CHECK_SPEF_FAST``
                           ``build/terrace_dft/views``
 ``SELFTEST_DEF``          ``build/terrace_dft/3_place.def``               the good input of the self-test
-``CHECK_SETTINGS``        ``flow/terrace_dft/setup.tcl``                  ``--settings`` of the floorplan check
-                                                                          and the self-test
+``CHECK_SETTINGS``        ``flow/terrace_dft/setup.tcl``                  ``--settings`` of the floorplan check,
+                                                                          the spare check and the self-test
 ``CHECK_REPORTS``         ``build/terrace_dft/reports``                   folder of the full logs
 ``CHECK_PYTHON``          ``$PYTHON_EXE`` when set, else ``python3``      runs the Python scripts
 ``CHECK_OPENROAD``        ``openroad``                                    runs the clock tree check on 4 threads
@@ -129,7 +133,8 @@ option                  default                         effect
 ``--start-def``         none                            floorplan-stage DEF of the starting
                                                         utilization, which fails without it
 ``--placed-def``        the checked DEF                 placement-stage DEF whose standard cells the
-                                                        region utilization counts
+                                                        region utilization counts, and whose spare
+                                                        cells the starting utilization adds
 ``--pending``           ``signoff/pending``             list of open rules
 ``--carrier-edge``      ``east``                        ``south`` holds the carrier pins to the south
                                                         edge of the west arm, as in the ECO revision
@@ -207,33 +212,41 @@ in no LEF file, ``macro placement`` when a macro is unplaced, ``macro pin edges`
 a macro's LEF has no single pin edge, and ``floorplan rules`` when the outline is not
 understood, in which case the macro, utilization, keep-out and pin rules are not run.
 
-Utilization is the area of the standard cells (fill, decap and well-tap cells
-excluded), clipped to the region, over the region's free area. The free area is what
-is left of the region inside the box after the notch, the 20 um keep-out strips
-along the notch's west and north edges, and every macro with its 6 um halo are taken
-out. The specification holds every region at or below 68% after placement, before
-the clock tree, hold repair and fillers add cells, so the region rules count the
-standard cells of ``--placed-def`` against the macros of the checked DEF.
-``make check-floorplan`` passes ``build/terrace_dft/3_place.def`` whichever DEF it
-checks.
+Utilization is the area of the standard cells, clipped to the region, over the
+region's free area. Spare cells count like any other, and so do decoupling cells
+(``sg13g2_decap_*``), which the LEF makes spacers but which take area that plain
+fill would leave free. Plain fill and well-tap cells are left out. Each line gives
+the spare and decap cells that the region holds. The free area is what is left of
+the region inside the box after the notch, the 20 um keep-out strips along the
+notch's west and north edges, and every macro with its 6 um halo are taken out. The
+specification holds every region at or below 68% after placement, before the clock
+tree, hold repair and fillers add cells, so the region rules count the standard
+cells of ``--placed-def`` against the macros of the checked DEF. ``make
+check-floorplan`` passes ``build/terrace_dft/3_place.def`` whichever DEF it checks.
 
 The starting utilization is the area of every standard cell of the floorplan-stage
-DEF, placed or not, over the free area of the whole box, measured in the same way
-from that DEF's outline and macros. That DEF holds the scanned netlist and no
-placement buffers. It must parse, its outline must be understood, its masters must
-be known and it must hold the twelve macros placed, or the rule fails. The place
-stage prints a figure of its own on its ``outline:`` line, which divides the same
-cells by the row area instead (61.6% of 2.4197 mm2 on the current build).
+DEF, placed or not, with the spare cells of the placed DEF added, over the free area
+of the whole box, measured in the same way from the floorplan DEF's outline and
+macros. That DEF holds the scanned netlist and no placement buffers, and the spare
+cells are made only after global placement, so they are taken from the placed DEF.
+The floorplan DEF must parse, its outline must be understood, its masters must be
+known and it must hold the twelve macros placed, and the placed DEF must be read
+with every spare master known, or the rule fails. The place stage prints a figure of
+its own on its ``outline:`` line, which divides the same cells by the row area
+instead (61.6% of 2.4197 mm2 on the current build).
 
-On the current build, ``make check-floorplan FLOORPLAN_DEF=build/terrace_dft/6_final.def``
-passes 40 rules and fails none. Its utilization lines::
+On run 36, ``make check-floorplan`` passes 38 rules on
+``3_place.def``, and with ``FLOORPLAN_DEF=build/terrace_dft/6_final.def`` it passes
+40 rules and fails none. The utilization lines are the same in both::
 
-    utilization, core                  64.3% (1.568 of 2.438 mm2), at most 68%          PASS
-    utilization, bank block            67.5% (0.278 of 0.411 mm2), at most 68%          PASS
-    utilization, radix band            66.1% (0.836 of 1.264 mm2), at most 68%          PASS
-    utilization, lower west            62.8% (0.415 of 0.662 mm2), at most 68%          PASS
-    utilization, weight column         38.7% (0.039 of 0.101 mm2), at most 68%          PASS
-    starting utilization               61.1% (90249 cells, 1.489 of 2.438 mm2), 61 to 63%  PASS
+    utilization, core                  65.0% (1.584 of 2.438 mm2, 1972 spare and 0 decap cells), at most 68%  PASS
+    utilization, bank block            66.7% (0.274 of 0.411 mm2, 244 spare and 0 decap cells), at most 68%   PASS
+    utilization, radix band            67.1% (0.848 of 1.264 mm2, 1048 spare and 0 decap cells), at most 68%  PASS
+    utilization, lower west            63.5% (0.421 of 0.662 mm2, 527 spare and 0 decap cells), at most 68%   PASS
+    utilization, weight column         40.1% (0.040 of 0.101 mm2, 153 spare and 0 decap cells), at most 68%   PASS
+    starting utilization               61.8% (90249 cells, 0 of them decap, and 1972 spare cells from 3_place.def, 1.508 of 2.438 mm2), 61 to 63% PASS
+
+The decoupling cells are made by the route stage, so the placed DEF holds none.
 
 A failure whose key is listed in the pending file is printed as FAIL with
 ``(open: KEY)`` and is not counted in the exit status, and a line ``open:`` names
@@ -249,6 +262,83 @@ synchronizer is recognized by its data input, which is a constant one after tie
 cells, buffers and inverters, or by its name. Before the chains are stitched the
 check prints ``scan: not stitched yet`` as a failure, unless ``--before-stitching``
 is given, when the line reads WAIVED.
+
+Spare check
+-----------
+
+::
+
+    check_spares.py DEF [--settings FILE] [--outline FILE] [--allow-used]
+
+The check reads a placed or final DEF and holds its spare clusters to the
+specification ("terrace-dft specification", section "Spare cells and decoupling").
+It reads only the connections of each net, not their wires, and takes about 4 s on
+the final DEF. The planned count of each region (``spare_clusters``) and its reach
+bound (``spare_reach``) come from the settings. The regions are those of the
+floorplan check, a cluster belongs to the region of its centre, and a flip-flop's
+reach is the distance from its centre to the centre of the nearest cluster.
+
+==================  ==============================  ===============================================
+option              default                         effect
+==================  ==============================  ===============================================
+``--settings``      ``flow/terrace_dft/setup.tcl``  read for ``spare_clusters``, ``spare_reach``
+                                                    and ``lower_west``
+``--outline``       ``scripts/outline.tcl``         the outline file, read for ``macro_halo``
+``--allow-used``    off                             spares whose outputs drive logic are listed on
+                                                    ``used:`` lines instead of failing, and their
+                                                    inputs may leave their ties, as in the CSI
+                                                    revisions
+==================  ==============================  ===============================================
+
+=================================  ================================================================
+rule                               limit
+=================================  ================================================================
+input                              the DEF parses without an unparsed statement, the settings give
+                                   both tables for the four regions, and the outline file sets
+                                   ``macro_halo``
+masters                            every master in a LEF file
+spare clusters complete            every ``spare_`` cell named ``spare_<cluster>_<function>``, and
+                                   every cluster with its 17 cells of the specified masters
+spare cells fixed                  every spare cell FIXED
+spare inputs tied                  every input of a spare cell on a tie cell of its own cluster
+tie net loads                      at most 7 inputs on every tie cell
+spare outputs open                 no spare output drives a load (with ``--allow-used`` the line
+                                   counts the used spares and passes)
+spares, bank block                 at least 9 clusters, with every master as often as that many
+                                   clusters hold it
+spares, radix band                 at least 58 clusters, likewise
+spares, lower west                 at least 31 clusters, likewise
+spares, weight column              at least 8 clusters, likewise
+spare reach, bank block            every flip-flop at most 210 um from a cluster
+spare reach, radix band            every flip-flop at most 130 um from a cluster
+spare reach, lower west            likewise
+spare reach, weight column         likewise
+spare total                        every cluster complete and at least 106 clusters in all; the
+                                   line gives the cells, their area and their share of the other
+                                   standard cells (without fill, decap and well-tap cells)
+=================================  ================================================================
+
+A few more lines appear only on a fault: ``spare cells`` when the DEF holds no spare
+cell, and ``clusters outside the regions`` and ``flip-flops outside the regions``
+when a centre lies in none of them. The self-test's spare cases (Self-test, below)
+are the bad inputs that the check was seen to fail on.
+
+On run 36, ``make check-spares
+SPARES_DEF=build/terrace_dft/6_final.def`` passes 16 rules and fails none. Among its
+lines, with the instance names shortened::
+
+    spare inputs tied                  3016 inputs, 0 not on a tie of their own cluster                       PASS
+    tie net loads                      464 ties, at most 7 loads (spare_9_tie_3), 0 over 7                    PASS
+    spare outputs open                 1508 open, 0 connected                                                 PASS
+    spare reach, bank block            2324 flip-flops, farthest u_radix[1]...first_hold[7][2]... at 195.0 um from spare_0, at most 210 PASS
+    spare reach, radix band            5262 flip-flops, farthest u_radix[0]...sum[1][2]... at 118.5 um from spare_9, at most 130 PASS
+    spare reach, lower west            3693 flip-flops, farthest u_equalizer...stage_remainder[183]... at 117.3 um from spare_89, at most 130 PASS
+    spare reach, weight column         560 flip-flops, farthest u_equalizer...read_data[37]... at 118.9 um from spare_98, at most 130 PASS
+    spare total                        116 clusters, 1972 cells, 18,100 um2, 1.13% of the 1.608 mm2 of other standard cells (no fill, decap or tap), at least 106 clusters PASS
+
+On that build's ``build/terrace_dft_csi/6_final.def`` with ``--allow-used`` it passes
+the same 16 rules, and its ``spare outputs open`` line counts the 12 spares that the
+CSI fix used.
 
 TopMetal2 spacing check
 -----------------------
@@ -322,14 +412,15 @@ be moved onto the nearest existing leaf without overloading it.
 Self-test
 ---------
 
-``selftest.py DEF [--settings FILE] [--work FOLDER] [--only floorplan|tm2|clock]``
+``selftest.py DEF [--settings FILE] [--work FOLDER] [--only floorplan|spares|tm2|clock]``
 writes bad inputs to the work folder (``build/checks/selftest/`` from
 ``make check-selftest``) and runs the checks on them. A case passes when the check
 exits non-zero and the named rules fail on the bad input, or when the named rules
 pass on the good one. The script prints ``N passed, M failed`` and exits non-zero on
-a failed case. A full run takes about 5 minutes.
+a failed case. A full run took about 5 minutes before the spare cases, which add
+about half a minute.
 
-The floorplan and TopMetal2 cases are edits of the placed DEF given. Each bad placed
+The floorplan, spare and TopMetal2 cases are edits of the placed DEF given. Each bad placed
 DEF is checked with the good floorplan DEF beside it (``2_floorplan.def``), and each
 bad floorplan DEF with the good placed one, so only the edit can fail the rule. The
 floorplan cases use an empty pending list, so that a rule held open still fails.
@@ -354,7 +445,10 @@ floorplan  all banks 15 um east                                       bank block
 floorplan  lowest weight memory turned away from its pair             weight pairs
 floorplan  weight column 5 um west of the keep-out                    weight pairs
 floorplan  each region filled with the largest cell, five cases       utilization of that region
+floorplan  lower west filled with ``sg13g2_decap_8``                  utilization, lower west
 floorplan  no floorplan DEF given                                     starting utilization
+floorplan  placed DEF with a tenth of the die's area in added spare   starting utilization
+           cells
 floorplan  floorplan DEF with a tenth of the die's area in added      starting utilization
            cells
 floorplan  floorplan DEF with every tenth cell removed                starting utilization
@@ -379,6 +473,16 @@ floorplan  last flip-flop of chain 0 with data tied high              chain ends
 floorplan  a lockup latch bypassed                                    lockup latches
 floorplan  chain 1 cut after 30 flip-flops                            scan chain balance
 floorplan  floorplan-stage DEF, not stitched                          scan (WAIVED with ``--before-stitching``)
+spares     floorplan-stage DEF, made before the spare cells            spare cells
+spares     the cluster without which a flip-flop lies furthest out    spare reach of the flip-flop's region
+           of reach, removed with its tie nets (``spare_10`` in the
+           run 36, which leaves a radix band
+           flip-flop 272.4 um from a cluster)
+spares     the ``sg13g2_mux2_1`` of a cluster removed                 spare clusters complete
+spares     the fullest tie of that cluster given inputs from its       tie net loads
+           other ties up to eight
+spares     that cluster's ``sg13g2_buf_4`` put in front of a           spare outputs open, spare inputs tied
+           flip-flop's ``D``
 tm2        strap added 3 um from a TopMetal2 strap                    TM2.bR spacing
 tm2        GDS, two 8 um lines 3 um apart over 100 um                 TM2.bR spacing
 tm2        GDS, a 6 um and a 1 um line 3 um apart over 100 um         TM2.bR spacing
@@ -390,7 +494,10 @@ clock      lower west leaves loaded with 8 sinks each                 free leaf 
 =========  =========================================================  ==========================================
 
 Some inputs must pass. The good input of each group must pass every rule that its
-cases aim at, and the good clock tree design every rule. The carrier pins moved to
+cases aim at, and the good clock tree design every rule. The layout with the spare
+buffer in front of a flip-flop must pass "spare outputs open" and "spare inputs
+tied" with ``--allow-used``. Where no single cluster leaves a flip-flop out of
+reach, the reach case removes every cluster within reach of the worst one. The carrier pins moved to
 the south edge of the west arm in port order must pass "carrier pins south on the
 west arm" and "carrier pin order" with ``--carrier-edge south``. Three GDS cases
 must pass the TopMetal2 check: two 8 um lines 6 um apart over 100 um, two 8 um lines
@@ -409,9 +516,12 @@ table differs from what it would write.
 ==========================  ================================  =============================================
 script                      writes                            from
 ==========================  ================================  =============================================
-``power_sources.py``        the ``[power]`` table of          the TopMetal2 straps of
-                            ``signoff/terrace_dft.toml`` and  ``build/terrace_dft/6_final.def``
-                            ``signoff/terrace_dft_eco.toml``
+``power_sources.py``        the ``[power]`` table of the      the TopMetal2 straps of
+                            four configurations,              ``build/terrace_dft/6_final.def``
+                            ``signoff/terrace_dft.toml``,
+                            ``terrace_dft_eco.toml``,
+                            ``terrace_dft_csi.toml`` and
+                            ``terrace_dft_eco_csi.toml``
 ``frozen_exceptions.py``    the ``except`` list of the        the cells that the ECO stage removed, resized
                             ``[frozen]`` table of             or moved, as listed in
                             ``signoff/terrace_dft_eco.toml``  ``build/terrace_dft_eco/reports/eco_cells.rpt``
@@ -429,7 +539,8 @@ feed points for each net.
 ``moved`` and fails on any other line. It leaves out the input diodes that the route
 stage adds (``port_diode_N``), because sign-off's frozen check does not count them
 and fails on an exception that matches no change. The list is sorted and holds each
-cell once. It now holds 98 cells.
+cell once. It held 98 cells on the base of release 1.0 and holds 107 on that of
+release 1.1, 25 of them decoupling cells that the ECO stage moved.
 
 Both checks were seen to fail: ``power_sources.py --check`` exited with 1 on a copy
 of the base configuration with one feed point moved by 1 um, and
@@ -440,25 +551,36 @@ The targets are defined in ``signoff.mk``:
 =============================  ==========================================================
 target                         action
 =============================  ==========================================================
-``power-sources``              writes both ``[power]`` tables, after ``make final``
+``power-sources``              writes the four ``[power]`` tables, after ``make final``
 ``check-power-sources``        ``power_sources.py --check``
 ``frozen-exceptions``          writes the ECO's ``except`` list, after ``make eco``
 ``check-frozen-exceptions``    ``frozen_exceptions.py --check``
 ``own-checks``                 on the base, after ``final`` and ``views``:
-                               ``check-power-sources``, ``check-floorplan`` on
-                               ``6_final.def``, ``check-tm2``, ``check-clock-tree``,
-                               ``scan-sim`` and ``x-check`` on ``6_final.def``
+                               ``check-power-sources``, ``check-floorplan`` and
+                               ``check-spares`` on ``6_final.def``, ``check-tm2``,
+                               ``check-clock-tree``, ``scan-sim`` and ``x-check`` on
+                               ``6_final.def``
 ``own-checks-eco``             on the ECO revision, after ``eco`` and ``eco-views``:
                                ``check-frozen-exceptions``, ``check-floorplan`` on its
                                ``6_final.def`` with ``--carrier-edge south``,
-                               ``check-tm2`` and ``check-clock-tree`` on its DEF and SPEF,
-                               ``scan-sim`` and ``x-check`` on its DEF
+                               ``check-spares``, ``check-tm2`` and ``check-clock-tree``
+                               on its DEF and SPEF, ``scan-sim`` and ``x-check`` on its
+                               DEF
+``own-checks-csi``             on ``terrace_dft_csi``, after ``csi`` and ``csi-views``:
+                               ``check-floorplan``, ``check-spares`` with
+                               ``--allow-used``, ``check-tm2`` and ``check-clock-tree``
+                               on its DEF and SPEF, ``scan-sim`` and ``x-check`` on its
+                               DEF
+``own-checks-eco-csi``         the same on ``terrace_dft_eco_csi``, after ``eco-csi`` and
+                               ``eco-csi-views``, with ``--carrier-edge south``
 =============================  ==========================================================
 
-``make signoff`` runs the sign-off command on both configurations at the release
-bars and then ``own-checks`` and ``own-checks-eco``, every step also after a failure.
-``own-checks`` writes the logs of the ``check-*`` targets to
-``build/terrace_dft/reports``, ``own-checks-eco`` to ``build/terrace_dft_eco/reports``,
-and its scan runs work in ``build/scan-eco``. The ECO's floorplan check
-counts the region utilization on the base's placed DEF and the starting utilization
-on the base's floorplan DEF, since the ECO revision has neither stage of its own.
+``make signoff`` rebuilds the four revisions, runs the sign-off command on their
+configurations at the release bars, two at a time, and then the four own-check
+targets, every step also after a failure. Each own-check target writes the logs of
+its ``check-*`` targets to the ``reports`` folder of its revision's build folder,
+and the scan runs of the other revisions work in ``build/scan-eco``,
+``build/scan-csi`` and ``build/scan-eco-csi``. The floorplan checks of the ECO and
+CSI revisions count the region utilization on the base's placed DEF and the
+starting utilization on the base's floorplan DEF, since those revisions have
+neither stage of their own.

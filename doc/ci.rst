@@ -17,7 +17,8 @@ its time and PASS or FAIL, a failed step also prints the end of its log, and the
 ``N passed, M failed``. ``make ci`` exits non-zero when a step fails. The logs are in ``build/ci``.
 A run of ``.ci/run`` from a clean clone of commit b9558ca, with an empty ``HOME``, passed all 16
 steps in 1,147 s on 8 threads; the self-test of the layout checks took 247 s of it and the two
-equivalence proofs 165 s and 163 s.
+equivalence proofs 165 s and 163 s. Release 1.1 adds the last five steps of the table, for the spare
+cells and the CSI change, so ``make ci`` now has 21.
 
 ==================  =============================================  ===================================
 step                command                                        passes when
@@ -47,9 +48,26 @@ eco                 ``make eco``                                   exit 0
 eco-floorplan       ``make check-floorplan`` on the ECO DEF with   every rule passes, carrier pins south
                     ``--carrier-edge=south``
 eco-equivalence     ``make equivalence`` on the ECO netlist        both netlists proved equal
+spares              ``make check-spares`` on the last DEF          every rule passes
+csi-bench           ``make csi-source``, then ``signoff run        the verdict is PASS, OPEN or
+                    signoff/terrace_dft_csi.toml --only            PARTIAL
+                    design,bench``
+csi                 ``make csi``                                   exit 0
+csi-flow-gate       ``scripts/ci_flow_gate.py`` on the reports     every item of the flow gate passes
+                    and DEF in ``build/terrace_dft_csi``, with
+                    the modes of ``signoff/terrace_dft_csi.toml``
+csi-equivalence     ``make csi-synth``, then ``make equivalence``  both netlists proved equal
+                    of the CSI fix against the patched RTL
 ==================  =============================================  ===================================
 
 ``CI_FLOW`` and ``CI_STAGE`` select the last stage (``final`` and ``6_final`` by default).
+
+The steps of release 1.1 cover the base and the CSI fix on it. The spare check holds the last DEF's
+clusters to the specification ("Layout checks", section "Spare check"). ``csi-bench`` builds the
+patched copy of the sources and runs sign-off's design and bench checks on it, so the bench with the
+CSI checks runs on the patched RTL. ``csi`` runs the fix on the routed base, and ``csi-flow-gate``
+judges its reports and database as ``flow-gate`` judges the flow's, with the OpenROAD logs in
+``build/ci/csi``. CI does not build ``terrace_dft_eco_csi``, which is left to ``make signoff``.
 
 Flow gate
 ---------
@@ -112,3 +130,8 @@ target                 what is compared                                typical t
 =====================  ==============================================  ================
 
 The jobs, their logs and the verdicts with their assumptions are in ``build/equivalence``.
+
+The CSI fix changes the function, so ``csi-equivalence`` proves it against the patched RTL in the
+same two steps: the patched copy's RTL (``build/terrace_dft_csi/src``) against its own synthesis,
+``build/terrace_dft_csi/1_synth.v``, and that netlist against the fix's
+``build/terrace_dft_csi/6_final.v``. Its jobs work in ``build/equivalence-csi``.

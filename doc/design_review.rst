@@ -249,3 +249,84 @@ the numbers that it states.
      - minor
      - Both are corrected in the specification (0.34 ns of read margin).
      - clock tree check (SRAM clock to output registers)
+
+Review of release 1.1
+---------------------
+
+Rows R27 to R30 come from the review of the draft plan for the spare and
+decoupling cells of release 1.1. R31 to R33 were found while the release was
+implemented. The base and the carrier pin ECO of release 1.1 are runs 36 and 37, and
+the two CSI revisions runs 39 and 40 ("Runs").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R27
+     - The draft held all 26 spare inputs of a cluster on one ``sg13g2_tielo``. The
+       library's fanout limit is 8 and sign-off checks fanout, so every tie net of
+       the 105 clusters fails. The listed cells also came to 134 um2, not 155, which
+       is 0.87% of the cell area.
+     - serious
+     - Four tie cells a cluster, two to a row, with no more than seven inputs on
+       one. The specification lists the cells with their area (156.0 um2) and
+       derives the count from it.
+     - sign-off ``electrical`` on the release 1.1 layouts (runs 36, 37, 39
+       and 40); spare check, ``tie net loads`` (at most 7 in run 36)
+   * - R28
+     - An even share of clusters adds about 0.7 points to the bank block, which was
+       at 67.5% after placement, so the region would come to about 68.2% against
+       the 68% rule.
+     - serious
+     - The bank block takes a smaller share, 9 clusters against an even 17.6.
+     - floorplan check, region rules (bank block 66.7% in run 36)
+   * - R29
+     - The draft opened the base layers of both revisions without saying where the
+       cells go. In the routed ECO database they would count as added instances,
+       far over the 3% limit, and break its frozen clock tree.
+     - serious
+     - Spare and decoupling cells are placed by the base flow only. The carrier
+       pin ECO is rebuilt by its own script on the new base and leaves the spares
+       unused.
+     - sign-off ``frozen`` on the ECO (run 37); the ECO stage's instance count
+       (0.15% of 104,630 in run 36); spare check on the ECO revision (no
+       spare output connected)
+   * - R30
+     - Spare flip-flops clocked from their nearest leaf would mostly sit on gated
+       leaves, and a reset tied active would block its chain.
+     - serious
+     - A spare flip-flop is allowed only under the conditions of the specification
+       (section "Spare cells and decoupling"), and otherwise there is none.
+     - none needed, release 1.1 holds no spare flip-flop
+   * - R31
+     - ``remove_fillers``, with which the hold ECO and the carrier pin ECO make
+       room, removes every CORE SPACER cell, so it also took out the decoupling
+       cells.
+     - serious
+     - Both stages remove the plain fillers by name. The carrier pin ECO's netlist
+       and instance count also leave out the decoupling cells.
+     - sign-off ``frozen`` on the ECO (run 37); the CSI stage's comparison of every
+       cell; the decoupling cells of each DEF from routing on and of each revision
+       (26,240 in each in run 36)
+   * - R32
+     - The plan's reach of about 140 um in the bank block assumed open rows. The
+       region's logic lies in channels between the banks, so with about half its
+       even share the farthest flip-flop is 195 um from a cluster.
+     - minor
+     - The bound in the bank block is 210 um, derived from the channels: two
+       clusters to a channel leave its far corners about 180 to 200 um away.
+     - spare check, ``spare reach, bank block`` (195.0 um in run 36)
+   * - R33
+     - With the clusters, three trial placements put the bank block at 68.0% to
+       68.4%, over the 68% rule.
+     - serious
+     - A partial placement blockage at 97% over the bank block during the
+       incremental round of global placement, removed after it, moves about a
+       point of logic into the radix band.
+     - floorplan check, region rules (bank block 66.7%, radix band 67.1% in
+       run 36)

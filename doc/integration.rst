@@ -6,7 +6,9 @@ and clock trees, in two revisions. The base revision has the carrier output on t
 east edge. The ECO revision moves the carrier pins to the south edge of the west
 arm, for the chip floorplan in which the deinterleaver sits below the block. That
 floorplan waits on the package owner's approval, so both revisions are delivered
-and the chip top takes the one that matches its floorplan. This page lists what
+and the chip top takes the one that matches its floorplan. Release 1.1 adds to each
+a revision that changes the carrier CSI in the metal and via layers alone (section
+"Release 1.1"). This page lists what
 the chip top must provide and what it receives. The ports and their behaviour are
 specified in the interface document ("terrace-dft interface").
 
@@ -37,7 +39,9 @@ Pins
 
 Pins are placed by interface. Positions are the centres of the pin shapes, in um
 from the lower left corner of the box. The exact list, with each pin's layer,
-position, clock and budget, is written by ``make views`` and ``make eco-views``.
+position, clock and budget, is written by ``make views`` and ``make eco-views`` (and
+for the CSI revisions, whose pins are those underneath, by ``make csi-views`` and
+``make eco-csi-views``).
 
 ======================================  ======  ===============  ========================  ============  =========
 interface                               edge    layer            position                  clock         budget
@@ -78,6 +82,45 @@ block, and the move shortens the carrier route to it. The carrier budget becomes
 base, no sequential cell is added, and 0.15% of the instances change (the
 repeaters of the old route to the east edge are removed and the port buffers built
 again). Both revisions are proved equal to the frozen RTL.
+
+Release 1.1
+-----------
+
+Release 1.1 puts spare cells and decoupling cells into the base layers of both revisions and adds a
+revision on each that carries one functional change, made on spare cells in the metal and via
+layers:
+
+=========================  =====================================  ===================================
+revision                   built from                             carrier output
+=========================  =====================================  ===================================
+``terrace_dft``            the frozen RTL                         east edge, 3.6 ns, CSI of release 1.0
+``terrace_dft_eco``        ``terrace_dft``, carrier pin ECO       south edge, 4.0 ns, CSI of release 1.0
+``terrace_dft_csi``        ``terrace_dft``, CSI fix               east edge, 3.6 ns, CSI zero on
+                                                                  saturation
+``terrace_dft_eco_csi``    ``terrace_dft_eco``, CSI fix           south edge, 4.0 ns, CSI zero on
+                                                                  saturation
+=========================  =====================================  ===================================
+
+In a CSI revision a carrier whose equalized I or Q value saturates leaves with ``carrier_csi`` = 0,
+so that the deinterleaver's decoder treats it as an erasure (interface document, carrier output).
+Nothing else changes at the carrier port: the pins, their order, layers and budgets, the handshake,
+the I and Q values and the ``EVENTS.CARRIER_CLIP`` event are those of the revision underneath.
+
+A CSI revision has the same cells in the same places as the revision it starts from, fill and
+decoupling cells included, with the same clock tree, power grid, pins and outline; sign-off's frozen
+check holds it to that (``base_layers``, ``placement``, ``clock_tree``, ``pins``, ``pin_order``,
+``outline``). It differs in the wiring of 35 nets: the 33 nets that the fix connects and two
+neighbours that the router moved. Their shapes lie on Metal1 (the via landings on cell pins) to
+TopMetal1 and the vias between them, so a chip that has taken the base layers of ``terrace_dft`` or
+``terrace_dft_eco`` takes the change with new metal and via masks only. The change uses 12 spare cells of
+four clusters beside the equalizer's output stage; 112 clusters stay unused in each CSI revision, and all 116
+in the two others.
+
+The spare cells are clusters of 17 gates with their inputs tied low and their outputs open, fixed
+in place and named ``spare_<cluster>_<gate>``; the decoupling cells are ``sg13g2_decap_8`` and
+``sg13g2_decap_4``. Neither changes the block's timing models or pins. The decoupling cells and the
+fillers are left out of the netlist views, as the fillers were in release 1.0; the spare cells are
+in them.
 
 Clocks
 ------
@@ -148,7 +191,10 @@ Views
 
 Each revision is handed off as one set of files. ``make views`` writes the base
 revision's set to ``build/terrace_dft/views`` and ``make eco-views`` the ECO
-revision's to ``build/terrace_dft_eco/views``. None of them is committed.
+revision's to ``build/terrace_dft_eco/views``; ``make csi-views`` and ``make
+eco-csi-views`` write those of the CSI revisions to ``build/terrace_dft_csi/views``
+and ``build/terrace_dft_eco_csi/views``, from the constraints of the revision
+underneath. None of them is committed.
 
 =====================================  ==========================================================
 file                                   contents
@@ -196,7 +242,8 @@ The chip top must take the following into account.
 Model and block
 ~~~~~~~~~~~~~~~
 
-``make views-compare`` (``make eco-views-compare`` for the ECO revision) times the
+``make views-compare`` (``eco-views-compare``, ``csi-views-compare`` and
+``eco-csi-views-compare`` for the other revisions) times the
 block from its netlist with the SPEF of the corner and the same constraints that
 the model was written from, with the clock uncertainty set to zero, in one layout
 session for the slow and one for the fast corner. A setup arc is the capture edge
@@ -278,7 +325,7 @@ seen, which leaves a margin for loads and transitions outside the ranges tried.
 Read-back
 ~~~~~~~~~
 
-``make views-readback`` (``make eco-views-readback``) uses the views as a chip top
+``make views-readback`` (and the ``eco-``, ``csi-`` and ``eco-csi-`` forms) uses the views as a chip top
 would. It writes a wrapper, ``chip_wrapper``, with the block as its one instance
 ``u_terrace`` and every port of the block joined to a port of the wrapper, and
 checks that the netlist, the LEF and the three models name the same pins with the

@@ -499,10 +499,11 @@ region is at or below 68% after placement.
 Global placement spreads the cells evenly, but the output registers, the scan
 enable and reset trees, the tie cells and the repair buffers that follow it went
 mostly into the channels and packed the bank block 6 points above the band. An
-incremental placement round after them spreads all cells again. After placement
-the bank block is at 67.5%, the radix band at 66.1%, the lower west region at
-62.8% and the weight column, whose channels hold only the weight memories' own
-registers, at 38.7%.
+incremental placement round after them spreads all cells again. In release 1.0,
+after placement, the bank block was at 67.5%, the radix band at 66.1%, the lower
+west region at 62.8% and the weight column, whose channels hold only the weight
+memories' own registers, at 38.7%. The figures with the spare cells of release 1.1
+are given under "Spare cells and decoupling".
 
 Macros keep at least 10 um apart, because the banks run Metal3 to their side
 edges. No pin, cell or strap lies in the notch, and a 20 um keep-out runs along both
@@ -531,3 +532,156 @@ are upright, so Metal5 stripes cross them and meet the TopMetal1 straps. In an
 upright bank they run east to west, so the TopMetal1 straps cross them and take
 stacked vias down to Metal4. Signal routing uses Metal1 to Metal5 and TopMetal1. The
 static IR drop is at most 3% per rail.
+
+Spare cells and decoupling
+--------------------------
+
+From release 1.1 the base layers hold spare cells, so that a later change of
+function can be made in the metal and via layers alone, and decoupling cells, which
+hold charge for the supply beside the logic.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Spare cells stand in clusters of 17 cells in two rows, listed from west to east:
+
+=====  ==================================================  ======  ============
+row    cells (``sg13g2_``)                                 inputs  inputs a tie
+=====  ==================================================  ======  ============
+1      tielo, inv_2, nand2_1, nor2_1, and2_1, a21oi_1,     12      6
+       xor2_1, tielo
+2      tielo, inv_2, nand2_1, nor2_1, or2_1, o21ai_1,      14      7
+       mux2_1, buf_4, tielo
+=====  ==================================================  ======  ============
+
+A cluster covers 23.04 x 7.56 um and holds 156.0 um2 of cells. With its inverters it
+forms any function of two inputs in at most two cells. The multiplexer and the AND
+and OR gates put a condition on a data bit, and the buffer drives a long wire. Every
+input is held low by one of the two tie cells of its row, so no tie drives more
+than seven inputs, below the library's fanout limit of 8. Every output is left
+open. The cells and their tie nets are fixed and dont_touch. Each cell is named
+``spare_<cluster>_<function>``, such as ``spare_70_mux2`` or ``spare_70_tie_3``, and
+each tie net after its tie cell with ``_low`` added (``spare_70_tie_3_low``).
+
+The clusters hold about 1% of the standard-cell area. Release 1.0 ended with
+1.615 mm2 of standard cells (run 30). A hundredth of that is 16,150 um2, or about
+104 clusters.
+
+The reach of a flip-flop is its distance to the centre of the nearest cluster, and
+the largest reach in each region is held to a bound. About 104 clusters on 2.42 mm2
+of rows give each cluster about 23,000 um2, a square of about 150 um. On an even
+grid of 150 um no point is more than 106 um from a centre, and the density search
+and legalization below can add about 20 um, so the bound is 130 um in the radix
+band, the lower west region and the weight column. In the radix band and the lower
+west region the count follows from that spacing, one cluster for about 21,500 um2 of
+rows, which gives 58 and 31. The weight column's logic lies along its two channels,
+each about 790 um long, and four clusters cover a channel within the reach, so the
+column takes 8.
+
+The bank block cannot take its even share. Its logic lies in five channels 125 to
+160 um wide and about 685 um tall between the upright banks, and an even share of
+17.6 clusters would add about 0.7 points to a region that placement left at 67.5%
+(R28). Two clusters to a channel, with the band's clusters at its foot, leave the
+channel's far corners about 180 to 200 um from a cluster, and a third in each
+channel would take the region over 68%. The bank block therefore takes 9 clusters,
+about half its even share, and its bound is 210 um (R32).
+
+The even share splits 104 clusters by each region's part of the row area that no
+placement blockage covers, as the place stage's utilization report gives it. The placed count and the
+farthest flip-flop come from run 36, the latter measured
+by the spare check ("Layout checks") on the final layout.
+
+=============  ========  ======  =======  ======  ========  ===============
+region         rows,     even    planned  placed  bound,    farthest
+               mm2       share                    um        flip-flop, um
+=============  ========  ======  =======  ======  ========  ===============
+radix band     1.2555    54.0    58       64      130       118.5
+bank block     0.4096    17.6    9        12      210       195.0
+lower west     0.6619    28.4    31       31      130       117.3
+weight column  0.0926    4.0     8        9       130       118.9
+total          2.4196    104     106      116
+=============  ========  ======  =======  ======  ========  ===============
+
+Placement of the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters are placed after the first global placement and before scan
+stitching, the scan enable and reset trees, repair and the clock tree, so that
+they stand among the logic and everything after them is placed around them.
+
+In each region the placed cell area is summed in bins of 20 um, and the cluster
+centres are found by weighted k-means over the bins. The start is spread by
+farthest-point selection from the heaviest bin, so no random seed enters. In 60
+further rounds every centre steps a tenth of the way toward the furthest bin of its
+share, and the round with the smallest largest distance is kept.
+
+Each centre then becomes the legal spot with the least placed cell area under it,
+counted in bins of 10 um, searched within 24 um and, where none is found, within
+60, 150 and 400 um. A spot lies wholly on rows and in the centre's own region,
+wholly inside one placement region or outside all of them, off the SRAM output
+strips, the fixed cells and the hard blockages, and two sites from the next cluster.
+
+Where a flip-flop is still further from every cluster than its region's bound less
+10 um, a cluster is added near it. The 10 um are left for the placement that
+follows. Flip-flops that global placement left on a macro are skipped, since
+legalization moves them. In run 36, 10 clusters were
+added, so the base holds 116 clusters with 1,972 cells and 18,100 um2, 1.13% of the
+1.608 mm2 of the other standard cells.
+
+The clusters would push the bank block over its limit. With them, three trial
+placements put it at 68.0% to 68.4% against the 68% rule (R33). A partial placement
+blockage at 97% over the bank block is therefore set for the incremental round of
+global placement and removed after it, which moves about a point of logic into the
+radix band. Blockages at 95% and 90% gave the bank block 65.7% and 63.5%, but the
+band 67.4% and 68.2%. The floorplan check ("Layout checks") gives these figures
+after placement, those of release 1.1 from run 36:
+
+=============  ===========  ===========
+region         release 1.0  release 1.1
+=============  ===========  ===========
+core           64.3%        65.0%
+bank block     67.5%        66.7%
+radix band     66.1%        67.1%
+lower west     62.8%        63.5%
+weight column  38.7%        40.1%
+=============  ===========  ===========
+
+In the same build the floorplan check gives a starting utilization of 61.8% with
+the spare cells counted, against 61.1% for the netlist alone.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop may be added only when all of these hold: it is a scan flop in a
+chain, on an ungated ``clk`` leaf and placed before the clock tree, its reset is the
+synchronized reset of the ``clk`` domain, only its ``D`` is tied, and sign-off's
+structure and equivalence checks accept it as it stands (R30). These conditions
+were not tried in release 1.1, so it holds no spare flip-flop, and a fix that needs
+a register is not a metal-only change.
+
+Decoupling cells
+~~~~~~~~~~~~~~~~
+
+Decoupling cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) take the middle half of
+every free gap in the rows where that half is at least one ``sg13g2_decap_4`` wide.
+Every gap thus keeps at least half its width free at its two ends, for the buffers
+of hold repair and of the carrier pin ECO. The cells are placed after the repair on
+global-route wires and before detailed routing, and gaps under hard placement
+blockages are left alone. Plain fillers fill the rest of the rows after routing.
+Stages that take fillers out to make room take out the plain fillers alone (R31).
+In run 36 the base holds 26,240 decoupling cells with
+0.274 mm2, and the router leaves no violation.
+
+Metal-only change of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 a carrier whose equalized I or Q value saturates leaves with a CSI
+of zero, as an erasure for the decoder, and ``EVENTS.CARRIER_CLIP`` is unchanged.
+The interface document ("terrace-dft interface", section "Carrier output") gives
+the function. The change is made on spare cells, in the metal and via layers alone,
+on both routed revisions, which gives the revisions ``terrace_dft_csi`` on the base
+and ``terrace_dft_eco_csi`` on the carrier pin ECO. Its condition is the input of
+the carrier overflow register, which the netlist already holds. ``rtl/`` stays as
+frozen, and the RTL change is a patch applied to a copy of the sources. The patches,
+the fix and its results are described in "Carrier pin ECO", section "CSI change of
+release 1.1".
