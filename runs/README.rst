@@ -106,9 +106,36 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
 31    carrier pins to the south   ECO           final   0.000   0.000    +0.107   incremental, 0       0    1.615
       edge by the ECO stage on                                                    violations
       run 30 (commit 74bdaa7)
+32    spare clusters after the    final         final   +0.245  0.000    +0.096   not recorded         0    --
+      first global placement,
+      decoupling cells before
+      detailed routing
+33    bank block share: 8 and 9   place         --      --      --       --       not routed           --   --
+      planned clusters, reach
+      200 to 230 um
+34    partial blockage over the   place         --      --      --       --       not routed           --   --
+      bank block at 2, 60, 90
+      and 95%
+35    blockage at 97%             final         final   +0.269  0.000    +0.094   not recorded         0    --
+36    tie nets named apart from   final         final   +0.269  0.000    +0.094   54 gcell edges over  0    1.626
+      their cells
+37    carrier pins to the south   ECO           final   +0.285  0.000    +0.094   incremental, 0       0    1.626
+      on run 36
+38    CSI fix on run 35, one or   CSI           final   +0.100  0.000    +0.094   incremental, 0       0    1.626
+      four inverters                                    +0.269
+39    CSI fix on run 36           CSI           final   +0.269  0.000    +0.094   incremental, 0       0    1.626
+40    CSI fix on run 37           CSI           final   +0.285  0.000    +0.094   incremental, 0       0    1.626
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
-Run 30 is the reference now: the same frozen RTL on the upright-pair outline of
+From run 32 on, WNS is the worst setup slack as measured (positive where met), and hold the worst
+hold slack at the fast corner, both from the flow's extraction of the final database; the rows
+before run 32 show the clamped figure of ``report_wns``, 0.000 wherever setup was met. Runs 32 to 36
+put spare clusters and decoupling cells into the base layers of release 1.1, with the RTL still
+frozen at 958d22c and the outline unchanged, and run 36 is the reference of that release. Run 37 is
+its carrier pin ECO, and runs 39 and 40 carry the CSI change of release 1.1 on runs 36 and 37, made
+in the metal and via layers. Their sign-off runs are recorded in "Sign-off of release 1.1".
+
+Run 30 is the reference of release 1.0: the same frozen RTL on the upright-pair outline of
 2,690 x 2,069 um, built by ``make final`` in about 2 minutes on 8 threads. The
 placed design holds about 99,000 cells and the final one 103,018 without fillers.
 After placement the bank block is at 67.5%, the radix band at 66.1%, the lower west
@@ -146,3 +173,7 @@ The records of the runs that decided something:
 - ``signoff-upright.rst``, sign-off of runs 30 and 31
 - ``release-1.0.rst``, the release run of runs 30 and 31 from a clean clone, and the
   kit's extra DRC rules
+- ``spare-cells.rst``, runs 32 to 36
+- ``csi-fix.rst``, runs 37 to 40
+- ``signoff-release-1.1.rst``, sign-off of runs 36, 37, 39 and 40
+- ``release-1.1.rst``, the release run of release 1.1 from a clean clone

@@ -560,7 +560,7 @@ def spare_cases(source, settings, work):
     def crowd_tie(text):
         for inst, pin in moved:
             text.disconnect(inst, pin)
-            text.connect(fullest, "L_LO", inst, pin)
+            text.connect(fullest[:-len("_low")], "L_LO", inst, pin)
     bad(f"{fullest} with eight loads", crowd_tie, ["tie net loads"])
 
     # a spare buffer put in front of a flip-flop's data input, as a metal-only revision would
