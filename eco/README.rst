@@ -347,10 +347,11 @@ the spare gates. The steps are:
    (``u_equalizer/carrier_csi[*]``) are found by name, and the stage stops unless it finds exactly
    one and eight. The net on the overflow register's ``D`` is the clip condition.
 3. The clusters are taken in order of distance from the centre of the CSI registers, and each
-   gives two bits from gates whose outputs are still open. A ``sg13g2_mux2_1`` takes the bit's data
-   on ``A0`` and clip on ``S``, its ``A1`` left on its tie, which is low. A ``sg13g2_and2_1`` takes
-   the next bit's data on ``A`` and the inverse of clip on ``B``, from the cluster's own
-   ``sg13g2_inv_2``. Each spare
+   gives two bits from gates whose outputs are still open. The cluster's own ``sg13g2_inv_2`` makes
+   the inverse of clip. A ``sg13g2_mux2_1`` takes the bit's data on ``A1`` and the inverse of clip
+   on ``S``, its ``A0`` left on its tie, which is low, and a ``sg13g2_and2_1`` takes the next bit's
+   data on ``A`` and the inverse of clip on ``B``. Clip itself then drives only the overflow
+   register and the four inverters, within the library's fanout limit of 8. Each spare
    input leaves its tie net, which keeps its other inputs, and each CSI register's ``D`` moves to
    the new gate's output (nets ``csi_fix_<bit>`` and ``csi_fix_clip_n_<cluster>``).
 4. Every cell is compared with step 1, and the stage stops if any was added, removed, resized,
@@ -372,7 +373,7 @@ CSI nets, the four inverse-clip nets, the clip net, the eight data nets and the 
 lost inputs, three in each cluster. The fix on the carrier pin ECO took the same clusters. From
 ``reports/csi.rpt`` of the base::
 
-    spare cells used 12: spare_91_mux2, spare_91_inv_0, spare_91_and2, spare_95_mux2, ...
+    spare cells used 12: spare_91_inv_0, spare_91_mux2, spare_91_and2, spare_95_inv_0, ...
     cells added 0, removed 0, resized 0, moved 0 of 233298
     router violations 0, on the check 0
     antenna violations 0
@@ -387,12 +388,14 @@ figure                            base         ``terrace_dft_csi``    ECO       
 ================================  ===========  =====================  ===========  =========================
 clk, setup, slow corner           +0.269       +0.269                 +0.285       +0.285
 clk, hold, fast corner            +0.104       +0.104                 +0.103       +0.103
-the eight CSI paths, setup, slow               +0.360 to +0.702                    +0.339 to +0.679
+the eight CSI paths, setup, slow               +0.782 to +0.965                    +0.705 to +0.889
 ================================  ===========  =====================  ===========  =========================
 
 The router, antenna and wiring checks found nothing on either revision. A first version of the stage
 took the inverse of clip from one inverter for all four clusters and left +0.100 ns on the farthest
-CSI bit. Taking it from each cluster's own inverter gave back 0.17 ns.
+CSI bit; taking it from each cluster's own inverter gave back 0.17 ns. The second version still put
+clip on the mux2 selects, which gave clip's driver nine loads, and sign-off's electrical check
+failed both revisions on the fanout limit (record "CSI fix in metal").
 
 Sign-off configurations
 ~~~~~~~~~~~~~~~~~~~~~~~
