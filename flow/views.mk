@@ -22,9 +22,11 @@ view_modes = $(foreach file,$(MODE_SDCS),$(lastword $(subst _, ,$(basename $(not
 	    $(foreach rule,$(VIEW_MODE_OF),--mode-of '$(rule)') --output $@
 
 %/views/$(DESIGN).gds: %/6_final.gds
+	mkdir -p $(@D)
 	ln -sfn ../6_final.gds $@
 
 %/views/$(DESIGN).odb: %/6_final.odb
+	mkdir -p $(@D)
 	ln -sfn ../6_final.odb $@
 
 # the views that the hand-off holds: build folder
