@@ -254,7 +254,7 @@ Review of release 1.1
 ---------------------
 
 Rows R27 to R30 come from the review of the draft plan for the spare and
-decoupling cells of release 1.1. R31 to R33 were found while the release was
+decoupling cells of release 1.1. R31 to R35 were found while the release was
 implemented. The base and the carrier pin ECO of release 1.1 are runs 36 and 37, and
 the two CSI revisions runs 39 and 40 ("Runs").
 
@@ -330,3 +330,21 @@ the two CSI revisions runs 39 and 40 ("Runs").
        point of logic into the radix band.
      - floorplan check, region rules (bank block 66.7%, radix band 67.1% in
        run 36)
+   * - R34
+     - Each spare tie net took its tie cell's name (``spare_0_tie_0``). A net and a
+       cell of one name are one object to the parasitics file's name map and to the
+       netlist reader, so sign-off's parasitics, gate simulation, equivalence,
+       structure, crossings and power checks all failed on run 35.
+     - serious
+     - The tie nets are named ``spare_<cluster>_tie_<k>_low``.
+     - the whole sign-off of runs 36 and 37; the layout checks' self-test finds a
+       crowded tie by its net's name
+   * - R35
+     - The first CSI fix put the clip condition on the four ``mux2`` selects and on
+       the four clusters' inverters, so its driver had nine loads against the
+       library's fanout limit of 8, and sign-off's ``electrical`` check failed both
+       CSI revisions.
+     - serious
+     - The ``mux2`` takes the data on ``A1`` and the inverse of the condition on its
+       select, with ``A0`` on its low tie, so the condition drives five pins.
+     - sign-off ``electrical`` on the CSI revisions in the release run

@@ -82,3 +82,37 @@ After the fix, a sign-off run of each was cut off by a stop of the machine befor
 then both had passed the checks that had finished, electrical, frozen, slack and power among them,
 and their logs went with the stop. The sign-off of both CSI revisions after the fix is that of the
 release run, record "Release run of release 1.1".
+
+Recorded runs
+-------------
+
+The figures of ``runs/signoff.csv`` for release 1.1 come from four whole sign-off runs with
+``--record`` on the build of commit 0f40c25, which rebuilt runs 36, 37, 39 and 40 from their
+unchanged inputs (the flow's figures were those of the runs table). They ran two at a time with six
+cores each on the 15-core machine, about 20 minutes a run (1,254 s for the base). Each gave SIGNOFF
+PASS, with the record check not applicable since the run wrote the figures:
+
+======================================  ==============  ==============  ===============  =================
+figure                                  run 36          run 37 (ECO)    run 39 (CSI)     run 40 (ECO CSI)
+======================================  ==============  ==============  ===============  =================
+checks passed                           29              30              30               30
+setup slack, slow corner                +0.391 ns       +0.227 ns       +0.391 ns        +0.226 ns
+hold slack, shift, fast corner          +0.061 ns       +0.061 ns       +0.061 ns        +0.061 ns
+hold slack, functional, fast corner     +0.102 ns       +0.101 ns       +0.102 ns        +0.101 ns
+clock latency, skew                     1.98, 0.22 ns   1.98, 0.22 ns   1.98, 0.22 ns    1.98, 0.22 ns
+synthesized cells                       90,249          90,249          90,647           90,647
+placed cells (no fill or decap)         104,646         104,618         104,646          104,618
+cell area                               1.626 mm2       1.626 mm2       1.626 mm2        1.626 mm2
+power (workload run)                    94.4 mW         94.3 mW         94.4 mW          94.3 mW
+static IR drop                          0.39%           0.39%           0.39%            0.39%
+DRC markers, router violations          0, 0            0, 0            0, 0             0, 0
+frozen: cells added, removed, resized,  --              54, 82, 0, 0    0, 0, 0, 0       0, 0, 0, 0
+moved (against)                                         (run 36)        (run 36)         (run 37)
+frozen: nets rerouted                   --              148             35               35
+======================================  ==============  ==============  ===============  =================
+
+The synthesized cell count of the CSI revisions is that of the patched RTL, which sign-off's
+equivalence check compares with the CSI netlist; the layout holds the base's cells. Both CSI runs
+passed the frozen check on every key (``base_layers``, ``placement``, ``clock_tree``, ``ports``,
+``pins``, ``pin_order``, ``outline``, 0 changes each) and the electrical check that the first fix
+had failed.

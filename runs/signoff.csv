@@ -1,29 +1,57 @@
 name,figure,value
 terrace_dft,bench_frame_cycles,32472
 terrace_dft,bench_transform_cycles,3752
-terrace_dft,cell_area_um2,1.61524e+06
+terrace_dft,cell_area_um2,1.62631e+06
 terrace_dft,core_area_um2,5.56184e+06
 terrace_dft,die_area_um2,5.56561e+06
 terrace_dft,excepted_endpoints,0
 terrace_dft,exceptions,4
-terrace_dft,hold_slack_ns,0.03012
+terrace_dft,hold_slack_ns,0.061135
 terrace_dft,period_ns,8
-terrace_dft,power_mw,95.4526
-terrace_dft,setup_slack_ns,0.390615
+terrace_dft,power_mw,94.3742
+terrace_dft,setup_slack_ns,0.391195
 terrace_dft,synth_cells,90249
 terrace_dft,timed_endpoints,50488
-terrace_dft,wire_length_um,5.5075e+06
+terrace_dft,wire_length_um,5.53431e+06
+terrace_dft_csi,bench_frame_cycles,32472
+terrace_dft_csi,bench_transform_cycles,3752
+terrace_dft_csi,cell_area_um2,1.62631e+06
+terrace_dft_csi,core_area_um2,5.56184e+06
+terrace_dft_csi,die_area_um2,5.56561e+06
+terrace_dft_csi,excepted_endpoints,0
+terrace_dft_csi,exceptions,4
+terrace_dft_csi,hold_slack_ns,0.061169
+terrace_dft_csi,period_ns,8
+terrace_dft_csi,power_mw,94.3761
+terrace_dft_csi,setup_slack_ns,0.391195
+terrace_dft_csi,synth_cells,90647
+terrace_dft_csi,timed_endpoints,50488
+terrace_dft_csi,wire_length_um,5.53723e+06
 terrace_dft_eco,bench_frame_cycles,32472
 terrace_dft_eco,bench_transform_cycles,3752
-terrace_dft_eco,cell_area_um2,1.61483e+06
+terrace_dft_eco,cell_area_um2,1.62607e+06
 terrace_dft_eco,core_area_um2,5.56184e+06
 terrace_dft_eco,die_area_um2,5.56561e+06
 terrace_dft_eco,excepted_endpoints,0
 terrace_dft_eco,exceptions,4
-terrace_dft_eco,hold_slack_ns,0.029769
+terrace_dft_eco,hold_slack_ns,0.061136
 terrace_dft_eco,period_ns,8
-terrace_dft_eco,power_mw,95.3615
-terrace_dft_eco,setup_slack_ns,0.140107
+terrace_dft_eco,power_mw,94.2934
+terrace_dft_eco,setup_slack_ns,0.226778
 terrace_dft_eco,synth_cells,90249
 terrace_dft_eco,timed_endpoints,50488
-terrace_dft_eco,wire_length_um,5.45586e+06
+terrace_dft_eco,wire_length_um,5.49472e+06
+terrace_dft_eco_csi,bench_frame_cycles,32472
+terrace_dft_eco_csi,bench_transform_cycles,3752
+terrace_dft_eco_csi,cell_area_um2,1.62607e+06
+terrace_dft_eco_csi,core_area_um2,5.56184e+06
+terrace_dft_eco_csi,die_area_um2,5.56561e+06
+terrace_dft_eco_csi,excepted_endpoints,0
+terrace_dft_eco_csi,exceptions,4
+terrace_dft_eco_csi,hold_slack_ns,0.061178
+terrace_dft_eco_csi,period_ns,8
+terrace_dft_eco_csi,power_mw,94.2958
+terrace_dft_eco_csi,setup_slack_ns,0.226351
+terrace_dft_eco_csi,synth_cells,90647
+terrace_dft_eco_csi,timed_endpoints,50488
+terrace_dft_eco_csi,wire_length_um,5.49764e+06

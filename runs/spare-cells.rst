@@ -90,8 +90,8 @@ router violations                       0                    0
 ======================================  ===================  ===================
 
 The cluster counts are by centre in the bank block, radix band, lower west region and weight column.
-The flow's own timing after the hold ECO (its extraction) is +0.245 ns of setup at the slow corner
-and +0.096 ns of hold at the fast corner; sign-off's figures are in "Sign-off of release 1.1".
+The flow's own timing after the hold ECO (its extraction) is +0.269 ns of setup at the slow corner
+and +0.094 ns of hold at the fast corner (run 32 had +0.245 and +0.096 ns); sign-off's figures are in "Sign-off of release 1.1".
 
 The decoupling cells take the middle half of every free gap, so about 0.27 mm2 of the 0.85 mm2 left
 free after placement. They were placed before detailed routing and the router ran clean around them;
