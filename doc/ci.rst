@@ -15,10 +15,12 @@ Steps
 Every step runs, also after a failure, so that one run shows every fault. Each prints one line with
 its time and PASS or FAIL, a failed step also prints the end of its log, and the last line is
 ``N passed, M failed``. ``make ci`` exits non-zero when a step fails. The logs are in ``build/ci``.
-A run of ``.ci/run`` from a clean clone of commit b9558ca, with an empty ``HOME``, passed all 16
-steps in 1,147 s on 8 threads; the self-test of the layout checks took 247 s of it and the two
-equivalence proofs 165 s and 163 s. Release 1.1 adds the last five steps of the table, for the spare
-cells and the CSI change, so ``make ci`` now has 21.
+Release 1.1 added the last five steps of the table, for the spare cells and the CSI change, so
+``make ci`` has 21. A run of ``.ci/run`` from a clean clone of commit aad2120, with an empty
+``HOME`` and no other environment than ``PATH``, passed all 21 steps in 2,052 s (about 34 minutes)
+on 8 threads, while the release run and two DRC runs shared the 15-core machine; the self-test of
+the layout checks took 386 s of it, and the three equivalence steps 205 s, 178 s and 191 s. The run
+of release 1.0 (commit b9558ca, 16 steps) took 1,147 s with the machine to itself.
 
 ==================  =============================================  ===================================
 step                command                                        passes when
