@@ -418,3 +418,11 @@ hold ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` t
 
 ``make signoff`` rebuilds all four revisions, signs them off at the release bars two at a time and
 then runs the own checks of each.
+
+In release 1.1, from a clean clone of commit aad2120, all four revisions gave SIGNOFF PASS at the
+release bars and passed their own checks (record "Release 1.1"). The carrier pin ECO (run 37) passed
+31 checks with a worst setup slack of +0.227 ns, ``carrier_ready`` into the port registers' enables
+at its 4.0 ns budget. Each CSI revision (runs 39 and 40) passed 31 checks; its frozen check found 0
+cells added, removed, resized or moved against the revision underneath and 35 nets routed again,
+and its worst slacks lie within 1 ps of the revision underneath (+0.391 and +0.226 ns of setup,
++0.061 ns of hold in scan shift). The figures of each run are in the record "Sign-off of release 1.1".

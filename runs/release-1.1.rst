@@ -84,6 +84,16 @@ scan shift, 16 chains              33 passed, chains of 738 to 741 flops
 four-state outputs after reset     52 passed
 =================================  ============================================================
 
+Hand-off views
+--------------
+
+The release run builds the views of all four revisions but does not compare them. On the working
+copy's build of commit 0f40c25, whose layouts the release run rebuilt, ``make views-compare
+views-readback``, ``eco-views-compare eco-views-readback``, ``csi-views-compare csi-views-readback``
+and ``eco-csi-views-compare eco-csi-views-readback`` passed: on each revision the Liberty models
+agree with the block's own timing within 0.0033 ns (tolerance 0.010 ns), and the views read back as
+a chip top would read them, with 953 pin shapes alike in the LEF and the GDS.
+
 Extra DRC rules
 ---------------
 
