@@ -100,10 +100,10 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
 29    2,690 x 2,069 um, channels  place         place   0.000   0.000    --       not routed           --   --
       125 um, gap 160 um,
       incremental placement
-30    the upright-pair layout     final         final   0.000   0.000    +0.246   27 gcell edges over  0    1.615
+30    the upright-pair layout     final         final   +0.338  0.000    +0.096   27 gcell edges over  0    1.615
       (commit 74bdaa7)                                                            capacity, all with
                                                                                   free tracks
-31    carrier pins to the south   ECO           final   0.000   0.000    +0.107   incremental, 0       0    1.615
+31    carrier pins to the south   ECO           final   +0.306  0.000    +0.096   incremental, 0       0    1.615
       edge by the ECO stage on                                                    violations
       run 30 (commit 74bdaa7)
 32    spare clusters after the    final         final   +0.245  0.000    +0.096   not recorded         0    --
@@ -127,9 +127,13 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
 40    CSI fix on run 37           CSI           final   +0.285  0.000    +0.094   incremental, 0       0    1.626
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
-From run 32 on, WNS is the worst setup slack as measured (positive where met), and hold the worst
-hold slack at the fast corner, both from the flow's extraction of the final database; the rows
-before run 32 show the clamped figure of ``report_wns``, 0.000 wherever setup was met. Runs 32 to 36
+From run 30 on, WNS is the worst setup slack of ``clk`` as measured (positive where met), and hold
+the worst hold slack at the fast corner, both from the flow's extraction of the final database
+(the hold repair stage's report for the base, the ECO stage's for the ECO). Runs 30 and 31 were
+measured so on a rebuild of release 1.0 from a clean checkout of its commit 4edc4c3 (``make final
+eco`` on 4 threads, about 4 minutes), which still builds; the ECO changed 0.15% of 102,984
+instances there, as in run 31. The rows before run 30 show the clamped figure of ``report_wns``,
+0.000 wherever setup was met, and the hold figure of their time. Runs 32 to 36
 put spare clusters and decoupling cells into the base layers of release 1.1, with the RTL still
 frozen at 958d22c and the outline unchanged, and run 36 is the reference of that release. Run 37 is
 its carrier pin ECO, and runs 39 and 40 carry the CSI change of release 1.1 on runs 36 and 37, made

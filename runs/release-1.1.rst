@@ -97,5 +97,20 @@ a chip top would read them, with 953 pin shapes alike in the LEF and the GDS.
 Extra DRC rules
 ---------------
 
-The kit's extra rules were started on the base and ECO GDS after the release run and had not
-ended when this record was written.
+The kit's extra rules ran after the release run, outside CI, through the configurations
+``signoff/terrace_dft_drc.toml`` and ``signoff/terrace_dft_eco_drc.toml`` (``signoff run CONFIG
+--only drc -j 6``), which set ``extra_rules``. They read the GDS of runs 36 and 37 in the working
+copy's build, whose DEF files equal the release's. The two ran side by side with six cores each,
+about 41 minutes a run, and found no marker::
+
+    PASS  drc          3 of 3 items passed, 2451 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+            RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL terrace_dft (not signed off): 1 passed; ...
+    PASS  drc          3 of 3 items passed, 2452 s
+    SIGNOFF PARTIAL terrace_dft_eco (not signed off): 1 passed; ...
+
+A first try of the base's run, on one core beside the release run, was ended by the kernel for lack
+of memory (see "First attempt"). The density rules were not run, since the block holds no fill, and
+the SRAM macros are checked only at their boundary, as black boxes of the kit.

@@ -86,12 +86,17 @@ lower west after placement              62.8%                63.5%
 farthest flip-flop, bank block          --                   195.0 um (210)
 farthest flip-flop, elsewhere           --                   118.9 um (130)
 hold ECO                                --                   134 cells added
+setup slack, flow, slow corner          +0.338 ns            +0.269 ns
+hold slack, flow, fast corner           +0.096 ns            +0.094 ns
 router violations                       0                    0
 ======================================  ===================  ===================
 
 The cluster counts are by centre in the bank block, radix band, lower west region and weight column.
 The flow's own timing after the hold ECO (its extraction) is +0.269 ns of setup at the slow corner
-and +0.094 ns of hold at the fast corner (run 32 had +0.245 and +0.096 ns); sign-off's figures are in "Sign-off of release 1.1".
+and +0.094 ns of hold at the fast corner (run 32 had +0.245 and +0.096 ns); run 30's figures were
+measured the same way on a rebuild of release 1.0 ("Runs"). The flow's setup figure is 0.07 ns below
+run 30's, with its worst path in run 36 in a radix unit's butterfly; the cause was not traced.
+Sign-off's worst setup stayed at +0.391 ns, on an SRAM read path; sign-off's figures are in "Sign-off of release 1.1".
 
 The decoupling cells take the middle half of every free gap, so about 0.27 mm2 of the 0.85 mm2 left
 free after placement. They were placed before detailed routing and the router ran clean around them;
