@@ -111,6 +111,16 @@ about 41 minutes a run, and found no marker::
     PASS  drc          3 of 3 items passed, 2452 s
     SIGNOFF PARTIAL terrace_dft_eco (not signed off): 1 passed; ...
 
+The same configurations then ran on the two CSI revisions, with their build folder given as the
+layout (``-D layout=build/terrace_dft_csi`` and ``-D layout=build/terrace_dft_eco_csi``; the report
+lists those folders' DEF and GDS as its inputs), side by side in about 46 minutes a run, and found no
+marker either::
+
+    PASS  drc          3 of 3 items passed, 2730 s
+    SIGNOFF PARTIAL terrace_dft (not signed off): 1 passed; ...
+    PASS  drc          3 of 3 items passed, 2728 s
+    SIGNOFF PARTIAL terrace_dft_eco (not signed off): 1 passed; ...
+
 A first try of the base's run, on one core beside the release run, was ended by the kernel for lack
 of memory (see "First attempt"). The density rules were not run, since the block holds no fill, and
 the SRAM macros are checked only at their boundary, as black boxes of the kit.
