@@ -104,44 +104,40 @@ Carrier output
 ~~~~~~~~~~~~~~
 
 Each body block that is processed returns 3,780 carriers in carrier order k = 0 ..
-3,779, with ``carrier_last`` on k = 3,779. ``carrier_csi`` is the CSI of the
-carrier, from the weights of the last completed CIR.
+3,779, with ``carrier_last`` on k = 3,779.
 
 Blocks are processed one at a time in arrival order, so the outputs of a block
 appear after those of every block before it and before the next block's load
 starts.
 
-CSI of saturated carriers in release 1.1
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+CSI of a carrier
+^^^^^^^^^^^^^^^^
 
-The revisions of release 1.1, ``terrace_dft_csi`` and ``terrace_dft_eco_csi``, send
-a CSI of zero with a carrier whose I or Q value saturates, which marks the carrier as
-an erasure for the decoder. The revisions ``terrace_dft`` and ``terrace_dft_eco``
-keep the CSI of release 1.0 on every carrier.
+``carrier_csi`` is the CSI of the carrier from the weights of the last completed
+CIR, except that a carrier whose I or Q value saturates leaves with a CSI of zero,
+which marks it as an erasure for the decoder. A value saturates when sat16 clips
+it, that is when rnd(Y, G) of its component lies outside -32,768 .. 32,767
+("terrace-dft specification", section "Equalizer"). With CSI[k] the value that the
+last completed CIR stored for carrier k, ``carrier_csi`` is:
 
-A value saturates when sat16 clips it, that is when rnd(Y, G) of its component lies
-outside -32,768 .. 32,767 ("terrace-dft specification", section "Equalizer").
-With CSI[k] the value that the last completed CIR stored for carrier k,
-``carrier_csi`` is:
-
-==========  ==========  ======================  ==========================
-I clipped   Q clipped   ``terrace_dft``,        ``terrace_dft_csi``,
-                        ``terrace_dft_eco``     ``terrace_dft_eco_csi``
-==========  ==========  ======================  ==========================
-no          no          CSI[k]                  CSI[k]
-yes         no          CSI[k]                  0
-no          yes         CSI[k]                  0
-yes         yes         CSI[k]                  0
-==========  ==========  ======================  ==========================
+==========  ==========  =================
+I clipped   Q clipped   ``carrier_csi``
+==========  ==========  =================
+no          no          CSI[k]
+yes         no          0
+no          yes         0
+yes         yes         0
+==========  ==========  =================
 
 The zero leaves in the same beat as the saturated value. A component that comes out
 at exactly -32,768 or 32,767 without a clip is not saturated, and its carrier keeps
-its CSI. ``carrier_i``, ``carrier_q`` and ``carrier_last`` are the same in all four
-revisions, and so are the weight memories, which still hold the CSI of the CIR.
-``EVENTS.CARRIER_CLIP`` is set as in release 1.0, by a body with at least one
-clipped carrier. No register counts the erasures or tells the revisions apart
-(``ID`` reads 0x54444654 in all four). A weak carrier (P below 2^C) has a CSI of zero
-in every revision, and the decoder cannot tell it from a saturated one.
+its CSI. The weight memories hold the CSI of the CIR, unchanged by the clips.
+``EVENTS.CARRIER_CLIP`` is set by a body with at least one clipped carrier, and no
+register counts the erasures. A weak carrier (P below 2^C) also has a CSI of zero,
+and the decoder cannot tell it from a saturated one.
+
+Releases 1.0 and 1.1 differ here: their base and ECO revisions send CSI[k] on every
+carrier, and only the metal-fix revisions of release 1.1 send the zero.
 
 Register bus
 ------------

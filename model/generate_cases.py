@@ -187,8 +187,8 @@ def generate(case, out_root):
 
     beat_words = [(int(beat.first) << 55) | (int(beat.last) << 54) | (int(beat.single) << 53)
                   | ((beat.kind & 3) << 51) | beat.data for beat in stream.beats]
-    carrier_words = [(int(last) << 40) | (int(csi) << 32) | ((int(imag) & 0xFFFF) << 16) | (int(real) & 0xFFFF)
-                     for real, imag, csi, last in result.carriers]
+    carrier_words = [(int(clip) << 41) | (int(last) << 40) | (int(csi) << 32) | ((int(imag) & 0xFFFF) << 16)
+                     | (int(real) & 0xFFFF) for (real, imag, csi, last), clip in zip(result.carriers, result.clips)]
     link_words = [(last << 64) | data for data, last in result.link]
     config_words = [(address << 32) | data for _, address, data in stream.writes]
 

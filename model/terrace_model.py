@@ -251,11 +251,13 @@ def equalizer_weights(h_real, h_imag, f_shift, c_shift):
 
 
 def equalize(z_real, z_imag, w_real, w_imag, g_shift):
-    y_real = z_real * w_real - z_imag * w_imag
-    y_imag = z_real * w_imag + z_imag * w_real
-    carrier_real, clip_real = sat(rnd(y_real, g_shift), 16)
-    carrier_imag, clip_imag = sat(rnd(y_imag, g_shift), 16)
-    return carrier_real, carrier_imag, clip_real or clip_imag
+    """Carriers and the clips of each, bit 0 for I and bit 1 for Q."""
+    y_real = rnd(z_real * w_real - z_imag * w_imag, g_shift)
+    y_imag = rnd(z_real * w_imag + z_imag * w_real, g_shift)
+    carrier_real, _ = sat(y_real, 16)
+    carrier_imag, _ = sat(y_imag, 16)
+    clips = np.where(carrier_real != y_real, 1, 0) | np.where(carrier_imag != y_imag, 2, 0)
+    return carrier_real, carrier_imag, clips
 
 
 def weight_memories(w_real, w_imag, csi):
@@ -354,6 +356,7 @@ class Sequence:
     events: int
     blocks_register: int
     open_block: Block = None
+    clips: np.ndarray = None
 
 
 class Demodulator:
@@ -447,10 +450,11 @@ class Demodulator:
                 block.events |= EVENT_WEIGHT_CLIP
         elif block.kind == BODY:
             w_real, w_imag, csi = self.weights
-            carrier_real, carrier_imag, clipped = equalize(out_real, out_imag, w_real, w_imag,
-                                                           configuration.g_shift)
-            block.carriers = (carrier_real, carrier_imag, csi)
-            if clipped:
+            carrier_real, carrier_imag, clips = equalize(out_real, out_imag, w_real, w_imag,
+                                                         configuration.g_shift)
+            # a saturated carrier leaves with a CSI of zero, as an erasure
+            block.carriers = (carrier_real, carrier_imag, np.where(clips != 0, 0, csi), clips)
+            if clips.any():
                 block.events |= EVENT_CARRIER_CLIP
 
         self.record(block)
@@ -465,8 +469,8 @@ def simulate(beats, writes=()):
     """Run a beat stream from reset.
 
     writes holds (beat index, address, data) and a write is made before the beat of
-    that index is taken. Returns the blocks in order of their end and the expected
-    carrier and link streams."""
+    that index is taken. Returns the blocks in order of their end, the expected
+    carrier and link streams and the clips of every carrier."""
     model = Demodulator()
     pending = sorted(enumerate(writes), key=lambda item: (item[1][0], item[0]))
     position = 0
@@ -479,23 +483,26 @@ def simulate(beats, writes=()):
         model.take(index, beat)
 
     carriers = []
+    clips = []
     link = []
     for block in model.blocks:
         if block.carriers is not None:
-            carrier_real, carrier_imag, csi = block.carriers
+            carrier_real, carrier_imag, csi, block_clips = block.carriers
             last = np.zeros(N, dtype=np.int64)
             last[-1] = 1
             carriers.append(np.stack([carrier_real, carrier_imag, csi, last], axis=1))
+            clips.append(block_clips)
         if block.link is not None:
             words = link_beats(*block.link)
             link.extend((word, int(m == N // 2 - 1)) for m, word in enumerate(words))
 
     carriers = np.concatenate(carriers) if carriers else np.zeros((0, 4), dtype=np.int64)
+    clips = np.concatenate(clips) if clips else np.zeros(0, dtype=np.int64)
     events = 0
     for block in model.blocks:
         events |= block.events
     return Sequence(model.blocks, carriers, link, events, model.count | (model.last_kind << 16),
-                    model.block)
+                    model.block, clips)
 
 
 # schedule and cycle budget

@@ -344,10 +344,16 @@ module equalizer (
     clip_q = rounded_q[28:15] != {14{rounded_q[28]}};
   end
 
+  // A carrier that saturates in I or Q leaves with a CSI of zero, so that the decoder
+  // treats it as an erasure rather than as a reliable full-scale value.
+  logic carrier_clip;
+
+  assign carrier_clip = body_stage_valid[BODY_STAGES-1] && (clip_i || clip_q);
+
   always_ff @(posedge gated_clk) begin
     carrier_i <= clip_i ? {rounded_i[28], {15{!rounded_i[28]}}} : rounded_i[15:0];
     carrier_q <= clip_q ? {rounded_q[28], {15{!rounded_q[28]}}} : rounded_q[15:0];
-    carrier_csi <= csi_delay[3];
+    carrier_csi <= carrier_clip ? 8'd0 : csi_delay[3];
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -358,7 +364,7 @@ module equalizer (
     end else begin
       carrier_valid <= body_stage_valid[BODY_STAGES-1];
       carrier_last <= body_stage_valid[BODY_STAGES-1] && last_delay[6];
-      carrier_overflow <= body_stage_valid[BODY_STAGES-1] && (clip_i || clip_q);
+      carrier_overflow <= carrier_clip;
     end
   end
 

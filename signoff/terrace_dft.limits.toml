@@ -80,3 +80,8 @@ max = 40000
 [[goal]]
 figure = "die_area_um2"
 max = 5694000
+
+# power on the workload run at the typical corner, 15% under the 94.4 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 80.0

@@ -128,7 +128,7 @@ module terrace_dft_tb;
   localparam int BLOCK_CAPACITY = 256;
 
   logic [55:0] beat_memory[BEAT_CAPACITY];
-  logic [40:0] carrier_memory[CARRIER_CAPACITY];
+  logic [42:0] carrier_memory[CARRIER_CAPACITY];
   logic [64:0] link_memory[LINK_CAPACITY];
   logic [39:0] write_memory[WRITE_CAPACITY];
   logic [31:0] write_beat_memory[WRITE_CAPACITY];
@@ -136,6 +136,7 @@ module terrace_dft_tb;
   logic [31:0] blocks_memory[BLOCK_CAPACITY];
   logic [31:0] count_memory[8];
 
+  string case_folder = "tests/cases";
   string case_name = "";
   int beat_count = 0;
   int carrier_count = 0;
@@ -151,7 +152,7 @@ module terrace_dft_tb;
   int beat_block[BEAT_CAPACITY];
 
   function automatic string case_file(string name, string file);
-    return $sformatf("tests/cases/%s/%s", name, file);
+    return $sformatf("%s/%s/%s", case_folder, name, file);
   endfunction
 
   task automatic load_case(string name);
@@ -508,6 +509,10 @@ module terrace_dft_tb;
   int carrier_valid_run = 0;
   int link_valid_run = 0;
 
+  // carriers by the clips that the model gives them (bit 0 I, bit 1 Q)
+  int clip_counts[4] = '{0, 0, 0, 0};
+  int csi_faults = 0;
+
   bit carrier_held = 1'b0;
   logic [40:0] carrier_held_word = '0;
   longint carrier_held_resets = 0;
@@ -574,9 +579,15 @@ module terrace_dft_tb;
         stream_fail(carrier_faults, $sformatf("carrier beyond the %0d that case %s expects: %s", carrier_count, case_name,
                        carrier_text(carrier_word)));
       end else begin
-        if (carrier_word !== carrier_memory[carrier_index]) begin
+        logic [42:0] expected = carrier_memory[carrier_index];
+        if (carrier_word !== expected[40:0]) begin
           stream_fail(carrier_faults, $sformatf("carrier k=%0d of body %0d: expected %s, got %s", carrier_index % CARRIERS,
-                         carrier_index / CARRIERS, carrier_text(carrier_memory[carrier_index]), carrier_text(carrier_word)));
+                         carrier_index / CARRIERS, carrier_text(expected[40:0]), carrier_text(carrier_word)));
+        end
+        // the erasure of a clipped carrier is checked apart from the model's CSI as well
+        clip_counts[expected[42:41]]++;
+        if (carrier_word[39:32] !== expected[39:32] || (expected[42:41] != 2'd0 && carrier_word[39:32] !== 8'd0)) begin
+          csi_faults++;
         end
         if (carrier_index % CARRIERS == 0) note_first_output(KIND_BODY);
         if (carrier_memory[carrier_index][40]) note_frame_end();
@@ -1367,6 +1378,7 @@ module terrace_dft_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_folder));
     input_random = new(64'(seed) * 5 + 1);
     carrier_random = new(64'(seed) * 5 + 2);
     link_random = new(64'(seed) * 5 + 3);

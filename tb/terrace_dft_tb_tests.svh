@@ -108,10 +108,18 @@
     run_case("taps");
   endtask
 
+  // The bodies saturate carriers in I only, in Q only and in both, and leave others
+  // unclipped, so that every way to a CSI of zero is taken and the CSI of the rest is kept.
   task automatic test_fullscale();
     cycle_limit = 60000;
     start_up();
     run_case("fullscale", 1'b1);
+    $display("fullscale: carriers clipped in I only %0d, in Q only %0d, in both %0d, in neither %0d, CSI faults %0d",
+             clip_counts[1], clip_counts[2], clip_counts[3], clip_counts[0], csi_faults);
+    if (clip_counts[1] == 0 || clip_counts[2] == 0 || clip_counts[3] == 0 || clip_counts[0] == 0) begin
+      fail("fullscale: the carriers do not include each of I only, Q only, both and neither clipped");
+    end
+    if (csi_faults > 0) fail($sformatf("fullscale: %0d carriers with a wrong CSI", csi_faults));
   endtask
 
   task automatic test_drops();
