@@ -3,6 +3,7 @@ module carrier_output #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        issue,
   output logic        can_issue,
   input  logic        push_valid,
@@ -23,6 +24,7 @@ module carrier_output #(
   ) u_buffer (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .issue      (issue),
     .can_issue  (can_issue),
     .push_valid (push_valid),

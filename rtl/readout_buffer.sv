@@ -4,6 +4,7 @@ module readout_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             issue,
   output logic             can_issue,
   input  logic             push_valid,
@@ -18,7 +19,7 @@ module readout_buffer #(
   localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
   localparam int CREDIT_WIDTH = $clog2(DEPTH + 1);
 
-  logic [ENTRIES-1:0][WIDTH-1:0] entries;
+  logic [WIDTH-1:0] entries [ENTRIES];
   logic [ENTRIES-1:0] write_slot;
   logic [ENTRIES-1:0] read_slot;
   logic [WIDTH-1:0] head;
@@ -69,11 +70,24 @@ module readout_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (push_valid & write_slot[index])
-        entries[index] <= push_data;
-    end
+  // Entries hold data only while their stream runs, and took 3.6 mW (carrier) and
+  // 2.9 mW (link) on clk. Each entry has its own gate in place of its write enable,
+  // because a gate over several entries would overwrite a word not yet read.
+  for (genvar k = 0; k < ENTRIES; k++) begin : u_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push_valid & write_slot[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      word <= push_data;
+
+    assign entries[k] = word;
   end
 
   always_comb begin

@@ -395,6 +395,7 @@ module terrace_dft #(
   ) u_carrier_output (
     .clk           (clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .issue         (carrier_issue),
     .can_issue     (carrier_can_issue),
     .push_valid    (equalized_valid),
@@ -419,6 +420,7 @@ module terrace_dft #(
   ) u_link_output (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .issue          (link_issue),
     .can_issue      (link_can_issue),
     .push_valid     (link_valid),

@@ -46,6 +46,7 @@ module stream_output_tb;
   ) u_carrier (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .issue         (issue[0]),
     .can_issue     (can_issue[0]),
     .push_valid    (push_valid[0]),
@@ -65,6 +66,7 @@ module stream_output_tb;
   ) u_link (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .issue          (issue[1]),
     .can_issue      (can_issue[1]),
     .push_valid     (push_valid[1]),
