@@ -122,8 +122,30 @@ module equalizer (
   logic [1:0][11:0] quotient;
   logic [1:0]       saturated;
 
-  weight_divider u_divider (
+  // divider gate, below the equalizer gate
+  // The divider's 1,472 flip-flops drew 2.7 mW and ran through body readouts as
+  // well. Stage valid bits 1 to 13 give, two edges on, the 13 edges that move a
+  // carrier through it.
+  logic divider_enable;
+  logic divider_clk;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divider_enable <= 1'b0;
+    end else begin
+      divider_enable <= |channel_stage_valid[DIVIDER_STAGES:1];
+    end
+  end
+
+  clock_gate u_divider_gate (
     .clk         (gated_clk),
+    .enable      (divider_enable),
+    .test_enable (scan_en),
+    .gated_clk   (divider_clk)
+  );
+
+  weight_divider u_divider (
+    .clk         (divider_clk),
     .divisor     (power),
     .numerator   (numerator),
     .divisor_out (divider_power),

@@ -43,6 +43,49 @@ module radix_unit (
   assign out_valid = valid_line[Latency];
   assign out_second = second_line[Latency];
 
+  // pass-kind gates inside the unit gate
+  // All three sub-units were clocked in every pass of a transform, at 14.1 mW a
+  // unit. Each now runs only in its own passes.
+  logic narrow_enable;
+  logic twiddle_enable;
+  logic wide_enable;
+  logic narrow_clk;
+  logic twiddle_clk;
+  logic wide_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      narrow_enable <= 1'b0;
+      twiddle_enable <= 1'b0;
+      wide_enable <= 1'b0;
+    end else begin
+      narrow_enable <= enable & !pass_index[2];
+      twiddle_enable <= enable & !pass_index[2] & (pass_index[1:0] != 2'd0);
+      wide_enable <= enable & pass_index[2];
+    end
+  end
+
+  clock_gate u_narrow_gate (
+    .clk         (datapath_clk),
+    .enable      (narrow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (narrow_clk)
+  );
+
+  clock_gate u_twiddle_gate (
+    .clk         (datapath_clk),
+    .enable      (twiddle_enable),
+    .test_enable (scan_en),
+    .gated_clk   (twiddle_clk)
+  );
+
+  clock_gate u_wide_gate (
+    .clk         (datapath_clk),
+    .enable      (wide_enable),
+    .test_enable (scan_en),
+    .gated_clk   (wide_clk)
+  );
+
   // input registers
   // pass_index and pass_shift hold from a pass's first beat to its last
   // output, so one registered copy serves every stage.
@@ -84,7 +127,7 @@ module radix_unit (
   assign wide_points = phase ? {held_beat[2:0], older_beat} : {input_beat[2:0], held_beat};
 
   wide_butterfly u_wide_butterfly (
-    .clk         (datapath_clk),
+    .clk         (wide_clk),
     .seven       (seven),
     .phase       (phase),
     .shift       (shift),
@@ -94,21 +137,30 @@ module radix_unit (
   );
 
   // 3- and 4-point butterflies and twiddles
+  // A 4-point butterfly takes its beat a cycle later, from held_beat, and its
+  // results go straight to the twiddle engine's product stage. The two cycles of
+  // the twiddle multipliers are thereby left out of pass 0, which can run with
+  // the twiddle gate closed.
+  logic [3:0][31:0] narrow_points;
   logic [3:0][18:0] outer_values;
   logic [3:0][17:0] inner_values;
   logic [7:0][18:0] products;
 
+  assign narrow_points = radix4 ? held_beat : input_beat;
+
   narrow_butterfly u_narrow_butterfly (
-    .clk          (datapath_clk),
+    .clk          (narrow_clk),
     .radix4       (radix4),
     .shift        (shift),
-    .points       (input_beat),
+    .points       (narrow_points),
     .outer_values (outer_values),
     .inner_values (inner_values)
   );
 
   twiddle_engine u_twiddle_engine (
-    .clk          (datapath_clk),
+    .clk          (twiddle_clk),
+    .product_clk  (narrow_clk),
+    .bypass       (radix4),
     .active       (twiddled),
     .shift        (shift),
     .step         (step_line[3]),

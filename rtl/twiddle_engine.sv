@@ -1,5 +1,7 @@
 module twiddle_engine (
   input  logic             clk,
+  input  logic             product_clk,
+  input  logic             bypass,
   input  logic             active,
   input  logic [1:0]       shift,
   input  logic [4:0]       step,
@@ -91,6 +93,9 @@ module twiddle_engine (
   // rounding for a shift by 14 + s
   // Only the shift by 14 is made here. The shift by s follows in radix_unit,
   // where all passes share it.
+  // In pass 0 the butterfly outputs come in two cycles late and take the place
+  // of the products, as with C_27[0]. The select stands before the adders,
+  // since after them it lengthened the unit's slowest path.
   logic signed [32:0] bias;
   logic signed [32:0] real_sum [0:1];
   logic signed [32:0] imag_sum [0:1];
@@ -99,18 +104,23 @@ module twiddle_engine (
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      real_sum[j] = 33'(real_by_real[j]) - 33'(imag_by_imag[j]) + bias;
-      imag_sum[j] = 33'(real_by_imag[j]) + 33'(imag_by_real[j]) + bias;
+      real_sum[j] = (bypass ? 33'(real_operand[j]) <<< 14 : 33'(real_by_real[j]))
+                  - (bypass ? 33'sd0 : 33'(imag_by_imag[j]))
+                  + bias;
+      imag_sum[j] = (bypass ? 33'(imag_operand[j]) <<< 14 : 33'(real_by_imag[j]))
+                  + (bypass ? 33'sd0 : 33'(imag_by_real[j]))
+                  + bias;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // product stage, on the narrow butterfly's clock since pass 0 runs through it
+  always_ff @(posedge product_clk) begin
     for (int j = 0; j < 2; j++) begin
       products[2 + j] <= real_sum[j][32:14];
       products[4 + j] <= imag_sum[j][32:14];
     end
-    products[1:0] <= waiting[1:0];
-    products[7:6] <= waiting[3:2];
+    products[1:0] <= bypass ? outer_values[1:0] : waiting[1:0];
+    products[7:6] <= bypass ? outer_values[3:2] : waiting[3:2];
   end
 
 endmodule
