@@ -335,35 +335,80 @@ Clock gating
 
 Clock gates stop the clock of logic that holds no beat. Each radix unit has one
 for its datapath, which includes its butterflies and its twiddle engine, and its
-valid bits run on ``clk``. The input mapper has one for its two input registers and
-its sample registers, and its valid bits and state run on ``clk``. The equalizer has
-one for all its logic, valid bits and the weight divider included, and for the
-weight memories.
+valid bits run on ``clk``. Below it, the narrow butterfly (3- and 4-point), the
+wide butterfly (5- and 7-point) and the twiddle engine each have a pass-kind gate
+that is open only in their own passes. The input mapper has one for its two input
+registers and its sample registers, and its valid bits and state run on ``clk``. The
+equalizer has one for all its logic, valid bits included, and for the weight
+memories. The weight divider has a second gate below it that is open only while
+weights are computed.
+
+The readout buffers of the carrier output (19 entries of 41 bits) and the link
+output (10 entries of 65 bits) have one gate per entry. The gate takes the place
+of the entry's write enable, so an entry is clocked exactly when it is written.
+The bank scheduler has one gate for the address and data fields of its write-back
+trail, the read crossbar one for its radix lanes and one for its readout lanes, and
+each bank wrapper one for its write address and data registers and one for its
+read address register. The buffers' write and read slots, counters, credits and
+port registers, the trail's valid bits, the SRAM enable registers (``MEN``, ``WEN``,
+``REN``) and the DOUT registers stay on ``clk``.
 
 A gate passes a rising ``clk`` edge when its enable is high before that edge. The
 enable is the OR of the cell's ``GATE`` and ``SCE`` pins, and ``SCE`` is
 ``scan_en``, so every gate passes every edge in scan shift and ``GATE`` alone
-decides in functional mode. The enables of the radix units and the equalizer are
-registers of the transform control. The input mapper's enable is formed from its
-own inputs and state in the same cycle.
+decides in functional mode. A gate below another one takes that gate's output as
+its clock, so it passes an edge only when both enables are high. The enables of the
+radix units and the equalizer are registers of the transform control. The enables
+of the pass-kind gates are registers of their radix unit, loaded from the unit's
+enable and the pass index. The divider's enable is a register of the equalizer,
+high while a carrier of a CIR is in the divider. The input mapper's enable is
+formed from its own inputs and state in the same cycle. Every other enable is a
+register, or one to three levels of logic on registers, with no input port on its
+path.
+
+In the twiddle engine, pass 0 uses only the product stage, which passes the
+butterfly's outputs on with the rounding bias added. That stage therefore runs on
+the narrow butterfly's clock, and the narrow butterfly takes the beats of pass 0
+from the second input register, a cycle later, so that its outputs meet the
+product stage directly. Values and latency are those of the other radix-3 and
+radix-4 paths.
 
 In functional mode each gate passes exactly the edges given below. Edges are
-counted from the edge of the event, which is edge 0.
+counted from the edge of the event, which is edge 0. Paths are below the top
+level, with i the radix unit or bank and k the entry.
 
-==========================================  ===================================================  ===========================================
-gate                                        opens (first edge passed)                            closes (last edge passed)
-==========================================  ===================================================  ===========================================
-``u_radix[0]``, ``u_radix[1]`` (together)   edge 2 after the load of a processed block ends      edge 9 after the readout of that block starts
-``u_equalizer``                             edge 2 after the readout of a CIR or body starts     edge 9 after that readout ends
-``u_input_mapper``                          every edge that transfers a link input beat or       every other edge
-                                            takes the beat in the input register onward
-==========================================  ===================================================  ===========================================
+==============================================  ===================================================  ===========================================
+gate                                            opens (first edge passed)                            closes (last edge passed)
+==============================================  ===================================================  ===========================================
+``u_radix[0]``, ``u_radix[1]`` (together)       edge 2 after the load of a processed block ends      edge 9 after the readout of that block starts
+``u_radix[i].u_unit.u_narrow_gate``             edge 5 after pass 0 starts                           edge 4 after pass 4 starts
+``u_radix[i].u_unit.u_twiddle_gate``            edge 5 after pass 1 starts                           edge 4 after pass 4 starts
+``u_radix[i].u_unit.u_wide_gate``               edge 5 after pass 4 starts                           edge 9 after the readout starts, with
+                                                                                                     ``u_radix``
+``u_equalizer``                                 edge 2 after the readout of a CIR or body starts     edge 9 after that readout ends
+``u_equalizer.u_divider_gate``                  edge 11 after the readout of a CIR starts            edge 3,802 after that readout starts
+                                                                                                     (edge 4 before it ends)
+``u_input_mapper``                              every edge that transfers a link input beat or       every other edge
+                                                takes the beat in the input register onward
+``u_carrier_output.u_buffer.u_entry[k]``,       every edge at which the buffer writes a word into    every other edge
+k = 0 .. 18                                     entry k
+``u_link_output.u_buffer.u_entry[k]``,          every edge at which the buffer writes a word into    every other edge
+k = 0 .. 9                                      entry k
+``u_bank_scheduler.u_trail_gate``               edges 0 to 11 after every pass read                  every other edge
+``u_read_crossbar.u_lane_gate``                 edge 4 after every pass read                         every other edge
+``u_read_crossbar.u_readout_gate``              edge 4 after every readout read                      every other edge
+``u_bank[i].u_memory.u_write_gate``             every edge at which bank i takes a write             every other edge
+``u_bank[i].u_memory.u_read_gate``              every edge at which bank i takes a read              every other edge
+==============================================  ===================================================  ===========================================
 
-The events are these edges:
+The gate of an entry is the instance ``u_clock_gate`` inside ``u_entry[k]``. The
+events are these edges:
 
 * The load ends at the edge at which the input mapper takes the last beat of a
   processed block out of its input register. Dropped and aborted blocks do not
   open the radix gates.
+* Pass 0 starts at the edge after the load end. Pass k (1 to 5) starts at the edge
+  at which the transform control ends the drain of pass k - 1.
 * The readout starts at the edge at which the transform control ends the drain of
   pass 5. The radix gates stay open through all six passes and their drains.
 * A CIR's readout ends at the edge after the one that writes the last weight word
@@ -376,6 +421,24 @@ The events are these edges:
   processed block, after an aborting first beat and after ``rst_n``, and takes
   beats again from the second edge after the transform control releases the banks
   at the readout end or at the end of the bank clear.
+* A readout buffer takes a word at every edge before which its push valid is high:
+  the equalizer's ``carrier_valid`` register for the carrier output and the
+  scheduler's ``link_valid`` output for the link output. It writes the words into
+  its entries in turn, the first after ``rst_n`` into entry 0, and wraps from the
+  last entry to entry 0 (register ``write_slot``, one-hot). No word is written
+  into an entry whose word has not yet left, because the credits hold the
+  scheduler's reads back.
+* A pass read is an edge after which the scheduler's bank read enables
+  (``read_enable``, eight bits) are not all low and its ``read_readout`` register is
+  low. A readout read is an edge after which the read enables are not all low and
+  ``read_readout`` is high. Every item of the scheduler reads at least one bank, and
+  the reads of a pass come on consecutive edges, so the trail gate is open from the
+  first read of a pass to edge 11 after its last.
+* Bank i takes a write at every edge before which its ``write_enable`` input is
+  high, which is the edge that sets its ``sram_write_enable`` register (``MEN`` and
+  ``WEN`` of port A). It takes a read at every edge before which its
+  ``read_enable`` input is high, which sets ``sram_read_enable`` (``MEN`` and ``REN``
+  of port B). The clear after ``rst_n`` and every bank clear write all eight banks.
 
 For a check in every cycle, the window of the radix gates is the cycles from the
 one after the load end up to the one that ends with the readout start (the
@@ -386,11 +449,57 @@ gate's window held in at least one of the nine cycles that end with edges n - 9 
 n - 1. The transform control holds each enable for eight cycles after its window,
 and the register adds one.
 
+The pass index of the radix units is 0 after ``rst_n`` and takes the value k at
+edge 3 after pass k starts. It holds from the first beat of a pass until the last
+result of that pass has left the radix units, and between transforms it keeps 5.
+The enable of a pass-kind gate before edge n is high exactly when the enable of the
+radix gates was high before edge n - 1 and the pass index after edge n - 2 is one
+of the gate's passes:
+
+==================  ==========
+gate                passes
+==================  ==========
+``u_narrow_gate``   0 to 3
+``u_twiddle_gate``  1, 2 and 3
+``u_wide_gate``     4 and 5
+==================  ==========
+
+The table gives the edges of a transform that follows another one. The pass index
+then still holds 5 when the radix gates open, so the wide gate also passes edges 3
+to 5 after the load end. In the first transform after ``rst_n`` the index is 0, so
+the narrow gate opens at edge 3 after the load end instead. At the end of a
+transform the wide gate's enable falls one edge after that of the radix gates, so
+it passes no further edge.
+
+The divider's enable before edge n is high exactly when a CIR readout started at
+an edge R with R + 11 <= n <= R + 3,802 and no ``rst_n`` came in between. The CIR
+readout brings one carrier a cycle without a gap, and the window covers the
+divider's 13 stages from the first carrier to the last. The equalizer gate is open
+throughout, so the divider passes exactly these edges, and it stays closed in body
+and inverse readouts.
+
+The entry, trail, lane and bank wrapper gates have no tail. Before edge n, an entry
+gate's enable is high exactly when the buffer's push valid is high and
+``write_slot`` points at entry k. The trail gate's enable is high exactly when a
+pass read falls on one of the edges n - 11 to n, which is the OR of the scheduler's
+item valid for a pass item and the trail's valid bits ``trail_valid[10:0]``. The
+radix lane gate's enable is high exactly when radix unit 0 holds an input beat
+(``in_valid`` high) after edge n, and the readout lane gate's enable exactly when
+``channel_valid``, ``body_valid`` or ``link_valid`` is high after edge n. A bank
+wrapper's write gate has the bank's ``write_enable`` input as its enable and its
+read gate the ``read_enable`` input.
+
 The tail of the radix gates covers the last beats of pass 5, which are still in
 the radix pipeline when the readout starts. The equalizer's readout ends only after
-its pipeline has emptied, so its tail is margin. Outside the beats an extra or a
+its pipeline has emptied, so its tail is margin. A pass-kind gate opens at least
+five edges before the first beat of its passes reaches its registers and closes at
+least four edges after the last one has left them. Outside the beats an extra or a
 missing edge changes no output, only the power, and only a check of the enables
-themselves finds it.
+themselves finds it. The same holds for the pass-kind, divider, trail, lane and
+bank wrapper gates, whose registers are read only while the valid bit or enable
+that travels with them is high. An entry gate is the only load enable of its entry,
+so an extra edge overwrites a word that has not left and a missing edge loses one,
+and the testbench's output check finds both.
 
 ``rst_n`` closes every gate at once and ends every window, so no tail runs on
 after a core reset. After release each gate stays closed until its rule opens it.

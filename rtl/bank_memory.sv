@@ -1,5 +1,6 @@
 module bank_memory (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -15,12 +16,37 @@ module bank_memory (
   logic [8:0]  sram_read_address;
   logic [31:0] sram_read_data;
 
-  // macro input registers
+  // macro enables stay on clk, so that an enable can always fall
   always_ff @(posedge clk) begin
     sram_write_enable <= write_enable;
+    sram_read_enable <= read_enable;
+  end
+
+  // The wrapper's flops took 0.6 mW on clk. The macro reads the address and data
+  // registers only under their enable, so they are loaded only with it.
+  logic write_clk;
+  logic read_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     sram_write_address <= write_address;
     sram_write_data <= write_data;
-    sram_read_enable <= read_enable;
+  end
+
+  always_ff @(posedge read_clk) begin
     sram_read_address <= read_address;
   end
 

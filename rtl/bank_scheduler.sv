@@ -3,6 +3,7 @@ module bank_scheduler #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                start_pass,
   input  logic [2:0]                          pass_index,
   input  logic                                start_readout,
@@ -20,6 +21,8 @@ module bank_scheduler #(
   output logic [7:0][RADIX_UNITS*4-1:0]       write_source,
   output logic [RADIX_UNITS-1:0][3:0][7:0]    lane_select,
   output logic [1:0][7:0]                     readout_select,
+  output logic                                lane_load,
+  output logic                                readout_load,
   output logic [2:0]                          radix_pass,
   output logic [RADIX_UNITS-1:0]              radix_valid,
   output logic                                radix_second,
@@ -442,7 +445,18 @@ module bank_scheduler #(
       trail_valid <= {trail_valid[TRAIL-2:0], item_valid & !item.readout};
   end
 
-  always_ff @(posedge clk) begin
+  // Trail fields, 1.8 mW on clk, are read only behind their valid bit. The gate
+  // opens while a pass item enters the trail or moves to a later stage.
+  logic trail_clk;
+
+  clock_gate u_trail_gate (
+    .clk         (clk),
+    .enable      ((item_valid & !item.readout) | (|trail_valid[TRAIL-2:0])),
+    .test_enable (scan_en),
+    .gated_clk   (trail_clk)
+  );
+
+  always_ff @(posedge trail_clk) begin
     trail <= {trail[TRAIL-2:0], trail_next};
   end
 
@@ -542,6 +556,10 @@ module bank_scheduler #(
         stream[stage] <= stream[stage-1];
     end
   end
+
+  // the crossbar loads its lanes at the edge that brings their valid out
+  assign lane_load = stream[RADIX_DELAY-2].valid[0];
+  assign readout_load = stream[RADIX_DELAY-2].channel | stream[RADIX_DELAY-2].body | stream[RADIX_DELAY-2].link;
 
   assign radix_valid = stream[RADIX_DELAY-1].valid;
   assign radix_second = stream[RADIX_DELAY-1].second;

@@ -123,7 +123,7 @@ module equalizer (
   logic [1:0]       saturated;
 
   // divider gate, below the equalizer gate
-  // The divider's 1,472 flip-flops drew 2.7 mW and ran through body readouts as
+  // The divider's 1,498 flip-flops drew 2.7 mW and ran through body readouts as
   // well. Stage valid bits 1 to 13 give, two edges on, the 13 edges that move a
   // carrier through it.
   logic divider_enable;

@@ -256,6 +256,8 @@ module terrace_dft #(
   logic [7:0][RADIX_UNITS*4-1:0]     schedule_source;
   logic [RADIX_UNITS-1:0][3:0][7:0]  lane_select;
   logic [1:0][7:0]                   readout_select;
+  logic                              lane_load;
+  logic                              readout_load;
   logic [RADIX_UNITS-1:0]            radix_valid;
   logic                              radix_second;
   logic [4:0]                        twiddle_step;
@@ -267,6 +269,7 @@ module terrace_dft #(
   ) u_bank_scheduler (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .start_pass        (start_pass),
     .pass_index        (pass_index),
     .start_readout     (start_readout),
@@ -284,6 +287,8 @@ module terrace_dft #(
     .write_source      (schedule_source),
     .lane_select       (lane_select),
     .readout_select    (readout_select),
+    .lane_load         (lane_load),
+    .readout_load      (readout_load),
     .radix_pass        (radix_pass),
     .radix_valid       (radix_valid),
     .radix_second      (radix_second),
@@ -307,6 +312,7 @@ module terrace_dft #(
   for (genvar i = 0; i < 8; i++) begin : u_bank
     bank_memory u_memory (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (write_enable[i]),
       .write_address (write_address[i]),
       .write_data    (write_data[i]),
@@ -320,9 +326,12 @@ module terrace_dft #(
     .RADIX_UNITS (RADIX_UNITS)
   ) u_read_crossbar (
     .clk            (clk),
+    .scan_en        (scan_en),
     .bank_data      (bank_data),
     .lane_select    (lane_select),
     .readout_select (readout_select),
+    .lane_load      (lane_load),
+    .readout_load   (readout_load),
     .lane_data      (radix_in),
     .readout_data   (readout_data)
   );

@@ -25,6 +25,7 @@ module memory_wrapper_tb;
 
   bank_memory u_bank (
     .clk           (clk),
+    .scan_en       (1'b0),
     .write_enable  (bank_write_enable),
     .write_address (bank_write_address),
     .write_data    (bank_write_data),

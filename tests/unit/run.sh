@@ -118,9 +118,10 @@ if selected "$@"; then
   mkdir -p "$folder"
   {
     echo +define+FUNCTIONAL
-    printf '%s\n' tests/unit/memory_wrapper_tb.sv rtl/bank_memory.sv rtl/weight_memory.sv
+    printf '%s\n' tests/unit/memory_wrapper_tb.sv rtl/clock_gate.sv rtl/bank_memory.sv rtl/weight_memory.sv
     bank_model
     weight_model
+    cells
   } > "$folder/files.f"
   simulate $unit memory_wrapper_tb '^memory_wrapper_tb: ' +seed="$seed"
 fi
@@ -141,8 +142,11 @@ if selected "$@"; then
   folder=$work/$unit
   mkdir -p "$folder"
   if vectors stream_output_vectors.py --out "$folder" --seed "$seed"; then
-    printf '%s\n' tests/unit/stream_output_tb.sv rtl/readout_buffer.sv rtl/carrier_output.sv rtl/link_output.sv \
-      > "$folder/files.f"
+    {
+      printf '%s\n' tests/unit/stream_output_tb.sv rtl/clock_gate.sv rtl/readout_buffer.sv rtl/carrier_output.sv \
+        rtl/link_output.sv
+      cells
+    } > "$folder/files.f"
     for pair in 24:11 4:2; do
       depth=${pair%:*}
       latency=${pair#*:}
