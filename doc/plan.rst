@@ -289,9 +289,13 @@ buffers, trees and ties, against the planned 105,000. One unit would give about
 RTL freeze
 ----------
 
-The RTL is frozen at commit 958d22c, the last change to ``rtl/``. The outline was
-recomputed from that netlist, and derived once more with the banks upright
-(Floorplan, below). It is frozen again at commit 1026626 and never grows. A
+Releases 1.0 and 1.1 froze the RTL at commit 958d22c. The outline was recomputed
+from that netlist, and derived once more with the banks upright (Floorplan, below).
+It is frozen again at commit 1026626 and never grows. Release 2.0 moves the RTL
+freeze to commit b9f28e7, which holds the CSI rule of the interface document and
+the clock gates of "Power on the workload", with the outline unchanged. Its
+synthesis gives 87,196 cells and 11,846 flip-flops, against 90,261 and 11,839 at
+the first freeze, because the readout entries lost their load multiplexers. A
 later change to the RTL needs a reason from a report, a review or a failing test.
 
 Clocks and resets
@@ -784,13 +788,131 @@ In run 36 the base holds 26,240 decoupling cells with
 Metal-only change of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.1 a carrier whose equalized I or Q value saturates leaves with a CSI
-of zero, as an erasure for the decoder, and ``EVENTS.CARRIER_CLIP`` is unchanged.
-The interface document ("terrace-dft interface", section "Carrier output") gives
-the function. The change is made on spare cells, in the metal and via layers alone,
-on both routed revisions, which gives the revisions ``terrace_dft_csi`` on the base
-and ``terrace_dft_eco_csi`` on the carrier pin ECO. Its condition is the input of
-the carrier overflow register, which the netlist already holds. ``rtl/`` stays as
-frozen, and the RTL change is a patch applied to a copy of the sources. The patches,
-the fix and its results are described in "Carrier pin ECO", section "CSI change of
-release 1.1".
+Release 1.1 made the CSI rule of the interface document ("terrace-dft interface",
+section "CSI of a carrier") on spare cells in the metal and via layers alone, as
+the revisions ``terrace_dft_csi`` and ``terrace_dft_eco_csi``. They are built at that
+release's commit (aad2120) and are no longer in the tree, since release 2.0 holds
+the rule in the RTL and the spare clusters stay unused for the next fix.
+
+Power on the workload
+---------------------
+
+Power is sign-off's figure for the workload run of the testbench (``workload``,
+seed 1, the whole run of 524.5 us), on the final netlist with its extracted
+parasitics at the typical corner, from activity without cell delays, so glitches
+are left out. The goal is at most 80.0 mW on both revisions. Release 1.1 spent
+94.4 mW, half of it in flip-flops clocked in every cycle while most of them held
+their data. A readout entry, which holds its word for most of the run, took 4.7 uW.
+
+Four measures, each judged by its measured gain before the next, brought it down:
+
+1. Each entry of the two readout buffers has its own gate, which takes the place of
+   the entry's write enable, so the entry is clocked only when it is written. A
+   gate over several entries would load all of them at each write and overwrite an
+   unread word (R37).
+2. Inside each radix unit's gate, the narrow butterfly, the twiddle multipliers
+   and the wide butterfly have a gate each that is open only in their own passes,
+   and the weight divider has a gate that is open only while a CIR's carriers are in
+   it ("Clock gating").
+3. The address and data fields of the write-back trail, the radix and readout lanes
+   of the read crossbar, and the address and data input registers of each bank
+   wrapper are gated by the valid or enable that travels with them. Valid bits,
+   ``MEN``, ``WEN``, ``REN`` and the DOUT registers stay on ``clk`` (R36).
+4. Every gate drives its own subtree, so the tree builder places the buffers of
+   that subtree below the gate and they stop with it.
+
+Each measure was built from the commit that added it, through the whole flow, and
+sign-off's power check was run on its layout. Run 36 is the base of release 1.1
+built again from its commit 2cec245 (94.374 mW, the figure of its release). Run 41
+adds measure 1 (commit f418bff), run 42 measure 2 (5ae12c7) and run 43 measure 3
+(b9f28e7). Measure 4 is the tree builder's way with every gate, so it comes with
+each of the others. The tables are made by ``scripts/power_table.py`` from sign-off's
+per-instance report (``power/instances.tsv``) and the final netlist of each run, in
+mW:
+
+==============  ======  ======  ======  ======
+kind            run 36  run 41  run 42  run 43
+==============  ======  ======  ======  ======
+flip-flops      47.38   41.75   34.72   30.71
+clock tree      14.17   11.81   10.30   9.61
+combinational   16.35   16.41   12.71   12.24
+macros          16.46   16.46   16.40   16.21
+fill and spare  0.02    0.02    0.02    0.02
+total           94.37   86.45   74.14   68.78
+==============  ======  ======  ======  ======
+
+Flip-flops and latches are the sequential cells, the clock tree is its buffers and
+the clock gates, and the macros are the twelve SRAMs. By unit, with the clock tree
+buffers apart and the flip-flop count of run 36:
+
+====================  ==========  ======  ======  ======  ======
+unit                  flip-flops  run 36  run 41  run 42  run 43
+====================  ==========  ======  ======  ======  ======
+bank wrappers         672         20.90   21.00   20.89   19.53
+u_radix[0].u_unit     2,371       14.12   14.13   9.99    9.59
+u_radix[1].u_unit     2,371       13.99   14.20   9.97    9.64
+clock tree buffers    0           13.92   11.50   9.96    9.18
+u_equalizer           3,069       7.41    7.42    5.74    5.57
+u_bank_scheduler      840         6.21    6.16    6.19    5.10
+top level and repair  3           5.74    5.61    5.08    4.70
+u_carrier_output      870         4.13    0.87    0.88    0.87
+u_link_output         745         3.47    0.99    0.95    0.94
+u_read_crossbar       320         2.29    2.40    2.27    1.41
+u_input_mapper        314         0.70    0.70    0.70    0.69
+u_transform_control   126         0.67    0.66    0.67    0.66
+u_write_crossbar      0           0.45    0.42    0.48    0.51
+u_register_file       141         0.38    0.38    0.38    0.38
+====================  ==========  ======  ======  ======  ======
+
+"top level and repair" holds the repair, hold and port buffers. The parts that the
+measures changed:
+
+=====================================  ==========  ======  ======  ======  ======
+part                                   flip-flops  run 36  run 41  run 42  run 43
+=====================================  ==========  ======  ======  ======  ======
+u_carrier_output, u_buffer             870         4.09    0.85    0.85    0.84
+u_link_output, u_buffer                745         3.41    0.97    0.93    0.92
+u_radix[1].u_unit, u_twiddle_engine    546         2.81    2.83    1.90    1.91
+u_radix[0].u_unit, u_twiddle_engine    546         2.81    2.76    1.99    1.87
+u_equalizer, u_divider                 1,498       2.67    2.68    1.38    1.33
+u_radix[0].u_unit, u_wide_butterfly    529         2.34    2.32    0.96    0.89
+u_radix[1].u_unit, u_wide_butterfly    529         2.25    2.36    0.97    0.90
+u_radix[1].u_unit, u_narrow_butterfly  458         2.03    2.06    1.40    1.32
+u_radix[0].u_unit, u_narrow_butterfly  458         1.94    1.95    1.40    1.35
+u_equalizer, u_weight[0].u_memory      140         0.40    0.40    0.37    0.37
+u_equalizer, u_weight[3].u_memory      140         0.40    0.39    0.37    0.37
+u_equalizer, u_weight[1].u_memory      140         0.40    0.39    0.37    0.37
+u_equalizer, u_weight[2].u_memory      140         0.39    0.40    0.37    0.37
+=====================================  ==========  ======  ======  ======  ======
+
+The clock tree buffers by the root of their subtree, an ungated clock or the unit
+whose gate drives them:
+
+========================  ======  ======  ======  ======
+clock tree buffers under  run 36  run 41  run 42  run 43
+========================  ======  ======  ======  ======
+clk, ungated              7.92    5.24    5.29    3.72
+gated, u_radix[0].u_unit  2.20    2.37    1.67    1.64
+gated, u_radix[1].u_unit  2.19    2.22    1.61    1.52
+gated, u_equalizer        1.50    1.38    1.15    1.02
+reg_clk, ungated          0.24    0.37    0.36    0.25
+gated, u_input_mapper     0.10    0.10    0.09    0.10
+gated, u_read_crossbar    0.00    0.00    0.00    0.31
+gated, bank wrappers      0.00    0.00    0.00    0.55
+gated, u_bank_scheduler   0.00    0.00    0.00    0.27
+gated, u_carrier_output   0.00    0.02    0.02    0.02
+gated, u_link_output      0.00    0.04    0.02    0.03
+========================  ======  ======  ======  ======
+
+Measure 1 saved 7.9 mW: the entries fell from 7.5 to 1.8 mW, and the ungated tree
+lost 2.7 mW of buffers that had driven them. Measure 2 saved 12.3 mW: each radix
+unit fell by 4.2 mW, flip-flops and the combinational logic behind them alike, since
+a stopped register also stops the logic that it drives, and the divider by 1.3 mW.
+Measure 3 saved 5.4 mW, of which 3.0 mW in its registers, which had spent 6.8 mW
+ungated. They gained less than the others because their gates are open in every
+cycle of every pass, and the passes fill much of the run. The trail fell from 1.77 to 0.81 mW, the radix
+lanes from 1.63 to 0.98, the bank wrappers' write data from 1.96 to 1.22 and their
+addresses from 1.05 to 0.63 mW. The ungated tree lost another 1.6 mW, and the new
+gated subtrees took 1.1 mW. The SRAMs' share fell by 0.2 mW, as their address and
+data inputs now change only at an access. In all, 94.37 mW became
+68.78 mW, 27% less.
