@@ -46,7 +46,6 @@ include scripts/checks.mk
 include tests/scan/scan.mk
 include tests/unit/unit.mk
 include eco/eco.mk
-include eco/csi.mk
 include flow/views.mk
 include signoff.mk
 include ci.mk

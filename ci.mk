@@ -21,9 +21,6 @@ EQUIVALENCE_CONSTANTS := scan_en=0 test_mode=0
 EQUIVALENCE_REMOVED_PORTS := scan_out
 EQUIVALENCE_SYNTH ?= $(SYNTH_NETLIST)
 EQUIVALENCE_STAGES ?= $(SYNTH_STAGES)
-# the CSI fix against the patched RTL, through that RTL's own synthesis
-CSI_EQUIVALENCE = RTL_LIST=$(CSI_SRC)/rtl/files.f EQUIVALENCE_SYNTH=$(CSI_DIR)/1_synth.v EQUIVALENCE_STAGES=$(CSI_DIR)/synth_stages \
-    EQUIVALENCE_LAYOUT=$(CSI_DIR)/6_final.v EQUIVALENCE_WORK=build/equivalence-csi
 
 .PHONY: equivalence equivalence-fault equivalence-inputs flow-gate ci ci-programs
 
@@ -88,9 +85,10 @@ equivalence-fault: equivalence-inputs
 	echo "the altered netlist was not shown to differ (exit $${status:-none})"; exit 1
 
 # reports and database of the last stage; the libraries come from the Makefile's exports
+FLOW_GATE_THREADS ?= 2
 flow-gate:
 	@$(CI_PYTHON) scripts/ci_flow_gate.py --stage $(CI_STAGE) --def $(BUILD_DIR)/$(CI_STAGE).def \
-	    --reports $(BUILD_DIR)/reports --work $(CI_LOGS)
+	    --reports $(BUILD_DIR)/reports --work $(CI_LOGS) --threads $(FLOW_GATE_THREADS)
 
 ci-programs:
 	@missing=""; \
@@ -100,41 +98,91 @@ ci-programs:
 	if [ -n "$$missing" ]; then echo "missing programs:$$missing"; exit 1; fi; \
 	echo "programs: $(TOOL_PROGRAMS) openroad signoff verilator $(CI_PYTHON) found"
 
-# One line a step, its log in build/ci. A failed step shows the end of its log and the later steps
-# still run, so that one run reports every failure.
+# steps: command and title
+ci_command.bank-map = $(CI_PYTHON) model/check_bank_map.py
+ci_title.bank-map = reference model bank map
+ci_command.model-selftest = $(CI_PYTHON) model/selftest.py
+ci_title.model-selftest = reference model self-test
+ci_command.unit = $(CI_MAKE) unit
+ci_title.unit = unit testbenches
+ci_command.bench = BENCH_WORK=build/tb sh tb/run.sh
+ci_title.bench = bench with the clock-gate checks
+ci_command.signoff = signoff run $(CI_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(CI_LANE_THREADS) \
+    --out build/signoff-ci && $(call signoff_verdict,signoff)
+ci_title.signoff = sign-off $(CI_SIGNOFF_CHECKS)
+ci_command.flow = $(CI_MAKE) $(CI_FLOW)
+ci_title.flow = flow through $(CI_FLOW) at full size
+ci_command.checks-selftest = $(CI_MAKE) check-selftest
+ci_title.checks-selftest = layout checks on altered layouts
+# The ECO takes the base as the flow left it (make -o), so that it never rebuilds a base stage or
+# rewrites a digest of one under the steps that read the base.
+ci_command.eco = $(CI_MAKE) eco -o $(BUILD_DIR)/6_final.odb
+ci_title.eco = ECO revision on the routed base
+ci_command.flow-gate = $(CI_MAKE) flow-gate
+ci_title.flow-gate = reports and database of $(CI_STAGE)
+ci_command.signoff-early = signoff run $(CI_SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def -j $(CI_LANE_THREADS) \
+    && $(call signoff_verdict,signoff-early)
+ci_title.signoff-early = early sign-off of 3_place.def
+ci_command.floorplan = $(CI_MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def
+ci_title.floorplan = floorplan check of $(CI_STAGE).def
+ci_command.eco-floorplan = $(CI_MAKE) check-floorplan CHECK_REPORTS=build/$(DESIGN)_eco/reports \
+    FLOORPLAN_DEF=build/$(DESIGN)_eco/6_final.def FLOORPLAN_OPTIONS=--carrier-edge=south
+ci_title.eco-floorplan = floorplan check of the ECO revision
+ci_command.spares = $(CI_MAKE) check-spares SPARES_DEF=$(BUILD_DIR)/$(CI_STAGE).def
+ci_title.spares = spare clusters of $(CI_STAGE).def
+ci_command.equivalence = $(CI_MAKE) equivalence THREADS=$(CI_LANE_THREADS)
+ci_title.equivalence = synthesized and $(CI_STAGE) netlists against the RTL
+ci_command.eco-equivalence = $(CI_MAKE) equivalence THREADS=$(CI_LANE_THREADS) \
+    EQUIVALENCE_LAYOUT=build/$(DESIGN)_eco/6_final.v EQUIVALENCE_WORK=build/equivalence-eco
+ci_title.eco-equivalence = ECO netlist against the RTL
+ci_command.scan-sim = $(CI_MAKE) scan-sim SCAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def
+ci_title.scan-sim = scan shift of every chain
+ci_command.x-check = $(CI_MAKE) x-check SCAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def
+ci_title.x-check = control outputs known after reset
+
+# Lanes. The function lane runs beside the flow and all that follows it. When the flow ends, the
+# check self-test starts beside the ECO, and when the ECO ends, the layout and proof lanes start.
+# The flow and the ECO take THREADS (8) and every other lane at most CI_LANE_THREADS, so the
+# programs are given no more than 13 threads at once.
+CI_LANE_THREADS := 4
+CI_FUNCTION_STEPS := bank-map model-selftest unit bench signoff
+CI_LAYOUT_STEPS := flow-gate signoff-early floorplan eco-floorplan spares
+CI_PROOF_STEPS := equivalence eco-equivalence scan-sim x-check
+CI_STEPS := $(CI_FUNCTION_STEPS) flow checks-selftest eco $(CI_LAYOUT_STEPS) $(CI_PROOF_STEPS)
+
+# One step, its log in build/ci. Steps of different lanes end in any order, so each writes its line,
+# after the end of its log when it failed, to a result file that is printed once all have ended.
 define ci_step
 start=$$(date +%s); \
-if ( $(2) ) > $(CI_LOGS)/$(1).log 2>&1 < /dev/null; then result=PASS; passed=$$((passed + 1)); \
-else result=FAIL; failed=$$((failed + 1)); tail -n 25 $(CI_LOGS)/$(1).log | sed 's/^/    | /'; fi; \
-printf '%-16s %-56s %5d s  %s\n' $(1) "$(3)" $$(($$(date +%s) - start)) $$result;
+if ( $(ci_command.$(1)) ) > $(CI_LOGS)/$(1).log 2>&1 < /dev/null; then result=PASS; \
+else result=FAIL; tail -n 25 $(CI_LOGS)/$(1).log | sed 's/^/    | /' > $(CI_LOGS)/$(1).result; fi; \
+printf '%-16s %-56s %5d s  %s\n' $(1) "$(ci_title.$(1))" $$(($$(date +%s) - start)) $$result >> $(CI_LOGS)/$(1).result;
 endef
+ci_lane = $(foreach step,$(1),$(call ci_step,$(step)))
 
 # sign-off passes on PARTIAL or OPEN; FAIL and ERROR fail, as does a run that ends with no verdict
 signoff_verdict = tail -1 $(CI_LOGS)/$(1).log | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
 
+# Every step runs, also after a failure, and a step with no result counts as failed.
 ci: | ci-programs
-	@mkdir -p $(CI_LOGS); passed=0; failed=0; ci_start=$$(date +%s); \
-	$(call ci_step,bank-map,$(CI_PYTHON) model/check_bank_map.py,reference model bank map) \
-	$(call ci_step,model-selftest,$(CI_PYTHON) model/selftest.py,reference model self-test) \
-	$(call ci_step,unit,$(CI_MAKE) unit,unit testbenches) \
-	$(call ci_step,bench,BENCH_WORK=build/tb sh tb/run.sh,bench with the clock-gate checks) \
-	$(call ci_step,signoff,signoff run $(CI_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci && $(call signoff_verdict,signoff),sign-off $(CI_SIGNOFF_CHECKS)) \
-	$(call ci_step,flow,$(CI_MAKE) $(CI_FLOW),flow through $(CI_FLOW) at full size) \
-	$(call ci_step,flow-gate,$(CI_MAKE) flow-gate,reports and database of $(CI_STAGE)) \
-	$(call ci_step,signoff-early,signoff run $(CI_SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def && $(call signoff_verdict,signoff-early),early sign-off of 3_place.def) \
-	$(call ci_step,equivalence,$(CI_MAKE) equivalence,synthesized and $(CI_STAGE) netlists against the RTL) \
-	$(call ci_step,floorplan,$(CI_MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def,floorplan check of $(CI_STAGE).def) \
-	$(call ci_step,checks-selftest,$(CI_MAKE) check-selftest,layout checks on altered layouts) \
-	$(call ci_step,scan-sim,$(CI_MAKE) scan-sim SCAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def,scan shift of every chain) \
-	$(call ci_step,x-check,$(CI_MAKE) x-check SCAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def,control outputs known after reset) \
-	$(call ci_step,eco,$(CI_MAKE) eco,ECO revision on the routed base) \
-	$(call ci_step,eco-floorplan,$(CI_MAKE) check-floorplan FLOORPLAN_DEF=build/$(DESIGN)_eco/6_final.def FLOORPLAN_OPTIONS=--carrier-edge=south,floorplan check of the ECO revision) \
-	$(call ci_step,eco-equivalence,$(CI_MAKE) equivalence EQUIVALENCE_LAYOUT=build/$(DESIGN)_eco/6_final.v,ECO netlist against the RTL) \
-	$(call ci_step,spares,$(CI_MAKE) check-spares SPARES_DEF=$(BUILD_DIR)/$(CI_STAGE).def,spare clusters of $(CI_STAGE).def) \
-	$(call ci_step,csi-bench,$(CI_MAKE) csi-source && signoff run $(SIGNOFF_CSI_CONFIG) --only design$(comma)bench --out build/signoff-ci-csi && $(call signoff_verdict,csi-bench),patched bench on the patched RTL) \
-	$(call ci_step,csi,$(CI_MAKE) csi,CSI fix on the routed base) \
-	$(call ci_step,csi-flow-gate,mkdir -p $(CI_LOGS)/csi && $(CI_PYTHON) scripts/ci_flow_gate.py --stage 6_final --def $(CSI_DIR)/6_final.def --reports $(CSI_DIR)/reports --config $(SIGNOFF_CSI_CONFIG) --work $(CI_LOGS)/csi,reports and database of the CSI fix) \
-	$(call ci_step,csi-equivalence,$(CI_MAKE) csi-synth && $(CI_MAKE) equivalence $(CSI_EQUIVALENCE),CSI fix netlist against the patched RTL) \
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.result; ci_start=$$(date +%s); \
+	{ $(call ci_lane,$(CI_FUNCTION_STEPS)) } & \
+	{ \
+	    $(call ci_lane,flow) \
+	    { $(call ci_lane,checks-selftest) } & \
+	    $(call ci_lane,eco) \
+	    { $(call ci_lane,$(CI_LAYOUT_STEPS)) } & \
+	    { $(call ci_lane,$(CI_PROOF_STEPS)) } & \
+	    wait; \
+	} & \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    test -f $(CI_LOGS)/$$step.result || printf '%-16s %-56s %5s    %s\n' $$step "no result" - FAIL > $(CI_LOGS)/$$step.result; \
+	    cat $(CI_LOGS)/$$step.result; \
+	    if tail -1 $(CI_LOGS)/$$step.result | grep -q ' PASS$$'; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	done; \
 	echo "ci: $$(($$(date +%s) - ci_start)) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

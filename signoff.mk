@@ -1,8 +1,6 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-SIGNOFF_CSI_CONFIG := signoff/$(DESIGN)_csi.toml
-SIGNOFF_ECO_CSI_CONFIG := signoff/$(DESIGN)_eco_csi.toml
-SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_CSI_CONFIG) $(SIGNOFF_ECO_CSI_CONFIG)
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG)
 SIGNOFF_CORES ?= 6
 ECO_BUILD := build/$(DESIGN)_eco
 
@@ -48,43 +46,24 @@ own-checks-eco: eco eco-views
 	$(MAKE) scan-sim SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
 	$(MAKE) x-check SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
 
-# the own checks of a CSI revision: build folder, floorplan options, work folder of the simulations
-define own_checks_csi
-	$(MAKE) check-floorplan CHECK_REPORTS=$(1)/reports FLOORPLAN_DEF=$(1)/6_final.def FLOORPLAN_OPTIONS="$(2)"
-	$(MAKE) check-spares CHECK_REPORTS=$(1)/reports SPARES_DEF=$(1)/6_final.def SPARES_OPTIONS=--allow-used
-	$(MAKE) check-tm2 CHECK_REPORTS=$(1)/reports TM2_LAYOUT=$(1)/6_final.def
-	$(MAKE) check-clock-tree CHECK_REPORTS=$(1)/reports CLOCK_DEF=$(1)/6_final.def \
-	    CLOCK_SPEF_SLOW=$(1)/views/$(DESIGN)_slow_1p08V_125C.spef \
-	    CLOCK_SPEF_FAST=$(1)/views/$(DESIGN)_fast_1p32V_m40C.spef
-	$(MAKE) scan-sim SCAN_DEF=$(1)/6_final.def SCAN_WORK=$(3)
-	$(MAKE) x-check SCAN_DEF=$(1)/6_final.def SCAN_WORK=$(3)
-endef
-
-.PHONY: own-checks-csi own-checks-eco-csi
-own-checks-csi: csi csi-views
-	$(call own_checks_csi,$(CSI_DIR),,build/scan-csi)
-
-own-checks-eco-csi: eco-csi eco-csi-views
-	$(call own_checks_csi,$(ECO_CSI_DIR),--carrier-edge south,build/scan-eco-csi)
-
-# All four revisions from the RTL, the whole sign-off of each at the release bars, two at a time,
-# then the own checks; every step runs even after a failure.
+# Both revisions from the RTL, the whole sign-off of each at the release bars side by side, then
+# the own checks; every step runs even after a failure.
 SIGNOFF_RELEASE = signoff run $(1) --release -j $(SIGNOFF_CORES) --out build/signoff/$(basename $(notdir $(1)))
 
-signoff: final views eco eco-views csi-source csi-synth csi csi-views eco-csi eco-csi-views
+signoff: final views eco eco-views
 	@status=0; \
 	$(call SIGNOFF_RELEASE,$(SIGNOFF_CONFIG)) & first=$$!; \
 	$(call SIGNOFF_RELEASE,$(SIGNOFF_ECO_CONFIG)) & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	$(call SIGNOFF_RELEASE,$(SIGNOFF_CSI_CONFIG)) & first=$$!; \
-	$(call SIGNOFF_RELEASE,$(SIGNOFF_ECO_CSI_CONFIG)) & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
-	$(MAKE) own-checks-csi || status=1; \
-	$(MAKE) own-checks-eco-csi || status=1; \
 	exit $$status
 
-# renews runs/signoff.csv from full runs, to be committed
-signoff-record: final views eco eco-views csi-source csi-synth csi csi-views eco-csi eco-csi-views
-	for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j $(SIGNOFF_CORES) --record || exit 1; done
+# renews runs/signoff.csv from full runs of both revisions, to be committed; the two runs lock the
+# file while they write it
+signoff-record: final views eco eco-views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record & first=$$!; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) --record & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	exit $$status

@@ -46,7 +46,7 @@ variable                  default                                         use
 ``FLOORPLAN_OPTIONS``     empty                                           further options, such as
                                                                           ``--carrier-edge south``
 ``SPARES_DEF``            ``build/terrace_dft/3_place.def``               the DEF that the spare check reads
-``SPARES_OPTIONS``        empty                                           ``--allow-used`` on the CSI revisions
+``SPARES_OPTIONS``        empty                                           ``--allow-used`` for a metal-only change
 ``TM2_LAYOUT``            ``build/terrace_dft/6_final.def``               DEF or GDS of the TopMetal2 check
 ``CLOCK_DEF``             ``build/terrace_dft/6_final.def``               ``CHECK_DEF`` of the clock tree check
 ``CLOCK_SDC``             ``constraints/terrace_dft_func.sdc``            ``CHECK_SDC``
@@ -286,8 +286,8 @@ option              default                         effect
 ``--outline``       ``scripts/outline.tcl``         the outline file, read for ``macro_halo``
 ``--allow-used``    off                             spares whose outputs drive logic are listed on
                                                     ``used:`` lines instead of failing, and their
-                                                    inputs may leave their ties, as in the CSI
-                                                    revisions
+                                                    inputs may leave their ties, as after a
+                                                    metal-only change
 ==================  ==============================  ===============================================
 
 =================================  ================================================================
@@ -336,9 +336,10 @@ lines, with the instance names shortened::
     spare reach, weight column         560 flip-flops, farthest u_equalizer...read_data[37]... at 118.9 um from spare_98, at most 130 PASS
     spare total                        116 clusters, 1972 cells, 18,100 um2, 1.13% of the 1.608 mm2 of other standard cells (no fill, decap or tap), at least 106 clusters PASS
 
-On that build's ``build/terrace_dft_csi/6_final.def`` with ``--allow-used`` it passes
-the same 16 rules, and its ``spare outputs open`` line counts the 12 spares that the
-CSI fix used.
+With ``--allow-used`` the check passed the same 16 rules on ``terrace_dft_csi``, the
+metal-only CSI revision of release 1.1 on that base, and its ``spare outputs open``
+line counted the 12 spares that the CSI fix used. That revision was built by release
+1.1 at its commit (aad2120) and is no longer in the tree.
 
 TopMetal2 spacing check
 -----------------------
@@ -516,12 +517,10 @@ table differs from what it would write.
 ==========================  ================================  =============================================
 script                      writes                            from
 ==========================  ================================  =============================================
-``power_sources.py``        the ``[power]`` table of the      the TopMetal2 straps of
-                            four configurations,              ``build/terrace_dft/6_final.def``
-                            ``signoff/terrace_dft.toml``,
-                            ``terrace_dft_eco.toml``,
-                            ``terrace_dft_csi.toml`` and
-                            ``terrace_dft_eco_csi.toml``
+``power_sources.py``        the ``[power]`` table of both     the TopMetal2 straps of
+                            configurations,                   ``build/terrace_dft/6_final.def``
+                            ``signoff/terrace_dft.toml`` and
+                            ``terrace_dft_eco.toml``
 ``frozen_exceptions.py``    the ``except`` list of the        the cells that the ECO stage removed, resized
                             ``[frozen]`` table of             or moved, as listed in
                             ``signoff/terrace_dft_eco.toml``  ``build/terrace_dft_eco/reports/eco_cells.rpt``
@@ -551,7 +550,7 @@ The targets are defined in ``signoff.mk``:
 =============================  ==========================================================
 target                         action
 =============================  ==========================================================
-``power-sources``              writes the four ``[power]`` tables, after ``make final``
+``power-sources``              writes both ``[power]`` tables, after ``make final``
 ``check-power-sources``        ``power_sources.py --check``
 ``frozen-exceptions``          writes the ECO's ``except`` list, after ``make eco``
 ``check-frozen-exceptions``    ``frozen_exceptions.py --check``
@@ -566,21 +565,15 @@ target                         action
                                ``check-spares``, ``check-tm2`` and ``check-clock-tree``
                                on its DEF and SPEF, ``scan-sim`` and ``x-check`` on its
                                DEF
-``own-checks-csi``             on ``terrace_dft_csi``, after ``csi`` and ``csi-views``:
-                               ``check-floorplan``, ``check-spares`` with
-                               ``--allow-used``, ``check-tm2`` and ``check-clock-tree``
-                               on its DEF and SPEF, ``scan-sim`` and ``x-check`` on its
-                               DEF
-``own-checks-eco-csi``         the same on ``terrace_dft_eco_csi``, after ``eco-csi`` and
-                               ``eco-csi-views``, with ``--carrier-edge south``
 =============================  ==========================================================
 
-``make signoff`` rebuilds the four revisions, runs the sign-off command on their
-configurations at the release bars, two at a time, and then the four own-check
-targets, every step also after a failure. Each own-check target writes the logs of
-its ``check-*`` targets to the ``reports`` folder of its revision's build folder,
-and the scan runs of the other revisions work in ``build/scan-eco``,
-``build/scan-csi`` and ``build/scan-eco-csi``. The floorplan checks of the ECO and
-CSI revisions count the region utilization on the base's placed DEF and the
-starting utilization on the base's floorplan DEF, since those revisions have
-neither stage of their own.
+``make signoff`` rebuilds the base and the ECO revision, runs the sign-off command
+on both configurations at the release bars side by side, and then ``own-checks`` and
+``own-checks-eco``, every step also after a failure. ``make signoff-record`` runs
+both whole sign-offs side by side with ``--record``, which renews their rows of
+``runs/signoff.csv``. Each own-check target writes the logs of its ``check-*``
+targets to the ``reports`` folder of its revision's build folder, and the scan runs
+of the ECO revision work in ``build/scan-eco``. The floorplan check of the ECO
+revision counts the region utilization on the base's placed DEF and the starting
+utilization on the base's floorplan DEF, since the revision has neither stage of its
+own.

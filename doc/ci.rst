@@ -12,15 +12,38 @@ machine. ``make ci-programs`` checks for them and for OpenROAD, Python, ``sha256
 Steps
 -----
 
-Every step runs, also after a failure, so that one run shows every fault. Each prints one line with
-its time and PASS or FAIL, a failed step also prints the end of its log, and the last line is
-``N passed, M failed``. ``make ci`` exits non-zero when a step fails. The logs are in ``build/ci``.
-Release 1.1 added the last five steps of the table, for the spare cells and the CSI change, so
-``make ci`` has 21. A run of ``.ci/run`` from a clean clone of commit aad2120, with an empty
-``HOME`` and no other environment than ``PATH``, passed all 21 steps in 2,052 s (about 34 minutes)
-on 8 threads, while the release run and two DRC runs shared the 15-core machine; the self-test of
-the layout checks took 386 s of it, and the three equivalence steps 205 s, 178 s and 191 s. The run
-of release 1.0 (commit b9558ca, 16 steps) took 1,147 s with the machine to itself.
+``make ci`` has 17 steps in five lanes. The steps of a lane run one after another, and the lanes run
+side by side, each started when the results it reads exist. A lane never waits for the verdict of
+another, so every step runs, also after a failure, and one run shows every fault.
+
+===========  ================================================  ==================  ================
+lane         steps                                             starts              threads
+===========  ================================================  ==================  ================
+function     bank-map, model-selftest, unit, bench, signoff    at once             4
+build        flow, then eco                                    at once             8 (``THREADS``)
+self-test    checks-selftest                                   when flow ends      1
+layout       flow-gate, signoff-early, floorplan,              when eco ends       4
+             eco-floorplan, spares
+proof        equivalence, eco-equivalence, scan-sim, x-check   when eco ends       4
+===========  ================================================  ==================  ================
+
+The function lane reads only the sources and writes ``build/unitrun``, ``build/tb`` and
+``build/signoff-ci``. The later steps read what the flow and the ECO wrote, each writes logs or a
+work folder of its own, and the two that share ``build/scan`` (scan-sim and x-check) run in one
+lane, so no two steps write the same file at once. The lanes beside the flow or the ECO are held to
+``CI_LANE_THREADS`` (4) through ``-j`` of the sign-off command, ``THREADS`` of the equivalence jobs
+and ``FLOW_GATE_THREADS`` (2 for each of its two sessions), so the programs are given no more than
+13 threads at once on the 15 cores of the machine.
+
+The ECO step is run with ``make -o build/terrace_dft/6_final.odb``, so it takes the base as the
+flow left it. Without that option its make would check the digests of the base stages again, and
+would rebuild a failed base stage while the self-test reads the base.
+
+Each step writes its log to ``build/ci/<step>.log`` and its result line to ``<step>.result``
+beside it. When every lane has ended, the lines are printed in the order of the table below, each
+with its time and PASS or FAIL, a failed step with the last 25 lines of its log above its line. A
+step that left no result counts as failed. The last lines give the total time and
+``N passed, M failed``, and ``make ci`` exits non-zero when a step failed.
 
 ==================  =============================================  ===================================
 step                command                                        passes when
@@ -33,51 +56,54 @@ bench               ``sh tb/run.sh`` (``BENCH_WORK=build/tb``)     the bench bui
                                                                    passes, the clock-gate checks
                                                                    included
 signoff             ``signoff run signoff/terrace_dft.toml         the verdict is PASS, OPEN or
-                    --only lock,design,bench,coverage,mutants``    PARTIAL
+                    --only lock,design,bench,coverage,mutants      PARTIAL
+                    -j 4``
 flow                ``make final`` (``make route`` with a          exit 0
                     Makefile that has no final stage)
+checks-selftest     ``make check-selftest``                        every altered layout is caught
+eco                 ``make eco -o build/terrace_dft/6_final.odb``  exit 0
 flow-gate           ``make flow-gate``                             every item below passes
 signoff-early       ``signoff run ... --early                      the verdict is PASS, OPEN or
-                    build/terrace_dft/3_place.def``                PARTIAL
-equivalence         ``make equivalence``                           both netlists proved equal
+                    build/terrace_dft/3_place.def -j 4``           PARTIAL
 floorplan           ``make check-floorplan`` on the last DEF,      every rule passes
                     with ``3_place.def`` and ``2_floorplan.def``
                     for utilization
-checks-selftest     ``make check-selftest``                        every altered layout is caught
-scan-sim            ``make scan-sim``                              every chain shifts its pattern
-x-check             ``make x-check``                               control outputs known after reset
-eco                 ``make eco``                                   exit 0
 eco-floorplan       ``make check-floorplan`` on the ECO DEF with   every rule passes, carrier pins south
                     ``--carrier-edge=south``
-eco-equivalence     ``make equivalence`` on the ECO netlist        both netlists proved equal
 spares              ``make check-spares`` on the last DEF          every rule passes
-csi-bench           ``make csi-source``, then ``signoff run        the verdict is PASS, OPEN or
-                    signoff/terrace_dft_csi.toml --only            PARTIAL
-                    design,bench``
-csi                 ``make csi``                                   exit 0
-csi-flow-gate       ``scripts/ci_flow_gate.py`` on the reports     every item of the flow gate passes
-                    and DEF in ``build/terrace_dft_csi``, with
-                    the modes of ``signoff/terrace_dft_csi.toml``
-csi-equivalence     ``make csi-synth``, then ``make equivalence``  both netlists proved equal
-                    of the CSI fix against the patched RTL
+equivalence         ``make equivalence THREADS=4``                 both netlists proved equal
+eco-equivalence     ``make equivalence`` on the ECO netlist, in    both netlists proved equal
+                    ``build/equivalence-eco``
+scan-sim            ``make scan-sim``                              every chain shifts its pattern
+x-check             ``make x-check``                               control outputs known after reset
 ==================  =============================================  ===================================
 
-``CI_FLOW`` and ``CI_STAGE`` select the last stage (``final`` and ``6_final`` by default).
+``CI_FLOW`` and ``CI_STAGE`` select the last stage (``final`` and ``6_final`` by default). The spare
+check holds the last DEF's clusters to the specification ("Layout checks", section "Spare check").
+The CSI rule is checked by the bench, whose ``fullscale`` run compares every carrier's CSI with the
+model, and by the equivalence proofs of both revisions against the RTL.
 
-The steps of release 1.1 cover the base and the CSI fix on it. The spare check holds the last DEF's
-clusters to the specification ("Layout checks", section "Spare check"). ``csi-bench`` builds the
-patched copy of the sources and runs sign-off's design and bench checks on it, so the bench with the
-CSI checks runs on the patched RTL. ``csi`` runs the fix on the routed base, and ``csi-flow-gate``
-judges its reports and database as ``flow-gate`` judges the flow's, with the OpenROAD logs in
-``build/ci/csi``. CI does not build ``terrace_dft_eco_csi``, which is left to ``make signoff``.
+Release 1.1 ran its 21 steps one after another, four of them for the metal-only CSI revision. A run
+of ``.ci/run`` from a clean clone of commit aad2120 passed them in 2,052 s while the release run and
+two DRC runs shared the machine. That CSI revision was built by release 1.1 at its commit (aad2120)
+and is no longer in the tree.
+
+With the lanes, a run of ``.ci/run`` from a clean clone of commit 2e050f2, with an empty ``HOME``
+and no other environment than ``PATH``, took 587 s while other work shared the machine. Its longest
+path was the build lane and the proof lane: the flow took 142 s, the ECO 53 s, and the two
+equivalence steps 192 s and 181 s. The self-test took 407 s after the flow, and the steps of the
+function lane 502 s together, 369 s of them in the sign-off step. The processes of the run held at most 6.3 GB, sampled
+every five seconds. In that run every step passed but ``unit``, whose equalizer testbench still
+expected the CSI of release 1.0.
 
 Flow gate
 ---------
 
 ``make flow-gate`` runs ``scripts/ci_flow_gate.py``, which reads the reports of the last stage in
 ``build/terrace_dft/reports`` and opens its DEF in OpenROAD (``scripts/ci_flow_gate.tcl``), once for
-each mode of ``signoff/terrace_dft.toml``. A report that is missing or cannot be parsed fails its
-item. The OpenROAD logs are in ``build/ci``.
+each mode of ``signoff/terrace_dft.toml``. The sessions run side by side with ``FLOW_GATE_THREADS``
+threads each (2). A report that is missing or cannot be parsed fails its item. The OpenROAD logs are
+in ``build/ci``.
 
 ==========================  ======================================  ================================
 item                        source                                  fails on
@@ -131,9 +157,5 @@ target                 what is compared                                typical t
                        are swapped, which must fail
 =====================  ==============================================  ================
 
-The jobs, their logs and the verdicts with their assumptions are in ``build/equivalence``.
-
-The CSI fix changes the function, so ``csi-equivalence`` proves it against the patched RTL in the
-same two steps: the patched copy's RTL (``build/terrace_dft_csi/src``) against its own synthesis,
-``build/terrace_dft_csi/1_synth.v``, and that netlist against the fix's
-``build/terrace_dft_csi/6_final.v``. Its jobs work in ``build/equivalence-csi``.
+The jobs, their logs and the verdicts with their assumptions are in ``build/equivalence``, and those
+of the ECO revision's proof in ``build/equivalence-eco``.

@@ -11,8 +11,7 @@ stay as in the base, and no sequential cell is added.
 The ECO is a layout stage on the routed base database (``build/terrace_dft/6_final.odb``), which
 ``make final`` builds as before. Its results go to ``build/terrace_dft_eco``: ``6_final.odb``,
 ``.def``, ``.v`` and ``.gds``, the reports under ``reports`` and the hand-off views under ``views``.
-The carrier pin ECO needs no RTL or testbench change, so none of its targets applies a patch. The
-patches in ``eco/`` belong to the CSI change of release 1.1 (below).
+The carrier pin ECO needs no RTL or testbench change, so none of its targets applies a patch.
 
 Use
 ---
@@ -47,6 +46,9 @@ synthesized netlist, since the ECO changes no logic, and freezes it against the 
 
     make eco eco-views
     signoff run signoff/terrace_dft_eco.toml -j 6
+
+``make signoff`` rebuilds the base and the revision, signs both off at the release bars side by side
+and then runs the own checks of each (``own-checks`` and ``own-checks-eco``).
 
 Pins
 ----
@@ -145,7 +147,7 @@ committed list no longer matches the stage's. It held 98 cells on the base of re
 107 on that of release 1.1.
 
 The feed points of the supply (``[power]``) are those of the base, since the ECO moves no strap.
-``scripts/power_sources.py`` writes them into all four configurations from the base's final DEF
+``scripts/power_sources.py`` writes them into both configurations from the base's final DEF
 (``make power-sources``), and ``make own-checks`` fails through ``check-power-sources`` when they are
 stale.
 
@@ -243,186 +245,12 @@ rows, 23 of them in the four rows along the south edge under the new pins. The `
 exceptions therefore hold 107 cells. The spare check finds no spare output connected on the
 revision.
 
-CSI change of release 1.1
--------------------------
+In release 1.1 the revision is run 37. From a clean clone of commit aad2120 it gave SIGNOFF PASS
+with 31 checks at the release bars and passed its own checks (record "Release 1.1"). Sign-off's
+worst setup path is still ``carrier_ready`` into the enables of the port registers, +0.227 ns at its
+4.0 ns budget (record "Sign-off of release 1.1").
 
-Release 1.1 sends a CSI of zero with every carrier whose equalized I or Q value saturates, as an
-erasure for the decoder, and leaves ``EVENTS.CARRIER_CLIP`` as it was. The function is given in the
-interface document ("terrace-dft interface", section "Carrier output"). The change is made on spare
-cells in the metal and via layers alone, on both routed revisions, which gives two more revisions:
-
-=========================  =========================================  ==============================
-revision                   starts from                                build folder
-=========================  =========================================  ==============================
-``terrace_dft_csi``        the routed base,                           ``build/terrace_dft_csi``
-                           ``build/terrace_dft/6_final.odb``
-``terrace_dft_eco_csi``    the routed carrier pin ECO,                ``build/terrace_dft_eco_csi``
-                           ``build/terrace_dft_eco/6_final.odb``
-=========================  =========================================  ==============================
-
-``terrace_dft`` and ``terrace_dft_eco`` are not changed and keep the CSI of release 1.0.
-
-Sources
-~~~~~~~
-
-``eco/csi_rtl.patch`` changes ``rtl/equalizer.sv``. The condition of the carrier overflow register,
-a valid body carrier clipped in I or Q, gets the name ``carrier_clip``, and the two registers of the
-output stage become::
-
-    carrier_csi <= carrier_clip ? 8'd0 : csi_delay[3];
-    carrier_overflow <= carrier_clip;
-
-The overflow register and its event are unchanged, and the routed netlist already holds the
-condition as that register's ``D`` input, so the layout needs no new logic cone.
-
-``eco/csi_bench.patch`` changes the reference model and the bench. The model gives a clipped
-carrier a CSI of zero and writes each expected carrier's I and Q clips into bits 42:41 of
-``carriers.hex``. The bench reads its cases from the folder that ``+cases`` names, and in
-``fullscale`` checks every carrier's CSI against the model and against zero where the model clips
-it. That run prints how many carriers it saw clipped in I only, in Q only, in both and in neither,
-and fails unless each kind occurred. The patch also brings the READMEs of the model, the bench and
-the cases up to date.
-
-Neither patch touches the sources in place. ``make csi-source`` copies ``rtl``, ``tb``, ``model``,
-``tests/cases``, ``design.json`` and ``doc/plan.rst`` to ``build/terrace_dft_csi/src`` and applies
-both patches there. The patched model then writes the test cases again, and
-``scripts/relocate_sources.py`` points the copy's ``design.json`` and ``rtl/files.f`` at the copy's
-files and gives every bench run ``+cases`` with the copy's cases. The copy is made again when a
-patch, the script or a copied file changes.
-
-The bench run of ``signoff run signoff/terrace_dft_csi.toml --only design,bench`` counted 84
-carriers clipped in I only, 80 in Q only, 3,615 in both and 3,781 in neither. On the unpatched RTL
-the patched bench fails ``fullscale`` with ``BENCH FAIL`` lines in which the block sends
-``csi=255`` where the model expects 0. The equalizer's unit testbench in ``tests/unit`` is not
-patched. It runs on ``rtl/``, would disagree with the patched RTL on clipped carriers, and is not
-part of sign-off.
-
-Targets
-~~~~~~~
-
-``eco/csi.mk``, included by the Makefile, adds the targets of the change, and ``signoff.mk`` adds
-the own checks of both revisions:
-
-==================================  ================================================================
-target                              result
-==================================  ================================================================
-``csi-source``                      the patched copy in ``build/terrace_dft_csi/src``
-``csi-synth``                       synthesis of the patched RTL, ``build/terrace_dft_csi/1_synth.v``,
-                                    which both revisions are compared with
-``csi``                             the fix on the routed base: ``6_final.odb``, ``.def``, ``.v``
-                                    and ``.gds`` with the reports in ``build/terrace_dft_csi``
-``eco-csi``                         the same on the routed carrier pin ECO, in
-                                    ``build/terrace_dft_eco_csi``
-``csi-views``, ``eco-csi-views``    the hand-off views of each revision, from the constraints of the
-                                    revision underneath (base or ECO)
-``csi-views-compare``               the timing models of ``terrace_dft_csi`` against its own timing
-``csi-views-readback``              the views of ``terrace_dft_csi`` read back as a chip top would
-``eco-csi-views-compare``           the timing models of ``terrace_dft_eco_csi`` against its own timing
-``eco-csi-views-readback``          the views of ``terrace_dft_eco_csi`` read back as a chip top would
-``own-checks-csi``                  the own checks of ``terrace_dft_csi`` (below)
-``own-checks-eco-csi``              the own checks of ``terrace_dft_eco_csi`` (below)
-``doc/layout_csi.png``              picture of ``terrace_dft_csi``, each spare cluster marked, in
-                                    red where the fix used it
-==================================  ================================================================
-
-The layout targets start from the routed databases alone and do not wait for ``csi-synth``, which
-only sign-off and the equivalence proof read. The own checks of each revision are
-``check-floorplan`` on its final DEF (with ``--carrier-edge south`` on ``terrace_dft_eco_csi``),
-``check-spares`` with ``--allow-used``, which counts the used spares instead of failing them,
-``check-tm2``, ``check-clock-tree`` with the SPEF of its views, and ``scan-sim`` and ``x-check``
-on its DEF. Their logs go to the revision's ``reports`` folder and the simulations work in
-``build/scan-csi`` and ``build/scan-eco-csi``. The checks are described in "Layout checks".
-
-Fix stage
-~~~~~~~~~
-
-``flow/stages/csi.tcl`` runs on the routed database that ``BASE_DIR`` names, with the revision's
-flow constraints, and the block's settings in ``flow/terrace_dft/csi.tcl`` name the registers and
-the spare gates. The steps are:
-
-1. Both corners are read, the start is extracted and its slacks are written to
-   ``reports/csi.rpt``. Every cell's master, place, orientation and placement status is recorded,
-   fillers and decoupling cells included.
-2. The carrier overflow register (``u_equalizer/carrier_overflow*``) and the eight CSI registers
-   (``u_equalizer/carrier_csi[*]``) are found by name, and the stage stops unless it finds exactly
-   one and eight. The net on the overflow register's ``D`` is the clip condition.
-3. The clusters are taken in order of distance from the centre of the CSI registers, and each
-   gives two bits from gates whose outputs are still open. The cluster's own ``sg13g2_inv_2`` makes
-   the inverse of clip. A ``sg13g2_mux2_1`` takes the bit's data on ``A1`` and the inverse of clip
-   on ``S``, its ``A0`` left on its tie, which is low, and a ``sg13g2_and2_1`` takes the next bit's
-   data on ``A`` and the inverse of clip on ``B``. Clip itself then drives only the overflow
-   register and the four inverters, within the library's fanout limit of 8. Each spare
-   input leaves its tie net, which keeps its other inputs, and each CSI register's ``D`` moves to
-   the new gate's output (nets ``csi_fix_<bit>`` and ``csi_fix_clip_n_<cluster>``).
-4. Every cell is compared with step 1, and the stage stops if any was added, removed, resized,
-   moved, turned or given another status.
-5. The touched nets lose their wires and are routed again by the incremental global route and the
-   detailed route. No diode may be added, so antennas are judged on the result.
-6. The database, the DEF and the netlist without fillers and decoupling cells are written, the
-   router, antenna and wiring checks go to ``reports/6_final_layout.rpt``, and the slacks on
-   extracted wires go to ``reports/csi.rpt``, the flow's timing reports and
-   ``reports/csi_paths.rpt``, which holds the paths through the new nets. The make target then
-   merges the GDS as the final stage does.
-
-Results
-~~~~~~~
-
-In run 36 the fix on the base took clusters 91, 95, 76 and 70, 51 to
-174 um from the registers' centre, 12 spare cells in all. It routed 33 nets again: the eight new
-CSI nets, the four inverse-clip nets, the clip net, the eight data nets and the twelve tie nets that
-lost inputs, three in each cluster. The fix on the carrier pin ECO took the same clusters. From
-``reports/csi.rpt`` of the base::
-
-    spare cells used 12: spare_91_inv_0, spare_91_mux2, spare_91_and2, spare_95_inv_0, ...
-    cells added 0, removed 0, resized 0, moved 0 of 233298
-    router violations 0, on the check 0
-    antenna violations 0
-    wiring faults 0
-
-Worst slack in ns with the flow's extraction on the base and the ECO before the fix and on the two
-revisions after it, setup with the test pins held low and hold with them free, from
-``reports/csi.rpt`` and ``reports/csi_paths.rpt`` of each revision:
-
-================================  ===========  =====================  ===========  =========================
-figure                            base         ``terrace_dft_csi``    ECO          ``terrace_dft_eco_csi``
-================================  ===========  =====================  ===========  =========================
-clk, setup, slow corner           +0.269       +0.269                 +0.285       +0.285
-clk, hold, fast corner            +0.104       +0.104                 +0.103       +0.103
-the eight CSI paths, setup, slow               +0.782 to +0.965                    +0.705 to +0.889
-================================  ===========  =====================  ===========  =========================
-
-The router, antenna and wiring checks found nothing on either revision. A first version of the stage
-took the inverse of clip from one inverter for all four clusters and left +0.100 ns on the farthest
-CSI bit; taking it from each cluster's own inverter gave back 0.17 ns. The second version still put
-clip on the mux2 selects, which gave clip's driver nine loads, and sign-off's electrical check
-failed both revisions on the fanout limit (record "CSI fix in metal").
-
-Sign-off configurations
-~~~~~~~~~~~~~~~~~~~~~~~
-
-``signoff/terrace_dft_csi.toml`` and ``signoff/terrace_dft_eco_csi.toml`` each include the locked
-limits of the revision they start from (``terrace_dft.limits.toml`` or
-``terrace_dft_eco.limits.toml``) and time the modes with that revision's constraints. Since the
-change is functional, both name the patched copy's ``design.json`` as the design and the patched
-RTL's synthesis, ``build/terrace_dft_csi/1_synth.v``, as ``files.synth``. The ``[frozen]`` table
-starts from the routed DEF of the revision underneath and keeps ``base_layers``, ``placement``,
-``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``, but not the logic, and goals
-hold ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` to 0. The
-``[power]`` tables are written with those of the other configurations by
-``scripts/power_sources.py``. The revisions are built and signed off with::
-
-    make csi-source csi-synth csi csi-views
-    signoff run signoff/terrace_dft_csi.toml -j 6
-    make eco-csi eco-csi-views
-    signoff run signoff/terrace_dft_eco_csi.toml -j 6
-
-``make signoff`` rebuilds all four revisions, signs them off at the release bars two at a time and
-then runs the own checks of each.
-
-In release 1.1, from a clean clone of commit aad2120, all four revisions gave SIGNOFF PASS at the
-release bars and passed their own checks (record "Release 1.1"). The carrier pin ECO (run 37) passed
-31 checks with a worst setup slack of +0.227 ns, ``carrier_ready`` into the port registers' enables
-at its 4.0 ns budget. Each CSI revision (runs 39 and 40) passed 31 checks; its frozen check found 0
-cells added, removed, resized or moved against the revision underneath and 35 nets routed again,
-and its worst slacks lie within 1 ps of the revision underneath (+0.391 and +0.226 ns of setup,
-+0.061 ns of hold in scan shift). The figures of each run are in the record "Sign-off of release 1.1".
+Release 1.1 also made the CSI change in metal, on spare cells of the routed base and of this
+revision (``terrace_dft_csi`` and ``terrace_dft_eco_csi``, record "CSI fix in metal"). Those two
+revisions were built by release 1.1 at its commit (aad2120) and are no longer in the tree. The CSI
+rule is now part of the RTL, so the base and the ECO revision carry it from synthesis.
