@@ -9,7 +9,7 @@ FLOORPLAN_START_DEF ?= build/$(DESIGN)/2_floorplan.def
 FLOORPLAN_PLACED_DEF ?= build/$(DESIGN)/3_place.def
 FLOORPLAN_OPTIONS ?=
 SPARES_DEF ?= build/$(DESIGN)/3_place.def
-# --allow-used for the metal-only revisions, whose used spares are counted instead of failed
+# --allow-used for a metal-only change, whose used spares are counted instead of failed
 SPARES_OPTIONS ?=
 TM2_LAYOUT ?= build/$(DESIGN)/6_final.def
 # the final layout with its extracted parasitics, as sign-off times it
@@ -50,3 +50,20 @@ check-clock-tree:
 check-selftest:
 	$(call run_check,check_selftest,$(CHECK_PYTHON) scripts/selftest.py $(SELFTEST_DEF) \
 	    --settings $(CHECK_SETTINGS) --work build/checks/selftest)
+
+# port slacks per interface on the final layout; the ECO revision takes
+# PORTS_BUILD=build/$(DESIGN)_eco PORTS_SDC=constraints/$(DESIGN)_eco_func.sdc PORTS_CARRIER_EDGE=south
+PORTS_BUILD ?= build/$(DESIGN)
+PORTS_DEF ?= $(PORTS_BUILD)/6_final.def
+PORTS_SDC ?= constraints/$(DESIGN)_func.sdc
+PORTS_SPEF_SLOW ?= $(PORTS_BUILD)/views/$(DESIGN)_slow_1p08V_125C.spef
+PORTS_SPEF_FAST ?= $(PORTS_BUILD)/views/$(DESIGN)_fast_1p32V_m40C.spef
+PORTS_CARRIER_EDGE ?= east
+
+.PHONY: port-slacks
+port-slacks: CHECK_REPORTS = $(PORTS_BUILD)/reports
+port-slacks:
+	$(call run_check,port_slacks,CHECK_DEF=$(PORTS_DEF) CHECK_SDC=$(PORTS_SDC) \
+	    CHECK_SPEF_SLOW=$(PORTS_SPEF_SLOW) CHECK_SPEF_FAST=$(PORTS_SPEF_FAST) \
+	    CHECK_CARRIER_EDGE=$(PORTS_CARRIER_EDGE) \
+	    $(CHECK_OPENROAD) -exit -no_splash -threads 4 scripts/port_slacks.tcl)
