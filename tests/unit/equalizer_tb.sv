@@ -57,7 +57,7 @@ module equalizer_tb;
   // vectors
   logic [83:0] stimulus [MAX_CYCLES];
   logic [3:0]  weight_expected [MAX_CARRIERS];
-  logic [41:0] carrier_expected [MAX_CARRIERS];
+  logic [50:0] carrier_expected [MAX_CARRIERS];
   logic [64:0] memory_expected [MAX_IMAGES * 4 * WORDS];
   logic [31:0] counts [4];
 
@@ -74,6 +74,10 @@ module equalizer_tb;
   int images_checked = 0;
   int overflow_pulses = 0;
   int carrier_clips = 0;
+
+  // carriers checked by their clips (bit 0 I, bit 1 Q), all and with a stored CSI above 0
+  int clip_kinds [4] = '{0, 0, 0, 0};
+  int clip_kinds_stored [4] = '{0, 0, 0, 0};
 
   task automatic fail(input string message);
     errors++;
@@ -103,7 +107,8 @@ module equalizer_tb;
   task automatic check_outputs(input int now);
     logic        expect_overflow;
     logic        expect_done;
-    logic [41:0] expected;
+    logic [50:0] expected;
+    logic [1:0]  clips;
 
     expect_overflow = 1'b0;
     if (weight_due.size() > 0 && weight_due[0] == now) begin
@@ -129,15 +134,19 @@ module equalizer_tb;
 
     if (carrier_due.size() > 0 && carrier_due[0] == now) begin
       expected = carrier_expected[carrier_index[0]];
+      clips = expected[50:49];
       if (carrier_valid !== 1'b1) begin
         fail($sformatf("carrier %0d missing", carrier_index[0]));
       end
-      if ({carrier_overflow, carrier_last, carrier_csi, carrier_q, carrier_i} !== {expected[41:40], expected[39:0]}) begin
-        fail($sformatf("carrier %0d: overflow %b last %b csi %h q %h i %h, expected %b %b %h %h %h",
+      if ({carrier_overflow, carrier_last, carrier_csi, carrier_q, carrier_i} !== {|clips, expected[48], expected[39:0]}) begin
+        fail($sformatf("carrier %0d: overflow %b last %b csi %h q %h i %h, expected %b %b %h %h %h (clipped I %b Q %b, stored csi %h)",
                        carrier_index[0], carrier_overflow, carrier_last, carrier_csi, carrier_q, carrier_i,
-                       expected[41], expected[40], expected[39:32], expected[31:16], expected[15:0]));
+                       |clips, expected[48], expected[39:32], expected[31:16], expected[15:0], clips[0], clips[1],
+                       expected[47:40]));
       end
-      carrier_clips += int'(expected[41]);
+      carrier_clips += int'(|clips);
+      clip_kinds[clips]++;
+      clip_kinds_stored[clips] += int'(expected[47:40] != 8'd0);
       void'(carrier_due.pop_front());
       void'(carrier_index.pop_front());
       carriers_checked++;
@@ -226,6 +235,18 @@ module equalizer_tb;
     end
     $display("equalizer_tb: %0d weight results (%0d clipped), %0d carriers (%0d clipped), %0d memory images",
              weights_checked, overflow_pulses, carriers_checked, carrier_clips, images_checked);
+    $display("carriers clipped in I only %0d (%0d with a stored CSI), Q only %0d (%0d), both %0d (%0d), neither %0d (%0d)",
+             clip_kinds[1], clip_kinds_stored[1], clip_kinds[2], clip_kinds_stored[2], clip_kinds[3],
+             clip_kinds_stored[3], clip_kinds[0], clip_kinds_stored[0]);
+
+    // A kind whose carriers all have a stored CSI of 0 cannot show a missing erasure,
+    // so it counts as absent.
+    foreach (clip_kinds_stored[kind]) begin
+      if (clip_kinds_stored[kind] == 0) begin
+        fail($sformatf("no carrier clipped in %s with a stored CSI above 0",
+                       kind == 0 ? "neither" : kind == 1 ? "I only" : kind == 2 ? "Q only" : "both"));
+      end
+    end
     if (errors > 0) begin
       $error("equalizer_tb: %0d errors", errors);
     end

@@ -38,10 +38,27 @@ def weight(hi, hq, f, c):
 
 
 def carrier(zi, zq, wi, wq, g):
-    """Return (ci, cq, clipped) for one body carrier."""
+    """Return (ci, cq, clip_i, clip_q) for one body carrier."""
     ci, clip_i = clip(rnd(zi * wi - zq * wq, g), -32768, 32767)
     cq, clip_q = clip(rnd(zi * wq + zq * wi, g), -32768, 32767)
-    return ci, cq, clip_i or clip_q
+    return ci, cq, clip_i, clip_q
+
+
+# carrier_csi by (I clipped, Q clipped), None standing for the stored CSI
+CARRIER_CSI = {
+    (False, False): None,
+    (True, False): 0,
+    (False, True): 0,
+    (True, True): 0,
+}
+
+
+def carrier_csi(stored, clip_i, clip_q):
+    value = CARRIER_CSI[(clip_i, clip_q)]
+    return stored if value is None else value
+
+
+CLIP_KINDS = ["neither", "I only", "Q only", "both"]
 
 
 def half_word(wi, wq, csi):
@@ -88,11 +105,11 @@ class Model:
         half = (word >> 32) if k % 2 else word & 0xFFFFFFFF
         wi = ((half & 0xFFF) ^ 0x800) - 0x800
         wq = (((half >> 12) & 0xFFF) ^ 0x800) - 0x800
-        csi = half >> 24
-        ci, cq, clipped = carrier(zi, zq, wi, wq, g)
+        stored = half >> 24
+        ci, cq, clip_i, clip_q = carrier(zi, zq, wi, wq, g)
         last = k == CARRIERS - 1
         self.body_count = 0 if last else k + 1
-        return ci, cq, csi, clipped, last
+        return ci, cq, stored, carrier_csi(stored, clip_i, clip_q), clip_i, clip_q, last
 
 
 def pack(hi, hq):
@@ -151,8 +168,9 @@ class Schedule:
             "zero power": 0,
             "power 2^31": 0,
             "csi 255": 0,
-            "carrier clips": 0,
+            "carriers at -32768 or 32767 unclipped": 0,
         }
+        self.clip_kinds = {kind: [0, 0] for kind in CLIP_KINDS}
 
     def cycle(self, reset=False, enable=False, channel=None, body=None):
         f, c, g = self.shifts
@@ -225,10 +243,15 @@ class Schedule:
             if self.model.body_count == 0:
                 g = self.shifts[2]
             result = self.model.body(data, g)
-            self.statistics["carrier clips"] += result[3]
+            ci, cq, stored, _, clip_i, clip_q, last = result
+            counts = self.clip_kinds[CLIP_KINDS[clip_i + 2 * clip_q]]
+            counts[0] += 1
+            counts[1] += stored > 0
+            self.statistics["carriers at -32768 or 32767 unclipped"] += (
+                not clip_i and ci in (-32768, 32767)) or (not clip_q and cq in (-32768, 32767))
             self.carriers.append(result)
             self.cycle(enable=True, body=data)
-            if result[4]:
+            if last:
                 self.scramble(rng)
         self.idle(DRAIN, enable=True)
         self.shifts = start
@@ -249,9 +272,9 @@ class Schedule:
             for clipped, last in self.weights:
                 out.write(f"{int(last) * 2 + int(clipped):01x}\n")
         with open(folder / "carriers.hex", "w") as out:
-            for ci, cq, csi, clipped, last in self.carriers:
-                flags = int(clipped) * 2 + int(last)
-                out.write(f"{flags:01x}{csi:02x}{cq & 0xFFFF:04x}{ci & 0xFFFF:04x}\n")
+            for ci, cq, stored, csi, clip_i, clip_q, last in self.carriers:
+                flags = int(clip_q) * 4 + int(clip_i) * 2 + int(last)
+                out.write(f"{flags:01x}{stored:02x}{csi:02x}{cq & 0xFFFF:04x}{ci & 0xFFFF:04x}\n")
         with open(folder / "memory.hex", "w") as out:
             for image in self.images:
                 for memory in image:
@@ -322,6 +345,8 @@ def main():
     )
     for name, count in schedule.statistics.items():
         print(f"{name}: {count}")
+    for kind, (count, stored) in schedule.clip_kinds.items():
+        print(f"carriers clipped in {kind}: {count}, {stored} of them with a stored CSI above 0")
 
 
 if __name__ == "__main__":
