@@ -31,6 +31,7 @@ own-checks: final views
 	$(MAKE) check-spares SPARES_DEF=$(BUILD_DIR)/6_final.def
 	$(MAKE) check-tm2
 	$(MAKE) check-clock-tree
+	$(MAKE) port-slacks
 	$(MAKE) scan-sim SCAN_DEF=$(BUILD_DIR)/6_final.def
 	$(MAKE) x-check SCAN_DEF=$(BUILD_DIR)/6_final.def
 
@@ -43,6 +44,7 @@ own-checks-eco: eco eco-views
 	$(MAKE) check-clock-tree CHECK_REPORTS=$(ECO_BUILD)/reports CLOCK_DEF=$(ECO_BUILD)/6_final.def \
 	    CLOCK_SPEF_SLOW=$(ECO_BUILD)/views/$(DESIGN)_slow_1p08V_125C.spef \
 	    CLOCK_SPEF_FAST=$(ECO_BUILD)/views/$(DESIGN)_fast_1p32V_m40C.spef
+	$(MAKE) port-slacks PORTS_BUILD=$(ECO_BUILD) PORTS_SDC=constraints/$(DESIGN)_eco_func.sdc PORTS_CARRIER_EDGE=south
 	$(MAKE) scan-sim SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
 	$(MAKE) x-check SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
 

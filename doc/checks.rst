@@ -2,7 +2,7 @@ Layout checks
 =============
 
 The layout of ``terrace_dft`` is held to the floorplan, clock and power targets of
-the specification by four scripts in ``scripts/``. They measure what the sign-off
+the specification by five scripts in ``scripts/``. They measure what the sign-off
 command does not: the outline and its notch, the bank pairs and the weight column,
 utilization by region, pin sides, routing layers, scan chains, the spare clusters
 and their reach, the clock tree's insertion delay, skew and free leaf capacity, and
@@ -35,6 +35,8 @@ make target           script                              default input
 ``check-clock-tree``  ``scripts/check_clock_tree.tcl``    ``build/terrace_dft/6_final.def`` with the
                                                           SPEF of the hand-off views
 ``check-selftest``    ``scripts/selftest.py``             ``build/terrace_dft/3_place.def``
+``port-slacks``       ``scripts/port_slacks.tcl``         ``build/terrace_dft/6_final.def`` with the
+                                                          SPEF of the hand-off views
 ====================  ==================================  ==========================================
 
 ========================  ==============================================  ==========================================
@@ -59,7 +61,13 @@ variable                  default                                         use
                                                                           the spare check and the self-test
 ``CHECK_REPORTS``         ``build/terrace_dft/reports``                   folder of the full logs
 ``CHECK_PYTHON``          ``$PYTHON_EXE`` when set, else ``python3``      runs the Python scripts
-``CHECK_OPENROAD``        ``openroad``                                    runs the clock tree check on 4 threads
+``PORTS_BUILD``           ``build/terrace_dft``                           build folder of the port slack check,
+                                                                          whose DEF, SPEF and reports it takes
+``PORTS_SDC``             ``constraints/terrace_dft_func.sdc``            ``CHECK_SDC`` of the port slack check
+``PORTS_CARRIER_EDGE``    ``east``                                        edge of the carrier pins (``south`` on
+                                                                          the ECO revision)
+``CHECK_OPENROAD``        ``openroad``                                    runs the clock tree and port slack
+                                                                          checks on 4 threads
 ========================  ==============================================  ==========================================
 
 The Python scripts need NumPy, and the TopMetal2 check and the self-test also need
@@ -504,6 +512,58 @@ west arm" and "carrier pin order" with ``--carrier-edge south``. Three GDS cases
 must pass the TopMetal2 check: two 8 um lines 6 um apart over 100 um, two 8 um lines
 3 um apart over only 40 um, and two 4 um lines 3 um apart over 100 um.
 
+Port slack check
+----------------
+
+``port_slacks.tcl`` runs in OpenROAD like the clock tree check, with ``CHECK_DEF``,
+``CHECK_SDC``, ``CHECK_SPEF_SLOW``, ``CHECK_SPEF_FAST`` and ``CHECK_CARRIER_EDGE``
+(``east`` or ``south``). It reads the parasitics before the constraints, so that the
+port budgets count from the mean clock arrival as in the flow, and groups the signal
+ports by interface: the synchronizer link (``sync_in_*``, ``sync_out_*``, west
+edge), the carrier output (``carrier_*``, east or south edge) and the register bus
+(``s_axi_*``, north edge). Clocks, resets and the test ports are set aside.
+
+==================================  ==================================================
+rule                                limit
+==================================  ==================================================
+groups                              every signal port in exactly one group, every
+                                    group matching a port
+edges                               every port of a group on the group's edge
+setup in, setup out                 worst setup slack of the paths from the group's
+                                    inputs and to its outputs at the slow corner, not
+                                    negative, with at least one path
+hold in, hold out                   the same for hold at the fast corner
+==================================  ==================================================
+
+Each timing line names the worst path's ends and the budget that the constraints
+give. The check failed as intended with the carrier output delay raised to 5.8 ns
+in a copy of the functional constraints (``carrier out, setup slow -0.639 ns ...
+FAIL``), on a missing SPEF, on a wrong carrier edge, and with a group pattern that
+matched no port.
+
+Power table
+-----------
+
+``power_table.py`` sums sign-off's per-instance power report of the workload
+(``build/signoff/NAME/power/instances.tsv``) by kind of cell, by unit, by the parts
+of a unit and by the root of each clock subtree, for one or more runs side by side::
+
+    python3 scripts/power_table.py --run "run 43" build/signoff/terrace_dft \
+        build/terrace_dft/6_final.v [--run ...] [--registers UNIT]
+
+The kinds are flip-flops and latches, the clock tree (buffers and gates), the
+combinational cells, the SRAM macros, and fill, decoupling and spare cells. The unit
+is the first level of an instance's name, with the eight bank wrappers together and
+the clock tree buffers apart. A clock buffer's root is found in the final netlist by
+following its input through buffers to a clock gate or a clock port. ``--registers``
+lists a unit's flip-flop power by register. The script fails on a header or line it
+cannot read, a figure that is not a number, a total that is not the sum of its parts,
+a cell that is neither a kit cell nor a macro, a clock buffer whose tree starts
+elsewhere than at a gate or a clock port, and a sum that differs from the run's
+``power_mw`` by more than 0.1%. It failed as intended on a copy of a report with one
+figure replaced by text, on one with its last 33,299 lines cut off, and on one with a
+cell renamed.
+
 Sign-off tables
 ---------------
 
@@ -557,14 +617,14 @@ target                         action
 ``own-checks``                 on the base, after ``final`` and ``views``:
                                ``check-power-sources``, ``check-floorplan`` and
                                ``check-spares`` on ``6_final.def``, ``check-tm2``,
-                               ``check-clock-tree``, ``scan-sim`` and ``x-check`` on
-                               ``6_final.def``
+                               ``check-clock-tree``, ``port-slacks``, ``scan-sim`` and
+                               ``x-check`` on ``6_final.def``
 ``own-checks-eco``             on the ECO revision, after ``eco`` and ``eco-views``:
                                ``check-frozen-exceptions``, ``check-floorplan`` on its
                                ``6_final.def`` with ``--carrier-edge south``,
-                               ``check-spares``, ``check-tm2`` and ``check-clock-tree``
-                               on its DEF and SPEF, ``scan-sim`` and ``x-check`` on its
-                               DEF
+                               ``check-spares``, ``check-tm2``, ``check-clock-tree``
+                               and ``port-slacks`` on its DEF and SPEF with the ECO's
+                               constraints, ``scan-sim`` and ``x-check`` on its DEF
 =============================  ==========================================================
 
 ``make signoff`` rebuilds the base and the ECO revision, runs the sign-off command
