@@ -348,3 +348,78 @@ the two CSI revisions runs 39 and 40 ("Runs").
      - The ``mux2`` takes the data on ``A1`` and the inverse of the condition on its
        select, with ``A0`` on its low tie, so the condition drives five pins.
      - sign-off ``electrical`` on the CSI revisions in the release run
+
+Review of release 2.0
+---------------------
+
+Rows R36 to R41 come from the review of the draft plan for the CSI change in the
+RTL and the power recovery of release 2.0, worked against the per-instance power of
+the release 1.1 base (run 36, 94.4 mW). The measures are runs 41 to 43, and the base
+and carrier pin ECO of release 2.0 are runs 43 and 44 ("Runs").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R36
+     - The draft gated the write-back trail and the read crossbar's lanes by the
+       valid bit that they carry, and the bank wrappers' input registers by their
+       own enables, so each valid bit and each SRAM enable stood behind the gate
+       that it drives. Opened on the incoming valid, such a bit can only load a 1,
+       and every macro would be accessed in every cycle. Opened on the held valid,
+       an empty stage is never clocked and the first pass never starts.
+     - serious
+     - Only address and data fields are gated. Valid bits and the ``MEN``,
+       ``WEN`` and ``REN`` registers stay on ungated leaves (specification,
+       "Clock gating").
+     - every run of the testbench, through every pass end and readout end; the
+       clock-gate check of every new gate in every cycle (``tb/run.sh``)
+   * - R37
+     - One gate over a group of readout entries loads every entry of the group at
+       each write. With ``carrier_ready`` low and carrier k unread in entry 4, a
+       write of k + 1 into entry 5 also loads entry 4, so k is lost and k + 1 is
+       sent twice. Gates in front of registers that keep their enable change no
+       output on an extra edge, so the locked bench cannot catch such a fault.
+     - serious
+     - Each entry has its own gate in place of its write enable. Gates in front of
+       registers that keep or ignore their value are one per sub-unit.
+     - ``stalls``, ``fullscale``; sign-off's mutant counts on the release 2.0
+       layouts
+   * - R38
+     - The bank block stood at 66.7% after placement in release 1.1, and sixteen
+       bank wrapper gates with their enable logic add about 0.2 points or more.
+     - minor
+     - The gates and their enable logic count in the region's budget, and the
+       68% rule holds with them.
+     - floorplan check, region rules (bank block 66.8% in run 43)
+   * - R39
+     - Once the readout entries are gated, the nearest existing leaves beside the
+       carrier port registers are entry leaves, and a port register moved onto one
+       by the carrier pin ECO would capture only when that entry is written.
+     - serious
+     - The ECO may move an output register only to the nearest ungated ``clk``
+       leaf. The ECO stage moves no register at all: it only buffers and repairs
+       the carrier nets.
+     - the ECO's equivalence proof in CI and sign-off's ``rtl``, ``frozen`` and
+       ``gatesim`` checks on run 44
+   * - R40
+     - The draft proved the carrier pin ECO equal to the RTL frozen at 958d22c,
+       which lacks the CSI logic and the new gates.
+     - serious
+     - The RTL freeze moves to b9f28e7, and the ECO's proof and ``[frozen]`` table
+       refer to that RTL and to the new routed base.
+     - CI ``eco-equivalence``; sign-off's ``frozen`` check on run 44
+   * - R41
+     - The power table gave a bank wrapper's 0.6 mW of flip-flops to its input
+       registers alone, although its 32 DOUT flip-flops are clocked in every cycle
+       too.
+     - minor
+     - The row names all 84 flip-flops, and each measure's gain is stated from the
+       per-instance report before it is claimed.
+     - the specification's power tables ("Power on the workload"), runs 36 and 41
+       to 43
