@@ -106,7 +106,7 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
 31    carrier pins to the south   ECO           final   +0.306  0.000    +0.096   incremental, 0       0    1.615
       edge by the ECO stage on                                                    violations
       run 30 (commit 74bdaa7)
-32    spare clusters after the    final         final   +0.245  0.000    +0.096   not recorded         0    --
+32    spare clusters after the    final         final   +0.245  0.000    +0.096   not recorded (a)     0    -- (a)
       first global placement,
       decoupling cells before
       detailed routing
@@ -116,7 +116,8 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
 34    partial blockage over the   place         --      --      --       --       not routed           --   --
       bank block at 2, 60, 90
       and 95%
-35    blockage at 97%             final         final   +0.269  0.000    +0.094   not recorded         0    --
+35    blockage at 97%             final         final   +0.269  0.000    +0.094   54 gcell edges over  0    1.626
+                                                                                  (b)
 36    tie nets named apart from   final         final   +0.269  0.000    +0.094   54 gcell edges over  0    1.626
       their cells
 37    carrier pins to the south   ECO           final   +0.285  0.000    +0.094   incremental, 0       0    1.626
@@ -126,6 +127,14 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
 39    CSI fix on run 36           CSI           final   +0.269  0.000    +0.094   incremental, 0       0    1.626
 40    CSI fix on run 37           CSI           final   +0.285  0.000    +0.094   incremental, 0       0    1.626
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
+
+(a) Run 32's overflow and area were not read before its settings (11 planned clusters in the bank
+block and no placement blockage) were changed by runs 33 to 35, and those settings were never
+committed, so the run cannot be built again. (b) Run 35 was built again from commit 5a45974, whose
+flow settings are those of run 35, with ``make final`` on 4 threads: its global route left 54 gcell
+edges over capacity, sign-off's placement check gave 1.626 mm2 of cells, and setup and hold came out
+as first recorded (+0.269 and +0.094 ns). These figures equal run 36's, which changes only the
+names of the spare tie nets.
 
 From run 30 on, WNS is the worst setup slack of ``clk`` as measured (positive where met), and hold
 the worst hold slack at the fast corner, both from the flow's extraction of the final database
