@@ -13,20 +13,6 @@ terrace_dft,setup_slack_ns,0.391195
 terrace_dft,synth_cells,90249
 terrace_dft,timed_endpoints,50488
 terrace_dft,wire_length_um,5.53431e+06
-terrace_dft_csi,bench_frame_cycles,32472
-terrace_dft_csi,bench_transform_cycles,3752
-terrace_dft_csi,cell_area_um2,1.62631e+06
-terrace_dft_csi,core_area_um2,5.56184e+06
-terrace_dft_csi,die_area_um2,5.56561e+06
-terrace_dft_csi,excepted_endpoints,0
-terrace_dft_csi,exceptions,4
-terrace_dft_csi,hold_slack_ns,0.061169
-terrace_dft_csi,period_ns,8
-terrace_dft_csi,power_mw,94.3761
-terrace_dft_csi,setup_slack_ns,0.391195
-terrace_dft_csi,synth_cells,90647
-terrace_dft_csi,timed_endpoints,50488
-terrace_dft_csi,wire_length_um,5.53723e+06
 terrace_dft_eco,bench_frame_cycles,32472
 terrace_dft_eco,bench_transform_cycles,3752
 terrace_dft_eco,cell_area_um2,1.62607e+06
@@ -41,17 +27,3 @@ terrace_dft_eco,setup_slack_ns,0.226778
 terrace_dft_eco,synth_cells,90249
 terrace_dft_eco,timed_endpoints,50488
 terrace_dft_eco,wire_length_um,5.49472e+06
-terrace_dft_eco_csi,bench_frame_cycles,32472
-terrace_dft_eco_csi,bench_transform_cycles,3752
-terrace_dft_eco_csi,cell_area_um2,1.62607e+06
-terrace_dft_eco_csi,core_area_um2,5.56184e+06
-terrace_dft_eco_csi,die_area_um2,5.56561e+06
-terrace_dft_eco_csi,excepted_endpoints,0
-terrace_dft_eco_csi,exceptions,4
-terrace_dft_eco_csi,hold_slack_ns,0.061178
-terrace_dft_eco_csi,period_ns,8
-terrace_dft_eco_csi,power_mw,94.2958
-terrace_dft_eco_csi,setup_slack_ns,0.226351
-terrace_dft_eco_csi,synth_cells,90647
-terrace_dft_eco_csi,timed_endpoints,50488
-terrace_dft_eco_csi,wire_length_um,5.49764e+06
