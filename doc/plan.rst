@@ -678,7 +678,9 @@ each tie net after its tie cell with ``_low`` added (``spare_70_tie_3_low``).
 
 The clusters hold about 1% of the standard-cell area. Release 1.0 ended with
 1.615 mm2 of standard cells (run 30). A hundredth of that is 16,150 um2, or about
-104 clusters.
+104 clusters. Release 2.0 ends with 1.609 mm2 of standard cells besides the spares
+(run 43), which gives about 103, so the counts below stand: they follow from the
+spacing of the clusters over the rows, which did not change.
 
 The reach of a flip-flop is its distance to the centre of the nearest cluster, and
 the largest reach in each region is held to a bound. About 104 clusters on 2.42 mm2
@@ -701,18 +703,20 @@ about half its even share, and its bound is 210 um (R32).
 
 The even share splits 104 clusters by each region's part of the row area that no
 placement blockage covers, as the place stage's utilization report gives it. The placed count and the
-farthest flip-flop come from run 36, the latter measured
-by the spare check ("Layout checks") on the final layout.
+farthest flip-flop come from run 43 of release 2.0, the latter measured
+by the spare check ("Layout checks") on the final layout. Run 36 of release 1.1 placed
+116 clusters, with its farthest flip-flop 195.0 um from a cluster in the bank block
+and 118.9 um elsewhere.
 
 =============  ========  ======  =======  ======  ========  ===============
 region         rows,     even    planned  placed  bound,    farthest
                mm2       share                    um        flip-flop, um
 =============  ========  ======  =======  ======  ========  ===============
-radix band     1.2555    54.0    58       64      130       118.5
-bank block     0.4096    17.6    9        12      210       195.0
-lower west     0.6619    28.4    31       31      130       117.3
-weight column  0.0926    4.0     8        9       130       118.9
-total          2.4196    104     106      116
+radix band     1.2555    54.0    58       61      130       118.4
+bank block     0.4096    17.6    9        12      210       185.2
+lower west     0.6619    28.4    31       31      130       113.7
+weight column  0.0926    4.0     8        9       130       119.2
+total          2.4196    104     106      113
 =============  ========  ======  =======  ======  ========  ===============
 
 Placement of the clusters
@@ -737,9 +741,9 @@ strips, the fixed cells and the hard blockages, and two sites from the next clus
 Where a flip-flop is still further from every cluster than its region's bound less
 10 um, a cluster is added near it. The 10 um are left for the placement that
 follows. Flip-flops that global placement left on a macro are skipped, since
-legalization moves them. In run 36, 10 clusters were
-added, so the base holds 116 clusters with 1,972 cells and 18,100 um2, 1.13% of the
-1.608 mm2 of the other standard cells.
+legalization moves them. In run 43 of release 2.0, 7 clusters were added, so the
+base holds 113 clusters with 1,921 cells and 17,632 um2, 1.10% of the 1.609 mm2 of
+the other standard cells (release 1.1, run 36: 116 clusters, 1.13%).
 
 The clusters would push the bank block over its limit. With them, three trial
 placements put it at 68.0% to 68.4% against the 68% rule (R33). A partial placement
@@ -747,20 +751,24 @@ blockage at 97% over the bank block is therefore set for the incremental round o
 global placement and removed after it, which moves about a point of logic into the
 radix band. Blockages at 95% and 90% gave the bank block 65.7% and 63.5%, but the
 band 67.4% and 68.2%. The floorplan check ("Layout checks") gives these figures
-after placement, those of release 1.1 from run 36:
+after placement, those of release 1.1 from run 36 and those of release 2.0, with
+its clock gates and their enable logic, from run 43 (R38):
 
-=============  ===========  ===========
-region         release 1.0  release 1.1
-=============  ===========  ===========
-core           64.3%        65.0%
-bank block     67.5%        66.7%
-radix band     66.1%        67.1%
-lower west     62.8%        63.5%
-weight column  38.7%        40.1%
-=============  ===========  ===========
+=============  ===========  ===========  ===========
+region         release 1.0  release 1.1  release 2.0
+=============  ===========  ===========  ===========
+core           64.3%        65.0%        63.7%
+bank block     67.5%        66.7%        66.8%
+radix band     66.1%        67.1%        66.5%
+lower west     62.8%        63.5%        60.1%
+weight column  38.7%        40.1%        40.1%
+=============  ===========  ===========  ===========
 
-In the same build the floorplan check gives a starting utilization of 61.8% with
-the spare cells counted, against 61.1% for the netlist alone.
+In run 36 the floorplan check gave a starting utilization of 61.8% with the spare
+cells counted, against 61.1% for the netlist alone. In run 43 it gives 60.8%, under
+the 61% to 63% of the targets, because the release 2.0 netlist has 3,065 cells fewer
+than the one that sized the frozen outline. The rule stands open in
+``signoff/pending``.
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
@@ -782,8 +790,8 @@ of hold repair and of the carrier pin ECO. The cells are placed after the repair
 global-route wires and before detailed routing, and gaps under hard placement
 blockages are left alone. Plain fillers fill the rest of the rows after routing.
 Stages that take fillers out to make room take out the plain fillers alone (R31).
-In run 36 the base holds 26,240 decoupling cells with
-0.274 mm2, and the router leaves no violation.
+In run 43 the base holds 26,165 decoupling cells with
+0.274 mm2 (26,240 in run 36), and the router leaves no violation.
 
 Metal-only change of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
