@@ -6,9 +6,9 @@ and clock trees, in two revisions. The base revision has the carrier output on t
 east edge. The ECO revision moves the carrier pins to the south edge of the west
 arm, for the chip floorplan in which the deinterleaver sits below the block. That
 floorplan waits on the package owner's approval, so both revisions are delivered
-and the chip top takes the one that matches its floorplan. Release 1.1 adds to each
-a revision that changes the carrier CSI in the metal and via layers alone (section
-"Release 1.1"). This page lists what
+and the chip top takes the one that matches its floorplan. Release 2.0 sends a CSI
+of zero with a saturated carrier and gates more of its clocks, with the pins,
+budgets and outline of the earlier releases (section "Release 2.0"). This page lists what
 the chip top must provide and what it receives. The ports and their behaviour are
 specified in the interface document ("terrace-dft interface").
 
@@ -39,9 +39,7 @@ Pins
 
 Pins are placed by interface. Positions are the centres of the pin shapes, in um
 from the lower left corner of the box. The exact list, with each pin's layer,
-position, clock and budget, is written by ``make views`` and ``make eco-views`` (and
-for the CSI revisions, whose pins are those underneath, by ``make csi-views`` and
-``make eco-csi-views``).
+position, clock and budget, is written by ``make views`` and ``make eco-views``.
 
 ======================================  ======  ===============  ========================  ============  =========
 interface                               edge    layer            position                  clock         budget
@@ -57,7 +55,7 @@ test (``scan_en``, ``test_mode``,       west    Metal3           y 409.5 to 492.
 ``scan_in``, ``scan_out``)                                                                               40 ns
 carrier output, base                    east    Metal5           y 1,020.2 to 1,126.0,     ``clk``       3.6 ns
                                                                  2.52 um apart
-carrier output, ECO                     south   Metal4           x 440.7 to 561.7, 2.88    ``clk``       4.0 ns
+carrier output, ECO                     south   Metal4           x 361.0 to 481.9, 2.88    ``clk``       4.0 ns
                                                                  um apart
 ======================================  ======  ===============  ========================  ============  =========
 
@@ -79,48 +77,34 @@ above the notch to the south edge of the west arm, below the equalizer and the
 carrier output's port registers. The chip top moved the deinterleaver below the
 block, and the move shortens the carrier route to it. The carrier budget becomes
 4.0 ns. The clock tree, the macros, every other pin and the logic stay as in the
-base, no sequential cell is added, and 0.15% of the instances change (the
+base, no sequential cell is added, and 0.20% of the instances change in release
+2.0 (the
 repeaters of the old route to the east edge are removed and the port buffers built
 again). Both revisions are proved equal to the frozen RTL.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 puts spare cells and decoupling cells into the base layers of both revisions and adds a
-revision on each that carries one functional change, made on spare cells in the metal and via
-layers:
+Release 2.0 builds both revisions again from new RTL, on the same outline, pins and
+budgets. Two things change for the chip top:
 
-=========================  =====================================  ===================================
-revision                   built from                             carrier output
-=========================  =====================================  ===================================
-``terrace_dft``            the frozen RTL                         east edge, 3.6 ns, CSI of release 1.0
-``terrace_dft_eco``        ``terrace_dft``, carrier pin ECO       south edge, 4.0 ns, CSI of release 1.0
-``terrace_dft_csi``        ``terrace_dft``, CSI fix               east edge, 3.6 ns, CSI zero on
-                                                                  saturation
-``terrace_dft_eco_csi``    ``terrace_dft_eco``, CSI fix           south edge, 4.0 ns, CSI zero on
-                                                                  saturation
-=========================  =====================================  ===================================
+* A carrier whose equalized I or Q value saturates leaves with ``carrier_csi`` = 0,
+  so that the deinterleaver's decoder treats it as an erasure (interface document,
+  section "CSI of a carrier"). In release 1.1 only the metal revisions
+  ``terrace_dft_csi`` and ``terrace_dft_eco_csi`` did this.
+* More of the clock is gated (specification, "Clock gating"), and the block draws
+  68.8 mW on the workload instead of 94.4 mW (sign-off, run 43). The insertion delays of the gated
+  subtrees are in "Clocks" below.
 
-In a CSI revision a carrier whose equalized I or Q value saturates leaves with ``carrier_csi`` = 0,
-so that the deinterleaver's decoder treats it as an erasure (interface document, carrier output).
-Nothing else changes at the carrier port: the pins, their order, layers and budgets, the handshake,
-the I and Q values and the ``EVENTS.CARRIER_CLIP`` event are those of the revision underneath.
-
-A CSI revision has the same cells in the same places as the revision it starts from, fill and
-decoupling cells included, with the same clock tree, power grid, pins and outline; sign-off's frozen
-check holds it to that (``base_layers``, ``placement``, ``clock_tree``, ``pins``, ``pin_order``,
-``outline``). It differs in the wiring of 35 nets: the 33 nets that the fix connects and two
-neighbours that the router moved. Their shapes lie on Metal1 (the via landings on cell pins) to
-TopMetal1 and the vias between them, so a chip that has taken the base layers of ``terrace_dft`` or
-``terrace_dft_eco`` takes the change with new metal and via masks only. The change uses 12 spare cells of
-four clusters beside the equalizer's output stage; 112 clusters stay unused in each CSI revision, and all 116
-in the two others.
+The base layers hold the spare clusters and decoupling cells of release 1.1, placed
+again on the new logic, and the spare cells are unused. Release 1.1's four
+revisions, the two metal revisions included, are built from that release's commit
+(aad2120).
 
 The spare cells are clusters of 17 gates with their inputs tied low and their outputs open, fixed
 in place and named ``spare_<cluster>_<gate>``; the decoupling cells are ``sg13g2_decap_8`` and
 ``sg13g2_decap_4``. Neither changes the block's timing models or pins. The decoupling cells and the
-fillers are left out of the netlist views, as the fillers were in release 1.0; the spare cells are
-in them.
+fillers are left out of the netlist views; the spare cells are in them.
 
 Clocks
 ------
@@ -130,9 +114,11 @@ alternate rising edges of ``clk``. The block times every path between the two as
 synchronous, and pads its ``reg_clk`` tree to the mean insertion delay of its
 ``clk`` tree, so the chip top must deliver both clocks with their edges aligned at
 the pins, within the skew it budgets for any synchronous pair. Insertion delay
-inside the block is 1.77 to 2.12 ns at the slow corner and 0.75 to 0.91 ns at the
-fast corner, and the skew over both trees 0.34 ns and 0.16 ns (the project's clock
-tree check on run 30). The Liberty models
+inside the block is 2.00 to 2.37 ns at the slow corner and 0.87 to 1.01 ns at the
+fast corner, and the skew over both trees 0.37 ns and 0.15 ns (the project's clock
+tree check on run 43). The gates of release 2.0 stand at the roots of their
+subtrees, so their registers are clocked later than those of release 1.1 (1.77 to
+2.12 ns at the slow corner in run 30). The Liberty models
 give the earliest and latest arrival as clock tree arcs. In scan shift the tester
 drives one 25 MHz clock on both clock ports.
 
@@ -151,8 +137,8 @@ are held by the tester.
 Hold at the ports
 -----------------
 
-Read back from the views at the fast corner, the block leaves 0.106 ns of hold at
-its worst port (``s_axi_arready``) when the chip top drives and loads the ports as
+Read back from the views at the fast corner, the block leaves 0.102 ns of hold at
+its worst port (``s_axi_wready``, run 43) when the chip top drives and loads the ports as
 the budgets assume, with no clock uncertainty. The chip top must keep its own
 uncertainty and the skew between its clock and the block's pins inside that
 margin, or add delay on its side.
@@ -166,8 +152,8 @@ block's supply pins and where the chip grid lands. The chip grid's TopMetal2 lin
 continue the straps past the die edge, so the block is fed at both ends of each
 strap, and a strap beside the notch at its west end alone. Signal routing uses
 Metal1 to Metal5 and TopMetal1, so TopMetal2 above the block belongs to the chip
-grid. The block's own static drop, from those feed points to the cells, is 3.9 mV (0.33%)
-on the workload's 95.5 mW, as sign-off measured it on run 30, and the ECO revision's
+grid. The block's own static drop, from those feed points to the cells, is 4.2 mV (0.35%)
+on the workload's 68.8 mW, as sign-off measured it on run 43, and the ECO revision's
 the same. The chip grid's drop adds to it, and the 3% of the chip budget must leave
 that share to the block.
 
@@ -191,10 +177,7 @@ Views
 
 Each revision is handed off as one set of files. ``make views`` writes the base
 revision's set to ``build/terrace_dft/views`` and ``make eco-views`` the ECO
-revision's to ``build/terrace_dft_eco/views``; ``make csi-views`` and ``make
-eco-csi-views`` write those of the CSI revisions to ``build/terrace_dft_csi/views``
-and ``build/terrace_dft_eco_csi/views``, from the constraints of the revision
-underneath. None of them is committed.
+revision's to ``build/terrace_dft_eco/views``. None of them is committed.
 
 =====================================  ==========================================================
 file                                   contents
@@ -242,8 +225,7 @@ The chip top must take the following into account.
 Model and block
 ~~~~~~~~~~~~~~~
 
-``make views-compare`` (``eco-views-compare``, ``csi-views-compare`` and
-``eco-csi-views-compare`` for the other revisions) times the
+``make views-compare`` (``eco-views-compare`` for the ECO revision) times the
 block from its netlist with the SPEF of the corner and the same constraints that
 the model was written from, with the clock uncertainty set to zero, in one layout
 session for the slow and one for the fast corner. A setup arc is the capture edge
@@ -258,62 +240,63 @@ comparison fails when a port of the model or of the block lacks an arc that the
 other has, when a group has no arcs, when a value cannot be read, or when a
 difference exceeds the tolerance.
 
-Base revision (run 30)::
+Base revision (run 43)::
 
     group            arc    corner           ports     model     block difference    by port
-    link inputs      setup  slow_1p08V_125C     55    1.0300    1.0300     0.0000     0.0010
-    link inputs      hold   slow_1p08V_125C     55    1.2205    1.2205     0.0000     0.0000
-    link outputs     max    slow_1p08V_125C     67    4.0475    4.0475     0.0000     0.0003
-    link outputs     min    slow_1p08V_125C     67    2.3854    2.3861    -0.0007    -0.0010
-    carrier inputs   setup  slow_1p08V_125C      1    1.1962    1.1962     0.0000     0.0000
-    carrier inputs   hold   slow_1p08V_125C      1    0.7567    0.7567     0.0000     0.0000
-    carrier outputs  max    slow_1p08V_125C     42    4.5657    4.5654     0.0003     0.0032
-    carrier outputs  min    slow_1p08V_125C     42    2.9456    2.9458    -0.0002    -0.0015
-    bus inputs       setup  slow_1p08V_125C     38    1.8187    1.8187     0.0000     0.0021
-    bus inputs       hold   slow_1p08V_125C     38    1.5850    1.5850     0.0000     0.0000
-    bus outputs      max    slow_1p08V_125C     32    3.4088    3.4087     0.0001     0.0015
-    bus outputs      min    slow_1p08V_125C     32    2.4683    2.4684    -0.0002    -0.0004
-    reset inputs     setup  slow_1p08V_125C      2   -0.6847   -0.6847     0.0000     0.0000
-    reset inputs     hold   slow_1p08V_125C      2    1.2648    1.2648     0.0000     0.0000
-    test inputs      setup  slow_1p08V_125C     16    0.3693    0.3693     0.0000     0.0000
-    test inputs      hold   slow_1p08V_125C     16    1.3655    1.3655     0.0000     0.0000
-    test outputs     max    slow_1p08V_125C     16    4.7928    4.7929    -0.0001     0.0016
-    test outputs     min    slow_1p08V_125C     16    2.5523    2.5531    -0.0007    -0.0022
-    link inputs      setup  fast_1p32V_m40C     55    0.4225    0.4225     0.0000     0.0013
-    link inputs      hold   fast_1p32V_m40C     55    0.5167    0.5167     0.0000     0.0000
-    link outputs     max    fast_1p32V_m40C     67    1.6744    1.6742     0.0002     0.0003
-    link outputs     min    fast_1p32V_m40C     67    1.0017    1.0023    -0.0006    -0.0008
-    carrier inputs   setup  fast_1p32V_m40C      1    0.4857    0.4857     0.0000     0.0000
-    carrier inputs   hold   fast_1p32V_m40C      1    0.3153    0.3153     0.0000     0.0000
-    carrier outputs  max    fast_1p32V_m40C     42    1.9285    1.9285     0.0001     0.0016
-    carrier outputs  min    fast_1p32V_m40C     42    1.2485    1.2486     0.0000    -0.0011
-    bus inputs       setup  fast_1p32V_m40C     38    0.7126    0.7126     0.0001     0.0033
-    bus inputs       hold   fast_1p32V_m40C     38    0.6843    0.6843     0.0000     0.0000
-    bus outputs      max    fast_1p32V_m40C     32    1.4354    1.4353     0.0000     0.0003
-    bus outputs      min    fast_1p32V_m40C     32    1.0475    1.0476    -0.0001    -0.0002
-    reset inputs     setup  fast_1p32V_m40C      2   -0.3081   -0.3081     0.0000     0.0000
-    reset inputs     hold   fast_1p32V_m40C      2    0.5532    0.5532     0.0000     0.0000
-    test inputs      setup  fast_1p32V_m40C     16    0.0836    0.0836     0.0000     0.0000
-    test inputs      hold   fast_1p32V_m40C     16    0.5876    0.5876     0.0000     0.0000
-    test outputs     max    fast_1p32V_m40C     16    2.0158    2.0161    -0.0003    -0.0010
-    test outputs     min    fast_1p32V_m40C     16    1.0684    1.0693    -0.0009    -0.0014
+    link inputs      setup  slow_1p08V_125C     55    0.6615    0.6615     0.0000     0.0000
+    link inputs      hold   slow_1p08V_125C     55    1.4157    1.4157     0.0000     0.0000
+    link outputs     max    slow_1p08V_125C     67    3.5266    3.5273    -0.0007    -0.0007
+    link outputs     min    slow_1p08V_125C     67    2.6756    2.6763    -0.0007    -0.0009
+    carrier inputs   setup  slow_1p08V_125C      1    0.9044    0.9044     0.0000     0.0000
+    carrier inputs   hold   slow_1p08V_125C      1    1.0966    1.0966     0.0000     0.0000
+    carrier outputs  max    slow_1p08V_125C     42    5.2118    5.2117     0.0001     0.0051
+    carrier outputs  min    slow_1p08V_125C     42    3.1968    3.1969    -0.0002    -0.0027
+    bus inputs       setup  slow_1p08V_125C     38    1.5201    1.5201     0.0000     0.0031
+    bus inputs       hold   slow_1p08V_125C     38    1.7990    1.7990     0.0000     0.0000
+    bus outputs      max    slow_1p08V_125C     32    3.7028    3.7027     0.0001     0.0013
+    bus outputs      min    slow_1p08V_125C     32    2.7161    2.7163    -0.0002    -0.0011
+    reset inputs     setup  slow_1p08V_125C      2   -0.4360   -0.4360     0.0000     0.0000
+    reset inputs     hold   slow_1p08V_125C      2    1.7398    1.7398     0.0000     0.0000
+    test inputs      setup  slow_1p08V_125C     16    0.3203    0.3203     0.0000     0.0000
+    test inputs      hold   slow_1p08V_125C     16    1.5355    1.5355     0.0000     0.0000
+    test outputs     max    slow_1p08V_125C     16    5.2341    5.2343    -0.0001     0.0013
+    test outputs     min    slow_1p08V_125C     16    2.9254    2.9259    -0.0005    -0.0020
+    link inputs      setup  fast_1p32V_m40C     55    0.2472    0.2472     0.0000     0.0001
+    link inputs      hold   fast_1p32V_m40C     55    0.6114    0.6114     0.0000     0.0000
+    link outputs     max    fast_1p32V_m40C     67    1.4849    1.4853    -0.0004    -0.0004
+    link outputs     min    fast_1p32V_m40C     67    1.1238    1.1243    -0.0005    -0.0008
+    carrier inputs   setup  fast_1p32V_m40C      1    0.3767    0.3767     0.0000     0.0000
+    carrier inputs   hold   fast_1p32V_m40C      1    0.4520    0.4520     0.0000     0.0000
+    carrier outputs  max    fast_1p32V_m40C     42    2.1622    2.1622     0.0001     0.0020
+    carrier outputs  min    fast_1p32V_m40C     42    1.4077    1.4079    -0.0002    -0.0016
+    bus inputs       setup  fast_1p32V_m40C     38    0.6059    0.6059     0.0000     0.0028
+    bus inputs       hold   fast_1p32V_m40C     38    0.7736    0.7736     0.0000     0.0000
+    bus outputs      max    fast_1p32V_m40C     32    1.5519    1.5519     0.0000     0.0007
+    bus outputs      min    fast_1p32V_m40C     32    1.1514    1.1515    -0.0001    -0.0003
+    reset inputs     setup  fast_1p32V_m40C      2   -0.1947   -0.1947     0.0000     0.0000
+    reset inputs     hold   fast_1p32V_m40C      2    0.7584    0.7584     0.0000     0.0000
+    test inputs      setup  fast_1p32V_m40C     16    0.1048    0.1048     0.0000     0.0000
+    test inputs      hold   fast_1p32V_m40C     16    0.6754    0.6754     0.0000     0.0000
+    test outputs     max    fast_1p32V_m40C     16    2.1887    2.1886     0.0001    -0.0009
+    test outputs     min    fast_1p32V_m40C     16    1.2253    1.2259    -0.0006    -0.0012
 
-ECO revision (run 31), the carrier rows. In the other rows the model and the block
-differ from the base's by at most 10.2 ps, and their difference from the base's
-difference by 0.1 ps::
+ECO revision (run 44), the carrier rows. In the other rows the model and the block
+differ from the base's by at most 15.6 ps, and their difference from the base's
+difference by 0.0 ps::
 
     group            arc    corner           ports     model     block difference    by port
-    carrier inputs   setup  slow_1p08V_125C      1    1.6391    1.6391     0.0000     0.0000
-    carrier inputs   hold   slow_1p08V_125C      1    0.3611    0.3611     0.0000     0.0000
-    carrier outputs  max    slow_1p08V_125C     42    4.2177    4.2176     0.0001     0.0006
-    carrier outputs  min    slow_1p08V_125C     42    2.3327    2.3329    -0.0003    -0.0016
-    carrier inputs   setup  fast_1p32V_m40C      1    0.6979    0.6979     0.0000     0.0000
-    carrier inputs   hold   fast_1p32V_m40C      1    0.1268    0.1267     0.0000     0.0000
-    carrier outputs  max    fast_1p32V_m40C     42    1.7672    1.7671     0.0000     0.0004
-    carrier outputs  min    fast_1p32V_m40C     42    0.9805    0.9807    -0.0002    -0.0002
+    carrier inputs   setup  slow_1p08V_125C      1    1.1512    1.1512     0.0000     0.0000
+    carrier inputs   hold   slow_1p08V_125C      1    0.8723    0.8723     0.0000     0.0000
+    carrier outputs  max    slow_1p08V_125C     42    3.8242    3.8241     0.0000     0.0005
+    carrier outputs  min    slow_1p08V_125C     42    2.7064    2.7067    -0.0003    -0.0010
+    carrier inputs   setup  fast_1p32V_m40C      1    0.5370    0.5370     0.0000     0.0000
+    carrier inputs   hold   fast_1p32V_m40C      1    0.3127    0.3127     0.0000     0.0000
+    carrier outputs  max    fast_1p32V_m40C     42    1.6041    1.6040     0.0001     0.0004
+    carrier outputs  min    fast_1p32V_m40C     42    1.1419    1.1421    -0.0002    -0.0002
 
-The largest difference of a single port is 3.3 ps in both revisions
-(``s_axi_araddr[3]``, setup at the fast corner). It comes from the linear
+The largest difference of a single port is 5.1 ps in the base
+(``carrier_q[13]``, the latest output at the slow corner) and 3.1 ps in the ECO revision
+(``s_axi_araddr[7]``, setup at the slow corner); in release 1.0 it was 3.3 ps. It comes from the linear
 interpolation between the load and transition points of the tables. With every
 output loaded with 5, 100 or 250 fF, or every input and clock given a transition of
 0.2 or 0.8 ns, the largest difference on the frozen layout stayed at 5.3 ps. The
@@ -325,7 +308,7 @@ seen, which leaves a margin for loads and transitions outside the ranges tried.
 Read-back
 ~~~~~~~~~
 
-``make views-readback`` (and the ``eco-``, ``csi-`` and ``eco-csi-`` forms) uses the views as a chip top
+``make views-readback`` (and ``eco-views-readback``) uses the views as a chip top
 would. It writes a wrapper, ``chip_wrapper``, with the block as its one instance
 ``u_terrace`` and every port of the block joined to a port of the wrapper, and
 checks that the netlist, the LEF and the three models name the same pins with the
@@ -343,10 +326,10 @@ database unit allowed.
 ========  ======  ===========  ==========  ====================================
 revision  corner  setup, ns    hold, ns    unconstrained
 ========  ======  ===========  ==========  ====================================
-base      slow    0.769        0.337       9 outputs tied to a constant
-base      fast    2.502        0.106       9 outputs tied to a constant
-ECO       slow    0.434        0.337       9 outputs tied to a constant
-ECO       fast    2.333        0.106       9 outputs tied to a constant
+base      slow    0.822        0.326       9 outputs tied to a constant
+base      fast    2.564        0.102       9 outputs tied to a constant
+ECO       slow    0.647        0.326       9 outputs tied to a constant
+ECO       fast    2.376        0.102       9 outputs tied to a constant
 ========  ======  ===========  ==========  ====================================
 
 In both revisions every instance and pin linked and all 301 wrapper pins were

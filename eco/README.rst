@@ -254,3 +254,25 @@ Release 1.1 also made the CSI change in metal, on spare cells of the routed base
 revision (``terrace_dft_csi`` and ``terrace_dft_eco_csi``, record "CSI fix in metal"). Those two
 revisions were built by release 1.1 at its commit (aad2120) and are no longer in the tree. The CSI
 rule is now part of the RTL, so the base and the ECO revision carry it from synthesis.
+
+Release 2.0
+-----------
+
+Release 2.0 moves the RTL freeze to commit b9f28e7, with the CSI rule and the clock
+gates of the power recovery, and the stage builds the revision again on the new routed
+base (run 43) as run 44, unchanged. Its proof and its ``[frozen]`` table refer to that
+RTL and base (R40). After the readout entries were gated, the nearest leaves beside
+the carrier port registers drive entry registers, so an output register may move only
+to the nearest ungated ``clk`` leaf (R39). The stage moves no register: in run 44 all
+11,846 flip-flops keep their master and location. The end of ``reports/eco.rpt``::
+
+    cells added 44, resized or moved 33, removed 126, nets routed again 87
+    changed cells 0.20% of 102810 instances without fillers and decoupling cells
+    router violations 0
+    antenna violations 0
+    wiring faults 0
+
+The moved cells are the input diode of ``carrier_ready`` and 32 decoupling cells, which
+the exceptions leave out, so the ``[frozen]`` exceptions hold the 126 removed cells.
+Sign-off counts 44 cells added and none removed from the frozen set, resized or moved
+outside the exceptions (record "Sign-off of release 2.0").

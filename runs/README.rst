@@ -126,6 +126,17 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
       four inverters                                    +0.269
 39    CSI fix on run 36           CSI           final   +0.269  0.000    +0.094   incremental, 0       0    1.626
 40    CSI fix on run 37           CSI           final   +0.285  0.000    +0.094   incremental, 0       0    1.626
+41    readout entries gated one   final         final   +0.112  0.000    +0.090   30 gcell edges over  0    1.605
+      at a time, CSI rule in the
+      RTL (commit f418bff)
+42    radix sub-units by pass     final         final   +0.240  0.000    +0.100   7 gcell edges over   0    1.612
+      kind, divider apart
+      (commit 5ae12c7)
+43    trail, lanes and bank       final         final   +0.051  0.000    +0.103   18 gcell edges over  0    1.626
+      wrapper inputs gated
+      (commit b9f28e7)
+44    carrier pins to the south   ECO           final   +0.051  0.000    +0.103   incremental, 0       0    1.626
+      on run 43                                                                   violations
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 (a) Run 32's overflow and area were not read before its settings (11 planned clusters in the bank
@@ -147,6 +158,12 @@ put spare clusters and decoupling cells into the base layers of release 1.1, wit
 frozen at 958d22c and the outline unchanged, and run 36 is the reference of that release. Run 37 is
 its carrier pin ECO, and runs 39 and 40 carry the CSI change of release 1.1 on runs 36 and 37, made
 in the metal and via layers. Their sign-off runs are recorded in "Sign-off of release 1.1".
+
+Runs 41 to 43 add the clock gates of release 2.0 one measure at a time, each built by ``make
+final`` from its commit, with the RTL carrying the CSI rule from commit 2e050f2 on. Run 43 is the
+base of release 2.0 and run 44 its carrier pin ECO; their figures are the flow's own after the hold
+repair stage and the ECO stage, and the area is sign-off's placement figure. Their sign-off runs are
+recorded in "Sign-off of release 2.0" and their power in "Power recovery".
 
 Run 30 is the reference of release 1.0: the same frozen RTL on the upright-pair outline of
 2,690 x 2,069 um, built by ``make final`` in about 2 minutes on 8 threads. The
@@ -190,3 +207,6 @@ The records of the runs that decided something:
 - ``csi-fix.rst``, runs 37 to 40
 - ``signoff-release-1.1.rst``, sign-off of runs 36, 37, 39 and 40
 - ``release-1.1.rst``, the release run of release 1.1 from a clean clone
+- ``power-recovery.rst``, runs 41 to 43 against run 36
+- ``signoff-release-2.0.rst``, sign-off of runs 43 and 44
+- ``release-2.0.rst``, the release run of release 2.0 from a clean clone
