@@ -28,6 +28,32 @@ estimate_parasitics -placement
 
 source $::env(BLOCK_DIR)/clock.tcl
 
+# A clock gate's pin takes the clock a subtree earlier than the register that drives its enable, so
+# the enable path loses that insertion delay. The tree builder has put each gate at the root of its
+# subtree, and a register whose only load besides the scan chain is one gate's enable now goes beside
+# that gate; the wire to its own input then has the whole cycle. The legalization below places it.
+set enable_registers 0
+foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set net [[$gate findITerm GATE] getNet]
+    set register NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set register [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] ne "SCD"} {
+            incr loads
+        }
+    }
+    if {$register ne "NULL" && [[$register getMaster] isSequential] && $loads == 1 && [llength [$net getBTerms]] == 0} {
+        $register setLocation {*}[$gate getLocation]
+        incr enable_registers
+    }
+}
+puts "enable registers beside their gates: $enable_registers"
+
 # port budgets count from the mean arrival once the tree exists, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
