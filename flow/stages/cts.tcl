@@ -26,17 +26,33 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-source $::env(BLOCK_DIR)/clock.tcl
-
-# A clock gate's pin takes the clock a subtree earlier than the register that drives its enable, so
-# the enable path loses that insertion delay. The tree builder has put each gate at the root of its
-# subtree, and a register whose only load besides the scan chain is one gate's enable now goes beside
-# that gate; the wire to its own input then has the whole cycle. The legalization below places it.
+# Clock gates to the roots of their subtrees
+# Placement leaves a gate near its enable and clock input, since clock nets carry no weight there,
+# up to 0.9 mm from the registers that it clocks (twiddle gate of radix unit 0), and the tree builder
+# then moves it to them. Each gate therefore goes to the centre of the pins that it clocks before
+# the tree is built. Its clock pin arrives a subtree earlier than the register that forms its enable,
+# so the enable path loses the insertion delay below the gate, and a register whose only load
+# besides the scan chain is one gate's enable goes beside that gate; the wire to its own input then
+# has the whole cycle. The legalization ahead of the tree places both.
 set enable_registers 0
 foreach gate [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
         continue
     }
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+            incr sinks
+        }
+    }
+    set centre [list [expr {$x / $sinks}] [expr {$y / $sinks}]]
+    $gate setLocation {*}$centre
+
     set net [[$gate findITerm GATE] getNet]
     set register NULL
     set loads 0
@@ -48,11 +64,13 @@ foreach gate [[ord::get_db_block] getInsts] {
         }
     }
     if {$register ne "NULL" && [[$register getMaster] isSequential] && $loads == 1 && [llength [$net getBTerms]] == 0} {
-        $register setLocation {*}[$gate getLocation]
+        $register setLocation {*}$centre
         incr enable_registers
     }
 }
-puts "enable registers beside their gates: $enable_registers"
+puts "clock gates at their sinks' centre, with $enable_registers enable registers beside them"
+
+source $::env(BLOCK_DIR)/clock.tcl
 
 # port budgets count from the mean arrival once the tree exists, so the constraints are read again
 set ::clock_tree_built 1
