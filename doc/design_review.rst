@@ -354,8 +354,9 @@ Review of release 2.0
 
 Rows R36 to R41 come from the review of the draft plan for the CSI change in the
 RTL and the power recovery of release 2.0, worked against the per-instance power of
-the release 1.1 base (run 36, 94.4 mW). The measures are runs 41 to 43, and the base
-and carrier pin ECO of release 2.0 are runs 43 and 44 ("Runs").
+the release 1.1 base (run 36, 94.4 mW). R42 was found while the release was
+implemented. The measures are runs 41 to 43, and the base and carrier pin ECO of
+release 2.0 are runs 45 and 46 ("Runs").
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +397,7 @@ and carrier pin ECO of release 2.0 are runs 43 and 44 ("Runs").
      - minor
      - The gates and their enable logic count in the region's budget, and the
        68% rule holds with them.
-     - floorplan check, region rules (bank block 66.8% in run 43)
+     - floorplan check, region rules (bank block 66.8% in runs 43 and 45)
    * - R39
      - Once the readout entries are gated, the nearest existing leaves beside the
        carrier port registers are entry leaves, and a port register moved onto one
@@ -406,14 +407,14 @@ and carrier pin ECO of release 2.0 are runs 43 and 44 ("Runs").
        leaf. The ECO stage moves no register at all: it only buffers and repairs
        the carrier nets.
      - the ECO's equivalence proof in CI and sign-off's ``rtl``, ``frozen`` and
-       ``gatesim`` checks on run 44
+       ``gatesim`` checks on runs 44 and 46
    * - R40
      - The draft proved the carrier pin ECO equal to the RTL frozen at 958d22c,
        which lacks the CSI logic and the new gates.
      - serious
      - The RTL freeze moves to b9f28e7, and the ECO's proof and ``[frozen]`` table
        refer to that RTL and to the new routed base.
-     - CI ``eco-equivalence``; sign-off's ``frozen`` check on run 44
+     - CI ``eco-equivalence``; sign-off's ``frozen`` check on runs 44 and 46
    * - R41
      - The power table gave a bank wrapper's 0.6 mW of flip-flops to its input
        registers alone, although its 32 DOUT flip-flops are clocked in every cycle
@@ -423,3 +424,16 @@ and carrier pin ECO of release 2.0 are runs 43 and 44 ("Runs").
        per-instance report before it is claimed.
      - the specification's power tables ("Power on the workload"), runs 36 and 41
        to 43
+   * - R42
+     - The plan puts each enable register beside its gate, but the tree builder
+       moves every gate to the root of its subtree after placement. In run 43 the
+       register of the twiddle gate of radix unit 0 stood 1.1 mm from its gate,
+       and its path lost the insertion delay below the gate over that distance.
+     - minor
+     - Before the tree is built, each gate moves to the centre of the pins that it
+       clocks, and each register that forms one gate's enable alone goes beside it
+       (eight registers). Shared enable registers stay, and their paths are timed as
+       placed.
+     - the clock tree stage's log (``clock gates at their sinks' centre, with 8
+       enable registers beside them``); sign-off's ``slack`` and ``clocks`` checks
+       on runs 45 and 46

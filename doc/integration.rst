@@ -55,7 +55,7 @@ test (``scan_en``, ``test_mode``,       west    Metal3           y 409.5 to 492.
 ``scan_in``, ``scan_out``)                                                                               40 ns
 carrier output, base                    east    Metal5           y 1,020.2 to 1,126.0,     ``clk``       3.6 ns
                                                                  2.52 um apart
-carrier output, ECO                     south   Metal4           x 361.0 to 481.9, 2.88    ``clk``       4.0 ns
+carrier output, ECO                     south   Metal4           x 405.1 to 526.0, 2.88    ``clk``       4.0 ns
                                                                  um apart
 ======================================  ======  ===============  ========================  ============  =========
 
@@ -77,7 +77,7 @@ above the notch to the south edge of the west arm, below the equalizer and the
 carrier output's port registers. The chip top moved the deinterleaver below the
 block, and the move shortens the carrier route to it. The carrier budget becomes
 4.0 ns. The clock tree, the macros, every other pin and the logic stay as in the
-base, no sequential cell is added, and 0.20% of the instances change in release
+base, no sequential cell is added, and 0.19% of the instances change in release
 2.0 (the
 repeaters of the old route to the east edge are removed and the port buffers built
 again). Both revisions are proved equal to the frozen RTL.
@@ -93,7 +93,7 @@ budgets. Two things change for the chip top:
   section "CSI of a carrier"). In release 1.1 only the metal revisions
   ``terrace_dft_csi`` and ``terrace_dft_eco_csi`` did this.
 * More of the clock is gated (specification, "Clock gating"), and the block draws
-  68.8 mW on the workload instead of 94.4 mW (sign-off, run 43). The insertion delays of the gated
+  68.9 mW on the workload instead of 94.4 mW (sign-off, run 45). The insertion delays of the gated
   subtrees are in "Clocks" below.
 
 The base layers hold the spare clusters and decoupling cells of release 1.1, placed
@@ -114,9 +114,9 @@ alternate rising edges of ``clk``. The block times every path between the two as
 synchronous, and pads its ``reg_clk`` tree to the mean insertion delay of its
 ``clk`` tree, so the chip top must deliver both clocks with their edges aligned at
 the pins, within the skew it budgets for any synchronous pair. Insertion delay
-inside the block is 2.00 to 2.37 ns at the slow corner and 0.87 to 1.01 ns at the
-fast corner, and the skew over both trees 0.37 ns and 0.15 ns (the project's clock
-tree check on run 43). The gates of release 2.0 stand at the roots of their
+inside the block is 1.96 to 2.29 ns at the slow corner and 0.84 to 0.98 ns at the
+fast corner, and the skew over both trees 0.33 ns and 0.13 ns (the project's clock
+tree check on run 45). The gates of release 2.0 stand at the roots of their
 subtrees, so their registers are clocked later than those of release 1.1 (1.77 to
 2.12 ns at the slow corner in run 30). The Liberty models
 give the earliest and latest arrival as clock tree arcs. In scan shift the tester
@@ -137,8 +137,8 @@ are held by the tester.
 Hold at the ports
 -----------------
 
-Read back from the views at the fast corner, the block leaves 0.102 ns of hold at
-its worst port (``s_axi_wready``, run 43) when the chip top drives and loads the ports as
+Read back from the views at the fast corner, the block leaves 0.106 ns of hold at
+its worst port (``s_axi_wready``, run 45) when the chip top drives and loads the ports as
 the budgets assume, with no clock uncertainty. The chip top must keep its own
 uncertainty and the skew between its clock and the block's pins inside that
 margin, or add delay on its side.
@@ -152,8 +152,8 @@ block's supply pins and where the chip grid lands. The chip grid's TopMetal2 lin
 continue the straps past the die edge, so the block is fed at both ends of each
 strap, and a strap beside the notch at its west end alone. Signal routing uses
 Metal1 to Metal5 and TopMetal1, so TopMetal2 above the block belongs to the chip
-grid. The block's own static drop, from those feed points to the cells, is 4.2 mV (0.35%)
-on the workload's 68.8 mW, as sign-off measured it on run 43, and the ECO revision's
+grid. The block's own static drop, from those feed points to the cells, is 3.6 mV (0.30%)
+on the workload's 68.9 mW, as sign-off measured it on run 45, and the ECO revision's
 the same. The chip grid's drop adds to it, and the 3% of the chip budget must leave
 that share to the block.
 
@@ -240,63 +240,62 @@ comparison fails when a port of the model or of the block lacks an arc that the
 other has, when a group has no arcs, when a value cannot be read, or when a
 difference exceeds the tolerance.
 
-Base revision (run 43)::
+Base revision (run 45)::
 
     group            arc    corner           ports     model     block difference    by port
-    link inputs      setup  slow_1p08V_125C     55    0.6615    0.6615     0.0000     0.0000
-    link inputs      hold   slow_1p08V_125C     55    1.4157    1.4157     0.0000     0.0000
-    link outputs     max    slow_1p08V_125C     67    3.5266    3.5273    -0.0007    -0.0007
-    link outputs     min    slow_1p08V_125C     67    2.6756    2.6763    -0.0007    -0.0009
-    carrier inputs   setup  slow_1p08V_125C      1    0.9044    0.9044     0.0000     0.0000
-    carrier inputs   hold   slow_1p08V_125C      1    1.0966    1.0966     0.0000     0.0000
-    carrier outputs  max    slow_1p08V_125C     42    5.2118    5.2117     0.0001     0.0051
-    carrier outputs  min    slow_1p08V_125C     42    3.1968    3.1969    -0.0002    -0.0027
-    bus inputs       setup  slow_1p08V_125C     38    1.5201    1.5201     0.0000     0.0031
-    bus inputs       hold   slow_1p08V_125C     38    1.7990    1.7990     0.0000     0.0000
-    bus outputs      max    slow_1p08V_125C     32    3.7028    3.7027     0.0001     0.0013
-    bus outputs      min    slow_1p08V_125C     32    2.7161    2.7163    -0.0002    -0.0011
-    reset inputs     setup  slow_1p08V_125C      2   -0.4360   -0.4360     0.0000     0.0000
-    reset inputs     hold   slow_1p08V_125C      2    1.7398    1.7398     0.0000     0.0000
-    test inputs      setup  slow_1p08V_125C     16    0.3203    0.3203     0.0000     0.0000
-    test inputs      hold   slow_1p08V_125C     16    1.5355    1.5355     0.0000     0.0000
-    test outputs     max    slow_1p08V_125C     16    5.2341    5.2343    -0.0001     0.0013
-    test outputs     min    slow_1p08V_125C     16    2.9254    2.9259    -0.0005    -0.0020
-    link inputs      setup  fast_1p32V_m40C     55    0.2472    0.2472     0.0000     0.0001
-    link inputs      hold   fast_1p32V_m40C     55    0.6114    0.6114     0.0000     0.0000
-    link outputs     max    fast_1p32V_m40C     67    1.4849    1.4853    -0.0004    -0.0004
-    link outputs     min    fast_1p32V_m40C     67    1.1238    1.1243    -0.0005    -0.0008
-    carrier inputs   setup  fast_1p32V_m40C      1    0.3767    0.3767     0.0000     0.0000
-    carrier inputs   hold   fast_1p32V_m40C      1    0.4520    0.4520     0.0000     0.0000
-    carrier outputs  max    fast_1p32V_m40C     42    2.1622    2.1622     0.0001     0.0020
-    carrier outputs  min    fast_1p32V_m40C     42    1.4077    1.4079    -0.0002    -0.0016
-    bus inputs       setup  fast_1p32V_m40C     38    0.6059    0.6059     0.0000     0.0028
-    bus inputs       hold   fast_1p32V_m40C     38    0.7736    0.7736     0.0000     0.0000
-    bus outputs      max    fast_1p32V_m40C     32    1.5519    1.5519     0.0000     0.0007
-    bus outputs      min    fast_1p32V_m40C     32    1.1514    1.1515    -0.0001    -0.0003
-    reset inputs     setup  fast_1p32V_m40C      2   -0.1947   -0.1947     0.0000     0.0000
-    reset inputs     hold   fast_1p32V_m40C      2    0.7584    0.7584     0.0000     0.0000
-    test inputs      setup  fast_1p32V_m40C     16    0.1048    0.1048     0.0000     0.0000
-    test inputs      hold   fast_1p32V_m40C     16    0.6754    0.6754     0.0000     0.0000
-    test outputs     max    fast_1p32V_m40C     16    2.1887    2.1886     0.0001    -0.0009
-    test outputs     min    fast_1p32V_m40C     16    1.2253    1.2259    -0.0006    -0.0012
+    link inputs      setup  slow_1p08V_125C     55    0.9660    0.9660     0.0000     0.0000
+    link inputs      hold   slow_1p08V_125C     55    1.3506    1.3506     0.0000     0.0000
+    link outputs     max    slow_1p08V_125C     67    3.5377    3.5379    -0.0002     0.0006
+    link outputs     min    slow_1p08V_125C     67    2.6918    2.6927    -0.0009    -0.0011
+    carrier inputs   setup  slow_1p08V_125C      1    1.0298    1.0298     0.0000     0.0000
+    carrier inputs   hold   slow_1p08V_125C      1    0.9424    0.9424     0.0000     0.0000
+    carrier outputs  max    slow_1p08V_125C     42    4.7310    4.7264     0.0046     0.0046
+    carrier outputs  min    slow_1p08V_125C     42    3.3198    3.3202    -0.0004    -0.0036
+    bus inputs       setup  slow_1p08V_125C     38    1.6884    1.6884     0.0000     0.0033
+    bus inputs       hold   slow_1p08V_125C     38    1.7209    1.7209     0.0000     0.0000
+    bus outputs      max    slow_1p08V_125C     32    3.4960    3.4959     0.0001     0.0014
+    bus outputs      min    slow_1p08V_125C     32    2.6324    2.6326    -0.0002    -0.0005
+    reset inputs     setup  slow_1p08V_125C      2   -0.3400   -0.3400     0.0000     0.0000
+    reset inputs     hold   slow_1p08V_125C      2    1.6535    1.6535     0.0000     0.0000
+    test inputs      setup  slow_1p08V_125C     16   -0.0794   -0.0794     0.0000     0.0000
+    test inputs      hold   slow_1p08V_125C     16    1.5001    1.5001     0.0000     0.0000
+    test outputs     max    slow_1p08V_125C     16    5.1376    5.1328     0.0048     0.0048
+    test outputs     min    slow_1p08V_125C     16    2.7407    2.7419    -0.0011    -0.0023
+    link inputs      setup  fast_1p32V_m40C     55    0.3660    0.3660     0.0000     0.0000
+    link inputs      hold   fast_1p32V_m40C     55    0.5908    0.5908     0.0000     0.0000
+    link outputs     max    fast_1p32V_m40C     67    1.4963    1.4962     0.0001     0.0005
+    link outputs     min    fast_1p32V_m40C     67    1.1426    1.1433    -0.0007    -0.0008
+    carrier inputs   setup  fast_1p32V_m40C      1    0.4353    0.4353     0.0000     0.0000
+    carrier inputs   hold   fast_1p32V_m40C      1    0.3961    0.3961     0.0000     0.0000
+    carrier outputs  max    fast_1p32V_m40C     42    1.9986    1.9984     0.0002     0.0022
+    carrier outputs  min    fast_1p32V_m40C     42    1.4080    1.4083    -0.0003    -0.0007
+    bus inputs       setup  fast_1p32V_m40C     38    0.6893    0.6893     0.0000     0.0031
+    bus inputs       hold   fast_1p32V_m40C     38    0.7461    0.7461     0.0000     0.0000
+    bus outputs      max    fast_1p32V_m40C     32    1.4693    1.4693     0.0000     0.0008
+    bus outputs      min    fast_1p32V_m40C     32    1.1156    1.1157    -0.0001    -0.0003
+    reset inputs     setup  fast_1p32V_m40C      2   -0.1689   -0.1689     0.0000     0.0000
+    reset inputs     hold   fast_1p32V_m40C      2    0.7212    0.7212     0.0000     0.0000
+    test inputs      setup  fast_1p32V_m40C     16   -0.0820   -0.0820     0.0000     0.0000
+    test inputs      hold   fast_1p32V_m40C     16    0.6657    0.6657     0.0000     0.0000
+    test outputs     max    fast_1p32V_m40C     16    2.1623    2.1621     0.0002    -0.0005
+    test outputs     min    fast_1p32V_m40C     16    1.1634    1.1643    -0.0009    -0.0014
 
-ECO revision (run 44), the carrier rows. In the other rows the model and the block
-differ from the base's by at most 15.6 ps, and their difference from the base's
+ECO revision (run 46), the carrier rows. In the other rows the model and the block
+differ from the base's by at most 14.6 ps, and their difference from the base's
 difference by 0.0 ps::
 
     group            arc    corner           ports     model     block difference    by port
-    carrier inputs   setup  slow_1p08V_125C      1    1.1512    1.1512     0.0000     0.0000
-    carrier inputs   hold   slow_1p08V_125C      1    0.8723    0.8723     0.0000     0.0000
-    carrier outputs  max    slow_1p08V_125C     42    3.8242    3.8241     0.0000     0.0005
-    carrier outputs  min    slow_1p08V_125C     42    2.7064    2.7067    -0.0003    -0.0010
-    carrier inputs   setup  fast_1p32V_m40C      1    0.5370    0.5370     0.0000     0.0000
-    carrier inputs   hold   fast_1p32V_m40C      1    0.3127    0.3127     0.0000     0.0000
-    carrier outputs  max    fast_1p32V_m40C     42    1.6041    1.6040     0.0001     0.0004
-    carrier outputs  min    fast_1p32V_m40C     42    1.1419    1.1421    -0.0002    -0.0002
+    carrier inputs   setup  slow_1p08V_125C      1    1.2851    1.2851     0.0000     0.0000
+    carrier inputs   hold   slow_1p08V_125C      1    0.7137    0.7137     0.0000     0.0000
+    carrier outputs  max    slow_1p08V_125C     42    4.4165    4.4161     0.0004     0.0027
+    carrier outputs  min    slow_1p08V_125C     42    2.5896    2.5899    -0.0003    -0.0004
+    carrier inputs   setup  fast_1p32V_m40C      1    0.5811    0.5811     0.0000     0.0000
+    carrier inputs   hold   fast_1p32V_m40C      1    0.2698    0.2698     0.0000     0.0000
+    carrier outputs  max    fast_1p32V_m40C     42    1.8692    1.8689     0.0003     0.0005
+    carrier outputs  min    fast_1p32V_m40C     42    1.1013    1.1015    -0.0002    -0.0003
 
-The largest difference of a single port is 5.1 ps in the base
-(``carrier_q[13]``, the latest output at the slow corner) and 3.1 ps in the ECO revision
-(``s_axi_araddr[7]``, setup at the slow corner); in release 1.0 it was 3.3 ps. It comes from the linear
+The largest difference is 4.8 ps in both revisions, among the test outputs (the
+latest output at the slow corner); in release 1.0 it was 3.3 ps. It comes from the linear
 interpolation between the load and transition points of the tables. With every
 output loaded with 5, 100 or 250 fF, or every input and clock given a transition of
 0.2 or 0.8 ns, the largest difference on the frozen layout stayed at 5.3 ps. The
@@ -326,10 +325,10 @@ database unit allowed.
 ========  ======  ===========  ==========  ====================================
 revision  corner  setup, ns    hold, ns    unconstrained
 ========  ======  ===========  ==========  ====================================
-base      slow    0.822        0.326       9 outputs tied to a constant
-base      fast    2.564        0.102       9 outputs tied to a constant
-ECO       slow    0.647        0.326       9 outputs tied to a constant
-ECO       fast    2.376        0.102       9 outputs tied to a constant
+base      slow    0.702        0.335       9 outputs tied to a constant
+base      fast    2.490        0.106       9 outputs tied to a constant
+ECO       slow    0.572        0.335       9 outputs tied to a constant
+ECO       fast    2.347        0.106       9 outputs tied to a constant
 ========  ======  ===========  ==========  ====================================
 
 In both revisions every instance and pin linked and all 301 wrapper pins were

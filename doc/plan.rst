@@ -508,6 +508,17 @@ and the testbench's output check finds both.
 ``rst_n`` closes every gate at once and ends every window, so no tail runs on
 after a core reset. After release each gate stays closed until its rule opens it.
 
+Each gate stands at the root of its subtree, so the registers below a closed gate
+and the tree buffers between them stop together. The gate's clock pin then arrives
+a subtree earlier than the registers that form its enable, and the enable path loses
+the insertion delay below the gate, 1.0 to 1.5 ns. A register that forms one gate's
+enable alone is therefore placed beside that gate: the pass-kind enables, the
+divider's and the equalizer's. The other enables come from registers that serve
+several gates or other logic too (``radix_enable`` for both radix units, the
+scheduler's bank enables, the trail's valid bits, each buffer's push valid and
+write slots), which stay where placement puts them, and their paths are timed with
+that loss like every other path.
+
 Floorplan
 ---------
 
@@ -678,8 +689,8 @@ each tie net after its tie cell with ``_low`` added (``spare_70_tie_3_low``).
 
 The clusters hold about 1% of the standard-cell area. Release 1.0 ended with
 1.615 mm2 of standard cells (run 30). A hundredth of that is 16,150 um2, or about
-104 clusters. Release 2.0 ends with 1.609 mm2 of standard cells besides the spares
-(run 43), which gives about 103, so the counts below stand: they follow from the
+104 clusters. Release 2.0 ends with 1.587 mm2 of standard cells besides the spares
+(run 45), which gives about 102, so the counts below stand: they follow from the
 spacing of the clusters over the rows, which did not change.
 
 The reach of a flip-flop is its distance to the centre of the nearest cluster, and
@@ -703,7 +714,7 @@ about half its even share, and its bound is 210 um (R32).
 
 The even share splits 104 clusters by each region's part of the row area that no
 placement blockage covers, as the place stage's utilization report gives it. The placed count and the
-farthest flip-flop come from run 43 of release 2.0, the latter measured
+farthest flip-flop come from run 45 of release 2.0, the latter measured
 by the spare check ("Layout checks") on the final layout. Run 36 of release 1.1 placed
 116 clusters, with its farthest flip-flop 195.0 um from a cluster in the bank block
 and 118.9 um elsewhere.
@@ -715,7 +726,7 @@ region         rows,     even    planned  placed  bound,    farthest
 radix band     1.2555    54.0    58       61      130       118.4
 bank block     0.4096    17.6    9        12      210       185.2
 lower west     0.6619    28.4    31       31      130       113.7
-weight column  0.0926    4.0     8        9       130       119.2
+weight column  0.0926    4.0     8        9       130       117.8
 total          2.4196    104     106      113
 =============  ========  ======  =======  ======  ========  ===============
 
@@ -741,8 +752,8 @@ strips, the fixed cells and the hard blockages, and two sites from the next clus
 Where a flip-flop is still further from every cluster than its region's bound less
 10 um, a cluster is added near it. The 10 um are left for the placement that
 follows. Flip-flops that global placement left on a macro are skipped, since
-legalization moves them. In run 43 of release 2.0, 7 clusters were added, so the
-base holds 113 clusters with 1,921 cells and 17,632 um2, 1.10% of the 1.609 mm2 of
+legalization moves them. In run 45 of release 2.0, 7 clusters were added, so the
+base holds 113 clusters with 1,921 cells and 17,632 um2, 1.11% of the 1.587 mm2 of
 the other standard cells (release 1.1, run 36: 116 clusters, 1.13%).
 
 The clusters would push the bank block over its limit. With them, three trial
@@ -752,7 +763,8 @@ global placement and removed after it, which moves about a point of logic into t
 radix band. Blockages at 95% and 90% gave the bank block 65.7% and 63.5%, but the
 band 67.4% and 68.2%. The floorplan check ("Layout checks") gives these figures
 after placement, those of release 1.1 from run 36 and those of release 2.0, with
-its clock gates and their enable logic, from run 43 (R38):
+its clock gates and their enable logic, from runs 43 and 45, which share their
+placement (R38):
 
 =============  ===========  ===========  ===========
 region         release 1.0  release 1.1  release 2.0
@@ -765,7 +777,7 @@ weight column  38.7%        40.1%        40.1%
 =============  ===========  ===========  ===========
 
 In run 36 the floorplan check gave a starting utilization of 61.8% with the spare
-cells counted, against 61.1% for the netlist alone. In run 43 it gives 60.8%, under
+cells counted, against 61.1% for the netlist alone. In run 45 it gives 60.8%, under
 the 61% to 63% of the targets, because the release 2.0 netlist has 3,065 cells fewer
 than the one that sized the frozen outline. The rule stands open in
 ``signoff/pending``.
@@ -790,8 +802,8 @@ of hold repair and of the carrier pin ECO. The cells are placed after the repair
 global-route wires and before detailed routing, and gaps under hard placement
 blockages are left alone. Plain fillers fill the rest of the rows after routing.
 Stages that take fillers out to make room take out the plain fillers alone (R31).
-In run 43 the base holds 26,165 decoupling cells with
-0.274 mm2 (26,240 in run 36), and the router leaves no violation.
+In run 45 the base holds 27,265 decoupling cells with
+0.288 mm2 (26,240 in run 36), and the router leaves no violation.
 
 Metal-only change of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -826,91 +838,92 @@ Four measures, each judged by its measured gain before the next, brought it down
    of the read crossbar, and the address and data input registers of each bank
    wrapper are gated by the valid or enable that travels with them. Valid bits,
    ``MEN``, ``WEN``, ``REN`` and the DOUT registers stay on ``clk`` (R36).
-4. Every gate drives its own subtree, so the tree builder places the buffers of
-   that subtree below the gate and they stop with it.
+4. Every gate stands at the root of its own subtree, at the centre of the pins
+   that it clocks, so the buffers of that subtree lie below the gate and stop with
+   it.
 
 Each measure was built from the commit that added it, through the whole flow, and
 sign-off's power check was run on its layout. Run 36 is the base of release 1.1
 built again from its commit 2cec245 (94.374 mW, the figure of its release). Run 41
-adds measure 1 (commit f418bff), run 42 measure 2 (5ae12c7) and run 43 measure 3
-(b9f28e7). Measure 4 is the tree builder's way with every gate, so it comes with
-each of the others. The tables are made by ``scripts/power_table.py`` from sign-off's
-per-instance report (``power/instances.tsv``) and the final netlist of each run, in
-mW:
+adds measure 1 (commit f418bff), run 42 measure 2 (5ae12c7), run 43 measure 3
+(b9f28e7) and run 45 measure 4 (e59d945), whose figures are those of sign-off's
+recorded run of the release 2.0 base. The tables are made by
+``scripts/power_table.py`` from sign-off's per-instance report
+(``power/instances.tsv``) and the final netlist of each run, in mW:
 
-==============  ======  ======  ======  ======
-kind            run 36  run 41  run 42  run 43
-==============  ======  ======  ======  ======
-flip-flops      47.38   41.75   34.72   30.71
-clock tree      14.17   11.81   10.30   9.61
-combinational   16.35   16.41   12.71   12.24
-macros          16.46   16.46   16.40   16.21
-fill and spare  0.02    0.02    0.02    0.02
-total           94.37   86.45   74.14   68.78
-==============  ======  ======  ======  ======
+==============  ======  ======  ======  ======  ======
+kind            run 36  run 41  run 42  run 43  run 45
+==============  ======  ======  ======  ======  ======
+flip-flops      47.38   41.75   34.72   30.71   30.89
+clock tree      14.17   11.81   10.30   9.61    9.89
+combinational   16.35   16.41   12.71   12.24   11.88
+macros          16.46   16.46   16.40   16.21   16.21
+fill and spare  0.02    0.02    0.02    0.02    0.02
+total           94.37   86.45   74.14   68.78   68.89
+==============  ======  ======  ======  ======  ======
 
 Flip-flops and latches are the sequential cells, the clock tree is its buffers and
 the clock gates, and the macros are the twelve SRAMs. By unit, with the clock tree
 buffers apart and the flip-flop count of run 36:
 
-====================  ==========  ======  ======  ======  ======
-unit                  flip-flops  run 36  run 41  run 42  run 43
-====================  ==========  ======  ======  ======  ======
-bank wrappers         672         20.90   21.00   20.89   19.53
-u_radix[0].u_unit     2,371       14.12   14.13   9.99    9.59
-u_radix[1].u_unit     2,371       13.99   14.20   9.97    9.64
-clock tree buffers    0           13.92   11.50   9.96    9.18
-u_equalizer           3,069       7.41    7.42    5.74    5.57
-u_bank_scheduler      840         6.21    6.16    6.19    5.10
-top level and repair  3           5.74    5.61    5.08    4.70
-u_carrier_output      870         4.13    0.87    0.88    0.87
-u_link_output         745         3.47    0.99    0.95    0.94
-u_read_crossbar       320         2.29    2.40    2.27    1.41
-u_input_mapper        314         0.70    0.70    0.70    0.69
-u_transform_control   126         0.67    0.66    0.67    0.66
-u_write_crossbar      0           0.45    0.42    0.48    0.51
-u_register_file       141         0.38    0.38    0.38    0.38
-====================  ==========  ======  ======  ======  ======
+====================  ==========  ======  ======  ======  ======  ======
+unit                  flip-flops  run 36  run 41  run 42  run 43  run 45
+====================  ==========  ======  ======  ======  ======  ======
+bank wrappers         672         20.90   21.00   20.89   19.53   19.61
+u_radix[0].u_unit     2,371       14.12   14.13   9.99    9.59    9.61
+u_radix[1].u_unit     2,371       13.99   14.20   9.97    9.64    9.68
+clock tree buffers    0           13.92   11.50   9.96    9.18    9.46
+u_equalizer           3,069       7.41    7.42    5.74    5.57    5.55
+u_bank_scheduler      840         6.21    6.16    6.19    5.10    5.12
+top level and repair  3           5.74    5.61    5.08    4.70    4.40
+u_carrier_output      870         4.13    0.87    0.88    0.87    0.87
+u_link_output         745         3.47    0.99    0.95    0.94    0.94
+u_read_crossbar       320         2.29    2.40    2.27    1.41    1.40
+u_input_mapper        314         0.70    0.70    0.70    0.69    0.69
+u_transform_control   126         0.67    0.66    0.67    0.66    0.66
+u_write_crossbar      0           0.45    0.42    0.48    0.51    0.51
+u_register_file       141         0.38    0.38    0.38    0.38    0.38
+====================  ==========  ======  ======  ======  ======  ======
 
 "top level and repair" holds the repair, hold and port buffers. The parts that the
 measures changed:
 
-=====================================  ==========  ======  ======  ======  ======
-part                                   flip-flops  run 36  run 41  run 42  run 43
-=====================================  ==========  ======  ======  ======  ======
-u_carrier_output, u_buffer             870         4.09    0.85    0.85    0.84
-u_link_output, u_buffer                745         3.41    0.97    0.93    0.92
-u_radix[1].u_unit, u_twiddle_engine    546         2.81    2.83    1.90    1.91
-u_radix[0].u_unit, u_twiddle_engine    546         2.81    2.76    1.99    1.87
-u_equalizer, u_divider                 1,498       2.67    2.68    1.38    1.33
-u_radix[0].u_unit, u_wide_butterfly    529         2.34    2.32    0.96    0.89
-u_radix[1].u_unit, u_wide_butterfly    529         2.25    2.36    0.97    0.90
-u_radix[1].u_unit, u_narrow_butterfly  458         2.03    2.06    1.40    1.32
-u_radix[0].u_unit, u_narrow_butterfly  458         1.94    1.95    1.40    1.35
-u_equalizer, u_weight[0].u_memory      140         0.40    0.40    0.37    0.37
-u_equalizer, u_weight[3].u_memory      140         0.40    0.39    0.37    0.37
-u_equalizer, u_weight[1].u_memory      140         0.40    0.39    0.37    0.37
-u_equalizer, u_weight[2].u_memory      140         0.39    0.40    0.37    0.37
-=====================================  ==========  ======  ======  ======  ======
+=====================================  ==========  ======  ======  ======  ======  ======
+part                                   flip-flops  run 36  run 41  run 42  run 43  run 45
+=====================================  ==========  ======  ======  ======  ======  ======
+u_carrier_output, u_buffer             870         4.09    0.85    0.85    0.84    0.84
+u_link_output, u_buffer                745         3.41    0.97    0.93    0.92    0.92
+u_radix[1].u_unit, u_twiddle_engine    546         2.81    2.83    1.90    1.91    1.90
+u_radix[0].u_unit, u_twiddle_engine    546         2.81    2.76    1.99    1.87    1.85
+u_equalizer, u_divider                 1,498       2.67    2.68    1.38    1.33    1.33
+u_radix[0].u_unit, u_wide_butterfly    529         2.34    2.32    0.96    0.89    0.89
+u_radix[1].u_unit, u_wide_butterfly    529         2.25    2.36    0.97    0.90    0.90
+u_radix[1].u_unit, u_narrow_butterfly  458         2.03    2.06    1.40    1.32    1.33
+u_radix[0].u_unit, u_narrow_butterfly  458         1.94    1.95    1.40    1.35    1.35
+u_equalizer, u_weight[0].u_memory      140         0.40    0.40    0.37    0.37    0.37
+u_equalizer, u_weight[3].u_memory      140         0.40    0.39    0.37    0.37    0.37
+u_equalizer, u_weight[1].u_memory      140         0.40    0.39    0.37    0.37    0.37
+u_equalizer, u_weight[2].u_memory      140         0.39    0.40    0.37    0.37    0.37
+=====================================  ==========  ======  ======  ======  ======  ======
 
 The clock tree buffers by the root of their subtree, an ungated clock or the unit
 whose gate drives them:
 
-========================  ======  ======  ======  ======
-clock tree buffers under  run 36  run 41  run 42  run 43
-========================  ======  ======  ======  ======
-clk, ungated              7.92    5.24    5.29    3.72
-gated, u_radix[0].u_unit  2.20    2.37    1.67    1.64
-gated, u_radix[1].u_unit  2.19    2.22    1.61    1.52
-gated, u_equalizer        1.50    1.38    1.15    1.02
-reg_clk, ungated          0.24    0.37    0.36    0.25
-gated, u_input_mapper     0.10    0.10    0.09    0.10
-gated, u_read_crossbar    0.00    0.00    0.00    0.31
-gated, bank wrappers      0.00    0.00    0.00    0.55
-gated, u_bank_scheduler   0.00    0.00    0.00    0.27
-gated, u_carrier_output   0.00    0.02    0.02    0.02
-gated, u_link_output      0.00    0.04    0.02    0.03
-========================  ======  ======  ======  ======
+========================  ======  ======  ======  ======  ======
+clock tree buffers under  run 36  run 41  run 42  run 43  run 45
+========================  ======  ======  ======  ======  ======
+clk, ungated              7.92    5.24    5.29    3.72    3.86
+gated, u_radix[0].u_unit  2.20    2.37    1.67    1.64    1.66
+gated, u_radix[1].u_unit  2.19    2.22    1.61    1.52    1.57
+gated, u_equalizer        1.50    1.38    1.15    1.02    1.04
+reg_clk, ungated          0.24    0.37    0.36    0.25    0.25
+gated, u_input_mapper     0.10    0.10    0.09    0.10    0.10
+gated, u_link_output      0.00    0.04    0.02    0.03    0.02
+gated, bank wrappers      0.00    0.00    0.00    0.55    0.63
+gated, u_bank_scheduler   0.00    0.00    0.00    0.27    0.26
+gated, u_read_crossbar    0.00    0.00    0.00    0.31    0.30
+gated, u_carrier_output   0.00    0.02    0.02    0.02    0.02
+========================  ======  ======  ======  ======  ======
 
 Measure 1 saved 7.9 mW: the entries fell from 7.5 to 1.8 mW, and the ungated tree
 lost 2.7 mW of buffers that had driven them. Measure 2 saved 12.3 mW: each radix
@@ -922,5 +935,9 @@ cycle of every pass, and the passes fill much of the run. The trail fell from 1.
 lanes from 1.63 to 0.98, the bank wrappers' write data from 1.96 to 1.22 and their
 addresses from 1.05 to 0.63 mW. The ungated tree lost another 1.6 mW, and the new
 gated subtrees took 1.1 mW. The SRAMs' share fell by 0.2 mW, as their address and
-data inputs now change only at an access. In all, 94.37 mW became
-68.78 mW, 27% less.
+data inputs now change only at an access. Measure 4 gained nothing
+more in power (68.89 mW), because the tree builder had already moved each gate to its
+subtree in runs 41 to 43. Placing the gates there before the tree is built, with
+their single enable registers beside them, shortened the tree instead: 930 cells
+and 0.022 mm2 fewer, 0.07 ns less insertion delay and 0.07 ns more setup slack at
+sign-off. In all, 94.37 mW became 68.89 mW on the base of release 2.0, 27% less.

@@ -259,20 +259,23 @@ Release 2.0
 -----------
 
 Release 2.0 moves the RTL freeze to commit b9f28e7, with the CSI rule and the clock
-gates of the power recovery, and the stage builds the revision again on the new routed
-base (run 43) as run 44, unchanged. Its proof and its ``[frozen]`` table refer to that
-RTL and base (R40). After the readout entries were gated, the nearest leaves beside
-the carrier port registers drive entry registers, so an output register may move only
-to the nearest ungated ``clk`` leaf (R39). The stage moves no register: in run 44 all
-11,846 flip-flops keep their master and location. The end of ``reports/eco.rpt``::
+gates of the power recovery, and the stage builds the revision again on each new
+routed base, unchanged: run 44 on run 43 and run 46 on run 45, the release's base. Its
+proof and its ``[frozen]`` table refer to that RTL and base (R40). After the readout
+entries were gated, the nearest leaves beside the carrier port registers drive entry
+registers, so an output register may move only to the nearest ungated ``clk`` leaf
+(R39). The stage moves no register: in runs 44 and 46 every flip-flop keeps its master
+and location. The end of ``reports/eco.rpt`` in run 46::
 
-    cells added 44, resized or moved 33, removed 126, nets routed again 87
-    changed cells 0.20% of 102810 instances without fillers and decoupling cells
+    cells added 52, resized or moved 35, removed 110, nets routed again 95
+    changed cells 0.19% of 101903 instances without fillers and decoupling cells
     router violations 0
     antenna violations 0
     wiring faults 0
 
-The moved cells are the input diode of ``carrier_ready`` and 32 decoupling cells, which
-the exceptions leave out, so the ``[frozen]`` exceptions hold the 126 removed cells.
-Sign-off counts 44 cells added and none removed from the frozen set, resized or moved
-outside the exceptions (record "Sign-off of release 2.0").
+The moved cells are the input diode of ``carrier_ready`` and 34 decoupling cells, which
+the exceptions leave out, so the ``[frozen]`` exceptions hold the 110 removed cells.
+The stage log places the carrier pins from x = 405.05 to 526.01 um. Sign-off counts 52
+cells added and none removed from the frozen set, resized or moved outside the
+exceptions (record "Sign-off of release 2.0"). Run 44 changed 0.20% of its instances
+(44 added, 126 removed).

@@ -137,6 +137,13 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
       (commit b9f28e7)
 44    carrier pins to the south   ECO           final   +0.051  0.000    +0.103   incremental, 0       0    1.626
       on run 43                                                                   violations
+45    gates at the roots of       final         final   +0.033  0.000    +0.095   41 gcell edges over  0    1.604
+      their subtrees before the
+      tree, single enable
+      registers beside them
+      (commit e59d945)
+46    carrier pins to the south   ECO           final   +0.033  0.000    +0.095   incremental, 0       0    1.604
+      on run 45                                                                   violations
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 (a) Run 32's overflow and area were not read before its settings (11 planned clusters in the bank
@@ -160,10 +167,12 @@ its carrier pin ECO, and runs 39 and 40 carry the CSI change of release 1.1 on r
 in the metal and via layers. Their sign-off runs are recorded in "Sign-off of release 1.1".
 
 Runs 41 to 43 add the clock gates of release 2.0 one measure at a time, each built by ``make
-final`` from its commit, with the RTL carrying the CSI rule from commit 2e050f2 on. Run 43 is the
-base of release 2.0 and run 44 its carrier pin ECO; their figures are the flow's own after the hold
-repair stage and the ECO stage, and the area is sign-off's placement figure. Their sign-off runs are
-recorded in "Sign-off of release 2.0" and their power in "Power recovery".
+final`` from its commit, with the RTL carrying the CSI rule from commit 2e050f2 on, and run 44 is
+the carrier pin ECO on run 43. Run 45 places the gates at the roots of their subtrees before the
+tree is built (R42) and is the base of release 2.0, and run 46 its carrier pin ECO. Their figures
+are the flow's own after the hold repair stage and the ECO stage, and the area is sign-off's
+placement figure. Their sign-off runs are recorded in "Sign-off of release 2.0" and their power in
+"Power recovery".
 
 Run 30 is the reference of release 1.0: the same frozen RTL on the upright-pair outline of
 2,690 x 2,069 um, built by ``make final`` in about 2 minutes on 8 threads. The
@@ -207,6 +216,6 @@ The records of the runs that decided something:
 - ``csi-fix.rst``, runs 37 to 40
 - ``signoff-release-1.1.rst``, sign-off of runs 36, 37, 39 and 40
 - ``release-1.1.rst``, the release run of release 1.1 from a clean clone
-- ``power-recovery.rst``, runs 41 to 43 against run 36
-- ``signoff-release-2.0.rst``, sign-off of runs 43 and 44
+- ``power-recovery.rst``, runs 41 to 43 and 45 against run 36
+- ``signoff-release-2.0.rst``, sign-off of runs 43 to 46
 - ``release-2.0.rst``, the release run of release 2.0 from a clean clone

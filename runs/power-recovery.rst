@@ -1,14 +1,15 @@
 Power recovery
 ==============
 
-Runs 41 to 43 bring the block's power on the workload from the 94.4 mW of release 1.1
-(run 36) under the goal of 80.0 mW, one measure a run, with the CSI rule in the RTL from
+Runs 41 to 43 and 45 bring the block's power on the workload from the 94.4 mW of release
+1.1 (run 36) under the goal of 80.0 mW, one measure a run, with the CSI rule in the RTL from
 commit 2e050f2 on. Each was built by ``make final`` from its commit, floorplan to GDS on 4
 or 8 threads, and judged by sign-off's power check alone (``signoff run
 signoff/terrace_dft.toml --only power``, about 5.5 minutes). Run 36 was built again from
 commit 2cec245 for its per-instance report and gave 94.374 mW, its recorded figure. The
-tables come from ``scripts/power_table.py`` over the four runs, and the specification
-("Power on the workload") holds them in full.
+tables come from ``scripts/power_table.py`` over the five runs, and the specification
+("Power on the workload") holds them in full. Run 45 is the base of release 2.0, and its
+figure is that of sign-off's recorded run (record "Sign-off of release 2.0").
 
 Where the power went
 --------------------
@@ -41,24 +42,26 @@ entry's write enable. Run 42 (5ae12c7) gates the narrow butterfly, the twiddle
 multipliers and the wide butterfly by pass kind inside each radix unit's gate, and the
 divider apart from the rest of the equalizer. Run 43 (b9f28e7) gates the write-back
 trail's fields, the read crossbar's lanes and the bank wrappers' address and data
-registers by the valid or enable that travels with them. Every gate drives its own
-subtree, so the clock tree buffers below it stop with it.
+registers by the valid or enable that travels with them. Run 45 (e59d945) moves every
+gate to the centre of the pins that it clocks before the tree is built, with a register
+that forms its enable alone beside it, so that each gate stands at the root of its subtree
+and the buffers below it stop with it.
 
-======================================  =======  =======  =======  =======
-mW                                      run 36   run 41   run 42   run 43
-======================================  =======  =======  =======  =======
-total                                   94.37    86.45    74.14    68.78
-flip-flops                              47.38    41.75    34.72    30.71
-clock tree                              14.17    11.81    10.30    9.61
-combinational                           16.35    16.41    12.71    12.24
-macros                                  16.46    16.46    16.40    16.21
-readout entries, both buffers           7.50     1.82     1.78     1.76
-radix units, both, without the tree     28.11    28.33    19.96    19.23
-weight divider                          2.67     2.68     1.38     1.33
-trail, lanes, bank input registers      6.86     7.04     6.82     3.83
-clock tree buffers on ungated ``clk``   7.92     5.24     5.29     3.72
-gain against the run before             --       7.93     12.30    5.36
-======================================  =======  =======  =======  =======
+======================================  =======  =======  =======  =======  =======
+mW                                      run 36   run 41   run 42   run 43          run 45
+======================================  =======  =======  =======  =======  =======
+total                                   94.37    86.45    74.14    68.78           68.89
+flip-flops                              47.38    41.75    34.72    30.71           30.89
+clock tree                              14.17    11.81    10.30    9.61            9.89
+combinational                           16.35    16.41    12.71    12.24           11.88
+macros                                  16.46    16.46    16.40    16.21           16.21
+readout entries, both buffers           7.50     1.82     1.78     1.76            1.76
+radix units, both, without the tree     28.11    28.33    19.96    19.23           19.29
+weight divider                          2.67     2.68     1.38     1.33            1.33
+trail, lanes, bank input registers      6.86     7.04     6.82     3.83            3.85
+clock tree buffers on ungated ``clk``   7.92     5.24     5.29     3.72            3.86
+gain against the run before             --       7.93     12.30    5.36            -0.11
+======================================  =======  =======  =======  =======  =======
 
 Measure 1 saved a little more than its entries' 5.7 mW, because the buffers of the
 ungated tree that drove them went too (2.7 mW). Measure 2 saved 12.3 mW, of which about
@@ -74,28 +77,35 @@ the passes fill much of the workload, so their power only fell to about half. Th
 them tighter would need a gate per trail stage or per bank access, whose extra edges no
 output shows, and the plan allows one such gate a sub-unit.
 
+Measure 4 gained no power: run 45 draws 0.11 mW more than run 43, 0.28 mW more in the tree
+and 0.36 mW less in the logic, because the tree builder had already moved every gate to its
+subtree in runs 41 to 43, up to 1.1 mm from the register of its enable. Placing the gates
+there before the tree, with those registers beside them, shortened the tree and its repair
+instead: 930 cells and 0.022 mm2 fewer, clock latency 2.30 ns against 2.37, and setup at
+sign-off +0.212 ns against +0.145.
+
 Results
 -------
 
-==================================  ========  ========  ========  ========
-figure                              run 36    run 41    run 42    run 43
-==================================  ========  ========  ========  ========
-power, mW                           94.37     86.45     74.14     68.78
-setup slack, flow, slow corner, ns  +0.269    +0.112    +0.240    +0.051
-hold slack, flow, fast corner, ns   +0.094    +0.090    +0.100    +0.103
-gcell edges over capacity           54        30        7         18
-cell area, mm2                      1.626     1.605     1.612     1.626
-spare clusters                      116       113       117       113
-decoupling cells                    26,240    27,391    26,951    26,165
-==================================  ========  ========  ========  ========
+==================================  ========  ========  ========  ========  ========
+figure                              run 36    run 41    run 42    run 43    run 45
+==================================  ========  ========  ========  ========  ========
+power, mW                           94.37     86.45     74.14     68.78     68.89
+setup slack, flow, slow corner, ns  +0.269    +0.112    +0.240    +0.051    +0.033
+hold slack, flow, fast corner, ns   +0.094    +0.090    +0.100    +0.103    +0.095
+gcell edges over capacity           54        30        7         18        41
+cell area, mm2                      1.626     1.605     1.612     1.626     1.604
+spare clusters                      116       113       117       113       113
+decoupling cells                    26,240    27,391    26,951    26,165    27,265
+==================================  ========  ========  ========  ========  ========
 
 Setup and hold are the flow's own figures on its extraction after the hold repair stage,
 overflow the global route's report, and the cell area sign-off's placement figure. The
-flow's setup figure of run 43 is its lowest since run 30, on a twiddle multiplier path of
-radix unit 0 (``factor`` to ``real_by_real``); sign-off's figure for the same layout is in
-"Sign-off of release 2.0".
+flow's setup figures of runs 43 and 45 are its lowest since run 30, both on twiddle
+multiplier paths of radix unit 0 (``factor`` to ``real_by_real`` and ``imag_by_imag``);
+sign-off reads +0.145 and +0.212 ns on those layouts ("Sign-off of release 2.0").
 
-Starting utilization fell to 60.8% in run 43, under the specification's 61 to 63%, because
+Starting utilization fell to 60.8% in runs 43 and 45, under the specification's 61 to 63%, because
 the readout entries lost their load multiplexers and the synthesized netlist has 3,065
 cells fewer than at the first freeze. The outline is frozen and cells added to reach a size
 serve no function, so the figure stands open in ``signoff/pending`` with its cause. Every
