@@ -598,8 +598,9 @@ feed points for each net.
 ``moved`` and fails on any other line. It leaves out the input diodes that the route
 stage adds (``port_diode_N``), because sign-off's frozen check does not count them
 and fails on an exception that matches no change. The list is sorted and holds each
-cell once. It held 98 cells on the base of release 1.0 and holds 107 on that of
-release 1.1, 25 of them decoupling cells that the ECO stage moved.
+cell once. It held 98 cells on the base of release 1.0 and 107 on that of release
+1.1, 25 of them decoupling cells that the ECO stage moved. Those are left out since, so
+on release 2.0 (run 46) it holds the 110 cells that the stage removed.
 
 Both checks were seen to fail: ``power_sources.py --check`` exited with 1 on a copy
 of the base configuration with one feed point moved by 1 um, and
