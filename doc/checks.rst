@@ -432,7 +432,11 @@ about half a minute.
 The floorplan, spare and TopMetal2 cases are edits of the placed DEF given. Each bad placed
 DEF is checked with the good floorplan DEF beside it (``2_floorplan.def``), and each
 bad floorplan DEF with the good placed one, so only the edit can fail the rule. The
-floorplan cases use an empty pending list, so that a rule held open still fails.
+floorplan cases use an empty pending list, so that a rule held open still fails. The
+good input is judged as sign-off judges it: a rule that ``signoff/pending`` holds open
+(the starting utilization on release 2.0) is printed as ``OPEN`` and left out of that
+case. Before this, CI's self-test failed on the good input of release 2.0 for that
+rule alone (``selftest: 62 passed, 1 failed``); it then passed 63 cases.
 The clock tree cases are small generated designs with one bank, one weight memory,
 a buffered ``clk`` and ``reg_clk`` tree and eight leaves in the lower west region,
 timed with a two-clock SDC of their own.

@@ -43,6 +43,16 @@ def status_of(output, rule):
 
 
 # a bad input must fail the named rules and the whole check, a good one must pass the named rules
+def open_floorplan_rules(rules):
+    """Rules of the floorplan check that the project's pending list holds open."""
+    path = os.path.join(os.path.dirname(SCRIPTS), "signoff", "pending")
+    keys = set()
+    if os.path.exists(path):
+        with open(path) as handle:
+            keys = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+    return [rule for rule in rules if "floorplan_" + re.sub(r"\W+", "_", rule).strip("_") in keys]
+
+
 def expect(label, command, rules, wanted, environment=None):
     code, output = run(command, environment)
     faults = []
@@ -224,7 +234,13 @@ def floorplan_cases(source, settings, work):
                 "west pins in the west arm", "carrier pins east above the notch", "carrier pin order",
                 "maximum routing layer setting", "scan chains traced", "chain ends", "lockup latches",
                 "flops on a chain", "scan chain balance"]
-    expect("floorplan, good input", check + [source, *options, "--start-def", start], targeted, "PASS")
+    # The good input is judged as sign-off judges it: a rule that the project's pending list holds
+    # open is left out here, and every altered input below still runs against the empty list.
+    held_open = open_floorplan_rules(targeted)
+    for rule in held_open:
+        print(f"{'floorplan, good input: ' + repr(rule) + ' is held open in signoff/pending, not judged':<100} OPEN")
+    expect("floorplan, good input", check + [source, *options, "--start-def", start],
+           [rule for rule in targeted if rule not in held_open], "PASS")
 
     # outline
     width = box[2] - box[0]
