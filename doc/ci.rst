@@ -96,6 +96,13 @@ function lane 502 s together, 369 s of them in the sign-off step. The processes 
 every five seconds. In that run every step passed but ``unit``, whose equalizer testbench still
 expected the CSI of release 1.0.
 
+On release 2.0, a run from a clean clone of commit 1fb0d8e with the machine to itself took 483 s
+and failed only ``checks-selftest``, whose good input met the starting utilization that
+``signoff/pending`` holds open ("Layout checks", section "Self-test"). After that fix, a run from a
+clean clone of commit 254d3a6, with an empty ``HOME`` and the machine to itself, passed all 17
+steps in 498 s: the flow took 115 s, the ECO 25 s, the two equivalence steps 172 s and 171 s, the
+self-test 332 s and the sign-off step 284 s.
+
 Flow gate
 ---------
 
