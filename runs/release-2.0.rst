@@ -62,8 +62,26 @@ placement left them, passed in the same way in 2,132 s (SIGNOFF PASS with 30 and
 own check but the open utilization rule). Placing the gates at their subtrees' roots with their
 enable registers beside them (R42) then changed the layout, so the release was built again.
 
+Release 1.1 from its commit
+---------------------------
+
+Release 1.1 stays buildable: in a clean checkout of commit aad2120, ``make final eco csi eco-csi``
+on 4 threads rebuilt all four of its revisions to GDS (exit status 0, 214 s), the two metal-only CSI
+revisions included. Their sign-off was not run again.
+
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules ran afterwards on the GDS of both revisions of this run's build, through
+``signoff/terrace_dft_drc.toml`` and ``signoff/terrace_dft_eco_drc.toml`` with ``--only drc -j 6``,
+side by side::
+
+    PASS  drc          3 of 3 items passed, 2525 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  drc          3 of 3 items passed, 2538 s
+
 Not run
 -------
 
-The kit's extra DRC rules and the density rules were not run on the release 2.0 GDS in this run.
-Dynamic IR drop is not analysed.
+The density rules were not run, since the block holds no fill. Dynamic IR drop is not analysed.
