@@ -76,10 +76,10 @@ max = 4000
 figure = "bench_frame_cycles"
 max = 40000
 
-# the outline frozen at RTL freeze never grows
+# the outline never grows: the box of release 2.0, 2,690 x 2,069 um
 [[goal]]
 figure = "die_area_um2"
-max = 5694000
+max = 5565610
 
 # power on the workload run at the typical corner, 15% under the 94.4 mW of release 1.1
 [[goal]]
