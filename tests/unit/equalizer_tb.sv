@@ -2,6 +2,8 @@
 
 module equalizer_tb;
 
+  import vector_files_pkg::*;
+
   localparam int BODY_LATENCY = 9;
   localparam int WEIGHT_LATENCY = 17;
   localparam int DONE_LATENCY = 19;
@@ -155,6 +157,37 @@ module equalizer_tb;
     end
   endtask
 
+  // every file must match the manifest and hold as many lines as counts.hex gives
+  task automatic load_vectors(string folder);
+    vector_word_t count_lines[$];
+    vector_word_t stimulus_lines[$];
+    vector_word_t weight_lines[$];
+    vector_word_t carrier_lines[$];
+    vector_word_t memory_lines[$];
+    bit good;
+
+    good = read_vectors(folder, "counts.hex", 8, count_lines);
+    good &= read_vectors(folder, "stimulus.hex", 21, stimulus_lines);
+    good &= read_vectors(folder, "weights.hex", 1, weight_lines);
+    good &= read_vectors(folder, "carriers.hex", 13, carrier_lines);
+    good &= read_vectors(folder, "memory.hex", 17, memory_lines);
+    if (!good) $fatal(1, "vectors in %s refused", folder);
+    if (count_lines.size() != 4) $fatal(1, "counts.hex in %s holds %0d lines, not 4", folder, count_lines.size());
+    foreach (counts[index]) counts[index] = count_lines[index][31:0];
+    if (counts[0] == 0 || counts[0] > MAX_CYCLES || counts[1] > MAX_CARRIERS || counts[2] > MAX_CARRIERS
+        || counts[3] > MAX_IMAGES || stimulus_lines.size() != counts[0] || weight_lines.size() != counts[1]
+        || carrier_lines.size() != counts[2] || memory_lines.size() != counts[3] * 4 * WORDS) begin
+      $fatal(1, "vectors in %s: counts %0d, %0d, %0d and %0d against %0d, %0d, %0d and %0d lines", folder,
+             counts[0], counts[1], counts[2], counts[3], stimulus_lines.size(), weight_lines.size(),
+             carrier_lines.size(), memory_lines.size());
+    end
+    foreach (stimulus_lines[index]) stimulus[index] = stimulus_lines[index][83:0];
+    foreach (weight_lines[index]) weight_expected[index] = weight_lines[index][3:0];
+    foreach (carrier_lines[index]) carrier_expected[index] = carrier_lines[index][50:0];
+    foreach (memory_lines[index]) memory_expected[index] = memory_lines[index][64:0];
+    $display("%s", summary());
+  endtask
+
   initial begin
     string folder;
     int    channel_count;
@@ -164,15 +197,8 @@ module equalizer_tb;
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = "build/equalizer/vectors";
     end
-    $readmemh({folder, "/counts.hex"}, counts);
-    $readmemh({folder, "/stimulus.hex"}, stimulus);
-    $readmemh({folder, "/weights.hex"}, weight_expected);
-    $readmemh({folder, "/carriers.hex"}, carrier_expected);
-    $readmemh({folder, "/memory.hex"}, memory_expected);
+    load_vectors(folder);
     cycles = int'(counts[0]);
-    if (cycles == 0 || cycles > MAX_CYCLES || counts[1] > MAX_CARRIERS || counts[2] > MAX_CARRIERS || counts[3] > MAX_IMAGES) begin
-      $fatal(1, "vectors missing or too large in %s", folder);
-    end
 
     // the first line asserts rst_n, and the falling edge resets even a two-state start
     channel_count = 0;

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Vectors for the equalizer unit testbench, written for $readmemh."""
+"""Vectors for the equalizer unit testbench."""
 
 import argparse
 import random
 from pathlib import Path
+
+from vector_files import VectorFolder
 
 CARRIERS = 3780
 MEMORIES = 4
@@ -257,38 +259,34 @@ class Schedule:
         self.shifts = start
 
     def write(self, folder):
-        folder.mkdir(parents=True, exist_ok=True)
-        with open(folder / "stimulus.hex", "w") as out:
-            for reset, enable, channel, body, f, c, g in self.cycles:
-                control = (
-                    (0 if reset else 8)
-                    | (4 if enable else 0)
-                    | (2 if channel is not None else 0)
-                    | (1 if body is not None else 0)
-                )
-                shifts = (f << 10) | (c << 5) | g
-                out.write(f"{control:01x}{shifts:04x}{channel or 0:08x}{body or 0:08x}\n")
-        with open(folder / "weights.hex", "w") as out:
-            for clipped, last in self.weights:
-                out.write(f"{int(last) * 2 + int(clipped):01x}\n")
-        with open(folder / "carriers.hex", "w") as out:
-            for ci, cq, stored, csi, clip_i, clip_q, last in self.carriers:
-                flags = int(clip_q) * 4 + int(clip_i) * 2 + int(last)
-                out.write(f"{flags:01x}{stored:02x}{csi:02x}{cq & 0xFFFF:04x}{ci & 0xFFFF:04x}\n")
-        with open(folder / "memory.hex", "w") as out:
-            for image in self.images:
-                for memory in image:
-                    for address in range(WORDS):
-                        word = memory.get(address)
-                        if word is None:
-                            out.write("0" + "0" * 16 + "\n")
-                        else:
-                            out.write(f"1{word:016x}\n")
-        with open(folder / "counts.hex", "w") as out:
-            out.write(f"{len(self.cycles):08x}\n")
-            out.write(f"{len(self.weights):08x}\n")
-            out.write(f"{len(self.carriers):08x}\n")
-            out.write(f"{len(self.images):08x}\n")
+        stimulus = []
+        for reset, enable, channel, body, f, c, g in self.cycles:
+            control = (
+                (0 if reset else 8)
+                | (4 if enable else 0)
+                | (2 if channel is not None else 0)
+                | (1 if body is not None else 0)
+            )
+            shifts = (f << 10) | (c << 5) | g
+            stimulus.append(control << 80 | shifts << 64 | (channel or 0) << 32 | (body or 0))
+        carriers = []
+        for ci, cq, stored, csi, clip_i, clip_q, last in self.carriers:
+            flags = int(clip_q) * 4 + int(clip_i) * 2 + int(last)
+            carriers.append(flags << 48 | stored << 40 | csi << 32 | (cq & 0xFFFF) << 16 | (ci & 0xFFFF))
+        memory = []
+        for image in self.images:
+            for contents in image:
+                for address in range(WORDS):
+                    word = contents.get(address)
+                    memory.append(0 if word is None else 1 << 64 | word)
+
+        vectors = VectorFolder(folder)
+        vectors.write("stimulus.hex", stimulus, 21)
+        vectors.write("weights.hex", [int(last) * 2 + int(clipped) for clipped, last in self.weights], 1)
+        vectors.write("carriers.hex", carriers, 13)
+        vectors.write("memory.hex", memory, 17)
+        vectors.write("counts.hex", [len(self.cycles), len(self.weights), len(self.carriers), len(self.images)], 8)
+        vectors.close()
 
 
 def build(seed):

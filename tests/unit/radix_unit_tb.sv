@@ -1,5 +1,7 @@
 module radix_unit_tb;
 
+  import vector_files_pkg::*;
+
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -73,19 +75,33 @@ module radix_unit_tb;
     end
   endtask
 
+  // Both files must match the manifest, hold one line a cycle and mark every
+  // stimulus line as present.
+  task automatic load_vectors();
+    vector_word_t stimulus_lines[$];
+    vector_word_t expected_lines[$];
+    bit good;
+
+    good = read_vectors(folder, "radix_unit_stimulus.hex", 36, stimulus_lines);
+    good &= read_vectors(folder, "radix_unit_expected.hex", 33, expected_lines);
+    if (!good) $fatal(1, "vectors in %s refused", folder);
+    cycles = stimulus_lines.size();
+    if (cycles == 0 || cycles > Depth || expected_lines.size() != cycles) begin
+      $fatal(1, "vectors in %s: %0d stimulus and %0d expected lines", folder, cycles, expected_lines.size());
+    end
+    foreach (stimulus_lines[index]) begin
+      if (stimulus_lines[index][140] !== 1'b1) $fatal(1, "stimulus line %0d is not marked present", index + 1);
+      stimulus[index] = stimulus_lines[index][143:0];
+      expected[index] = expected_lines[index][131:0];
+    end
+    $display("%s", summary());
+  endtask
+
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = "build/radix";
     end
-    $readmemh({folder, "/radix_unit_stimulus.hex"}, stimulus);
-    $readmemh({folder, "/radix_unit_expected.hex"}, expected);
-    cycles = 0;
-    while (cycles < Depth && stimulus[cycles][140] === 1'b1) begin
-      cycles++;
-    end
-    if (cycles == 0) begin
-      $fatal(1, "no vectors in %s", folder);
-    end
+    load_vectors();
 
     repeat (3) @(negedge clk);
     rst_n = 1'b1;

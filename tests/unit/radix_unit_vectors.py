@@ -7,8 +7,9 @@ literally, with exact integer arithmetic, and share nothing with the RTL.
 
 import argparse
 import math
-import os
 import random
+
+from vector_files import VectorFolder
 
 LATENCY = 8
 POINTS = {0: 4, 1: 3, 2: 3, 3: 3, 4: 5, 5: 7}
@@ -159,24 +160,25 @@ def generate(seed, butterflies):
 
 
 def write(cycles, folder):
-    os.makedirs(folder, exist_ok=True)
-    stimulus_path = os.path.join(folder, "radix_unit_stimulus.hex")
-    expected_path = os.path.join(folder, "radix_unit_expected.hex")
-    with open(stimulus_path, "w") as stimulus_file, open(expected_path, "w") as expected_file:
-        for (valid, second, pass_index, shift, step, lanes), expected in cycles:
-            value = 1 << 12 | valid << 11 | second << 10 | pass_index << 7 | shift << 5 | step
-            for lane in reversed(lanes):
+    stimulus = []
+    expected = []
+    for (valid, second, pass_index, shift, step, lanes), result in cycles:
+        value = 1 << 12 | valid << 11 | second << 10 | pass_index << 7 | shift << 5 | step
+        for lane in reversed(lanes):
+            value = value << 32 | lane
+        stimulus.append(value)
+        if result is None:
+            value = 0
+        else:
+            beat, clipped, lanes_out = result
+            value = 1 << 2 | beat << 1 | clipped
+            for lane in reversed(lanes_out):
                 value = value << 32 | lane
-            stimulus_file.write(f"{value:036x}\n")
-            if expected is None:
-                value = 0
-            else:
-                beat, clipped, lanes_out = expected
-                value = 1 << 2 | beat << 1 | clipped
-                for lane in reversed(lanes_out):
-                    value = value << 32 | lane
-            expected_file.write(f"{value:033x}\n")
-    return stimulus_path, expected_path
+        expected.append(value)
+    vectors = VectorFolder(folder)
+    vectors.write("radix_unit_stimulus.hex", stimulus, 36)
+    vectors.write("radix_unit_expected.hex", expected, 33)
+    vectors.close()
 
 
 def main():

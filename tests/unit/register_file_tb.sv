@@ -1,5 +1,7 @@
 module register_file_tb;
 
+  import vector_files_pkg::*;
+
   localparam int MAX_OPERATIONS = 65536;
   localparam logic [3:0] WRITE = 4'd0;
   localparam logic [3:0] READ = 4'd1;
@@ -47,7 +49,6 @@ module register_file_tb;
   logic [1:0] event_kind = '0;
 
   logic [83:0] operations [MAX_OPERATIONS];
-  logic [31:0] length_word [1];
   string vectors;
   int checks = 0;
   int errors = 0;
@@ -208,6 +209,23 @@ module register_file_tb;
     return s_axi_awready === value && s_axi_wready === value && s_axi_arready === value;
   endfunction
 
+  // register operations, refused unless both files match the manifest and agree on the count
+  task automatic load_vectors(output int count);
+    vector_word_t lines[$];
+    vector_word_t length[$];
+    bit good;
+
+    good = read_vectors(vectors, "register_operations.hex", 21, lines);
+    good &= read_vectors(vectors, "register_length.hex", 8, length);
+    if (!good) $fatal(1, "vectors in %s refused", vectors);
+    count = length.size() == 1 ? int'(length[0]) : -1;
+    if (count <= 0 || count > MAX_OPERATIONS || lines.size() != count) begin
+      $fatal(1, "vectors in %s: length %0d with %0d operations", vectors, count, lines.size());
+    end
+    foreach (lines[index]) operations[index] = lines[index][83:0];
+    $display("%s", summary());
+  endtask
+
   // register operations from the model
   task automatic replay();
     int count;
@@ -217,9 +235,7 @@ module register_file_tb;
     logic [3:0] response;
     logic [31:0] data;
     logic [31:0] value;
-    $readmemh({vectors, "/register_operations.hex"}, operations);
-    $readmemh({vectors, "/register_length.hex"}, length_word);
-    count = length_word[0];
+    load_vectors(count);
     for (int index = 0; index < count; index++) begin
       {kind, address, strobes, response, data, value} = operations[index];
       case (kind)

@@ -5,6 +5,8 @@ import argparse
 import pathlib
 import random
 
+from vector_files import VectorFolder
+
 WRITE, READ, EVENT, STATUS, REGISTER_RESET, CORE_RESET = range(6)
 OKAY, SLVERR = 0, 2
 
@@ -123,14 +125,14 @@ def main():
     parser.add_argument("--count", type=int, default=4000)
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/regs"))
     args = parser.parse_args()
-    args.out.mkdir(parents=True, exist_ok=True)
     rows = operations(random.Random(args.seed), args.count)
     # one line: kind, address, strobes, response, data, expected read data
-    with open(args.out / "register_operations.hex", "w") as handle:
-        for kind, address, strobes, response, data, expect in rows:
-            handle.write(f"{kind:01x}{address:02x}{strobes:01x}{response:01x}{data:08x}{expect:08x}\n")
-    with open(args.out / "register_length.hex", "w") as handle:
-        handle.write(f"{len(rows):08x}\n")
+    lines = [kind << 80 | address << 72 | strobes << 68 | response << 64 | data << 32 | expect
+             for kind, address, strobes, response, data, expect in rows]
+    vectors = VectorFolder(args.out)
+    vectors.write("register_operations.hex", lines, 21)
+    vectors.write("register_length.hex", [len(rows)], 8)
+    vectors.close()
 
 
 if __name__ == "__main__":

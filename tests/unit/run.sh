@@ -11,7 +11,7 @@ sram=$kit/sg13g2_sram/verilog
 
 . tools/unit_sim.sh
 
-units="radix_unit equalizer memory_wrapper register_file stream_output terrace_dft_smoke"
+units="radix_unit equalizer memory_wrapper register_file stream_output terrace_dft_smoke terrace_dft_reset"
 for name in "$@"; do
   if ! echo " $units " | grep -q " $name "; then
     echo "unknown unit $name, known: $units"
@@ -46,9 +46,10 @@ weight_model() {
 vectors() {
   script=$1
   shift
+  rm -f "$folder/vectors.sum"
   "$python" "tests/unit/$script" "$@" > "$folder/vectors.log" 2>&1
   status=$?
-  [ $status -eq 0 ] && return 0
+  [ $status -eq 0 ] && [ -s "$folder/vectors.sum" ] && return 0
   failed=$((failed + 1))
   printf "FAIL  %-36s vectors not written, status %s: %s\n" "$unit" "$status" "$(tail -n 1 "$folder/vectors.log")"
   return 1
@@ -66,8 +67,13 @@ simulate() {
   status=$?
   seconds=$(awk -v start="$start" -v now="$(date +%s.%N)" 'BEGIN { printf "%.1f", now - start }')
 
-  # a clean exit is not enough, the testbench must also print its verdict
-  if [ $status -eq 0 ] && grep -qE '(^| )0 failed$|^smoke test passed$' "$log"; then
+  # A clean exit is not enough. The testbench must also print its verdict and,
+  # where the unit has vectors, confirm that they match their manifest.
+  vectors_matched=yes
+  if [ -f "$folder/vectors.sum" ] && ! grep -qE '^vectors: [0-9]+ files, [0-9]+ lines match vectors.sum$' "$log"; then
+    vectors_matched=no
+  fi
+  if [ $status -eq 0 ] && [ $vectors_matched = yes ] && grep -qE '(^| )0 failed$|^smoke test passed$' "$log"; then
     passed=$((passed + 1))
     printf "PASS  %-36s %5s s  %s\n" "$name" "$seconds" "$(grep -m 1 -E "$summary" "$log")"
     return
@@ -77,6 +83,7 @@ simulate() {
     reason="ran out of time"
   else
     reason=$(grep -m 1 -iE 'error|fatal|[1-9][0-9]* failed$' "$log")
+    [ -z "$reason" ] && [ $vectors_matched = no ] && reason="vectors not confirmed against vectors.sum"
     [ -z "$reason" ] && reason="ended with status $status and no verdict"
   fi
   printf "FAIL  %-36s %5s s  %s (log %s)\n" "$name" "$seconds" "$reason" "$log"
@@ -89,8 +96,8 @@ if selected "$@"; then
   if vectors radix_unit_vectors.py --out "$folder" --seed "$seed"; then
     {
       cells
-      printf '%s\n' rtl/clock_gate.sv rtl/wide_butterfly.sv rtl/narrow_butterfly.sv rtl/twiddle_engine.sv \
-        rtl/radix_unit.sv tests/unit/radix_unit_tb.sv
+      printf '%s\n' tests/unit/vector_files_pkg.sv rtl/clock_gate.sv rtl/wide_butterfly.sv rtl/narrow_butterfly.sv \
+        rtl/twiddle_engine.sv rtl/radix_unit.sv tests/unit/radix_unit_tb.sv
     } > "$folder/files.f"
     simulate $unit radix_unit_tb 'passed, ' +vectors="$folder"
   fi
@@ -103,8 +110,8 @@ if selected "$@"; then
   if vectors equalizer_vectors.py --output "$folder" --seed "$seed"; then
     {
       echo +define+FUNCTIONAL
-      printf '%s\n' tests/unit/equalizer_tb.sv rtl/clock_gate.sv rtl/weight_divider.sv rtl/weight_memory.sv \
-        rtl/equalizer.sv
+      printf '%s\n' tests/unit/vector_files_pkg.sv tests/unit/equalizer_tb.sv rtl/clock_gate.sv rtl/weight_divider.sv \
+        rtl/weight_memory.sv rtl/equalizer.sv
       weight_model
       cells
     } > "$folder/files.f"
@@ -131,7 +138,8 @@ if selected "$@"; then
   folder=$work/$unit
   mkdir -p "$folder"
   if vectors register_file_vectors.py --out "$folder" --seed "$seed"; then
-    printf '%s\n' tests/unit/register_file_tb.sv rtl/reset_synchronizer.sv rtl/register_file.sv > "$folder/files.f"
+    printf '%s\n' tests/unit/vector_files_pkg.sv tests/unit/register_file_tb.sv rtl/reset_synchronizer.sv \
+      rtl/register_file.sv > "$folder/files.f"
     simulate $unit register_file_tb 'passed, ' +vectors="$folder"
   fi
 fi
@@ -143,8 +151,8 @@ if selected "$@"; then
   mkdir -p "$folder"
   if vectors stream_output_vectors.py --out "$folder" --seed "$seed"; then
     {
-      printf '%s\n' tests/unit/stream_output_tb.sv rtl/clock_gate.sv rtl/readout_buffer.sv rtl/carrier_output.sv \
-        rtl/link_output.sv
+      printf '%s\n' tests/unit/vector_files_pkg.sv tests/unit/stream_output_tb.sv rtl/clock_gate.sv rtl/readout_buffer.sv \
+        rtl/carrier_output.sv rtl/link_output.sv
       cells
     } > "$folder/files.f"
     for pair in 24:11 4:2; do
@@ -164,6 +172,7 @@ if selected "$@"; then
   if vectors terrace_dft_smoke_vectors.py "$folder"; then
     {
       echo +define+FUNCTIONAL
+      echo tests/unit/vector_files_pkg.sv
       echo tests/unit/terrace_dft_smoke_tb.sv
       echo -f rtl/files.f
       bank_model
@@ -172,6 +181,25 @@ if selected "$@"; then
     } > "$folder/files.f"
     simulate $unit terrace_dft_smoke_tb '^longest transform ' +data="$folder" +seed="$seed"
     simulate "$unit pressure" terrace_dft_smoke_tb '^longest transform ' +data="$folder" +seed="$seed" +pressure
+  fi
+fi
+
+# the clock gate checks of the top-level testbench, included under core resets
+unit=terrace_dft_reset
+if selected "$@"; then
+  folder=$work/$unit
+  mkdir -p "$folder"
+  if vectors terrace_dft_reset_vectors.py --out "$folder"; then
+    {
+      echo +define+FUNCTIONAL
+      echo +incdir+tb
+      printf '%s\n' tests/unit/vector_files_pkg.sv tb/terrace_dft_tb_pkg.sv tests/unit/terrace_dft_reset_tb.sv
+      echo -f rtl/files.f
+      bank_model
+      weight_model
+      cells
+    } > "$folder/files.f"
+    simulate $unit terrace_dft_reset_tb '^terrace_dft_reset_tb: ' +vectors="$folder"
   fi
 fi
 

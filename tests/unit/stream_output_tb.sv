@@ -1,5 +1,7 @@
 module stream_output_tb;
 
+  import vector_files_pkg::*;
+
   parameter int DEPTH = 24;
   parameter int LATENCY = 11;
   localparam int MAX_CYCLES = 32768;
@@ -13,7 +15,6 @@ module stream_output_tb;
   logic [7:0] cycle_flags [MAX_CYCLES];
   logic [40:0] carrier_words [MAX_CYCLES];
   logic [64:0] link_words [MAX_CYCLES];
-  logic [31:0] length_word [1];
   string vectors;
   int cycles;
 
@@ -83,6 +84,34 @@ module stream_output_tb;
     return link_words[index];
   endfunction
 
+  // vectors, refused unless every file matches the manifest and the lengths agree
+  task automatic load_vectors();
+    vector_word_t flags[$];
+    vector_word_t carriers[$];
+    vector_word_t links[$];
+    vector_word_t length[$];
+    bit good;
+
+    good = read_vectors(vectors, "stream_cycles.hex", 2, flags);
+    good &= read_vectors(vectors, "stream_carrier_words.hex", 11, carriers);
+    good &= read_vectors(vectors, "stream_link_words.hex", 17, links);
+    good &= read_vectors(vectors, "stream_length.hex", 8, length);
+    if (!good) $fatal(1, "vectors in %s refused", vectors);
+
+    cycles = length.size() == 1 ? int'(length[0]) : -1;
+    if (cycles <= 0 || cycles > MAX_CYCLES || flags.size() != cycles || carriers.size() != cycles
+        || links.size() != cycles) begin
+      $fatal(1, "vectors in %s: length %0d with %0d cycles, %0d carrier and %0d link words", vectors, cycles,
+             flags.size(), carriers.size(), links.size());
+    end
+    foreach (flags[index]) begin
+      cycle_flags[index] = flags[index][7:0];
+      carrier_words[index] = carriers[index][40:0];
+      link_words[index] = links[index][64:0];
+    end
+    $display("%s", summary());
+  endtask
+
   // the read pipeline between issue and push
   for (genvar port = 0; port < 2; port++) begin : g_port
     assign push_valid[port] = in_flight[port][LATENCY-1];
@@ -91,11 +120,7 @@ module stream_output_tb;
   initial begin
     if (!$value$plusargs("vectors=%s", vectors))
       vectors = "build/regs";
-    $readmemh({vectors, "/stream_cycles.hex"}, cycle_flags);
-    $readmemh({vectors, "/stream_carrier_words.hex"}, carrier_words);
-    $readmemh({vectors, "/stream_link_words.hex"}, link_words);
-    $readmemh({vectors, "/stream_length.hex"}, length_word);
-    cycles = length_word[0];
+    load_vectors();
     for (int port = 0; port < 2; port++) begin
       in_flight[port] = '0;
       issued[port] = 0;

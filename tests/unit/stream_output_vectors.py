@@ -5,6 +5,8 @@ import argparse
 import pathlib
 import random
 
+from vector_files import VectorFolder
+
 CARRIER_WIDTH = 41
 LINK_WIDTH = 65
 
@@ -48,22 +50,16 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/regs"))
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    args.out.mkdir(parents=True, exist_ok=True)
+    folder = VectorFolder(args.out)
 
     cycles = patterns(rng)
     # every cycle can push at most one word per port
     words = len(cycles)
-    with open(args.out / "stream_cycles.hex", "w") as handle:
-        for flags in cycles:
-            handle.write(f"{flags:02x}\n")
-    with open(args.out / "stream_carrier_words.hex", "w") as handle:
-        for _ in range(words):
-            handle.write(f"{rng.getrandbits(CARRIER_WIDTH):011x}\n")
-    with open(args.out / "stream_link_words.hex", "w") as handle:
-        for _ in range(words):
-            handle.write(f"{rng.getrandbits(LINK_WIDTH):017x}\n")
-    with open(args.out / "stream_length.hex", "w") as handle:
-        handle.write(f"{len(cycles):08x}\n")
+    folder.write("stream_cycles.hex", cycles, 2)
+    folder.write("stream_carrier_words.hex", [rng.getrandbits(CARRIER_WIDTH) for _ in range(words)], 11)
+    folder.write("stream_link_words.hex", [rng.getrandbits(LINK_WIDTH) for _ in range(words)], 17)
+    folder.write("stream_length.hex", [len(cycles)], 8)
+    folder.close()
 
 
 if __name__ == "__main__":

@@ -4,6 +4,8 @@ module terrace_dft_smoke_tb #(
   parameter int RADIX_UNITS = 2
 );
 
+  import vector_files_pkg::*;
+
   localparam int BEATS = 16384;
   localparam int WORDS = 4 * 3780;
   localparam int TIMEOUT = 300000;
@@ -101,13 +103,40 @@ module terrace_dft_smoke_tb #(
       seed = 1;
     pressure = $test$plusargs("pressure");
     progress = $test$plusargs("progress");
-    $readmemh({data, "/beats.hex"}, beats);
-    $readmemh({data, "/channel.hex"}, channel_words);
-    $readmemh({data, "/body.hex"}, body_words);
-    $readmemh({data, "/link.hex"}, link_words);
-    $readmemh({data, "/carriers.hex"}, carrier_words);
-    $readmemh({data, "/counts.hex"}, counts);
+    load_vectors();
   end
+
+  // every file must match the manifest and hold as many lines as counts.hex gives
+  task automatic load_vectors();
+    vector_word_t count_lines[$];
+    vector_word_t beat_lines[$];
+    vector_word_t channel_lines[$];
+    vector_word_t body_lines[$];
+    vector_word_t link_lines[$];
+    vector_word_t carrier_lines[$];
+    bit good;
+
+    good = read_vectors(data, "counts.hex", 8, count_lines);
+    good &= read_vectors(data, "beats.hex", 14, beat_lines);
+    good &= read_vectors(data, "channel.hex", 8, channel_lines);
+    good &= read_vectors(data, "body.hex", 8, body_lines);
+    good &= read_vectors(data, "link.hex", 17, link_lines);
+    good &= read_vectors(data, "carriers.hex", 11, carrier_lines);
+    if (!good) $fatal(1, "vectors in %s refused", data);
+    if (count_lines.size() != 8) $fatal(1, "counts.hex in %s holds %0d lines, not 8", data, count_lines.size());
+    foreach (counts[index]) counts[index] = count_lines[index][31:0];
+    if (beat_lines.size() != counts[0] || channel_lines.size() != counts[1] || body_lines.size() != counts[2]
+        || link_lines.size() != counts[3] || carrier_lines.size() != counts[4] || counts[0] > BEATS
+        || counts[1] > WORDS || counts[2] > WORDS || counts[3] > WORDS || counts[4] > WORDS) begin
+      $fatal(1, "vectors in %s do not agree with counts.hex", data);
+    end
+    foreach (beat_lines[index]) beats[index] = beat_lines[index][55:0];
+    foreach (channel_lines[index]) channel_words[index] = channel_lines[index][31:0];
+    foreach (body_lines[index]) body_words[index] = body_lines[index][31:0];
+    foreach (link_lines[index]) link_words[index] = link_lines[index][64:0];
+    foreach (carrier_lines[index]) carrier_words[index] = carrier_lines[index][40:0];
+    $display("%s", summary());
+  endtask
 
   // register access, driven 1 ns after the edge so that no simulator can let the
   // bench and the register file race for the same edge

@@ -5,6 +5,8 @@ import sys
 
 import numpy as np
 
+from vector_files import VectorFolder
+
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 import terrace_model as model  # noqa: E402
 
@@ -94,20 +96,15 @@ def main():
     carriers = [(int(last) << 40) | (int(csi) << 32) | ((int(q) & 0xFFFF) << 16) | (int(i) & 0xFFFF)
                 for i, q, csi, last in result.carriers]
 
-    os.makedirs(folder, exist_ok=True)
-
-    def dump(name, words, digits):
-        with open(os.path.join(folder, name), "w") as handle:
-            for word in words:
-                handle.write(f"{word:0{digits}x}\n")
-
-    dump("beats.hex", [beat_word(beat) for beat in beats], 14)
-    dump("channel.hex", channel, 8)
-    dump("body.hex", bodies, 8)
-    dump("link.hex", link, 17)
-    dump("carriers.hex", carriers, 11)
-    dump("counts.hex", [len(beats), len(channel), len(bodies), len(link), len(carriers), 1,
-                        result.events, result.blocks_register], 8)
+    vectors = VectorFolder(folder)
+    vectors.write("beats.hex", [beat_word(beat) for beat in beats], 14)
+    vectors.write("channel.hex", channel, 8)
+    vectors.write("body.hex", bodies, 8)
+    vectors.write("link.hex", link, 17)
+    vectors.write("carriers.hex", carriers, 11)
+    vectors.write("counts.hex", [len(beats), len(channel), len(bodies), len(link), len(carriers), 1,
+                                 result.events, result.blocks_register], 8)
+    vectors.close()
     print(f"{len(beats)} beats, events {result.events:03x}, blocks {result.blocks_register:05x}")
 
 
