@@ -87,13 +87,17 @@ is what the result is held to.
 name                        value          meaning
 ==========================  =============  =====================================================
 ``outline_width``           2,690 um       box width
-``outline_height``          2,069 um       box height
+``outline_height``          2,038 um       box height
 ``notch_x``                 1,530 um       west edge of the notch, which covers x >= ``notch_x``
-``notch_y``                 995 um         north edge of the notch, which covers y < ``notch_y``
-``outline_frozen``          0              set to 1 when the outline is frozen, after which the
+``notch_y``                 964 um         north edge of the notch, which covers y < ``notch_y``
+``outline_frozen``          1              set to 1 when the outline is frozen, after which the
                                            four figures above are only ever reduced
-``max_die_area``            5,694,000 um2  largest box area, that of the outline frozen at RTL
-                                           freeze
+``previous_width``          2,690 um       box width of release 2.0
+``previous_height``         2,069 um       box height of release 2.0
+``previous_notch_x``        1,530 um       west edge of release 2.0's notch
+``previous_notch_y``        995 um         north edge of release 2.0's notch
+``max_die_area``            5,482,220 um2  largest box area, that of the outline frozen at
+                                           release 2.1
 ``aspect_min``              1.25           lowest box width over height
 ``aspect_max``              1.35           highest box width over height
 ``notch_share_min``         0.20           smallest notch area over box area
@@ -114,7 +118,11 @@ The outline, the keep-out, the macro spacing and halo and the utilization limits
 those of the specification ("terrace-dft specification", section "Floorplan"), and
 the other limits are tolerances of the check. The die must lie within the recorded outline at every stage. While
 ``outline_frozen`` is 0 the rule is named "outline within recorded outline", and
-once it is 1, "outline within frozen outline".
+once it is 1, "outline within frozen outline". The outlines are compared aligned at
+their north and west edges, where the chip top holds the block, so the rule also
+holds the recorded outline and the layout inside release 2.0's outline. A notch whose
+north edge lies further from the north edge than release 2.0's reaches into the
+analog front end's notch at the chip top, even in a smaller box.
 
 Floorplan check
 ---------------
@@ -164,8 +172,10 @@ input                                 the DEF parses without an unparsed stateme
 outline shape                         six corners, a box with its south-east corner notched out
 outline aspect ratio                  1.25 to 1.35
 notch share of the box                0.20 to 0.23
-die area                              box area at most 5,694,000 um2
-outline within recorded outline       box no larger and notch no smaller than ``outline.tcl``
+die area                              box area at most 5,482,220 um2
+outline within frozen outline         aligned at the north and west edges, box no larger and notch
+                                      no smaller than the frozen outline of ``outline.tcl``, and
+                                      both inside release 2.0's outline
 macro count                           8 banks, 4 weight memories, no other macro
 bank orientation                      every bank upright (R90, R270 or their mirrors)
 bank pairs                            in each pair from the west, the west bank's pins face east and
@@ -401,7 +411,7 @@ free leaf capacity, lower west      at least 42 free slots on leaf buffers in th
 A leaf buffer is a buffer or inverter that drives a sink. Its free slots are the
 fanout limit of 8 less its loads. For this rule the lower west region runs from the
 west edge to the west edge of the weight memories (725.5 um) and from the south edge
-to ``notch_y`` (995 um). The minimum of 42 is one slot for each output register of
+to ``notch_y`` (964 um). The minimum of 42 is one slot for each output register of
 the carrier interface (``carrier_valid``, 16 bits of ``carrier_i`` and
 ``carrier_q``, 8 of ``carrier_csi``, ``carrier_last``), so that the registers can
 be moved onto the nearest existing leaf without overloading it.
@@ -432,11 +442,8 @@ about half a minute.
 The floorplan, spare and TopMetal2 cases are edits of the placed DEF given. Each bad placed
 DEF is checked with the good floorplan DEF beside it (``2_floorplan.def``), and each
 bad floorplan DEF with the good placed one, so only the edit can fail the rule. The
-floorplan cases use an empty pending list, so that a rule held open still fails. The
-good input is judged as sign-off judges it: a rule that ``signoff/pending`` holds open
-(the starting utilization on release 2.0) is printed as ``OPEN`` and left out of that
-case. Before this, CI's self-test failed on the good input of release 2.0 for that
-rule alone (``selftest: 62 passed, 1 failed``); it then passed 63 cases.
+floorplan cases use an empty pending list, so that a rule held open still fails, and
+the good input is judged on the whole rule set against the same empty list.
 The clock tree cases are small generated designs with one bank, one weight memory,
 a buffered ``clk`` and ``reg_clk`` tree and eight leaves in the lower west region,
 timed with a two-clock SDC of their own.
@@ -447,7 +454,8 @@ check      bad input                                                  rule seen 
 floorplan  die raised to an aspect ratio of 1.20                      outline aspect ratio
 floorplan  notch raised until it is 0.25 of the box                   notch share of the box
 floorplan  outline scaled by 1.022, past the die area limit           die area
-floorplan  die 20 um wider than recorded                              outline within recorded outline
+floorplan  die 20 um wider than recorded                              outline within frozen outline
+floorplan  notch edge lowered by 31 um, into release 2.0's notch      outline within frozen outline
 floorplan  bank 0 turned to R0                                        bank orientation
 floorplan  bank 1 turned like bank 0                                  bank pairs
 floorplan  bank 1 1 um lower than bank 0                              bank pairs

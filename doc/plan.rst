@@ -531,42 +531,63 @@ The first floorplan set the box's width by two rows of four horizontal banks, at
 least 2,900 um. At RTL freeze the scanned netlist held 1.49 mm2 of cells instead of
 about 1.9, so only the height could shrink, and the frozen outline came out at
 2,920 x 1,950 um (1.50:1) with its radix band at 70.4%. The outline was therefore
-derived once more, with the banks turned upright so that no row of them sets the
-width. The box's area stays at or below the frozen 5,694,000 um2, which never grows.
+derived once more for release 1.0, with the banks turned upright so that no row of
+them sets the width, at 2,690 x 2,069 um. Release 2.0 moved the RTL freeze to a
+netlist 3,065 cells smaller, and release 2.1 derives the outline again from that
+netlist, as at the first freeze. The outline never grows, so each derivation can
+only shrink it.
 
 Outline
 ~~~~~~~
 
 The outline is measured against the area left by macros, their 6 um halos and
-the 20 um keep-outs along the notch. The scanned netlist holds 1.4895 mm2 of
-standard cells, which need 2.4024 mm2 of that area at 62%. The notch's west edge
-follows from the west arm: the lower west region (719.5 um), the weight column's
-halo (6 um), the weight memories (784.48 um) and the keep-out (20 um) put it at
-x = 1,530 um. The weight column is 926.56 um tall (four memories of 191.34 um, two
-channels of 75.6 um and 10 um between the pairs) and needs the notch no higher
-than y = 953 um. The notch's north edge is set at 995 um instead, with the box's
-height, so that the notch is about a fifth of the box and the starting
-utilization falls within 61% to 63%. A first cut of 2,720 x 2,093 um left 2.497 mm2 of rows, 59.7%.
-The box was narrowed and lowered at 1.3:1 until the area came to 2.438 mm2.
+the 20 um keep-outs along the notch, with the spare cells counted as cells. The
+notch's west edge follows from the west arm: the lower west region (719.5 um), the
+weight column's halo (6 um), the weight memories (784.48 um) and the keep-out (20
+um) put it at x = 1,530 um. The weight column is 926.56 um tall (four memories of
+191.34 um, two channels of 75.6 um and 10 um between the pairs), 952.56 um with its
+halo and the keep-out above it, so the notch's north edge must lie at y = 953 um or
+higher.
+
+Release 1.0 derived a box of 2,690 x 2,069 um with the notch's north edge at 995
+um, which left 2.438 mm2 of rows, 61.1% for its netlist. The netlist frozen for
+release 2.0 holds 1.4643 mm2 of standard cells and its spare cells 0.0176 mm2, so
+the same box gave 60.8%. At 62% those 1.4819 mm2 need 2.3902 mm2, so about 0.0478
+mm2 of rows must go.
+
+The chip top holds the block by its north edge, its east arm and its notch, so the
+area is taken as a strip along the south edge of the west arm. Each micrometre of
+that strip takes 1,510 um of rows (the arm's 1,530 um less the keep-out), so the
+strip is 31 um, rounded down from 31.7 to stay on the high side of 62%. The weight
+column moves up with the south edge and still fits under the notch's north edge,
+with 11.4 um to spare. In the block's own coordinates the box is 31 um lower and the
+notch's north edge comes down from 995 to 964 um, while in the chip both stay where
+they were. Narrowing the box instead would take a full-height strip, most of it
+from the radix band and the strips beside the bank block, which are the fullest
+regions, and raising the notch's north edge would take the area from the band's
+east end.
 
 ==================================  ==============================
 figure                              value
 ==================================  ==============================
-box                                 2,690 x 2,069 um, 1.300:1
-box area                            5,565,610 um2 (frozen ceiling
-                                    5,694,000 um2)
-notch                               x >= 1,530 um, y < 995 um,
-                                    1,160 x 995 um, 0.207 of the box
-die area without the notch          4,411,410 um2
-area left by macros, halos and the  2.438 mm2
+box                                 2,690 x 2,038 um, 1.320:1
+box area                            5,482,220 um2 (release 2.0:
+                                    5,565,610 um2)
+notch                               x >= 1,530 um, y < 964 um,
+                                    1,160 x 964 um, 0.204 of the box
+die area without the notch          4,363,980 um2 (release 2.0:
+                                    4,411,410 um2)
+area left by macros, halos and the  2.3912 mm2
 notch keep-outs
-starting utilization                61.1% (61% to 63%)
+starting utilization                62.0% (61% to 63%), 1.4833 mm2
+                                    with the spare cells of the
+                                    placed layout
 ==================================  ==============================
 
-Compared with the frozen outline, the box is 230 um narrower and 119 um taller,
-its area 2.3% smaller, and the notch 150 um narrower and 5 um lower. The die
-without the notch is 0.6% larger. The integration notes ("terrace-dft integration
-notes") state the change for the chip top.
+The box is 83,390 um2 (1.5%) smaller than release 2.0's and the block without the
+notch 47,430 um2 (1.1%). Aligned at their north and west edges, the new outline
+lies inside release 2.0's. The integration notes ("terrace-dft integration notes")
+state the change for the chip top.
 
 Macros
 ~~~~~~
@@ -597,15 +618,15 @@ gap and the two channels beside it.
 ==============  =====================================  ===============================
 region          extent (um)                            contents
 ==============  =====================================  ===============================
-bank block      x 123.9 to 2,566.1, y 1,377.5 to       B0 to B7 in pairs, output
-                2,063; pairs of 219.77 + 125 +         registers at the pins, bank
+bank block      x 123.9 to 2,566.1, y 1,346.5 to       B0 to B7 in pairs, output
+                2,032; pairs of 219.77 + 125 +         registers at the pins, bank
                 219.77, backs 12 apart, pin gap 160    wrappers, register file, bank
                                                        scheduler, read crossbar and
                                                        radix unit cells
-radix band      y 920 up to the bank block at the      radix units, twiddle engines,
+radix band      y 855 up to the bank block at the      radix units, twiddle engines,
                 full width, and the strips beside      write crossbar, transform
                 the bank block                         control, link output
-lower west      x 0 to 719.5, y 0 to 920               input mapper, equalizer,
+lower west      x 0 to 719.5, y 0 to 855               input mapper, equalizer,
                                                        carrier output
 weight column   x 725.5 to 1,510, y 0 to 926.6         four weight memories in two
                                                        facing pairs, channels of 75.6
@@ -618,7 +639,10 @@ north edge and the clock trunk keeps its length. The boundary between the radix
 band and the lower west region was set at trial placement. At 1,100 um the band
 reached 72%, so the boundary came down, and the link output, which talks to the
 banks and to the west pins alike, sits at the band's west end. At 920 um every
-region is at or below 68% after placement.
+region was at or below 68% after placement. The smaller box of release 2.1 lowers
+the band's strip over the weight column by 31 um, so the boundary comes down by 65
+um, to 855 um, so that the band keeps its free area (1.264 mm2 in both releases) and
+the lower west region gives the rows (0.615 mm2 against 0.662).
 
 Global placement spreads the cells evenly, but the output registers, the scan
 enable and reset trees, the tie cells and the repair buffers that follow it went

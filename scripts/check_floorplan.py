@@ -25,7 +25,8 @@ DECAP = "sg13g2_decap_"
 LIMITS = ("outline_width", "outline_height", "notch_x", "notch_y", "outline_frozen", "max_die_area",
           "aspect_min", "aspect_max", "notch_share_min", "notch_share_max", "notch_keepout", "macro_spacing",
           "macro_halo", "edge_margin_max", "pair_channel_min", "centre_offset_max", "start_utilization_min",
-          "start_utilization_max", "region_utilization_max")
+          "start_utilization_max", "region_utilization_max", "previous_width", "previous_height",
+          "previous_notch_x", "previous_notch_y")
 
 results = []
 open_items = []
@@ -136,6 +137,12 @@ def outline_of(layout):
     return box, (notch_x, box[1], box[2], notch_y)
 
 
+# inner and outer as (width, height, notch x, notch y), the notch's top measured from the north edge
+def within(inner, outer):
+    return (inner[0] <= outer[0] + EDGE and inner[1] <= outer[1] + EDGE and inner[2] <= outer[2] + EDGE
+            and inner[1] - inner[3] <= outer[1] - outer[3] + EDGE)
+
+
 def check_outline(layout, outline):
     box, notch = outline_of(layout)
     report("outline shape", f"{len(layout.die)} vertices, " + ("notch at the south-east corner" if notch else
@@ -157,16 +164,20 @@ def check_outline(layout, outline):
     report("die area", f"{area(box):,.0f} um2, at most {outline['max_die_area']:,.0f}",
            area(box) <= outline["max_die_area"])
 
-    recorded = (0.0, 0.0, outline["outline_width"], outline["outline_height"])
-    recorded_notch = (outline["notch_x"], 0.0, outline["outline_width"], outline["notch_y"])
-    inside = (box[0] >= recorded[0] and box[1] >= recorded[1] and box[2] <= recorded[2] + EDGE
-              and box[3] <= recorded[3] + EDGE and notch[0] <= recorded_notch[0] + EDGE
-              and notch[3] >= recorded_notch[3] - EDGE)
+    # Outlines are compared aligned at their north and west edges, where the chip top holds the block,
+    # so that a lower notch edge counts as reaching into the notch even when the box is smaller.
+    shape = (width, height, notch[0] - box[0], notch[3] - box[1])
+    recorded = tuple(outline[name] for name in ("outline_width", "outline_height", "notch_x", "notch_y"))
+    previous = tuple(outline[name] for name in ("previous_width", "previous_height", "previous_notch_x",
+                                                "previous_notch_y"))
     kind = "frozen" if outline["outline_frozen"] else "recorded"
     report(f"outline within {kind} outline",
-           f"box {width:.0f} x {height:.0f}, notch from ({notch[0]:.0f}, {notch[3]:.0f}); "
-           f"{kind} {recorded[2]:.0f} x {recorded[3]:.0f}, ({recorded_notch[0]:.0f}, {recorded_notch[3]:.0f})",
-           inside)
+           f"box {width:.0f} x {height:.0f}, notch from ({shape[2]:.0f}, {shape[3]:.0f}); {kind} "
+           f"{recorded[0]:.0f} x {recorded[1]:.0f}, ({recorded[2]:.0f}, {recorded[3]:.0f}), inside it "
+           f"{'yes' if within(shape, recorded) else 'no'}; release 2.0 {previous[0]:.0f} x {previous[1]:.0f}, "
+           f"({previous[2]:.0f}, {previous[3]:.0f}), layout inside it {'yes' if within(shape, previous) else 'no'}, "
+           f"{kind} inside it {'yes' if within(recorded, previous) else 'no'}; aligned north-west",
+           within(shape, recorded) and within(shape, previous) and within(recorded, previous))
     return box, notch
 
 

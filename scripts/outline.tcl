@@ -1,14 +1,21 @@
 # outline in um: a box with its south-east corner notched out
 set outline_width 2690.0
-set outline_height 2069.0
+set outline_height 2038.0
 set notch_x 1530.0
-set notch_y 995.0
+set notch_y 964.0
 
 # set to 1 at the re-derivation's freeze, after which the numbers above only shrink
 set outline_frozen 1
 
+# Release 2.0's outline, whose north edge, east arm and notch stay where the chip top has them. The
+# block is compared with it aligned at the north and west edges, so that it never reaches into the notch.
+set previous_width 2690.0
+set previous_height 2069.0
+set previous_notch_x 1530.0
+set previous_notch_y 995.0
+
 # floorplan figures held by check_floorplan
-set max_die_area 5694000.0
+set max_die_area 5482220.0
 set aspect_min 1.25
 set aspect_max 1.35
 set notch_share_min 0.20

@@ -43,16 +43,6 @@ def status_of(output, rule):
 
 
 # a bad input must fail the named rules and the whole check, a good one must pass the named rules
-def open_floorplan_rules(rules):
-    """Rules of the floorplan check that the project's pending list holds open."""
-    path = os.path.join(os.path.dirname(SCRIPTS), "signoff", "pending")
-    keys = set()
-    if os.path.exists(path):
-        with open(path) as handle:
-            keys = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
-    return [rule for rule in rules if "floorplan_" + re.sub(r"\W+", "_", rule).strip("_") in keys]
-
-
 def expect(label, command, rules, wanted, environment=None):
     code, output = run(command, environment)
     faults = []
@@ -234,13 +224,7 @@ def floorplan_cases(source, settings, work):
                 "west pins in the west arm", "carrier pins east above the notch", "carrier pin order",
                 "maximum routing layer setting", "scan chains traced", "chain ends", "lockup latches",
                 "flops on a chain", "scan chain balance"]
-    # The good input is judged as sign-off judges it: a rule that the project's pending list holds
-    # open is left out here, and every altered input below still runs against the empty list.
-    held_open = open_floorplan_rules(targeted)
-    for rule in held_open:
-        print(f"{'floorplan, good input: ' + repr(rule) + ' is held open in signoff/pending, not judged':<100} OPEN")
-    expect("floorplan, good input", check + [source, *options, "--start-def", start],
-           [rule for rule in targeted if rule not in held_open], "PASS")
+    expect("floorplan, good input", check + [source, *options, "--start-def", start], targeted, "PASS")
 
     # outline
     width = box[2] - box[0]
@@ -258,6 +242,9 @@ def floorplan_cases(source, settings, work):
     bad(f"outline scaled by {scale:.3f}", outline(box[2] * scale, box[3] * scale, notch[0] * scale, notch[3] * scale),
         ["die area"])
     bad("die 20 um wider than recorded", outline(box[2] + 20.0, box[3], notch[0], notch[3]), [OUTLINE_RULE])
+    # a notch edge 31 um lower than the frozen one reaches into release 2.0's notch at the chip top
+    lowered = notch[3] - 31.0
+    bad(f"notch edge lowered to {lowered:.0f} um", outline(box[2], box[3], notch[0], lowered), [OUTLINE_RULE])
 
     # banks, counted from the west
     order = sorted((name for name, item in layout.components.items() if item.master == BANK),

@@ -142,7 +142,12 @@ foreach layer {TopMetal1 TopMetal2} {
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 20.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 8.0 -pitch 80.0 -offset 20.0
+# The TopMetal2 straps are the block's supply pins, and the chip grid's lines continue them. They keep
+# their distance from the north edge, where the chip top holds the block, so a change of height moves
+# their offset from the south edge instead.
+set strap_pitch 80.0
+set strap_offset [expr {fmod($die_height - $strap_north_distance, $strap_pitch)}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 8.0 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

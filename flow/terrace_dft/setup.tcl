@@ -24,10 +24,13 @@ set site CoreSite
 
 # outline: a box with its south-east corner notched out for the analog front end
 set die_width 2690.0
-set die_height 2069.0
+set die_height 2038.0
 set notch_x 1530.0
-set notch_y 995.0
+set notch_y 964.0
 set notch_keepout 20.0
+
+# northmost TopMetal2 strap (VSS), centre under the north edge, where the chip grid meets it
+set strap_north_distance 49.0
 
 # macros; the banks stand upright in facing pairs along the north edge, the weight memories in a
 # column whose backs stand on the notch's keep-out
@@ -42,7 +45,7 @@ set weight_channel 75.6
 
 # regions of the utilization report as {x0 y0 x1 y1}; the lower west region's top is the boundary
 # with the radix band, set at trial placement
-set lower_west {0.0 0.0 719.5 920.0}
+set lower_west {0.0 0.0 719.5 855.0}
 
 # layers
 set signal_layers Metal2-TopMetal1
