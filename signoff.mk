@@ -32,11 +32,13 @@ own-checks: final views
 	$(MAKE) check-tm2
 	$(MAKE) check-clock-tree
 	$(MAKE) port-slacks
+	$(MAKE) gate-enables
 	$(MAKE) scan-sim SCAN_DEF=$(BUILD_DIR)/6_final.def
 	$(MAKE) x-check SCAN_DEF=$(BUILD_DIR)/6_final.def
 
 own-checks-eco: eco eco-views
 	$(MAKE) check-frozen-exceptions
+	$(MAKE) check-pin-table
 	$(MAKE) check-floorplan CHECK_REPORTS=$(ECO_BUILD)/reports FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def \
 	    FLOORPLAN_OPTIONS="--carrier-edge south"
 	$(MAKE) check-spares CHECK_REPORTS=$(ECO_BUILD)/reports SPARES_DEF=$(ECO_BUILD)/6_final.def
@@ -45,6 +47,7 @@ own-checks-eco: eco eco-views
 	    CLOCK_SPEF_SLOW=$(ECO_BUILD)/views/$(DESIGN)_slow_1p08V_125C.spef \
 	    CLOCK_SPEF_FAST=$(ECO_BUILD)/views/$(DESIGN)_fast_1p32V_m40C.spef
 	$(MAKE) port-slacks PORTS_BUILD=$(ECO_BUILD) PORTS_SDC=constraints/$(DESIGN)_eco_func.sdc PORTS_CARRIER_EDGE=south
+	$(MAKE) gate-enables CHECK_REPORTS=$(ECO_BUILD)/reports GATE_ENABLES_DEF=$(ECO_BUILD)/6_final.def
 	$(MAKE) scan-sim SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
 	$(MAKE) x-check SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
 

@@ -8,17 +8,20 @@ arm, for the chip floorplan in which the deinterleaver sits below the block. Tha
 floorplan waits on the package owner's approval, so both revisions are delivered
 and the chip top takes the one that matches its floorplan. Release 2.0 sends a CSI
 of zero with a saturated carrier and gates more of its clocks, with the pins,
-budgets and outline of the earlier releases (section "Release 2.0"). This page lists what
+budgets and outline of the earlier releases (section "Release 2.0"). Release 2.1
+has the same logic in a box 31 um lower (section "Release 2.1"). This page lists what
 the chip top must provide and what it receives. The ports and their behaviour are
 specified in the interface document ("terrace-dft interface").
 
 Outline
 -------
 
-The outline is a box of 2,690 x 2,069 um (1.300:1) with its south-east corner
+The outline is a box of 2,690 x 2,038 um (1.320:1) with its south-east corner
 removed for the front-end ADC and its reference. The notch covers x >= 1,530 um
-and y < 995 um (1,160 x 995 um, 0.207 of the box). The box is 5,565,610 um2 and the
-block without the notch 4,411,410 um2. Both revisions have the same outline.
+and y < 964 um (1,160 x 964 um, 0.204 of the box). The box is 5,482,220 um2 and the
+block without the notch 4,363,980 um2. Both revisions have the same outline.
+Positions on this page are in um from the lower left corner of the box, the
+block's origin.
 
 The notch carries no pins, no power straps and no cells, and a 20 um keep-out runs
 along both of its inner edges, in which the block places no cell and no strap.
@@ -32,14 +35,18 @@ The outline is not the one frozen at RTL freeze (2,920 x 1,950 um with a notch o
 set its width, against the specification's 1.3:1. The banks were turned upright
 and the outline derived once more, with the box 2.3% smaller. The block without
 the notch is 0.6% larger than the frozen one (4,384,000 um2), and the notch is 150
-um narrower and 5 um lower. The new outline is frozen in turn.
+um narrower and 5 um lower. That outline, 2,690 x 2,069 um with the notch below
+y = 995 um, served releases 1.0 to 2.0. Release 2.1 derives the outline again from
+the netlist frozen for release 2.0 and takes a strip of 31 um off the south edge of
+the west arm (section "Release 2.1"), and this outline is frozen in turn.
 
 Pins
 ----
 
-Pins are placed by interface. Positions are the centres of the pin shapes, in um
-from the lower left corner of the box. The exact list, with each pin's layer,
-position, clock and budget, is written by ``make views`` and ``make eco-views``.
+Pins are placed by interface. Positions are the centres of the pin shapes. Every
+pin's position in both revisions is given under "Pin positions", and the exact
+list, with each pin's layer, position, clock and budget, is written by ``make
+views`` and ``make eco-views``.
 
 ======================================  ======  ===============  ========================  ============  =========
 interface                               edge    layer            position                  clock         budget
@@ -49,18 +56,18 @@ interface                               edge    layer            position       
                                                                                            ``reg_clk``
 AXI4-Lite (``s_axi_*``, 98 pins)        north   Metal2, Metal4   x 1,298.4 to 1,395.4, 1   ``reg_clk``   6.4 ns of
                                                                  um apart                                16 ns
-synchronizer link in (``sync_in_*``)    west    Metal3           y 743.8 to 879.9          ``clk``       4.0 ns
-synchronizer link out (``sync_out_*``)  west    Metal3           y 535.1 to 701.4          ``clk``       4.0 ns
-test (``scan_en``, ``test_mode``,       west    Metal3           y 409.5 to 492.7          scan clock    16 ns of
+synchronizer link in (``sync_in_*``)    west    Metal3           y 678.7 to 814.8          ``clk``       4.0 ns
+synchronizer link out (``sync_out_*``)  west    Metal3           y 470.0 to 636.3          ``clk``       4.0 ns
+test (``scan_en``, ``test_mode``,       west    Metal3           y 344.4 to 427.6          scan clock    16 ns of
 ``scan_in``, ``scan_out``)                                                                               40 ns
-carrier output, base                    east    Metal5           y 1,020.2 to 1,126.0,     ``clk``       3.6 ns
+carrier output, base                    east    Metal5           y 989.1 to 1,094.9,       ``clk``       3.6 ns
                                                                  2.52 um apart
-carrier output, ECO                     south   Metal4           x 405.1 to 526.0, 2.88    ``clk``       4.0 ns
+carrier output, ECO                     south   Metal4           x 588.5 to 709.4, 2.88    ``clk``       4.0 ns
                                                                  um apart
 ======================================  ======  ===============  ========================  ============  =========
 
 The north pins stand in the 160 um gap between the second and third bank pairs, at
-the centre of the north edge. The west pins stand on the west arm, below y = 920 um.
+the centre of the north edge. The west pins stand on the west arm, below y = 855 um.
 Budgets count from the mean clock arrival at the block's registers. Every input is
 assumed to be driven by ``sg13g2_buf_2`` and every output to see 30 fF. The
 synchronizer link is already closed at 4.0 ns in the base, the budget that it gets
@@ -105,6 +112,45 @@ The spare cells are clusters of 17 gates with their inputs tied low and their ou
 in place and named ``spare_<cluster>_<gate>``; the decoupling cells are ``sg13g2_decap_8`` and
 ``sg13g2_decap_4``. Neither changes the block's timing models or pins. The decoupling cells and the
 fillers are left out of the netlist views; the spare cells are in them.
+
+Release 2.1
+-----------
+
+Release 2.1 builds both revisions again with the logic and netlist of release 2.0
+in a smaller box. The netlist frozen for release 2.0 is 3,065 cells smaller than
+the one that sized the outline, so at the specification's starting utilization of
+62% the outline is derived again from it (specification, "Outline"). The outline
+never grows, and the block loses a strip of 31 um along the south edge of its west
+arm, 47,430 um2.
+
+The block keeps its north edge, its east arm and its notch where release 2.0 had
+them in the chip. Its origin moves 31 um up in the chip, with x unchanged, and
+aligned at the north and west edges the new outline lies inside release 2.0's, with
+no part of the block in the ADC's notch. In the block's own coordinates everything
+that keeps its place in the chip is 31 um lower than in release 2.0.
+
+=========================  =======================  =======================  =====================
+item                       release 2.0              release 2.1              in the chip
+=========================  =======================  =======================  =====================
+box                        2,690 x 2,069 um         2,690 x 2,038 um         south edge 31 um
+                                                                             higher
+notch                      x >= 1,530, y < 995      x >= 1,530, y < 964      unchanged
+north pins                 y 2,068.6                y 2,037.6                unchanged
+carrier pins, base         east, y 1,020.2 to       east, y 989.1 to         unchanged
+                           1,126.0                  1,094.9
+carrier pins, ECO          south, x 405.1 to 526.0  south, x 588.5 to 709.4  31 um higher, 183 um
+                                                                             east
+link and test pins         west, y 409.5 to 879.9   west, y 344.4 to 814.8   34.1 um lower
+TopMetal2 straps           26 pairs, VSS at y 20 +  25 pairs, VSS at y 69 +  unchanged, southmost
+                           80 k                     80 k                     pair removed
+=========================  =======================  =======================  =====================
+
+The west pins follow the boundary between the radix band and the lower west region,
+which comes down by 65 um in the block's coordinates so that the band keeps its
+rows. The ECO revision's carrier pins stand centred under the carrier output's port
+registers, which placement puts 183 um further east than in release 2.0. The
+southmost TopMetal2 pair of release 2.0 would lie below the new south edge, and
+every other strap stays on the chip grid's lines.
 
 Clocks
 ------
@@ -339,3 +385,322 @@ bad inputs and failed as they should: a model with one setup arc removed, a mode
 with one hold table raised by 20 ps, a LEF with one pin moved by 0.5 um, a model
 without the arcs of ``carrier_valid``, and a mode constraint file with a line that
 the pin list's parser does not know. A pin moved by one database unit passes.
+
+Pin positions
+-------------
+
+Positions of every signal pin in both revisions, in um from the block's origin, at
+the centre of the pin's shape. The table is generated by ``scripts/pin_table.py``
+from the pin lists of ``make views`` and ``make eco-views`` and is not edited by
+hand.
+
+.. pin positions, generated by scripts/pin_table.py from the pin lists of both revisions
+
+========================  ======  =======  =========  =========  ======  =======  =========  =========
+                          base                                   ECO
+pin                       edge    layer    x          y          edge    layer    x          y
+========================  ======  =======  =========  =========  ======  =======  =========  =========
+``clk``                   north   Metal2   1,294.56   2,037.64   north   Metal2   1,294.56   2,037.64
+``reg_clk``               north   Metal4   1,295.52   2,037.64   north   Metal4   1,295.52   2,037.64
+``rst_n``                 north   Metal2   1,296.48   2,037.64   north   Metal2   1,296.48   2,037.64
+``reg_rst_n``             north   Metal4   1,297.44   2,037.64   north   Metal4   1,297.44   2,037.64
+``s_axi_awaddr[0]``       north   Metal2   1,298.40   2,037.64   north   Metal2   1,298.40   2,037.64
+``s_axi_awaddr[1]``       north   Metal4   1,299.36   2,037.64   north   Metal4   1,299.36   2,037.64
+``s_axi_awaddr[2]``       north   Metal2   1,300.32   2,037.64   north   Metal2   1,300.32   2,037.64
+``s_axi_awaddr[3]``       north   Metal4   1,301.28   2,037.64   north   Metal4   1,301.28   2,037.64
+``s_axi_awaddr[4]``       north   Metal2   1,302.72   2,037.64   north   Metal2   1,302.72   2,037.64
+``s_axi_awaddr[5]``       north   Metal4   1,303.68   2,037.64   north   Metal4   1,303.68   2,037.64
+``s_axi_awaddr[6]``       north   Metal2   1,304.64   2,037.64   north   Metal2   1,304.64   2,037.64
+``s_axi_awaddr[7]``       north   Metal4   1,305.60   2,037.64   north   Metal4   1,305.60   2,037.64
+``s_axi_awvalid``         north   Metal2   1,306.56   2,037.64   north   Metal2   1,306.56   2,037.64
+``s_axi_awready``         north   Metal4   1,307.52   2,037.64   north   Metal4   1,307.52   2,037.64
+``s_axi_wdata[0]``        north   Metal2   1,308.48   2,037.64   north   Metal2   1,308.48   2,037.64
+``s_axi_wdata[1]``        north   Metal4   1,309.44   2,037.64   north   Metal4   1,309.44   2,037.64
+``s_axi_wdata[2]``        north   Metal2   1,310.40   2,037.64   north   Metal2   1,310.40   2,037.64
+``s_axi_wdata[3]``        north   Metal4   1,311.36   2,037.64   north   Metal4   1,311.36   2,037.64
+``s_axi_wdata[4]``        north   Metal2   1,312.32   2,037.64   north   Metal2   1,312.32   2,037.64
+``s_axi_wdata[5]``        north   Metal4   1,313.28   2,037.64   north   Metal4   1,313.28   2,037.64
+``s_axi_wdata[6]``        north   Metal2   1,314.72   2,037.64   north   Metal2   1,314.72   2,037.64
+``s_axi_wdata[7]``        north   Metal4   1,315.68   2,037.64   north   Metal4   1,315.68   2,037.64
+``s_axi_wdata[8]``        north   Metal2   1,316.64   2,037.64   north   Metal2   1,316.64   2,037.64
+``s_axi_wdata[9]``        north   Metal4   1,317.60   2,037.64   north   Metal4   1,317.60   2,037.64
+``s_axi_wdata[10]``       north   Metal2   1,318.56   2,037.64   north   Metal2   1,318.56   2,037.64
+``s_axi_wdata[11]``       north   Metal4   1,319.52   2,037.64   north   Metal4   1,319.52   2,037.64
+``s_axi_wdata[12]``       north   Metal2   1,320.48   2,037.64   north   Metal2   1,320.48   2,037.64
+``s_axi_wdata[13]``       north   Metal4   1,321.44   2,037.64   north   Metal4   1,321.44   2,037.64
+``s_axi_wdata[14]``       north   Metal2   1,322.40   2,037.64   north   Metal2   1,322.40   2,037.64
+``s_axi_wdata[15]``       north   Metal4   1,323.36   2,037.64   north   Metal4   1,323.36   2,037.64
+``s_axi_wdata[16]``       north   Metal2   1,324.32   2,037.64   north   Metal2   1,324.32   2,037.64
+``s_axi_wdata[17]``       north   Metal4   1,325.28   2,037.64   north   Metal4   1,325.28   2,037.64
+``s_axi_wdata[18]``       north   Metal2   1,326.72   2,037.64   north   Metal2   1,326.72   2,037.64
+``s_axi_wdata[19]``       north   Metal4   1,327.68   2,037.64   north   Metal4   1,327.68   2,037.64
+``s_axi_wdata[20]``       north   Metal2   1,328.64   2,037.64   north   Metal2   1,328.64   2,037.64
+``s_axi_wdata[21]``       north   Metal4   1,329.60   2,037.64   north   Metal4   1,329.60   2,037.64
+``s_axi_wdata[22]``       north   Metal2   1,330.56   2,037.64   north   Metal2   1,330.56   2,037.64
+``s_axi_wdata[23]``       north   Metal4   1,331.52   2,037.64   north   Metal4   1,331.52   2,037.64
+``s_axi_wdata[24]``       north   Metal2   1,332.48   2,037.64   north   Metal2   1,332.48   2,037.64
+``s_axi_wdata[25]``       north   Metal4   1,333.44   2,037.64   north   Metal4   1,333.44   2,037.64
+``s_axi_wdata[26]``       north   Metal2   1,334.40   2,037.64   north   Metal2   1,334.40   2,037.64
+``s_axi_wdata[27]``       north   Metal4   1,335.36   2,037.64   north   Metal4   1,335.36   2,037.64
+``s_axi_wdata[28]``       north   Metal2   1,336.32   2,037.64   north   Metal2   1,336.32   2,037.64
+``s_axi_wdata[29]``       north   Metal4   1,337.28   2,037.64   north   Metal4   1,337.28   2,037.64
+``s_axi_wdata[30]``       north   Metal2   1,338.72   2,037.64   north   Metal2   1,338.72   2,037.64
+``s_axi_wdata[31]``       north   Metal4   1,339.68   2,037.64   north   Metal4   1,339.68   2,037.64
+``s_axi_wstrb[0]``        north   Metal2   1,340.64   2,037.64   north   Metal2   1,340.64   2,037.64
+``s_axi_wstrb[1]``        north   Metal4   1,341.60   2,037.64   north   Metal4   1,341.60   2,037.64
+``s_axi_wstrb[2]``        north   Metal2   1,342.56   2,037.64   north   Metal2   1,342.56   2,037.64
+``s_axi_wstrb[3]``        north   Metal4   1,343.52   2,037.64   north   Metal4   1,343.52   2,037.64
+``s_axi_wvalid``          north   Metal2   1,344.48   2,037.64   north   Metal2   1,344.48   2,037.64
+``s_axi_wready``          north   Metal4   1,345.44   2,037.64   north   Metal4   1,345.44   2,037.64
+``s_axi_bresp[0]``        north   Metal2   1,346.40   2,037.64   north   Metal2   1,346.40   2,037.64
+``s_axi_bresp[1]``        north   Metal4   1,347.36   2,037.64   north   Metal4   1,347.36   2,037.64
+``s_axi_bvalid``          north   Metal2   1,348.32   2,037.64   north   Metal2   1,348.32   2,037.64
+``s_axi_bready``          north   Metal4   1,349.28   2,037.64   north   Metal4   1,349.28   2,037.64
+``s_axi_araddr[0]``       north   Metal2   1,350.72   2,037.64   north   Metal2   1,350.72   2,037.64
+``s_axi_araddr[1]``       north   Metal4   1,351.68   2,037.64   north   Metal4   1,351.68   2,037.64
+``s_axi_araddr[2]``       north   Metal2   1,352.64   2,037.64   north   Metal2   1,352.64   2,037.64
+``s_axi_araddr[3]``       north   Metal4   1,353.60   2,037.64   north   Metal4   1,353.60   2,037.64
+``s_axi_araddr[4]``       north   Metal2   1,354.56   2,037.64   north   Metal2   1,354.56   2,037.64
+``s_axi_araddr[5]``       north   Metal4   1,355.52   2,037.64   north   Metal4   1,355.52   2,037.64
+``s_axi_araddr[6]``       north   Metal2   1,356.48   2,037.64   north   Metal2   1,356.48   2,037.64
+``s_axi_araddr[7]``       north   Metal4   1,357.44   2,037.64   north   Metal4   1,357.44   2,037.64
+``s_axi_arvalid``         north   Metal2   1,358.40   2,037.64   north   Metal2   1,358.40   2,037.64
+``s_axi_arready``         north   Metal4   1,359.36   2,037.64   north   Metal4   1,359.36   2,037.64
+``s_axi_rdata[0]``        north   Metal2   1,360.32   2,037.64   north   Metal2   1,360.32   2,037.64
+``s_axi_rdata[1]``        north   Metal4   1,361.28   2,037.64   north   Metal4   1,361.28   2,037.64
+``s_axi_rdata[2]``        north   Metal2   1,362.72   2,037.64   north   Metal2   1,362.72   2,037.64
+``s_axi_rdata[3]``        north   Metal4   1,363.68   2,037.64   north   Metal4   1,363.68   2,037.64
+``s_axi_rdata[4]``        north   Metal2   1,364.64   2,037.64   north   Metal2   1,364.64   2,037.64
+``s_axi_rdata[5]``        north   Metal4   1,365.60   2,037.64   north   Metal4   1,365.60   2,037.64
+``s_axi_rdata[6]``        north   Metal2   1,366.56   2,037.64   north   Metal2   1,366.56   2,037.64
+``s_axi_rdata[7]``        north   Metal4   1,367.52   2,037.64   north   Metal4   1,367.52   2,037.64
+``s_axi_rdata[8]``        north   Metal2   1,368.48   2,037.64   north   Metal2   1,368.48   2,037.64
+``s_axi_rdata[9]``        north   Metal4   1,369.44   2,037.64   north   Metal4   1,369.44   2,037.64
+``s_axi_rdata[10]``       north   Metal2   1,370.40   2,037.64   north   Metal2   1,370.40   2,037.64
+``s_axi_rdata[11]``       north   Metal4   1,371.36   2,037.64   north   Metal4   1,371.36   2,037.64
+``s_axi_rdata[12]``       north   Metal2   1,372.32   2,037.64   north   Metal2   1,372.32   2,037.64
+``s_axi_rdata[13]``       north   Metal4   1,373.28   2,037.64   north   Metal4   1,373.28   2,037.64
+``s_axi_rdata[14]``       north   Metal2   1,374.72   2,037.64   north   Metal2   1,374.72   2,037.64
+``s_axi_rdata[15]``       north   Metal4   1,375.68   2,037.64   north   Metal4   1,375.68   2,037.64
+``s_axi_rdata[16]``       north   Metal2   1,376.64   2,037.64   north   Metal2   1,376.64   2,037.64
+``s_axi_rdata[17]``       north   Metal4   1,377.60   2,037.64   north   Metal4   1,377.60   2,037.64
+``s_axi_rdata[18]``       north   Metal2   1,378.56   2,037.64   north   Metal2   1,378.56   2,037.64
+``s_axi_rdata[19]``       north   Metal4   1,379.52   2,037.64   north   Metal4   1,379.52   2,037.64
+``s_axi_rdata[20]``       north   Metal2   1,380.48   2,037.64   north   Metal2   1,380.48   2,037.64
+``s_axi_rdata[21]``       north   Metal4   1,381.44   2,037.64   north   Metal4   1,381.44   2,037.64
+``s_axi_rdata[22]``       north   Metal2   1,382.40   2,037.64   north   Metal2   1,382.40   2,037.64
+``s_axi_rdata[23]``       north   Metal4   1,383.36   2,037.64   north   Metal4   1,383.36   2,037.64
+``s_axi_rdata[24]``       north   Metal2   1,384.32   2,037.64   north   Metal2   1,384.32   2,037.64
+``s_axi_rdata[25]``       north   Metal4   1,385.28   2,037.64   north   Metal4   1,385.28   2,037.64
+``s_axi_rdata[26]``       north   Metal2   1,386.72   2,037.64   north   Metal2   1,386.72   2,037.64
+``s_axi_rdata[27]``       north   Metal4   1,387.68   2,037.64   north   Metal4   1,387.68   2,037.64
+``s_axi_rdata[28]``       north   Metal2   1,388.64   2,037.64   north   Metal2   1,388.64   2,037.64
+``s_axi_rdata[29]``       north   Metal4   1,389.60   2,037.64   north   Metal4   1,389.60   2,037.64
+``s_axi_rdata[30]``       north   Metal2   1,390.56   2,037.64   north   Metal2   1,390.56   2,037.64
+``s_axi_rdata[31]``       north   Metal4   1,391.52   2,037.64   north   Metal4   1,391.52   2,037.64
+``s_axi_rresp[0]``        north   Metal2   1,392.48   2,037.64   north   Metal2   1,392.48   2,037.64
+``s_axi_rresp[1]``        north   Metal4   1,393.44   2,037.64   north   Metal4   1,393.44   2,037.64
+``s_axi_rvalid``          north   Metal2   1,394.40   2,037.64   north   Metal2   1,394.40   2,037.64
+``s_axi_rready``          north   Metal4   1,395.36   2,037.64   north   Metal4   1,395.36   2,037.64
+``sync_in_single``        west    Metal3   0.36       814.80     west    Metal3   0.36       814.80
+``sync_in_last``          west    Metal3   0.36       812.28     west    Metal3   0.36       812.28
+``sync_in_first``         west    Metal3   0.36       809.76     west    Metal3   0.36       809.76
+``sync_in_kind[1]``       west    Metal3   0.36       807.24     west    Metal3   0.36       807.24
+``sync_in_kind[0]``       west    Metal3   0.36       804.72     west    Metal3   0.36       804.72
+``sync_in_data[47]``      west    Metal3   0.36       802.20     west    Metal3   0.36       802.20
+``sync_in_data[46]``      west    Metal3   0.36       799.68     west    Metal3   0.36       799.68
+``sync_in_data[45]``      west    Metal3   0.36       797.16     west    Metal3   0.36       797.16
+``sync_in_data[44]``      west    Metal3   0.36       794.64     west    Metal3   0.36       794.64
+``sync_in_data[43]``      west    Metal3   0.36       792.12     west    Metal3   0.36       792.12
+``sync_in_data[42]``      west    Metal3   0.36       789.60     west    Metal3   0.36       789.60
+``sync_in_data[41]``      west    Metal3   0.36       787.08     west    Metal3   0.36       787.08
+``sync_in_data[40]``      west    Metal3   0.36       784.56     west    Metal3   0.36       784.56
+``sync_in_data[39]``      west    Metal3   0.36       782.04     west    Metal3   0.36       782.04
+``sync_in_data[38]``      west    Metal3   0.36       779.52     west    Metal3   0.36       779.52
+``sync_in_data[37]``      west    Metal3   0.36       777.00     west    Metal3   0.36       777.00
+``sync_in_data[36]``      west    Metal3   0.36       774.48     west    Metal3   0.36       774.48
+``sync_in_data[35]``      west    Metal3   0.36       771.96     west    Metal3   0.36       771.96
+``sync_in_data[34]``      west    Metal3   0.36       769.44     west    Metal3   0.36       769.44
+``sync_in_data[33]``      west    Metal3   0.36       766.92     west    Metal3   0.36       766.92
+``sync_in_data[32]``      west    Metal3   0.36       764.40     west    Metal3   0.36       764.40
+``sync_in_data[31]``      west    Metal3   0.36       761.88     west    Metal3   0.36       761.88
+``sync_in_data[30]``      west    Metal3   0.36       759.36     west    Metal3   0.36       759.36
+``sync_in_data[29]``      west    Metal3   0.36       756.84     west    Metal3   0.36       756.84
+``sync_in_data[28]``      west    Metal3   0.36       754.32     west    Metal3   0.36       754.32
+``sync_in_data[27]``      west    Metal3   0.36       751.80     west    Metal3   0.36       751.80
+``sync_in_data[26]``      west    Metal3   0.36       749.28     west    Metal3   0.36       749.28
+``sync_in_data[25]``      west    Metal3   0.36       746.76     west    Metal3   0.36       746.76
+``sync_in_data[24]``      west    Metal3   0.36       744.24     west    Metal3   0.36       744.24
+``sync_in_data[23]``      west    Metal3   0.36       741.72     west    Metal3   0.36       741.72
+``sync_in_data[22]``      west    Metal3   0.36       739.20     west    Metal3   0.36       739.20
+``sync_in_data[21]``      west    Metal3   0.36       736.68     west    Metal3   0.36       736.68
+``sync_in_data[20]``      west    Metal3   0.36       734.16     west    Metal3   0.36       734.16
+``sync_in_data[19]``      west    Metal3   0.36       731.64     west    Metal3   0.36       731.64
+``sync_in_data[18]``      west    Metal3   0.36       729.12     west    Metal3   0.36       729.12
+``sync_in_data[17]``      west    Metal3   0.36       726.60     west    Metal3   0.36       726.60
+``sync_in_data[16]``      west    Metal3   0.36       724.08     west    Metal3   0.36       724.08
+``sync_in_data[15]``      west    Metal3   0.36       721.56     west    Metal3   0.36       721.56
+``sync_in_data[14]``      west    Metal3   0.36       719.04     west    Metal3   0.36       719.04
+``sync_in_data[13]``      west    Metal3   0.36       716.52     west    Metal3   0.36       716.52
+``sync_in_data[12]``      west    Metal3   0.36       714.00     west    Metal3   0.36       714.00
+``sync_in_data[11]``      west    Metal3   0.36       711.48     west    Metal3   0.36       711.48
+``sync_in_data[10]``      west    Metal3   0.36       708.96     west    Metal3   0.36       708.96
+``sync_in_data[9]``       west    Metal3   0.36       706.44     west    Metal3   0.36       706.44
+``sync_in_data[8]``       west    Metal3   0.36       703.92     west    Metal3   0.36       703.92
+``sync_in_data[7]``       west    Metal3   0.36       701.40     west    Metal3   0.36       701.40
+``sync_in_data[6]``       west    Metal3   0.36       698.88     west    Metal3   0.36       698.88
+``sync_in_data[5]``       west    Metal3   0.36       696.36     west    Metal3   0.36       696.36
+``sync_in_data[4]``       west    Metal3   0.36       693.84     west    Metal3   0.36       693.84
+``sync_in_data[3]``       west    Metal3   0.36       691.32     west    Metal3   0.36       691.32
+``sync_in_data[2]``       west    Metal3   0.36       688.80     west    Metal3   0.36       688.80
+``sync_in_data[1]``       west    Metal3   0.36       686.28     west    Metal3   0.36       686.28
+``sync_in_data[0]``       west    Metal3   0.36       683.76     west    Metal3   0.36       683.76
+``sync_in_ready``         west    Metal3   0.36       681.24     west    Metal3   0.36       681.24
+``sync_in_valid``         west    Metal3   0.36       678.72     west    Metal3   0.36       678.72
+``sync_out_last``         west    Metal3   0.36       636.30     west    Metal3   0.36       636.30
+``sync_out_data[63]``     west    Metal3   0.36       633.78     west    Metal3   0.36       633.78
+``sync_out_data[62]``     west    Metal3   0.36       631.26     west    Metal3   0.36       631.26
+``sync_out_data[61]``     west    Metal3   0.36       628.74     west    Metal3   0.36       628.74
+``sync_out_data[60]``     west    Metal3   0.36       626.22     west    Metal3   0.36       626.22
+``sync_out_data[59]``     west    Metal3   0.36       623.70     west    Metal3   0.36       623.70
+``sync_out_data[58]``     west    Metal3   0.36       621.18     west    Metal3   0.36       621.18
+``sync_out_data[57]``     west    Metal3   0.36       618.66     west    Metal3   0.36       618.66
+``sync_out_data[56]``     west    Metal3   0.36       616.14     west    Metal3   0.36       616.14
+``sync_out_data[55]``     west    Metal3   0.36       613.62     west    Metal3   0.36       613.62
+``sync_out_data[54]``     west    Metal3   0.36       611.10     west    Metal3   0.36       611.10
+``sync_out_data[53]``     west    Metal3   0.36       608.58     west    Metal3   0.36       608.58
+``sync_out_data[52]``     west    Metal3   0.36       606.06     west    Metal3   0.36       606.06
+``sync_out_data[51]``     west    Metal3   0.36       603.54     west    Metal3   0.36       603.54
+``sync_out_data[50]``     west    Metal3   0.36       601.02     west    Metal3   0.36       601.02
+``sync_out_data[49]``     west    Metal3   0.36       598.50     west    Metal3   0.36       598.50
+``sync_out_data[48]``     west    Metal3   0.36       595.98     west    Metal3   0.36       595.98
+``sync_out_data[47]``     west    Metal3   0.36       593.46     west    Metal3   0.36       593.46
+``sync_out_data[46]``     west    Metal3   0.36       590.94     west    Metal3   0.36       590.94
+``sync_out_data[45]``     west    Metal3   0.36       588.42     west    Metal3   0.36       588.42
+``sync_out_data[44]``     west    Metal3   0.36       585.90     west    Metal3   0.36       585.90
+``sync_out_data[43]``     west    Metal3   0.36       583.38     west    Metal3   0.36       583.38
+``sync_out_data[42]``     west    Metal3   0.36       580.86     west    Metal3   0.36       580.86
+``sync_out_data[41]``     west    Metal3   0.36       578.34     west    Metal3   0.36       578.34
+``sync_out_data[40]``     west    Metal3   0.36       575.82     west    Metal3   0.36       575.82
+``sync_out_data[39]``     west    Metal3   0.36       573.30     west    Metal3   0.36       573.30
+``sync_out_data[38]``     west    Metal3   0.36       570.78     west    Metal3   0.36       570.78
+``sync_out_data[37]``     west    Metal3   0.36       568.26     west    Metal3   0.36       568.26
+``sync_out_data[36]``     west    Metal3   0.36       565.74     west    Metal3   0.36       565.74
+``sync_out_data[35]``     west    Metal3   0.36       563.22     west    Metal3   0.36       563.22
+``sync_out_data[34]``     west    Metal3   0.36       560.70     west    Metal3   0.36       560.70
+``sync_out_data[33]``     west    Metal3   0.36       558.18     west    Metal3   0.36       558.18
+``sync_out_data[32]``     west    Metal3   0.36       555.66     west    Metal3   0.36       555.66
+``sync_out_data[31]``     west    Metal3   0.36       553.14     west    Metal3   0.36       553.14
+``sync_out_data[30]``     west    Metal3   0.36       550.62     west    Metal3   0.36       550.62
+``sync_out_data[29]``     west    Metal3   0.36       548.10     west    Metal3   0.36       548.10
+``sync_out_data[28]``     west    Metal3   0.36       545.58     west    Metal3   0.36       545.58
+``sync_out_data[27]``     west    Metal3   0.36       543.06     west    Metal3   0.36       543.06
+``sync_out_data[26]``     west    Metal3   0.36       540.54     west    Metal3   0.36       540.54
+``sync_out_data[25]``     west    Metal3   0.36       538.02     west    Metal3   0.36       538.02
+``sync_out_data[24]``     west    Metal3   0.36       535.50     west    Metal3   0.36       535.50
+``sync_out_data[23]``     west    Metal3   0.36       532.98     west    Metal3   0.36       532.98
+``sync_out_data[22]``     west    Metal3   0.36       530.46     west    Metal3   0.36       530.46
+``sync_out_data[21]``     west    Metal3   0.36       527.94     west    Metal3   0.36       527.94
+``sync_out_data[20]``     west    Metal3   0.36       525.42     west    Metal3   0.36       525.42
+``sync_out_data[19]``     west    Metal3   0.36       522.90     west    Metal3   0.36       522.90
+``sync_out_data[18]``     west    Metal3   0.36       520.38     west    Metal3   0.36       520.38
+``sync_out_data[17]``     west    Metal3   0.36       517.86     west    Metal3   0.36       517.86
+``sync_out_data[16]``     west    Metal3   0.36       515.34     west    Metal3   0.36       515.34
+``sync_out_data[15]``     west    Metal3   0.36       512.82     west    Metal3   0.36       512.82
+``sync_out_data[14]``     west    Metal3   0.36       510.30     west    Metal3   0.36       510.30
+``sync_out_data[13]``     west    Metal3   0.36       507.78     west    Metal3   0.36       507.78
+``sync_out_data[12]``     west    Metal3   0.36       505.26     west    Metal3   0.36       505.26
+``sync_out_data[11]``     west    Metal3   0.36       502.74     west    Metal3   0.36       502.74
+``sync_out_data[10]``     west    Metal3   0.36       500.22     west    Metal3   0.36       500.22
+``sync_out_data[9]``      west    Metal3   0.36       497.70     west    Metal3   0.36       497.70
+``sync_out_data[8]``      west    Metal3   0.36       495.18     west    Metal3   0.36       495.18
+``sync_out_data[7]``      west    Metal3   0.36       492.66     west    Metal3   0.36       492.66
+``sync_out_data[6]``      west    Metal3   0.36       490.14     west    Metal3   0.36       490.14
+``sync_out_data[5]``      west    Metal3   0.36       487.62     west    Metal3   0.36       487.62
+``sync_out_data[4]``      west    Metal3   0.36       485.10     west    Metal3   0.36       485.10
+``sync_out_data[3]``      west    Metal3   0.36       482.58     west    Metal3   0.36       482.58
+``sync_out_data[2]``      west    Metal3   0.36       480.06     west    Metal3   0.36       480.06
+``sync_out_data[1]``      west    Metal3   0.36       477.54     west    Metal3   0.36       477.54
+``sync_out_data[0]``      west    Metal3   0.36       475.02     west    Metal3   0.36       475.02
+``sync_out_ready``        west    Metal3   0.36       472.50     west    Metal3   0.36       472.50
+``sync_out_valid``        west    Metal3   0.36       469.98     west    Metal3   0.36       469.98
+``scan_out[15]``          west    Metal3   0.36       427.56     west    Metal3   0.36       427.56
+``scan_out[14]``          west    Metal3   0.36       425.04     west    Metal3   0.36       425.04
+``scan_out[13]``          west    Metal3   0.36       422.52     west    Metal3   0.36       422.52
+``scan_out[12]``          west    Metal3   0.36       420.00     west    Metal3   0.36       420.00
+``scan_out[11]``          west    Metal3   0.36       417.48     west    Metal3   0.36       417.48
+``scan_out[10]``          west    Metal3   0.36       414.96     west    Metal3   0.36       414.96
+``scan_out[9]``           west    Metal3   0.36       412.44     west    Metal3   0.36       412.44
+``scan_out[8]``           west    Metal3   0.36       409.92     west    Metal3   0.36       409.92
+``scan_out[7]``           west    Metal3   0.36       407.40     west    Metal3   0.36       407.40
+``scan_out[6]``           west    Metal3   0.36       404.88     west    Metal3   0.36       404.88
+``scan_out[5]``           west    Metal3   0.36       402.36     west    Metal3   0.36       402.36
+``scan_out[4]``           west    Metal3   0.36       399.84     west    Metal3   0.36       399.84
+``scan_out[3]``           west    Metal3   0.36       397.32     west    Metal3   0.36       397.32
+``scan_out[2]``           west    Metal3   0.36       394.80     west    Metal3   0.36       394.80
+``scan_out[1]``           west    Metal3   0.36       392.28     west    Metal3   0.36       392.28
+``scan_out[0]``           west    Metal3   0.36       389.76     west    Metal3   0.36       389.76
+``scan_in[15]``           west    Metal3   0.36       387.24     west    Metal3   0.36       387.24
+``scan_in[14]``           west    Metal3   0.36       384.72     west    Metal3   0.36       384.72
+``scan_in[13]``           west    Metal3   0.36       382.20     west    Metal3   0.36       382.20
+``scan_in[12]``           west    Metal3   0.36       379.68     west    Metal3   0.36       379.68
+``scan_in[11]``           west    Metal3   0.36       377.16     west    Metal3   0.36       377.16
+``scan_in[10]``           west    Metal3   0.36       374.64     west    Metal3   0.36       374.64
+``scan_in[9]``            west    Metal3   0.36       372.12     west    Metal3   0.36       372.12
+``scan_in[8]``            west    Metal3   0.36       369.60     west    Metal3   0.36       369.60
+``scan_in[7]``            west    Metal3   0.36       367.08     west    Metal3   0.36       367.08
+``scan_in[6]``            west    Metal3   0.36       364.56     west    Metal3   0.36       364.56
+``scan_in[5]``            west    Metal3   0.36       362.04     west    Metal3   0.36       362.04
+``scan_in[4]``            west    Metal3   0.36       359.52     west    Metal3   0.36       359.52
+``scan_in[3]``            west    Metal3   0.36       357.00     west    Metal3   0.36       357.00
+``scan_in[2]``            west    Metal3   0.36       354.48     west    Metal3   0.36       354.48
+``scan_in[1]``            west    Metal3   0.36       351.96     west    Metal3   0.36       351.96
+``scan_in[0]``            west    Metal3   0.36       349.44     west    Metal3   0.36       349.44
+``test_mode``             west    Metal3   0.36       346.92     west    Metal3   0.36       346.92
+``scan_en``               west    Metal3   0.36       344.40     west    Metal3   0.36       344.40
+``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   709.44     0.36
+``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   706.56     0.36
+``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   703.68     0.36
+``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   702.72     0.36
+``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   697.92     0.36
+``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   695.04     0.36
+``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   692.16     0.36
+``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   689.28     0.36
+``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   686.40     0.36
+``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   683.52     0.36
+``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   680.64     0.36
+``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   677.76     0.36
+``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   674.88     0.36
+``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   672.00     0.36
+``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   669.12     0.36
+``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   666.24     0.36
+``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   663.36     0.36
+``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   660.48     0.36
+``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   657.60     0.36
+``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   654.72     0.36
+``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   651.84     0.36
+``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   648.96     0.36
+``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   646.08     0.36
+``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   643.20     0.36
+``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   640.32     0.36
+``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   637.44     0.36
+``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   634.56     0.36
+``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   631.68     0.36
+``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   628.80     0.36
+``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   627.36     0.36
+``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   622.08     0.36
+``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   620.16     0.36
+``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   617.28     0.36
+``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   614.40     0.36
+``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   611.52     0.36
+``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   608.64     0.36
+``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   605.76     0.36
+``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   602.88     0.36
+``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   600.00     0.36
+``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   597.12     0.36
+``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   594.24     0.36
+``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   591.36     0.36
+``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   588.48     0.36
+========================  ======  =======  =========  =========  ======  =======  =========  =========
+
+.. end of the generated pin positions

@@ -75,3 +75,14 @@ views-compare: views
 
 views-readback: views
 	$(call readback_views,$(BUILD_DIR))
+
+# every pin's position in both revisions, as the table of the integration notes
+PIN_TABLE = $(VIEWS_PYTHON) scripts/pin_table.py build/$(DESIGN)/views/$(DESIGN)_pins.txt \
+    build/$(DESIGN)_eco/views/$(DESIGN)_pins.txt
+
+.PHONY: pin-table check-pin-table
+pin-table: views eco-views
+	$(PIN_TABLE) --write doc/integration.rst
+
+check-pin-table: views eco-views
+	$(PIN_TABLE) --check doc/integration.rst

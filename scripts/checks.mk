@@ -67,3 +67,12 @@ port-slacks:
 	    CHECK_SPEF_SLOW=$(PORTS_SPEF_SLOW) CHECK_SPEF_FAST=$(PORTS_SPEF_FAST) \
 	    CHECK_CARRIER_EDGE=$(PORTS_CARRIER_EDGE) \
 	    $(CHECK_OPENROAD) -exit -no_splash -threads 4 scripts/port_slacks.tcl)
+
+# distance of each clock gate from the cell that drives its enable, on the final layout
+GATE_ENABLES_DEF ?= build/$(DESIGN)/6_final.def
+
+.PHONY: gate-enables
+gate-enables:
+	@mkdir -p $(CHECK_REPORTS)
+	@$(CHECK_PYTHON) scripts/gate_enables.py $(GATE_ENABLES_DEF) --all > $(CHECK_REPORTS)/gate_enables.log 2>&1; \
+	status=$$?; tail -n 5 $(CHECK_REPORTS)/gate_enables.log; exit $$status
