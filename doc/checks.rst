@@ -416,16 +416,16 @@ the carrier interface (``carrier_valid``, 16 bits of ``carrier_i`` and
 ``carrier_q``, 8 of ``carrier_csi``, ``carrier_last``), so that the registers can
 be moved onto the nearest existing leaf without overloading it.
 
-``make check-clock-tree`` on the current build, with the instance names shortened::
+``make check-clock-tree`` on run 47, with the instance names shortened::
 
-    insertion delay, slow              2.118 ns (clk 1.777-1.968, reg_clk 2.104-2.118), at most 3.0  PASS
-    skew, slow                         0.341 ns over clk and reg_clk, at most 0.6                    PASS
-    insertion delay, fast              0.906 ns (clk 0.748-0.841, reg_clk 0.900-0.906), at most 3.0  PASS
-    skew, fast                         0.158 ns over clk and reg_clk, at most 0.6                    PASS
+    insertion delay, slow              2.341 ns (clk 1.967-2.283, reg_clk 2.316-2.341), at most 3.0  PASS
+    skew, slow                         0.374 ns over clk and reg_clk, at most 0.6                    PASS
+    insertion delay, fast              1.009 ns (clk 0.838-0.965, reg_clk 1.002-1.009), at most 3.0  PASS
+    skew, fast                         0.171 ns over clk and reg_clk, at most 0.6                    PASS
     sram dout flops                    512 dout bits, 512 straight into a flop                       PASS
-    sram clock to dout flops, slow     0.060 ns (u_bank[2]...B_CLK to ...read_data[25]...), at most 0.15  PASS
-    sram clock to dout flops, fast     0.025 ns (u_bank[1]...B_CLK to ...read_data[2]...), at most 0.15   PASS
-    free leaf capacity, lower west     773 free slots on 388 of 592 leaf buffers in x 0-726, y 0-995; at least 42  PASS
+    sram clock to dout flops, slow     0.059 ns (u_bank[2]...B_CLK to ...read_data[30]...), at most 0.15  PASS
+    sram clock to dout flops, fast     0.025 ns (u_bank[3]...B_CLK to ...read_data[18]...), at most 0.15  PASS
+    free leaf capacity, lower west     2627 free slots on 747 of 852 leaf buffers in x 0-726, y 0-964; at least 42  PASS
     clock tree: 10 passed, 0 failed
 
 Self-test
@@ -603,8 +603,8 @@ feeds the supply at the ends of the straps. ``power_sources.py`` puts a feed poi
 4 um inside the west end of every VDD and VSS strap and, where the strap reaches the
 east edge, another 4 um inside its east end. The straps beside the notch end at its
 keep-out and are fed at their west end alone. A strap that does not start at the
-west edge, or a net without straps, stops the script. The current tables hold 39
-feed points for each net.
+west edge, or a net without straps, stops the script. The current tables hold 38
+feed points for each net (release 2.1, 25 strap pairs).
 
 ``frozen_exceptions.py`` reads lines of a cell name and ``removed``, ``resized`` or
 ``moved`` and fails on any other line. It leaves out the input diodes that the route
@@ -612,7 +612,8 @@ stage adds (``port_diode_N``), because sign-off's frozen check does not count th
 and fails on an exception that matches no change. The list is sorted and holds each
 cell once. It held 98 cells on the base of release 1.0 and 107 on that of release
 1.1, 25 of them decoupling cells that the ECO stage moved. Those are left out since, so
-on release 2.0 (run 46) it holds the 110 cells that the stage removed.
+on release 2.0 (run 46) it held the 110 cells that the stage removed and on release
+2.1 (run 48) it holds 89.
 
 Both checks were seen to fail: ``power_sources.py --check`` exited with 1 on a copy
 of the base configuration with one feed point moved by 1 um, and
@@ -630,14 +631,16 @@ target                         action
 ``own-checks``                 on the base, after ``final`` and ``views``:
                                ``check-power-sources``, ``check-floorplan`` and
                                ``check-spares`` on ``6_final.def``, ``check-tm2``,
-                               ``check-clock-tree``, ``port-slacks``, ``scan-sim`` and
-                               ``x-check`` on ``6_final.def``
+                               ``check-clock-tree``, ``port-slacks``, ``gate-enables``,
+                               ``scan-sim`` and ``x-check`` on ``6_final.def``
 ``own-checks-eco``             on the ECO revision, after ``eco`` and ``eco-views``:
-                               ``check-frozen-exceptions``, ``check-floorplan`` on its
+                               ``check-frozen-exceptions``, ``check-pin-table``,
+                               ``check-floorplan`` on its
                                ``6_final.def`` with ``--carrier-edge south``,
                                ``check-spares``, ``check-tm2``, ``check-clock-tree``
                                and ``port-slacks`` on its DEF and SPEF with the ECO's
-                               constraints, ``scan-sim`` and ``x-check`` on its DEF
+                               constraints, ``gate-enables``, ``scan-sim`` and
+                               ``x-check`` on its DEF
 =============================  ==========================================================
 
 ``make signoff`` rebuilds the base and the ECO revision, runs the sign-off command
@@ -650,3 +653,27 @@ of the ECO revision work in ``build/scan-eco``. The floorplan check of the ECO
 revision counts the region utilization on the base's placed DEF and the starting
 utilization on the base's floorplan DEF, since the revision has neither stage of its
 own.
+
+Reports beside the checks
+-------------------------
+
+``scripts/gate_enables.py`` (``make gate-enables``, default input
+``build/terrace_dft/6_final.def``, variable ``GATE_ENABLES_DEF``) traces the enable
+of every ``sg13g2_slgcp_1`` clock gate back through buffers and inverters to the
+cell that drives it, and gives the Manhattan distance between the centres of the
+gate and that cell. Drivers are grouped as registers that drive that gate alone
+(besides the next flop's scan input), registers with other loads, and combinational
+cells. The full list goes to ``gate_enables.log`` in ``CHECK_REPORTS`` and the
+summary to the terminal. It sets no limit, and exits non-zero on a missing or
+truncated DEF, a DEF without clock gates, an enable that no cell drives or a
+driver without a timing model. It failed as intended on a missing file, on a DEF cut
+off in its components and on one with the gate cells renamed.
+
+``scripts/pin_table.py`` writes the table of every signal pin's position in both
+revisions into the integration notes, between two comment lines, from the pin
+lists of ``make views`` and ``make eco-views`` (``make pin-table``). With
+``--check`` (``make check-pin-table``) it writes nothing and exits with 1 when the
+table differs from the pin lists. It failed as intended on an ECO pin list with one
+pin moved by 1.5 um, on a base list cut to 99 pins, and on a list with a position
+that is not a number.
+

@@ -437,3 +437,80 @@ release 2.0 are runs 45 and 46 ("Runs").
      - the clock tree stage's log (``clock gates at their sinks' centre, with 8
        enable registers beside them``); sign-off's ``slack`` and ``clocks`` checks
        on runs 45 and 46
+
+Review of release 2.1
+---------------------
+
+Rows R43 to R48 come from the review of the draft plan for the outline derived again
+from the netlist frozen for release 2.0. The base and carrier pin ECO of release 2.1
+are runs 47 and 48 ("Runs").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R43
+     - The draft lowered the box and the notch's north edge together with the
+       origin kept at the south-west corner, so the block would cover x 1,530 to
+       2,690, y 964 to 995 um of release 2.0's notch, about 36,000 um2 of the
+       ADC's quiet substrate, in a smaller box. The die area goal sees only the
+       box.
+     - serious
+     - The block keeps its north edge, east arm and notch where the chip top has
+       them and loses a 31 um strip along the south edge of the west arm. Its
+       origin is 31 um higher in the chip, and aligned at the north and west
+       edges the new outline lies inside release 2.0's.
+     - the floorplan check's frozen-outline rule, which compares outlines so
+       aligned and failed on a notch edge 31 um lower in the self-test; the
+       integration notes' pin table; runs 47 and 48
+   * - R44
+     - Moved down by only the 31 um of the box, the boundary between the radix
+       band and the lower west region leaves the band without its strip over the
+       weight column (about 24,500 um2) and at about 67.8%, within the spread of
+       trial placements of the 68% rule.
+     - minor
+     - The boundary comes down by 65 um, to 855 um, so the band keeps its 1.264
+       mm2 and the lower west region gives the rows.
+     - the floorplan check's region rules after placement: band 67.1%, lower
+       west 64.6%, bank block 66.5% (run 47)
+   * - R45
+     - The TopMetal2 straps were laid from the south edge, so a lower south edge
+       moves every strap 31 um off the chip grid's lines, and near the notch one
+       strap of a pair would be cut by the keep-out.
+     - minor
+     - The straps keep their distance from the north edge (the northmost VSS
+       strap centred 49 um under it), their offset from the south edge becomes
+       69 um, and the southmost pair of release 2.0 goes.
+     - sign-off's ``power`` and ``ir`` checks (0.32%) and the TopMetal2 spacing
+       check on runs 47 and 48
+   * - R46
+     - The draft said that release 2.0 kept the outline of the first freeze. It
+       kept the outline derived for release 1.0 with the banks upright (2,690 x
+       2,069 um, commit 1026626); the first freeze's was 2,920 x 1,950 um.
+     - minor
+     - Corrected in the specification ("Floorplan").
+     - none needed, a statement of record
+   * - R47
+     - The draft said that the proofs of release 2.0 carry over. Only the
+       synthesized netlist does: scan stitching by location, the clock tree and
+       repair make a new layout netlist.
+     - minor
+     - Every equivalence proof of the base and of the ECO is run again, and
+       synthesis is shown to give release 2.0's netlist byte for byte.
+     - CI's equivalence steps; sign-off's ``equiv``, ``rtl`` and ``frozen``
+       checks on runs 47 and 48
+   * - R48
+     - A limit of 5,565,610 um2 leaves about 83,000 um2 above the new box, so a
+       rebuild could grow back to release 2.0's box without failing it.
+     - minor
+     - The floorplan check holds a rebuild to the new frozen outline and to its
+       area (5,482,220 um2). The locked die area limit stays at release 2.0's
+       box until the lock is renewed with the new box's area.
+     - the floorplan check's die area and frozen-outline rules; sign-off's
+       ``goals`` check against the locked limit on runs 47 and 48
+

@@ -84,10 +84,9 @@ above the notch to the south edge of the west arm, below the equalizer and the
 carrier output's port registers. The chip top moved the deinterleaver below the
 block, and the move shortens the carrier route to it. The carrier budget becomes
 4.0 ns. The clock tree, the macros, every other pin and the logic stay as in the
-base, no sequential cell is added, and 0.19% of the instances change in release
-2.0 (the
-repeaters of the old route to the east edge are removed and the port buffers built
-again). Both revisions are proved equal to the frozen RTL.
+base, no sequential cell is added, and 0.17% of the instances change in release
+2.1 (the repeaters of the old route to the east edge are removed and the port
+buffers built again). Both revisions are proved equal to the frozen RTL.
 
 Release 2.0
 -----------
@@ -160,11 +159,11 @@ alternate rising edges of ``clk``. The block times every path between the two as
 synchronous, and pads its ``reg_clk`` tree to the mean insertion delay of its
 ``clk`` tree, so the chip top must deliver both clocks with their edges aligned at
 the pins, within the skew it budgets for any synchronous pair. Insertion delay
-inside the block is 1.96 to 2.29 ns at the slow corner and 0.84 to 0.98 ns at the
-fast corner, and the skew over both trees 0.33 ns and 0.13 ns (the project's clock
-tree check on run 45). The gates of release 2.0 stand at the roots of their
-subtrees, so their registers are clocked later than those of release 1.1 (1.77 to
-2.12 ns at the slow corner in run 30). The Liberty models
+inside the block is 1.97 to 2.34 ns at the slow corner and 0.84 to 1.01 ns at the
+fast corner, and the skew over both trees 0.37 ns and 0.17 ns (the project's clock
+tree check on run 47). The gates of release 2.0 and later stand at the roots of
+their subtrees, so their registers are clocked later than those of release 1.1
+(1.77 to 2.12 ns at the slow corner in run 30). The Liberty models
 give the earliest and latest arrival as clock tree arcs. In scan shift the tester
 drives one 25 MHz clock on both clock ports.
 
@@ -183,8 +182,8 @@ are held by the tester.
 Hold at the ports
 -----------------
 
-Read back from the views at the fast corner, the block leaves 0.106 ns of hold at
-its worst port (``s_axi_wready``, run 45) when the chip top drives and loads the ports as
+Read back from the views at the fast corner, the block leaves 0.100 ns of hold at
+its worst port (``s_axi_awaddr[2]``, run 47) when the chip top drives and loads the ports as
 the budgets assume, with no clock uncertainty. The chip top must keep its own
 uncertainty and the skew between its clock and the block's pins inside that
 margin, or add delay on its side.
@@ -194,12 +193,14 @@ Power
 
 ``VDD`` and ``VSS`` come to the block on TopMetal2 straps running east-west, 8 um
 wide and 80 um apart (VDD and VSS alternating at 8 um spacing), which are the
-block's supply pins and where the chip grid lands. The chip grid's TopMetal2 lines
+block's supply pins and where the chip grid lands. The VSS straps are centred at y
+= 69 + 80 k um and the VDD straps 16 um above them, 25 pairs, at the same places in
+the chip as in release 2.0. The chip grid's TopMetal2 lines
 continue the straps past the die edge, so the block is fed at both ends of each
 strap, and a strap beside the notch at its west end alone. Signal routing uses
 Metal1 to Metal5 and TopMetal1, so TopMetal2 above the block belongs to the chip
-grid. The block's own static drop, from those feed points to the cells, is 3.6 mV (0.30%)
-on the workload's 68.9 mW, as sign-off measured it on run 45, and the ECO revision's
+grid. The block's own static drop, from those feed points to the cells, is 3.8 mV (0.32%)
+on the workload's 70.3 mW, as sign-off measured it on run 47, and the ECO revision's
 the same. The chip grid's drop adds to it, and the 3% of the chip budget must leave
 that share to the block.
 
@@ -286,62 +287,62 @@ comparison fails when a port of the model or of the block lacks an arc that the
 other has, when a group has no arcs, when a value cannot be read, or when a
 difference exceeds the tolerance.
 
-Base revision (run 45)::
+Base revision (run 47)::
 
     group            arc    corner           ports     model     block difference    by port
-    link inputs      setup  slow_1p08V_125C     55    0.9660    0.9660     0.0000     0.0000
-    link inputs      hold   slow_1p08V_125C     55    1.3506    1.3506     0.0000     0.0000
-    link outputs     max    slow_1p08V_125C     67    3.5377    3.5379    -0.0002     0.0006
-    link outputs     min    slow_1p08V_125C     67    2.6918    2.6927    -0.0009    -0.0011
-    carrier inputs   setup  slow_1p08V_125C      1    1.0298    1.0298     0.0000     0.0000
-    carrier inputs   hold   slow_1p08V_125C      1    0.9424    0.9424     0.0000     0.0000
-    carrier outputs  max    slow_1p08V_125C     42    4.7310    4.7264     0.0046     0.0046
-    carrier outputs  min    slow_1p08V_125C     42    3.3198    3.3202    -0.0004    -0.0036
-    bus inputs       setup  slow_1p08V_125C     38    1.6884    1.6884     0.0000     0.0033
-    bus inputs       hold   slow_1p08V_125C     38    1.7209    1.7209     0.0000     0.0000
-    bus outputs      max    slow_1p08V_125C     32    3.4960    3.4959     0.0001     0.0014
-    bus outputs      min    slow_1p08V_125C     32    2.6324    2.6326    -0.0002    -0.0005
-    reset inputs     setup  slow_1p08V_125C      2   -0.3400   -0.3400     0.0000     0.0000
-    reset inputs     hold   slow_1p08V_125C      2    1.6535    1.6535     0.0000     0.0000
-    test inputs      setup  slow_1p08V_125C     16   -0.0794   -0.0794     0.0000     0.0000
-    test inputs      hold   slow_1p08V_125C     16    1.5001    1.5001     0.0000     0.0000
-    test outputs     max    slow_1p08V_125C     16    5.1376    5.1328     0.0048     0.0048
-    test outputs     min    slow_1p08V_125C     16    2.7407    2.7419    -0.0011    -0.0023
-    link inputs      setup  fast_1p32V_m40C     55    0.3660    0.3660     0.0000     0.0000
-    link inputs      hold   fast_1p32V_m40C     55    0.5908    0.5908     0.0000     0.0000
-    link outputs     max    fast_1p32V_m40C     67    1.4963    1.4962     0.0001     0.0005
-    link outputs     min    fast_1p32V_m40C     67    1.1426    1.1433    -0.0007    -0.0008
-    carrier inputs   setup  fast_1p32V_m40C      1    0.4353    0.4353     0.0000     0.0000
-    carrier inputs   hold   fast_1p32V_m40C      1    0.3961    0.3961     0.0000     0.0000
-    carrier outputs  max    fast_1p32V_m40C     42    1.9986    1.9984     0.0002     0.0022
-    carrier outputs  min    fast_1p32V_m40C     42    1.4080    1.4083    -0.0003    -0.0007
-    bus inputs       setup  fast_1p32V_m40C     38    0.6893    0.6893     0.0000     0.0031
-    bus inputs       hold   fast_1p32V_m40C     38    0.7461    0.7461     0.0000     0.0000
-    bus outputs      max    fast_1p32V_m40C     32    1.4693    1.4693     0.0000     0.0008
-    bus outputs      min    fast_1p32V_m40C     32    1.1156    1.1157    -0.0001    -0.0003
-    reset inputs     setup  fast_1p32V_m40C      2   -0.1689   -0.1689     0.0000     0.0000
-    reset inputs     hold   fast_1p32V_m40C      2    0.7212    0.7212     0.0000     0.0000
-    test inputs      setup  fast_1p32V_m40C     16   -0.0820   -0.0820     0.0000     0.0000
-    test inputs      hold   fast_1p32V_m40C     16    0.6657    0.6657     0.0000     0.0000
-    test outputs     max    fast_1p32V_m40C     16    2.1623    2.1621     0.0002    -0.0005
-    test outputs     min    fast_1p32V_m40C     16    1.1634    1.1643    -0.0009    -0.0014
+    link inputs      setup  slow_1p08V_125C     55    0.5267    0.5267     0.0000     0.0000
+    link inputs      hold   slow_1p08V_125C     55    1.5418    1.5418     0.0000     0.0000
+    link outputs     max    slow_1p08V_125C     67    3.4823    3.4822     0.0001     0.0004
+    link outputs     min    slow_1p08V_125C     67    2.6320    2.6329    -0.0009    -0.0009
+    carrier inputs   setup  slow_1p08V_125C      1    0.6764    0.6764     0.0000     0.0000
+    carrier inputs   hold   slow_1p08V_125C      1    1.1982    1.1982     0.0000     0.0000
+    carrier outputs  max    slow_1p08V_125C     42    4.7177    4.7175     0.0002     0.0042
+    carrier outputs  min    slow_1p08V_125C     42    3.2111    3.2116    -0.0004    -0.0011
+    bus inputs       setup  slow_1p08V_125C     38    1.8689    1.8689     0.0000     0.0024
+    bus inputs       hold   slow_1p08V_125C     38    1.7781    1.7781     0.0000     0.0000
+    bus outputs      max    slow_1p08V_125C     32    3.7715    3.7714     0.0000     0.0017
+    bus outputs      min    slow_1p08V_125C     32    2.6823    2.6825    -0.0002    -0.0009
+    reset inputs     setup  slow_1p08V_125C      2   -0.7001   -0.7001     0.0000     0.0000
+    reset inputs     hold   slow_1p08V_125C      2    1.7492    1.7492     0.0000     0.0000
+    test inputs      setup  slow_1p08V_125C     16    0.3605    0.3606     0.0000     0.0000
+    test inputs      hold   slow_1p08V_125C     16    1.5920    1.5920     0.0000     0.0000
+    test outputs     max    slow_1p08V_125C     16    5.0233    5.0234    -0.0001     0.0013
+    test outputs     min    slow_1p08V_125C     16    2.7335    2.7343    -0.0008    -0.0020
+    link inputs      setup  fast_1p32V_m40C     55    0.2119    0.2119     0.0000     0.0000
+    link inputs      hold   fast_1p32V_m40C     55    0.6523    0.6523     0.0000     0.0000
+    link outputs     max    fast_1p32V_m40C     67    1.4551    1.4548     0.0003     0.0003
+    link outputs     min    fast_1p32V_m40C     67    1.1071    1.1078    -0.0007    -0.0008
+    carrier inputs   setup  fast_1p32V_m40C      1    0.2745    0.2745     0.0000     0.0000
+    carrier inputs   hold   fast_1p32V_m40C      1    0.4925    0.4925     0.0000     0.0000
+    carrier outputs  max    fast_1p32V_m40C     42    1.9499    1.9496     0.0003     0.0018
+    carrier outputs  min    fast_1p32V_m40C     42    1.3554    1.3557    -0.0003    -0.0007
+    bus inputs       setup  fast_1p32V_m40C     38    0.7538    0.7537     0.0000     0.0027
+    bus inputs       hold   fast_1p32V_m40C     38    0.7752    0.7752     0.0000     0.0000
+    bus outputs      max    fast_1p32V_m40C     32    1.6123    1.6123     0.0000     0.0007
+    bus outputs      min    fast_1p32V_m40C     32    1.1463    1.1464    -0.0001    -0.0005
+    reset inputs     setup  fast_1p32V_m40C      2   -0.3068   -0.3068     0.0000     0.0000
+    reset inputs     hold   fast_1p32V_m40C      2    0.7678    0.7678     0.0000     0.0000
+    test inputs      setup  fast_1p32V_m40C     16    0.1409    0.1409     0.0000     0.0000
+    test inputs      hold   fast_1p32V_m40C     16    0.6795    0.6796     0.0000     0.0000
+    test outputs     max    fast_1p32V_m40C     16    2.1164    2.1163     0.0000    -0.0004
+    test outputs     min    fast_1p32V_m40C     16    1.1485    1.1493    -0.0008    -0.0011
 
-ECO revision (run 46), the carrier rows. In the other rows the model and the block
-differ from the base's by at most 14.6 ps, and their difference from the base's
-difference by 0.0 ps::
+ECO revision (run 48), the carrier rows. In the other rows the model and the block
+equal the base's::
 
     group            arc    corner           ports     model     block difference    by port
-    carrier inputs   setup  slow_1p08V_125C      1    1.2851    1.2851     0.0000     0.0000
-    carrier inputs   hold   slow_1p08V_125C      1    0.7137    0.7137     0.0000     0.0000
-    carrier outputs  max    slow_1p08V_125C     42    4.4165    4.4161     0.0004     0.0027
-    carrier outputs  min    slow_1p08V_125C     42    2.5896    2.5899    -0.0003    -0.0004
-    carrier inputs   setup  fast_1p32V_m40C      1    0.5811    0.5811     0.0000     0.0000
-    carrier inputs   hold   fast_1p32V_m40C      1    0.2698    0.2698     0.0000     0.0000
-    carrier outputs  max    fast_1p32V_m40C     42    1.8692    1.8689     0.0003     0.0005
-    carrier outputs  min    fast_1p32V_m40C     42    1.1013    1.1015    -0.0002    -0.0003
+    carrier inputs   setup  slow_1p08V_125C      1    1.2316    1.2316     0.0000     0.0000
+    carrier inputs   hold   slow_1p08V_125C      1    0.7711    0.7711     0.0000     0.0000
+    carrier outputs  max    slow_1p08V_125C     42    4.8783    4.8781     0.0002     0.0006
+    carrier outputs  min    slow_1p08V_125C     42    2.6902    2.6905    -0.0003    -0.0004
+    carrier inputs   setup  fast_1p32V_m40C      1    0.5379    0.5379     0.0000     0.0000
+    carrier inputs   hold   fast_1p32V_m40C      1    0.2809    0.2810     0.0000     0.0000
+    carrier outputs  max    fast_1p32V_m40C     42    2.0309    2.0307     0.0003     0.0005
+    carrier outputs  min    fast_1p32V_m40C     42    1.1270    1.1272    -0.0002    -0.0002
 
-The largest difference is 4.8 ps in both revisions, among the test outputs (the
-latest output at the slow corner); in release 1.0 it was 3.3 ps. It comes from the linear
+The largest difference is 4.2 ps in the base (``carrier_last``, the latest output at
+the slow corner) and 2.7 ps in the ECO revision; in release 2.0 it was 4.8 ps and in
+release 1.0 3.3 ps. It comes from the linear
 interpolation between the load and transition points of the tables. With every
 output loaded with 5, 100 or 250 fF, or every input and clock given a transition of
 0.2 or 0.8 ns, the largest difference on the frozen layout stayed at 5.3 ps. The
@@ -371,15 +372,15 @@ database unit allowed.
 ========  ======  ===========  ==========  ====================================
 revision  corner  setup, ns    hold, ns    unconstrained
 ========  ======  ===========  ==========  ====================================
-base      slow    0.702        0.335       9 outputs tied to a constant
-base      fast    2.490        0.106       9 outputs tied to a constant
-ECO       slow    0.572        0.335       9 outputs tied to a constant
-ECO       fast    2.347        0.106       9 outputs tied to a constant
+base      slow    1.093        0.326       9 outputs tied to a constant
+base      fast    2.654        0.100       9 outputs tied to a constant
+ECO       slow    0.566        0.326       9 outputs tied to a constant
+ECO       fast    2.385        0.100       9 outputs tied to a constant
 ========  ======  ===========  ==========  ====================================
 
 In both revisions every instance and pin linked and all 301 wrapper pins were
-placed. The GDS outline (six corners, 2,690 x 2,069 um) equals the LEF's size, all
-953 pin shapes of the LEF stand in the GDS on the same layer, and each of the 303
+placed (runs 47 and 48). The GDS outline (six corners, 2,690 x 2,038 um) equals the LEF's size, all
+941 pin shapes of the LEF stand in the GDS on the same layer, and each of the 303
 pins has its label at the centre of one of its shapes. Both checks were run once on
 bad inputs and failed as they should: a model with one setup arc removed, a model
 with one hold table raised by 20 ps, a LEF with one pin moved by 0.5 um, a model

@@ -738,20 +738,20 @@ about half its even share, and its bound is 210 um (R32).
 
 The even share splits 104 clusters by each region's part of the row area that no
 placement blockage covers, as the place stage's utilization report gives it. The placed count and the
-farthest flip-flop come from run 45 of release 2.0, the latter measured
-by the spare check ("Layout checks") on the final layout. Run 36 of release 1.1 placed
-116 clusters, with its farthest flip-flop 195.0 um from a cluster in the bank block
-and 118.9 um elsewhere.
+farthest flip-flop come from run 47 of release 2.1, the latter measured
+by the spare check ("Layout checks") on the final layout. Run 45 of release 2.0 placed
+113 clusters, with its farthest flip-flop 185.2 um from a cluster in the bank block
+and 118.4 um elsewhere, and run 36 of release 1.1 placed 116.
 
 =============  ========  ======  =======  ======  ========  ===============
 region         rows,     even    planned  placed  bound,    farthest
                mm2       share                    um        flip-flop, um
 =============  ========  ======  =======  ======  ========  ===============
-radix band     1.2555    54.0    58       61      130       118.4
-bank block     0.4096    17.6    9        12      210       185.2
-lower west     0.6619    28.4    31       31      130       113.7
-weight column  0.0926    4.0     8        9       130       117.8
-total          2.4196    104     106      113
+radix band     1.2575    55.1    58       68      130       114.5
+bank block     0.4096    17.9    9        12      210       191.2
+lower west     0.6152    26.9    31       31      130       110.1
+weight column  0.0926    4.1     8        11      130       101.4
+total          2.3750    104     106      122
 =============  ========  ======  =======  ======  ========  ===============
 
 Placement of the clusters
@@ -776,9 +776,10 @@ strips, the fixed cells and the hard blockages, and two sites from the next clus
 Where a flip-flop is still further from every cluster than its region's bound less
 10 um, a cluster is added near it. The 10 um are left for the placement that
 follows. Flip-flops that global placement left on a macro are skipped, since
-legalization moves them. In run 45 of release 2.0, 7 clusters were added, so the
-base holds 113 clusters with 1,921 cells and 17,632 um2, 1.11% of the 1.587 mm2 of
-the other standard cells (release 1.1, run 36: 116 clusters, 1.13%).
+legalization moves them. In run 47 of release 2.1, 16 clusters were added, so the
+base holds 122 clusters with 2,074 cells and 19,037 um2, 1.19% of the 1.606 mm2 of
+the other standard cells (release 2.0, run 45: 113 clusters, 1.11%). The smaller box
+thins the band's strip over the weight column, which takes the added clusters.
 
 The clusters would push the bank block over its limit. With them, three trial
 placements put it at 68.0% to 68.4% against the 68% rule (R33). A partial placement
@@ -788,23 +789,23 @@ radix band. Blockages at 95% and 90% gave the bank block 65.7% and 63.5%, but th
 band 67.4% and 68.2%. The floorplan check ("Layout checks") gives these figures
 after placement, those of release 1.1 from run 36 and those of release 2.0, with
 its clock gates and their enable logic, from runs 43 and 45, which share their
-placement (R38):
+placement (R38), and those of release 2.1, in the smaller box, from run 47:
 
-=============  ===========  ===========  ===========
-region         release 1.0  release 1.1  release 2.0
-=============  ===========  ===========  ===========
-core           64.3%        65.0%        63.7%
-bank block     67.5%        66.7%        66.8%
-radix band     66.1%        67.1%        66.5%
-lower west     62.8%        63.5%        60.1%
-weight column  38.7%        40.1%        40.1%
-=============  ===========  ===========  ===========
+=============  ===========  ===========  ===========  ===========
+region         release 1.0  release 1.1  release 2.0  release 2.1
+=============  ===========  ===========  ===========  ===========
+core           64.3%        65.0%        63.7%        65.2%
+bank block     67.5%        66.7%        66.8%        66.5%
+radix band     66.1%        67.1%        66.5%        67.1%
+lower west     62.8%        63.5%        60.1%        64.6%
+weight column  38.7%        40.1%        40.1%        40.5%
+=============  ===========  ===========  ===========  ===========
 
 In run 36 the floorplan check gave a starting utilization of 61.8% with the spare
-cells counted, against 61.1% for the netlist alone. In run 45 it gives 60.8%, under
-the 61% to 63% of the targets, because the release 2.0 netlist has 3,065 cells fewer
-than the one that sized the frozen outline. The rule stands open in
-``signoff/pending``.
+cells counted, against 61.1% for the netlist alone. In run 45 it gave 60.8%, because
+the release 2.0 netlist has 3,065 cells fewer than the one that sized the outline,
+and the outline of release 2.1 is derived again from that netlist ("Outline"). In
+run 47 it gives 62.0%.
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
@@ -826,8 +827,8 @@ of hold repair and of the carrier pin ECO. The cells are placed after the repair
 global-route wires and before detailed routing, and gaps under hard placement
 blockages are left alone. Plain fillers fill the rest of the rows after routing.
 Stages that take fillers out to make room take out the plain fillers alone (R31).
-In run 45 the base holds 27,265 decoupling cells with
-0.288 mm2 (26,240 in run 36), and the router leaves no violation.
+In run 47 the base holds 24,695 decoupling cells with
+0.257 mm2 (27,265 in run 45 and 26,240 in run 36), and the router leaves no violation.
 
 Metal-only change of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -871,7 +872,10 @@ sign-off's power check was run on its layout. Run 36 is the base of release 1.1
 built again from its commit 2cec245 (94.374 mW, the figure of its release). Run 41
 adds measure 1 (commit f418bff), run 42 measure 2 (5ae12c7), run 43 measure 3
 (b9f28e7) and run 45 measure 4 (e59d945), whose figures are those of sign-off's
-recorded run of the release 2.0 base. The tables are made by
+recorded run of the release 2.0 base. Release 2.1 places the same netlist in the
+smaller box (run 47) and draws 70.30 mW: 31.05 in flip-flops, 10.48 in the clock
+tree, 12.54 in combinational cells and 16.21 in the macros, with 6% more wire and
+1,304 more repair buffers than run 45. The tables are made by
 ``scripts/power_table.py`` from sign-off's per-instance report
 (``power/instances.tsv``) and the final netlist of each run, in mW:
 

@@ -144,6 +144,12 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
       (commit e59d945)
 46    carrier pins to the south   ECO           final   +0.033  0.000    +0.095   incremental, 0       0    1.604
       on run 45                                                                   violations
+47    outline derived again at    final         final   +0.250  0.000    +0.097   17 gcell edges over  0    1.625
+      62%, 2,690 x 2,038 um,
+      band boundary at 855 um
+      (commit d0ba617)
+48    carrier pins to the south   ECO           final   +0.250  0.000    +0.097   incremental, 0       0    1.625
+      on run 47                                                                   violations
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 (a) Run 32's overflow and area were not read before its settings (11 planned clusters in the bank
@@ -173,6 +179,13 @@ tree is built (R42) and is the base of release 2.0, and run 46 its carrier pin E
 are the flow's own after the hold repair stage and the ECO stage, and the area is sign-off's
 placement figure. Their sign-off runs are recorded in "Sign-off of release 2.0" and their power in
 "Power recovery".
+
+Run 47 is the base of release 2.1: the netlist of release 2.0 in the box derived again from it,
+2,690 x 2,038 um with the notch below 964 um, the band boundary at 855 um and the TopMetal2 straps
+held to the north edge, built by ``make final`` on 8 threads. Run 48 is its carrier pin ECO. Their
+setup figure is the flow's slow-corner view session on the final database, since the hold repair
+stage's report gives two decimals (+0.25 ns there). Their sign-off runs, the region figures and the
+rebuild of release 2.0 from its commit are recorded in "Outline of release 2.1".
 
 Run 30 is the reference of release 1.0: the same frozen RTL on the upright-pair outline of
 2,690 x 2,069 um, built by ``make final`` in about 2 minutes on 8 threads. The
@@ -219,3 +232,4 @@ The records of the runs that decided something:
 - ``power-recovery.rst``, runs 41 to 43 and 45 against run 36
 - ``signoff-release-2.0.rst``, sign-off of runs 43 to 46
 - ``release-2.0.rst``, the release run of release 2.0 from a clean clone
+- ``outline-release-2.1.rst``, runs 47 and 48, their sign-off and the release run of release 2.1
