@@ -116,6 +116,30 @@ edge 31 um lower, which fails the frozen-outline rule::
     outline within frozen outline      box 2690 x 2038, notch from (1530, 964); frozen 2690 x 2038, (1530, 964), inside it yes; release 2.0 2690 x 2069, (1530, 995), layout inside it yes, frozen inside it yes; aligned north-west PASS
     starting utilization               62.0% (87184 cells, 0 of them decap, and 2074 spare cells from 3_place.def, 1.483 of 2.391 mm2), 61 to 63% PASS
 
+Release run
+-----------
+
+A clean clone of commit 8c79d59 beside the working copy ran ``make signoff THREADS=8
+SIGNOFF_CORES=6``: the flow from the RTL to GDS and the views of both revisions, the sign-off
+command at the release bars on both side by side, and the own checks of each. It ended with status
+0 after 2,211 s, with the machine to itself::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS terrace_dft: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS terrace_dft_eco: 31 passed; not applicable: rebuilt, levels, faults
+    floorplan: 40 passed, 0 failed
+    spares: 16 passed, 0 failed
+    tm2 spacing: 2 passed, 0 failed
+    clock tree: 10 passed, 0 failed
+    port slacks: 18 passed, 0 failed
+
+The ECO's own checks also held its frozen table (89 cells, unchanged) and the pin table of the
+integration notes, and the scan shift (33) and four-state (52) simulations passed on both. Its
+final DEFs equal those of runs 47 and 48 (sha256 ``0fc253b9...`` and ``54895349...``), so the
+record check compared the same figures; the GDS files differ from the working copy's only in
+their time stamps.
+
 Gate enables
 ------------
 
