@@ -103,6 +103,11 @@ clean clone of commit 254d3a6, with an empty ``HOME`` and the machine to itself,
 steps in 498 s: the flow took 115 s, the ECO 25 s, the two equivalence steps 172 s and 171 s, the
 self-test 332 s and the sign-off step 284 s.
 
+On release 2.1, a run from a clean clone of commit f7645a4, with an empty ``HOME``, no other
+environment than ``PATH`` and the machine to itself, passed all 17 steps in 531 s: the flow took
+136 s, the ECO 28 s, the two equivalence steps 177 s and 175 s, the self-test 374 s (64 cases) and
+the sign-off step 314 s. The unit step runs nine unit tests, the core reset test among them, in 11 s.
+
 Flow gate
 ---------
 
