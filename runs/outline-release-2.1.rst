@@ -55,8 +55,10 @@ to bring every flip-flop within 130 um of one. The place stage's own ``outline:`
 Global routing
 --------------
 
-Before detailed routing, the global route left 24 gcell edges over the adjusted capacity in its
-first pass and 17 after the incremental pass that follows repair, against 57 and 41 in run 45. All
+The route stage writes the global route's congestion reports before it starts detailed routing,
+and they were read once the stage had ended. The global route left 24 gcell edges over the adjusted
+capacity in its first pass and 17 after the incremental pass that follows repair, against 57 and 41
+in run 45. All
 17 are vertical. Twelve lie over the weight memories, where only Metal5 and TopMetal1 cross and the
 adjusted capacity is one track (usage two), four in the band and one in the bank block, each one or
 two tracks over. The adjustment reserves 65% of Metal2, 50% of Metal3 and 15% of the layers above,
@@ -160,6 +162,17 @@ placement of measure 4 that is left as it is in this release.
 Not checked
 -----------
 
+The kit's extra DRC rules, which the release bars leave out above 10,000 cells, ran on the GDS of
+runs 47 and 48 in their own configurations, side by side::
+
+    signoff run signoff/terrace_dft_drc.toml --only drc -j 6 --out build/so-drc-terrace_dft
+    PASS  drc          3 of 3 items passed, 2474 s
+    signoff run signoff/terrace_dft_eco_drc.toml --only drc -j 6 --out build/so-drc-terrace_dft_eco
+    PASS  drc          3 of 3 items passed, 2493 s
+
+The SRAM macros were checked as black boxes, and density was not checked, since the block holds no
+fill.
+
 The locked die area limit still reads release 2.0's 5,565,610 um2, and sign-off's goals check holds
-the new box only to that. The floorplan check holds it to 5,482,220 um2. Dynamic IR drop, the
-kit's extra DRC rules and density were not run on these layouts.
+the new box only to that. The floorplan check holds it to 5,482,220 um2. Dynamic IR drop was not
+analysed.
