@@ -10,16 +10,17 @@ ir_drop_pct = 3.0
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
 
+# the 133 MHz grade: clk 7.5 ns, reg_clk clk divided by two
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 8.0
+period_ns = 7.5
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = "reg_clk"
 modes = ["func"]
-period_ns = 16.0
+period_ns = 15.0
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -76,12 +77,12 @@ max = 4000
 figure = "bench_frame_cycles"
 max = 40000
 
-# the outline never grows: the box of release 2.0, 2,690 x 2,069 um
+# the outline never grows: the box of release 2.1, 2,690 x 2,038 um
 [[goal]]
 figure = "die_area_um2"
-max = 5565610
+max = 5482220
 
-# power on the workload run at the typical corner, 15% under the 94.4 mW of release 1.1
+# power on the workload run at the typical corner and the signed-off clock, 15% under the 94.4 mW of release 1.1
 [[goal]]
 figure = "power_mw"
 max = 80.0
