@@ -26,13 +26,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 7.5,
+      "target_ns": 7.5
     },
     {
       "port": "reg_clk",
-      "period_ns": 16.0,
-      "target_ns": 16.0
+      "period_ns": 15.0,
+      "target_ns": 15.0
     }
   ],
   "reset": {

@@ -1,9 +1,9 @@
 # clocks
-create_clock -name clk -period 8.0 [get_ports clk]
+create_clock -name clk -period 7.5 [get_ports clk]
 
 # reg_clk is clk divided by two outside the block, rising edges aligned with
 # alternate clk edges, so both are timed as one synchronous pair
-create_clock -name reg_clk -period 16.0 [get_ports reg_clk]
+create_clock -name reg_clk -period 15.0 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 work=${BENCH_WORK:-build/tb}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-period_ns=8
+period_ns=7.5
 mkdir -p "$work/logs"
 
 # sources, with simulation models of the SRAM macros and the clock gate cell
