@@ -147,6 +147,64 @@ foreach name $carrier_ports {
 }
 puts "carrier outputs: $removed_repeaters repeaters removed"
 
+# Inverter pairs on the carrier_ready net stood along the old route to the east edge too. Each pair
+# whose first inverter drives only the second is taken out, and the second's loads go onto the net
+# before the pair.
+set removed_pairs 0
+foreach name $carrier_ports {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set nets [list [$bterm getNet]]
+    while {$nets ne {}} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set first [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[regexp $buffer_masters [[$first getMaster] getName]]} {
+                lappend nets [[lindex [signal_iterms $first out] 0] getNet]
+                continue
+            }
+            if {![regexp $inverter_masters [[$first getMaster] getName]]} {
+                continue
+            }
+            set middle [[lindex [signal_iterms $first out] 0] getNet]
+            set loads {}
+            foreach load [$middle getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads $load
+                }
+            }
+            if {[llength $loads] != 1 || [llength [$middle getBTerms]] != 0} {
+                continue
+            }
+            set second [[lindex $loads 0] getInst]
+            if {![regexp $inverter_masters [[$second getMaster] getName]]} {
+                continue
+            }
+            set outer [[lindex [signal_iterms $second out] 0] getNet]
+            foreach load [$outer getITerms] {
+                if {[$load isInputSignal]} {
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+            odb::dbInst_destroy $first
+            odb::dbInst_destroy $second
+            odb::dbNet_destroy $middle
+            if {[llength [$outer getITerms]] == 0 && [llength [$outer getBTerms]] == 0} {
+                odb::dbNet_destroy $outer
+            }
+            incr removed_pairs
+            lappend nets $net
+            break
+        }
+    }
+}
+puts "carrier inputs: $removed_pairs inverter pairs removed"
 # buffers on the carrier_ready net, from the pin forward to its loads
 set buffers {}
 foreach name $carrier_ports {

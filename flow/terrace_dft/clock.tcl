@@ -81,14 +81,22 @@ foreach macro [$block getInsts] {
 puts "clock: [llength $branches] SRAM branches"
 detailed_placement
 
+# The bank read leaves below add about 0.37 ns to 256 sinks after the tree is built, and all skew
+# counts against 0.6 ns, so the tree itself is held to 0.25 ns.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
-    -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter 60 -max_skew 0.4
+    -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter 60 -max_skew 0.25
 
 # SRAM clock pins onto their branch
-# Each SRAM joins the leaf of its DOUT registers nearest to its clock pins that has room. Where no
-# leaf has room, a copy of the nearest leaf buffer whose parent has room drives them from the same net.
+# A weight memory joins the leaf of its DOUT registers nearest to its clock pins that has room. Where
+# no leaf has room, a copy of the nearest leaf buffer whose parent has room drives them from the same
+# net. A bank gets a leaf buffer of its own on the branch net, and its DOUT leaves follow a delay stage.
+set bank_branches {}
 foreach branch $branches {
     lassign $branch macro_pins register_pins
+    if {[[[[lindex $macro_pins 0] getInst] getMaster] getName] eq $bank_master} {
+        lappend bank_branches $branch
+        continue
+    }
     set x 0
     set y 0
     foreach pin $macro_pins {
@@ -133,6 +141,109 @@ foreach branch $branches {
     foreach pin $macro_pins {
         $pin connect $chosen
     }
+}
+
+# bank read leaves
+# A bank's access takes 6.96 ns at the slow corner, which a 7.5 ns clock misses by about 0.11 ns when
+# the DOUT registers are clocked with the bank. They are clocked 0.30 to 0.45 ns after its clock pin
+# instead, through one buffer between the branch net and their leaves, and the read crossbar behind
+# them has about 1.7 ns to give. The stage takes the candidate whose offset at the slow corner comes
+# nearest the aim, measured on this placement. The bank itself keeps its place in the tree, so its
+# input registers keep their timing into it.
+set read_delay_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set read_offset_aim 0.37
+set read_offset_window {0.32 0.43}
+
+proc rise_arrival {pin corner} {
+    set text [with_output_to_variable report {report_arrival -scene $corner -digits 5 $pin}]
+    if {![regexp {\((?:reg_)?clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] in the $corner corner"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+proc read_offset {macro_pins register_pins corner} {
+    set macro_times [lmap pin $macro_pins {rise_arrival [sta_pin $pin] $corner}]
+    set register_times [lmap pin $register_pins {rise_arrival [sta_pin $pin] $corner}]
+    return [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]
+        - [tcl::mathop::+ {*}$macro_times] / [llength $macro_times]}]
+}
+
+set read_stages {}
+foreach branch $bank_branches {
+    lassign $branch macro_pins register_pins
+    set macro_name [[[lindex $macro_pins 0] getInst] getName]
+    # names that insert_buffer makes from a hierarchical name break the SPEF, so the stage gets a plain one
+    set bank_name [string trim [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_memory.*$} [string map {\\ {}} $macro_name] {}] _] _]
+    set branch_net [$block findNet "${macro_name}_clock_net"]
+    set leaf_loads [lmap iterm [$branch_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        sta_pin $iterm
+    }]
+
+    set x 0
+    set y 0
+    foreach pin $macro_pins {
+        lassign [pin_centre $pin] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set name "${macro_name}_pin_clock"
+    set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    $pin_buffer setLocation [expr {$x / [llength $macro_pins]}] [expr {$y / [llength $macro_pins]}]
+    $pin_buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block "${name}_net"]
+    $pin_net setSigType CLOCK
+    [$pin_buffer findITerm A] connect $branch_net
+    [$pin_buffer findITerm X] connect $pin_net
+    foreach pin $macro_pins {
+        $pin connect $pin_net
+    }
+
+    lassign [pin_centre [[$block findInst "${macro_name}_clock"] findITerm X]] branch_x branch_y
+    set stage [insert_buffer -load_pins $leaf_loads -buffer_cell [lindex $read_delay_cells 0] \
+        -location [list [ord::dbu_to_microns $branch_x] [ord::dbu_to_microns $branch_y]] \
+        -buffer_name ${bank_name}_read_delay -net_name ${bank_name}_read_delay_net]
+    lappend read_stages [list $stage $pin_buffer $macro_pins $register_pins]
+}
+set_propagated_clock [all_clocks]
+
+# one candidate at a time on every bank, the nearest kept per bank
+array set best {}
+foreach cell $read_delay_cells {
+    foreach item $read_stages {
+        replace_cell [get_cells [get_full_name [lindex $item 0]]] $cell
+    }
+    estimate_parasitics -placement
+    foreach item $read_stages {
+        lassign $item stage pin_buffer macro_pins register_pins
+        set offset [read_offset $macro_pins $register_pins slow]
+        set key [get_full_name $stage]
+        if {![info exists best($key)] || abs($offset - $read_offset_aim) < abs([lindex $best($key) 1] - $read_offset_aim)} {
+            set best($key) [list $cell $offset]
+        }
+    }
+}
+foreach item $read_stages {
+    lassign $item stage pin_buffer macro_pins register_pins
+    lassign $best([get_full_name $stage]) cell offset
+    replace_cell [get_cells [get_full_name $stage]] $cell
+    lassign $read_offset_window low high
+    if {$offset < $low || $offset > $high} {
+        error [format "bank read leaf %s: best offset %.3f ns lies outside %.2f to %.2f ns" [get_full_name $stage] $offset $low $high]
+    }
+    set_dont_touch [list $stage [sta::db_inst_to_sta $pin_buffer]]
+}
+estimate_parasitics -placement
+foreach item $read_stages {
+    lassign $item stage pin_buffer macro_pins register_pins
+    puts [format "clock: %s %s, DOUT registers %.3f ns after the bank at the slow corner, %.3f ns at the fast" \
+        [get_full_name $stage] [get_property $stage ref_name] [read_offset $macro_pins $register_pins slow] \
+        [read_offset $macro_pins $register_pins fast]]
 }
 
 # reg_clk delay
