@@ -4,6 +4,10 @@ source $script_dir/outline.tcl
 set max_insertion 3.0
 set max_skew 0.6
 set max_dout_offset 0.15
+# bank DOUT registers are clocked late on purpose, inside this window at the slow corner; at the fast
+# corner only hold bounds them: the fastest read of 2.35 ns less uncertainty and the flop's hold time
+set bank_offset_window {0.30 0.45}
+set max_bank_offset_fast 2.0
 set leaf_fanout 8
 set min_free_slots 42
 set clocks {clk reg_clk}
@@ -206,11 +210,13 @@ foreach pin $sinks {
 set bits 0
 set direct 0
 set loose {}
-array set worst {slow {0 {}} fast {0 {}}}
+set offsets {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $macro_masters $master] < 0} {
         continue
     }
+    set macro [string map {\\ {}} [$inst getName]]
     foreach iterm [$inst getITerms] {
         set port [[$iterm getMTerm] getName]
         if {![regexp {^([A-Z])_DOUT\[\d+\]$} $port -> side] || [$iterm getNet] eq "NULL"} {
@@ -222,7 +228,7 @@ foreach inst [$block getInsts] {
         }
         incr bits
         if {![dict exists $sink_pins [$inst getName]/${side}_CLK]} {
-            lappend loose [string map {\\ {}} [$inst getName]]/${side}_CLK
+            lappend loose $macro/${side}_CLK
             continue
         }
         set macro_clock [dict get $sink_pins [$inst getName]/${side}_CLK]
@@ -234,7 +240,7 @@ foreach inst [$block getInsts] {
             }
         }
         if {$flops eq {}} {
-            lappend loose [string map {\\ {}} [$inst getName]]/$port
+            lappend loose $macro/$port
             continue
         }
         incr direct
@@ -246,21 +252,57 @@ foreach inst [$block getInsts] {
                     lappend loose $flop
                     continue
                 }
-                set offset [expr {abs($flop_time - $macro_time)}]
-                if {$offset >= [lindex $worst($corner) 0]} {
-                    set worst($corner) [list $offset "$macro_clock to $flop"]
-                }
+                dict lappend offsets [list $master $macro $corner] [expr {$flop_time - $macro_time}]
             }
         }
     }
 }
 set note [expr {[llength $loose] ? ", [llength $loose] not ([lindex $loose 0])" : ""}]
 report "sram dout flops" "$bits dout bits, $direct straight into a flop$note" [expr {$bits > 0 && [llength $loose] == 0}]
+
+# weight memories: within the rule at both corners
 foreach corner $corners {
-    lassign $worst($corner) offset where
-    report "sram clock to dout flops, $corner" "[ns $offset] ns ($where), at most $max_dout_offset" \
-        [expr {$direct > 0 && $offset <= $max_dout_offset * 1e-9 + 1e-15}]
+    set worst 0
+    set where "none"
+    dict for {key values} $offsets {
+        lassign $key master macro key_corner
+        if {$master ne [lindex $macro_masters 1] || $key_corner ne $corner} {
+            continue
+        }
+        foreach value $values {
+            if {abs($value) >= $worst} {
+                set worst [expr {abs($value)}]
+                set where $macro
+            }
+        }
+    }
+    report "weight memory clock to dout flops, $corner" "[ns $worst] ns ($where), at most $max_dout_offset" \
+        [expr {$where ne "none" && $worst <= $max_dout_offset * 1e-9 + 1e-15}]
 }
+
+# banks: the designed offset, per bank
+lassign $bank_offset_window low high
+set banks 0
+foreach key [lsort -dictionary [dict keys $offsets]] {
+    lassign $key master macro corner
+    if {$master ne [lindex $macro_masters 0]} {
+        continue
+    }
+    set values [dict get $offsets $key]
+    set least [tcl::mathfunc::min {*}$values]
+    set most [tcl::mathfunc::max {*}$values]
+    set bank [regsub {\.u_memory/u_sram$} $macro {}]
+    if {$corner eq "slow"} {
+        incr banks
+        report "bank read offset, $bank, slow" "[ns $least] to [ns $most] ns over [llength $values] dout flops, within $low to $high" \
+            [expr {$least >= $low * 1e-9 - 1e-15 && $most <= $high * 1e-9 + 1e-15}]
+    } else {
+        report "bank read offset, $bank, $corner" "[ns $least] to [ns $most] ns over [llength $values] dout flops, at most $max_bank_offset_fast" \
+            [expr {$most <= $max_bank_offset_fast * 1e-9 + 1e-15}]
+    }
+}
+set bank_count [setting CHECK_BANKS 8]
+report "banks with a read offset" "$banks banks, $bank_count expected" [expr {$banks == $bank_count}]
 
 # free leaf capacity in the lower west region
 set weight_west ""

@@ -70,9 +70,11 @@ port-slacks:
 
 # distance of each clock gate from the cell that drives its enable, on the final layout
 GATE_ENABLES_DEF ?= build/$(DESIGN)/6_final.def
+# with the setup slack at each enable, from the sign-off run of the same layout
+GATE_ENABLES_TIMING ?= build/signoff/$(DESIGN)/timing/func/slow_1p08V_125C/sta.tsv
 
 .PHONY: gate-enables
 gate-enables:
 	@mkdir -p $(CHECK_REPORTS)
-	@$(CHECK_PYTHON) scripts/gate_enables.py $(GATE_ENABLES_DEF) --all > $(CHECK_REPORTS)/gate_enables.log 2>&1; \
+	@$(CHECK_PYTHON) scripts/gate_enables.py $(GATE_ENABLES_DEF) --all --timing $(GATE_ENABLES_TIMING) > $(CHECK_REPORTS)/gate_enables.log 2>&1; \
 	status=$$?; tail -n 5 $(CHECK_REPORTS)/gate_enables.log; exit $$status

@@ -56,7 +56,21 @@ def main():
                                                  "its enable")
     parser.add_argument("def_file")
     parser.add_argument("--all", action="store_true", help="print every gate, not only the summary")
+    parser.add_argument("--timing", help="sign-off's timing facts (sta.tsv) of the functional mode at the slow "
+                                         "corner, for the setup slack at each enable")
     arguments = parser.parse_args()
+
+    slacks = {}
+    if arguments.timing:
+        try:
+            with open(arguments.timing) as handle:
+                for line in handle:
+                    fields = line.rstrip("\n").split("\t")
+                    if fields[:3] == ["slack", "max", "setup"] and fields[5].endswith("/" + ENABLE_PIN):
+                        slacks[fields[5][:-len(ENABLE_PIN) - 1]] = float(fields[4])
+        except (OSError, IndexError, ValueError) as error:
+            print(f"gate enables: cannot read {arguments.timing}: {error}")
+            return 1
 
     try:
         lefs, liberty = kit_files()
@@ -106,32 +120,44 @@ def main():
         else:
             sharing = "logic"
             detail = f"{kind.name}"
-        rows.append((gate, source[0], sharing, distance, len(buffers), detail))
+        slack = None
+        if arguments.timing:
+            slack = slacks.get(gate.replace("\\", ""))
+            if slack is None:
+                faults.append(f"{gate}: no setup slack at its enable in {arguments.timing}")
+                continue
+            if slack < 0:
+                faults.append(f"{gate}: enable misses setup by {-slack:.3f} ns")
+        rows.append((gate, source[0], sharing, distance, len(buffers), detail, slack))
 
-    for fault in faults:
-        print(f"gate enables: {fault}")
-    if faults:
-        return 1
+    def slack_text(value):
+        return f"{value:8.3f}" if value is not None else f"{'-':>8}"
 
     if arguments.all:
-        print(f"{'gate':<64} {'driver':<64} {'kind':<6} {'um':>8} {'buffers':>7}  loads")
-        for gate, source, sharing, distance, buffers, detail in sorted(rows, key=lambda row: -row[3]):
-            print(f"{gate:<64} {source:<64} {sharing:<6} {distance:8.1f} {buffers:7d}  {detail}")
+        print(f"{'gate':<64} {'driver':<64} {'kind':<6} {'um':>8} {'buffers':>7} {'slack ns':>8}  loads")
+        for gate, source, sharing, distance, buffers, detail, slack in sorted(rows, key=lambda row: -row[3]):
+            print(f"{gate:<64} {source:<64} {sharing:<6} {distance:8.1f} {buffers:7d} {slack_text(slack)}  {detail}")
         print()
 
-    print(f"{'enable driver':<34} {'gates':>5} {'mean um':>8} {'max um':>8}  farthest driver")
+    print(f"{'enable driver':<34} {'gates':>5} {'mean um':>8} {'max um':>8} {'min slack':>9}  farthest driver")
     labels = {"single": "register, this gate's enable only", "shared": "register with other loads",
               "logic": "combinational cell"}
     for sharing in ("single", "shared", "logic"):
         group = [row for row in rows if row[2] == sharing]
         if not group:
-            print(f"{labels[sharing]:<34} {0:5d} {'-':>8} {'-':>8}  -")
+            print(f"{labels[sharing]:<34} {0:5d} {'-':>8} {'-':>8} {'-':>9}  -")
             continue
         farthest = max(group, key=lambda row: row[3])
         mean = sum(row[3] for row in group) / len(group)
-        print(f"{labels[sharing]:<34} {len(group):5d} {mean:8.1f} {farthest[3]:8.1f}  {farthest[1]}")
+        known = [row[6] for row in group if row[6] is not None]
+        least = f"{min(known):9.3f}" if known else f"{'-':>9}"
+        print(f"{labels[sharing]:<34} {len(group):5d} {mean:8.1f} {farthest[3]:8.1f} {least}  {farthest[1]}")
+    for fault in faults:
+        print(f"gate enables: {fault}")
+    if faults:
+        return 1
     print(f"gate enables: {len(rows)} gates in {os.path.basename(arguments.def_file)}, distances between cell "
-          f"centres, Manhattan")
+          f"centres, Manhattan" + (f", setup slack from {arguments.timing}" if arguments.timing else ""))
     return 0
 
 

@@ -35,8 +35,8 @@ def sources(layout):
     return feeds
 
 
-def table(feeds):
-    lines = [BEGIN, "[power]", COMMENT]
+def table(feeds, kept):
+    lines = [BEGIN, "[power]"] + kept + [COMMENT]
     for net in ("VDD", "VSS"):
         lines.append(f"sources.{net} = [")
         for _, points in sorted(feeds[net]):
@@ -57,8 +57,6 @@ def main():
     except (ParseError, OSError) as error:
         print(f"power sources: {error}")
         return 1
-    text = table(feeds)
-
     stale = []
     for path in arguments.configs:
         with open(path) as handle:
@@ -68,7 +66,10 @@ def main():
         if match is None:
             print(f"power sources: no [power] table in {path}")
             return 1
-        updated = config[:match.start()] + text
+        # the workload entry and its comment are the configuration's own and stay
+        kept = re.findall(r"^((?:#[^\n]*\n)?workload = [^\n]*)\n", config[match.end():], re.M)
+        kept = [line for entry in kept for line in entry.split("\n")]
+        updated = config[:match.start()] + table(feeds, kept)
         if updated == config:
             continue
         stale.append(path)

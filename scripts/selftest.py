@@ -662,22 +662,22 @@ def clock_def(path, variant):
         connect(chain_net, f"delay_{index}", "X")
     leaf_sources["west_0"] = chain_net
 
-    # bank leaf: both clock pins and the dout flops of port B
+    # bank: clock pins on a leaf of their own, dout flops of port B behind a read delay stage
+    read_delay = {"early": None, "late": "sg13g2_dlygate4sd3_1"}.get(variant, "sg13g2_dlygate4sd2_1")
+    place("bank_pin_leaf", "sg13g2_buf_4", 400, 1140)
+    connect(trunk, "bank_pin_leaf", "A")
+    connect("bank_pin_leaf_out", "bank_pin_leaf", "X")
+    connect("bank_pin_leaf_out", "bank", "A_CLK")
+    connect("bank_pin_leaf_out", "bank", "B_CLK")
     place("bank_leaf", "sg13g2_buf_4", 400, 1150)
-    connect(trunk, "bank_leaf", "A")
-    connect("bank_leaf_out", "bank_leaf", "X")
-    if variant == "sram":
-        place("sram_delay", "sg13g2_dlygate4sd3_1", 380, 1160)
-        place("sram_leaf", "sg13g2_buf_4", 390, 1170)
-        connect(trunk, "sram_delay", "A")
-        connect("sram_delay_out", "sram_delay", "X")
-        connect("sram_delay_out", "sram_leaf", "A")
-        connect("sram_leaf_out", "sram_leaf", "X")
-        connect("sram_leaf_out", "bank", "A_CLK")
-        connect("sram_leaf_out", "bank", "B_CLK")
+    if read_delay:
+        place("read_delay", read_delay, 300, 1150)
+        connect(trunk, "read_delay", "A")
+        connect("read_delay_out", "read_delay", "X")
+        connect("read_delay_out", "bank_leaf", "A")
     else:
-        connect("bank_leaf_out", "bank", "A_CLK")
-        connect("bank_leaf_out", "bank", "B_CLK")
+        connect(trunk, "bank_leaf", "A")
+    connect("bank_leaf_out", "bank_leaf", "X")
     for bit in range(6):
         flop = f"dout_{bit}"
         place(flop, "sg13g2_dfrbpq_1", 380 + 14 * bit, 1180)
@@ -696,7 +696,22 @@ def clock_def(path, variant):
     place("weight_leaf", "sg13g2_buf_4", 1150, 210)
     connect(trunk, "weight_leaf", "A")
     connect("weight_leaf_out", "weight_leaf", "X")
-    connect("weight_leaf_out", "weight", "A_CLK")
+    if variant == "sram":
+        place("sram_delay", "sg13g2_dlygate4sd3_1", 1130, 220)
+        place("sram_leaf", "sg13g2_buf_4", 1140, 230)
+        connect(trunk, "sram_delay", "A")
+        connect("sram_delay_out", "sram_delay", "X")
+        connect("sram_delay_out", "sram_leaf", "A")
+        connect("sram_leaf_out", "sram_leaf", "X")
+        connect("sram_leaf_out", "weight", "A_CLK")
+    else:
+        connect("weight_leaf_out", "weight", "A_CLK")
+    for bit in range(4):
+        flop = f"weight_dout_{bit}"
+        place(flop, "sg13g2_dfrbpq_1", 1130 + 14 * bit, 240)
+        connect("weight_leaf_out", flop, "CLK")
+        connect(f"weight_dout_{bit}_data", "weight", f"A_DOUT[{bit}]")
+        connect(f"weight_dout_{bit}_data", flop, "D")
 
     # lower west leaves, two sinks each unless full
     sinks_per_leaf = 8 if variant == "full" else 2
@@ -712,8 +727,12 @@ def clock_def(path, variant):
             connect(f"{name}_out", flop, "CLK")
 
     # reg_clk
+    # the register bus tree is padded at its port, as in the layout
+    place("register_pad", "sg13g2_dlygate4sd2_1", 760, 1010)
+    connect("reg_clk", "register_pad", "A")
+    connect("register_pad_out", "register_pad", "X")
     place("register_root", "sg13g2_buf_16", 760, 1000)
-    connect("reg_clk", "register_root", "A")
+    connect("register_pad_out", "register_root", "A")
     connect("register_root_out", "register_root", "X")
     place("register_leaf", "sg13g2_buf_4", 900, 1100)
     connect("register_root_out", "register_leaf", "A")
@@ -737,23 +756,26 @@ def clock_def(path, variant):
 def clock_cases(work):
     sdc = os.path.join(work, "clock_selftest.sdc")
     with open(sdc, "w") as handle:
-        handle.write("create_clock -name clk -period 8.0 [get_ports clk]\n"
-                     "create_clock -name reg_clk -period 16.0 [get_ports reg_clk]\n")
+        handle.write("create_clock -name clk -period 7.5 [get_ports clk]\n"
+                     "create_clock -name reg_clk -period 15.0 [get_ports reg_clk]\n")
     check = [OPENROAD, "-exit", "-no_splash", "-threads", "1", os.path.join(SCRIPTS, "check_clock_tree.tcl")]
     variants = [
         ("good", "tree meeting every limit", None,
-         ["insertion delay, slow", "skew, slow", "skew, fast", "sram dout flops", "sram clock to dout flops, slow",
-          "free leaf capacity, lower west"]),
+         ["insertion delay, slow", "skew, slow", "skew, fast", "sram dout flops",
+          "weight memory clock to dout flops, slow", "bank read offset, bank, slow", "bank read offset, bank, fast",
+          "banks with a read offset", "free leaf capacity, lower west"]),
         ("insertion", "four delay cells ahead of one leaf", "FAIL", ["insertion delay, slow"]),
         ("skew", "one delay cell ahead of one leaf", "FAIL", ["skew, slow"]),
-        ("sram", "SRAM clock pins behind a delay cell", "FAIL", ["sram clock to dout flops, slow"]),
+        ("sram", "weight memory clock pins behind a delay cell", "FAIL", ["weight memory clock to dout flops, slow"]),
+        ("early", "bank dout flops clocked with the bank", "FAIL", ["bank read offset, bank, slow"]),
+        ("late", "bank dout flops behind a long delay cell", "FAIL", ["bank read offset, bank, slow"]),
         ("dout", "buffer between B_DOUT[0] and its flop", "FAIL", ["sram dout flops"]),
         ("full", "lower west leaves loaded with 8 sinks", "FAIL", ["free leaf capacity, lower west"]),
     ]
     for variant, label, wanted, rules in variants:
         path = os.path.join(work, f"clock_{variant}.def")
         clock_def(path, variant)
-        environment = {"CHECK_DEF": path, "CHECK_SDC": sdc}
+        environment = {"CHECK_DEF": path, "CHECK_SDC": sdc, "CHECK_BANKS": "1"}
         if wanted is None:
             code, output = run(check, environment)
             failing = [line for line in output.splitlines() if line.rstrip().endswith("FAIL")]
