@@ -305,6 +305,38 @@ foreach inst [$block getInsts] {
 }
 repair_design -max_wire_length $max_wire_length
 
+# The base cells between carrier_ready and the registers that it loads were sized for the pin on the
+# east edge. They and their nets are released for setup repair, so that the path from the south pin
+# is sized as a whole; the registers and everything outside that cone stay held.
+set cone {}
+set seen {}
+set nets [list [[$block findBTerm carrier_ready] getNet]]
+while {$nets ne {}} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]
+            || [lsearch -exact $cone $inst] >= 0} {
+            continue
+        }
+        lappend cone $inst
+        foreach output [signal_iterms $inst out] {
+            lappend nets [$output getNet]
+        }
+    }
+}
+foreach inst $cone {
+    $inst setDoNotTouch 0
+    foreach output [signal_iterms $inst out] {
+        [$output getNet] setDoNotTouch 0
+    }
+}
+puts "carrier_ready: [llength $cone] cells of its fan-out cone released for setup repair"
+
 # setup and hold repair on the carrier nets alone
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
