@@ -30,7 +30,7 @@ foreach {lower upper} $weights units $weight_channel_units {
     set bottom [expr {ceil(($y0 + $margin) / $row_height) * $row_height}]
     set top [expr {floor(($y1 - $margin) / $row_height) * $row_height}]
     lappend unit_regions weight_channel_$index [list [list $x0 $bottom $x1 $top]] $units
-    set zone_top [expr {$index == 0 ? ([lindex $upper 1 3] + [lindex $weights 2 1 1]) / 2.0 : [lindex $lower_west 3]}]
+    set zone_top [expr {$index == 0 ? ([lindex $upper 1 3] + [lindex $weights 2 1 1]) / 2.0 : $y1}]
     lappend tree_zones weight_half_$index [list [lindex $lower_west 2] $zone_y [expr {$notch_x - $notch_keepout}] $zone_top]
     set zone_y $zone_top
     incr index
@@ -91,6 +91,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -max_wire_length $max_wire_length
 share_macro_ties $tie_fanout $tie_span
+
+# The incremental round below pushes cells that belong to no group out of the fences. Without
+# this the weight memories' ties went to the band and reached their pins across the upper memory.
+adopt_region_cells
 
 # The output registers, tree buffers, ties and repair buffers above went mostly to the pair channels,
 # which global placement had filled as densely as the band, and packed them 6 points above it. An

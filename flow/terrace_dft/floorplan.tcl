@@ -106,7 +106,7 @@ set sync_in_ports [port_names {sync_in_valid sync_in_ready sync_in_data[*] sync_
 set sync_out_ports [port_names {sync_out_valid sync_out_ready sync_out_data[*] sync_out_last}]
 set test_ports [port_names {scan_en test_mode scan_in[*] scan_out[*]}]
 set interface_gap 40.0
-set y [expr {[lindex $lower_west 3] - $interface_gap - $pin_pitch * ([llength $sync_in_ports] - 1)}]
+set y [expr {$west_pin_top - $interface_gap - $pin_pitch * ([llength $sync_in_ports] - 1)}]
 place_pin_run $sync_in_ports west $y $pin_pitch $west_pin_layer
 set y [expr {$y - $interface_gap - $pin_pitch * [llength $sync_out_ports]}]
 place_pin_run $sync_out_ports west $y $pin_pitch $west_pin_layer

@@ -44,8 +44,11 @@ set bank_pin_depth 0.5
 set weight_channel 75.6
 
 # regions of the utilization report as {x0 y0 x1 y1}; the lower west region's top is the boundary
-# with the radix band, set at trial placement
-set lower_west {0.0 0.0 719.5 855.0}
+# with the radix band, set at trial placement; raised by 12.5 um at 7.5 ns, where the lower west
+# region keeps the repair buffers that the incremental round had pushed into the band
+set lower_west {0.0 0.0 719.5 867.5}
+# the west pins keep the positions that the chip top has for them
+set west_pin_top 855.0
 
 # layers
 set signal_layers Metal2-TopMetal1
