@@ -16,6 +16,11 @@ unit_sim() {
     esac
   done
 
+  # UNIT_RANDOM_START names a module whose flip-flops and memories start from random two-state values
+  if [ -n "${UNIT_RANDOM_START:-}" ]; then
+    options="$options --two-state=random:$seed --two-state-module $UNIT_RANDOM_START"
+  fi
+
   # shellcheck disable=SC2086
   timeout "${UNIT_TIMEOUT:-300}" poppy sim -f "$files" --top "$top" --seed "$seed" \
     --threads "${UNIT_THREADS:-4}" $options > "$log" 2>&1
