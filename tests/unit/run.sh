@@ -12,6 +12,7 @@ sram=$kit/sg13g2_sram/verilog
 . tools/unit_sim.sh
 
 units="radix_unit equalizer memory_wrapper register_file stream_output terrace_dft_smoke terrace_dft_reset"
+units="$units terrace_dft_reset_phase"
 for name in "$@"; do
   if ! echo " $units " | grep -q " $name "; then
     echo "unknown unit $name, known: $units"
@@ -187,19 +188,52 @@ fi
 # the clock gate checks of the top-level testbench, included under core resets
 unit=terrace_dft_reset
 if selected "$@"; then
+  for set in transforms loads clears pressure; do
+    folder=$work/$unit/$set
+    mkdir -p "$folder"
+    if vectors terrace_dft_reset_vectors.py --out "$folder" --set "$set"; then
+      {
+        echo +define+FUNCTIONAL
+        echo +incdir+tb
+        echo +incdir+tests/unit
+        printf '%s\n' tests/unit/vector_files_pkg.sv tb/terrace_dft_tb_pkg.sv tests/unit/terrace_dft_reset_tb.sv
+        echo -f rtl/files.f
+        bank_model
+        weight_model
+        cells
+      } > "$folder/files.f"
+      simulate "$unit $set" terrace_dft_reset_tb '^terrace_dft_reset_tb: ' +vectors="$folder"
+      UNIT_RANDOM_START=terrace_dft
+      simulate "$unit $set random start" terrace_dft_reset_tb '^terrace_dft_reset_tb: ' +vectors="$folder"
+      UNIT_RANDOM_START=
+    fi
+  done
+fi
+
+# resets at both phases of reg_clk, on the same vectors
+unit=terrace_dft_reset_phase
+if selected "$@"; then
   folder=$work/$unit
   mkdir -p "$folder"
-  if vectors terrace_dft_reset_vectors.py --out "$folder"; then
+  if vectors terrace_dft_reset_phase_vectors.py --out "$folder"; then
     {
       echo +define+FUNCTIONAL
       echo +incdir+tb
-      printf '%s\n' tests/unit/vector_files_pkg.sv tb/terrace_dft_tb_pkg.sv tests/unit/terrace_dft_reset_tb.sv
+      echo +incdir+tests/unit
+      printf '%s\n' tests/unit/vector_files_pkg.sv tb/terrace_dft_tb_pkg.sv tests/unit/terrace_dft_reset_phase_tb.sv
       echo -f rtl/files.f
       bank_model
       weight_model
       cells
     } > "$folder/files.f"
-    simulate $unit terrace_dft_reset_tb '^terrace_dft_reset_tb: ' +vectors="$folder"
+    for phase in 0 1; do
+      simulate "$unit $phase" terrace_dft_reset_phase_tb '^terrace_dft_reset_phase_tb: ' +vectors="$folder" \
+        +phase="$phase"
+      UNIT_RANDOM_START=terrace_dft
+      simulate "$unit $phase random start" terrace_dft_reset_phase_tb '^terrace_dft_reset_phase_tb: ' \
+        +vectors="$folder" +phase="$phase"
+      UNIT_RANDOM_START=
+    done
   fi
 fi
 

@@ -5,7 +5,7 @@ module terrace_dft_reset_tb;
   import terrace_dft_tb_pkg::*;
   import vector_files_pkg::*;
 
-  localparam real PERIOD_NS = 8.0;
+  localparam real PERIOD_NS = 7.5;
   localparam int RESET_CYCLES = 16;
   localparam int READY_EDGE = 517;
   localparam int CLEAR_WRITES = 512;
@@ -16,6 +16,13 @@ module terrace_dft_reset_tb;
   localparam int PASS_DRAIN = 2;
   localparam int READOUT_START = 3;
   localparam int READOUT_END = 4;
+  localparam int LOAD = 5;
+  localparam int CLEAR = 6;
+
+  // phase of the edge before a reset
+  localparam int EITHER = 0;
+  localparam int RISING = 1;
+  localparam int FALLING = 2;
 
   // ports
   logic clk = 1'b0;
@@ -113,6 +120,7 @@ module terrace_dft_reset_tb;
   end
 
   `include "terrace_dft_tb_clock_gates.svh"
+  `include "terrace_dft_reset_checks.svh"
 
   // vectors
 
@@ -128,7 +136,7 @@ module terrace_dft_reset_tb;
     longint carriers;
     longint links;
 
-    good = read_vectors(vectors, "segments.hex", 20, segment_lines);
+    good = read_vectors(vectors, "segments.hex", 28, segment_lines);
     good &= read_vectors(vectors, "beats.hex", 14, beat_lines);
     good &= read_vectors(vectors, "carriers.hex", 11, carrier_lines);
     good &= read_vectors(vectors, "link.hex", 17, link_lines);
@@ -138,9 +146,13 @@ module terrace_dft_reset_tb;
     carriers = 0;
     links = 0;
     foreach (segment_lines[index]) begin
-      beats += segment_lines[index][79:64];
-      carriers += segment_lines[index][63:48];
-      links += segment_lines[index][47:32];
+      beats += segment_lines[index][111:96];
+      carriers += segment_lines[index][95:80];
+      links += segment_lines[index][79:64];
+      if (segment_lines[index][63:48] >= segment_lines[index][111:96]) begin
+        $fatal(1, "vectors in %s: segment %0d arms its reset at beat %0d of %0d", vectors, index,
+               segment_lines[index][63:48], segment_lines[index][111:96]);
+      end
     end
     if (segment_lines.size() == 0 || segment_lines[$][31:28] != 0 || beats != beat_lines.size()
         || carriers != carrier_lines.size() || links != link_lines.size()) begin
@@ -150,114 +162,18 @@ module terrace_dft_reset_tb;
     $display("%s", summary());
   endtask
 
-  // every gate's enable, GATE or SCE, in one vector
-
-  localparam int GATES = 59;
-  localparam int PASS_KIND_BASE = 2;
-  localparam int TRAIL = 8;
-  localparam int LANE = 9;
-  localparam int READOUT_LANE = 10;
-  localparam int EQUALIZER = 11;
-  localparam int DIVIDER = 12;
-  localparam int INPUT_MAPPER = 13;
-  localparam int BANK_WRITE_BASE = 14;
-  localparam int BANK_READ_BASE = 22;
-  localparam int CARRIER_ENTRY_BASE = 30;
-  localparam int LINK_ENTRY_BASE = 49;
-
-  logic [GATES-1:0] gate_enables;
-
-  assign gate_enables[0] = dut.u_radix[0].u_unit.u_clock_gate.u_icg.GATE | dut.u_radix[0].u_unit.u_clock_gate.u_icg.SCE;
-  assign gate_enables[1] = dut.u_radix[1].u_unit.u_clock_gate.u_icg.GATE | dut.u_radix[1].u_unit.u_clock_gate.u_icg.SCE;
-  assign gate_enables[PASS_KIND_BASE +: 6] = pass_kind_gate | pass_kind_test;
-  assign gate_enables[TRAIL] = dut.u_bank_scheduler.u_trail_gate.u_icg.GATE
-                             | dut.u_bank_scheduler.u_trail_gate.u_icg.SCE;
-  assign gate_enables[LANE] = dut.u_read_crossbar.u_lane_gate.u_icg.GATE | dut.u_read_crossbar.u_lane_gate.u_icg.SCE;
-  assign gate_enables[READOUT_LANE] = dut.u_read_crossbar.u_readout_gate.u_icg.GATE
-                                    | dut.u_read_crossbar.u_readout_gate.u_icg.SCE;
-  assign gate_enables[EQUALIZER] = dut.u_equalizer.u_clock_gate.u_icg.GATE | dut.u_equalizer.u_clock_gate.u_icg.SCE;
-  assign gate_enables[DIVIDER] = dut.u_equalizer.u_divider_gate.u_icg.GATE | dut.u_equalizer.u_divider_gate.u_icg.SCE;
-  assign gate_enables[INPUT_MAPPER] = dut.u_input_mapper.u_clock_gate.u_icg.GATE
-                                    | dut.u_input_mapper.u_clock_gate.u_icg.SCE;
-  assign gate_enables[BANK_WRITE_BASE +: BANKS] = bank_write_gate | bank_write_test;
-  assign gate_enables[BANK_READ_BASE +: BANKS] = bank_read_gate | bank_read_test;
-  assign gate_enables[CARRIER_ENTRY_BASE +: CARRIER_ENTRIES] = carrier_entry_gate | carrier_entry_test;
-  assign gate_enables[LINK_ENTRY_BASE +: LINK_ENTRIES] = link_entry_gate | link_entry_test;
-
-  function automatic string gate_name(int index);
-    if (index < PASS_KIND_BASE) return $sformatf("u_radix[%0d]", index);
-    if (index < TRAIL) begin
-      return $sformatf("u_radix[%0d].u_unit.%s", (index - PASS_KIND_BASE) / 3,
-                       PASS_KIND_NAMES[(index - PASS_KIND_BASE) % 3]);
-    end
-    if (index == TRAIL) return "u_bank_scheduler.u_trail_gate";
-    if (index == LANE) return "u_read_crossbar.u_lane_gate";
-    if (index == READOUT_LANE) return "u_read_crossbar.u_readout_gate";
-    if (index == EQUALIZER) return "u_equalizer";
-    if (index == DIVIDER) return "u_equalizer.u_divider_gate";
-    if (index == INPUT_MAPPER) return "u_input_mapper";
-    if (index < BANK_READ_BASE) return $sformatf("u_bank[%0d].u_memory.u_write_gate", index - BANK_WRITE_BASE);
-    if (index < CARRIER_ENTRY_BASE) return $sformatf("u_bank[%0d].u_memory.u_read_gate", index - BANK_READ_BASE);
-    if (index < LINK_ENTRY_BASE) return $sformatf("u_carrier_output.u_buffer.u_entry[%0d]", index - CARRIER_ENTRY_BASE);
-    return $sformatf("u_link_output.u_buffer.u_entry[%0d]", index - LINK_ENTRY_BASE);
-  endfunction
-
-  // gates that no beat can open before the given event at the ports
-  function automatic logic [GATES-1:0] gate_range(int base, int count);
-    logic [GATES-1:0] mask;
-    mask = '0;
-    for (int index = base; index < base + count; index++) mask[index] = 1'b1;
-    return mask;
-  endfunction
-
-  localparam logic [GATES-1:0] ALL_GATES = '1;
-  logic [GATES-1:0] transform_gates;
-  logic [GATES-1:0] equalizer_gates;
-  logic [GATES-1:0] bank_write_gates;
-  logic [GATES-1:0] carrier_gates;
-  logic [GATES-1:0] link_gates;
-
-  initial begin
-    transform_gates = gate_range(0, TRAIL + 2) | gate_range(BANK_READ_BASE, BANKS);
-    equalizer_gates = gate_range(READOUT_LANE, 2);
-    bank_write_gates = gate_range(BANK_WRITE_BASE, BANKS);
-    carrier_gates = gate_range(CARRIER_ENTRY_BASE, CARRIER_ENTRIES);
-    link_gates = gate_range(LINK_ENTRY_BASE, LINK_ENTRIES);
-  end
-
-  // the gates open when a reset comes, for the log
-  function automatic string open_gates(logic [GATES-1:0] enables);
-    string text;
-    text = "";
-    for (int index = 0; index < BANK_WRITE_BASE; index++) begin
-      if (enables[index] === 1'b1) text = {text, " ", gate_name(index)};
-    end
-    return $sformatf("%s, %0d bank write, %0d bank read, %0d carrier entry and %0d link entry gates", text,
-                     $countones(enables[BANK_WRITE_BASE +: BANKS]), $countones(enables[BANK_READ_BASE +: BANKS]),
-                     $countones(enables[CARRIER_ENTRY_BASE +: CARRIER_ENTRIES]),
-                     $countones(enables[LINK_ENTRY_BASE +: LINK_ENTRIES]));
-  endfunction
-
-  function automatic void check_closed(logic [GATES-1:0] closed, string reason);
-    for (int index = 0; index < GATES; index++) begin
-      if (closed[index]) begin
-        checks++;
-        if (gate_enables[index] !== 1'b0) begin
-          stream_fail(quiet_faults, $sformatf("clock gate %s enable %b %s", gate_name(index), gate_enables[index],
-                                              reason));
-        end
-      end
-    end
-  endfunction
-
   // segments and the input
 
   int segment = 0;
   int segment_first = 0;
   int segment_end = 0;
+  int segment_armed = 0;
+  int first_block_end = 0;
   int cut_event = 0;
   int cut_pass = 0;
   int cut_offset = 0;
+  int cut_phase = EITHER;
+  int cut_stall = 0;
   bit cut_partial = 1'b0;
   longint carriers_before = 0;
   longint links_before = 0;
@@ -274,19 +190,24 @@ module terrace_dft_reset_tb;
     carriers_due = 0;
     links_due = 0;
     for (int earlier = 0; earlier <= index; earlier++) begin
-      if (earlier < index) segment_first += int'(segment_lines[earlier][79:64]);
-      carriers_due += segment_lines[earlier][63:48];
-      links_due += segment_lines[earlier][47:32];
+      if (earlier < index) segment_first += int'(segment_lines[earlier][111:96]);
+      carriers_due += segment_lines[earlier][95:80];
+      links_due += segment_lines[earlier][79:64];
     end
-    segment_end = segment_first + int'(segment_lines[index][79:64]);
+    segment_end = segment_first + int'(segment_lines[index][111:96]);
+    segment_armed = segment_first + int'(segment_lines[index][63:48]);
+    cut_stall = int'(segment_lines[index][47:32]);
     cut_event = int'(segment_lines[index][31:28]);
     cut_pass = int'(segment_lines[index][27:24]);
+    cut_phase = int'(segment_lines[index][23:20]);
+    cut_partial = segment_lines[index][16];
     cut_offset = int'(segment_lines[index][15:0]);
-    cut_partial = segment_lines[index][20];
     carriers_before = carriers_due;
     links_before = links_due;
     if (cut_partial && beat_lines[segment_end - 1][52:51] == KIND_BODY) carriers_before -= CARRIERS;
     if (cut_partial && beat_lines[segment_end - 1][52:51] == KIND_INVERSE) links_before -= LINK_BEATS;
+    first_block_end = segment_first;
+    while (first_block_end < segment_end - 1 && !beat_lines[first_block_end][54]) first_block_end++;
     beat_next = segment_first;
     segment_sent = 1'b0;
   endfunction
@@ -301,12 +222,24 @@ module terrace_dft_reset_tb;
     end
   endfunction
 
+  function automatic int beat_index_in_block(int index);
+    int first;
+    first = index;
+    while (first > 0 && !beat_lines[first][55]) first--;
+    return index - first;
+  endfunction
+
+  // both sinks stall from stall_edge until the release
+  longint stall_edge = -1;
+
   always @(negedge clk) begin
     if (input_transfer) begin
       input_transfer = 1'b0;
       beat_next++;
       present_beat();
     end
+    carrier_ready = !(stall_edge >= 0 && cycle >= stall_edge);
+    sync_out_ready = carrier_ready;
   end
 
   // register bus, for CONTROL alone
@@ -392,6 +325,9 @@ module terrace_dft_reset_tb;
       link_index++;
       links_compared++;
     end
+
+    check_held_outputs();
+
     if (release_cycle >= 0
         && ($isunknown(sync_in_ready) || $isunknown(carrier_valid) || $isunknown(sync_out_valid))) begin
       fail($sformatf("unknown valid or ready: sync_in_ready %b carrier_valid %b sync_out_valid %b", sync_in_ready,
@@ -400,10 +336,20 @@ module terrace_dft_reset_tb;
 
     // input transfer at the coming edge, and the ready rule after release
     input_transfer = rst_n === 1'b1 && sync_in_valid && sync_in_ready === 1'b1;
+    bank_probe = 1'b0;
     if (rst_n !== 1'b1) begin
       if (sync_in_ready !== 1'b0 || carrier_valid !== 1'b0 || sync_out_valid !== 1'b0) begin
         fail($sformatf("rst_n asserted with sync_in_ready %b carrier_valid %b sync_out_valid %b", sync_in_ready,
                        carrier_valid, sync_out_valid));
+      end
+      checks++;
+      if (!payload_clear()) fail($sformatf("rst_n asserted with output payload %s", payload_text()));
+    end else if (first_taken && beat_next > segment_first && beat_next <= first_block_end) begin
+      // nothing holds the first block after a reset back
+      checks++;
+      if (sync_in_ready !== 1'b1) begin
+        fail($sformatf("sync_in_ready %b at beat %0d of the first block after the release of rst_n", sync_in_ready,
+                       beat_next - segment_first));
       end
     end else if (release_cycle >= 0 && !first_taken) begin
       since = cycle - release_cycle;
@@ -415,6 +361,7 @@ module terrace_dft_reset_tb;
       for (int bank = 0; bank < BANKS; bank++) clear_writes[bank] += bank_write_gate[bank] | bank_write_test[bank];
       if (input_transfer) begin
         first_taken = 1'b1;
+        bank_probe = 1'b1;
         if (since != READY_EDGE) begin
           fail($sformatf("first beat after the release of rst_n taken at edge %0d, due at edge %0d", since + 1,
                          READY_EDGE + 1));
@@ -449,7 +396,14 @@ module terrace_dft_reset_tb;
       if (role[1]) quiet &= ~carrier_gates;
       if (role[2]) quiet &= ~link_gates;
     end
-    if (input_transfer && beat_next == segment_end - 1) segment_sent = 1'b1;
+    if (input_transfer && beat_next == segment_armed) begin
+      segment_sent = 1'b1;
+      if (cut_event == LOAD) begin
+        trigger_edge = cycle + 1 + cut_offset;
+        trigger_text = $sformatf("edge %0d after beat %0d of its block is taken", cut_offset,
+                                 beat_index_in_block(beat_next));
+      end
+    end
 
     // events of the transform control, which time the reset of a segment
     passing = rst_n === 1'b1 && dut.u_transform_control.state == dut.u_transform_control.STATE_PASS;
@@ -472,6 +426,10 @@ module terrace_dft_reset_tb;
           if (reading && !was_reading) begin
             trigger_edge = cycle + cut_offset;
             trigger_text = $sformatf("edge %0d after the readout starts", cut_offset);
+            if (cut_stall > 0) begin
+              stall_edge = cycle + cut_stall;
+              trigger_text = $sformatf("%s, both sinks stalled from edge %0d", trigger_text, cut_stall);
+            end
           end
         READOUT_END:
           if (!reading && was_reading) begin
@@ -507,11 +465,26 @@ module terrace_dft_reset_tb;
                      segment, carrier_index, link_index, carriers_before, links_before));
     end
 
+    checks++;
+    if (cut_event == CLEAR && first_taken) fail($sformatf("reset of segment %0d comes after its first beat", segment));
+
+    // a stalled segment must hold a beat of its cut block at the port
+    if (cut_stall > 0) begin
+      checks++;
+      if (beat_lines[segment_end - 1][52:51] == KIND_BODY ? carrier_valid !== 1'b1 || carrier_ready
+                                                           : sync_out_valid !== 1'b1 || sync_out_ready) begin
+        fail($sformatf("segment %0d stalled but holds no output at its reset (carrier %b/%b, link %b/%b valid/ready)",
+                       segment, carrier_valid, carrier_ready, sync_out_valid, sync_out_ready));
+      end
+    end
+
     // the rest of a cut readout is lost
     carrier_index = carriers_due;
     link_index = links_due;
-    $display("reset %0d at edge %0d, %s, %0d failures so far, open:%s", resets + 1, cycle, trigger_text, failures,
-             open_gates(gate_enables));
+    $display("reset %0d at edge %0d (reg_clk %s), %s, %0d failures so far, open:%s, before the edge: %s", resets + 1,
+             cycle, reg_clk ? "rising" : "falling", trigger_text, failures, open_gates(gate_enables),
+             last_edge_text());
+    check_last_edge();
 
     // each reset shows its own first few differences
     gate_faults = 0;
@@ -520,6 +493,8 @@ module terrace_dft_reset_tb;
     link_faults = 0;
     rst_n = 1'b0;
     resets++;
+    carrier_held = 1'b0;
+    link_held = 1'b0;
     present_beat();
     #0.001;
     check_closed(ALL_GATES, "1 ps after rst_n is asserted");
@@ -527,6 +502,8 @@ module terrace_dft_reset_tb;
       fail($sformatf("1 ps after rst_n: sync_in_ready %b carrier_valid %b sync_out_valid %b", sync_in_ready,
                      carrier_valid, sync_out_valid));
     end
+    checks++;
+    if (!payload_clear()) fail($sformatf("1 ps after rst_n: output payload %s", payload_text()));
     repeat (RESET_CYCLES) @(posedge clk);
     #(PERIOD_NS / 4.0);
   endtask
@@ -538,6 +515,11 @@ module terrace_dft_reset_tb;
     first_taken = 1'b0;
     foreach (clear_writes[bank]) clear_writes[bank] = 0;
     trigger_edge = -1;
+    stall_edge = -1;
+    if (cut_event == CLEAR) begin
+      trigger_edge = cycle + cut_offset;
+      trigger_text = $sformatf("edge %0d after the release", cut_offset);
+    end
     present_beat();
   endtask
 
@@ -556,7 +538,7 @@ module terrace_dft_reset_tb;
     if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/unitrun/terrace_dft_reset";
     load_vectors();
 
-    // both resets from power-up, the input enabled while rst_n is still held
+    // both resets from power-up, the input enabled during the bank clear
     repeat (4) @(posedge clk);
     #(PERIOD_NS / 4.0);
     armed = 1'b1;
@@ -565,15 +547,20 @@ module terrace_dft_reset_tb;
     repeat (RESET_CYCLES) @(posedge clk);
     #(PERIOD_NS / 4.0);
     reg_rst_n = 1'b1;
-    register_write(CONTROL_ADDRESS, 32'h5);
-    repeat (4) @(posedge clk);
-    #(PERIOD_NS / 4.0);
     core_release(0);
+    register_write(CONTROL_ADDRESS, 32'h5);
 
+    // a reset that must follow a given phase of reg_clk waits one edge more where needed
     for (int index = 0; index < segment_lines.size(); index++) begin
-      wait (segment_sent);
-      if (cut_event == 0) break;
+      if (cut_event == 0) begin
+        wait (segment_sent);
+        break;
+      end
       while (trigger_edge < 0 || cycle < trigger_edge) @(posedge clk);
+      if ((cut_phase == RISING && !reg_clk) || (cut_phase == FALLING && reg_clk)) begin
+        @(posedge clk);
+        trigger_text = {trigger_text, ", one edge later for the phase"};
+      end
       #(PERIOD_NS / 4.0);
       core_reset();
       core_release(index + 1);
