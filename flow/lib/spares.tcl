@@ -387,11 +387,15 @@ proc place_spare_clusters {counts reach margin} {
     }
 
     # reach, with the nearest cluster of each flip-flop kept up to date as clusters are added; a
-    # flip-flop that global placement left on a macro is skipped, since legalization moves it
+    # flip-flop that global placement left on a macro or its halo is skipped, since legalization moves
+    # it. One left in the 12 um between the backs of two banks, where no row is, took 37 of the 40
+    # clusters for reach, each placed at the nearest free spot and none within reach of it.
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            lappend macros [macro_box_microns $inst]
+            lassign [macro_box_microns $inst] mx0 my0 mx1 my1
+            lappend macros [list [expr {$mx0 - $::macro_halo}] [expr {$my0 - $::macro_halo}] \
+                [expr {$mx1 + $::macro_halo}] [expr {$my1 + $::macro_halo}]]
         }
     }
     set flops {}

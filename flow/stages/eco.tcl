@@ -386,7 +386,7 @@ foreach inst $changed {
     set name [$inst getName]
     if {[dict exists $cells $name]} {
         set cell [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        puts $listing "$name [expr {[lindex $cell 0] ne [lindex [dict get $cells $name] 0] ? "resized" : "moved"}]"
+        puts $listing "$name [expr {[lrange $cell 1 end] ne [lrange [dict get $cells $name] 1 end] ? "moved" : "resized"}]"
     }
 }
 close $listing

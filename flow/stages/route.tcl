@@ -62,8 +62,10 @@ file mkdir $reports
 global_route -congestion_report_file $reports/5_route_congestion_first.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+# Detailed routing took the wide butterfly's paths up to 0.09 ns below their global-route slack at
+# 7.5 ns, so setup is repaired here with 0.1 ns to spare.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.02
+repair_timing -setup -setup_margin 0.1
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
