@@ -484,3 +484,41 @@ proc place_macro_outputs {depth halo} {
     }
     puts "regions: $moved output registers moved to their SRAM pins"
 }
+
+# Sign-off times the slow corner with 1.12 times the capacitance of the extraction rules and the
+# fast corner with 0.88 times, and the rules hold nominal values only. Each corner is extracted
+# here from a copy of the rules, written into the build folder, with every coupling and fringe
+# capacitance scaled and the resistance tables left as they are.
+proc corner_extraction_rules {corner} {
+    set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    set path $::build_dir/extraction_$corner.rules
+    set source [open $::extraction_rules]
+    set lines [split [read $source] "\n"]
+    close $source
+    set scaled {}
+    set resistance 0
+    foreach line $lines {
+        if {[regexp {^Metal \d+ (\S+)$} $line -> kind]} {
+            set resistance [expr {$kind eq "RESOVER"}]
+        }
+        if {!$resistance && [regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> distance coupling fringe wire]
+            && [string is double -strict $distance] && [string is double -strict $wire]} {
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $wire]
+        }
+        lappend scaled $line
+    }
+    set sink [open $path.new w]
+    puts -nonewline $sink [join $scaled "\n"]
+    close $sink
+    file rename -force $path.new $path
+    return $path
+}
+
+# each corner of the session on its own parasitics
+proc extract_corners {} {
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file [corner_extraction_rules $corner]
+        write_spef $::build_dir/extracted_$corner.spef
+        read_spef -corner $corner $::build_dir/extracted_$corner.spef
+    }
+}

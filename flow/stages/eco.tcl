@@ -72,7 +72,7 @@ set summary $reports/eco.rpt
 file delete $summary
 
 # base timing under the new budgets, pins still on the east edge
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_corners
 report_corner_slacks $summary "base"
 
 set block [ord::get_db_block]
@@ -442,7 +442,7 @@ close $report
 tee -append -file $summary {report_wire_length -summary -detailed_route}
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_corners
 report_corner_slacks $summary "eco"
 report_placed_timing $reports/6_final_timing_flow.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -43,6 +43,13 @@ set_dont_use $layout_dont_use
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
 
+# Shift mode times every input from the scan clock's mean arrival, which the clk tree sets about
+# 0.2 ns ahead of the reg_clk leaves at the fast corner. Hold is repaired here with the inputs of the
+# reg_clk domain held from the clk reference as well, so that it covers the shift mode's margin.
+set register_inputs [get_ports {reg_rst_n s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
+    s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 -add_delay $register_inputs
+
 # the route stage's adjustments, so that the new guides see the same capacity as the old ones
 foreach {layer adjustment} {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -54,7 +61,7 @@ set summary $reports/5_hold_eco.rpt
 file delete $summary
 
 # timing on the routed wires
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_corners
 report_corner_slacks $summary "routed"
 
 # repair
@@ -126,7 +133,7 @@ check_placement -verbose
 
 save_stage 5_hold_eco
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_corners
 report_corner_slacks $summary "repaired"
 set report [open $summary a]
 puts $report "cells added $added, resized or moved $modified, nets routed again [dict size $nets]"

@@ -84,7 +84,7 @@ check_placement -verbose
 
 save_stage 5_route
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_corners
 report_placed_timing $reports/5_route_timing_flow.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_placed_timing $reports/5_route_timing.rpt
