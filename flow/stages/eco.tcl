@@ -337,9 +337,10 @@ foreach inst $cone {
 }
 puts "carrier_ready: [llength $cone] cells of its fan-out cone released for setup repair"
 
-# setup and hold repair on the carrier nets alone
+# Setup and hold repair on the carrier nets alone. They are repaired on estimated wires before they
+# are routed, and routed, the path from carrier_ready read 0.29 ns worse, so setup keeps 0.3 ns.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05
 
