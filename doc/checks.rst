@@ -401,9 +401,12 @@ skew, slow and fast                 latest less earliest arrival over all sinks 
                                     clocks at most 0.6 ns
 sram dout flops                     every connected DOUT bit drives the D pin of a
                                     flip-flop directly
-sram clock to dout flops            each SRAM's clock pin (``A_CLK`` for ``A_DOUT``,
-                                    ``B_CLK`` for ``B_DOUT``) within 0.15 ns of its DOUT
-                                    flip-flops, at both corners
+weight memory clock to dout flops   each weight memory's clock pin within 0.15 ns of its
+                                    DOUT flip-flops, at both corners
+bank read offset, slow              each bank's DOUT flip-flops clocked 0.30 to 0.45 ns
+                                    after its clock pin (``B_CLK``), every flip-flop
+bank read offset, fast              the same offset at most 2.0 ns
+banks with a read offset            as many banks as ``CHECK_BANKS`` (8)
 free leaf capacity, lower west      at least 42 free slots on leaf buffers in the lower
                                     west region
 ==================================  ==================================================
@@ -416,17 +419,22 @@ the carrier interface (``carrier_valid``, 16 bits of ``carrier_i`` and
 ``carrier_q``, 8 of ``carrier_csi``, ``carrier_last``), so that the registers can
 be moved onto the nearest existing leaf without overloading it.
 
-``make check-clock-tree`` on run 47, with the instance names shortened::
+Each bank's offset is stated as the range over its 32 DOUT flip-flops. Insertion delay
+and skew include the offsets. ``make check-clock-tree`` on run 82, some bank lines left
+out::
 
-    insertion delay, slow              2.341 ns (clk 1.967-2.283, reg_clk 2.316-2.341), at most 3.0  PASS
-    skew, slow                         0.374 ns over clk and reg_clk, at most 0.6                    PASS
-    insertion delay, fast              1.009 ns (clk 0.838-0.965, reg_clk 1.002-1.009), at most 3.0  PASS
-    skew, fast                         0.171 ns over clk and reg_clk, at most 0.6                    PASS
+    insertion delay, slow              2.351 ns (clk 1.829-2.227, reg_clk 2.335-2.351), at most 3.0  PASS
+    skew, slow                         0.523 ns over clk and reg_clk, at most 0.6                    PASS
+    insertion delay, fast              1.009 ns (clk 0.788-0.960, reg_clk 1.000-1.009), at most 3.0  PASS
+    skew, fast                         0.222 ns over clk and reg_clk, at most 0.6                    PASS
     sram dout flops                    512 dout bits, 512 straight into a flop                       PASS
-    sram clock to dout flops, slow     0.059 ns (u_bank[2]...B_CLK to ...read_data[30]...), at most 0.15  PASS
-    sram clock to dout flops, fast     0.025 ns (u_bank[3]...B_CLK to ...read_data[18]...), at most 0.15  PASS
-    free leaf capacity, lower west     2627 free slots on 747 of 852 leaf buffers in x 0-726, y 0-964; at least 42  PASS
-    clock tree: 10 passed, 0 failed
+    weight memory clock to dout flops, slow 0.064 ns (u_equalizer/u_weight[1].u_memory/u_sram), at most 0.15  PASS
+    weight memory clock to dout flops, fast 0.027 ns (u_equalizer/u_weight[1].u_memory/u_sram), at most 0.15  PASS
+    bank read offset, u_bank[4], fast  0.154 to 0.167 ns over 32 dout flops, at most 2.0             PASS
+    bank read offset, u_bank[4], slow  0.364 to 0.396 ns over 32 dout flops, within 0.30 to 0.45     PASS
+    bank read offset, u_bank[7], slow  0.317 to 0.361 ns over 32 dout flops, within 0.30 to 0.45     PASS
+    banks with a read offset           8 banks, 8 expected                                           PASS
+    clock tree: 27 passed, 0 failed
 
 Self-test
 ---------
@@ -446,7 +454,9 @@ floorplan cases use an empty pending list, so that a rule held open still fails,
 the good input is judged on the whole rule set against the same empty list.
 The clock tree cases are small generated designs with one bank, one weight memory,
 a buffered ``clk`` and ``reg_clk`` tree and eight leaves in the lower west region,
-timed with a two-clock SDC of their own.
+timed with a two-clock SDC of their own at 7.5 and 15.0 ns. In the good design the
+bank's DOUT flip-flops hang behind a delay cell of their own, as the flow's read leaf
+does, and the bank's clock pins have a leaf of their own.
 
 =========  =========================================================  ==========================================
 check      bad input                                                  rule seen to fail
@@ -509,7 +519,9 @@ tm2        GDS, two 8 um lines 3 um apart over 100 um                 TM2.bR spa
 tm2        GDS, a 6 um and a 1 um line 3 um apart over 100 um         TM2.bR spacing
 clock      four delay cells ahead of one leaf                         insertion delay, slow
 clock      one delay cell ahead of one leaf                           skew, slow
-clock      SRAM clock pins behind a delay cell                        sram clock to dout flops, slow
+clock      weight memory clock pins behind a delay cell               weight memory clock to dout flops, slow
+clock      bank DOUT flip-flops clocked with the bank                 bank read offset, slow
+clock      bank DOUT flip-flops behind a long delay cell              bank read offset, slow
 clock      a buffer between ``B_DOUT[0]`` and its flip-flop           sram dout flops
 clock      lower west leaves loaded with 8 sinks each                 free leaf capacity, lower west
 =========  =========================================================  ==========================================
@@ -663,10 +675,14 @@ of every ``sg13g2_slgcp_1`` clock gate back through buffers and inverters to the
 cell that drives it, and gives the Manhattan distance between the centres of the
 gate and that cell. Drivers are grouped as registers that drive that gate alone
 (besides the next flop's scan input), registers with other loads, and combinational
-cells. The full list goes to ``gate_enables.log`` in ``CHECK_REPORTS`` and the
-summary to the terminal. It sets no limit, and exits non-zero on a missing or
-truncated DEF, a DEF without clock gates, an enable that no cell drives or a
-driver without a timing model. It failed as intended on a missing file, on a DEF cut
+cells. With ``--timing`` (``GATE_ENABLES_TIMING``, by default sign-off's timing
+table of the functional mode at the slow corner) it adds the worst setup slack at
+each gate's enable pin, and the summary gives the least slack of each group. The
+full list goes to ``gate_enables.log`` in ``CHECK_REPORTS`` and the
+summary to the terminal. It sets no limit on distance, and exits non-zero on a
+missing or truncated DEF, a DEF without clock gates, an enable that no cell drives,
+a driver without a timing model, or a gate whose enable has no slack in the timing
+table or a negative one. It failed as intended on a missing file, on a DEF cut
 off in its components and on one with the gate cells renamed.
 
 ``scripts/pin_table.py`` writes the table of every signal pin's position in both

@@ -514,3 +514,60 @@ are runs 47 and 48 ("Runs").
      - the floorplan check's die area and frozen-outline rules; sign-off's
        ``goals`` check against the locked limit on runs 47 and 48
 
+
+Review of release 3.0
+---------------------
+
+Rows R49 to R51 come from the review of the draft plan for the 133 MHz speed grade.
+The base and carrier pin ECO of release 3.0 are runs 82 and 83, and run 49 is the
+trial of release 2.1 at 7.5 ns ("Runs").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R49
+     - The draft held the DOUT registers 0.30 to 0.45 ns after the macro's clock
+       pin at both corners. The offset is the difference of two standard-cell
+       clock paths, whose cells are 2.0 to 2.2 times faster at the fast corner, so
+       an offset built for the slow corner is 0.13 to 0.23 ns there and fails the
+       window at every macro, and one built for the fast corner is 0.60 to 0.67 ns
+       at the slow corner, over the window and alone over the skew limit.
+     - serious
+     - The window holds at the slow corner only. At the fast corner the offset
+       stays below the fastest read (2.35 ns) less hold time and uncertainty, and
+       skew and insertion delay are measured at each corner with the offsets in.
+       Hold into the offset leaves is repaired in both modes.
+     - the clock tree check on runs 82 and 83 (slow 0.317 to 0.396 ns, fast 0.134
+       to 0.168 ns, skew 0.523 and 0.222 ns, insertion 2.351 and 1.009 ns), seen
+       to fail on an offset outside the window in its self-test; sign-off's
+       ``slack`` check in shift and functional mode at the fast corner
+   * - R50
+     - The draft carried the 80.0 mW goal and the 3% drop limit to 133.3 MHz
+       without working them out. The workload's power scales by 8.0 / 7.5, so run
+       47's 70.30 mW becomes about 75.0 mW before any cell is added, and a bench
+       run at 8 ns would count the activity at the old rate, 6.25% low.
+     - serious
+     - The specification states the budget (about 5 mW for added cells, drop
+       about 0.34%). The workload's activity is taken with the clocks at 7.5 and
+       15.0 ns through the testbench's period plus-argument in the ``[power]``
+       workload of both configurations.
+     - sign-off's ``power`` and ``ir`` checks on runs 82 and 83; the power tables
+       of the record "Release 3.0"
+   * - R51
+     - The draft gave every macro the offset. The weight memories read about
+       0.14 ns faster than a bank and pass without one, and their output registers
+       feed the equalizer, which has no slack to give. The move is also 0.40 to
+       0.55 ns, since the registers arrived 0.1 ns before the pin in release 2.1.
+     - minor
+     - The offset goes on the eight banks only, and the weight memories keep the
+       0.15 ns rule. The specification gives the read crossbar's slack after the
+       move.
+     - the clock tree check's weight memory rule (0.064 ns slow, 0.027 ns fast)
+       and bank offset rules on runs 82 and 83; sign-off's ``slack`` check (the
+       read crossbar behind the DOUT registers +2.18 ns at the slow corner)

@@ -9,7 +9,8 @@ floorplan waits on the package owner's approval, so both revisions are delivered
 and the chip top takes the one that matches its floorplan. Release 2.0 sends a CSI
 of zero with a saturated carrier and gates more of its clocks, with the pins,
 budgets and outline of the earlier releases (section "Release 2.0"). Release 2.1
-has the same logic in a box 31 um lower (section "Release 2.1"). This page lists what
+has the same logic in a box 31 um lower (section "Release 2.1"), and release 3.0
+runs it at 133.3 MHz (section "Release 3.0"). This page lists what
 the chip top must provide and what it receives. The ports and their behaviour are
 specified in the interface document ("terrace-dft interface").
 
@@ -62,12 +63,12 @@ test (``scan_en``, ``test_mode``,       west    Metal3           y 344.4 to 427.
 ``scan_in``, ``scan_out``)                                                                               40 ns
 carrier output, base                    east    Metal5           y 989.1 to 1,094.9,       ``clk``       3.6 ns
                                                                  2.52 um apart
-carrier output, ECO                     south   Metal4           x 588.5 to 709.4, 2.88    ``clk``       4.0 ns
+carrier output, ECO                     south   Metal4           x 459.8 to 580.8, 2.88    ``clk``       4.0 ns
                                                                  um apart
 ======================================  ======  ===============  ========================  ============  =========
 
 The north pins stand in the 160 um gap between the second and third bank pairs, at
-the centre of the north edge. The west pins stand on the west arm, below y = 855 um.
+the centre of the north edge. The west pins stand on the west arm, below y = 815 um.
 Budgets count from the mean clock arrival at the block's registers. Every input is
 assumed to be driven by ``sg13g2_buf_2`` and every output to see 30 fF. The
 synchronizer link is already closed at 4.0 ns in the base, the budget that it gets
@@ -84,8 +85,8 @@ above the notch to the south edge of the west arm, below the equalizer and the
 carrier output's port registers. The chip top moved the deinterleaver below the
 block, and the move shortens the carrier route to it. The carrier budget becomes
 4.0 ns. The clock tree, the macros, every other pin and the logic stay as in the
-base, no sequential cell is added, and 0.17% of the instances change in release
-2.1 (the repeaters of the old route to the east edge are removed and the port
+base, no sequential cell is added, and 0.20% of the instances change in release
+3.0 (the repeaters of the old route to the east edge are removed and the port
 buffers built again). Both revisions are proved equal to the frozen RTL.
 
 Release 2.0
@@ -151,6 +152,31 @@ registers, which placement puts 183 um further east than in release 2.0. The
 southmost TopMetal2 pair of release 2.0 would lie below the new south edge, and
 every other strap stays on the chip grid's lines.
 
+Release 3.0
+-----------
+
+Release 3.0 runs both revisions at 133.3 MHz, with ``clk`` at 7.5 ns and ``reg_clk``
+at 15.0 ns, on the outline of release 2.1. A block closed at 7.5 ns also meets 8.0
+ns, so it replaces release 2.1 for every use. For the chip top:
+
+=========================  =========================  =========================
+item                       release 2.1                release 3.0
+=========================  =========================  =========================
+``clk``, ``reg_clk``       125 MHz, 62.5 MHz          133.3 MHz, 66.7 MHz
+port budgets               as in the pin table        unchanged, in ns
+outline, straps            2,690 x 2,038 um           unchanged
+pins, base                 as in the pin table        unchanged
+carrier pins, ECO          south, x 588.5 to 709.4    south, x 459.8 to 580.8,
+                                                      128.6 um west
+=========================  =========================  =========================
+
+The port budgets are given in nanoseconds and keep their values, so the chip top's
+own paths to and from the block keep what they had. The ECO revision's carrier pins
+stand centred under the carrier output's port registers, which placement puts 129
+um further west on the new netlist. The DOUT registers of each bank are clocked
+0.32 to 0.40 ns after the bank's clock pin at the slow corner, inside the block, so
+the insertion delays below are longer than in release 2.1.
+
 Clocks
 ------
 
@@ -159,9 +185,9 @@ alternate rising edges of ``clk``. The block times every path between the two as
 synchronous, and pads its ``reg_clk`` tree to the mean insertion delay of its
 ``clk`` tree, so the chip top must deliver both clocks with their edges aligned at
 the pins, within the skew it budgets for any synchronous pair. Insertion delay
-inside the block is 1.97 to 2.34 ns at the slow corner and 0.84 to 1.01 ns at the
-fast corner, and the skew over both trees 0.37 ns and 0.17 ns (the project's clock
-tree check on run 47). The gates of release 2.0 and later stand at the roots of
+inside the block is 1.83 to 2.35 ns at the slow corner and 0.79 to 1.01 ns at the
+fast corner, and the skew over both trees 0.52 ns and 0.22 ns, the banks' read
+offsets included (the project's clock tree check on run 82). The gates of release 2.0 and later stand at the roots of
 their subtrees, so their registers are clocked later than those of release 1.1
 (1.77 to 2.12 ns at the slow corner in run 30). The Liberty models
 give the earliest and latest arrival as clock tree arcs. In scan shift the tester
@@ -182,8 +208,8 @@ are held by the tester.
 Hold at the ports
 -----------------
 
-Read back from the views at the fast corner, the block leaves 0.100 ns of hold at
-its worst port (``s_axi_awaddr[2]``, run 47) when the chip top drives and loads the ports as
+Read back from the views at the fast corner, the block leaves 0.097 ns of hold at
+its worst port (run 82, 0.100 ns in release 2.1) when the chip top drives and loads the ports as
 the budgets assume, with no clock uncertainty. The chip top must keep its own
 uncertainty and the skew between its clock and the block's pins inside that
 margin, or add delay on its side.
@@ -199,15 +225,15 @@ the chip as in release 2.0. The chip grid's TopMetal2 lines
 continue the straps past the die edge, so the block is fed at both ends of each
 strap, and a strap beside the notch at its west end alone. Signal routing uses
 Metal1 to Metal5 and TopMetal1, so TopMetal2 above the block belongs to the chip
-grid. The block's own static drop, from those feed points to the cells, is 3.8 mV (0.32%)
-on the workload's 70.3 mW, as sign-off measured it on run 47, and the ECO revision's
-the same. The chip grid's drop adds to it, and the 3% of the chip budget must leave
+grid. The block's own static drop, from those feed points to the cells, is 3.72 mV (0.31%)
+on the workload's 73.25 mW at 7.5 ns, as sign-off measured it on run 82, and the ECO
+revision's the same. The chip grid's drop adds to it, and the 3% of the chip budget must leave
 that share to the block.
 
 What the chip top provides
 --------------------------
 
-* ``clk`` at 125 MHz and ``reg_clk`` at 62.5 MHz, derived from it by two and aligned
+* ``clk`` at 133.3 MHz and ``reg_clk`` at 66.7 MHz, derived from it by two and aligned
   as above, both on the north pins.
 * ``rst_n`` and ``reg_rst_n`` at their minimum lengths, with both clocks running.
 * The port budgets of the pin table, counted from the block's mean clock arrival,
@@ -253,6 +279,12 @@ hides hold misses at the top. The models are written from the functional
 constraints without their ``set_driving_cell`` lines, because the driving cell of
 the clock port would otherwise enter every arc.
 
+The models of both revisions are written at 133.3 MHz, from the functional constraints
+with ``clk`` at 7.5 ns and ``reg_clk`` at 15.0 ns, and their ``minimum_period`` of
+``clk`` is 7.473 ns at the slow corner (runs 82 and 83): the period less the worst
+setup slack of the flow's own extraction, which reads the register paths up to 0.2 ns
+off sign-off's. The pin list gives each pin's clock and period.
+
 The chip top must take the following into account.
 
 * The clock-to-output arcs are nominal. The top's timer reproduces the block's own
@@ -287,62 +319,61 @@ comparison fails when a port of the model or of the block lacks an arc that the
 other has, when a group has no arcs, when a value cannot be read, or when a
 difference exceeds the tolerance.
 
-Base revision (run 47)::
+Base revision (run 82)::
 
     group            arc    corner           ports     model     block difference    by port
-    link inputs      setup  slow_1p08V_125C     55    0.5267    0.5267     0.0000     0.0000
-    link inputs      hold   slow_1p08V_125C     55    1.5418    1.5418     0.0000     0.0000
-    link outputs     max    slow_1p08V_125C     67    3.4823    3.4822     0.0001     0.0004
-    link outputs     min    slow_1p08V_125C     67    2.6320    2.6329    -0.0009    -0.0009
-    carrier inputs   setup  slow_1p08V_125C      1    0.6764    0.6764     0.0000     0.0000
-    carrier inputs   hold   slow_1p08V_125C      1    1.1982    1.1982     0.0000     0.0000
-    carrier outputs  max    slow_1p08V_125C     42    4.7177    4.7175     0.0002     0.0042
-    carrier outputs  min    slow_1p08V_125C     42    3.2111    3.2116    -0.0004    -0.0011
-    bus inputs       setup  slow_1p08V_125C     38    1.8689    1.8689     0.0000     0.0024
-    bus inputs       hold   slow_1p08V_125C     38    1.7781    1.7781     0.0000     0.0000
-    bus outputs      max    slow_1p08V_125C     32    3.7715    3.7714     0.0000     0.0017
-    bus outputs      min    slow_1p08V_125C     32    2.6823    2.6825    -0.0002    -0.0009
-    reset inputs     setup  slow_1p08V_125C      2   -0.7001   -0.7001     0.0000     0.0000
-    reset inputs     hold   slow_1p08V_125C      2    1.7492    1.7492     0.0000     0.0000
-    test inputs      setup  slow_1p08V_125C     16    0.3605    0.3606     0.0000     0.0000
-    test inputs      hold   slow_1p08V_125C     16    1.5920    1.5920     0.0000     0.0000
-    test outputs     max    slow_1p08V_125C     16    5.0233    5.0234    -0.0001     0.0013
-    test outputs     min    slow_1p08V_125C     16    2.7335    2.7343    -0.0008    -0.0020
-    link inputs      setup  fast_1p32V_m40C     55    0.2119    0.2119     0.0000     0.0000
-    link inputs      hold   fast_1p32V_m40C     55    0.6523    0.6523     0.0000     0.0000
-    link outputs     max    fast_1p32V_m40C     67    1.4551    1.4548     0.0003     0.0003
-    link outputs     min    fast_1p32V_m40C     67    1.1071    1.1078    -0.0007    -0.0008
-    carrier inputs   setup  fast_1p32V_m40C      1    0.2745    0.2745     0.0000     0.0000
-    carrier inputs   hold   fast_1p32V_m40C      1    0.4925    0.4925     0.0000     0.0000
-    carrier outputs  max    fast_1p32V_m40C     42    1.9499    1.9496     0.0003     0.0018
-    carrier outputs  min    fast_1p32V_m40C     42    1.3554    1.3557    -0.0003    -0.0007
-    bus inputs       setup  fast_1p32V_m40C     38    0.7538    0.7537     0.0000     0.0027
-    bus inputs       hold   fast_1p32V_m40C     38    0.7752    0.7752     0.0000     0.0000
-    bus outputs      max    fast_1p32V_m40C     32    1.6123    1.6123     0.0000     0.0007
-    bus outputs      min    fast_1p32V_m40C     32    1.1463    1.1464    -0.0001    -0.0005
-    reset inputs     setup  fast_1p32V_m40C      2   -0.3068   -0.3068     0.0000     0.0000
-    reset inputs     hold   fast_1p32V_m40C      2    0.7678    0.7678     0.0000     0.0000
-    test inputs      setup  fast_1p32V_m40C     16    0.1409    0.1409     0.0000     0.0000
-    test inputs      hold   fast_1p32V_m40C     16    0.6795    0.6796     0.0000     0.0000
-    test outputs     max    fast_1p32V_m40C     16    2.1164    2.1163     0.0000    -0.0004
-    test outputs     min    fast_1p32V_m40C     16    1.1485    1.1493    -0.0008    -0.0011
+    link inputs      setup  slow_1p08V_125C     55    0.4967    0.4967     0.0000     0.0026
+    link inputs      hold   slow_1p08V_125C     55    1.3607    1.3607     0.0000     0.0000
+    link outputs     max    slow_1p08V_125C     67    3.9737    3.9705     0.0033     0.0035
+    link outputs     min    slow_1p08V_125C     67    2.5999    2.6002    -0.0004    -0.0031
+    carrier inputs   setup  slow_1p08V_125C      1    0.6130    0.6130     0.0000     0.0000
+    carrier inputs   hold   slow_1p08V_125C      1    0.9911    0.9911     0.0000     0.0000
+    carrier outputs  max    slow_1p08V_125C     42    4.6949    4.6947     0.0002     0.0047
+    carrier outputs  min    slow_1p08V_125C     42    3.2805    3.2806    -0.0001    -0.0030
+    bus inputs       setup  slow_1p08V_125C     38    2.5597    2.5592     0.0005     0.0043
+    bus inputs       hold   slow_1p08V_125C     38    1.2350    1.2350     0.0000     0.0000
+    bus outputs      max    slow_1p08V_125C     32    3.5482    3.5482     0.0001     0.0012
+    bus outputs      min    slow_1p08V_125C     32    2.6599    2.6601    -0.0002    -0.0004
+    reset inputs     setup  slow_1p08V_125C      2   -0.6950   -0.6950     0.0000     0.0000
+    reset inputs     hold   slow_1p08V_125C      2    1.3393    1.3393     0.0000     0.0000
+    test inputs      setup  slow_1p08V_125C     16    0.3401    0.3401     0.0000     0.0000
+    test inputs      hold   slow_1p08V_125C     16    1.2183    1.2183     0.0000     0.0000
+    test outputs     max    slow_1p08V_125C     16    4.2606    4.2587     0.0019     0.0021
+    test outputs     min    slow_1p08V_125C     16    2.6506    2.6510    -0.0004    -0.0013
+    link inputs      setup  fast_1p32V_m40C     55    0.1903    0.1903     0.0000     0.0015
+    link inputs      hold   fast_1p32V_m40C     55    0.5884    0.5884     0.0000     0.0000
+    link outputs     max    fast_1p32V_m40C     67    1.6682    1.6678     0.0005     0.0014
+    link outputs     min    fast_1p32V_m40C     67    1.0868    1.0871    -0.0003    -0.0012
+    carrier inputs   setup  fast_1p32V_m40C      1    0.2506    0.2506     0.0000     0.0000
+    carrier inputs   hold   fast_1p32V_m40C      1    0.4173    0.4173     0.0000     0.0000
+    carrier outputs  max    fast_1p32V_m40C     42    1.9527    1.9526     0.0002     0.0018
+    carrier outputs  min    fast_1p32V_m40C     42    1.4018    1.4023    -0.0005    -0.0013
+    bus inputs       setup  fast_1p32V_m40C     38    1.0190    1.0179     0.0011     0.0030
+    bus inputs       hold   fast_1p32V_m40C     38    0.5537    0.5537     0.0000     0.0000
+    bus outputs      max    fast_1p32V_m40C     32    1.4975    1.4974     0.0000     0.0007
+    bus outputs      min    fast_1p32V_m40C     32    1.1330    1.1331    -0.0001    -0.0003
+    reset inputs     setup  fast_1p32V_m40C      2   -0.3121   -0.3121     0.0000     0.0000
+    reset inputs     hold   fast_1p32V_m40C      2    0.5906    0.5906     0.0000     0.0000
+    test inputs      setup  fast_1p32V_m40C     16    0.0964    0.0964     0.0000     0.0000
+    test inputs      hold   fast_1p32V_m40C     16    0.5599    0.5599     0.0000     0.0000
+    test outputs     max    fast_1p32V_m40C     16    1.8420    1.8420     0.0000     0.0005
+    test outputs     min    fast_1p32V_m40C     16    1.1102    1.1106    -0.0004    -0.0004
 
-ECO revision (run 48), the carrier rows. In the other rows the model and the block
+ECO revision (run 83), the carrier rows. In the other rows the model and the block
 equal the base's::
 
     group            arc    corner           ports     model     block difference    by port
-    carrier inputs   setup  slow_1p08V_125C      1    1.2316    1.2316     0.0000     0.0000
-    carrier inputs   hold   slow_1p08V_125C      1    0.7711    0.7711     0.0000     0.0000
-    carrier outputs  max    slow_1p08V_125C     42    4.8783    4.8781     0.0002     0.0006
-    carrier outputs  min    slow_1p08V_125C     42    2.6902    2.6905    -0.0003    -0.0004
-    carrier inputs   setup  fast_1p32V_m40C      1    0.5379    0.5379     0.0000     0.0000
-    carrier inputs   hold   fast_1p32V_m40C      1    0.2809    0.2810     0.0000     0.0000
-    carrier outputs  max    fast_1p32V_m40C     42    2.0309    2.0307     0.0003     0.0005
-    carrier outputs  min    fast_1p32V_m40C     42    1.1270    1.1272    -0.0002    -0.0002
+    carrier inputs   setup  slow_1p08V_125C      1    1.2514    1.2514     0.0000     0.0000
+    carrier inputs   hold   slow_1p08V_125C      1    0.6987    0.6987     0.0000     0.0000
+    carrier outputs  max    slow_1p08V_125C     42    4.2306    4.2302     0.0003     0.0022
+    carrier outputs  min    slow_1p08V_125C     42    2.6670    2.6674    -0.0004    -0.0010
+    carrier inputs   setup  fast_1p32V_m40C      1    0.4790    0.4790     0.0000     0.0000
+    carrier inputs   hold   fast_1p32V_m40C      1    0.3351    0.3351     0.0000     0.0000
+    carrier outputs  max    fast_1p32V_m40C     42    1.7804    1.7800     0.0003     0.0005
+    carrier outputs  min    fast_1p32V_m40C     42    1.1181    1.1183    -0.0002    -0.0003
 
-The largest difference is 4.2 ps in the base (``carrier_last``, the latest output at
-the slow corner) and 2.7 ps in the ECO revision; in release 2.0 it was 4.8 ps and in
-release 1.0 3.3 ps. It comes from the linear
+The largest difference is 4.7 ps in the base (``carrier_csi[3]``, the latest output at
+the slow corner) and 4.3 ps in the ECO revision; in release 2.1 it was 4.2 ps. It comes from the linear
 interpolation between the load and transition points of the tables. With every
 output loaded with 5, 100 or 250 fF, or every input and clock given a transition of
 0.2 or 0.8 ns, the largest difference on the frozen layout stayed at 5.3 ps. The
@@ -372,14 +403,14 @@ database unit allowed.
 ========  ======  ===========  ==========  ====================================
 revision  corner  setup, ns    hold, ns    unconstrained
 ========  ======  ===========  ==========  ====================================
-base      slow    1.093        0.326       9 outputs tied to a constant
-base      fast    2.654        0.100       9 outputs tied to a constant
-ECO       slow    0.566        0.326       9 outputs tied to a constant
-ECO       fast    2.385        0.100       9 outputs tied to a constant
+base      slow    0.775        0.318       9 outputs tied to a constant
+base      fast    2.249        0.097       9 outputs tied to a constant
+ECO       slow    0.142        0.318       9 outputs tied to a constant
+ECO       fast    1.968        0.097       9 outputs tied to a constant
 ========  ======  ===========  ==========  ====================================
 
 In both revisions every instance and pin linked and all 301 wrapper pins were
-placed (runs 47 and 48). The GDS outline (six corners, 2,690 x 2,038 um) equals the LEF's size, all
+placed (runs 82 and 83). The GDS outline (six corners, 2,690 x 2,038 um) equals the LEF's size, all
 941 pin shapes of the LEF stand in the GDS on the same layer, and each of the 303
 pins has its label at the centre of one of its shapes. Both checks were run once on
 bad inputs and failed as they should: a model with one setup arc removed, a model
@@ -659,49 +690,49 @@ pin                       edge    layer    x          y          edge    layer  
 ``scan_in[0]``            west    Metal3   0.36       349.44     west    Metal3   0.36       349.44
 ``test_mode``             west    Metal3   0.36       346.92     west    Metal3   0.36       346.92
 ``scan_en``               west    Metal3   0.36       344.40     west    Metal3   0.36       344.40
-``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   709.44     0.36
-``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   706.56     0.36
-``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   703.68     0.36
-``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   702.72     0.36
-``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   697.92     0.36
-``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   695.04     0.36
-``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   692.16     0.36
-``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   689.28     0.36
-``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   686.40     0.36
-``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   683.52     0.36
-``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   680.64     0.36
-``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   677.76     0.36
-``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   674.88     0.36
-``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   672.00     0.36
-``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   669.12     0.36
-``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   666.24     0.36
-``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   663.36     0.36
-``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   660.48     0.36
-``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   657.60     0.36
-``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   654.72     0.36
-``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   651.84     0.36
-``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   648.96     0.36
-``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   646.08     0.36
-``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   643.20     0.36
-``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   640.32     0.36
-``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   637.44     0.36
-``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   634.56     0.36
-``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   631.68     0.36
-``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   628.80     0.36
-``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   627.36     0.36
-``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   622.08     0.36
-``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   620.16     0.36
-``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   617.28     0.36
-``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   614.40     0.36
-``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   611.52     0.36
-``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   608.64     0.36
-``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   605.76     0.36
-``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   602.88     0.36
-``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   600.00     0.36
-``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   597.12     0.36
-``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   594.24     0.36
-``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   591.36     0.36
-``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   588.48     0.36
+``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   580.80     0.36
+``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   577.92     0.36
+``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   575.04     0.36
+``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   572.16     0.36
+``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   569.28     0.36
+``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   566.40     0.36
+``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   563.52     0.36
+``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   560.64     0.36
+``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   557.76     0.36
+``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   554.88     0.36
+``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   552.00     0.36
+``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   551.52     0.36
+``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   546.24     0.36
+``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   543.36     0.36
+``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   540.48     0.36
+``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   537.60     0.36
+``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   534.72     0.36
+``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   531.84     0.36
+``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   528.96     0.36
+``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   526.08     0.36
+``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   523.20     0.36
+``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   520.32     0.36
+``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   517.44     0.36
+``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   514.56     0.36
+``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   511.68     0.36
+``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   508.80     0.36
+``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   505.92     0.36
+``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   503.04     0.36
+``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   500.16     0.36
+``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   497.28     0.36
+``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   494.40     0.36
+``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   491.52     0.36
+``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   488.64     0.36
+``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   485.76     0.36
+``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   482.88     0.36
+``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   480.00     0.36
+``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   477.12     0.36
+``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   476.16     0.36
+``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   470.88     0.36
+``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   468.48     0.36
+``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   465.60     0.36
+``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   462.72     0.36
+``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   459.84     0.36
 ========================  ======  =======  =========  =========  ======  =======  =========  =========
 
 .. end of the generated pin positions

@@ -8,7 +8,7 @@ divides each carrier by the channel and sends the equalized carriers, with a
 channel-state value each, to the deinterleaver. It also runs inverse transforms for
 the estimator's tail-cancellation loop and returns them over the same link.
 
-The block is one flat level, ``terrace_dft``, in IHP SG13G2 at 125 MHz. Ports,
+The block is one flat level, ``terrace_dft``, in IHP SG13G2 at 133.3 MHz. Ports,
 registers, handshakes and resets are specified in the interface document ("terrace-dft interface"). This document
 gives the algorithm, the arithmetic, the memory organization, the cycle budget, the
 clocking and the floorplan.
@@ -258,8 +258,8 @@ two inverse readouts, two samples a cycle         2 x 1,890
 frame, serial, with about 40 cycles of latency     about 32,470
 ================================================  ==================
 
-The frame limit is 40,000 cycles, against 69,400 in the shortest DTMB frame
-(PN420 frame of 4,200 symbols at 7.56 Msymbol/s, 555.6 us at 125 MHz). With one
+The frame limit is 40,000 cycles, against 74,080 in the shortest DTMB frame
+(PN420 frame of 4,200 symbols at 7.56 Msymbol/s, 555.6 us at 133.3 MHz). With one
 radix unit the transforms take 7,395 cycles each and the frame about 47,100.
 
 Size
@@ -295,8 +295,17 @@ It is frozen again at commit 1026626 and never grows. Release 2.0 moves the RTL
 freeze to commit b9f28e7, which holds the CSI rule of the interface document and
 the clock gates of "Power on the workload", with the outline unchanged. Its
 synthesis gives 87,196 cells and 11,846 flip-flops, against 90,261 and 11,839 at
-the first freeze, because the readout entries lost their load multiplexers. A
-later change to the RTL needs a reason from a report, a review or a failing test.
+the first freeze, because the readout entries lost their load multiplexers.
+Release 3.0 moves the freeze to commit 472bf4d, whose radix units add no cycle but
+split their longest carry chains for 7.5 ns: the wide butterfly's shift-add trees
+and the twiddle engine's products, the latter formed as radix-4 Booth rows, are
+each summed over bits 13:0 and over bits 32:14 apart, and the next stage adds the
+high sum and the carry of the low one. The trial at 7.5 ns called for it ("Trial
+at 7.5 ns": ``sine_sum`` to ``pair_values`` -0.061 ns, ``factor`` to
+``real_by_real`` -0.002 ns). Sign-off counts 88,180 synthesized cells and
+11,438 flip-flops, against 87,184 and 11,846 in release 2.1, and the scanned cells
+take 1.4634 mm2 against 1.4643. A later change to the RTL needs a reason from
+a report, a review or a failing test.
 
 Clocks and resets
 -----------------
@@ -304,25 +313,51 @@ Clocks and resets
 =========  ======================  ========  =========================================
 clock      source                  period    mode
 =========  ======================  ========  =========================================
-clk        port ``clk``            8.0 ns    functional
-reg_clk    port ``reg_clk``        16.0 ns   functional; clk divided by two outside
+clk        port ``clk``            7.5 ns    functional
+reg_clk    port ``reg_clk``        15.0 ns   functional; clk divided by two outside
 scan_clk   ports ``clk`` and       40.0 ns   scan shift
            ``reg_clk``
 =========  ======================  ========  =========================================
 
+The block runs at 133.3 MHz from release 3.0. It met 125 MHz (8.0 ns and 16.0 ns)
+up to release 2.1, and a layout closed at 7.5 ns also meets 8.0 ns, since hold does
+not depend on the period.
+
 The two functional clocks are timed as one synchronous pair, so the ``reg_clk`` tree
 is padded to the mean insertion delay of the ``clk`` tree. Insertion delay is held
-to 3.0 ns and skew to 0.6 ns at every corner, with setup uncertainty 0.25 ns, hold
-uncertainty 0.05 ns and 5% derates.
+to 3.0 ns and skew to 0.6 ns at every corner, the designed bank read offsets below
+included, with setup uncertainty 0.25 ns, hold uncertainty 0.05 ns and 5% derates.
+The port budgets are given in nanoseconds and do not scale with the clock, so each
+port path lost 0.5 ns at 7.5 ns.
 
-A register-to-register path at the slow corner keeps about 6.7 ns for logic and
-wire: 8.0 ns less 0.25 ns of uncertainty, 0.31 ns of scan-flop setup, about 0.35
+A register-to-register path at the slow corner keeps about 6.2 ns for logic and
+wire: 7.5 ns less 0.25 ns of uncertainty, 0.31 ns of scan-flop setup, about 0.35
 ns of clock-to-output and 5% derate on the rest. The SRAM read is the tightest
-path. Its 6.62 ns access at the slow corner, derated by 5%, leaves 8.0 - 0.25 -
-6.95 - 0.31 = 0.49 ns, and 0.34 ns once the macro's clock pin arrives up to 0.15
-ns after its output registers. Every DOUT bit therefore goes straight into a
-flip-flop at the macro's pin edge, and the macro's clock pin arrives within 0.15
-ns of those flip-flops.
+path. Its access at the slow corner is 6.96 ns with the 5% derate, which leaves
+7.5 - 0.25 - 6.96 - 0.32 = -0.03 ns when the output registers are clocked with the
+macro. Every DOUT bit goes straight into a flip-flop at the macro's pin edge, and
+the clock of those flip-flops is set per memory kind:
+
+==================  ==============================================  ==========================
+memory              DOUT flip-flop clock against the macro's pin    at the fast corner
+==================  ==============================================  ==========================
+bank (8)            0.30 to 0.45 ns later at the slow corner        below 2.0 ns later
+weight memory (4)   within 0.15 ns                                  within 0.15 ns
+==================  ==============================================  ==========================
+
+Each bank's DOUT flip-flops hang on leaves below one buffer that stands between
+the bank's branch net and those leaves, while the macro's clock pins take a leaf
+buffer of their own on the branch net. The bank therefore keeps its place in the
+tree, and its input registers keep their timing into it. The flow picks the
+buffer per bank from ``sg13g2_buf_8``, ``sg13g2_buf_4`` and ``sg13g2_buf_2`` by the
+offset that it measures on the placement, aiming at 0.37 ns. The read crossbar
+behind the DOUT flip-flops gives up the same time from about 1.7 ns of slack, and
+keeps +2.18 ns after the move in run 82, since synthesis at 7.5 ns built it faster. Clock
+cells are about twice as fast at the fast corner, so the offset there is 0.13 to
+0.17 ns, and only hold bounds it: the fastest read (2.35 ns) less hold time and
+uncertainty leaves about 2.0 ns. The weight memories read about 0.14 ns faster
+than a bank, so they keep the 0.15 ns rule without an offset, and their DOUT
+flip-flops feed the equalizer, which has no slack to give.
 
 The resets are sequenced as the interface document ("terrace-dft interface") states: each one drops its flag to
 the other domain at once and clears the registers that the other domain reads
@@ -585,7 +620,8 @@ starting utilization                62.0% (61% to 63%), 1.4833 mm2
 ==================================  ==============================
 
 The box is 83,390 um2 (1.5%) smaller than release 2.0's and the block without the
-notch 47,430 um2 (1.1%). Aligned at their north and west edges, the new outline
+notch 47,430 um2 (1.1%). Release 3.0 keeps the outline. Its netlist and 116 spare
+clusters take 1.481 of the 2.391 mm2, 62.0% (the floorplan check on run 82). Aligned at their north and west edges, the new outline
 lies inside release 2.0's. The integration notes ("terrace-dft integration notes")
 state the change for the chip top.
 
@@ -623,10 +659,10 @@ bank block      x 123.9 to 2,566.1, y 1,346.5 to       B0 to B7 in pairs, output
                 219.77, backs 12 apart, pin gap 160    wrappers, register file, bank
                                                        scheduler, read crossbar and
                                                        radix unit cells
-radix band      y 855 up to the bank block at the      radix units, twiddle engines,
+radix band      y 867.5 up to the bank block at the    radix units, twiddle engines,
                 full width, and the strips beside      write crossbar, transform
                 the bank block                         control, link output
-lower west      x 0 to 719.5, y 0 to 855               input mapper, equalizer,
+lower west      x 0 to 719.5, y 0 to 867.5             input mapper, equalizer,
                                                        carrier output
 weight column   x 725.5 to 1,510, y 0 to 926.6         four weight memories in two
                                                        facing pairs, channels of 75.6
@@ -642,7 +678,13 @@ banks and to the west pins alike, sits at the band's west end. At 920 um every
 region was at or below 68% after placement. The smaller box of release 2.1 lowers
 the band's strip over the weight column by 31 um, so the boundary comes down by 65
 um, to 855 um, so that the band keeps its free area (1.264 mm2 in both releases) and
-the lower west region gives the rows (0.615 mm2 against 0.662).
+the lower west region gives the rows (0.615 mm2 against 0.662). Release 3.0 raises
+it again by 12.5 um, to 867.5 um. The cells that repair adds inside the lower west
+region now join its fence before the incremental round, so the region keeps about
+0.01 mm2 of repair buffers that the round used to push into the band, and the
+boundary gives it 0.009 mm2 of rows back. The west pins keep their positions,
+below 855 um, and the weight memories have no rows in the strip, so only the lower
+west region and the band trade rows.
 
 Global placement spreads the cells evenly, but the output registers, the scan
 enable and reset trees, the tie cells and the repair buffers that follow it went
@@ -969,3 +1011,48 @@ subtree in runs 41 to 43. Placing the gates there before the tree is built, with
 their single enable registers beside them, shortened the tree instead: 930 cells
 and 0.022 mm2 fewer, 0.07 ns less insertion delay and 0.07 ns more setup slack at
 sign-off. In all, 94.37 mW became 68.89 mW on the base of release 2.0, 27% less.
+
+At 133.3 MHz
+~~~~~~~~~~~~
+
+The workload's power scales with the clock, since leakage is negligible in this kit:
+release 2.1's 70.30 mW at 8.0 ns become about 75.0 mW at 7.5 ns, which leaves about
+5 mW under the goal for what release 3.0 adds, and the static drop about 0.34%. The
+testbench's period plus-argument sets both clocks in the workload run of both
+sign-off configurations (``+period_ns=7.5``), so the activity is counted at the new
+rate. Release 3.0 draws 73.25 mW on the base (run 82) and 73.17 mW on the ECO
+revision (run 83), less than the scaled figure, because the radix units hold 408
+flip-flops fewer and their twiddle engines spend less. No power measure was needed.
+The static drop is 0.31% (3.72 mV, run 82). By kind and unit, in mW, release 2.1 at
+8.0 ns (run 47 built again) against release 3.0 at 7.5 ns, with the flip-flop count of
+release 2.1:
+
+==============  ======  ======
+kind            2.1     3.0
+==============  ======  ======
+flip-flops      31.05   32.18
+clock tree      10.48   10.33
+combinational   12.54   13.43
+macros          16.21   17.29
+fill and spare  0.02    0.02
+total           70.30   73.25
+==============  ======  ======
+
+====================  ==========  ======  ======
+unit                  flip-flops  2.1     3.0
+====================  ==========  ======  ======
+bank wrappers         672         19.59   20.80
+clock tree buffers    0           10.02   10.02
+u_radix[0].u_unit     2,374       9.75    10.01
+u_radix[1].u_unit     2,374       9.69    10.02
+u_equalizer           3,070       5.57    5.94
+u_bank_scheduler      840         5.17    5.57
+top level and repair  5           4.93    5.10
+u_read_crossbar       320         1.46    1.53
+u_link_output         745         0.95    1.03
+u_carrier_output      870         0.87    0.93
+u_input_mapper        314         0.69    0.74
+u_transform_control   126         0.66    0.71
+u_write_crossbar      0           0.57    0.46
+u_register_file       141         0.38    0.40
+====================  ==========  ======  ======

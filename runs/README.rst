@@ -150,6 +150,78 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
       (commit d0ba617)
 48    carrier pins to the south   ECO           final   +0.250  0.000    +0.097   incremental, 0       0    1.625
       on run 47                                                                   violations
+49    release 2.1 (runs 47, 48)   final         final   -0.114  -14.810  +0.020   as run 47            0    1.625
+      timed at 7.5 ns, trial
+50    bank read leaves, skew      final         final   +0.034  0.000    +0.030   15 gcell edges       0    --
+      0.25 ns, RTL of release                                                     over, bank block
+      2.1 synthesized at 7.5 ns                                                   68.4%
+51    carrier pins to the south   ECO           final   +0.001  0.000    +0.030   incremental, 0       0    --
+      on run 50, base cells held                                                  violations
+52    as run 51, carrier_ready    ECO           final   +0.033  0.000    +0.029   incremental, 0       0    --
+      cone released                                                               violations
+53    bank block blockage at 94%  final         final   +0.071  0.000    +0.038   27 gcell edges       0    --
+                                                                                  over, band 68.0%
+54    radix carry chains split,   final         final   -0.009  -0.018   --       42 gcell edges       0    --
+      boundary at 830 um                                                          over, lower west
+                                                                                  68.2%
+55    boundary at 842.5 um        final         final   +0.029  0.000    +0.089   40 gcell edges over  0    1.613
+56    bank block blockage back    final         final   +0.016  0.000    +0.097   48 gcell edges over  0    1.625
+      at 97%
+57    run 56 with routability-    final         final   +0.037  0.000    +0.099   71 gcell edges over  0    1.617
+      driven placement
+58    run 57, incremental round   final         final   +0.018  0.000    +0.100   42 gcell edges over  0    1.620
+      too
+59    run 56 with the RTL of      final         final   +0.033  0.000    +0.094   18 gcell edges over  0    1.621
+      release 2.1
+60    run 56 with the boundary    final         final   +0.047  0.000    +0.094   29 gcell edges over  0    1.609
+      at 855 um
+61    run 56, wide butterfly      final         final   +0.021  0.000    +0.094   6 gcell edges over   0    1.621
+      split only
+62    run 56, twiddle engine      final         final   +0.051  0.000    +0.092   16 gcell edges over  0    1.619
+      split only
+63    run 61, placer seed 2       final         final   +0.034  0.000    +0.097   31 gcell edges over  0    1.621
+64    run 56, placer seed 2       final         final   +0.026  0.000    +0.096   24 gcell edges over  0    1.616
+65    added cells join their      final         final   +0.029  0.000    +0.097   10 gcell edges       0    1.625
+      fences before the                                                           over, lower west
+      incremental round, weight                                                   68.7%
+      tree zone to W3
+66    run 65, placer seed 2       final         final   +0.007  0.000    +0.084   15 gcell edges       0    1.614
+                                                                                  over, lower west
+                                                                                  69.0%
+67    boundary at 867.5 um        final         final   -0.019  -0.019   +0.097   8 gcell edges over   0    1.629
+68    run 67, placer seed 2       final         final   +0.040  0.000    +0.100   68 gcell edges over  0    1.612
+69    run 67 on 8 threads         final         final   +0.032  0.000    +0.034   8 gcell edges over   0    1.629
+
+70    run 67 with a 55% blockage  final         final   +0.047  0.000    +0.097   5 gcell edges over,  0    1.618
+      under the bank row                                                          bank block 68.8%
+71    run 70, placer seed 2       final         final   +0.048  0.000    +0.097   56 gcell edges over  0    1.607
+72    carrier pins to the south   ECO           final   +0.032  0.000    +0.032   incremental, 0       0    1.629
+      on run 69                                                                   violations
+73    setup repair at global      final         final   +0.012  0.000    +0.102   5 gcell edges over   0    1.629
+      route with 0.1 ns to spare
+74    run 73 on 8 threads         final         final   +0.036  0.000    +0.034   5 gcell edges over,  0    1.629
+                                                                                  spare reach 214 um
+75    carrier pins to the south   ECO           final   +0.036  0.000    +0.033   incremental, 0       0    1.629
+      on run 74                                                                   violations
+76    spare reach skips flip-     final         final   +0.020  0.000    +0.087   17 gcell edges over  0    1.614
+      flops on macro halos
+77    run 76 on 8 threads         final         final   -0.197  -0.197   +0.009   17 gcell edges over  0    1.614
+      (commit 6cf7abd)
+78    carrier pins to the south   ECO           final   --      --       --       incremental, 0       0    --
+      on run 77                                                                   violations
+79    hold stage on per-corner    final         final   +0.039  0.000    +0.010   17 gcell edges over  0    --
+      parasitics, views and
+      final report too
+80    reg_clk inputs held from    final         final   +0.068  0.000    +0.101   22 gcell edges over  0    1.624
+      the clk reference in every
+      stage
+81    per-corner parasitics and   final         final   +0.039  0.000    +0.084   17 gcell edges over  0    1.622
+      the clk reference in the
+      hold stage only
+82    run 81 on 8 threads         final         final   +0.039  0.000    +0.084   17 gcell edges over  0    1.622
+      (commit 049cb41)
+83    carrier pins to the south   ECO           final   +0.039  0.000    +0.084   incremental, 0       0    1.621
+      on run 82 (commit 3bd390c)                                                  violations
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 (a) Run 32's overflow and area were not read before its settings (11 planned clusters in the bank
@@ -203,6 +275,18 @@ the lower west region and 64.3% over the core. Hold is the flow's own fast-corne
 hold repair stage, which added 252 buffers and rerouted 515 nets. The sign-off runs of the reference
 are recorded in "First full sign-off" (on run 9) and in the sign-off table below.
 
+Run 49 times the layouts of release 2.1, built again from a clean clone of 8c79d59, at the clocks
+of release 3.0. Runs 50 to 83 close release 3.0 at 7.5 ns: 50 to 53 with the RTL of release 2.1,
+54 to 83 with the radix units of commit 472bf4d. Runs 55 to 68, 70, 71, 73, 76 and 79 to 81 were
+built on 4 threads in clones of the working copy, and each was judged at global route and in the
+flow's timing; 69, 74, 77 and 82 repeat 67, 73, 76 and 81 on 8 threads and give the same layouts.
+For runs 49 to 53, 69, 72, 74, 75, 77 and 79 to 83 WNS and hold are sign-off's (setup in the
+functional mode at the slow corner, hold the worst of both modes at the fast corner); for the others
+they are the flow's own after the hold repair stage, as from run 30. The area of runs 50 to 54, 78
+and 79 was not kept, and the overflow column names a region where the placement's utilization or
+the spare reach missed its limit. Run 82 and its ECO, run 83, are the layouts of release 3.0 (record
+"Release 3.0").
+
 The records of the runs that decided something:
 
 - ``synthesis-constraints.rst``, runs 1 and 2
@@ -233,3 +317,5 @@ The records of the runs that decided something:
 - ``signoff-release-2.0.rst``, sign-off of runs 43 to 46
 - ``release-2.0.rst``, the release run of release 2.0 from a clean clone
 - ``outline-release-2.1.rst``, runs 47 and 48, their sign-off and the release run of release 2.1
+- ``trial-7.5ns.rst``, run 49
+- ``release-3.0.rst``, runs 50 to 83, their sign-off and the release run of release 3.0
