@@ -90,28 +90,14 @@ module wide_butterfly (
   // sums. A 5-point pass reuses the 7-point rows: where the constants differ, a
   // row picks its shift or sign by pass, and an inverted row adds its 1 back.
   // shift_round is 2^(s-1), the bias of the final rounding shift.
-  // Every tree is summed twice, once over its rows' bits 13:0 and once over
-  // their bits 32:14, so that no carry crosses bit 14 in this stage or the next
-  // (run 49 at 7.5 ns: pass_register to sine_sum -0.007 ns, sine_sum to
-  // pair_values -0.061 ns). The stage keeps the high sums and, for each output
-  // pair, the carry out of the sum of its two low sums.
-  localparam int Cut = 14;
-  localparam int HighWidth = Width - Cut;
-
-  // Keep only bits 18:0 of a sum of high slices, since the unsigned arm makes
-  // this shift a logical one.
-  function automatic logic signed [Width-1:0] slice(input logic signed [Width-1:0] row,
-                                                    input int upper);
-    slice = upper != 0 ? row >>> Cut : Width'(row[Cut-1:0]);
-  endfunction
-
   logic              five;
   logic        [2:0] shift_round;
   logic signed [Width-1:0] bias;
   logic signed [17:0] cross_23;
   logic signed [17:0] odd_term [1:3];
-  logic signed [Width-1:0] cosine_slice [0:1][1:3];
-  logic signed [Width-1:0] sine_slice [0:1][1:3];
+  logic signed [18:0] zero_sum;
+  logic signed [Width-1:0] cosine_sum [1:3];
+  logic signed [Width-1:0] sine_sum [1:3];
 
   assign five = !seven;
   assign shift_round = {shift == 2'd3, shift == 2'd2, shift == 2'd1};
@@ -124,144 +110,125 @@ module wide_butterfly (
     end
   end
 
-  always_comb begin
-    for (int upper = 0; upper < 2; upper++) begin
-      cosine_slice[upper][1] = slice(scale(18'(zero_point), 14), upper)
-                               - slice(five ? scale(sum_three, 12) : scale(sum_three, 13), upper)
-                               - slice(scale(difference_13, 0), upper)
-                               + slice(scale(difference_13, 3), upper)
-                               - slice(five ? scale(difference_13, 6) : scale(difference_13, 5), upper)
-                               + slice(five ? scale(difference_13, 10) : scale(difference_13, 11), upper)
-                               + slice(scale(difference_13, 13), upper)
-                               + slice(scale(cross_23, 1), upper)
-                               - slice(scale(cross_23, 6), upper)
-                               + slice(scale(cross_23, 9), upper)
-                               - slice(scale(cross_23, 12), upper)
-                               + slice(bias, upper);
-
-      cosine_slice[upper][2] = slice(scale(18'(zero_point), 14), upper)
-                               - slice(five ? scale(sum_three, 12) : scale(18'(sum[2]), 13), upper)
-                               + slice(scale(difference_12, 1), upper)
-                               - slice(scale(difference_12, 6), upper)
-                               + slice(scale(difference_12, 9), upper)
-                               - slice(scale(difference_12, 12), upper)
-                               + slice(scale(difference_23, 0), upper)
-                               - slice(scale(difference_23, 3), upper)
-                               + slice(five ? scale(difference_23, 6) : scale(difference_23, 5), upper)
-                               - slice(five ? scale(difference_23, 10) : scale(difference_23, 11), upper)
-                               - slice(scale(difference_23, 13), upper)
-                               + slice(bias, upper);
-
-      cosine_slice[upper][3] = slice(scale(18'(zero_point), 14), upper)
-                               - slice(scale(18'(sum[1]), 13), upper)
-                               + slice(scale(difference_12, 0), upper)
-                               - slice(scale(difference_12, 3), upper)
-                               + slice(scale(difference_12, 5), upper)
-                               - slice(scale(difference_12, 11), upper)
-                               - slice(scale(difference_12, 13), upper)
-                               - slice(scale(difference_13, 1), upper)
-                               + slice(scale(difference_13, 6), upper)
-                               - slice(scale(difference_13, 9), upper)
-                               + slice(scale(difference_13, 12), upper)
-                               + slice(bias, upper);
-
-      sine_slice[upper][1] = slice(flip(scale(odd_term[1], 1), seven), upper)
-                             + slice(Width'(seven), upper)
-                             + slice(flip(five ? scale(odd_term[1], 5) : scale(odd_term[1], 3), seven), upper)
-                             + slice(Width'(seven), upper)
-                             - slice(five ? scale(odd_term[1], 8) : scale(odd_term[1], 9), upper)
-                             + slice(five ? scale(odd_term[1], 10) : scale(odd_term[1], 12), upper)
-                             - slice(scale(odd_term[1], 14), upper)
-                             + slice(flip(five ? scale(odd_term[2], 1) : scale(odd_term[2], 0), seven), upper)
-                             + slice(Width'(seven), upper)
-                             - slice(five ? scale(odd_term[2], 11) : scale(odd_term[2], 2), upper)
-                             + slice(flip(scale(odd_term[2], 5), five), upper)
-                             + slice(Width'(five), upper)
-                             + slice(flip(scale(odd_term[2], 7), seven), upper)
-                             + slice(Width'(seven), upper)
-                             + slice(scale(odd_term[2], 9), upper)
-                             - slice(five ? scale(odd_term[2], 13) : scale(odd_term[2], 14), upper)
-                             - slice(scale(odd_term[3], 0), upper)
-                             - slice(scale(odd_term[3], 2), upper)
-                             + slice(scale(odd_term[3], 6), upper)
-                             + slice(scale(odd_term[3], 10), upper)
-                             - slice(scale(odd_term[3], 13), upper);
-
-      sine_slice[upper][2] = slice(flip(five ? scale(odd_term[1], 1) : scale(odd_term[1], 0), seven), upper)
-                             + slice(Width'(seven), upper)
-                             - slice(five ? scale(odd_term[1], 11) : scale(odd_term[1], 2), upper)
-                             + slice(flip(scale(odd_term[1], 5), five), upper)
-                             + slice(Width'(five), upper)
-                             + slice(flip(scale(odd_term[1], 7), seven), upper)
-                             + slice(Width'(seven), upper)
-                             + slice(scale(odd_term[1], 9), upper)
-                             - slice(five ? scale(odd_term[1], 13) : scale(odd_term[1], 14), upper)
-                             + slice(flip(five ? scale(odd_term[2], 1) : scale(odd_term[2], 0), five), upper)
-                             + slice(Width'(five), upper)
-                             + slice(five ? scale(odd_term[2], 8) : scale(odd_term[2], 2), upper)
-                             - slice(five ? scale(odd_term[2], 5) : scale(odd_term[2], 6), upper)
-                             - slice(scale(odd_term[2], 10), upper)
-                             + slice(five ? scale(odd_term[2], 14) : scale(odd_term[2], 13), upper)
-                             + slice(scale(odd_term[3], 1), upper)
-                             + slice(scale(odd_term[3], 3), upper)
-                             + slice(scale(odd_term[3], 9), upper)
-                             - slice(scale(odd_term[3], 12), upper)
-                             + slice(scale(odd_term[3], 14), upper);
-
-      sine_slice[upper][3] = - slice(scale(odd_term[1], 0), upper)
-                             - slice(scale(odd_term[1], 2), upper)
-                             + slice(scale(odd_term[1], 6), upper)
-                             + slice(scale(odd_term[1], 10), upper)
-                             - slice(scale(odd_term[1], 13), upper)
-                             + slice(scale(odd_term[2], 1), upper)
-                             + slice(scale(odd_term[2], 3), upper)
-                             + slice(scale(odd_term[2], 9), upper)
-                             - slice(scale(odd_term[2], 12), upper)
-                             + slice(scale(odd_term[2], 14), upper)
-                             - slice(scale(odd_term[3], 0), upper)
-                             - slice(scale(odd_term[3], 2), upper)
-                             + slice(scale(odd_term[3], 5), upper)
-                             - slice(scale(odd_term[3], 7), upper)
-                             + slice(scale(odd_term[3], 9), upper)
-                             - slice(scale(odd_term[3], 14), upper);
-    end
-  end
-
-  // The full sums stay within +-3.43e9 for any register contents, so they never
-  // wrap in 33 bits and the high sums fit 19 bits. A pair's low sums carry out
-  // between -17 and 16.
-  logic signed [18:0]          zero_sum;
-  logic signed [HighWidth-1:0] cosine_high [1:3];
-  logic signed [HighWidth-1:0] sine_high [1:3];
-  logic signed [5:0]           plus_carry [1:3];
-  logic signed [5:0]           minus_carry [1:3];
-
   always_ff @(posedge clk) begin
     zero_sum <= 19'(zero_point) + 19'(sum[1]) + 19'(sum[2]) + 19'(sum_three) + 19'(shift_round);
-    for (int k = 1; k < 4; k++) begin
-      cosine_high[k] <= HighWidth'(cosine_slice[1][k]);
-      sine_high[k] <= HighWidth'(sine_slice[1][k]);
-      plus_carry[k] <= 6'((cosine_slice[0][k] + sine_slice[0][k]) >>> Cut);
-      minus_carry[k] <= 6'((cosine_slice[0][k] - sine_slice[0][k]) >>> Cut);
-    end
+
+    cosine_sum[1] <= scale(18'(zero_point), 14)
+                     - (five ? scale(sum_three, 12) : scale(sum_three, 13))
+                     - scale(difference_13, 0)
+                     + scale(difference_13, 3)
+                     - (five ? scale(difference_13, 6) : scale(difference_13, 5))
+                     + (five ? scale(difference_13, 10) : scale(difference_13, 11))
+                     + scale(difference_13, 13)
+                     + scale(cross_23, 1)
+                     - scale(cross_23, 6)
+                     + scale(cross_23, 9)
+                     - scale(cross_23, 12)
+                     + bias;
+
+    cosine_sum[2] <= scale(18'(zero_point), 14)
+                     - (five ? scale(sum_three, 12) : scale(18'(sum[2]), 13))
+                     + scale(difference_12, 1)
+                     - scale(difference_12, 6)
+                     + scale(difference_12, 9)
+                     - scale(difference_12, 12)
+                     + scale(difference_23, 0)
+                     - scale(difference_23, 3)
+                     + (five ? scale(difference_23, 6) : scale(difference_23, 5))
+                     - (five ? scale(difference_23, 10) : scale(difference_23, 11))
+                     - scale(difference_23, 13)
+                     + bias;
+
+    cosine_sum[3] <= scale(18'(zero_point), 14)
+                     - scale(18'(sum[1]), 13)
+                     + scale(difference_12, 0)
+                     - scale(difference_12, 3)
+                     + scale(difference_12, 5)
+                     - scale(difference_12, 11)
+                     - scale(difference_12, 13)
+                     - scale(difference_13, 1)
+                     + scale(difference_13, 6)
+                     - scale(difference_13, 9)
+                     + scale(difference_13, 12)
+                     + bias;
+
+    sine_sum[1] <= flip(scale(odd_term[1], 1), seven)
+                   + Width'(seven)
+                   + flip(five ? scale(odd_term[1], 5) : scale(odd_term[1], 3), seven)
+                   + Width'(seven)
+                   - (five ? scale(odd_term[1], 8) : scale(odd_term[1], 9))
+                   + (five ? scale(odd_term[1], 10) : scale(odd_term[1], 12))
+                   - scale(odd_term[1], 14)
+                   + flip(five ? scale(odd_term[2], 1) : scale(odd_term[2], 0), seven)
+                   + Width'(seven)
+                   - (five ? scale(odd_term[2], 11) : scale(odd_term[2], 2))
+                   + flip(scale(odd_term[2], 5), five)
+                   + Width'(five)
+                   + flip(scale(odd_term[2], 7), seven)
+                   + Width'(seven)
+                   + scale(odd_term[2], 9)
+                   - (five ? scale(odd_term[2], 13) : scale(odd_term[2], 14))
+                   - scale(odd_term[3], 0)
+                   - scale(odd_term[3], 2)
+                   + scale(odd_term[3], 6)
+                   + scale(odd_term[3], 10)
+                   - scale(odd_term[3], 13);
+
+    sine_sum[2] <= flip(five ? scale(odd_term[1], 1) : scale(odd_term[1], 0), seven)
+                   + Width'(seven)
+                   - (five ? scale(odd_term[1], 11) : scale(odd_term[1], 2))
+                   + flip(scale(odd_term[1], 5), five)
+                   + Width'(five)
+                   + flip(scale(odd_term[1], 7), seven)
+                   + Width'(seven)
+                   + scale(odd_term[1], 9)
+                   - (five ? scale(odd_term[1], 13) : scale(odd_term[1], 14))
+                   + flip(five ? scale(odd_term[2], 1) : scale(odd_term[2], 0), five)
+                   + Width'(five)
+                   + (five ? scale(odd_term[2], 8) : scale(odd_term[2], 2))
+                   - (five ? scale(odd_term[2], 5) : scale(odd_term[2], 6))
+                   - scale(odd_term[2], 10)
+                   + (five ? scale(odd_term[2], 14) : scale(odd_term[2], 13))
+                   + scale(odd_term[3], 1)
+                   + scale(odd_term[3], 3)
+                   + scale(odd_term[3], 9)
+                   - scale(odd_term[3], 12)
+                   + scale(odd_term[3], 14);
+
+    sine_sum[3] <= - scale(odd_term[1], 0)
+                   - scale(odd_term[1], 2)
+                   + scale(odd_term[1], 6)
+                   + scale(odd_term[1], 10)
+                   - scale(odd_term[1], 13)
+                   + scale(odd_term[2], 1)
+                   + scale(odd_term[2], 3)
+                   + scale(odd_term[2], 9)
+                   - scale(odd_term[2], 12)
+                   + scale(odd_term[2], 14)
+                   - scale(odd_term[3], 0)
+                   - scale(odd_term[3], 2)
+                   + scale(odd_term[3], 5)
+                   - scale(odd_term[3], 7)
+                   + scale(odd_term[3], 9)
+                   - scale(odd_term[3], 14);
   end
 
   // output pairs
-  logic signed [19:0] plus [1:3];
-  logic signed [19:0] minus [1:3];
+  logic signed [Width:0] plus [1:3];
+  logic signed [Width:0] minus [1:3];
 
   always_comb begin
     for (int k = 1; k < 4; k++) begin
-      plus[k] = 20'(cosine_high[k]) + 20'(sine_high[k]) + 20'(plus_carry[k]);
-      minus[k] = 20'(cosine_high[k]) - 20'(sine_high[k]) + 20'(minus_carry[k]);
+      plus[k] = (Width + 1)'(cosine_sum[k]) + (Width + 1)'(sine_sum[k]);
+      minus[k] = (Width + 1)'(cosine_sum[k]) - (Width + 1)'(sine_sum[k]);
     end
   end
 
   always_ff @(posedge clk) begin
     zero_value <= zero_sum;
     for (int k = 1; k < 4; k++) begin
-      pair_values[2 * k - 2] <= plus[k];
-      pair_values[2 * k - 1] <= minus[k];
+      pair_values[2 * k - 2] <= plus[k][Width:14];
+      pair_values[2 * k - 1] <= minus[k][Width:14];
     end
   end
 
