@@ -420,19 +420,19 @@ the carrier interface (``carrier_valid``, 16 bits of ``carrier_i`` and
 be moved onto the nearest existing leaf without overloading it.
 
 Each bank's offset is stated as the range over its 32 DOUT flip-flops. Insertion delay
-and skew include the offsets. ``make check-clock-tree`` on run 82, some bank lines left
+and skew include the offsets. ``make check-clock-tree`` on run 85, some bank lines left
 out::
 
-    insertion delay, slow              2.351 ns (clk 1.829-2.227, reg_clk 2.335-2.351), at most 3.0  PASS
-    skew, slow                         0.523 ns over clk and reg_clk, at most 0.6                    PASS
-    insertion delay, fast              1.009 ns (clk 0.788-0.960, reg_clk 1.000-1.009), at most 3.0  PASS
-    skew, fast                         0.222 ns over clk and reg_clk, at most 0.6                    PASS
+    insertion delay, slow              2.335 ns (clk 1.904-2.335, reg_clk 2.242-2.258), at most 3.0  PASS
+    skew, slow                         0.431 ns over clk and reg_clk, at most 0.6                    PASS
+    insertion delay, fast              1.017 ns (clk 0.823-1.017, reg_clk 0.963-0.966), at most 3.0  PASS
+    skew, fast                         0.194 ns over clk and reg_clk, at most 0.6                    PASS
     sram dout flops                    512 dout bits, 512 straight into a flop                       PASS
-    weight memory clock to dout flops, slow 0.064 ns (u_equalizer/u_weight[1].u_memory/u_sram), at most 0.15  PASS
-    weight memory clock to dout flops, fast 0.027 ns (u_equalizer/u_weight[1].u_memory/u_sram), at most 0.15  PASS
-    bank read offset, u_bank[4], fast  0.154 to 0.167 ns over 32 dout flops, at most 2.0             PASS
-    bank read offset, u_bank[4], slow  0.364 to 0.396 ns over 32 dout flops, within 0.30 to 0.45     PASS
-    bank read offset, u_bank[7], slow  0.317 to 0.361 ns over 32 dout flops, within 0.30 to 0.45     PASS
+    weight memory clock to dout flops, slow 0.055 ns (u_equalizer/u_weight[1].u_memory/u_sram), at most 0.15  PASS
+    weight memory clock to dout flops, fast 0.022 ns (u_equalizer/u_weight[1].u_memory/u_sram), at most 0.15  PASS
+    bank read offset, u_bank[1], fast  0.159 to 0.171 ns over 32 dout flops, at most 2.0             PASS
+    bank read offset, u_bank[1], slow  0.383 to 0.409 ns over 32 dout flops, within 0.30 to 0.45     PASS
+    bank read offset, u_bank[6], slow  0.312 to 0.323 ns over 32 dout flops, within 0.30 to 0.45     PASS
     banks with a read offset           8 banks, 8 expected                                           PASS
     clock tree: 27 passed, 0 failed
 

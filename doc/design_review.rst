@@ -519,7 +519,7 @@ Review of release 3.0
 ---------------------
 
 Rows R49 to R51 come from the review of the draft plan for the 133 MHz speed grade.
-The base and carrier pin ECO of release 3.0 are runs 82 and 83, and run 49 is the
+The base and carrier pin ECO of release 3.0 are runs 85 and 86, and run 49 is the
 trial of release 2.1 at 7.5 ns ("Runs").
 
 .. list-table::
@@ -543,8 +543,8 @@ trial of release 2.1 at 7.5 ns ("Runs").
        stays below the fastest read (2.35 ns) less hold time and uncertainty, and
        skew and insertion delay are measured at each corner with the offsets in.
        Hold into the offset leaves is repaired in both modes.
-     - the clock tree check on runs 82 and 83 (slow 0.317 to 0.396 ns, fast 0.134
-       to 0.168 ns, skew 0.523 and 0.222 ns, insertion 2.351 and 1.009 ns), seen
+     - the clock tree check on runs 85 and 86 (slow 0.312 to 0.409 ns, fast 0.129
+       to 0.171 ns, skew 0.431 and 0.194 ns, insertion 2.335 and 1.017 ns), seen
        to fail on an offset outside the window in its self-test; sign-off's
        ``slack`` check in shift and functional mode at the fast corner
    * - R50
@@ -557,7 +557,7 @@ trial of release 2.1 at 7.5 ns ("Runs").
        about 0.34%). The workload's activity is taken with the clocks at 7.5 and
        15.0 ns through the testbench's period plus-argument in the ``[power]``
        workload of both configurations.
-     - sign-off's ``power`` and ``ir`` checks on runs 82 and 83; the power tables
+     - sign-off's ``power`` and ``ir`` checks on runs 85 and 86; the power tables
        of the record "Release 3.0"
    * - R51
      - The draft gave every macro the offset. The weight memories read about
@@ -568,6 +568,6 @@ trial of release 2.1 at 7.5 ns ("Runs").
      - The offset goes on the eight banks only, and the weight memories keep the
        0.15 ns rule. The specification gives the read crossbar's slack after the
        move.
-     - the clock tree check's weight memory rule (0.064 ns slow, 0.027 ns fast)
-       and bank offset rules on runs 82 and 83; sign-off's ``slack`` check (the
-       read crossbar behind the DOUT registers +2.18 ns at the slow corner)
+     - the clock tree check's weight memory rule (0.055 ns slow, 0.022 ns fast)
+       and bank offset rules on runs 85 and 86; sign-off's ``slack`` check (the
+       read crossbar behind the DOUT registers +1.83 ns at the slow corner)

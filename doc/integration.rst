@@ -63,7 +63,7 @@ test (``scan_en``, ``test_mode``,       west    Metal3           y 344.4 to 427.
 ``scan_in``, ``scan_out``)                                                                               40 ns
 carrier output, base                    east    Metal5           y 989.1 to 1,094.9,       ``clk``       3.6 ns
                                                                  2.52 um apart
-carrier output, ECO                     south   Metal4           x 459.8 to 580.8, 2.88    ``clk``       4.0 ns
+carrier output, ECO                     south   Metal4           x 395.0 to 516.0, 2.88    ``clk``       4.0 ns
                                                                  um apart
 ======================================  ======  ===============  ========================  ============  =========
 
@@ -85,7 +85,7 @@ above the notch to the south edge of the west arm, below the equalizer and the
 carrier output's port registers. The chip top moved the deinterleaver below the
 block, and the move shortens the carrier route to it. The carrier budget becomes
 4.0 ns. The clock tree, the macros, every other pin and the logic stay as in the
-base, no sequential cell is added, and 0.20% of the instances change in release
+base, no sequential cell is added, and 0.19% of the instances change in release
 3.0 (the repeaters of the old route to the east edge are removed and the port
 buffers built again). Both revisions are proved equal to the frozen RTL.
 
@@ -166,15 +166,15 @@ item                       release 2.1                release 3.0
 port budgets               as in the pin table        unchanged, in ns
 outline, straps            2,690 x 2,038 um           unchanged
 pins, base                 as in the pin table        unchanged
-carrier pins, ECO          south, x 588.5 to 709.4    south, x 459.8 to 580.8,
-                                                      128.6 um west
+carrier pins, ECO          south, x 588.5 to 709.4    south, x 395.0 to 516.0,
+                                                      193.4 um west
 =========================  =========================  =========================
 
 The port budgets are given in nanoseconds and keep their values, so the chip top's
 own paths to and from the block keep what they had. The ECO revision's carrier pins
-stand centred under the carrier output's port registers, which placement puts 129
+stand centred under the carrier output's port registers, which placement puts 193
 um further west on the new netlist. The DOUT registers of each bank are clocked
-0.32 to 0.40 ns after the bank's clock pin at the slow corner, inside the block, so
+0.31 to 0.41 ns after the bank's clock pin at the slow corner, inside the block, so
 the insertion delays below are longer than in release 2.1.
 
 Clocks
@@ -185,9 +185,9 @@ alternate rising edges of ``clk``. The block times every path between the two as
 synchronous, and pads its ``reg_clk`` tree to the mean insertion delay of its
 ``clk`` tree, so the chip top must deliver both clocks with their edges aligned at
 the pins, within the skew it budgets for any synchronous pair. Insertion delay
-inside the block is 1.83 to 2.35 ns at the slow corner and 0.79 to 1.01 ns at the
-fast corner, and the skew over both trees 0.52 ns and 0.22 ns, the banks' read
-offsets included (the project's clock tree check on run 82). The gates of release 2.0 and later stand at the roots of
+inside the block is 1.90 to 2.34 ns at the slow corner and 0.82 to 1.02 ns at the
+fast corner, and the skew over both trees 0.43 ns and 0.19 ns, the banks' read
+offsets included (the project's clock tree check on run 85). The gates of release 2.0 and later stand at the roots of
 their subtrees, so their registers are clocked later than those of release 1.1
 (1.77 to 2.12 ns at the slow corner in run 30). The Liberty models
 give the earliest and latest arrival as clock tree arcs. In scan shift the tester
@@ -208,8 +208,8 @@ are held by the tester.
 Hold at the ports
 -----------------
 
-Read back from the views at the fast corner, the block leaves 0.097 ns of hold at
-its worst port (run 82, 0.100 ns in release 2.1) when the chip top drives and loads the ports as
+Read back from the views at the fast corner, the block leaves 0.101 ns of hold at
+its worst port (run 85, 0.100 ns in release 2.1) when the chip top drives and loads the ports as
 the budgets assume, with no clock uncertainty. The chip top must keep its own
 uncertainty and the skew between its clock and the block's pins inside that
 margin, or add delay on its side.
@@ -225,8 +225,8 @@ the chip as in release 2.0. The chip grid's TopMetal2 lines
 continue the straps past the die edge, so the block is fed at both ends of each
 strap, and a strap beside the notch at its west end alone. Signal routing uses
 Metal1 to Metal5 and TopMetal1, so TopMetal2 above the block belongs to the chip
-grid. The block's own static drop, from those feed points to the cells, is 3.72 mV (0.31%)
-on the workload's 73.25 mW at 7.5 ns, as sign-off measured it on run 82, and the ECO
+grid. The block's own static drop, from those feed points to the cells, is 4.44 mV (0.37%)
+on the workload's 74.80 mW at 7.5 ns, as sign-off measured it on run 85, and the ECO
 revision's the same. The chip grid's drop adds to it, and the 3% of the chip budget must leave
 that share to the block.
 
@@ -281,7 +281,7 @@ the clock port would otherwise enter every arc.
 
 The models of both revisions are written at 133.3 MHz, from the functional constraints
 with ``clk`` at 7.5 ns and ``reg_clk`` at 15.0 ns, and their ``minimum_period`` of
-``clk`` is 7.473 ns at the slow corner (runs 82 and 83): the period less the worst
+``clk`` is 7.450 ns at the slow corner (runs 85 and 86): the period less the worst
 setup slack of the flow's own extraction, which reads the register paths up to 0.2 ns
 off sign-off's. The pin list gives each pin's clock and period.
 
@@ -319,61 +319,61 @@ comparison fails when a port of the model or of the block lacks an arc that the
 other has, when a group has no arcs, when a value cannot be read, or when a
 difference exceeds the tolerance.
 
-Base revision (run 82)::
+Base revision (run 85)::
 
     group            arc    corner           ports     model     block difference    by port
-    link inputs      setup  slow_1p08V_125C     55    0.4967    0.4967     0.0000     0.0026
-    link inputs      hold   slow_1p08V_125C     55    1.3607    1.3607     0.0000     0.0000
-    link outputs     max    slow_1p08V_125C     67    3.9737    3.9705     0.0033     0.0035
-    link outputs     min    slow_1p08V_125C     67    2.5999    2.6002    -0.0004    -0.0031
-    carrier inputs   setup  slow_1p08V_125C      1    0.6130    0.6130     0.0000     0.0000
-    carrier inputs   hold   slow_1p08V_125C      1    0.9911    0.9911     0.0000     0.0000
-    carrier outputs  max    slow_1p08V_125C     42    4.6949    4.6947     0.0002     0.0047
-    carrier outputs  min    slow_1p08V_125C     42    3.2805    3.2806    -0.0001    -0.0030
-    bus inputs       setup  slow_1p08V_125C     38    2.5597    2.5592     0.0005     0.0043
-    bus inputs       hold   slow_1p08V_125C     38    1.2350    1.2350     0.0000     0.0000
-    bus outputs      max    slow_1p08V_125C     32    3.5482    3.5482     0.0001     0.0012
-    bus outputs      min    slow_1p08V_125C     32    2.6599    2.6601    -0.0002    -0.0004
-    reset inputs     setup  slow_1p08V_125C      2   -0.6950   -0.6950     0.0000     0.0000
-    reset inputs     hold   slow_1p08V_125C      2    1.3393    1.3393     0.0000     0.0000
-    test inputs      setup  slow_1p08V_125C     16    0.3401    0.3401     0.0000     0.0000
-    test inputs      hold   slow_1p08V_125C     16    1.2183    1.2183     0.0000     0.0000
-    test outputs     max    slow_1p08V_125C     16    4.2606    4.2587     0.0019     0.0021
-    test outputs     min    slow_1p08V_125C     16    2.6506    2.6510    -0.0004    -0.0013
-    link inputs      setup  fast_1p32V_m40C     55    0.1903    0.1903     0.0000     0.0015
-    link inputs      hold   fast_1p32V_m40C     55    0.5884    0.5884     0.0000     0.0000
-    link outputs     max    fast_1p32V_m40C     67    1.6682    1.6678     0.0005     0.0014
-    link outputs     min    fast_1p32V_m40C     67    1.0868    1.0871    -0.0003    -0.0012
-    carrier inputs   setup  fast_1p32V_m40C      1    0.2506    0.2506     0.0000     0.0000
-    carrier inputs   hold   fast_1p32V_m40C      1    0.4173    0.4173     0.0000     0.0000
-    carrier outputs  max    fast_1p32V_m40C     42    1.9527    1.9526     0.0002     0.0018
-    carrier outputs  min    fast_1p32V_m40C     42    1.4018    1.4023    -0.0005    -0.0013
-    bus inputs       setup  fast_1p32V_m40C     38    1.0190    1.0179     0.0011     0.0030
-    bus inputs       hold   fast_1p32V_m40C     38    0.5537    0.5537     0.0000     0.0000
-    bus outputs      max    fast_1p32V_m40C     32    1.4975    1.4974     0.0000     0.0007
-    bus outputs      min    fast_1p32V_m40C     32    1.1330    1.1331    -0.0001    -0.0003
-    reset inputs     setup  fast_1p32V_m40C      2   -0.3121   -0.3121     0.0000     0.0000
-    reset inputs     hold   fast_1p32V_m40C      2    0.5906    0.5906     0.0000     0.0000
-    test inputs      setup  fast_1p32V_m40C     16    0.0964    0.0964     0.0000     0.0000
-    test inputs      hold   fast_1p32V_m40C     16    0.5599    0.5599     0.0000     0.0000
-    test outputs     max    fast_1p32V_m40C     16    1.8420    1.8420     0.0000     0.0005
-    test outputs     min    fast_1p32V_m40C     16    1.1102    1.1106    -0.0004    -0.0004
+    link inputs      setup  slow_1p08V_125C     55    0.4641    0.4641     0.0000     0.0000
+    link inputs      hold   slow_1p08V_125C     55    1.3154    1.3154     0.0000     0.0000
+    link outputs     max    slow_1p08V_125C     67    3.9624    3.9596     0.0028     0.0032
+    link outputs     min    slow_1p08V_125C     67    2.4881    2.4884    -0.0002    -0.0012
+    carrier inputs   setup  slow_1p08V_125C      1    0.3957    0.3957     0.0000     0.0000
+    carrier inputs   hold   slow_1p08V_125C      1    1.1278    1.1278     0.0000     0.0000
+    carrier outputs  max    slow_1p08V_125C     42    4.8079    4.8076     0.0003     0.0043
+    carrier outputs  min    slow_1p08V_125C     42    3.2725    3.2735    -0.0010    -0.0027
+    bus inputs       setup  slow_1p08V_125C     38    2.2415    2.2415     0.0000     0.0041
+    bus inputs       hold   slow_1p08V_125C     38    1.3762    1.3762     0.0000     0.0000
+    bus outputs      max    slow_1p08V_125C     32    3.4975    3.4974     0.0001     0.0014
+    bus outputs      min    slow_1p08V_125C     32    2.5730    2.5732    -0.0002    -0.0004
+    reset inputs     setup  slow_1p08V_125C      2   -0.7787   -0.7787     0.0000     0.0000
+    reset inputs     hold   slow_1p08V_125C      2    1.2076    1.2076     0.0000     0.0000
+    test inputs      setup  slow_1p08V_125C     16    0.1478    0.1478     0.0000     0.0000
+    test inputs      hold   slow_1p08V_125C     16    1.2067    1.2067     0.0000     0.0000
+    test outputs     max    slow_1p08V_125C     16    4.6357    4.6352     0.0005     0.0036
+    test outputs     min    slow_1p08V_125C     16    2.5303    2.5309    -0.0006    -0.0008
+    link inputs      setup  fast_1p32V_m40C     55    0.1857    0.1857     0.0000     0.0000
+    link inputs      hold   fast_1p32V_m40C     55    0.5681    0.5681     0.0000     0.0000
+    link outputs     max    fast_1p32V_m40C     67    1.6676    1.6661     0.0015     0.0015
+    link outputs     min    fast_1p32V_m40C     67    1.0498    1.0500    -0.0002    -0.0005
+    carrier inputs   setup  fast_1p32V_m40C      1    0.2333    0.2333     0.0000     0.0000
+    carrier inputs   hold   fast_1p32V_m40C      1    0.4403    0.4403     0.0000     0.0000
+    carrier outputs  max    fast_1p32V_m40C     42    2.0109    2.0106     0.0002     0.0019
+    carrier outputs  min    fast_1p32V_m40C     42    1.3803    1.3809    -0.0007    -0.0007
+    bus inputs       setup  fast_1p32V_m40C     38    0.9015    0.9015     0.0000     0.0026
+    bus inputs       hold   fast_1p32V_m40C     38    0.5987    0.5987     0.0000     0.0000
+    bus outputs      max    fast_1p32V_m40C     32    1.4754    1.4753     0.0000     0.0007
+    bus outputs      min    fast_1p32V_m40C     32    1.0965    1.0966    -0.0001    -0.0002
+    reset inputs     setup  fast_1p32V_m40C      2   -0.3421   -0.3421     0.0000     0.0000
+    reset inputs     hold   fast_1p32V_m40C      2    0.5447    0.5447     0.0000     0.0000
+    test inputs      setup  fast_1p32V_m40C     16    0.0115    0.0115     0.0000     0.0000
+    test inputs      hold   fast_1p32V_m40C     16    0.5592    0.5592     0.0000     0.0000
+    test outputs     max    fast_1p32V_m40C     16    1.9519    1.9519     0.0000     0.0015
+    test outputs     min    fast_1p32V_m40C     16    1.0644    1.0648    -0.0004    -0.0006
 
-ECO revision (run 83), the carrier rows. In the other rows the model and the block
+ECO revision (run 86), the carrier rows. In the other rows the model and the block
 equal the base's::
 
     group            arc    corner           ports     model     block difference    by port
-    carrier inputs   setup  slow_1p08V_125C      1    1.2514    1.2514     0.0000     0.0000
-    carrier inputs   hold   slow_1p08V_125C      1    0.6987    0.6987     0.0000     0.0000
-    carrier outputs  max    slow_1p08V_125C     42    4.2306    4.2302     0.0003     0.0022
-    carrier outputs  min    slow_1p08V_125C     42    2.6670    2.6674    -0.0004    -0.0010
-    carrier inputs   setup  fast_1p32V_m40C      1    0.4790    0.4790     0.0000     0.0000
-    carrier inputs   hold   fast_1p32V_m40C      1    0.3351    0.3351     0.0000     0.0000
-    carrier outputs  max    fast_1p32V_m40C     42    1.7804    1.7800     0.0003     0.0005
-    carrier outputs  min    fast_1p32V_m40C     42    1.1181    1.1183    -0.0002    -0.0003
+    carrier inputs   setup  slow_1p08V_125C      1    1.0500    1.0500     0.0000     0.0000
+    carrier inputs   hold   slow_1p08V_125C      1    0.9874    0.9874     0.0000     0.0000
+    carrier outputs  max    slow_1p08V_125C     42    4.1294    4.1290     0.0004     0.0006
+    carrier outputs  min    slow_1p08V_125C     42    2.5509    2.5511    -0.0002    -0.0010
+    carrier inputs   setup  fast_1p32V_m40C      1    0.4014    0.4014     0.0000     0.0000
+    carrier inputs   hold   fast_1p32V_m40C      1    0.4510    0.4510     0.0000     0.0000
+    carrier outputs  max    fast_1p32V_m40C     42    1.7477    1.7474     0.0004     0.0005
+    carrier outputs  min    fast_1p32V_m40C     42    1.0809    1.0811    -0.0002    -0.0002
 
-The largest difference is 4.7 ps in the base (``carrier_csi[3]``, the latest output at
-the slow corner) and 4.3 ps in the ECO revision; in release 2.1 it was 4.2 ps. It comes from the linear
+The largest difference is 4.3 ps in the base (``carrier_csi[4]``, the latest output at
+the slow corner) and 4.1 ps in the ECO revision; in release 2.1 it was 4.2 ps. It comes from the linear
 interpolation between the load and transition points of the tables. With every
 output loaded with 5, 100 or 250 fF, or every input and clock given a transition of
 0.2 or 0.8 ns, the largest difference on the frozen layout stayed at 5.3 ps. The
@@ -403,14 +403,14 @@ database unit allowed.
 ========  ======  ===========  ==========  ====================================
 revision  corner  setup, ns    hold, ns    unconstrained
 ========  ======  ===========  ==========  ====================================
-base      slow    0.775        0.318       9 outputs tied to a constant
-base      fast    2.249        0.097       9 outputs tied to a constant
-ECO       slow    0.142        0.318       9 outputs tied to a constant
-ECO       fast    1.968        0.097       9 outputs tied to a constant
+base      slow    0.740        0.323       9 outputs tied to a constant
+base      fast    2.208        0.101       9 outputs tied to a constant
+ECO       slow    0.265        0.323       9 outputs tied to a constant
+ECO       fast    2.007        0.101       9 outputs tied to a constant
 ========  ======  ===========  ==========  ====================================
 
 In both revisions every instance and pin linked and all 301 wrapper pins were
-placed (runs 82 and 83). The GDS outline (six corners, 2,690 x 2,038 um) equals the LEF's size, all
+placed (runs 85 and 86). The GDS outline (six corners, 2,690 x 2,038 um) equals the LEF's size, all
 941 pin shapes of the LEF stand in the GDS on the same layer, and each of the 303
 pins has its label at the centre of one of its shapes. Both checks were run once on
 bad inputs and failed as they should: a model with one setup arc removed, a model
@@ -690,49 +690,49 @@ pin                       edge    layer    x          y          edge    layer  
 ``scan_in[0]``            west    Metal3   0.36       349.44     west    Metal3   0.36       349.44
 ``test_mode``             west    Metal3   0.36       346.92     west    Metal3   0.36       346.92
 ``scan_en``               west    Metal3   0.36       344.40     west    Metal3   0.36       344.40
-``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   580.80     0.36
-``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   577.92     0.36
-``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   575.04     0.36
-``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   572.16     0.36
-``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   569.28     0.36
-``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   566.40     0.36
-``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   563.52     0.36
-``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   560.64     0.36
-``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   557.76     0.36
-``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   554.88     0.36
-``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   552.00     0.36
-``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   551.52     0.36
-``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   546.24     0.36
-``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   543.36     0.36
-``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   540.48     0.36
-``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   537.60     0.36
-``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   534.72     0.36
-``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   531.84     0.36
-``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   528.96     0.36
-``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   526.08     0.36
-``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   523.20     0.36
-``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   520.32     0.36
-``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   517.44     0.36
-``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   514.56     0.36
-``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   511.68     0.36
-``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   508.80     0.36
-``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   505.92     0.36
-``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   503.04     0.36
-``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   500.16     0.36
-``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   497.28     0.36
-``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   494.40     0.36
-``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   491.52     0.36
-``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   488.64     0.36
-``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   485.76     0.36
-``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   482.88     0.36
-``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   480.00     0.36
-``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   477.12     0.36
-``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   476.16     0.36
-``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   470.88     0.36
-``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   468.48     0.36
-``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   465.60     0.36
-``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   462.72     0.36
-``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   459.84     0.36
+``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   516.00     0.36
+``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   513.12     0.36
+``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   510.24     0.36
+``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   507.36     0.36
+``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   504.48     0.36
+``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   501.60     0.36
+``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   498.72     0.36
+``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   495.84     0.36
+``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   492.96     0.36
+``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   490.08     0.36
+``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   487.20     0.36
+``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   484.32     0.36
+``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   481.44     0.36
+``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   478.56     0.36
+``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   476.16     0.36
+``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   470.88     0.36
+``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   469.92     0.36
+``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   467.04     0.36
+``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   464.16     0.36
+``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   461.28     0.36
+``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   458.40     0.36
+``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   455.52     0.36
+``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   452.64     0.36
+``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   449.76     0.36
+``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   446.88     0.36
+``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   444.00     0.36
+``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   441.12     0.36
+``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   438.24     0.36
+``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   435.36     0.36
+``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   432.48     0.36
+``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   429.60     0.36
+``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   426.72     0.36
+``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   423.84     0.36
+``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   420.96     0.36
+``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   418.08     0.36
+``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   415.20     0.36
+``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   412.32     0.36
+``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   409.44     0.36
+``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   406.56     0.36
+``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   403.68     0.36
+``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   400.80     0.36
+``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   400.32     0.36
+``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   395.04     0.36
 ========================  ======  =======  =========  =========  ======  =======  =========  =========
 
 .. end of the generated pin positions

@@ -296,15 +296,18 @@ freeze to commit b9f28e7, which holds the CSI rule of the interface document and
 the clock gates of "Power on the workload", with the outline unchanged. Its
 synthesis gives 87,196 cells and 11,846 flip-flops, against 90,261 and 11,839 at
 the first freeze, because the readout entries lost their load multiplexers.
-Release 3.0 moves the freeze to commit 472bf4d, whose radix units add no cycle but
-split their longest carry chains for 7.5 ns: the wide butterfly's shift-add trees
-and the twiddle engine's products, the latter formed as radix-4 Booth rows, are
-each summed over bits 13:0 and over bits 32:14 apart, and the next stage adds the
-high sum and the carry of the low one. The trial at 7.5 ns called for it ("Trial
-at 7.5 ns": ``sine_sum`` to ``pair_values`` -0.061 ns, ``factor`` to
-``real_by_real`` -0.002 ns). Sign-off counts 88,180 synthesized cells and
-11,438 flip-flops, against 87,184 and 11,846 in release 2.1, and the scanned cells
-take 1.4634 mm2 against 1.4643. A later change to the RTL needs a reason from
+Release 3.0 moves the freeze to commit f1f0765, whose twiddle engines form their
+products as radix-4 Booth rows and sum rr - ii and ri + ir over bits 13:0 and over
+bits 32:14 apart, so that no carry crosses bit 14 in that stage, and whose rounding
+stage adds the high sum and the carry of the low one. No cycle is added. The trial at
+7.5 ns called for it ("Trial at 7.5 ns": ``factor`` to ``real_by_real`` -0.002 ns,
+and ``sine_sum`` to ``pair_values`` in the wide butterfly -0.061 ns). The wide
+butterfly's trees were split the same way first (commit 472bf4d), but the equivalence
+checker could not prove that form against its synthesized netlist within CI's budget,
+while the wide butterfly of release 2.1, synthesized at 7.5 ns, meets timing by 0.32
+ns, so it keeps that form (record "Release 3.0"). Synthesis gives 87,672 cells and
+11,534 flip-flops, against 87,196 and 11,846 in release 2.1, and the scanned cells
+take 1.4660 mm2 against 1.4643. A later change to the RTL needs a reason from
 a report, a review or a failing test.
 
 Clocks and resets
@@ -352,7 +355,7 @@ tree, and its input registers keep their timing into it. The flow picks the
 buffer per bank from ``sg13g2_buf_8``, ``sg13g2_buf_4`` and ``sg13g2_buf_2`` by the
 offset that it measures on the placement, aiming at 0.37 ns. The read crossbar
 behind the DOUT flip-flops gives up the same time from about 1.7 ns of slack, and
-keeps +2.18 ns after the move in run 82, since synthesis at 7.5 ns built it faster. Clock
+keeps +1.83 ns after the move in run 85, since synthesis at 7.5 ns built it faster. Clock
 cells are about twice as fast at the fast corner, so the offset there is 0.13 to
 0.17 ns, and only hold bounds it: the fastest read (2.35 ns) less hold time and
 uncertainty leaves about 2.0 ns. The weight memories read about 0.14 ns faster
@@ -620,8 +623,8 @@ starting utilization                62.0% (61% to 63%), 1.4833 mm2
 ==================================  ==============================
 
 The box is 83,390 um2 (1.5%) smaller than release 2.0's and the block without the
-notch 47,430 um2 (1.1%). Release 3.0 keeps the outline. Its netlist and 116 spare
-clusters take 1.481 of the 2.391 mm2, 62.0% (the floorplan check on run 82). Aligned at their north and west edges, the new outline
+notch 47,430 um2 (1.1%). Release 3.0 keeps the outline. Its netlist and 117 spare
+clusters take 1.484 of the 2.391 mm2, 62.1% (the floorplan check on run 85). Aligned at their north and west edges, the new outline
 lies inside release 2.0's. The integration notes ("terrace-dft integration notes")
 state the change for the chip top.
 
@@ -1020,39 +1023,39 @@ release 2.1's 70.30 mW at 8.0 ns become about 75.0 mW at 7.5 ns, which leaves ab
 5 mW under the goal for what release 3.0 adds, and the static drop about 0.34%. The
 testbench's period plus-argument sets both clocks in the workload run of both
 sign-off configurations (``+period_ns=7.5``), so the activity is counted at the new
-rate. Release 3.0 draws 73.25 mW on the base (run 82) and 73.17 mW on the ECO
-revision (run 83), less than the scaled figure, because the radix units hold 408
-flip-flops fewer and their twiddle engines spend less. No power measure was needed.
-The static drop is 0.31% (3.72 mV, run 82). By kind and unit, in mW, release 2.1 at
-8.0 ns (run 47 built again) against release 3.0 at 7.5 ns, with the flip-flop count of
-release 2.1:
+rate. Release 3.0 draws 74.80 mW on the base (run 85) and 74.71 mW on the ECO
+revision (run 86), just under the scaled figure: the banks' read leaves add to the
+clock tree and the flip-flops, and the twiddle engines spend less. No power measure
+was needed. The static drop is 0.37% (4.44 mV, run 85). By kind and unit, in mW,
+release 2.1 at 8.0 ns (run 47 built again) against release 3.0 at 7.5 ns, with the
+flip-flop count of release 2.1:
 
-==============  ======  ======
-kind            2.1     3.0
-==============  ======  ======
-flip-flops      31.05   32.18
-clock tree      10.48   10.33
-combinational   12.54   13.43
-macros          16.21   17.29
-fill and spare  0.02    0.02
-total           70.30   73.25
-==============  ======  ======
+==============  =====  =====
+kind            2.1    3.0
+==============  =====  =====
+flip-flops      31.05  32.66
+clock tree      10.48  11.52
+combinational   12.54  13.31
+macros          16.21  17.29
+fill and spare  0.02   0.02
+total           70.30  74.80
+==============  =====  =====
 
-====================  ==========  ======  ======
-unit                  flip-flops  2.1     3.0
-====================  ==========  ======  ======
-bank wrappers         672         19.59   20.80
-clock tree buffers    0           10.02   10.02
-u_radix[0].u_unit     2,374       9.75    10.01
-u_radix[1].u_unit     2,374       9.69    10.02
-u_equalizer           3,070       5.57    5.94
-u_bank_scheduler      840         5.17    5.57
-top level and repair  5           4.93    5.10
-u_read_crossbar       320         1.46    1.53
-u_link_output         745         0.95    1.03
-u_carrier_output      870         0.87    0.93
-u_input_mapper        314         0.69    0.74
-u_transform_control   126         0.66    0.71
-u_write_crossbar      0           0.57    0.46
-u_register_file       141         0.38    0.40
-====================  ==========  ======  ======
+====================  ==========  =====  =====
+unit                  flip-flops  2.1    3.0
+====================  ==========  =====  =====
+bank wrappers         672         19.59  20.85
+clock tree buffers    0           10.02  11.20
+u_radix[0].u_unit     2,374       9.75   10.17
+u_radix[1].u_unit     2,374       9.69   10.21
+u_equalizer           3,070       5.57   6.02
+u_bank_scheduler      840         5.17   5.56
+top level and repair  5           4.93   4.90
+u_read_crossbar       320         1.46   1.52
+u_link_output         745         0.95   1.04
+u_carrier_output      870         0.87   0.93
+u_input_mapper        314         0.69   0.74
+u_transform_control   126         0.66   0.71
+u_write_crossbar      0           0.57   0.55
+u_register_file       141         0.38   0.40
+====================  ==========  =====  =====

@@ -283,24 +283,25 @@ exceptions (record "Sign-off of release 2.0"). Run 44 changed 0.20% of its insta
 Release 3.0
 -----------
 
-Release 3.0 moves the RTL freeze to commit 472bf4d and runs both revisions at 7.5 ns,
-and the stage builds the revision again on the new base (run 83 on run 82). At 7.5 ns the
+Release 3.0 moves the RTL freeze to commit f1f0765 and runs both revisions at 7.5 ns,
+and the stage builds the revision again on the new base (run 86 on run 85). At 7.5 ns the
 path from ``carrier_ready`` at the south pin into the enables of the port registers
 would have missed by 0.323 ns on release 2.1's layout. The base therefore repairs that
 path against the ECO's budget of 4.0 ns (``constraints/terrace_dft_flow.sdc``), and the
-stage takes out the inverter pairs of the old east route and releases the cells of
-``carrier_ready``'s combinational fan-out cone for setup repair. The end of
-``reports/eco.rpt`` in run 83::
+stage takes out the inverter pairs of the old east route (none were left on this base) and
+releases the cells of ``carrier_ready``'s combinational fan-out cone for setup repair, which it
+repairs with 0.3 ns in hand, since it routes them only afterwards. The end of
+``reports/eco.rpt`` in run 86::
 
-    cells added 49, resized or moved 44, removed 113, nets routed again 120
-    changed cells 0.20% of 104913 instances without fillers and decoupling cells
+    cells added 44, resized or moved 36, removed 113, nets routed again 107
+    changed cells 0.19% of 103386 instances without fillers and decoupling cells
     router violations 0
     antenna violations 0
     wiring faults 0
 
-No sequential cell is added or moved. The carrier pins stand from x = 459.90 to 580.86
-um. Sign-off reads ``carrier_ready`` at +0.028 ns. The ``[frozen]`` table holds the 113
-removed cells. The moved cells are 21 decoupling cells and the input diode of
-``carrier_ready``, which sign-off does not count, and the 22 cells resized in place are
+No sequential cell is added or moved. The carrier pins stand from x = 394.95 to 515.91
+um. Sign-off reads ``carrier_ready`` at +0.196 ns. The ``[frozen]`` table holds the 113
+removed cells. The moved cells are 20 decoupling cells and the input diode of
+``carrier_ready``, which sign-off does not count, and the 15 cells resized in place are
 left out too, because sign-off's placement check counts only moves and removals and
 fails on an exception that matches no change (record "Release 3.0").

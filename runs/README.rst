@@ -222,6 +222,12 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
       (commit 049cb41)
 83    carrier pins to the south   ECO           final   +0.039  0.000    +0.084   incremental, 0       0    1.621
       on run 82 (commit 3bd390c)                                                  violations
+84    wide butterfly of release   final         final   +0.050  0.000    +0.094   3 gcell edges over   0    1.620
+      2.1, twiddle engine split
+85    run 84 on 8 threads         final         final   +0.050  0.000    +0.094   3 gcell edges over   0    1.620
+      (commit f1f0765)
+86    carrier pins to the south   ECO           final   +0.050  0.000    +0.094   incremental, 0       0    1.619
+      on run 85                                                                   violations
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 (a) Run 32's overflow and area were not read before its settings (11 planned clusters in the bank
@@ -276,16 +282,18 @@ hold repair stage, which added 252 buffers and rerouted 515 nets. The sign-off r
 are recorded in "First full sign-off" (on run 9) and in the sign-off table below.
 
 Run 49 times the layouts of release 2.1, built again from a clean clone of 8c79d59, at the clocks
-of release 3.0. Runs 50 to 83 close release 3.0 at 7.5 ns: 50 to 53 with the RTL of release 2.1,
-54 to 83 with the radix units of commit 472bf4d. Runs 55 to 68, 70, 71, 73, 76 and 79 to 81 were
-built on 4 threads in clones of the working copy, and each was judged at global route and in the
-flow's timing; 69, 74, 77 and 82 repeat 67, 73, 76 and 81 on 8 threads and give the same layouts.
-For runs 49 to 53, 69, 72, 74, 75, 77 and 79 to 83 WNS and hold are sign-off's (setup in the
-functional mode at the slow corner, hold the worst of both modes at the fast corner); for the others
-they are the flow's own after the hold repair stage, as from run 30. The area of runs 50 to 54, 78
-and 79 was not kept, and the overflow column names a region where the placement's utilization or
-the spare reach missed its limit. Run 82 and its ECO, run 83, are the layouts of release 3.0 (record
-"Release 3.0").
+of release 3.0. Runs 50 to 86 close release 3.0 at 7.5 ns: 50 to 53 with the RTL of release 2.1,
+54 to 83 with both radix modules of commit 472bf4d and 84 to 86 with the twiddle engine of commit
+f1f0765 alone. Runs 55 to 68, 70, 71, 73, 76, 79 to 81 and 84 were built on 4 threads in clones of
+the working copy, and each was judged at global route and in the flow's timing; 69, 74, 77, 82 and
+85 repeat 67, 73, 76, 81 and 84 on 8 threads and give the same layouts. For runs 49 to 53, 69, 72,
+74, 75, 77 and 79 to 86 WNS and hold are sign-off's (setup in the functional mode at the slow
+corner, hold the worst of both modes at the fast corner); for the others they are the flow's own
+after the hold repair stage, as from run 30. The area of runs 50 to 54, 78 and 79 was not kept, and
+the overflow column names a region where the placement's utilization or the spare reach missed its
+limit. Runs 82 and 83 passed the release run of their commit, 1421923, but CI's proof failed on
+their wide butterfly. Run 85 and its ECO, run 86, are the layouts of release 3.0 (record "Release
+3.0").
 
 The records of the runs that decided something:
 
@@ -318,4 +326,4 @@ The records of the runs that decided something:
 - ``release-2.0.rst``, the release run of release 2.0 from a clean clone
 - ``outline-release-2.1.rst``, runs 47 and 48, their sign-off and the release run of release 2.1
 - ``trial-7.5ns.rst``, run 49
-- ``release-3.0.rst``, runs 50 to 83, their sign-off and the release run of release 3.0
+- ``release-3.0.rst``, runs 50 to 86, their sign-off and the release run of release 3.0

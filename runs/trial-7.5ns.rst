@@ -46,8 +46,10 @@ Causes, and what release 3.0 does about each:
   amount of repair can close it. The DOUT registers of each bank get a clock 0.30 to 0.45 ns
   later than the bank's clock pin at the slow corner (specification, "Clocks and resets").
 * The wide butterfly's shift-add trees end in 33-bit carry chains, and its output pairs add two
-  such sums again. The twiddle engine's products end in the same kind of chain. Both are
-  shortened in the RTL without a cycle more ("Release 3.0").
+  such sums again. The twiddle engine's products end in the same kind of chain. The twiddle
+  engine's chain is shortened in the RTL without a cycle more. The wide butterfly's was too at
+  first, but that form could not be proved against its netlist in CI, and synthesized at 7.5 ns
+  the wide butterfly of release 2.1 meets timing ("Release 3.0").
 * ``carrier_ready`` reaches the ECO revision's south pin about 0.8 mm from the carrier output's
   registers, which the base places at the top of the lower west region. Its route and fanout
   are sized in the base against the ECO's budget, and the ECO stage takes out the inverter pairs
