@@ -108,6 +108,14 @@ environment than ``PATH`` and the machine to itself, passed all 17 steps in 531 
 136 s, the ECO 28 s, the two equivalence steps 177 s and 175 s, the self-test 374 s (64 cases) and
 the sign-off step 314 s. The unit step runs nine unit tests, the core reset test among them, in 11 s.
 
+On release 3.0, a run from a clean clone of commit 56f288c, with an empty ``HOME`` and the release
+run of the same commit beside it on the machine, passed all 17 steps in 902 s: the flow took 202 s,
+the ECO 62 s, the two equivalence steps 229 s and 276 s, the self-test 567 s and the sign-off step
+522 s. The unit step now runs 20 unit tests, the reset tests from an unknown and from a random start
+among them, in 209 s. With the wide butterfly split at bit 14 (commit 1421923), the equivalence step
+failed: its proof of the synthesized netlist against the RTL ended undecided at its budget of 1,800
+s, where the proof of the release takes under four minutes.
+
 Flow gate
 ---------
 

@@ -375,6 +375,29 @@ it, and those with other loads up to 1,349 um, with 3.86 ns of setup slack at th
 gate-enables``). CI from a clean clone of f1f0765 passed all 17 steps in 855 s, with a sign-off run
 beside it on the machine; its proof of the synthesized netlist against the RTL took 254 s.
 
+Release run
+-----------
+
+From a clean clone of commit 56f288c, with ``build`` linked to an empty folder, ``make signoff``
+(``THREADS=8``, ``SIGNOFF_CORES=6``) rebuilt both revisions from the RTL to GDS with their views,
+ran the sign-off command at the release bars on both side by side, and ran every own check on
+each. It ended with exit status 0 after 3,042 s, with a CI run of the same commit beside it for
+15 minutes (CI: 17 of 17 steps in 902 s)::
+
+    SIGNOFF PASS terrace_dft_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS terrace_dft: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its final DEFs equal those of runs 85 and 86 (sha256 ``d2ab24bc...`` and ``d33d0cb1...``), and its
+figures are theirs: 74.80 and 74.71 mW, setup +0.050 ns and hold +0.094 ns on both, the record check
+passing against ``runs/signoff.csv``. Every own check passed on both revisions: floorplan 40, spare
+16, TopMetal2 2, clock tree 27 and port slack 18 rules, the gate enables, the scan shift (33) and
+four-state (52) simulations, the frozen exceptions, the pin table and the power feed points. The
+views' comparison and read-back are not part of ``make signoff`` and were run in the working copy
+on runs 85 and 86 (pass, largest difference 4.3 ps).
+
+The earlier release run of commit 1421923 (runs 82 and 83) also passed, in 2,812 s, but CI's proof
+failed on that commit's wide butterfly (Radix carry chains, above), so it is not a release.
+
 Not done, and weaknesses
 ------------------------
 
