@@ -1,0 +1,23 @@
+# The kit's density rules on the base revision's GDS, run once a release outside CI with
+# --only drc. The block holds no fill: the maximum-density rules must pass, and the
+# minimum-density markers give the shortfall that the chip top's fill covers.
+include = "signoff/terrace_dft.limits.toml"
+name = "terrace_dft_density"
+design = "design.json"
+
+[vars]
+layout = "build/terrace_dft"
+
+[files]
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[decks]
+density = true
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
