@@ -9,6 +9,8 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
 BUILD_DIR := build/$(DESIGN)
+# the placer's seed; the flow's is 1, and seed-check tries others
+PLACE_SEED ?= 1
 LOGS := $(BUILD_DIR)/logs
 FLOW_DIR := flow
 BLOCK_DIR := flow/$(DESIGN)
@@ -33,7 +35,7 @@ SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 SYNTH_STAGES := $(BUILD_DIR)/synth_stages
 SYNTH_REPORT_DIR := $(BUILD_DIR)/reports
 
-export DESIGN THREADS RADIX_UNITS RTL_LIST FLOW_SDC PDK_ROOT FLOW_HOME BUILD_DIR FLOW_DIR BLOCK_DIR
+export DESIGN THREADS PLACE_SEED RADIX_UNITS RTL_LIST FLOW_SDC PDK_ROOT FLOW_HOME BUILD_DIR FLOW_DIR BLOCK_DIR
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIB MACRO_SLOW_LIBS
 export SYNTH_DONT_USE SYNTH_UNITS SYNTH_EFFORT SYNTH_NETLIST SYNTH_STAGES SYNTH_REPORT_DIR
 export SYNTH_SDC
@@ -47,6 +49,7 @@ include tests/scan/scan.mk
 include tests/unit/unit.mk
 include eco/eco.mk
 include flow/views.mk
+include flow/seeds.mk
 include signoff.mk
 include ci.mk
 
@@ -82,7 +85,7 @@ $(BUILD_DIR)/2_floorplan.digest: $(SYNTH_NETLIST) FORCE
 	$(call digest,$(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(BLOCK_DIR)/floorplan.tcl $(FLOW_DIR)/stages/floorplan.tcl $(TOOL_FILES),)
 
 $(BUILD_DIR)/3_place.digest: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call digest,$(BUILD_DIR)/2_floorplan.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/place.tcl $(TOOL_FILES),)
+	$(call digest,$(BUILD_DIR)/2_floorplan.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/place.tcl $(TOOL_FILES),$(PLACE_SEED))
 
 $(BUILD_DIR)/4_cts.digest: $(BUILD_DIR)/3_place.odb FORCE
 	$(call digest,$(BUILD_DIR)/3_place.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(BLOCK_DIR)/clock.tcl $(FLOW_DIR)/stages/cts.tcl $(TOOL_FILES),)

@@ -788,12 +788,43 @@ def clock_cases(work):
             expect(f"clock tree, {label}", check, rules, wanted, environment)
 
 
+# seed check: made-up global-route logs and utilization reports
+def seed_cases(work):
+    def folder(name, edges, bank_block):
+        path = os.path.join(work, "seeds", name)
+        os.makedirs(os.path.join(path, "logs"), exist_ok=True)
+        os.makedirs(os.path.join(path, "reports"), exist_ok=True)
+        with open(os.path.join(path, "logs", "5_global_route.log"), "w") as handle:
+            for count in edges:
+                handle.write(f"[INFO GRT-9010] {count} gcell edges exceed the adjusted capacity by {count} tracks; "
+                             "all have free tracks.\n[INFO LPN-0001] global_route: wall 1.00 s, cpu 1.00 s\n")
+        for suffix in ("_first", ""):
+            open(os.path.join(path, "reports", f"5_global_route_congestion{suffix}.rpt"), "w").close()
+        open(os.path.join(path, "5_global_route.guide"), "w").close()
+        with open(os.path.join(path, "reports", "3_place_utilization.rpt"), "w") as handle:
+            handle.write("region            cells mm2     rows mm2     util\n")
+            for region, share in (("radix band", 66.1), ("bank block", bank_block), ("lower west", 66.6)):
+                handle.write(f"{region:<16} 0.1000 0.1500 {share:.1f}%\n")
+        return path
+
+    command = [sys.executable, os.path.join(SCRIPTS, "seed_table.py"), "--edge-limit", "17", "--region-limit", "68.0"]
+    expect("seed check: a seed within both limits", command + ["--seed", f"9={folder('good', (40, 17), 68.0)}"],
+           ["seed 9 global route", "seed 9 regions"], "PASS")
+    expect("seed check: 18 edges over capacity after repair", command + ["--seed", f"9={folder('edges', (6, 18), 66.0)}"],
+           ["seed 9 global route"], "FAIL")
+    expect("seed check: the bank block at 68.1%", command + ["--seed", f"9={folder('region', (6, 3), 68.1)}"],
+           ["seed 9 regions"], "FAIL")
+    unfinished = folder("unfinished", (6,), 66.0)
+    expect("seed check: a global route that ended after its first pass", command + ["--seed", f"9={unfinished}"],
+           ["seed 9 global route"], "FAIL")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed_def", help="placed and stitched DEF used as the good input")
     parser.add_argument("--settings", default="flow/terrace_dft/setup.tcl")
     parser.add_argument("--work", default="build/checks/selftest")
-    parser.add_argument("--only", choices=["floorplan", "spares", "tm2", "clock"])
+    parser.add_argument("--only", choices=["floorplan", "spares", "tm2", "clock", "seeds"])
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -811,6 +842,8 @@ def main():
         tm2_cases(arguments.placed_def, arguments.work)
     if arguments.only in (None, "clock"):
         clock_cases(arguments.work)
+    if arguments.only in (None, "seeds"):
+        seed_cases(arguments.work)
 
     failed = outcomes.count(False)
     print(f"selftest: {len(outcomes) - failed} passed, {failed} failed")

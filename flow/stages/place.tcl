@@ -68,7 +68,7 @@ set timing_flags {}
 if {$timing_driven} {
     set timing_flags -timing_driven
 }
-global_placement -density $place_density -overflow $place_overflow {*}$timing_flags
+global_placement -density $place_density -overflow $place_overflow -random_seed $place_seed {*}$timing_flags
 place_macro_outputs $output_strip $macro_halo
 
 # spare clusters, fixed where global placement left the least logic, before the trees and repair
@@ -103,7 +103,7 @@ adopt_region_cells
 # some of its logic to the radix band during this round.
 lassign [dict get [spare_regions] bank_box] x0 y0 x1 y1
 create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $bank_block_density
-global_placement -incremental -density $place_density -overflow $place_overflow
+global_placement -incremental -density $place_density -overflow $place_overflow -random_seed $place_seed
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
         odb::dbBlockage_destroy $blockage

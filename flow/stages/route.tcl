@@ -59,7 +59,9 @@ global_connect
 # global route and repair on its wires
 set reports $build_dir/reports
 file mkdir $reports
-global_route -congestion_report_file $reports/5_route_congestion_first.rpt
+set global_only [expr {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"}]
+set route_stage [expr {$global_only ? "5_global_route" : "5_route"}]
+global_route -congestion_report_file $reports/${route_stage}_congestion_first.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 # Detailed routing took the wide butterfly's paths up to 0.09 ns below their global-route slack at
@@ -69,7 +71,13 @@ repair_timing -setup -setup_margin 0.1
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${route_stage}_congestion.rpt
+
+# A global-route check ends here, with the guides from which the nets at each gcell edge are counted.
+if {$global_only} {
+    write_guides $build_dir/5_global_route.guide
+    exit
+}
 
 # decoupling cells before detailed routing, so that the router sees their Metal1
 place_decaps $decap_share $decap_cells

@@ -79,6 +79,8 @@ set weight_channel_units {
 }
 set output_strip 8.0
 set place_density 0.65
+# The placer's seed is fixed for the flow; the routing margin is judged on others too (make seed-check).
+set place_seed [expr {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne "" ? $::env(PLACE_SEED) : 1}]
 set place_overflow 0.05
 # repair warns that a limit under 1,484 um adds delay, and at 500 um it buffered 1,272 wires
 set max_wire_length 1500
