@@ -70,7 +70,12 @@ set lockup_latch sg13g2_dllrq_1
 set scan_clocks {clk reg_clk}
 
 # placement; the carrier output sits in the lower west region already, where its pins go at the late change
-set unit_regions [list lower_west [list $lower_west] {u_input_mapper u_equalizer u_carrier_output}]
+# The read crossbar is fenced in the band under the pin gap, where the placements with few
+# overflowing gcell edges put it, in a box that holds it at about the top level's density. Left free,
+# one placer seed took it up the B2/B3 pair channel and the bank scheduler down into the band, and
+# the channels' mouths then overflowed (run 87).
+set unit_regions [list lower_west [list $lower_west] {u_input_mapper u_equalizer u_carrier_output} \
+    read_crossbar {{1195.0 1010.0 1500.0 1240.0}} {u_read_crossbar}]
 # The weight memories' wrappers are fenced into the channel that they face, between its output strips,
 # so that their input registers stay by their macro and no other logic takes the channels.
 set weight_channel_units {
