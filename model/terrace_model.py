@@ -164,20 +164,29 @@ def twiddle_index(pass_index):
 TWIDDLES = {1: twiddle_index(1), 2: twiddle_index(2)}
 
 
-def run_pass(real, imag, pass_index, shift):
-    size = PASS_SIZES[pass_index]
-    matrix_real, matrix_imag = MATRICES[size]
+def butterfly_sums(real, imag, pass_index):
+    """B of every butterfly output, with the pass axis moved last (index k)."""
+    matrix_real, matrix_imag = MATRICES[PASS_SIZES[pass_index]]
     x_real = np.moveaxis(real, pass_index, -1)
     x_imag = np.moveaxis(imag, pass_index, -1)
+    return (rnd(x_real @ matrix_real - x_imag @ matrix_imag, 14),
+            rnd(x_real @ matrix_imag + x_imag @ matrix_real, 14))
 
-    b_real = rnd(x_real @ matrix_real - x_imag @ matrix_imag, 14)
-    b_imag = rnd(x_real @ matrix_imag + x_imag @ matrix_real, 14)
+
+def twiddle_sums(b_real, b_imag, pass_index):
+    """B C_27[w] before rounding, as rr - ii and ri + ir."""
+    index = TWIDDLES[pass_index]
+    c_real, c_imag = TWIDDLE_REAL[index], TWIDDLE_IMAG[index]
+    return b_real * c_real - b_imag * c_imag, b_real * c_imag + b_imag * c_real
+
+
+def run_pass(real, imag, pass_index, shift):
+    b_real, b_imag = butterfly_sums(real, imag, pass_index)
 
     if pass_index in TWIDDLES:
-        index = TWIDDLES[pass_index]
-        c_real, c_imag = TWIDDLE_REAL[index], TWIDDLE_IMAG[index]
-        y_real = rnd(b_real * c_real - b_imag * c_imag, 14 + shift)
-        y_imag = rnd(b_real * c_imag + b_imag * c_real, 14 + shift)
+        sum_real, sum_imag = twiddle_sums(b_real, b_imag, pass_index)
+        y_real = rnd(sum_real, 14 + shift)
+        y_imag = rnd(sum_imag, 14 + shift)
     else:
         y_real = rnd(b_real, shift)
         y_imag = rnd(b_imag, shift)
@@ -219,6 +228,83 @@ def inverse_transform(real, imag, scale, trace=None):
     # I and Q are swapped at the input mapper and again at the link output
     out_imag, out_real, overflow = transform(imag, real, scale, trace)
     return out_real, out_imag, overflow
+
+
+# Booth rows of the twiddle products
+# Each product is a sum of radix-4 Booth rows of the coefficient. An inverted row
+# (digit -1 or -2) takes a 1 in the low slice, and without it rr, ri and ir come
+# out one lower and the real sum, through - ii, one higher.
+PRODUCTS = ("rr", "ii", "ri", "ir")
+PRODUCT_SUMS = (0, 0, 1, 1)
+PRODUCT_STEPS = (-1, 1, -1, -1)
+
+
+def booth_digits(value):
+    """Radix-4 Booth digits 0 .. 7 of a 16-bit two's complement value, each -2 .. 2."""
+    padded = (value & 0xFFFF) << 1
+    codes = [(padded >> (2 * k)) & 7 for k in range(8)]
+    return [(code & 1) + ((code >> 1) & 1) - 2 * (code >> 2) for code in codes]
+
+
+def inverted_rows():
+    """[w, product, digit]: whether that row of a product with C_27[w] is inverted."""
+    rows = np.zeros((27, len(PRODUCTS), 8), dtype=bool)
+    for w, (cosine, sine) in enumerate(COEFFICIENTS[27]):
+        cosine_rows = np.array(booth_digits(cosine)) < 0
+        sine_rows = np.array(booth_digits(sine)) < 0
+        rows[w] = (cosine_rows, sine_rows, sine_rows, cosine_rows)
+    return rows
+
+
+INVERTED_ROWS = inverted_rows()
+
+
+def rounding_hits(real, imag, pass_index, shift, units=2):
+    """Boundary hits of pass 1 or 2 on the point grid that enters it.
+
+    Returns counts [unit, output, product, digit], output 0 and 1 standing for
+    butterfly outputs 1 and 2. A hit is a twiddle sum whose result, after rounding
+    and saturation, changes when that inverted row loses its 1."""
+    b_real, b_imag = butterfly_sums(real, imag, pass_index)
+    sums = twiddle_sums(b_real, b_imag, pass_index)
+    index = np.broadcast_to(TWIDDLES[pass_index], b_real.shape)
+    unit = np.broadcast_to(np.arange(4).reshape(4, 1, 1, 1, 1, 1) * units // 4, b_real.shape)
+
+    def result(value):
+        return np.clip(rnd(value, 14 + shift), -32768, 32767)
+
+    hits = np.zeros((units, 2, len(PRODUCTS), 8), dtype=np.int64)
+    for product, (which, step) in enumerate(zip(PRODUCT_SUMS, PRODUCT_STEPS)):
+        moved = result(sums[which] + step) != result(sums[which])
+        for output in (1, 2):
+            rows = INVERTED_ROWS[index[..., output], product] & moved[..., output, None]
+            for number in range(units):
+                hits[number, output - 1, product] += rows[unit[..., output] == number].sum(axis=0)
+    return hits
+
+
+def transform_hits(trace, scale, units=2):
+    """Boundary hits of a transform from its trace (the grid after each pass)."""
+    shifts = pass_shifts(scale)
+    return sum(rounding_hits(*trace[pass_index - 1], pass_index, shifts[pass_index], units)
+               for pass_index in TWIDDLES)
+
+
+def schedule_rows():
+    """Rows that the schedule's twiddles invert, and those of them that some sum can
+    show, each as [output, product, digit]. A sum one below a tie is odd, which no
+    C_27[w] with both parts even can give."""
+    inverted = np.zeros((2, len(PRODUCTS), 8), dtype=bool)
+    shown = np.zeros_like(inverted)
+    for index in TWIDDLES.values():
+        for output in (1, 2):
+            for w in np.unique(index[..., output]):
+                odd = (COEFFICIENTS[27][w][0] | COEFFICIENTS[27][w][1]) & 1
+                for product, step in enumerate(PRODUCT_STEPS):
+                    inverted[output - 1, product] |= INVERTED_ROWS[w, product]
+                    if step < 0 or odd:
+                        shown[output - 1, product] |= INVERTED_ROWS[w, product]
+    return inverted, shown
 
 
 def bank_words(grid_real, grid_imag):
@@ -346,6 +432,7 @@ class Block:
     aborted: bool = False
     carriers: tuple = None
     link: tuple = None
+    hits: np.ndarray = None
 
 
 @dataclass
@@ -362,7 +449,8 @@ class Sequence:
 class Demodulator:
     """Beat-level model of terrace_dft between two resets."""
 
-    def __init__(self):
+    def __init__(self, count_hits=False):
+        self.count_hits = count_hits
         self.registers = RegisterFile()
         self.configuration = Configuration()
         self.weights = None
@@ -433,14 +521,17 @@ class Demodulator:
         stored[:len(kept)] = 8 * kept
 
         configuration = block.configuration
+        trace = [] if self.count_hits else None
         if block.kind == INVERSE:
-            out_real, out_imag, overflow = inverse_transform(stored[:, 0], stored[:, 1],
-                                                             configuration.scale_inverse)
+            scale = configuration.scale_inverse
+            out_real, out_imag, overflow = inverse_transform(stored[:, 0], stored[:, 1], scale, trace)
             block.link = (out_real, out_imag)
         else:
-            out_real, out_imag, overflow = transform(stored[:, 0], stored[:, 1],
-                                                     configuration.scale_forward)
+            scale = configuration.scale_forward
+            out_real, out_imag, overflow = transform(stored[:, 0], stored[:, 1], scale, trace)
         block.events |= overflow
+        if trace is not None:
+            block.hits = transform_hits(trace, scale)
 
         if block.kind == CIR:
             w_real, w_imag, csi, clipped = equalizer_weights(out_real, out_imag, configuration.f_shift,
@@ -465,13 +556,14 @@ def link_beats(real, imag):
     return [int(half[2 * m]) | (int(half[2 * m + 1]) << 32) for m in range(N // 2)]
 
 
-def simulate(beats, writes=()):
+def simulate(beats, writes=(), count_hits=False):
     """Run a beat stream from reset.
 
     writes holds (beat index, address, data) and a write is made before the beat of
     that index is taken. Returns the blocks in order of their end, the expected
-    carrier and link streams and the clips of every carrier."""
-    model = Demodulator()
+    carrier and link streams and the clips of every carrier. With count_hits, each
+    transformed block also holds its boundary hits (rounding_hits)."""
+    model = Demodulator(count_hits)
     pending = sorted(enumerate(writes), key=lambda item: (item[1][0], item[0]))
     position = 0
 
