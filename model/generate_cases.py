@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import json
 import sys
 import time
@@ -45,7 +46,7 @@ def kind_value(kind):
 
 
 # sample sources
-def source_samples(source, count):
+def source_samples(source, count, kind=model.BODY):
     source_type = source.get("type", "zeros")
     samples = np.zeros((count, 2), dtype=np.int64)
 
@@ -86,12 +87,74 @@ def source_samples(source, count):
         samples[:, 0] = np.round(amplitude * np.cos(angle))
         samples[:, 1] = np.round(amplitude * np.sin(angle))
 
+    elif source_type == "rounding":
+        if count != model.N:
+            raise CaseError("a rounding source fills a block of 3780 samples")
+        samples = rounding_samples(number(source.get("pass", 1)), number(source.get("seed", 0)),
+                                   number(source.get("amplitude", 512)))
+        if kind == model.INVERSE:
+            samples = samples[:, ::-1].copy()
+
     else:
         raise CaseError(f"unknown source type {source_type!r}")
 
     if samples.min(initial=0) < -2048 or samples.max(initial=0) > 2047:
         raise CaseError(f"source {source} leaves the 12-bit range")
     return samples
+
+
+# The rounding source fills only points with a = 0 and p = 0 (for pass 2 also
+# q = 0), so that the twiddle engine sees one input per butterfly and B is that
+# input itself. Under ROUNDING_SCALE no pass after pass 0 shifts, and a twiddle
+# output that moves by one moves an output of the block by one.
+ROUNDING_SCALE = 0x003
+TIE = 1 << 13
+SAMPLE_OF_POINT = {tuple(int(c) for c in point): n for n, point in enumerate(model.INPUT_POINTS)}
+
+
+def twiddled(real, imag, w):
+    c_real, c_imag = model.COEFFICIENTS[27][w % 27]
+    return real * c_real - imag * c_imag, real * c_imag + imag * c_real
+
+
+def rounding_samples(pass_index, seed, amplitude):
+    """Samples whose twiddle sums in pass 1 or 2 sit on the rounding ties that a lost 1 crosses."""
+    if pass_index not in (1, 2):
+        raise CaseError(f"a rounding source serves pass 1 or 2, not {pass_index}")
+    if not 64 <= amplitude <= 2047:
+        raise CaseError(f"rounding amplitude {amplitude} outside 64 .. 2047")
+    generator = np.random.default_rng(seed)
+    pool = generator.integers(-amplitude, amplitude + 1, size=(2, 1 << 18))
+
+    # Candidates for each tie that a position can be given: the real sum at the tie
+    # or one below it (ii is subtracted) and the imaginary sum at it. In pass 2 the
+    # input is output p of pass 1.
+    if pass_index == 1:
+        groups = [((q, r), [(0, output * (3 * q + r)) for output in (1, 2)])
+                  for q in range(3) for r in range(3) if 3 * q + r > 0]
+    else:
+        groups = [((0, r), [(p, 3 * output * r) for p in range(3) for output in (1, 2)]) for r in (1, 2)]
+    candidates = {}
+    for (q, r), products in groups:
+        found = []
+        for p, w in products:
+            values = pool if p == 0 else [model.rnd(part, 14) for part in twiddled(*pool, p * r)]
+            sums = twiddled(*values, w)
+            for which, residue in ((0, TIE), (0, TIE - 1), (1, TIE)):
+                found.append(np.flatnonzero(sums[which] % (2 * TIE) == residue))
+        candidates[q, r] = [column for column in found if len(column)]
+
+    # drawn again until no pass saturates
+    for _ in range(20):
+        samples = np.zeros((model.N, 2), dtype=np.int64)
+        for (q, r), found in candidates.items():
+            order = generator.permutation(np.resize(np.arange(len(found)), 35))
+            for position, (s, t) in enumerate(itertools.product(range(5), range(7))):
+                column = found[order[position]]
+                samples[SAMPLE_OF_POINT[(0, 0, q, r, s, t)]] = pool[:, column[generator.integers(len(column))]]
+        if model.transform(8 * samples[:, 0], 8 * samples[:, 1], ROUNDING_SCALE)[2] == 0:
+            return samples
+    raise CaseError(f"rounding source of pass {pass_index}: every draw saturates at amplitude {amplitude}")
 
 
 def pack(low, high):
@@ -135,7 +198,7 @@ class Stream:
         if count < 1:
             raise CaseError("a block carries at least one sample")
 
-        samples = source_samples(block.get("source", {}), count)
+        samples = source_samples(block.get("source", {}), count, kind)
         beats = (count + 1) // 2
         abort_after = block.get("abort_after")
         if abort_after is not None:
@@ -169,10 +232,24 @@ def write_hex(path, digits, words):
     path.write_text("".join(f"{word:0{digits}x}\n" for word in words))
 
 
-def generate(case, out_root):
+def hit_table(name, hits):
+    inverted, shown = model.schedule_rows()
+    lines = [f"{name}: boundary hits by radix unit, butterfly output and product, Booth digits 0 to 7"]
+    for unit in range(hits.shape[0]):
+        for output in range(2):
+            for product, label in enumerate(model.PRODUCTS):
+                cells = "".join(f"{hits[unit, output, product, k]:>6}" if inverted[output, product, k] else "     -"
+                                for k in range(8))
+                lines.append(f"  unit {unit}  output {output + 1}  {label}{cells}")
+    fewest = ", ".join(f"unit {unit} {count}" for unit, count in enumerate(hits[:, shown].min(axis=1)))
+    lines.append(f"  fewest on a row that a sum can show: {fewest}")
+    return "\n".join(lines)
+
+
+def generate(case, out_root, hits=False):
     name = case["name"]
     stream = build(case)
-    result = model.simulate(stream.beats, stream.writes)
+    result = model.simulate(stream.beats, stream.writes, count_hits=hits)
     registers = model.RegisterFile()
     for position, (at, address, data) in enumerate(stream.writes):
         registers.write(address, data)
@@ -212,8 +289,12 @@ def generate(case, out_root):
     (folder / "generated.txt").write_text(NOTE)
 
     summary = ", ".join(f"{model.KIND_NAMES[block.kind]} {block.events:03x}" for block in result.blocks)
-    return (f"{name}: {len(beat_words)} beats, {len(carrier_words)} carriers, {len(link_words)} link beats, "
+    line = (f"{name}: {len(beat_words)} beats, {len(carrier_words)} carriers, {len(link_words)} link beats, "
             f"{len(config_words)} writes, events [{summary}]")
+    if hits:
+        counted = [block.hits for block in result.blocks if block.hits is not None]
+        line += "\n" + hit_table(name, sum(counted) if counted else np.zeros((2, 2, len(model.PRODUCTS), 8), int))
+    return line
 
 
 def main():
@@ -221,6 +302,8 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to generate (default all)")
     parser.add_argument("--cases", type=Path, default=ROOT / "tests" / "cases" / "cases.json")
     parser.add_argument("--out", type=Path, default=None, help="output folder (default: that of the cases file)")
+    parser.add_argument("--hits", action="store_true",
+                        help="also count the twiddle sums on rounding ties per radix unit and Booth row")
     arguments = parser.parse_args()
 
     cases = json.loads(arguments.cases.read_text())
@@ -236,7 +319,7 @@ def main():
         if arguments.names and case["name"] not in arguments.names:
             continue
         try:
-            print(generate(case, out_root))
+            print(generate(case, out_root, arguments.hits))
         except CaseError as error:
             print(f"{case['name']}: {error}", file=sys.stderr)
             return 1

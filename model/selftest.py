@@ -131,6 +131,59 @@ def check_bit_exact():
         print(f"  {name}: bit exact {same}, overflow {overflow:06b}")
 
 
+# boundary hits against the literal reference
+def literal_inverted(value, digit):
+    return ((value & 0xFFFF) << 1) >> (2 * digit) & 7 in (0b100, 0b101, 0b110)
+
+
+def literal_hits(grid, pass_index, shift):
+    table = model.SPEC_COEFFICIENTS[3]
+    hits = np.zeros((2, 2, 4, 8), dtype=np.int64)
+    for point in grid:
+        if point[pass_index] != 0:
+            continue
+        group = [point[:pass_index] + (i,) + point[pass_index + 1:] for i in range(3)]
+        q, r = point[2], point[3]
+        for k in (1, 2):
+            b_real = literal_rnd(sum(grid[g][0] * table[i * k % 3][0] - grid[g][1] * table[i * k % 3][1]
+                                     for i, g in enumerate(group)), 14)
+            b_imag = literal_rnd(sum(grid[g][0] * table[i * k % 3][1] + grid[g][1] * table[i * k % 3][0]
+                                     for i, g in enumerate(group)), 14)
+            w = k * (3 * q + r) % 27 if pass_index == 1 else 3 * k * r % 27
+            c_real, c_imag = model.SPEC_COEFFICIENTS[27][w]
+            sums = (b_real * c_real - b_imag * c_imag, b_real * c_imag + b_imag * c_real)
+            # rr, ii, ri, ir: the sum each feeds, how a lost 1 moves it, the coefficient part
+            for product, (which, step, part) in enumerate(((0, -1, c_real), (0, 1, c_imag), (1, -1, c_imag),
+                                                           (1, -1, c_real))):
+                before = literal_sat16(literal_rnd(sums[which], 14 + shift))
+                after = literal_sat16(literal_rnd(sums[which] + step, 14 + shift))
+                for digit in range(8):
+                    if before != after and literal_inverted(part, digit):
+                        hits[point[0] // 2, k - 1, product, digit] += 1
+    return hits
+
+
+def check_rounding_hits():
+    for pass_index, seed in ((1, 5), (2, 6)):
+        samples = generate_cases.rounding_samples(pass_index, seed, 768)
+        trace = []
+        model.transform(8 * samples[:, 0], 8 * samples[:, 1], generate_cases.ROUNDING_SCALE, trace)
+        # four times the words puts the ties of a shift by 2 where those of a shift by 0 were
+        for shift, factor in ((0, 1), (2, 4)):
+            real, imag = (factor * part for part in trace[pass_index - 1])
+            grid = {tuple(point): (int(real[tuple(point)]), int(imag[tuple(point)]))
+                    for point in model.ALL_POINTS.tolist()}
+            counted = model.rounding_hits(real, imag, pass_index, shift)
+            same = np.array_equal(counted, literal_hits(grid, pass_index, shift))
+            expect(same and counted.sum() > 0, f"pass {pass_index}, shift {shift}: boundary hits differ from the literal reference")
+            print(f"  pass {pass_index}, shift {shift}: {counted.sum()} boundary hits, literal reference equal {same}")
+
+    inverted, shown = model.schedule_rows()
+    expect(not inverted[0, 0, 7] and not inverted[0, 3, 7], "digit 7 of the cosine is inverted for output 1")
+    expect(inverted[:, 1, 5].all() and not shown[:, 1, 5].any(), "row ii 5 can be shown")
+    expect(shown.sum() == 60, f"{shown.sum()} rows can be shown, not 60")
+
+
 def check_equalizer():
     generator = np.random.default_rng(3)
     h = np.concatenate([generator.integers(-40000, 40000, size=(400, 2)) // (1 << generator.integers(0, 15, size=(400, 1))),
@@ -249,8 +302,8 @@ def check_schedule():
 
 def main():
     start = time.monotonic()
-    for check in (check_maps, check_butterfly_range, check_against_numpy, check_bit_exact, check_equalizer,
-                  check_sequences, check_debug_images, check_schedule):
+    for check in (check_maps, check_butterfly_range, check_against_numpy, check_bit_exact, check_rounding_hits,
+                  check_equalizer, check_sequences, check_debug_images, check_schedule):
         print(check.__name__.replace("_", " "))
         check()
     for failure in failures:
