@@ -64,7 +64,7 @@
       "+test=workload +seed=1",
       "+test=stalls +seed=3",
       "+test=taps +seed=1",
-      "+test=fullscale +seed=1",
+      "+test=fullscale,rounding +seed=1",
       "+test=drops +seed=1",
       "+test=config +seed=1",
       "+test=registers +seed=5",

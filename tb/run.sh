@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 work=${BENCH_WORK:-build/tb}
+rtl=${BENCH_RTL:-rtl}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 period_ns=7.5
 mkdir -p "$work/logs"
@@ -15,7 +16,7 @@ cat > "$work/bench.f" <<LIST
 +incdir+tb
 tb/terrace_dft_tb_pkg.sv
 tb/terrace_dft_tb.sv
--f rtl/files.f
+$(sed "s|^rtl/|$rtl/|" rtl/files.f)
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
@@ -56,8 +57,12 @@ while read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   test=$(echo "$plusargs" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
   seed=$(echo "$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
-  if [ $# -gt 0 ] && ! echo " $* " | grep -q " $test "; then
-    continue
+  if [ $# -gt 0 ]; then
+    wanted=0
+    for one in $(echo "$test" | tr ',' ' '); do
+      echo " $* " | grep -q " $one " && wanted=1
+    done
+    [ $wanted -eq 1 ] || continue
   fi
   log="$work/logs/$test.log"
   start=$(date +%s.%N)

@@ -64,6 +64,7 @@ module terrace_dft_tb;
   int unsigned seed = 1;
   real period_ns = 8.0;
   longint cycle_limit = 400000;
+  longint test_start = 0;
 
   random_stream input_random;
   random_stream carrier_random;
@@ -278,7 +279,7 @@ module terrace_dft_tb;
           fail($sformatf("watchdog: no transfer on any port for %0d cycles", cycle - progress_cycle));
           finish_run();
         end
-        if (cycle > cycle_limit) begin
+        if (cycle - test_start > cycle_limit) begin
           fail($sformatf("watchdog: test %s exceeded %0d cycles", test_name, cycle_limit));
           finish_run();
         end
@@ -1385,7 +1386,16 @@ module terrace_dft_tb;
     bus_random = new(64'(seed) * 5 + 4);
     test_random = new(64'(seed) * 5 + 5);
     shadow_reset();
-    run_test(test_name);
+
+    // A run may name several tests, separated by commas. Each starts with its
+    // own resets, and its cycle limit counts from its start.
+    for (int first = 0, last = 0; last <= test_name.len(); last++) begin
+      if (last == test_name.len() || test_name[last] == ",") begin
+        test_start = cycle;
+        run_test(test_name.substr(first, last - 1));
+        first = last + 1;
+      end
+    end
     finish_run();
   end
 

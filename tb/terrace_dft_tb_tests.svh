@@ -122,6 +122,15 @@
     if (csi_faults > 0) fail($sformatf("fullscale: %0d carriers with a wrong CSI", csi_faults));
   endtask
 
+  // Twiddle sums on the rounding ties of passes 1 and 2, so that an inverted Booth
+  // row that loses its 1 changes a link beat. Random frames put a sum there only a
+  // few times a run.
+  task automatic test_rounding();
+    cycle_limit = 40000;
+    start_up();
+    run_case("rounding");
+  endtask
+
   task automatic test_drops();
     cycle_limit = 70000;
     start_up();
@@ -618,6 +627,7 @@
       "stalls": test_stalls();
       "taps": test_taps();
       "fullscale": test_fullscale();
+      "rounding": test_rounding();
       "drops": test_drops();
       "config": test_config();
       "registers": test_registers();
