@@ -15,6 +15,8 @@ gds = "$layout/6_final.gds"
 
 [decks]
 density = true
+# the extra rules run in their own configuration
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
