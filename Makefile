@@ -97,7 +97,7 @@ $(BUILD_DIR)/6_final.digest: $(BUILD_DIR)/5_hold_eco.odb FORCE
 	$(call digest,$(BUILD_DIR)/5_hold_eco.odb $(FLOW_SDC) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/final.tcl $(TOOL_FILES),)
 
 $(BUILD_DIR)/views.digest: $(BUILD_DIR)/6_final.odb FORCE
-	$(call digest,$(BUILD_DIR)/6_final.odb $(MODE_SDCS) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/views.tcl $(TOOL_FILES),$(VIEW_CORNERS))
+	$(call digest,$(BUILD_DIR)/6_final.odb $(MODE_SDCS) $(FLOW_LIB) $(BLOCK_SETUP) $(FLOW_DIR)/stages/views.tcl $(FLOW_DIR)/stages/views_setup.tcl $(TOOL_FILES),$(VIEW_CORNERS))
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/1_synth.digest
 	@mkdir -p $(LOGS) $(SYNTH_REPORT_DIR)

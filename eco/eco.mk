@@ -28,7 +28,8 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(FLOW_DIR)/stages/gds.py
 	tail -1 $(ECO_LOGS)/6_final_gds.log
 
 $(ECO_DIR)/views/$(DESIGN).lef: private LOGS := $(ECO_LOGS)
-$(ECO_DIR)/views/$(DESIGN).lef: $(ECO_DIR)/6_final.odb $(ECO_MODE_SDCS) $(FLOW_DIR)/stages/views.tcl
+$(ECO_DIR)/views/$(DESIGN).lef: $(ECO_DIR)/6_final.odb $(ECO_MODE_SDCS) $(FLOW_DIR)/stages/views.tcl \
+    $(FLOW_DIR)/stages/views_setup.tcl
 	@mkdir -p $(@D) $(ECO_LOGS)
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner BUILD_DIR=$(ECO_DIR) MODE_SDCS="$(ECO_MODE_SDCS)" $(call run_layout,views_$$corner,$(FLOW_DIR)/stages/views.tcl) || exit 1; \

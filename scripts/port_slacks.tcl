@@ -56,6 +56,7 @@ set other_ports {clk reg_clk rst_n reg_rst_n scan_en scan_in* scan_out* test_mod
 
 # The port budgets count from the mean clock arrival only with ::clock_tree_built set, and the
 # SDC picks their reference register from the arrivals as it is read, so the parasitics come first.
+# The cells are timed with the platform's Liberty, as sign-off and the hand-off views time them.
 set loading {
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
@@ -63,8 +64,8 @@ set loading {
         read_lef $kit/sg13g2_sram/lef/$master.lef
     }
     define_corners {*}$corners
-    read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
     foreach master $macro_masters {
         read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
         read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib

@@ -2,22 +2,20 @@ source $::env(BLOCK_DIR)/setup.tcl
 foreach script [glob $::env(FLOW_DIR)/lib/*.tcl] {
     source $script
 }
+source $::env(FLOW_DIR)/stages/views_setup.tcl
 set_thread_count $::env(THREADS)
 
 set corner $::env(VIEW_CORNER)
 set views $build_dir/views
 file mkdir $views
 
-# the fast SRAM views are characterized at -55 C, the cells at -40 C
-set sram_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach master [list $bank_master $weight_master] {
-    read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $sram_corners $corner].lib
+foreach lib [view_libraries $corner] {
+    read_liberty $lib
 }
 read_db $build_dir/6_final.odb
 source $rc_file
@@ -47,8 +45,10 @@ set_mode model
 read_sdc $undriven
 set_propagated_clock [all_clocks]
 
-# parasitics and timing model
-extract_parasitics -ext_model_file $extraction_rules
+# Each corner is extracted with the capacitance that sign-off gives it, from the copy of the rules
+# that the hold stage extracts with.
+set role [lindex [split $corner _] 0]
+extract_parasitics -ext_model_file [corner_extraction_rules $role]
 write_spef $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

@@ -1,16 +1,14 @@
 source $::env(BLOCK_DIR)/setup.tcl
+source $::env(FLOW_DIR)/stages/views_setup.tcl
 set_thread_count $::env(THREADS)
 
 set corner $::env(VIEW_CORNER)
 set views $build_dir/views
 set work $build_dir/views_work
 
-# The block from its netlist, timed as its model was written: same constraints, same parasitics.
-# The fast SRAM views are characterized at -55 C, the cells at -40 C.
-set sram_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach master [list $bank_master $weight_master] {
-    read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $sram_corners $corner].lib
+# the block from its netlist, timed as its model was written: same constraints, same parasitics
+foreach lib [view_libraries $corner] {
+    read_liberty $lib
 }
 read_verilog $views/$design.v
 link_design $design

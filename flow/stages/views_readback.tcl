@@ -1,4 +1,5 @@
 source $::env(BLOCK_DIR)/setup.tcl
+source $::env(FLOW_DIR)/stages/views_setup.tcl
 set_thread_count $::env(THREADS)
 
 set corner $::env(VIEW_CORNER)
@@ -12,7 +13,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $views/$design.lef
 # the cells' Liberty serves the driving cell of the inputs
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty [lindex [view_libraries $corner] 0]
 read_liberty $views/${design}_$corner.lib
 read_verilog $work/chip_wrapper.v
 link_design chip_wrapper
