@@ -4,7 +4,7 @@ VIEWS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 VIEW_MODE_OF := scan_*=shift test_mode=shift
 # port groups of the comparison; a group whose name ends in ? may have no arcs
 VIEW_GROUPS := link=sync_in_*,sync_out_* carrier=carrier_* bus=s_axi_* reset?=rst_n,reg_rst_n test?=scan_*,test_mode
-VIEW_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEW_CHECK_CORNERS = $(VIEW_CORNERS)
 # largest difference between the model and the block's own timing, in ns (integration notes, "Views")
 VIEW_TOLERANCE := 0.010
 
@@ -31,7 +31,8 @@ view_modes = $(foreach file,$(MODE_SDCS),$(lastword $(subst _, ,$(basename $(not
 
 # the views that the hand-off holds: build folder
 hand_off_views = $(addprefix $(1)/views/$(DESIGN),.gds .odb .lef .v _pins.txt \
-    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(view_modes),_$(mode).sdc))
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _shift_$(corner).lib _$(corner).spef) \
+    $(foreach mode,$(view_modes),_$(mode).sdc))
 
 # The model against the block's own timing, one layout session for each corner: build folder.
 # The comparison runs also after a failed session and reports what is missing.
@@ -48,21 +49,28 @@ define compare_views
 	exit $$status
 endef
 
-# The views read back as a chip top would: build folder. The report is written also when a step fails.
+# The views read back as a chip top would, the functional and the shift model at each corner: build
+# folder. The report is written also when a step fails.
 define readback_views
 	@mkdir -p $(LOGS)
 	@work=$(1)/views_work/readback; report=$(1)/views/readback.txt; status=0; \
 	rm -rf $$work; mkdir -p $$work; \
 	echo "$(DESIGN) in $(1): views read back as a chip top would" > $$report; \
 	$(VIEWS_PYTHON) scripts/views_readback.py wrapper --design $(DESIGN) --netlist $(1)/views/$(DESIGN).v \
-	    --lef $(1)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),--liberty $(1)/views/$(DESIGN)_$(corner).lib) \
+	    --lef $(1)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),--liberty $(1)/views/$(DESIGN)_$(corner).lib \
+	    --liberty $(1)/views/$(DESIGN)_shift_$(corner).lib) \
 	    $(foreach view,$(call hand_off_views,$(1)),--view $(view)) --cells $(SLOW_LIB) --constants $$work/constant_outputs.txt \
 	    --output $$work/chip_wrapper.v >> $$report 2>&1 || status=1; \
 	for corner in $(VIEW_CHECK_CORNERS); do \
-	    $(VIEWS_PYTHON) scripts/views_readback.py constraints --design $(DESIGN) --sdc $(1)/views/$(DESIGN)_func.sdc \
-	        --liberty $(1)/views/$(DESIGN)_$$corner.lib --output $$work/chip_wrapper_$$corner.sdc >> $$report 2>&1 || status=1; \
-	    VIEW_CORNER=$$corner BUILD_DIR=$(1) $(call run_layout,views_readback_$$corner,$(FLOW_DIR)/stages/views_readback.tcl) || status=1; \
-	    cat $$work/session_$$corner.txt >> $$report 2>/dev/null || { echo "FAIL $$corner: the layout session wrote no result" >> $$report; status=1; }; \
+	    for mode in func shift; do \
+	        model=$(DESIGN)_$$corner; [ $$mode = func ] || model=$(DESIGN)_$${mode}_$$corner; \
+	        $(VIEWS_PYTHON) scripts/views_readback.py constraints --design $(DESIGN) --sdc $(1)/views/$(DESIGN)_$$mode.sdc \
+	            --liberty $(1)/views/$$model.lib --output $$work/chip_wrapper_$$model.sdc >> $$report 2>&1 || status=1; \
+	        VIEW_CORNER=$$corner VIEW_MODEL=$$model BUILD_DIR=$(1) \
+	            $(call run_layout,views_readback_$$model,$(FLOW_DIR)/stages/views_readback.tcl) || status=1; \
+	        cat $$work/session_$$model.txt >> $$report 2>/dev/null \
+	            || { echo "FAIL $$model: the layout session wrote no result" >> $$report; status=1; }; \
+	    done; \
 	done; \
 	$(VIEWS_PYTHON) scripts/views_readback.py layout --design $(DESIGN) --gds $(1)/6_final.gds \
 	    --lef $(1)/views/$(DESIGN).lef --map $(PLATFORM)/sg13g2.map >> $$report 2>&1 || status=1; \

@@ -237,14 +237,18 @@ def write_constraints(args):
     model = Model(args.liberty, args.design)
     text = []
 
-    # clocks
+    # Clocks. A clock on several ports (the scan clock) is given its insertion from the ports that the
+    # model times it from, since the model relates all of its arcs to the first of them.
     insertion = {}
     for name, clock in constraints.clocks.items():
-        if len(clock["sources"]) != 1:
-            raise ReadbackError(f"{args.sdc}: clock {name} on {len(clock['sources'])} ports")
-        insertion[name] = clock_insertion(model, clock["sources"][0])
-        text.append(f"create_clock -name {name} -period {clock['period']:.4f} [get_ports {{{clock['sources'][0]}}}]")
-        lines.append(f"clock {name}: period {clock['period']:.3f} ns, insertion in the model {insertion[name]:.3f} ns")
+        timed = [port for port in clock["sources"] if port in model.clocks]
+        if not timed:
+            raise ReadbackError(f"{model.path}: no clock pin of {name} ({' '.join(clock['sources'])})")
+        insertion[name] = sum(clock_insertion(model, port) for port in timed) / len(timed)
+        text.append(f"create_clock -name {name} -period {clock['period']:.4f} "
+                    f"[get_ports {{{' '.join(clock['sources'])}}}]")
+        lines.append(f"clock {name}: period {clock['period']:.3f} ns, insertion in the model {insertion[name]:.3f} ns "
+                     f"({', '.join(timed)})")
     for name in sorted(constraints.propagated):
         text.append(f"set_propagated_clock [get_clocks {{{name}}}]")
     for name, sides in sorted(constraints.uncertainty.items()):
@@ -258,7 +262,7 @@ def write_constraints(args):
         text.append(f"set_case_analysis {value} [get_ports {{{port}}}]")
 
     # drivers and loads; the chip's tree drives the clock ports, so they get no driving cell
-    clock_ports = {clock["sources"][0] for clock in constraints.clocks.values()}
+    clock_ports = {port for clock in constraints.clocks.values() for port in clock["sources"]}
     for port, (cell, pin) in sorted(constraints.drivers.items()):
         if port in clock_ports:
             continue

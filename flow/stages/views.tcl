@@ -20,29 +20,39 @@ foreach lib [view_libraries $corner] {
 read_db $build_dir/6_final.odb
 source $rc_file
 
-# The timing model would count the driving cell of the clock port into every arc, so it is
-# written from the functional constraints without their set_driving_cell lines.
+# The timing models would count the driving cell of the clock port into every arc, so they are
+# written from the mode constraints without their set_driving_cell lines. A constraint file that
+# sources another from beside itself gets that file inlined, since the copy stands elsewhere.
+proc undriven_constraints {file} {
+    set source [open $file]
+    set text {}
+    foreach line [split [read $source] \n] {
+        set trimmed [string trim $line]
+        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $trimmed -> name]} {
+            append text [undriven_constraints [file join [file dirname $file] $name]]
+        } elseif {![string match set_driving_cell* $trimmed]} {
+            append text $line \n
+        }
+    }
+    close $source
+    return $text
+}
+
 set modes [dict create]
 foreach file [split $::env(MODE_SDCS)] {
     dict set modes [lindex [split [file rootname $file] _] end] $file
 }
-set source [open [dict get $modes func]]
-set text {}
-foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* [string trim $line]]} {
-        append text $line \n
-    }
+file mkdir $build_dir/views_work
+foreach mode {func shift} {
+    set undriven($mode) $build_dir/views_work/${mode}_undriven.sdc
+    set sink [open $undriven($mode) w]
+    puts -nonewline $sink [undriven_constraints [dict get $modes $mode]]
+    close $sink
 }
-close $source
-set undriven $build_dir/views_work/func_undriven.sdc
-file mkdir [file dirname $undriven]
-set sink [open $undriven w]
-puts -nonewline $sink $text
-close $sink
 
 set ::clock_tree_built 1
 set_mode model
-read_sdc $undriven
+read_sdc $undriven(func)
 set_propagated_clock [all_clocks]
 
 # Each corner is extracted with the capacitance that sign-off gives it, from the copy of the rules
@@ -52,6 +62,14 @@ extract_parasitics -ext_model_file [corner_extraction_rules $role]
 write_spef $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# shift model
+set_mode shift_model
+read_sdc $undriven(shift)
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${design}_shift_$corner -cell_name $design $views/${design}_shift_$corner.lib
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -3,9 +3,10 @@ source $::env(FLOW_DIR)/stages/views_setup.tcl
 set_thread_count $::env(THREADS)
 
 set corner $::env(VIEW_CORNER)
+set model_name $::env(VIEW_MODEL)
 set views $build_dir/views
 set work $build_dir/views_work/readback
-set result [open $work/session_$corner.txt w]
+set result [open $work/session_$model_name.txt w]
 set failures {}
 
 # the block as a chip top sees it: abstract, timing model and a wrapper netlist
@@ -14,7 +15,7 @@ read_lef $cell_lef
 read_lef $views/$design.lef
 # the cells' Liberty serves the driving cell of the inputs
 read_liberty [lindex [view_libraries $corner] 0]
-read_liberty $views/${design}_$corner.lib
+read_liberty $views/$model_name.lib
 read_verilog $work/chip_wrapper.v
 link_design chip_wrapper
 
@@ -22,7 +23,7 @@ link_design chip_wrapper
 set block [ord::get_db_block]
 set instance [$block findInst u_terrace]
 if {$instance eq "NULL"} {
-    puts $result "FAIL $corner: no instance u_terrace"
+    puts $result "FAIL $model_name: no instance u_terrace"
     close $result
     exit 1
 }
@@ -31,8 +32,8 @@ if {[$master getName] ne $design || ![$master isBlock]} {
     lappend failures "u_terrace is a [$master getName], not the block $design from the abstract"
 }
 set model [get_property [get_cells u_terrace] liberty_cell]
-if {$model eq "" || [get_full_name $model] ne "${design}_$corner/$design"} {
-    lappend failures "u_terrace is not linked to the model ${design}_$corner"
+if {$model eq "" || [get_full_name $model] ne "$model_name/$design"} {
+    lappend failures "u_terrace is not linked to the model $model_name"
 }
 set open_pins {}
 foreach iterm [$instance getITerms] {
@@ -48,7 +49,7 @@ foreach port [$block getBTerms] {
 if {[llength $open_pins]} {
     lappend failures "pins without a connection: [lrange $open_pins 0 7]"
 }
-puts $result "$corner link: u_terrace is [$master getName] ([get_full_name $model]), [llength [$instance getITerms]] pins,\
+puts $result "$model_name link: u_terrace is [$master getName] ([get_full_name $model]), [llength [$instance getITerms]] pins,\
     [llength [$block getBTerms]] wrapper ports, [llength $open_pins] unconnected"
 
 # a die with room around the block on every side, the block placed as a macro
@@ -74,15 +75,15 @@ foreach port [$block getBTerms] {
 if {$placed != [llength [$block getBTerms]]} {
     lappend failures "[expr {[llength [$block getBTerms]] - $placed}] wrapper ports not placed"
 }
-puts $result "$corner placement: die [format %.3f [expr {$width + 2 * $margin}]] x [format %.3f [expr {$height + 2 * $margin}]] um,\
+puts $result "$model_name placement: die [format %.3f [expr {$width + 2 * $margin}]] x [format %.3f [expr {$height + 2 * $margin}]] um,\
     u_terrace at [join [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [ord::dbu_to_microns $value]}]],\
     $placed wrapper pins placed"
 
 # timing; the wrapper's own wires are left ideal, so the figures are the model's and the budgets'
-read_sdc $work/chip_wrapper_$corner.sdc
+read_sdc $work/chip_wrapper_$model_name.sdc
 report_checks -path_delay max -format full_clock -digits 3
 report_checks -path_delay min -format full_clock -digits 3
-puts $result [format "%s timing: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
+puts $result [format "%s timing: worst setup slack %.3f ns, worst hold slack %.3f ns" $model_name \
     [worst_slack -max] [worst_slack -min]]
 
 # An output that no arc of the model reaches is left unconstrained. That is expected only where
@@ -96,8 +97,8 @@ foreach line [split [read $source] \n] {
 }
 close $source
 check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -loops \
-    -generated_clocks > $work/check_setup_$corner.txt
-set source [open $work/check_setup_$corner.txt]
+    -generated_clocks > $work/check_setup_$model_name.txt
+set source [open $work/check_setup_$model_name.txt]
 set headings {}
 set expected {}
 foreach line [split [read $source] \n] {
@@ -124,11 +125,11 @@ dict for {heading count} $headings {
         lappend failures "$heading (no items listed)"
     }
 }
-puts $result "$corner unconstrained: [llength $expected] outputs tied to a constant and reached by no arc\
+puts $result "$model_name unconstrained: [llength $expected] outputs tied to a constant and reached by no arc\
     ([join [lrange $expected 0 7]][expr {[llength $expected] > 8 ? " ..." : ""}])"
 
 foreach failure $failures {
-    puts $result "FAIL $corner $failure"
+    puts $result "FAIL $model_name $failure"
 }
 close $result
 exit [expr {[llength $failures] > 0}]
