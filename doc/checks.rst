@@ -66,6 +66,8 @@ variable                  default                                         use
 ``PORTS_SDC``             ``constraints/terrace_dft_func.sdc``            ``CHECK_SDC`` of the port slack check
 ``PORTS_CARRIER_EDGE``    ``east``                                        edge of the carrier pins (``south`` on
                                                                           the ECO revision)
+``PORTS_TABLE``           empty                                           ``CHECK_PORT_TABLE``, the table of every
+                                                                          port's paths for the views' comparison
 ``CHECK_OPENROAD``        ``openroad``                                    runs the clock tree and port slack
                                                                           checks on 4 threads
 ========================  ==============================================  ==========================================
@@ -559,11 +561,21 @@ setup in, setup out                 worst setup slack of the paths from the grou
 hold in, hold out                   the same for hold at the fast corner
 ==================================  ==================================================
 
-Each timing line names the worst path's ends and the budget that the constraints
-give. The check failed as intended with the carrier output delay raised to 5.8 ns
+The cells are timed with the flow platform's Liberty, as sign-off and the hand-off
+views time them, and the SRAMs with the kit's. Each timing line names the worst
+path's ends and the budget that the constraints give. The check failed as intended with the carrier output delay raised to 5.8 ns
 in a copy of the functional constraints (``carrier out, setup slow -0.639 ns ...
 FAIL``), on a missing SPEF, on a wrong carrier edge, and with a group pattern that
 matched no port.
+
+With ``CHECK_PORT_TABLE`` set, the check also writes a table for the views'
+comparison: for every port of the three groups, the worst path of each clock for
+setup at the slow corner and for hold at the fast corner, with the slack, the
+capture edge (inputs) or launch edge (outputs), the arrival at the clock pin and its
+transition, the time and transition at the port and the clock uncertainty, read
+from the path report, since the path objects hold no transitions. A port without a
+path gets a line of its own. The ``port table`` rule fails when a report cannot be
+read. The table adds about 20 seconds to the check's 85 (run 85, 4 threads).
 
 Power table
 -----------

@@ -59,13 +59,15 @@ PORTS_SDC ?= constraints/$(DESIGN)_func.sdc
 PORTS_SPEF_SLOW ?= $(PORTS_BUILD)/views/$(DESIGN)_slow_1p08V_125C.spef
 PORTS_SPEF_FAST ?= $(PORTS_BUILD)/views/$(DESIGN)_fast_1p32V_m40C.spef
 PORTS_CARRIER_EDGE ?= east
+# each port's paths for the views' comparison, when named
+PORTS_TABLE ?=
 
 .PHONY: port-slacks
 port-slacks: CHECK_REPORTS = $(PORTS_BUILD)/reports
 port-slacks:
 	$(call run_check,port_slacks,CHECK_DEF=$(PORTS_DEF) CHECK_SDC=$(PORTS_SDC) \
 	    CHECK_SPEF_SLOW=$(PORTS_SPEF_SLOW) CHECK_SPEF_FAST=$(PORTS_SPEF_FAST) \
-	    CHECK_CARRIER_EDGE=$(PORTS_CARRIER_EDGE) \
+	    CHECK_CARRIER_EDGE=$(PORTS_CARRIER_EDGE) CHECK_PORT_TABLE=$(PORTS_TABLE) \
 	    $(CHECK_OPENROAD) -exit -no_splash -threads 4 scripts/port_slacks.tcl)
 
 # distance of each clock gate from the cell that drives its enable, on the final layout

@@ -219,4 +219,99 @@ foreach {check delay corner label} {setup max slow budget hold min fast "min del
     }
 }
 
+# Every port of a group, for the views' comparison: one line for each of the port's worst paths
+# with the slack and the times and transitions at the port and at its clock pin, read from the
+# path report, which holds the transitions that the path objects lack.
+proc number_words {line} {
+    set numbers {}
+    set words [regexp -all -inline {\S+} $line]
+    while {[llength $words] && [string is double -strict [lindex $words 0]]} {
+        lappend numbers [lindex $words 0]
+        set words [lrange $words 1 end]
+    }
+    return [list $numbers [join $words]]
+}
+
+proc port_rows {port direction check corner} {
+    set name [get_full_name $port]
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    with_output_to_variable text [list report_checks $side $port -path_delay $delay -corner $corner \
+        -format full_clock_expanded -fields slew -digits 6]
+    set rows {}
+    foreach path [lrange [split [string map [list Startpoint: \x01] $text] \x01] 1 end] {
+        set part launch
+        set values [dict create]
+        foreach line [split $path \n] {
+            lassign [number_words $line] numbers words
+            if {[string match "*data arrival time" $line]} {
+                set part capture
+            } elseif {[regexp {^clock (\S+) \((rise|fall) edge\)$} $words -> clock edge]} {
+                dict set values $part,clock $clock
+                dict set values $part,edge [lindex $numbers end]
+                dict set values $part,fall [expr {$edge eq "fall"}]
+            } elseif {[regexp {^[v^] (\S+) \((in|out)\)$} $words -> pin] && [llength $numbers] == 3} {
+                if {$pin eq $name} {
+                    dict set values port_time [lindex $numbers 2]
+                    dict set values port_slew [lindex $numbers 0]
+                } elseif {![dict exists $values $part,clock_time]} {
+                    dict set values $part,clock_time [lindex $numbers 2]
+                    dict set values $part,clock_slew [lindex $numbers 0]
+                }
+            } elseif {$words eq "clock uncertainty"} {
+                dict set values uncertainty [lindex $numbers 0]
+            } elseif {[regexp {^slack \(} $words]} {
+                dict set values slack [lindex $numbers 0]
+            }
+        }
+        # an input is judged at the capture edge, an output at the launch edge
+        set part [expr {$direction eq "input" ? "capture" : "launch"}]
+        set needed [list $part,clock $part,edge $part,clock_time $part,clock_slew port_time slack]
+        if {$direction eq "input"} {
+            lappend needed port_slew uncertainty
+        }
+        foreach key $needed {
+            if {![dict exists $values $key]} {
+                error "$name, $check $corner: no $key in the path report"
+            }
+        }
+        if {[dict get $values $part,fall]} {
+            error "$name, $check $corner: timed on a falling edge of [dict get $values $part,clock]"
+        }
+        set edge [dict get $values $part,edge]
+        lappend rows [format "%-24s %-6s %-5s %-4s %-8s %10.6f %10.6f %10.6f %9.6f %10.6f %9s %9s" $name $direction \
+            $check $corner [dict get $values $part,clock] [dict get $values slack] $edge \
+            [expr {[dict get $values $part,clock_time] - $edge}] [dict get $values $part,clock_slew] \
+            [dict get $values port_time] [expr {$direction eq "input" ? [dict get $values port_slew] : "-"}] \
+            [expr {$direction eq "input" ? [dict get $values uncertainty] : "-"}]]
+    }
+    if {$rows eq {}} {
+        lappend rows [format "%-24s %-6s %-5s %-4s -" $name $direction $check $corner]
+    }
+    return $rows
+}
+
+set table_file [setting CHECK_PORT_TABLE ""]
+if {$table_file ne ""} {
+    set rows {}
+    set fault ""
+    foreach {check corner} {setup slow hold fast} {
+        dict for {interface item} $interfaces {
+            foreach direction {input output} {
+                foreach port $members($interface,$direction) {
+                    if {[catch {port_rows $port $direction $check $corner} found]} {
+                        set fault $found
+                    } else {
+                        lappend rows {*}$found
+                    }
+                }
+            }
+        }
+    }
+    set sink [open $table_file w]
+    puts $sink [join [concat $rows [list end]] \n]
+    close $sink
+    report "port table" "[llength $rows] paths in $table_file[expr {$fault eq "" ? "" : ", $fault"}]" [expr {$fault eq ""}]
+}
+
 finish
