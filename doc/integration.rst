@@ -184,14 +184,53 @@ Clocks
 alternate rising edges of ``clk``. The block times every path between the two as
 synchronous, and pads its ``reg_clk`` tree to the mean insertion delay of its
 ``clk`` tree, so the chip top must deliver both clocks with their edges aligned at
-the pins, within the skew it budgets for any synchronous pair. Insertion delay
-inside the block is 1.90 to 2.34 ns at the slow corner and 0.82 to 1.02 ns at the
-fast corner, and the skew over both trees 0.43 ns and 0.19 ns, the banks' read
-offsets included (the project's clock tree check on run 85). The gates of release 2.0 and later stand at the roots of
+the pins, within the window below. Insertion delay
+inside the block is 1.98 to 2.44 ns at the slow corner and 0.79 to 0.97 ns at the
+fast corner, and the skew over both trees 0.46 ns and 0.18 ns, the banks' read
+offsets included (the project's clock tree check on run 85, with the parasitics of
+the views of release 3.1). The gates of release 2.0 and later stand at the roots of
 their subtrees, so their registers are clocked later than those of release 1.1
 (1.77 to 2.12 ns at the slow corner in run 30). The Liberty models
 give the earliest and latest arrival as clock tree arcs. In scan shift the tester
 drives one 25 MHz clock on both clock ports.
+
+The window gives, for each corner, how early and how late the rising edge of
+``reg_clk`` may arrive at its pin, in ns after the edge of ``clk`` at its pin. It is
+derived from the worst slacks of the paths between the two clocks, timed as sign-off
+times them (parasitics, derates and the clock uncertainty of 0.25 ns for setup and
+0.05 ns for hold) with both edges in phase at the pins. An edge of ``reg_clk`` that
+comes d later adds d to the setup slack of the paths from ``clk`` to ``reg_clk`` and
+takes d from their hold slack, and does the reverse to the paths from ``reg_clk`` to
+``clk``. The earliest arrival is therefore the larger of the negated setup slack
+from ``clk`` to ``reg_clk`` and the negated hold slack back, and the latest the
+smaller of the hold slack from ``clk`` to ``reg_clk`` and the setup slack back. The
+clock uncertainty stays inside the block's figures, so only the chip top's own
+offset between the two pins counts against the window. The stated figures are
+rounded inward to 10 ps. ``make views-compare`` holds them to the timed slacks
+within 20 ps and fails on an empty window ("Model and block", below).
+
+========  ================  ========  ========  ========  ========  ========  ========
+revision  corner            earliest  latest    setup,    hold,     setup,    hold,
+                                                clk to    clk to    reg_clk   reg_clk
+                                                reg_clk   reg_clk   to clk    to clk
+========  ================  ========  ========  ========  ========  ========  ========
+base      slow_1p08V_125C   -1.20     +0.63     2.729     0.631     1.132     1.201
+base      typ_1p20V_25C     -0.72     +0.35     3.028     0.356     2.313     0.727
+base      fast_1p32V_m40C   -0.48     +0.17     3.218     0.175     2.935     0.486
+ECO       slow_1p08V_125C   -1.20     +0.63     2.730     0.630     1.123     1.209
+ECO       typ_1p20V_25C     -0.73     +0.35     3.029     0.355     2.310     0.733
+ECO       fast_1p32V_m40C   -0.48     +0.17     3.218     0.175     2.933     0.489
+========  ================  ========  ========  ========  ========  ========  ========
+
+The slacks are those of the views of release 3.1 on the layouts of runs 85 and 86.
+At every corner the latest arrival is set by the hold of the event bits that the
+transform control passes to the register file (``u_transform_control/event_bits``
+to ``u_register_file/events``), and the earliest by the hold of the register file's
+settings into the input mapper. At all three corners together ``reg_clk`` may
+arrive from 0.48 ns before to 0.17 ns after ``clk``, in both revisions. The setup
+slack from ``clk`` to ``reg_clk`` is that of the scan lockup latches into the
+register file's scan inputs, which the functional mode times as well, and the setup
+slack back that of the register file's read data to ``scan_out[14]``.
 
 Resets
 ------

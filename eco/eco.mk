@@ -3,6 +3,8 @@ ECO_DIR := build/$(DESIGN)_eco
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_FLOW_SDC := constraints/$(DESIGN)_eco_flow.sdc
 ECO_MODE_SDCS := constraints/$(DESIGN)_eco_func.sdc constraints/$(DESIGN)_eco_shift.sdc
+# the port slack check of the revision, carrier pins on the south edge
+ECO_PORT_SLACKS := PORTS_BUILD=$(ECO_DIR) PORTS_SDC=constraints/$(DESIGN)_eco_func.sdc PORTS_CARRIER_EDGE=south
 
 .PHONY: eco eco-views eco-views-compare eco-views-readback
 eco: $(ECO_DIR)/6_final.gds
@@ -38,7 +40,7 @@ $(ECO_DIR)/views/$(DESIGN).lef: $(ECO_DIR)/6_final.odb $(ECO_MODE_SDCS) $(FLOW_D
 # the revision's views held to its own timing and read back as a chip top would (flow/views.mk)
 eco-views-compare eco-views-readback: private LOGS := $(ECO_LOGS)
 eco-views-compare: eco-views
-	$(call compare_views,$(ECO_DIR))
+	$(call compare_views,$(ECO_DIR),$(DESIGN)_eco,ECO,$(ECO_PORT_SLACKS))
 
 eco-views-readback: eco-views
 	$(call readback_views,$(ECO_DIR))

@@ -5,8 +5,12 @@ VIEW_MODE_OF := scan_*=shift test_mode=shift
 # port groups of the comparison; a group whose name ends in ? may have no arcs
 VIEW_GROUPS := link=sync_in_*,sync_out_* carrier=carrier_* bus=s_axi_* reset?=rst_n,reg_rst_n test?=scan_*,test_mode
 VIEW_CHECK_CORNERS = $(VIEW_CORNERS)
-# largest difference between the model and the block's own timing, in ns (integration notes, "Views")
+# largest difference between the model and the block's own timing, and against sign-off, the port
+# slack check and the stated clock window, in ns (integration notes, "Views")
 VIEW_TOLERANCE := 0.010
+VIEW_SIGNOFF_TOLERANCE := 0.020
+# the clock window of the integration notes: reg_clk's edge at its pin against clk's
+VIEW_WINDOW_CLOCKS := clk,reg_clk
 
 .PHONY: views-compare views-readback
 
@@ -34,20 +38,30 @@ hand_off_views = $(addprefix $(1)/views/$(DESIGN),.gds .odb .lef .v _pins.txt \
     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _shift_$(corner).lib _$(corner).spef) \
     $(foreach mode,$(view_modes),_$(mode).sdc))
 
-# The model against the block's own timing, one layout session for each corner: build folder.
-# The comparison runs also after a failed session and reports what is missing.
+# The model against the block's own timing, one layout session for each corner, and against
+# sign-off's run, the port slack check and the clock window of the integration notes: build folder,
+# sign-off run, revision's name in the notes, settings of the port slack check. The comparison runs
+# also after a failed session and reports what is missing.
 define compare_views
 	@mkdir -p $(LOGS)
-	@status=0; for corner in $(VIEW_CHECK_CORNERS); do \
-	    rm -f $(1)/views_work/compare_$$corner.txt; \
+	@status=0; rm -f $(1)/views_work/port_table.txt; \
+	$(MAKE) --no-print-directory port-slacks $(4) PORTS_TABLE=$(1)/views_work/port_table.txt || status=1; \
+	for corner in $(VIEW_CHECK_CORNERS); do \
+	    rm -f $(1)/views_work/compare_$$corner.txt $(1)/views_work/clocks_$$corner.txt; \
 	    VIEW_CORNER=$$corner BUILD_DIR=$(1) $(call run_layout,views_compare_$$corner,$(FLOW_DIR)/stages/views_compare.tcl) || status=1; \
 	done; \
 	$(VIEWS_PYTHON) scripts/compare_views.py --title "$(DESIGN) in $(1): Liberty model against the block's own timing" \
-	    $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner)=$(1)/views/$(DESIGN)_$(corner).lib,$(1)/views_work/compare_$(corner).txt) \
-	    --sdc $(1)/views/$(DESIGN)_func.sdc $(foreach group,$(VIEW_GROUPS),--group '$(group)') \
-	    --tolerance $(VIEW_TOLERANCE) --output $(1)/views/compare.txt || status=1; \
+	    $(call compare_arguments,$(1),$(2),$(3)) --output $(1)/views/compare.txt || status=1; \
 	exit $$status
 endef
+
+# the comparison's inputs: build folder, sign-off run, revision's name in the notes
+compare_arguments = $(foreach corner,$(VIEW_CHECK_CORNERS),--corner \
+    $(corner)=$(1)/views/$(DESIGN)_$(corner).lib,$(1)/views_work/compare_$(corner).txt,$(1)/views_work/clocks_$(corner).txt) \
+    --sdc $(1)/views/$(DESIGN)_func.sdc $(foreach group,$(VIEW_GROUPS),--group '$(group)') \
+    --signoff build/signoff/$(2)/report.json --port-table $(1)/views_work/port_table.txt \
+    --window doc/integration.rst,$(3) --window-clocks $(VIEW_WINDOW_CLOCKS) \
+    --tolerance $(VIEW_TOLERANCE) --signoff-tolerance $(VIEW_SIGNOFF_TOLERANCE)
 
 # The views read back as a chip top would, the functional and the shift model at each corner: build
 # folder. The report is written also when a step fails.
@@ -79,7 +93,7 @@ define readback_views
 endef
 
 views-compare: views
-	$(call compare_views,$(BUILD_DIR))
+	$(call compare_views,$(BUILD_DIR),$(DESIGN),base,)
 
 views-readback: views
 	$(call readback_views,$(BUILD_DIR))

@@ -16,11 +16,44 @@ set ::clock_tree_built 1
 read_sdc $work/func_undriven.sdc
 set_propagated_clock [all_clocks]
 
+read_spef $views/${design}_$corner.spef
+
+# Each clock's worst setup path between registers, which sets the model's minimum_period, and the
+# worst paths between the clocks, all timed as sign-off times them, with the clock uncertainty.
+# The clock ports have no driving cell here, so both clocks stand in phase at their pins.
+set sink [open $work/clocks_$corner.txt w]
+foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+        set name "[get_full_name $launch] [get_full_name $capture]"
+        if {$launch eq $capture} {
+            foreach path [find_timing_paths -from $launch -to $capture -path_delay max -group_path_count 5000 \
+                -endpoint_path_count 1 -sort_by_slack] {
+                set from [get_full_name [get_property $path startpoint]]
+                set to [get_full_name [get_property $path endpoint]]
+                if {[$path check_role] eq "setup" && [string first / $from] > 0 && [string first / $to] > 0} {
+                    puts $sink [format "registers %s max setup %.6f %s %s" $name [get_property $path slack] $from $to]
+                    break
+                }
+            }
+            continue
+        }
+        foreach side {max min} {
+            foreach path [find_timing_paths -from $launch -to $capture -path_delay $side -group_path_count 1 -sort_by_slack] {
+                puts $sink [format "between %s %s %s %.6f %s %s" $name $side [string map {" " _} [$path check_role]] \
+                    [get_property $path slack] \
+                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+                break
+            }
+        }
+    }
+}
+puts $sink end
+close $sink
+
 # The model holds no clock uncertainty, since the chip top adds its own, so the block is timed
 # without it here.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
-read_spef $views/${design}_$corner.spef
 
 # The arcs of a port, in the time frame of the capture or launch edge. Input delays and reference
 # pins cancel out: a setup arc is the capture edge less the time required at the port, a hold arc
