@@ -98,6 +98,12 @@ views-compare: views
 views-readback: views
 	$(call readback_views,$(BUILD_DIR))
 
+# the comparison on altered copies of the base revision's inputs, each of which must fail it
+.PHONY: views-selftest
+views-selftest: views-compare
+	@$(VIEWS_PYTHON) scripts/views_selftest.py --work build/checks/views_selftest \
+	    $(call compare_arguments,$(BUILD_DIR),$(DESIGN),base)
+
 # every pin's position in both revisions, as the table of the integration notes
 PIN_TABLE = $(VIEWS_PYTHON) scripts/pin_table.py build/$(DESIGN)/views/$(DESIGN)_pins.txt \
     build/$(DESIGN)_eco/views/$(DESIGN)_pins.txt
