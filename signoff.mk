@@ -25,13 +25,16 @@ frozen-exceptions: eco
 check-frozen-exceptions: eco
 	$(CHECK_PYTHON) scripts/frozen_exceptions.py --check $(ECO_BUILD)/reports/eco_cells.rpt $(SIGNOFF_ECO_CONFIG)
 
+# The views' comparison runs the port slack check first and reads the sign-off run's report, so
+# the own checks follow the sign-off runs.
 own-checks: final views
 	$(MAKE) check-power-sources
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def
 	$(MAKE) check-spares SPARES_DEF=$(BUILD_DIR)/6_final.def
 	$(MAKE) check-tm2
 	$(MAKE) check-clock-tree
-	$(MAKE) port-slacks
+	$(MAKE) views-compare
+	$(MAKE) views-readback
 	$(MAKE) gate-enables
 	$(MAKE) scan-sim SCAN_DEF=$(BUILD_DIR)/6_final.def
 	$(MAKE) x-check SCAN_DEF=$(BUILD_DIR)/6_final.def
@@ -46,7 +49,8 @@ own-checks-eco: eco eco-views
 	$(MAKE) check-clock-tree CHECK_REPORTS=$(ECO_BUILD)/reports CLOCK_DEF=$(ECO_BUILD)/6_final.def \
 	    CLOCK_SPEF_SLOW=$(ECO_BUILD)/views/$(DESIGN)_slow_1p08V_125C.spef \
 	    CLOCK_SPEF_FAST=$(ECO_BUILD)/views/$(DESIGN)_fast_1p32V_m40C.spef
-	$(MAKE) port-slacks PORTS_BUILD=$(ECO_BUILD) PORTS_SDC=constraints/$(DESIGN)_eco_func.sdc PORTS_CARRIER_EDGE=south
+	$(MAKE) eco-views-compare
+	$(MAKE) eco-views-readback
 	$(MAKE) gate-enables CHECK_REPORTS=$(ECO_BUILD)/reports GATE_ENABLES_DEF=$(ECO_BUILD)/6_final.def \
 	    GATE_ENABLES_TIMING=build/signoff/$(DESIGN)_eco/timing/func/slow_1p08V_125C/sta.tsv
 	$(MAKE) scan-sim SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
