@@ -247,9 +247,10 @@ are held by the tester.
 Hold at the ports
 -----------------
 
-Read back from the views at the fast corner, the block leaves 0.101 ns of hold at
-its worst port (run 85, 0.100 ns in release 2.1) when the chip top drives and loads the ports as
-the budgets assume, with no clock uncertainty. The chip top must keep its own
+Read back from the views at the fast corner, the block leaves 0.112 ns of hold at
+its worst port (run 85 with the views of release 3.1, 0.100 ns in release 2.1) when
+the chip top drives and loads the ports as the budgets assume, with the block's
+hold uncertainty of 0.05 ns included. The chip top must keep any further
 uncertainty and the skew between its clock and the block's pins inside that
 margin, or add delay on its side.
 
@@ -273,7 +274,8 @@ What the chip top provides
 --------------------------
 
 * ``clk`` at 133.3 MHz and ``reg_clk`` at 66.7 MHz, derived from it by two and aligned
-  as above, both on the north pins.
+  as above, both on the north pins, with ``reg_clk``'s edge inside the window of
+  "Clocks" at every corner.
 * ``rst_n`` and ``reg_rst_n`` at their minimum lengths, with both clocks running.
 * The port budgets of the pin table, counted from the block's mean clock arrival,
   with drivers and loads no weaker than ``sg13g2_buf_2`` and 30 fF, and the hold
@@ -299,6 +301,7 @@ file                                   contents
 ``terrace_dft.lef``                    abstract: pins, and every layer but TopMetal2 obstructed
                                        over the outline, notch left open
 ``terrace_dft_<corner>.lib``           timing model at slow, typical and fast
+``terrace_dft_shift_<corner>.lib``     timing model of the shift mode at slow, typical and fast
 ``terrace_dft_<corner>.spef``          parasitics at slow, typical and fast
 ``terrace_dft.v``                      final netlist
 ``terrace_dft_func.sdc``,              constraints of each mode as the timer holds them
@@ -314,15 +317,67 @@ file                                   contents
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. Each
 model is written in a layout session that has only its own corner loaded, because
 with several corners loaded the fast model takes the slow clock-to-output times and
-hides hold misses at the top. The models are written from the functional
-constraints without their ``set_driving_cell`` lines, because the driving cell of
-the clock port would otherwise enter every arc.
+hides hold misses at the top. The models are written from the mode constraints
+without their ``set_driving_cell`` lines, because the driving cell of the clock port
+would otherwise enter every arc.
+
+From release 3.1 the views are timed as sign-off times the block. Each corner's
+SPEF is extracted with the capacitance that sign-off gives it, 1.12 times the
+nominal rules at the slow corner, the nominal rules at the typical corner and 0.88
+times at the fast corner, from the same copies of the rules that the hold stage
+extracts with. The cells are timed with the flow platform's Liberty files, which
+sign-off reads, and not with the kit's, which the layout stages read and whose newer
+revision put a wide butterfly path of run 85 at +0.022 ns against sign-off's +0.404
+ns. The SRAM models are the kit's in both. The port slack check and the clock tree
+check read the same SPEF files.
 
 The models of both revisions are written at 133.3 MHz, from the functional constraints
-with ``clk`` at 7.5 ns and ``reg_clk`` at 15.0 ns, and their ``minimum_period`` of
-``clk`` is 7.450 ns at the slow corner (runs 85 and 86): the period less the worst
-setup slack of the flow's own extraction, which reads the register paths up to 0.2 ns
-off sign-off's. The pin list gives each pin's clock and period.
+with ``clk`` at 7.5 ns and ``reg_clk`` at 15.0 ns. Their ``minimum_period`` of ``clk``
+is the period less the worst setup slack between registers, clock uncertainty
+included:
+
+================  ==============  ================  ================================
+corner            minimum_period  7.5 ns less       sign-off's worst setup path
+                                  sign-off's worst
+                                  setup slack
+================  ==============  ================  ================================
+slow_1p08V_125C   7.449 ns        7.450 ns          weight memory W1 to its read
+                                                    register, between registers
+typ_1p20V_25C     4.541 ns        5.821 ns (base),  from the input ``sync_out_ready``
+                                  6.093 ns (ECO)    (base), ``carrier_ready`` (ECO)
+fast_1p32V_m40C   3.014 ns        5.265 ns (base),  from the same inputs
+                                  5.400 ns (ECO)
+================  ==============  ================  ================================
+
+The figures are those of runs 85 and 86, and the models' periods of both revisions
+agree to 1 ps. At the slow corner the model's period lies 0.9 ps below sign-off's. At the typical and the
+fast corner sign-off's worst path starts at an input port, whose budget the model
+holds as a setup arc instead, so there the period is held to the block's own worst
+path between registers. In release 3.0 the models came from nominal wires and the
+kit's cells. The pin list gives each pin's clock and period.
+
+In the shift mode the tester drives one clock, ``scan_clk``, at 40 ns on both clock
+ports, with ``test_mode`` and ``scan_en`` high. The shift models are written from
+the shift constraints of each revision (``constraints/terrace_dft_shift.sdc``, which
+``terrace_dft_eco_shift.sdc`` sources) in the same sessions and on the same
+parasitics. Because one clock reaches both pins, the timer relates every arc of the
+shift model to ``clk``, whose clock tree arcs then cover the registers on the
+``reg_clk`` tree as well, and gives ``reg_clk`` no arc. The arcs hold for the shift
+mode's one edge on both pins. The budgets of the shift mode count from the scan
+clock's mean arrival at the registers, 2.108, 1.340 and 0.893 ns at the slow,
+typical and fast corner (sign-off on run 85):
+
+=================================  =========  =========  ====================
+ports                              max, ns    min, ns    in the shift mode
+=================================  =========  =========  ====================
+``scan_in[15:0]``                  16.0       0.0        chain inputs
+``scan_out[15:0]``                 16.0       0.0        chain outputs
+resets, synchronizer link,         16.0       0.0        timed as inputs
+``carrier_ready``, register bus
+inputs
+every other output                 16.0       0.0        timed as outputs
+``scan_en``, ``test_mode``         none       none       held at 1
+=================================  =========  =========  ====================
 
 The chip top must take the following into account.
 
@@ -343,83 +398,171 @@ The chip top must take the following into account.
 Model and block
 ~~~~~~~~~~~~~~~
 
-``make views-compare`` (``eco-views-compare`` for the ECO revision) times the
-block from its netlist with the SPEF of the corner and the same constraints that
-the model was written from, with the clock uncertainty set to zero, in one layout
-session for the slow and one for the fast corner. A setup arc is the capture edge
-less the time required at the port, and a hold arc the time required at the port
-less the capture edge, so input delays and their reference pins cancel out. A
+``make views-compare`` (``eco-views-compare`` for the ECO revision) holds each
+revision's models to three references on the same layout: the block's own timing,
+the sign-off run's report (``build/signoff/terrace_dft/report.json``, or
+``terrace_dft_eco``) and the project's port slack check, which it runs first with a
+table of every port's paths. It also holds the clock window of "Clocks" to the
+block's slacks. The comparison fails when a difference exceeds its tolerance, when
+a port of the model or of the block lacks an arc that the other has, when a group
+has no arcs, when a window is empty or missing, or when a value cannot be read.
+
+=================================  ==========  ===========================================
+comparison                         tolerance   reference
+=================================  ==========  ===========================================
+every arc of the model             10 ps       the block's own timing, same constraints
+                                               and parasitics
+``minimum_period`` of ``clk``      20 ps       7.5 ns less sign-off's worst setup slack
+                                               of the corner, or less the block's own
+                                               worst setup slack between registers where
+                                               sign-off's worst path starts or ends at a
+                                               port
+every arc of an interface port     20 ps       the port slack check's slack of the port
+stated clock window                20 ps       the block's slacks between the clocks
+=================================  ==========  ===========================================
+
+For the first, the block is timed from its netlist with the SPEF of the corner and
+the constraints that the model was written from, with the clock uncertainty set to
+zero, in one layout session for each corner. A setup arc is the capture edge less
+the time required at the port, and a hold arc the time required at the port less
+the capture edge, so input delays and their reference pins cancel out. A
 clock-to-output arc is the arrival at the port after the launching edge. The
 Liberty file is read as the top's timer reads it, each table at the transitions of
 port and clock that the block sees and outputs at 30 fF plus the pin's own
 capacitance. For each group of ports the table gives the worst arc, in ns, model
-and block, their difference, and the largest difference of a single port. The
-comparison fails when a port of the model or of the block lacks an arc that the
-other has, when a group has no arcs, when a value cannot be read, or when a
-difference exceeds the tolerance.
+and block, their difference, and the largest difference of a single port. The same
+session, before the clock uncertainty is set to zero, finds the worst setup path
+between registers of each clock and the worst setup and hold paths between the
+clocks.
 
-Base revision (run 85)::
+Base revision, views of release 3.1 on run 85::
 
-    group            arc    corner           ports     model     block difference    by port
-    link inputs      setup  slow_1p08V_125C     55    0.4641    0.4641     0.0000     0.0000
-    link inputs      hold   slow_1p08V_125C     55    1.3154    1.3154     0.0000     0.0000
-    link outputs     max    slow_1p08V_125C     67    3.9624    3.9596     0.0028     0.0032
-    link outputs     min    slow_1p08V_125C     67    2.4881    2.4884    -0.0002    -0.0012
-    carrier inputs   setup  slow_1p08V_125C      1    0.3957    0.3957     0.0000     0.0000
-    carrier inputs   hold   slow_1p08V_125C      1    1.1278    1.1278     0.0000     0.0000
-    carrier outputs  max    slow_1p08V_125C     42    4.8079    4.8076     0.0003     0.0043
-    carrier outputs  min    slow_1p08V_125C     42    3.2725    3.2735    -0.0010    -0.0027
-    bus inputs       setup  slow_1p08V_125C     38    2.2415    2.2415     0.0000     0.0041
-    bus inputs       hold   slow_1p08V_125C     38    1.3762    1.3762     0.0000     0.0000
-    bus outputs      max    slow_1p08V_125C     32    3.4975    3.4974     0.0001     0.0014
-    bus outputs      min    slow_1p08V_125C     32    2.5730    2.5732    -0.0002    -0.0004
-    reset inputs     setup  slow_1p08V_125C      2   -0.7787   -0.7787     0.0000     0.0000
-    reset inputs     hold   slow_1p08V_125C      2    1.2076    1.2076     0.0000     0.0000
-    test inputs      setup  slow_1p08V_125C     16    0.1478    0.1478     0.0000     0.0000
-    test inputs      hold   slow_1p08V_125C     16    1.2067    1.2067     0.0000     0.0000
-    test outputs     max    slow_1p08V_125C     16    4.6357    4.6352     0.0005     0.0036
-    test outputs     min    slow_1p08V_125C     16    2.5303    2.5309    -0.0006    -0.0008
-    link inputs      setup  fast_1p32V_m40C     55    0.1857    0.1857     0.0000     0.0000
-    link inputs      hold   fast_1p32V_m40C     55    0.5681    0.5681     0.0000     0.0000
-    link outputs     max    fast_1p32V_m40C     67    1.6676    1.6661     0.0015     0.0015
-    link outputs     min    fast_1p32V_m40C     67    1.0498    1.0500    -0.0002    -0.0005
-    carrier inputs   setup  fast_1p32V_m40C      1    0.2333    0.2333     0.0000     0.0000
-    carrier inputs   hold   fast_1p32V_m40C      1    0.4403    0.4403     0.0000     0.0000
-    carrier outputs  max    fast_1p32V_m40C     42    2.0109    2.0106     0.0002     0.0019
-    carrier outputs  min    fast_1p32V_m40C     42    1.3803    1.3809    -0.0007    -0.0007
-    bus inputs       setup  fast_1p32V_m40C     38    0.9015    0.9015     0.0000     0.0026
-    bus inputs       hold   fast_1p32V_m40C     38    0.5987    0.5987     0.0000     0.0000
-    bus outputs      max    fast_1p32V_m40C     32    1.4754    1.4753     0.0000     0.0007
-    bus outputs      min    fast_1p32V_m40C     32    1.0965    1.0966    -0.0001    -0.0002
-    reset inputs     setup  fast_1p32V_m40C      2   -0.3421   -0.3421     0.0000     0.0000
-    reset inputs     hold   fast_1p32V_m40C      2    0.5447    0.5447     0.0000     0.0000
-    test inputs      setup  fast_1p32V_m40C     16    0.0115    0.0115     0.0000     0.0000
-    test inputs      hold   fast_1p32V_m40C     16    0.5592    0.5592     0.0000     0.0000
-    test outputs     max    fast_1p32V_m40C     16    1.9519    1.9519     0.0000     0.0015
-    test outputs     min    fast_1p32V_m40C     16    1.0644    1.0648    -0.0004    -0.0006
+    group            arc    corner           ports     model     block difference    by port  port
+    link inputs      setup  slow_1p08V_125C     55    0.4517    0.4517     0.0000     0.0000  sync_in_data[33]
+    link inputs      hold   slow_1p08V_125C     55    1.3550    1.3550     0.0000     0.0000  sync_in_data[23]
+    link outputs     max    slow_1p08V_125C     67    4.1433    4.1402     0.0031     0.0034  sync_out_data[58]
+    link outputs     min    slow_1p08V_125C     67    2.5998    2.6000    -0.0003    -0.0028  sync_out_data[54]
+    carrier inputs   setup  slow_1p08V_125C      1    0.3579    0.3579     0.0000     0.0000  carrier_ready
+    carrier inputs   hold   slow_1p08V_125C      1    1.1527    1.1527     0.0000     0.0000  carrier_ready
+    carrier outputs  max    slow_1p08V_125C     42    5.0921    5.0916     0.0005     0.0053  carrier_q[15]
+    carrier outputs  min    slow_1p08V_125C     42    3.4739    3.4748    -0.0009    -0.0032  carrier_csi[7]
+    bus inputs       setup  slow_1p08V_125C     38    2.2951    2.2951     0.0000     0.0041  s_axi_araddr[6]
+    bus inputs       hold   slow_1p08V_125C     38    1.3689    1.3689     0.0000     0.0000  s_axi_wdata[5]
+    bus outputs      max    slow_1p08V_125C     32    3.5599    3.5598     0.0001     0.0015  s_axi_rdata[28]
+    bus outputs      min    slow_1p08V_125C     32    2.6268    2.6270    -0.0002    -0.0004  s_axi_rdata[6]
+    reset inputs     setup  slow_1p08V_125C      2   -0.8177   -0.8177     0.0000     0.0000  rst_n
+    reset inputs     hold   slow_1p08V_125C      2    1.2517    1.2517     0.0000     0.0000  reg_rst_n
+    test inputs      setup  slow_1p08V_125C     16    0.1979    0.1979     0.0000     0.0000  scan_in[13]
+    test inputs      hold   slow_1p08V_125C     16    1.2381    1.2381     0.0000     0.0000  scan_in[7]
+    test outputs     max    slow_1p08V_125C     16    4.9153    4.9147     0.0006     0.0040  scan_out[9]
+    test outputs     min    slow_1p08V_125C     16    2.6515    2.6522    -0.0007    -0.0012  scan_out[7]
+    link inputs      setup  typ_1p20V_25C       55    0.2321    0.2321     0.0000     0.0000  sync_in_data[42]
+    link inputs      hold   typ_1p20V_25C       55    0.8236    0.8236     0.0000     0.0000  sync_in_data[12]
+    link outputs     max    typ_1p20V_25C       67    2.4966    2.4947     0.0019     0.0021  sync_out_data[57]
+    link outputs     min    typ_1p20V_25C       67    1.5854    1.5856    -0.0001    -0.0005  sync_out_data[52]
+    carrier inputs   setup  typ_1p20V_25C        1    0.2461    0.2461     0.0000     0.0000  carrier_ready
+    carrier inputs   hold   typ_1p20V_25C        1    0.6757    0.6757     0.0000     0.0000  carrier_ready
+    carrier outputs  max    typ_1p20V_25C       42    3.0391    3.0388     0.0003     0.0025  carrier_q[5]
+    carrier outputs  min    typ_1p20V_25C       42    2.0839    2.0846    -0.0008    -0.0019  carrier_csi[5]
+    bus inputs       setup  typ_1p20V_25C       38    1.3439    1.3439     0.0000     0.0046  s_axi_araddr[6]
+    bus inputs       hold   typ_1p20V_25C       38    0.8558    0.8558     0.0000     0.0000  s_axi_araddr[5]
+    bus outputs      max    typ_1p20V_25C       32    2.1800    2.1799     0.0000     0.0009  s_axi_rdata[28]
+    bus outputs      min    typ_1p20V_25C       32    1.6349    1.6350    -0.0001    -0.0004  s_axi_rdata[28]
+    reset inputs     setup  typ_1p20V_25C        2   -0.5138   -0.5138     0.0000     0.0000  rst_n
+    reset inputs     hold   typ_1p20V_25C        2    0.7834    0.7834     0.0000     0.0000  reg_rst_n
+    test inputs      setup  typ_1p20V_25C       16    0.0344    0.0344     0.0000     0.0000  scan_in[4]
+    test inputs      hold   typ_1p20V_25C       16    0.7826    0.7827     0.0000     0.0000  scan_in[8]
+    test outputs     max    typ_1p20V_25C       16    2.9136    2.9130     0.0006     0.0023  scan_out[9]
+    test outputs     min    typ_1p20V_25C       16    1.6054    1.6058    -0.0004    -0.0004  scan_out[15]
+    link inputs      setup  fast_1p32V_m40C     55    0.1290    0.1290     0.0000     0.0000  sync_in_data[0]
+    link inputs      hold   fast_1p32V_m40C     55    0.5290    0.5290     0.0000     0.0000  sync_in_data[21]
+    link outputs     max    fast_1p32V_m40C     67    1.5698    1.5685     0.0013     0.0013  sync_out_data[33]
+    link outputs     min    fast_1p32V_m40C     67    1.0254    1.0256    -0.0002    -0.0005  sync_out_data[54]
+    carrier inputs   setup  fast_1p32V_m40C      1    0.1698    0.1698     0.0000     0.0000  carrier_ready
+    carrier inputs   hold   fast_1p32V_m40C      1    0.4093    0.4093     0.0000     0.0000  carrier_ready
+    carrier outputs  max    fast_1p32V_m40C     42    1.8740    1.8737     0.0002     0.0019  carrier_csi[5]
+    carrier outputs  min    fast_1p32V_m40C     42    1.3227    1.3238    -0.0010    -0.0010  carrier_q[12]
+    bus inputs       setup  fast_1p32V_m40C     38    0.7832    0.7832     0.0000     0.0027  s_axi_araddr[7]
+    bus inputs       hold   fast_1p32V_m40C     38    0.5769    0.5769     0.0000     0.0000  s_axi_wdata[3]
+    bus outputs      max    fast_1p32V_m40C     32    1.4274    1.4274     0.0000     0.0007  s_axi_rresp[1]
+    bus outputs      min    fast_1p32V_m40C     32    1.1009    1.1009    -0.0001    -0.0002  s_axi_rdata[1]
+    reset inputs     setup  fast_1p32V_m40C      2   -0.3536   -0.3536     0.0000     0.0000  reg_rst_n
+    reset inputs     hold   fast_1p32V_m40C      2    0.5049    0.5049     0.0000     0.0000  rst_n
+    test inputs      setup  fast_1p32V_m40C     16   -0.0442   -0.0442     0.0000     0.0000  scan_in[5]
+    test inputs      hold   fast_1p32V_m40C     16    0.5357    0.5357     0.0000     0.0000  scan_in[13]
+    test outputs     max    fast_1p32V_m40C     16    1.8523    1.8522     0.0000     0.0013  scan_out[13]
+    test outputs     min    fast_1p32V_m40C     16    1.0327    1.0332    -0.0004    -0.0006  scan_out[7]
 
-ECO revision (run 86), the carrier rows. In the other rows the model and the block
-equal the base's::
+The largest difference is 5.3 ps in the base (``carrier_q[15]``, the latest output at
+the slow corner) and 4.6 ps in the ECO revision, whose rows lie within 60 ps of the
+base's outside the carrier group. It comes from the linear interpolation between
+the load and transition points of the tables. With every output loaded with 5, 100
+or 250 fF, or every input and clock given a transition of 0.2 or 0.8 ns, the largest
+difference on the frozen layout stayed at 5.3 ps. The chip top can rely on
+the model to within 10 ps, about twice the largest difference seen, which leaves a
+margin for loads and transitions outside the ranges tried. ``views-compare`` fails
+above this tolerance (``VIEW_TOLERANCE`` in ``flow/views.mk``).
 
-    group            arc    corner           ports     model     block difference    by port
-    carrier inputs   setup  slow_1p08V_125C      1    1.0500    1.0500     0.0000     0.0000
-    carrier inputs   hold   slow_1p08V_125C      1    0.9874    0.9874     0.0000     0.0000
-    carrier outputs  max    slow_1p08V_125C     42    4.1294    4.1290     0.0004     0.0006
-    carrier outputs  min    slow_1p08V_125C     42    2.5509    2.5511    -0.0002    -0.0010
-    carrier inputs   setup  fast_1p32V_m40C      1    0.4014    0.4014     0.0000     0.0000
-    carrier inputs   hold   fast_1p32V_m40C      1    0.4510    0.4510     0.0000     0.0000
-    carrier outputs  max    fast_1p32V_m40C     42    1.7477    1.7474     0.0004     0.0005
-    carrier outputs  min    fast_1p32V_m40C     42    1.0809    1.0811    -0.0002    -0.0002
+The port slack check writes, for every port of the link, the carrier output and the
+register bus, its worst path for setup at the slow corner and for hold at the fast
+corner, with the slack, the times at the port and at the clock pin and their
+transitions, from the path report (``views_work/port_table.txt``). The comparison
+puts the model's arc, read at those transitions, in place of the block's and gives
+the slack that results. The check times the DEF with the views' SPEF and the full
+functional constraints, driving cells and clock uncertainty included. Resets and
+test ports are not in its groups and are held by the first comparison only.
 
-The largest difference is 4.3 ps in the base (``carrier_csi[4]``, the latest output at
-the slow corner) and 4.1 ps in the ECO revision; in release 2.1 it was 4.2 ps. It comes from the linear
-interpolation between the load and transition points of the tables. With every
-output loaded with 5, 100 or 250 fF, or every input and clock given a transition of
-0.2 or 0.8 ns, the largest difference on the frozen layout stayed at 5.3 ps. The
-chip top can rely on the model to within 10 ps, about twice the largest difference
-seen, which leaves a margin for loads and transitions outside the ranges tried.
-``views-compare`` fails above this tolerance (``VIEW_TOLERANCE`` in
-``flow/views.mk``).
+Base revision::
+
+    group            arc    corner           ports     model     check difference    by port  port
+    link inputs      setup  slow_1p08V_125C     55    0.6940    0.6911     0.0029     0.0031  sync_in_valid
+    link outputs     max    slow_1p08V_125C     67    1.1234    1.1301    -0.0066    -0.0066  sync_out_data[33]
+    carrier inputs   setup  slow_1p08V_125C      1    1.0430    1.0455    -0.0025    -0.0025  carrier_ready
+    carrier outputs  max    slow_1p08V_125C     42    0.5747    0.5792    -0.0045    -0.0085  carrier_q[15]
+    bus inputs       setup  slow_1p08V_125C     38    3.7054    3.7053     0.0002    -0.0037  s_axi_araddr[7]
+    bus outputs      max    slow_1p08V_125C     32    7.0958    7.0964    -0.0007    -0.0020  s_axi_rdata[28]
+    link inputs      hold   fast_1p32V_m40C     55    0.1731    0.1774    -0.0044    -0.0046  sync_in_first
+    link outputs     min    fast_1p32V_m40C     67    0.2372    0.2344     0.0028     0.0029  sync_out_data[16]
+    carrier inputs   hold   fast_1p32V_m40C      1    0.3272    0.3305    -0.0033    -0.0033  carrier_ready
+    carrier outputs  min    fast_1p32V_m40C     42    0.5345    0.5329     0.0017     0.0033  carrier_i[2]
+    bus inputs       hold   fast_1p32V_m40C     38    0.2674    0.2673     0.0001    -0.0149  s_axi_wvalid
+    bus outputs      min    fast_1p32V_m40C     32    0.1730    0.1729     0.0001     0.0002  s_axi_rdata[9]
+
+ECO revision, the carrier rows. The other rows differ from the base's by at most
+0.055 ns in the slacks and not at all in the differences::
+
+    group            arc    corner           ports     model     check difference    by port  port
+    carrier inputs   setup  slow_1p08V_125C      1    0.1255    0.1234     0.0020     0.0020  carrier_ready
+    carrier outputs  max    slow_1p08V_125C     42    0.9400    0.9435    -0.0035    -0.0047  carrier_q[6]
+    carrier inputs   hold   fast_1p32V_m40C      1    0.2735    0.2767    -0.0032    -0.0032  carrier_ready
+    carrier outputs  min    fast_1p32V_m40C     42    0.2659    0.2632     0.0027     0.0028  carrier_i[0]
+
+The largest difference is 14.9 ps in both revisions (``s_axi_wvalid``, hold at the
+fast corner), and the model's worst slack of each group lies within 6.6 ps of the
+figure that the port slack check prints for it. ``minimum_period`` lies 0.9 ps below 7.5 ns less sign-off's worst
+setup slack at the slow corner and equals the block's own figure at the other two,
+in both revisions (Views, above). ``VIEW_SIGNOFF_TOLERANCE`` in ``flow/views.mk``
+sets the 20 ps.
+
+The comparison was run once on altered copies of its inputs with ``make
+views-selftest``, which writes them to ``build/checks/views_selftest``, and failed
+on each as it should, with the line shown. The good inputs pass.
+
+=================================================  ==============================================
+bad input                                          failure seen
+=================================================  ==============================================
+slow model with ``minimum_period`` 30 ps longer    minimum_period +0.0291 ns off 7.4497 ns
+slow model with ``carrier_ready``'s setup tables   slack of ``carrier_ready`` -0.0325 ns off the
+30 ps higher                                       port slack check's, and the 10 ps tolerance
+sign-off report with the slow setup slack 30 ps    minimum_period -0.0309 ns off 7.4797 ns
+less
+port table with ``carrier_ready``'s setup slack    slack of ``carrier_ready`` -0.0325 ns off the
+30 ps more                                         port slack check's
+integration notes with the slow window's latest    latest arrival +0.660 ns stated, +0.6306 ns
+arrival 30 ps later                                timed
+clock table with the hold slack from ``clk`` to    window empty, -1.2012 to -2.0000 ns
+``reg_clk`` at -2 ns
+=================================================  ==============================================
 
 Read-back
 ~~~~~~~~~
@@ -427,29 +570,47 @@ Read-back
 ``make views-readback`` (and ``eco-views-readback``) uses the views as a chip top
 would. It writes a wrapper, ``chip_wrapper``, with the block as its one instance
 ``u_terrace`` and every port of the block joined to a port of the wrapper, and
-checks that the netlist, the LEF and the three models name the same pins with the
-same directions and that every file of the hand-off is there. For the slow and then
-the fast corner a layout session reads the technology and cell LEF, the abstract and
-the corner's model, links the wrapper, makes a die 50 um larger than the block on
-every side, places the block with ``place_macro`` and then the wrapper's pins, and
-times the wrapper with the block's clocks, derates, drivers, loads and budgets. The
-session fails on an unlinked instance or pin, an unplaced pin, and every
-unconstrained item except an output that the netlist ties to a constant. Last, the
-GDS is held to the abstract: the outline against the LEF's size and each layer's
-obstruction, and every pin shape and label against the LEF's pin shapes, with one
-database unit allowed.
+checks that the netlist, the LEF and the six models name the same pins with the
+same directions and that every file of the hand-off is there. For each corner and
+for the functional and then the shift model, a layout session reads the technology
+and cell LEF, the abstract and the model, links the wrapper, makes a die 50 um
+larger than the block on every side, places the block with ``place_macro`` and then
+the wrapper's pins, and times the wrapper with the mode's clocks, derates, drivers,
+loads and budgets. The budgets count from the midpoint of the model's clock tree
+arcs, which stands in for the block's mean clock arrival. The session fails on an
+unlinked instance or pin, an unplaced pin, and every unconstrained item except an
+output that the netlist ties to a constant. Last, the GDS is held to the abstract:
+the outline against the LEF's size and each layer's obstruction, and every pin shape
+and label against the LEF's pin shapes, with one database unit allowed.
 
-========  ======  ===========  ==========  ====================================
-revision  corner  setup, ns    hold, ns    unconstrained
-========  ======  ===========  ==========  ====================================
-base      slow    0.740        0.323       9 outputs tied to a constant
-base      fast    2.208        0.101       9 outputs tied to a constant
-ECO       slow    0.265        0.323       9 outputs tied to a constant
-ECO       fast    2.007        0.101       9 outputs tied to a constant
-========  ======  ===========  ==========  ====================================
+========  =====  ======  =========  ========  ====================================
+revision  mode   corner  setup, ns  hold, ns  unconstrained
+========  =====  ======  =========  ========  ====================================
+base      func   slow    0.531      0.351     9 outputs tied to a constant
+base      func   typ     1.752      0.186     9 outputs tied to a constant
+base      func   fast    2.295      0.112     9 outputs tied to a constant
+base      shift  slow    17.701     0.336     9 outputs tied to a constant
+base      shift  typ     20.047     0.129     9 outputs tied to a constant
+base      shift  fast    21.399     0.034     9 outputs tied to a constant
+ECO       func   slow    0.186      0.351     9 outputs tied to a constant
+ECO       func   typ     1.414      0.186     9 outputs tied to a constant
+ECO       func   fast    2.109      0.112     9 outputs tied to a constant
+ECO       shift  slow    17.721     0.331     9 outputs tied to a constant
+ECO       shift  typ     20.057     0.126     9 outputs tied to a constant
+ECO       shift  fast    21.405     0.033     9 outputs tied to a constant
+========  =====  ======  =========  ========  ====================================
+
+The figures are those of the views of release 3.1 on runs 85 and 86. The read-back
+reads hold at the outputs below the port slack check, because the midpoint is not
+derated as the block's reference register is. In the shift mode the midpoint of
+``clk``'s arcs also covers the later ``reg_clk`` tree, 0.941 ns at the fast corner
+against 0.801 ns in the functional model and the scan clock's mean arrival of
+0.893 ns, so ``sync_out_data[53]`` has 0.034 ns of hold there against 0.228 ns at
+sign-off. A chip top that counts the shift budgets from the mean arrival given in
+"Views" keeps sign-off's margin.
 
 In both revisions every instance and pin linked and all 301 wrapper pins were
-placed (runs 85 and 86). The GDS outline (six corners, 2,690 x 2,038 um) equals the LEF's size, all
+placed. The GDS outline (six corners, 2,690 x 2,038 um) equals the LEF's size, all
 941 pin shapes of the LEF stand in the GDS on the same layer, and each of the 303
 pins has its label at the centre of one of its shapes. Both checks were run once on
 bad inputs and failed as they should: a model with one setup arc removed, a model
