@@ -89,6 +89,12 @@ proc has_reset {flop} {
     return [expr {$reset ne "NULL" && [$reset getNet] ne "NULL" && [tied_value [$reset getNet]] eq {}}]
 }
 
+# A chain's last flop drives scan_out in functional mode too, so reset must make it known, and a
+# synchronizer's first stage or a spare flop, which nothing may observe, never ends a chain.
+proc can_end_chain {flop} {
+    return [expr {[has_reset $flop] && ![is_synchronizer_first_stage $flop] && ![string match spare_* [$flop getName]]}]
+}
+
 proc sort_by {flops axis {descending 0}} {
     set keyed {}
     foreach flop $flops {
@@ -222,7 +228,7 @@ proc scan_stitch {masters chains clocks} {
     foreach tile $tiles {
         set found {}
         foreach flop $tile {
-            if {[has_reset $flop] && ![is_synchronizer_first_stage $flop]} {
+            if {[can_end_chain $flop]} {
                 lappend found $flop
             }
         }
@@ -281,14 +287,13 @@ proc scan_stitch {masters chains clocks} {
             lappend order {*}[snake_order $members $band_height]
         }
 
-        # The last flop drives scan_out in functional mode too, so it must be one that reset makes
-        # known, and never a synchronizer's first stage. It comes from the last clock group where
-        # one is, so that the chain needs no second lockup latch.
+        # The last flop comes from the last clock group where one can end the chain, so that the
+        # chain needs no second lockup latch.
         set last_clock [dict get $domain_of [[lindex $order end] getName]]
         set other {}
         for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
             set flop [lindex $order $position]
-            if {[has_reset $flop] && ![is_synchronizer_first_stage $flop]} {
+            if {[can_end_chain $flop]} {
                 if {[dict get $domain_of [$flop getName]] eq $last_clock} {
                     break
                 }
