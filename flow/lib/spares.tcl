@@ -185,26 +185,33 @@ proc cluster_spot {target width segments blocked taken density bin regions regio
     lassign $target tx ty
     set tx [ord::microns_to_dbu $tx]
     set ty [ord::microns_to_dbu $ty]
+    set rows [llength $::spare_cluster_rows]
     foreach window {24 60 150 400} {
         set reach [ord::microns_to_dbu $window]
         set best {}
         set best_cost Inf
         for {set y [expr {(($ty - $reach) / $height) * $height}]} {$y <= $ty + $reach} {incr y $height} {
             for {set x [expr {(($tx - $reach) / (10 * $site)) * 10 * $site}]} {$x <= $tx + $reach} {incr x [expr {10 * $site}]} {
-                set box [list $x $y [expr {$x + $width}] [expr {$y + 2 * $height}]]
-                if {[row_covers $segments $y $x [expr {$x + $width}]] eq {} ||
-                    [row_covers $segments [expr {$y + $height}] $x [expr {$x + $width}]] eq {}} {
+                set box [list $x $y [expr {$x + $width}] [expr {$y + $rows * $height}]]
+                set covered 1
+                for {set row 0} {$row < $rows} {incr row} {
+                    if {[row_covers $segments [expr {$y + $row * $height}] $x [expr {$x + $width}]] eq {}} {
+                        set covered 0
+                        break
+                    }
+                }
+                if {!$covered} {
                     continue
                 }
                 set centre_x [ord::dbu_to_microns [expr {$x + $width / 2}]]
-                set centre_y [ord::dbu_to_microns [expr {$y + $height}]]
+                set centre_y [ord::dbu_to_microns [expr {$y + $rows * $height / 2}]]
                 if {[spare_region_of $regions $centre_x $centre_y] ne $region} {
                     continue
                 }
                 set clear 1
                 foreach fence $::spare_fences {
                     lassign $fence fx0 fy0 fx1 fy1
-                    if {[boxes_overlap $box $fence] && !($x >= $fx0 && $y >= $fy0 && $x + $width <= $fx1 && $y + 2 * $height <= $fy1)} {
+                    if {[boxes_overlap $box $fence] && !($x >= $fx0 && $y >= $fy0 && $x + $width <= $fx1 && $y + $rows * $height <= $fy1)} {
                         set clear 0
                         break
                     }
@@ -220,13 +227,13 @@ proc cluster_spot {target width segments blocked taken density bin regions regio
                 }
                 set area 0.0
                 for {set bx [expr {$x / $bin}]} {$bx <= ($x + $width) / $bin} {incr bx} {
-                    for {set by [expr {$y / $bin}]} {$by <= ($y + 2 * $height) / $bin} {incr by} {
+                    for {set by [expr {$y / $bin}]} {$by <= ($y + $rows * $height) / $bin} {incr by} {
                         if {[dict exists $density "$bx,$by"]} {
                             set area [expr {$area + [dict get $density "$bx,$by"]}]
                         }
                     }
                 }
-                set distance [expr {hypot($x + $width / 2.0 - $tx, $y + $height - $ty)}]
+                set distance [expr {hypot($x + $width / 2.0 - $tx, $y + $rows * $height / 2.0 - $ty)}]
                 set cost [expr {$area / 1.0e6 + 0.05 * $distance / 1000.0}]
                 if {$cost < $best_cost} {
                     set best_cost $cost
@@ -241,7 +248,7 @@ proc cluster_spot {target width segments blocked taken density bin regions regio
     return {}
 }
 
-# one cluster: its rows of cells from the lower left corner, each row's inputs shared between its ties
+# one cluster: its rows of cells from the lower left corner, each row's gate inputs shared between its ties
 proc make_cluster {index box segments} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -249,6 +256,7 @@ proc make_cluster {index box segments} {
     lassign $box x0 y0
     set row_y $y0
     set cells {}
+    set flops {}
     foreach row $::spare_cluster_rows {
         set orientation [row_covers $segments $row_y $x0 [expr {$x0 + 1}]]
         set x $x0
@@ -272,6 +280,9 @@ proc make_cluster {index box segments} {
                     }
                 }
                 lappend ties $net
+            } elseif {[$master isSequential]} {
+                connect_spare_flop $inst
+                lappend flops $inst
             } else {
                 foreach iterm [$inst getITerms] {
                     if {[$iterm isInputSignal]} {
@@ -280,27 +291,86 @@ proc make_cluster {index box segments} {
                 }
             }
         }
-        set share [expr {int(ceil([llength $inputs] / double([llength $ties])))}]
-        set position 0
-        foreach iterm $inputs {
-            $iterm connect [lindex $ties [expr {$position / $share}]]
-            incr position
+        if {$inputs ne {}} {
+            set share [expr {int(ceil([llength $inputs] / double([llength $ties])))}]
+            set position 0
+            foreach iterm $inputs {
+                $iterm connect [lindex $ties [expr {$position / $share}]]
+                incr position
+            }
         }
         foreach net $ties {
             $net setDoNotTouch 1
         }
         incr row_y $height
     }
+
+    # The flop stays free until the clock tree is built: the stitching, the reset and enable trees
+    # and the tree builder all reconnect its pins, and a dont_touch instance refuses that.
     foreach inst $cells {
-        $inst setDoNotTouch 1
+        if {[lsearch -exact $flops $inst] < 0} {
+            $inst setDoNotTouch 1
+        }
     }
     return $cells
+}
+
+# The nets of a spare flop's pins: the clock as it leaves its port, before any gate, the scan
+# enable, and the reset that most registers on that clock take, which is the synchronized one. The
+# synchronizer's output reaches its registers as two equal copies, so the larger one is taken.
+proc spare_flop_nets {clock enable} {
+    set block [ord::get_db_block]
+    set clock_net [[$block findBTerm $clock] getNet]
+    set counts {}
+    foreach iterm [$clock_net getITerms] {
+        set reset [[$iterm getInst] findITerm RESET_B]
+        if {$reset eq "NULL" || [$reset getNet] eq "NULL" || [tied_value [$reset getNet]] ne {}} {
+            continue
+        }
+        dict incr counts [[$reset getNet] getName]
+    }
+    if {$counts eq {}} {
+        error "spare flops: no register on $clock has a reset"
+    }
+    set reset_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    puts "spare flops: $clock, reset $reset_name ([dict get $counts $reset_name] registers of $clock on it), $enable"
+    return [dict create CLK $clock_net RESET_B [$block findNet $reset_name] \
+        SCE [[$block findBTerm $enable] getNet]]
+}
+
+# D holds the flop's own Q, so the flop keeps its reset value and D is timed from its own clock. The
+# loop is cut in metal like a tie when the flop is used. SCD shifts the loop until the chains are
+# stitched.
+proc connect_spare_flop {flop} {
+    set block [ord::get_db_block]
+    dict for {pin net} $::spare_flop_pins {
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$flop findITerm $pin] connect $net
+        $net setDoNotTouch $held
+    }
+    set loop [odb::dbNet_create $block "[$flop getName]_q"]
+    [$flop findITerm Q] connect $loop
+    [$flop findITerm D] connect $loop
+    [$flop findITerm SCD] connect $loop
+}
+
+# once the tree and hold repair have wired them, the flops are kept as the other spare cells are
+proc protect_spare_flops {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+            $inst setDoNotTouch 1
+            incr count
+        }
+    }
+    puts "spare flops: $count dont_touch"
 }
 
 proc flop_centres {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^sg13g2_s?dfrbpq?_} [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_s?dfrbpq?_} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend flops [lmap value [instance_centre $inst] {ord::dbu_to_microns $value}]
         }
     }
@@ -310,6 +380,12 @@ proc flop_centres {} {
 proc box_centre_microns {box} {
     lassign $box x0 y0 x1 y1
     return [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
+}
+
+proc distance_to_box {point box} {
+    lassign $point x y
+    lassign [box_centre_microns $box] cx cy
+    return [expr {hypot($x - $cx, $y - $cy)}]
 }
 
 # Clusters go where the placed logic is, so many to each region, then more where a flip-flop is
@@ -322,6 +398,7 @@ proc place_spare_clusters {counts reach margin} {
     set bin [ord::microns_to_dbu $bin_microns]
     set density [placed_density [ord::microns_to_dbu 10.0]]
     set coarse [placed_density $bin]
+    set ::spare_flop_pins [spare_flop_nets $::spare_flop_clock $::spare_flop_enable]
 
     # the SRAMs' output strips are kept for their registers, and fixed cells stay where they are
     set blocked {}
@@ -432,9 +509,26 @@ proc place_spare_clusters {counts reach margin} {
         if {$worst eq {}} {
             break
         }
+        # A flip-flop in the rows above the bank block counts to the band, whose nearest rows lie
+        # beyond the block, so where its own region has no spot within reach it takes the nearest
+        # spot of any region.
         set region [spare_region_of $regions {*}$worst]
         set box [cluster_spot $worst $width $segments $blocked $taken $density [ord::microns_to_dbu 10.0] \
             $regions $region]
+        if {$box eq {} || [distance_to_box $worst $box] > [dict get $reach $region] - $margin} {
+            set nearest [expr {$box eq {} ? Inf : [distance_to_box $worst $box]}]
+            foreach other [dict keys $reach] {
+                set spot [cluster_spot $worst $width $segments $blocked $taken $density [ord::microns_to_dbu 10.0] \
+                    $regions $other]
+                if {$spot ne {} && [distance_to_box $worst $spot] < $nearest} {
+                    set nearest [distance_to_box $worst $spot]
+                    set box $spot
+                    set region $other
+                }
+            }
+            puts [format "spare cluster %d: for the flip-flop at %.1f %.1f in %s, %.1f um away" $index {*}$worst \
+                $region $nearest]
+        }
         if {$box eq {}} {
             error "spare cluster $index: no legal spot near $worst"
         }

@@ -87,6 +87,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+protect_spare_flops
 
 save_stage 4_cts
 

@@ -92,15 +92,19 @@ set tree_buffer sg13g2_buf_4
 set tree_zones [list lower_west $lower_west]
 set timing_driven 1
 
-# spare clusters of two rows, each row's inputs shared between its own two ties; clusters by region,
-# and the reach from every flip-flop to its nearest cluster, less a margin for later placement
+# spare clusters of two rows of gates, each row's inputs shared between its own two ties, and a scan
+# flop above them on the ungated clock; clusters by region, and the reach from every flip-flop to
+# its nearest cluster, less a margin for later placement
 set spare_cluster_rows {
     {{tie_0 sg13g2_tielo} {inv_0 sg13g2_inv_2} {nand2_0 sg13g2_nand2_1} {nor2_0 sg13g2_nor2_1}
         {and2 sg13g2_and2_1} {a21oi sg13g2_a21oi_1} {xor2 sg13g2_xor2_1} {tie_1 sg13g2_tielo}}
     {{tie_2 sg13g2_tielo} {inv_1 sg13g2_inv_2} {nand2_1 sg13g2_nand2_1} {nor2_1 sg13g2_nor2_1}
         {or2 sg13g2_or2_1} {o21ai sg13g2_o21ai_1} {mux2 sg13g2_mux2_1} {buf sg13g2_buf_4} {tie_3 sg13g2_tielo}}
+    {{flop sg13g2_sdfrbpq_1}}
 }
 set spare_tie_master sg13g2_tielo
+set spare_flop_clock clk
+set spare_flop_enable scan_en
 set spare_clusters {bank_block 9 radix_band 58 lower_west 31 weight_column 8}
 set spare_reach {bank_block 210.0 radix_band 130.0 lower_west 130.0 weight_column 130.0}
 set spare_reach_margin 10.0
