@@ -9,8 +9,8 @@ from collections import Counter, defaultdict
 import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_files import Def, Net, ParseError, kit_files, read_lefs, read_liberty, read_settings, tokens_of, \
-    unescape
+from layout_files import Def, Net, ParseError, buffer_sense, kit_files, read_lefs, read_liberty, read_settings, \
+    tokens_of, unescape
 from check_floorplan import arm_boundary, macro_frame, outline_of, spare, standard_cell, utilization_regions
 
 CLUSTER = {
@@ -20,7 +20,9 @@ CLUSTER = {
     "and2": "sg13g2_and2_1", "or2": "sg13g2_or2_1", "mux2": "sg13g2_mux2_1", "xor2": "sg13g2_xor2_1",
     "a21oi": "sg13g2_a21oi_1", "o21ai": "sg13g2_o21ai_1", "buf": "sg13g2_buf_4",
     "tie_0": "sg13g2_tielo", "tie_1": "sg13g2_tielo", "tie_2": "sg13g2_tielo", "tie_3": "sg13g2_tielo",
+    "flop": "sg13g2_sdfrbpq_1",
 }
+FLOP = "flop"
 NAME = re.compile(r"spare_(\d+)_(" + "|".join(CLUSTER) + ")")
 REGIONS = ("bank_block", "radix_band", "lower_west", "weight_column")
 TIE_LOADS = 7
@@ -72,6 +74,19 @@ def spare_settings(path):
     return found["spare_clusters"], found["spare_reach"]
 
 
+# the ports that a spare flop's clock and scan enable come from
+def flop_ports(path):
+    with open(path) as handle:
+        text = handle.read()
+    ports = {}
+    for pin, name in ("CLK", "spare_flop_clock"), ("SCE", "spare_flop_enable"):
+        match = re.search(r"^\s*set\s+" + name + r"\s+(\S+)", text, re.M)
+        if not match:
+            raise ParseError(f"no {name} in {path}")
+        ports[pin] = match.group(1)
+    return ports
+
+
 def inside(point, region, cut):
     x, y = point
     if not (region[0] <= x < region[2] and region[1] <= y < region[3]):
@@ -88,14 +103,62 @@ def region_of(point, regions):
 
 
 class Wiring:
-    def __init__(self, layout, lef):
+    def __init__(self, layout, lef, cells):
         self.layout = layout
         self.lef = lef
+        self.cells = cells
         self.net_of = {}
         for net in layout.nets.values():
             for inst, pin in net.connections:
-                if spare(inst):
-                    self.net_of[(inst, pin)] = net
+                self.net_of[(inst, pin)] = net
+        self.sources = {}
+
+    def sense(self, inst):
+        component = self.layout.components.get(inst)
+        return buffer_sense(self.cells.get(component.master)) if component else None
+
+    # The first driver behind a net that is neither a buffer nor an inverter, with the parity of
+    # the inverters on the way; None where a net has no driver.
+    def source(self, net):
+        if net.name in self.sources:
+            return self.sources[net.name]
+        passed = []
+        inverted = False
+        found = None
+        while net is not None and net.name not in passed:
+            passed.append(net.name)
+            driver = self.driver(net)
+            if driver is None:
+                break
+            sense = self.sense(driver[0]) if driver[0] != "PIN" else None
+            if sense is None:
+                found = driver
+                break
+            inverted ^= sense < 0
+            kind = self.cells[self.layout.components[driver[0]].master]
+            net = self.net_of.get((driver[0], kind.inputs[0]))
+        result = (found, inverted)
+        self.sources[passed[0]] = result
+        return result
+
+    # the pins that a net reaches through buffers and inverters
+    def reached(self, net, leave_out=()):
+        pins = []
+        nets = [net]
+        while nets:
+            current = nets.pop()
+            for inst, pin in current.connections:
+                if (inst, pin) in leave_out or self.direction(inst, pin) == "OUTPUT":
+                    continue
+                sense = self.sense(inst) if inst != "PIN" else None
+                if sense is None:
+                    pins.append((inst, pin))
+                    continue
+                kind = self.cells[self.layout.components[inst].master]
+                following = self.net_of.get((inst, kind.outputs[0]))
+                if following is not None:
+                    nets.append(following)
+        return pins
 
     def direction(self, inst, pin):
         if inst == "PIN":
@@ -110,6 +173,12 @@ class Wiring:
 
     def loads(self, net, inst, pin):
         return [item for item in net.connections if item != (inst, pin)]
+
+
+# the scan input of the next flop of a chain, or a lockup latch where the chain changes clock
+def scan_load(layout, cells, inst, pin):
+    kind = cells.get(layout.components[inst].master) if inst in layout.components else None
+    return kind is not None and ((kind.flop and pin == "SCD") or (kind.latch and pin == "D"))
 
 
 def signal_pins(master, direction):
@@ -134,6 +203,7 @@ def main():
         cells = read_liberty(liberty)
         layout = Connections(arguments.def_file)
         wanted, reach = spare_settings(arguments.settings)
+        ports = flop_ports(arguments.settings)
         if not isinstance(outline.get("macro_halo"), float):
             raise ParseError(f"{arguments.outline} sets no number for macro_halo")
     except (ParseError, OSError, KeyError, ValueError) as error:
@@ -176,13 +246,28 @@ def main():
            (f" ({loose[0]} is {layout.components[loose[0]].status})" if loose else ""), not loose)
 
     # connections
-    wiring = Wiring(layout, lef)
+    wiring = Wiring(layout, lef, cells)
     used = []
+    loops = []
     open_outputs = 0
     for number in sorted(clusters):
         for function, component in sorted(clusters[number].items()):
             master = lef.masters.get(component.master)
             if master is None or function.startswith("tie_"):
+                continue
+            if function == FLOP:
+                # Q holds its own D and feeds the chain, which functional mode does not observe
+                net = wiring.net_of.get((component.name, "Q"))
+                loads = wiring.reached(net, [(component.name, "Q"), (component.name, "D")]) if net else []
+                data = wiring.net_of.get((component.name, "D"))
+                if data is None or data is not net:
+                    (used if arguments.allow_used else loops).append(
+                        (component.name, f"D on {data.name}, not on its own Q" if data else "D open"))
+                others = [item for item in loads if not scan_load(layout, cells, *item)]
+                if others:
+                    used.append((component.name, f"Q drives {others[0][0]} {others[0][1]}"))
+                else:
+                    open_outputs += 1
                 continue
             for pin in signal_pins(master, "OUTPUT"):
                 net = wiring.net_of.get((component.name, pin))
@@ -211,7 +296,7 @@ def main():
                         used.append((component.name, f"{pin} drives {strangers[0]} on {net.name}"))
                         used_cells.add(component.name)
                 continue
-            if component.name in used_cells and arguments.allow_used:
+            if (component.name in used_cells and arguments.allow_used) or function == FLOP:
                 continue
             for pin in signal_pins(master, "INPUT"):
                 net = wiring.net_of.get((component.name, pin))
@@ -229,6 +314,44 @@ def main():
     over = [item for item in tie_loads if item[0] > TIE_LOADS]
     report("tie net loads", f"{len(tie_loads)} ties, at most {most[0]} loads ({most[2]}), {len(over)} over "
                             f"{TIE_LOADS}", bool(tie_loads) and not over)
+
+    # A spare flop is clocked ungated from the clock port, reset by the synchronized reset that the
+    # most registers on that clock take, and shifted with scan_en, whether it is used or not.
+    ungated = []
+    resets = Counter()
+    for component in layout.components.values():
+        kind = cells.get(component.master)
+        net = wiring.net_of.get((component.name, "CLK"))
+        if kind is None or not kind.flop or spare(component.name) or net is None:
+            continue
+        if wiring.source(net)[0] == ("PIN", ports["CLK"]):
+            ungated.append(component.name)
+            reset = wiring.net_of.get((component.name, "RESET_B"))
+            found, inverted = wiring.source(reset) if reset else (None, False)
+            if found and found[0] != "PIN" and not layout.components[found[0]].master.startswith("sg13g2_tie"):
+                resets[(found, inverted)] += 1
+    reference = resets.most_common(1)[0][0] if resets else None
+    flop_faults = []
+    flops_checked = 0
+    for number in sorted(clusters):
+        component = clusters[number].get(FLOP)
+        if component is None:
+            continue
+        flops_checked += 1
+        for pin, wanted_source, label in (("CLK", (("PIN", ports["CLK"]), False), f"{ports['CLK']} ungated"),
+                                          ("RESET_B", reference, "the synchronized reset"),
+                                          ("SCE", (("PIN", ports["SCE"]), False), ports["SCE"])):
+            net = wiring.net_of.get((component.name, pin))
+            if net is None or wanted_source is None or wiring.source(net) != wanted_source:
+                found = wiring.source(net)[0] if net else None
+                flop_faults.append(f"{component.name} {pin} not on {label}"
+                                   + (f" (from {found[0]} {found[1]})" if found else ""))
+    flop_faults += [f"{name} {what}" for name, what in loops]
+    source = f"{reference[0][0]} {reference[0][1]}" if reference else "none found"
+    report("spare flops", f"{flops_checked} on ungated {ports['CLK']} leaves, reset from {source} as "
+                          f"{resets[reference] if reference else 0} of {len(ungated)} registers there, "
+                          f"{len(flop_faults)} faults" + first(flop_faults),
+           flops_checked == len(clusters) and not flop_faults and reference is not None)
 
     used.sort()
     if arguments.allow_used:
@@ -266,7 +389,7 @@ def main():
     flops = defaultdict(list)
     for component in layout.components.values():
         kind = cells.get(component.master)
-        if kind is None or not kind.flop or component.status == "UNPLACED":
+        if kind is None or not kind.flop or component.status == "UNPLACED" or spare(component.name):
             continue
         x0, y0, x1, y1 = layout.component_box(component, lef)
         flops[region_of(((x0 + x1) / 2, (y0 + y1) / 2), regions)].append((component.name, (x0 + x1) / 2,
@@ -276,6 +399,9 @@ def main():
                False)
 
     points = numpy.array(centres)
+    spare_flops = [clusters[number][FLOP] for number in numbers if FLOP in clusters[number]]
+    flop_points = numpy.array([[(box[0] + box[2]) / 2, (box[1] + box[3]) / 2]
+                               for box in (layout.component_box(component, lef) for component in spare_flops)])
     for region in REGIONS:
         fault = regions[region_label(region)][2]
         if fault:
@@ -302,6 +428,16 @@ def main():
         report(f"spare reach, {region_label(region)}",
                f"{len(group)} flip-flops, farthest {group[worst][0]} at {spans[worst]:.1f} um from "
                f"spare_{numbers[nearest[worst]]}, at most {reach[region]:g}", spans[worst] <= reach[region])
+        if not len(flop_points):
+            report(f"spare flop reach, {region_label(region)}", "no spare flop", False)
+            continue
+        distances = numpy.hypot(where[:, None, 0] - flop_points[None, :, 0], where[:, None, 1] - flop_points[None, :, 1])
+        nearest = distances.argmin(axis=1)
+        spans = distances[numpy.arange(len(group)), nearest]
+        worst = int(spans.argmax())
+        report(f"spare flop reach, {region_label(region)}",
+               f"farthest {group[worst][0]} at {spans[worst]:.1f} um from {spare_flops[nearest[worst]].name}, "
+               f"at most {reach[region]:g}", spans[worst] <= reach[region])
 
     # total
     spare_area = sum(lef.masters[layout.components[name].master].width *
@@ -312,7 +448,8 @@ def main():
                 if not spare(component.name)) if standard_cell(master))
     complete = len(names) == len(CLUSTER) * len(clusters)
     share = 100.0 * spare_area / base if base else float("inf")
-    report("spare total", f"{len(clusters)} clusters, {len(names)} cells, {spare_area:,.0f} um2, {share:.2f}% of "
+    report("spare total", f"{len(clusters)} clusters, {len(names)} cells ({len(spare_flops)} flops), "
+                          f"{spare_area:,.0f} um2, {share:.2f}% of "
                           f"the {base / 1e6:.3f} mm2 of other standard cells (no fill, decap or tap), "
                           f"at least {sum(wanted.values()):.0f} clusters",
            complete and len(clusters) >= sum(wanted.values()))

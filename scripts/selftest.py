@@ -496,9 +496,10 @@ def spare_cases(source, settings, work):
         print(f"{'spares, the good input has no spare clusters':<100} FAIL")
         outcomes.append(False)
         return
-    rules = ["spare clusters complete", "spare cells fixed", "spare inputs tied", "tie net loads", "spare outputs open",
-             "spare total"]
-    rules += [f"{kind}, {region_label(region)}" for region in REGIONS for kind in ("spares", "spare reach")]
+    rules = ["spare clusters complete", "spare cells fixed", "spare inputs tied", "tie net loads", "spare flops",
+             "spare outputs open", "spare total"]
+    rules += [f"{kind}, {region_label(region)}" for region in REGIONS
+              for kind in ("spares", "spare reach", "spare flop reach")]
     expect("spares, good input", check + [source, *options], rules, "PASS")
 
     def bad(label_text, edit, rules, extra=()):
@@ -527,7 +528,7 @@ def spare_cases(source, settings, work):
                         (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
     flops = []
     for name, component in layout.components.items():
-        if component.master in cells and cells[component.master].flop:
+        if component.master in cells and cells[component.master].flop and not name.startswith("spare_"):
             x0, y0, x1, y1 = layout.component_box(component, lef)
             region = region_of(((x0 + x1) / 2, (y0 + y1) / 2), regions)
             if region:
@@ -579,6 +580,27 @@ def spare_cases(source, settings, work):
     path = bad(f"{buffer} driving {target}", use_buffer, ["spare outputs open", "spare inputs tied"])
     expect("spares, same with --allow-used", check + [path, *options, "--allow-used"],
            ["spare outputs open", "spare inputs tied"], "PASS")
+
+    # the spare flop: a tie in place of its own Q, a gated clock, and its Q read by logic
+    flop = f"spare_{number}_flop"
+
+    def tie_data(text):
+        text.disconnect(flop, "D")
+        text.connect(f"spare_{number}_tie_0", "L_LO", flop, "D")
+    bad(f"{flop} D on a tie", tie_data, ["spare flops"])
+
+    gate = next(name for name, component in layout.components.items() if cells.get(component.master)
+                and cells[component.master].clock_gate)
+
+    def gate_clock(text):
+        text.disconnect(flop, "CLK")
+        text.connect(gate, "GCLK", flop, "CLK")
+    bad(f"{flop} behind {gate}", gate_clock, ["spare flops"])
+
+    def read_flop(text):
+        text.disconnect(target, "D")
+        text.connect(flop, "Q", target, "D")
+    bad(f"{flop} Q read by {target}", read_flop, ["spare outputs open"])
 
 
 # tm2 cases
