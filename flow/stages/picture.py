@@ -44,6 +44,22 @@ def label_of(name, master):
     return ("B" if master == BANK else "W") + index.group(1)
 
 
+# A spare flop keeps its clock, reset and scan pins, and is unused while its D holds its own Q and
+# that Q reaches only scan inputs, directly or through the buffers of hold repair.
+def unused_flop_pin(layout_def, net, instance, pin):
+    if pin in ("CLK", "RESET_B", "SCE", "SCD"):
+        return True
+    if (instance, "Q") not in net.connections or (instance, "D") not in net.connections:
+        return False
+    for other, other_pin in net.connections:
+        if other == instance:
+            continue
+        master = layout_def.components[other].master if other in layout_def.components else ""
+        if other_pin != "SCD" and not re.match(r"sg13g2_(buf|dlygate)", master):
+            return False
+    return True
+
+
 def draw(layout_def, lef, keepout):
     layout = kdb.Layout()
     layout.dbu = 0.001
@@ -90,9 +106,9 @@ def draw(layout_def, lef, keepout):
     for net in layout_def.nets.values():
         if re.match(r"spare_\d+_tie_\d+_low$", net.name):
             continue
-        for instance, _ in net.connections:
+        for instance, pin in net.connections:
             match = re.match(r"spare_(\d+)_", instance)
-            if match:
+            if match and not (instance.endswith("_flop") and unused_flop_pin(layout_def, net, instance, pin)):
                 used.add(match.group(1))
     half = SPARE_SIZE / 2
     for index, boxes in clusters.items():
