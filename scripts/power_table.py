@@ -9,7 +9,7 @@ import sys
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
-KINDS = ["flip-flops", "clock tree", "combinational", "macros", "fill and spare"]
+KINDS = ["flip-flops", "spare flip-flops", "clock tree", "combinational", "macros", "fill and spare"]
 
 FLOP = re.compile(r"^sg13g2_s?df")
 LATCH = re.compile(r"^sg13g2_dl[hl]")
@@ -63,7 +63,7 @@ def kind_of(instance, cell):
     if not STANDARD.match(cell):
         raise InputError(f"instance {instance}: cell {cell} is neither a kit cell nor an SRAM macro")
     if FLOP.match(cell) or LATCH.match(cell):
-        return "flip-flops"
+        return "spare flip-flops" if instance.startswith("spare_") else "flip-flops"
     if CLOCK_GATE.match(cell) or CLOCK_BUFFER.match(instance) or SRAM_BRANCH.match(instance):
         return "clock tree"
     if FILL.match(cell) or instance.startswith("spare_"):
@@ -73,6 +73,8 @@ def kind_of(instance, cell):
 
 def unit_of(instance, kind=None):
     head = instance.split("/")[0]
+    if kind == "spare flip-flops":
+        return kind
     if head == instance:
         return "clock tree buffers" if kind == "clock tree" else "top level and repair"
     if re.match(r"^u_bank\[\d+\]\.u_memory$", head):
@@ -88,34 +90,71 @@ def sub_unit_of(instance):
 
 
 def read_clock_drivers(path):
-    """Net driven by each clock buffer and gate of a netlist, and the net at its clock input."""
+    """Net driven by each clock buffer and gate of a netlist, the net at its clock input, and the
+    pins on every net."""
     try:
         text = open(path).read()
     except OSError as error:
         raise InputError(f"{path}: {error.strerror}")
-    cells = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    cells = re.compile(r"^\s*((?:sg13g2_|RM_IHPSG13_)\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
     pins = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]+)\s*\)")
     driver_of = {}
     inputs = {}
+    loads = {}
     for cell, name, body in cells.findall(text):
         name = name.lstrip("\\")
         connections = {pin: net.lstrip("\\") for pin, net in pins.findall(body)}
+        output = None
         if CLOCK_GATE.match(cell) and "GCLK" in connections:
-            driver_of[connections["GCLK"]] = name
+            output = connections["GCLK"]
             inputs[name] = (connections.get("CLK"), "gate")
         elif re.match(r"^sg13g2_(buf|inv)_", cell) and "A" in connections:
             output = connections.get("X", connections.get("Y"))
             if output is not None:
-                driver_of[output] = name
                 inputs[name] = (connections["A"], "buffer")
+        if output is not None:
+            driver_of[output] = name
+        for pin, net in connections.items():
+            if net != output:
+                loads.setdefault(net, []).append((name, pin))
     if not inputs:
         raise InputError(f"{path}: no buffer or clock gate found")
-    return driver_of, inputs
+    return driver_of, inputs, loads
+
+
+def spare_shares(netlist):
+    """Share of the clock pins below each clock buffer that belong to spare flip-flops, so that each
+    clock pin takes an equal part of every buffer above it."""
+    driver_of, inputs, loads = netlist
+    output_of = {name: net for net, name in driver_of.items()}
+    counts = {}
+
+    def count(net, depth=0):
+        if net in counts:
+            return counts[net]
+        if depth > 100:
+            raise InputError(f"clock net {net}: no end after 100 levels")
+        spare, pins = 0, 0
+        for instance, pin in loads.get(net, []):
+            if instance in inputs and pin in ("A", "CLK") and instance in output_of:
+                below = count(output_of[instance], depth + 1)
+                spare, pins = spare + below[0], pins + below[1]
+            else:
+                spare, pins = spare + instance.startswith("spare_"), pins + 1
+        counts[net] = (spare, pins)
+        return counts[net]
+
+    shares = {}
+    for name, net in output_of.items():
+        if inputs[name][1] == "buffer":
+            spare, pins = count(net)
+            shares[name] = spare / pins if pins else 0.0
+    return shares
 
 
 def clock_root(instance, netlist):
     """Gate or clock port at the root of the subtree that a clock buffer belongs to."""
-    driver_of, inputs = netlist
+    driver_of, inputs, _ = netlist
     if instance not in inputs:
         raise InputError(f"clock buffer {instance} is not in the netlist")
     net = inputs[instance][0]
@@ -140,7 +179,8 @@ def register_of(instance):
 
 
 def summarize(rows, netlist):
-    summary = {"kinds": {}, "units": {}, "parts": {}, "clock": {}, "registers": {}, "total": 0.0}
+    summary = {"kinds": {}, "units": {}, "parts": {}, "clock": {}, "registers": {}, "spare": {}, "total": 0.0}
+    shares = spare_shares(netlist)
 
     def add(table, key, power, flop=False):
         entry = table.setdefault(key, [0, 0, 0.0])
@@ -151,7 +191,7 @@ def summarize(rows, netlist):
     for instance, cell, total in rows:
         kind = kind_of(instance, cell)
         unit = unit_of(instance, kind)
-        flop = kind == "flip-flops"
+        flop = kind in ("flip-flops", "spare flip-flops")
         summary["total"] += total
         add(summary["kinds"], kind, total)
         add(summary["units"], unit, total, flop)
@@ -160,6 +200,13 @@ def summarize(rows, netlist):
             add(summary["parts"], f"{unit}, {part}", total, flop)
         if kind == "clock tree" and not CLOCK_GATE.match(cell):
             add(summary["clock"], clock_root(instance, netlist), total)
+            share = shares.get(instance, 0.0)
+            if share == 1.0:
+                add(summary["spare"], "clock buffers for them alone", total)
+            elif share > 0:
+                add(summary["spare"], "share of the other clock buffers", total * share)
+        if kind == "spare flip-flops":
+            add(summary["spare"], "flip-flops", total)
         if flop:
             add(summary["registers"], (unit, part, register_of(instance)), total, flop)
     return summary
@@ -211,6 +258,14 @@ def report(runs, registers_of):
     print(side_by_side("unit", runs, "units", by_power("units"), 1) + "\n")
     print(side_by_side("part", runs, "parts", by_power("parts"), 1) + "\n")
     print(side_by_side("clock tree buffers under", runs, "clock", by_power("clock"), 0) + "\n")
+
+    if any(summary["spare"] for _, summary in runs):
+        keys = ["flip-flops", "clock buffers for them alone", "share of the other clock buffers"]
+        lines = side_by_side("spare flip-flops and their clock", runs, "spare", keys, 0).split("\n")
+        totals = ["total"] + [mw(sum(entry[2] for entry in summary["spare"].values())) for _, summary in runs]
+        widths = [len(column) for column in lines[0].split("  ")]
+        lines.insert(-1, "  ".join(item.ljust(width) for item, width in zip(totals, widths)).rstrip())
+        print("\n".join(lines) + "\n")
 
     for unit in registers_of:
         keys = [key for key in by_power("registers") if key[0] == unit]
