@@ -177,6 +177,32 @@ um further west on the new netlist. The DOUT registers of each bank are clocked
 0.31 to 0.41 ns after the bank's clock pin at the slow corner, inside the block, so
 the insertion delays below are longer than in release 2.1.
 
+Release 3.1
+-----------
+
+Release 3.1 puts a spare flip-flop into every spare cluster of both revisions, so
+that a later fix that needs a register can be made in metal (specification,
+"Spare flip-flops"). The logic, the outline, the straps, the port budgets and the
+base revision's pins are those of release 3.0. For the chip top:
+
+=========================  =========================  =========================
+item                       release 3.0                release 3.1
+=========================  =========================  =========================
+scan chains                16 of 717 to 722 flops     16 of 725 to 730 flops
+spare clusters             117, gates only            118, each with a scan
+                                                      flip-flop
+carrier pins, ECO          south, x 395.0 to 516.0    south, x 394.1 to 515.0,
+                                                      0.96 um west
+power on the workload      74.80 and 74.71 mW         76.24 and 76.16 mW
+=========================  =========================  =========================
+
+The tester's patterns must take the new chain lengths, since each spare flop stands
+in a chain (``make scan-sim`` writes the order of every chain to
+``build/scan/chains.rpt``). In functional mode nothing reads a spare flop,
+and the netlist views hold the flops like the other spare cells. The ECO revision's
+carrier pins again stand centred under the carrier output's port registers, which
+placement puts 0.96 um further west than in release 3.0 (runs 100 and 102).
+
 Clocks
 ------
 
@@ -690,49 +716,49 @@ pin                       edge    layer    x          y          edge    layer  
 ``scan_in[0]``            west    Metal3   0.36       349.44     west    Metal3   0.36       349.44
 ``test_mode``             west    Metal3   0.36       346.92     west    Metal3   0.36       346.92
 ``scan_en``               west    Metal3   0.36       344.40     west    Metal3   0.36       344.40
-``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   516.00     0.36
-``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   513.12     0.36
-``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   510.24     0.36
-``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   507.36     0.36
-``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   504.48     0.36
-``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   501.60     0.36
-``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   498.72     0.36
-``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   495.84     0.36
-``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   492.96     0.36
-``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   490.08     0.36
-``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   487.20     0.36
-``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   484.32     0.36
-``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   481.44     0.36
-``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   478.56     0.36
+``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   515.04     0.36
+``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   512.16     0.36
+``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   509.28     0.36
+``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   506.40     0.36
+``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   503.52     0.36
+``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   500.64     0.36
+``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   497.76     0.36
+``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   494.88     0.36
+``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   492.00     0.36
+``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   489.12     0.36
+``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   486.24     0.36
+``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   483.36     0.36
+``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   480.48     0.36
+``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   477.60     0.36
 ``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   476.16     0.36
 ``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   470.88     0.36
-``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   469.92     0.36
-``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   467.04     0.36
-``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   464.16     0.36
-``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   461.28     0.36
-``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   458.40     0.36
-``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   455.52     0.36
-``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   452.64     0.36
-``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   449.76     0.36
-``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   446.88     0.36
-``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   444.00     0.36
-``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   441.12     0.36
-``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   438.24     0.36
-``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   435.36     0.36
-``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   432.48     0.36
-``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   429.60     0.36
-``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   426.72     0.36
-``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   423.84     0.36
-``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   420.96     0.36
-``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   418.08     0.36
-``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   415.20     0.36
-``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   412.32     0.36
-``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   409.44     0.36
-``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   406.56     0.36
-``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   403.68     0.36
-``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   400.80     0.36
-``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   400.32     0.36
-``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   395.04     0.36
+``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   468.96     0.36
+``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   466.08     0.36
+``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   463.20     0.36
+``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   460.32     0.36
+``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   457.44     0.36
+``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   454.56     0.36
+``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   451.68     0.36
+``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   448.80     0.36
+``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   445.92     0.36
+``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   443.04     0.36
+``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   440.16     0.36
+``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   437.28     0.36
+``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   434.40     0.36
+``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   431.52     0.36
+``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   428.64     0.36
+``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   425.76     0.36
+``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   422.88     0.36
+``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   420.00     0.36
+``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   417.12     0.36
+``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   414.24     0.36
+``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   411.36     0.36
+``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   408.48     0.36
+``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   405.60     0.36
+``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   402.72     0.36
+``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   400.32     0.36
+``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   395.52     0.36
+``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   394.08     0.36
 ========================  ======  =======  =========  =========  ======  =======  =========  =========
 
 .. end of the generated pin positions
