@@ -736,7 +736,9 @@ hold charge for the supply beside the logic.
 Spare clusters
 ~~~~~~~~~~~~~~
 
-Spare cells stand in clusters of 17 cells in two rows, listed from west to east:
+Spare cells stand in clusters of 17 gates in two rows, listed from west to east,
+and from release 3.1 a spare flip-flop in a third row above them ("Spare
+flip-flops"):
 
 =====  ==================================================  ======  ============
 row    cells (``sg13g2_``)                                 inputs  inputs a tie
@@ -747,7 +749,8 @@ row    cells (``sg13g2_``)                                 inputs  inputs a tie
        mux2_1, buf_4, tielo
 =====  ==================================================  ======  ============
 
-A cluster covers 23.04 x 7.56 um and holds 156.0 um2 of cells. With its inverters it
+The gates cover 23.04 x 7.56 um and hold 156.0 um2 of cells, and with the
+flip-flop's row a cluster covers 23.04 x 11.34 um and holds 219.5 um2. With its inverters it
 forms any function of two inputs in at most two cells. The multiplexer and the AND
 and OR gates put a condition on a data bit, and the buffer drives a long wire. Every
 input is held low by one of the two tie cells of its row, so no tie drives more
@@ -756,7 +759,7 @@ open. The cells and their tie nets are fixed and dont_touch. Each cell is named
 ``spare_<cluster>_<function>``, such as ``spare_70_mux2`` or ``spare_70_tie_3``, and
 each tie net after its tie cell with ``_low`` added (``spare_70_tie_3_low``).
 
-The clusters hold about 1% of the standard-cell area. Release 1.0 ended with
+The gates of the clusters hold about 1% of the standard-cell area. Release 1.0 ended with
 1.615 mm2 of standard cells (run 30). A hundredth of that is 16,150 um2, or about
 104 clusters. Release 2.0 ends with 1.587 mm2 of standard cells besides the spares
 (run 45), which gives about 102, so the counts below stand: they follow from the
@@ -821,7 +824,10 @@ strips, the fixed cells and the hard blockages, and two sites from the next clus
 Where a flip-flop is still further from every cluster than its region's bound less
 10 um, a cluster is added near it. The 10 um are left for the placement that
 follows. Flip-flops that global placement left on a macro are skipped, since
-legalization moves them. In run 47 of release 2.1, 16 clusters were added, so the
+legalization moves them. A flip-flop in the rows above the bank block counts to
+the radix band, whose own rows lie beyond the block, so where its region offers no
+spot within the bound its cluster takes the nearest spot of any region (four such
+clusters in run 100, all in the bank block). In run 47 of release 2.1, 16 clusters were added, so the
 base holds 122 clusters with 2,074 cells and 19,037 um2, 1.19% of the 1.606 mm2 of
 the other standard cells (release 2.0, run 45: 113 clusters, 1.11%). The smaller box
 thins the band's strip over the weight column, which takes the added clusters.
@@ -855,12 +861,78 @@ run 47 it gives 62.0%.
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
 
-A spare flip-flop may be added only when all of these hold: it is a scan flop in a
-chain, on an ungated ``clk`` leaf and placed before the clock tree, its reset is the
-synchronized reset of the ``clk`` domain, only its ``D`` is tied, and sign-off's
-structure and equivalence checks accept it as it stands (R30). These conditions
-were not tried in release 1.1, so it holds no spare flip-flop, and a fix that needs
-a register is not a metal-only change.
+A fix that needs a register can be made in the metal and via layers alone only if
+the register is already in the base layers. From release 3.1 every cluster
+therefore holds one ``sg13g2_sdfrbpq_1`` (63.5 um2) in its third row, named
+``spare_<cluster>_flop``. A spare flip-flop is allowed only when all of these hold
+(R30): it is a scan flop in a chain, on an ungated ``clk`` leaf and placed before
+the clock tree, its reset is the synchronized reset of the ``clk`` domain, and
+sign-off's structure and equivalence checks accept it as it stands. Its pins are
+connected when the cluster is made, after the first global placement:
+
+===========  =================================================================
+pin          net
+===========  =================================================================
+``CLK``      ``clk`` as it leaves its port, ahead of every clock gate, which
+             the tree builder buffers
+``RESET_B``  the synchronized core reset of the ``clk`` domain (the transform
+             control's reset synchronizer), before its buffer tree is built
+``SCE``      ``scan_en``, before its buffer tree is built
+``SCD``      the previous flop of its chain, by the stitching
+``D``        its own ``Q``
+===========  =================================================================
+
+``D`` is held by the flop's own ``Q``, not by a tie. A tied ``D`` has a setup check
+and no clocked arrival, so it would be an unconstrained endpoint, which a false
+path does not remove. The loop keeps the flop a timed endpoint that holds its reset
+value, and nothing observes it in functional mode, since ``Q`` drives only its own
+``D`` and the next flop's ``SCD``. No spare flop ends a chain, so none drives
+``scan_out``. A revision that uses the flop cuts the loop in metal, as it would a
+tie. Hold on the loop is the flop's own clock-to-output against its hold time and
+the 0.05 ns of uncertainty, with no skew, since the same clock pin launches and
+captures. In run 100 it is +0.175 ns at the fast corner (0.128 ns clock-to-output,
+-0.096 ns hold time).
+
+The flop is placed FIRM with its cluster, and it becomes dont_touch once the clock
+tree stage has built the tree and repaired hold. Until then it stays free, because
+the stitching, the reset and enable trees and the tree builder reconnect its pins,
+and the layout tool refuses to connect a pin of a dont_touch instance.
+
+Where an ungated leaf is near, the tree builder puts the flop on it. The radix
+band has no ungated leaf, so its flops get leaves and branches of their own. The
+plan allowed about 1 to 1.2 mW for the flops and their branches. In run 100 each
+flop draws about 6 uW, since its clock pin switches in every cycle while its data
+holds, 98 of the 118 flops stand alone on a leaf, and 142 clock buffers serve spare
+flops alone. The flops and those buffers draw 1.54 mW, more than planned, because
+the branches to the band's flops are long, and the block stays within its power
+goal. Against the base of release 3.0 (run 85), from sign-off's checks of both
+layouts and the project's own checks:
+
+==========================================  ===================  ===================
+figure                                      run 85, release 3.0  run 100
+==========================================  ===================  ===================
+spare clusters, spare flip-flops            117, none            118, 118
+spare area                                  18,256 um2           25,906 um2, of which
+                                                                 7,493 um2 in flops
+starting utilization (floorplan check)      62.1%                62.4%
+bank block, radix band, lower west after    66.7%, 66.4%, 66.6%  67.0%, 66.7%, 66.9%
+placement (utilization report)
+scan chains                                 717 to 722 flops     725 to 730 flops
+farthest flip-flop from a spare flop        none                 197.0 um bank block,
+                                                                 118.6 um elsewhere
+power on the workload                       74.80 mW             76.24 mW
+spare flops and the clock buffers that      none                 1.54 mW (0.71 and
+serve them alone                                                 0.83 mW)
+worst setup, worst hold at sign-off         +0.050, +0.094 ns    +0.056, +0.092 ns
+==========================================  ===================  ===================
+
+Sign-off's structure, equivalence, RTL, crossing, constraint, clock, slack and power
+checks accept the flops on both revisions (runs 100 and 102), and so do CI's
+equivalence proofs, scan shift simulation and X check. The carrier pin ECO leaves
+every spare cell unused. A fix that needs a register can therefore be made in metal
+on a spare flop within reach: its ``D`` is cut from its ``Q`` and driven by the new
+logic, and ``Q`` is taken to the loads. The flop keeps its clock, reset and place
+in its chain. No revision has used a spare flop yet.
 
 Decoupling cells
 ~~~~~~~~~~~~~~~~
@@ -1059,3 +1131,29 @@ u_transform_control   126         0.66   0.71
 u_write_crossbar      0           0.57   0.55
 u_register_file       141         0.38   0.40
 ====================  ==========  =====  =====
+
+With spare flip-flops
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flops of release 3.1 ("Spare flip-flops") are clocked in every cycle
+from the ungated tree. The base draws 76.24 mW (run 100) and the ECO revision 76.16
+mW (run 102), 1.45 mW more than release 3.0 and 3.76 mW under the goal. The power
+table gives the flops a kind of their own, and a last table with the clock buffers
+that serve them alone and a share of the others by the clock pins below them
+("Layout checks", section "Power table"). In mW:
+
+================  ======  =======
+kind              run 85  run 100
+================  ======  =======
+flip-flops        32.66   32.49
+spare flip-flops  0.00    0.71
+clock tree        11.52   12.65
+combinational     13.31   13.09
+macros            17.29   17.29
+fill and spare    0.02    0.02
+total             74.80   76.24
+================  ======  =======
+
+The ungated ``clk`` tree rose from 4.46 to 5.95 mW, of which 0.83 mW are the 142
+buffers that drive spare flops alone, while the gated subtrees and the ``reg_clk``
+tree came out 0.22 mW lower. The ECO revision's spare flops and their buffers draw the same as the base's.
