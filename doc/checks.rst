@@ -294,13 +294,18 @@ It reads only the connections of each net, not their wires, and takes about 4 s 
 the final DEF. The planned count of each region (``spare_clusters``) and its reach
 bound (``spare_reach``) come from the settings. The regions are those of the
 floorplan check, a cluster belongs to the region of its centre, and a flip-flop's
-reach is the distance from its centre to the centre of the nearest cluster.
+reach is the distance from its centre to the centre of the nearest cluster. The
+spare flip-flops are left out of the flip-flops whose reach is measured. A pin's
+source is found by following its net back through buffers and inverters to the
+first other driver or a port, counting the inverters.
 
 ==================  ==============================  ===============================================
 option              default                         effect
 ==================  ==============================  ===============================================
-``--settings``      ``flow/terrace_dft/setup.tcl``  read for ``spare_clusters``, ``spare_reach``
-                                                    and ``lower_west``
+``--settings``      ``flow/terrace_dft/setup.tcl``  read for ``spare_clusters``, ``spare_reach``,
+                                                    ``spare_flop_clock``,
+                                                    ``spare_flop_enable`` and
+                                                    ``lower_west``
 ``--outline``       ``scripts/outline.tcl``         the outline file, read for ``macro_halo``
 ``--allow-used``    off                             spares whose outputs drive logic are listed on
                                                     ``used:`` lines instead of failing, and their
@@ -316,12 +321,21 @@ input                              the DEF parses without an unparsed statement,
                                    ``macro_halo``
 masters                            every master in a LEF file
 spare clusters complete            every ``spare_`` cell named ``spare_<cluster>_<function>``, and
-                                   every cluster with its 17 cells of the specified masters
+                                   every cluster with its 17 gates and its flip-flop of the
+                                   specified masters
 spare cells fixed                  every spare cell FIXED
-spare inputs tied                  every input of a spare cell on a tie cell of its own cluster
+spare inputs tied                  every input of a spare gate on a tie cell of its own cluster
 tie net loads                      at most 7 inputs on every tie cell
-spare outputs open                 no spare output drives a load (with ``--allow-used`` the line
-                                   counts the used spares and passes)
+spare flops                        every cluster's flip-flop with ``D`` on its own ``Q`` (with
+                                   ``--allow-used`` a flop whose ``D`` has left it counts as used),
+                                   ``CLK`` from the ``spare_flop_clock`` port with no clock gate
+                                   between, ``RESET_B`` from the source and with the inversions
+                                   that most other registers of that ungated clock have, and
+                                   ``SCE`` from the ``spare_flop_enable`` port
+spare outputs open                 no spare gate output drives a load, and a spare flop's ``Q``
+                                   reaches, through buffers, only its own ``D`` and scan inputs
+                                   (``SCD`` or a lockup latch's ``D``); with ``--allow-used`` the
+                                   line counts the used spares and passes
 spares, bank block                 at least 9 clusters, with every master as often as that many
                                    clusters hold it
 spares, radix band                 at least 58 clusters, likewise
@@ -331,9 +345,14 @@ spare reach, bank block            every flip-flop at most 210 um from a cluster
 spare reach, radix band            every flip-flop at most 130 um from a cluster
 spare reach, lower west            likewise
 spare reach, weight column         likewise
+spare flop reach, bank block       every flip-flop at most 210 um from a spare flip-flop
+spare flop reach, radix band       every flip-flop at most 130 um from a spare flip-flop
+spare flop reach, lower west       likewise
+spare flop reach, weight column    likewise
 spare total                        every cluster complete and at least 106 clusters in all; the
-                                   line gives the cells, their area and their share of the other
-                                   standard cells (without fill, decap and well-tap cells)
+                                   line gives the cells, the flops among them, their area and
+                                   their share of the other standard cells (without fill, decap
+                                   and well-tap cells)
 =================================  ================================================================
 
 A few more lines appear only on a fault: ``spare cells`` when the DEF holds no spare
@@ -342,17 +361,17 @@ when a centre lies in none of them. The self-test's spare cases (Self-test, belo
 are the bad inputs that the check was seen to fail on.
 
 On run 36, ``make check-spares
-SPARES_DEF=build/terrace_dft/6_final.def`` passes 16 rules and fails none. Among its
-lines, with the instance names shortened::
+SPARES_DEF=build/terrace_dft/6_final.def`` passed 16 rules and failed none. On run
+100, with the spare flip-flops, it passes 21 rules and fails none, and the lines that
+the flops added read, with the instance names shortened::
 
-    spare inputs tied                  3016 inputs, 0 not on a tie of their own cluster                       PASS
-    tie net loads                      464 ties, at most 7 loads (spare_9_tie_3), 0 over 7                    PASS
-    spare outputs open                 1508 open, 0 connected                                                 PASS
-    spare reach, bank block            2324 flip-flops, farthest u_radix[1]...first_hold[7][2]... at 195.0 um from spare_0, at most 210 PASS
-    spare reach, radix band            5262 flip-flops, farthest u_radix[0]...sum[1][2]... at 118.5 um from spare_9, at most 130 PASS
-    spare reach, lower west            3693 flip-flops, farthest u_equalizer...stage_remainder[183]... at 117.3 um from spare_89, at most 130 PASS
-    spare reach, weight column         560 flip-flops, farthest u_equalizer...read_data[37]... at 118.9 um from spare_98, at most 130 PASS
-    spare total                        116 clusters, 1972 cells, 18,100 um2, 1.13% of the 1.608 mm2 of other standard cells (no fill, decap or tap), at least 106 clusters PASS
+    spare flops                        118 on ungated clk leaves, reset from u_transform_control/_0393_ X as 491 of 1228 registers there, 0 faults PASS
+    spare outputs open                 1652 open, 0 connected                                                 PASS
+    spare flop reach, bank block       farthest u_bank[7]...read_data[0]... at 197.0 um from spare_7_flop, at most 210 PASS
+    spare flop reach, radix band       farthest u_radix[1]...older_beat[57]... at 118.6 um from spare_11_flop, at most 130 PASS
+    spare flop reach, lower west       farthest u_equalizer...stage_remainder[195]... at 110.0 um from spare_70_flop, at most 130 PASS
+    spare flop reach, weight column    farthest u_equalizer...sram_write_data[0]... at 107.9 um from spare_103_flop, at most 130 PASS
+    spare total                        118 clusters, 2124 cells (118 flops), 25,906 um2, 1.61% of the 1.607 mm2 of other standard cells (no fill, decap or tap), at least 106 clusters PASS
 
 With ``--allow-used`` the check passed the same 16 rules on ``terrace_dft_csi``, the
 metal-only CSI revision of release 1.1 on that base, and its ``spare outputs open``
@@ -514,6 +533,11 @@ spares     the fullest tie of that cluster given inputs from its       tie net l
            other ties up to eight
 spares     that cluster's ``sg13g2_buf_4`` put in front of a           spare outputs open, spare inputs tied
            flip-flop's ``D``
+spares     that cluster's flip-flop with its ``D`` on a tie of the     spare flops
+           cluster
+spares     that cluster's flip-flop clocked by a clock gate            spare flops
+spares     that cluster's flip-flop's ``Q`` driving a flip-flop's      spare outputs open
+           ``D``
 tm2        strap added 3 um from a TopMetal2 strap                    TM2.bR spacing
 tm2        GDS, two 8 um lines 3 um apart over 100 um                 TM2.bR spacing
 tm2        GDS, a 6 um and a 1 um line 3 um apart over 100 um         TM2.bR spacing
@@ -575,12 +599,30 @@ of a unit and by the root of each clock subtree, for one or more runs side by si
     python3 scripts/power_table.py --run "run 43" build/signoff/terrace_dft \
         build/terrace_dft/6_final.v [--run ...] [--registers UNIT]
 
-The kinds are flip-flops and latches, the clock tree (buffers and gates), the
-combinational cells, the SRAM macros, and fill, decoupling and spare cells. The unit
+The kinds are flip-flops and latches, the spare flip-flops, the clock tree (buffers
+and gates), the combinational cells, the SRAM macros, and fill, decoupling and the
+other spare cells. The unit
 is the first level of an instance's name, with the eight bank wrappers together and
 the clock tree buffers apart. A clock buffer's root is found in the final netlist by
 following its input through buffers to a clock gate or a clock port. ``--registers``
-lists a unit's flip-flop power by register. The script fails on a header or line it
+lists a unit's flip-flop power by register. Where a run has spare flip-flops, a last
+table gives their power, that of the clock buffers whose every clock pin below is a
+spare flop's, and a share of each other clock buffer by the part of its clock pins
+below that are spare flops', so that every clock pin takes an equal part of each
+buffer above it. In run 100 against run 85:
+
+================================  ======  =======
+spare flip-flops and their clock  run 85  run 100
+================================  ======  =======
+flip-flops                        0.00    0.71
+clock buffers for them alone      0.00    0.83
+share of the other clock buffers  0.00    0.49
+total                             0.00    2.02
+================================  ======  =======
+
+The share of the other buffers is an estimate. The whole block rose by 1.45 mW over
+run 85, less than the table's total, since the other flip-flops, the combinational
+cells and the gated subtrees with their gates came out 0.75 mW lower in run 100. The script fails on a header or line it
 cannot read, a figure that is not a number, a total that is not the sum of its parts,
 a cell that is neither a kit cell nor a macro, a clock buffer whose tree starts
 elsewhere than at a gate or a clock port, and a sum that differs from the run's
