@@ -228,6 +228,12 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
       (commit f1f0765)
 86    carrier pins to the south   ECO           final   +0.050  0.000    +0.094   incremental, 0       0    1.619
       on run 85                                                                   violations
+100   spare flip-flop in every    final         final   +0.056  0.000    +0.092   4 gcell edges over   0    1.633
+      cluster, on 4 threads
+101   run 100 from commit         final         final   +0.056  0.000    +0.092   4 gcell edges over   0    1.633
+      19a84e3, the same DEFs
+102   carrier pins to the south   ECO           final   +0.056  0.000    +0.092   incremental, 0       0    1.633
+      on run 101                                                                  violations
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 (a) Run 32's overflow and area were not read before its settings (11 planned clusters in the bank
@@ -293,7 +299,10 @@ after the hold repair stage, as from run 30. The area of runs 50 to 54, 78 and 7
 the overflow column names a region where the placement's utilization or the spare reach missed its
 limit. Runs 82 and 83 passed the release run of their commit, 1421923, but CI's proof failed on
 their wide butterfly. Run 85 and its ECO, run 86, are the layouts of release 3.0 (record "Release
-3.0").
+3.0"). Runs 100 to 102 put a spare flip-flop into every cluster on the netlist of release 3.0, in
+the working copy on 4 threads; run 101 repeats run 100 from its commit and gives the same layouts,
+and their WNS and hold are sign-off's (record "Spare flip-flops"). Runs 87 to 99 belong to other
+work.
 
 The records of the runs that decided something:
 
@@ -327,3 +336,4 @@ The records of the runs that decided something:
 - ``outline-release-2.1.rst``, runs 47 and 48, their sign-off and the release run of release 2.1
 - ``trial-7.5ns.rst``, run 49
 - ``release-3.0.rst``, runs 50 to 86, their sign-off and the release run of release 3.0
+- ``spare-flops.rst``, runs 100 to 102 and their sign-off
