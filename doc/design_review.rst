@@ -302,7 +302,9 @@ the two CSI revisions runs 39 and 40 ("Runs").
      - serious
      - A spare flip-flop is allowed only under the conditions of the specification
        (section "Spare cells and decoupling"), and otherwise there is none.
-     - none needed, release 1.1 holds no spare flip-flop
+     - release 3.1 holds one in each cluster on those conditions, and sign-off's
+       structure, equivalence and RTL checks and the spare check's ``spare flops``
+       rule pass on runs 100 and 102
    * - R31
      - ``remove_fillers``, with which the hold ECO and the carrier pin ECO make
        room, removes every CORE SPACER cell, so it also took out the decoupling
