@@ -916,49 +916,49 @@ pin                       edge    layer    x          y          edge    layer  
 ``scan_in[0]``            west    Metal3   0.36       349.44     west    Metal3   0.36       349.44
 ``test_mode``             west    Metal3   0.36       346.92     west    Metal3   0.36       346.92
 ``scan_en``               west    Metal3   0.36       344.40     west    Metal3   0.36       344.40
-``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   515.04     0.36
-``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   512.16     0.36
-``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   509.28     0.36
-``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   506.40     0.36
-``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   503.52     0.36
-``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   500.64     0.36
-``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   497.76     0.36
-``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   494.88     0.36
-``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   492.00     0.36
-``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   489.12     0.36
-``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   486.24     0.36
-``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   483.36     0.36
-``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   480.48     0.36
-``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   477.60     0.36
-``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   476.16     0.36
-``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   470.88     0.36
-``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   468.96     0.36
-``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   466.08     0.36
-``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   463.20     0.36
-``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   460.32     0.36
-``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   457.44     0.36
-``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   454.56     0.36
-``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   451.68     0.36
-``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   448.80     0.36
-``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   445.92     0.36
-``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   443.04     0.36
-``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   440.16     0.36
-``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   437.28     0.36
-``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   434.40     0.36
-``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   431.52     0.36
-``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   428.64     0.36
-``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   425.76     0.36
-``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   422.88     0.36
-``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   420.00     0.36
-``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   417.12     0.36
-``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   414.24     0.36
-``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   411.36     0.36
-``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   408.48     0.36
-``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   405.60     0.36
-``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   402.72     0.36
-``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   400.32     0.36
-``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   395.52     0.36
-``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   394.08     0.36
+``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   602.40     0.36
+``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   599.52     0.36
+``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   596.64     0.36
+``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   593.76     0.36
+``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   590.88     0.36
+``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   588.00     0.36
+``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   585.12     0.36
+``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   582.24     0.36
+``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   579.36     0.36
+``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   576.48     0.36
+``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   573.60     0.36
+``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   570.72     0.36
+``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   567.84     0.36
+``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   564.96     0.36
+``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   562.08     0.36
+``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   559.20     0.36
+``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   556.32     0.36
+``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   553.44     0.36
+``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   551.52     0.36
+``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   546.72     0.36
+``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   544.80     0.36
+``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   541.92     0.36
+``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   539.04     0.36
+``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   536.16     0.36
+``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   533.28     0.36
+``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   530.40     0.36
+``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   527.52     0.36
+``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   524.64     0.36
+``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   521.76     0.36
+``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   518.88     0.36
+``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   516.00     0.36
+``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   513.12     0.36
+``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   510.24     0.36
+``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   507.36     0.36
+``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   504.48     0.36
+``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   501.60     0.36
+``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   498.72     0.36
+``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   495.84     0.36
+``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   492.96     0.36
+``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   490.08     0.36
+``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   487.20     0.36
+``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   484.32     0.36
+``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   481.44     0.36
 ========================  ======  =======  =========  =========  ======  =======  =========  =========
 
 .. end of the generated pin positions
