@@ -645,14 +645,23 @@ the channel southward on Metal2 and Metal4. With the global routing adjustments 
 w / 0.48 x (0.35 + 0.85) = 2.5 w vertical tracks, so the signals need about 70 um.
 The channel also takes cells. By the Size table the band's own units hold about
 1.33 mm2 with the lower west's, more than 68% of those two regions allows, so
-part of the band's logic (radix unit cells, the read crossbar and the bank
-scheduler) is placed in the channels beside the banks' wrappers and output
-registers. At 90 um the trial placement packed the bank block to 71% and at
+part of the band's logic (radix unit cells and the bank scheduler) is placed in
+the channels beside the banks' wrappers and output registers. At 90 um the trial placement packed the bank block to 71% and at
 110 um to 69%, so the channels are 125 um, with 312 vertical tracks for the 176
 signals. The pin gap is 160 um: 102 north pins at 1 um pitch span 101 um, and the
 rows beside them hold the register file and part of the bank scheduler. The
 scheduler's 840 flip-flops alone would fill 87% of the gap, so it spreads over the
 gap and the two channels beside it.
+
+The read crossbar stays in the band, fenced in a box of 305 x 230 um under the pin
+gap (x 1,195 to 1,500, y 1,010 to 1,240), which holds its 38,000 um2 at about 58%.
+Its lane nets then leave southward to the radix units and its bank nets go north
+through each bank's own channel. Placed freely, one placer seed took it up the
+B2/B3 channel, sent its lane nets down that channel and across bank B3 on Metal5,
+moved the bank scheduler into the band, and left 69 gcell edges over capacity. The
+routing margin is held on three placer seeds, the flow's and two others: each must
+leave at most 17 gcell edges over the adjusted capacity after global route and its
+repair, with every region at 68% or less.
 
 ==============  =====================================  ===============================
 region          extent (um)                            contents
@@ -660,10 +669,10 @@ region          extent (um)                            contents
 bank block      x 123.9 to 2,566.1, y 1,346.5 to       B0 to B7 in pairs, output
                 2,032; pairs of 219.77 + 125 +         registers at the pins, bank
                 219.77, backs 12 apart, pin gap 160    wrappers, register file, bank
-                                                       scheduler, read crossbar and
+                                                       scheduler, write crossbar and
                                                        radix unit cells
 radix band      y 867.5 up to the bank block at the    radix units, twiddle engines,
-                full width, and the strips beside      write crossbar, transform
+                full width, and the strips beside      read crossbar, transform
                 the bank block                         control, link output
 lower west      x 0 to 719.5, y 0 to 867.5             input mapper, equalizer,
                                                        carrier output

@@ -1,0 +1,101 @@
+Release 3.1
+===========
+
+Release 3.1 is an all-layer spin of both revisions at 133.3 MHz in the outline of release 2.1,
+with the RTL of release 3.0 (commit f1f0765) and every limit, budget and target as it was. It
+runs the kit's full rule deck on the released GDS, writes the hand-off views on sign-off's
+parasitics, adds a bench case for the twiddle engines' rounding, makes the routing margin hold
+on other placer seeds and puts a spare flip-flop in every spare cluster. Runs 87 to 90 and 103
+to 105 were made for it, and runs 100 to 102 for the spare flip-flops (record "Spare
+flip-flops"). Run 104 and its ECO, run 105, are the release's layouts.
+
+Routing margin across placer seeds
+----------------------------------
+
+``make seed-check`` places the flow's floorplan with placer seeds 1 (the flow's), 2 and 3,
+builds the tree and routes globally with the route stage's repair, each seed in a folder of its
+own. On the settings of release 3.0 (run 87) seeds 1 and 2 left 3 gcell edges over the adjusted
+capacity and seed 3 left 69. The explicit ``-random_seed 1`` gave release 3.0's placement byte
+for byte.
+
+The three placements differ in where the placer put four units, and seeds 1 and 2 agree with
+each other (10th to 90th percentile of each unit's cells):
+
+================  =============================  =============================
+unit              seeds 1 and 2                  seed 3
+================  =============================  =============================
+read crossbar     band under the pin gap,        B2/B3 pair channel, y 1,663
+                  y 1,043 to 1,191 um, none      to 1,845 um, 97% in the bank
+                  in the bank block              block
+bank scheduler    pin gap and inner channels,    band, y 998 to 1,565 um, 40%
+                  84% in the bank block          in the bank block
+link output       band's west end, y 885 to      up the strip west of B0, 66%
+                  990 um                         above the banks' south edge
+radix units       25% to 28% in the channels     17% and 31%
+================  =============================  =============================
+
+With the read crossbar in the B2/B3 channel, its lane nets to the radix units ran down the
+channel and across bank B3 on Metal5, and a radix unit took more of the B4/B5 channel. Seed 3's
+edges over capacity lay in the B4/B5 channel at y 1,375 to 1,432 um (usage up to 24 on 22
+tracks), in the B2/B3 channel at its mouth and at y 1,670 to 1,713 um, and across B3 at y 1,512
+and 1,706 um (6 on 5). The guides give the nets over the row of gcell edges at the channels'
+mouths (y 1,346.4 um), by the units that each net joins:
+
+=================================  ===================  ===================
+nets over the mouth, seed 3        run 87, B2/B3        run 87, B4/B5
+=================================  ===================  ===================
+radix unit only                    104                  195
+radix unit and read crossbar       47                   10
+bank wrapper only                  33                   21
+buffers only                       48                   40
+bank wrapper and radix unit        14                   27
+all nets                           293                  308
+=================================  ===================  ===================
+
+About 176 nets a channel belong to its two banks (specification, "Floorplan"). The rest are the
+nets of logic that the placer puts into the channel, mostly radix unit nets whose cells stand on
+both sides of the mouth, and they vary with the seed from about 30 to 130 nets. The capacity is
+about 22 vertical tracks a gcell edge, 16 edges across a channel.
+
+Run 88 fenced the read crossbar in the band under the pin gap, the bank scheduler in the pin gap
+and the link output along the band's west end, each in a box that holds its unit at about the
+density of the unfenced cells. It left 58, 33 and 61 edges, most of them at the inner channels'
+mouths: with the scheduler kept in the pin gap, radix logic took the inner channels, and the
+bank block read 69.0% on seed 1. A trial placement before it, with boxes several times larger,
+was stopped after global placement, since a fence keeps every other cell out and the unfenced
+cells stood at 93%.
+
+Run 89 keeps only the read crossbar's fence (x 1,195 to 1,500 um, y 1,010 to 1,240 um, the
+crossbar at about 58%). All three seeds then put the scheduler in the pin gap and the inner
+channels (84%, 84% and 55% in the bank block) and the write crossbar in the pin gap, as seeds 1
+and 2 did before. Run 103 is run 89 with the spare flip-flops:
+
+=====  ==============================  ==============  ==============  ==============
+run    settings                        seed 1          seed 2          seed 3
+=====  ==============================  ==============  ==============  ==============
+87     release 3.0                     3 (6), 66.7%    3 (4), 66.7%    69 (40), 67.6%
+88     three unit fences               58 (56), 69.0%  33 (34), 67.0%  61 (92), 67.1%
+89     read crossbar fence             4 (8), 67.4%    14 (14), 66.7%  14 (15), 66.6%
+103    89 with spare flip-flops        5 (4), 67.8%    4 (9), 67.1%    10 (11), 66.9%
+=====  ==============================  ==============  ==============  ==============
+
+Each entry is the gcell edges over the adjusted capacity after the route stage's repair, after
+the first global route in parentheses, and the fullest region after placement (limit 17 edges
+and 68%). The nets over the mouths hardly fell (run 103, seed 3: 272 at B2/B3, 175 at B4/B5),
+but no unit that talks to the band stands deep in a channel any more, and the edges left over
+capacity are scattered, none at a mouth on seed 3. The bank block is the fullest region on seed
+1 at 67.8%, 0.2 points under the limit.
+
+.. image:: congestion_seed3_release_3.0.png
+   :width: 640
+   :alt: nets per gcell on placer seed 3 with release 3.0's settings, edges over capacity in red
+         in the B2/B3 and B4/B5 pair channels and over bank B3
+
+.. image:: congestion_seed3_release_3.1.png
+   :width: 640
+   :alt: nets per gcell on placer seed 3 with release 3.1's settings, ten scattered edges over
+         capacity
+
+The pictures shade each gcell by the nets over its busier edge (8, 12, 16 and 20 or more) and
+mark the edges that the congestion report lists in red. Detailed routing ran on the flow's seed
+only: run 104 routed with 0 router violations.
