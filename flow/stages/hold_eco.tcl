@@ -22,16 +22,19 @@ proc report_corner_slacks {file title} {
     }
 }
 
+# Sign-off times the cells with the platform's Liberty and the earlier stages read the kit's, so this
+# stage repairs with the platform's.
 define_corners slow fast
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
-foreach lib $slow_libs {
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach lib [lrange $slow_libs 1 end] {
     read_liberty -corner slow $lib
 }
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master [list $bank_master $weight_master] {
     read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
@@ -79,9 +82,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# The flow's extraction reads hold into the SRAM inputs about 10 ps from sign-off's, and the
-# nets routed again move their neighbours, so hold is repaired to 0.05 ns.
-repair_timing -hold -hold_margin 0.05
+# Hold is repaired to 0.11 ns, so that sign-off's fast corner keeps 0.09 ns. With 0.05 ns and the
+# kit's cells a bank's read address kept +0.089 ns here and +0.087 ns at sign-off (run 104).
+repair_timing -hold -hold_margin 0.11
 
 # Only new, resized and moved cells may move again, so that the wires of all others stay valid.
 set added 0
