@@ -573,3 +573,85 @@ trial of release 2.1 at 7.5 ns ("Runs").
      - the clock tree check's weight memory rule (0.055 ns slow, 0.022 ns fast)
        and bank offset rules on runs 85 and 86; sign-off's ``slack`` check (the
        read crossbar behind the DOUT registers +1.83 ns at the slow corner)
+
+
+Review of release 3.1
+---------------------
+
+Rows R52 to R57 come from the review of the plan for release 3.1, the hand-off hardening of
+both revisions. The layouts of release 3.1 are runs 106 (base) and 107 (carrier pin ECO), and
+the spare flip-flops were first built in runs 100 to 102 ("Runs").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R52
+     - The kit's extra rules M2.d and LU.d do not exclude the SRAM layer, and
+       markers inside an unmodified SRAM macro could neither be fixed by the flow
+       nor cleared, since no waiver is allowed and the pending list takes none.
+     - minor
+     - A marker wholly inside an unmodified macro is run again on that macro's own
+       GDS, and only if it reproduces there is it listed as a fault of the kit's
+       deck, with rule, cell and count.
+     - the extra-rule configurations (``signoff/terrace_dft_drc.toml``,
+       ``signoff/terrace_dft_eco_drc.toml``) on the GDS of runs 106 and 107
+       (record "Release 3.1")
+   * - R53
+     - A spare flip-flop with its ``D`` on a tie has a setup check and no clocked
+       arrival, so 117 ``spare_*/D`` endpoints would be unconstrained, which CI's
+       flow step fails, and a false path does not remove them.
+     - serious
+     - The ``D`` is held by the flop's own ``Q`` and cut in metal like a tie, so
+       the flop is a timed endpoint that keeps its reset value. Acceptance covers
+       CI's timing and equivalence steps and sign-off's checks.
+     - CI's flow gate and equivalence step and sign-off's ``structure``,
+       ``equiv``, ``rtl`` and ``slack`` checks on runs 100, 102, 106 and 107; the
+       spare check's flop rule and its three self-test cases
+   * - R54
+     - A Liberty model keeps only the arcs at the pins. Paths between ``clk`` and
+       ``reg_clk``, timed inside the block with both clocks in phase at their pins,
+       vanish although the divider outside delays ``reg_clk``, and a model from the
+       functional constraints holds ``scan_en`` and ``test_mode`` constant.
+     - serious
+     - The integration notes state per corner the window for ``reg_clk``'s edge
+       against ``clk``'s, from the worst setup and hold slack between the domains,
+       a shift-mode model is written per corner with the scan ports' budgets, and
+       the views' comparison covers both.
+     - the views' comparison and read-back of both revisions in ``make signoff``,
+       and ``make views-selftest`` (seven cases, an empty window among them)
+   * - R55
+     - Accepting the rounding case only if it failed with each Booth +1 dropped in
+       either radix unit meant about 64 edits and bench runs, a mutant run of the
+       project's own.
+     - minor
+     - Acceptance is the model's boundary counts per unit and row kind, one
+       failing run on a copy with one +1 dropped, and sign-off's mutant check.
+     - ``+test=fullscale,rounding``; the counts and the failing copy in the
+       testbench's reference; sign-off's ``mutants`` check (mutant 6 survives on a
+       row that no reachable twiddle index inverts, record "Release 3.1")
+   * - R56
+     - The draft gave the spare flip-flops 0.5 mW, their clock pins alone, while
+       the radix band has no ungated ``clk`` leaf and its spares need tree branches
+       of their own.
+     - minor
+     - The plan states the tree's share, about 1 to 1.2 mW, within the 5.2 mW left
+       under the goal, and flops go where an ungated leaf or a branch can serve
+       them.
+     - sign-off's ``power`` check and the power table on runs 100 and 106 (1.54 mW
+       in the flops and their own buffers, over the plan's figure)
+   * - R57
+     - With the density rules left out because the chip top fills the block, a
+       maximum-density violation of the block's own geometry would reach the
+       integrator, who could not fix it, since fill only adds.
+     - minor
+     - The density rules run once per revision in a configuration of their own,
+       the maximum rules must pass, and the integration notes state the
+       minimum-density shortfall per layer that the chip top's fill must cover.
+     - the density configurations (``signoff/terrace_dft_density.toml``,
+       ``signoff/terrace_dft_eco_density.toml``) on the GDS of runs 106 and 107
