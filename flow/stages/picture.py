@@ -55,7 +55,9 @@ def unused_flop_pin(layout_def, net, instance, pin):
         if other == instance:
             continue
         master = layout_def.components[other].master if other in layout_def.components else ""
-        if other_pin != "SCD" and not re.match(r"sg13g2_(buf|dlygate)", master):
+        # a lockup latch between two clocks of a chain is on the scan path as well
+        scan_input = other_pin == "SCD" or (other_pin == "D" and master == "sg13g2_dllrq_1")
+        if not scan_input and not re.match(r"sg13g2_(buf|dlygate)", master):
             return False
     return True
 
