@@ -182,18 +182,21 @@ Release 3.1
 
 Release 3.1 puts a spare flip-flop into every spare cluster of both revisions, so
 that a later fix that needs a register can be made in metal (specification,
-"Spare flip-flops"). The logic, the outline, the straps, the port budgets and the
-base revision's pins are those of release 3.0. For the chip top:
+"Spare flip-flops"), fences the read crossbar under the pin gap and repairs hold with
+sign-off's cell Liberty. The logic, the outline, the straps, the port budgets and
+the base revision's pins are those of release 3.0. For the chip top:
 
 =========================  =========================  =========================
 item                       release 3.0                release 3.1
 =========================  =========================  =========================
-scan chains                16 of 717 to 722 flops     16 of 725 to 730 flops
-spare clusters             117, gates only            118, each with a scan
+scan chains                16 of 717 to 722 flops     16 of 726 to 730 flops
+spare clusters             117, gates only            116, each with a scan
                                                       flip-flop
-carrier pins, ECO          south, x 395.0 to 516.0    south, x 394.1 to 515.0,
-                                                      0.96 um west
-power on the workload      74.80 and 74.71 mW         76.24 and 76.16 mW
+carrier pins, ECO          south, x 395.0 to 516.0    south, x 481.4 to 602.4,
+                                                      86.4 um east
+power on the workload      74.80 and 74.71 mW         75.69 and 75.61 mW
+window of ``reg_clk``      not stated                 0.51 ns before to 0.23 ns
+                                                      after ``clk`` ("Clocks")
 =========================  =========================  =========================
 
 The tester's patterns must take the new chain lengths, since each spare flop stands
@@ -201,7 +204,41 @@ in a chain (``make scan-sim`` writes the order of every chain to
 ``build/scan/chains.rpt``). In functional mode nothing reads a spare flop,
 and the netlist views hold the flops like the other spare cells. The ECO revision's
 carrier pins again stand centred under the carrier output's port registers, which
-placement puts 0.96 um further west than in release 3.0 (runs 100 and 102).
+placement puts 86.4 um further east than in release 3.0 (runs 106 and 107), so the
+chip top's route to them moves with them.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The block holds no fill: the chip top fills it. The kit's density rules ran on the
+GDS of both revisions (runs 106 and 107) in configurations of their own. Every
+maximum-density rule passes, globally and in every window, so fill at the chip top
+cannot be stopped by the block's own shapes. The minimum rules fail as the table
+shows. The deck takes the global density over the block's bounding box, 5.485 mm2,
+notch included; over the block's own outline, 4.364 mm2, the figures are 1.26 times
+higher. The fill that the chip top must add inside the outline to reach each global
+minimum there is in the last column (base; the ECO revision differs by at most 0.2
+points):
+
+==========  ==========  ===========  =======  ===========  ==================
+layer       deck's      within the   minimum  800 um       fill within the
+            density     outline               windows      outline to reach
+                                              under 25%    the minimum, mm2
+==========  ==========  ===========  =======  ===========  ==================
+Activ       29.6%       37.2%        35%      6            none
+GatPoly     15.5%       19.4%        15%      0            none
+Metal1      28.0%       35.1%        35%      6            none
+Metal2      17.9%       22.5%        35%      17           0.544
+Metal3      20.3%       25.6%        35%      14           0.412
+Metal4      20.6%       25.9%        35%      15           0.396
+Metal5      8.3%        10.4%        35%      30           1.074
+TopMetal1   13.2%       16.6%        25%      n/a          0.365
+TopMetal2   15.5%       19.5%        25%      n/a          0.242
+==========  ==========  ===========  =======  ===========  ==================
+
+The window counts are the markers of AFil.g2 and M1Fil.h to M5Fil.h, windows of 800 x
+800 um stepped over the bounding box, and some of them lie over the notch, where
+the block has no shapes. The deck's run took 38 minutes and 4.7 GB per revision.
 
 Clocks
 ------
@@ -240,20 +277,21 @@ revision  corner            earliest  latest    setup,    hold,     setup,    ho
                                                 clk to    clk to    reg_clk   reg_clk
                                                 reg_clk   reg_clk   to clk    to clk
 ========  ================  ========  ========  ========  ========  ========  ========
-base      slow_1p08V_125C   -1.20     +0.63     2.729     0.631     1.132     1.201
-base      typ_1p20V_25C     -0.72     +0.35     3.028     0.356     2.313     0.727
-base      fast_1p32V_m40C   -0.48     +0.17     3.218     0.175     2.935     0.486
-ECO       slow_1p08V_125C   -1.20     +0.63     2.730     0.630     1.123     1.209
-ECO       typ_1p20V_25C     -0.73     +0.35     3.029     0.355     2.310     0.733
-ECO       fast_1p32V_m40C   -0.48     +0.17     3.218     0.175     2.933     0.489
+base      slow_1p08V_125C   -1.21     +0.77     2.791     0.779     1.143     1.213
+base      typ_1p20V_25C     -0.74     +0.44     3.077     0.443     2.331     0.741
+base      fast_1p32V_m40C   -0.51     +0.23     3.254     0.234     2.959     0.511
+ECO       slow_1p08V_125C   -1.21     +0.77     2.792     0.778     1.137     1.212
+ECO       typ_1p20V_25C     -0.74     +0.44     3.078     0.443     2.328     0.741
+ECO       fast_1p32V_m40C   -0.51     +0.23     3.254     0.234     2.958     0.510
 ========  ================  ========  ========  ========  ========  ========  ========
 
-The slacks are those of the views of release 3.1 on the layouts of runs 85 and 86.
+The slacks are those of the views of release 3.1 on the layouts of runs 106 and 107.
 At every corner the latest arrival is set by the hold of the event bits that the
 transform control passes to the register file (``u_transform_control/event_bits``
 to ``u_register_file/events``), and the earliest by the hold of the register file's
 settings into the input mapper. At all three corners together ``reg_clk`` may
-arrive from 0.48 ns before to 0.17 ns after ``clk``, in both revisions. The setup
+arrive from 0.51 ns before to 0.23 ns after ``clk``, in both revisions (from 0.48 ns
+before to 0.17 ns after on runs 85 and 86, before the hold stage added its buffers). The setup
 slack from ``clk`` to ``reg_clk`` is that of the scan lockup latches into the
 register file's scan inputs, which the functional mode times as well, and the setup
 slack back that of the register file's read data to ``scan_out[14]``.
