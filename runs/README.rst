@@ -228,12 +228,27 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
       (commit f1f0765)
 86    carrier pins to the south   ECO           final   +0.050  0.000    +0.094   incremental, 0       0    1.619
       on run 85                                                                   violations
+87    placer seeds 1, 2, 3 on     global route  --      --      --       --       3, 3 and 69 edges    --   --
+      release 3.0's settings                                                      over, by seed
+88    read crossbar, scheduler    global route  --      --      --       --       58, 33 and 61        --   --
+      and link output fenced
+89    read crossbar fenced only   global route  --      --      --       --       4, 14 and 14         --   --
+90    run 89's fence, seed 1      final         final   +0.052  0.000    +0.099   4 gcell edges over   0    --
 100   spare flip-flop in every    final         final   +0.056  0.000    +0.092   4 gcell edges over   0    1.633
       cluster, on 4 threads
 101   run 100 from commit         final         final   +0.056  0.000    +0.092   4 gcell edges over   0    1.633
       19a84e3, the same DEFs
 102   carrier pins to the south   ECO           final   +0.056  0.000    +0.092   incremental, 0       0    1.633
       on run 101                                                                  violations
+103   seeds 1, 2, 3 with the      global route  --      --      --       --       5, 4 and 10 edges    --   --
+      fence and spare flip-flops                                                  over, by seed
+104   run 103, seed 1, to final   final         final   +0.059  0.000    +0.087   5 gcell edges over   0    1.631
+105   carrier pins to the south   ECO           final   +0.059  0.000    +0.087   incremental, 0       0    1.631
+      on run 104                                                                  violations
+106   hold stage on sign-off's    final         final   +0.062  0.000    +0.132   5 gcell edges over   0    1.645
+      cells, to 0.11 ns
+107   carrier pins to the south   ECO           final   +0.062  0.000    +0.132   incremental, 0       0    1.645
+      on run 106                                                                  violations
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 (a) Run 32's overflow and area were not read before its settings (11 planned clusters in the bank
@@ -337,3 +352,5 @@ The records of the runs that decided something:
 - ``trial-7.5ns.rst``, run 49
 - ``release-3.0.rst``, runs 50 to 86, their sign-off and the release run of release 3.0
 - ``spare-flops.rst``, runs 100 to 102 and their sign-off
+- ``release-3.1.rst``, runs 87 to 90 and 103 to 107, the full rule deck and the release run of
+  release 3.1

@@ -6,8 +6,8 @@ with the RTL of release 3.0 (commit f1f0765) and every limit, budget and target 
 runs the kit's full rule deck on the released GDS, writes the hand-off views on sign-off's
 parasitics, adds a bench case for the twiddle engines' rounding, makes the routing margin hold
 on other placer seeds and puts a spare flip-flop in every spare cluster. Runs 87 to 90 and 103
-to 105 were made for it, and runs 100 to 102 for the spare flip-flops (record "Spare
-flip-flops"). Run 104 and its ECO, run 105, are the release's layouts.
+to 107 were made for it, and runs 100 to 102 for the spare flip-flops (record "Spare
+flip-flops"). Run 106 and its ECO, run 107, are the release's layouts.
 
 Routing margin across placer seeds
 ----------------------------------
@@ -98,4 +98,88 @@ capacity are scattered, none at a mouth on seed 3. The bank block is the fullest
 
 The pictures shade each gcell by the nets over its busier edge (8, 12, 16 and 20 or more) and
 mark the edges that the congestion report lists in red. Detailed routing ran on the flow's seed
-only: run 104 routed with 0 router violations.
+only: runs 104 and 106 routed with 0 router violations.
+
+Margins
+-------
+
+Run 104 (run 103's placement, routed and finished by the hold stage of release 3.0) met the
+setup bar, +0.059 ns, but left the worst hold at sign-off at +0.087 ns, a bank's read address
+into its SRAM at the fast corner (``u_bank[2].u_memory/sram_read_address[8]`` to ``B_ADDR[8]``),
+against the bar of +0.090 ns. The hold stage had repaired to 0.05 ns on the kit's cell Liberty
+and read +0.089 ns there, while sign-off times the cells with the platform's Liberty (revision
+0.1.3 against the kit's 0.1.4). Run 106 repairs in the hold stage with the platform's Liberty and
+to 0.11 ns. It adds 2,519 hold buffers where run 104 added 535, keeps 0 router violations, and
+gives sign-off's worst hold +0.132 ns (``u_radix[1]``'s wide butterfly, a scan input at the fast
+corner) with setup +0.062 ns (a weight memory's read). The earlier stages still read the kit's
+Liberty (open item).
+
+==================================  ===============  ===============  ===============
+figure                              release 3.0      run 104          run 106
+                                    (run 85)                          (release)
+==================================  ===============  ===============  ===============
+worst setup, sign-off               +0.050 ns        +0.059 ns        +0.062 ns
+worst hold, sign-off                +0.094 ns        +0.087 ns        +0.132 ns
+power on the workload               74.80 mW         75.53 mW         75.69 mW
+cell area, sign-off                 1.620 mm2        1.631 mm2        1.645 mm2
+regions after placement, at most    66.6%            67.8%            67.8%
+bank read offsets, slow corner      0.312-0.409 ns   --               0.330-0.428 ns
+skew, slow and fast                 0.431, 0.194 ns  --               0.498, 0.205 ns
+insertion delay, slow and fast      2.335, 1.017 ns  --               2.605, 1.022 ns
+==================================  ===============  ===============  ===============
+
+The ECO revision, run 107, has the same slacks (+0.062 and +0.132 ns), 75.61 mW, and its ECO
+changes 97 cells (frozen table), no sequential cell added or moved. The clock tree check now
+reads the views' parasitics, 1.12 times the capacitance at the slow corner, so its figures of
+release 3.0 (nominal extraction) are not a like-for-like base. The bank read offsets stay in
+0.30 to 0.45 ns with 22 ps to spare (``u_bank[1]``, 0.428 ns). Power rises by 0.89 mW, of which
+the spare flip-flops and their clock buffers take about 1.5 mW (record "Spare flip-flops"),
+partly offset by the fenced read crossbar's shorter wires (run 104 against run 100: 75.53
+against 76.24 mW).
+
+Views on sign-off's parasitics
+------------------------------
+
+Each corner's SPEF and Liberty model come from the hold stage's scaled copies of the extraction
+rules and the platform's cell Liberty (integration notes, "Views"). On runs 106 and 107:
+
+====================================================  ======================  ================
+comparison                                            figure                  tolerance
+====================================================  ======================  ================
+``minimum_period`` of ``clk``, slow corner, against   7.4422 ns against       20 ps
+7.5 ns less sign-off's worst setup slack              7.4384 ns, +3.8 ps
+port arcs against the port slack check                at most 13.4 ps         20 ps
+                                                      (``s_axi_awvalid``,
+                                                      hold, fast corner)
+model against the block's own timing                  at most 5.3 ps (base),  10 ps
+                                                      6.0 ps (ECO)
+window of ``reg_clk`` against the timed slacks        stated inward, within   20 ps
+                                                      10 ps
+====================================================  ======================  ================
+
+At the typical and fast corners sign-off's worst setup path starts at an input port, so the
+model's ``minimum_period`` is held to the block's own register paths there. The window of
+``reg_clk`` widened from -0.48/+0.17 ns (views of run 85) to -0.51/+0.23 ns over all corners,
+and the stated table failed the comparison until it was written again from runs 106 and 107.
+``make views-selftest`` fails the comparison on each of six altered inputs (a model 30 ps
+slower, an arc 30 ps off, a sign-off report with 30 ps less slack, a port table 30 ps off, a
+window stated 30 ps late and an empty window), on the views of run 85. The shift-mode models
+are written and read back at every corner; they are not compared with the block (open item).
+
+Twiddle rounding at the ports
+-----------------------------
+
+The case ``rounding`` (run ``+test=fullscale,rounding``, since sign-off takes at most twelve
+bench runs) puts the twiddled sums of both radix units on rounding ties 2,816 times per unit,
+on all 60 Booth rows per unit that can change a result, at least 12 times each; the sixteen
+earlier cases hit 29 and 79 times on 21 and 44 rows (testbench reference, "Twiddle rounding",
+with the counts per unit, output, product and Booth digit). A copy of the RTL whose rr row of
+digit 7 on output 2 loses its +1 fails the run with 2,048 of 3,780 link beats wrong. The run
+takes 3.5 s in ``tb/run.sh``.
+
+Sign-off's mutant check still counts 28 of 30 and 19 of 20 caught. Its mutant 6 holds
+``factor[0]`` bits 30:28 so that the +1 of digit 7 of the cosine for output 1 is dropped, but
+the scheduler gives output 1 only twiddle indices 0 to 8, whose digit 7 is 0 or 1, so that row
+is never inverted in any state the ports can reach, and no port test can tell the mutant from
+the design. The radix unit's own test, which draws indices from the whole table, catches it.
+The two gate-tail survivors stay as listed in the README.
