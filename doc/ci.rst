@@ -116,6 +116,11 @@ among them, in 209 s. With the wide butterfly split at bit 14 (commit 1421923), 
 failed: its proof of the synthesized netlist against the RTL ended undecided at its budget of 1,800
 s, where the proof of the release takes under four minutes.
 
+On release 3.1, a run from a clean clone of commit 81d6600, with an empty ``HOME`` and the release
+run of the same commit beside it, passed all 17 steps in 1,083 s: the flow took 238 s, the ECO 81
+s, the two equivalence steps 248 s and 332 s, the self-test 710 s (with the seed check's four
+cases) and the sign-off step 636 s, the bench's rounding run among its twelve.
+
 Flow gate
 ---------
 

@@ -183,3 +183,75 @@ the scheduler gives output 1 only twiddle indices 0 to 8, whose digit 7 is 0 or 
 is never inverted in any state the ports can reach, and no port test can tell the mutant from
 the design. The radix unit's own test, which draws indices from the whole table, catches it.
 The two gate-tail survivors stay as listed in the README.
+
+Spare flip-flops
+----------------
+
+Every spare cluster holds an ``sg13g2_sdfrbpq_1`` in a third row, with its ``D`` on its own
+``Q``, its clock from ``clk`` ahead of every gate, its reset on the ``clk`` domain's synchronized
+reset and its scan pins in a chain (record "Spare flip-flops", runs 100 to 102). No check
+rejected them. On runs 106 and 107 the spare check counts 116 clusters and flops, the farthest
+flip-flop 189.1 um from a spare flop in the bank block (bound 210 um) and 115.8 um elsewhere
+(bound 130 um), the chains hold 726 to 730 flops, and scan shift (33 of 33) and the X check (52
+of 52) pass on both revisions. With the read crossbar's fence one cluster fewer was placed for
+reach than in run 100 (116 against 118).
+
+Full rule deck
+--------------
+
+The density configurations (``signoff/terrace_dft_density.toml`` and its ECO twin, the kit's
+main and density rules) ran on the GDS of runs 106 and 107 in 38 minutes each, at 4.7 GB.
+Every maximum-density rule passed, globally and in every window. The minimum rules failed, as a
+block without fill must, with the markers below on both revisions; the integration notes ("Fill
+and density") turn them into the fill that the chip top must add per layer. The deck takes
+the global density over the bounding box (5.485 mm2), the notch included.
+
+=========================================================  ==========  ==========
+rule                                                       base        ECO
+=========================================================  ==========  ==========
+AFil.g, M1.j, M2.j to M5.j, TM1.c, TM2.c (global minimum)  1 each      1 each
+AFil.g2 (Activ in an 800 um window)                        6           6
+M1Fil.h                                                    6           6
+M2Fil.h                                                    17          17
+M3Fil.h                                                    14          14
+M4Fil.h                                                    15          15
+M5Fil.h                                                    30          30
+=========================================================  ==========  ==========
+
+The extra-rule configurations (``signoff/terrace_dft_drc.toml`` and its ECO twin) have not given
+a result on release 3.1 yet. The extra rules run on one core in a single KLayout process that
+grows to about 8 GB, and none of the attempts has finished. On release 3.0's GDS the base
+revision's run was ended by the kernel's out-of-memory killer after 40 minutes, and the ECO
+revision's was stopped after about 95 minutes to free memory. On runs 104 and 106 and 107 the
+runs were started with a raised out-of-memory score, so that the killer would take them rather
+than a sign-off run beside them, and it did: on run 104 while its sign-off record ran, and on
+runs 106 and 107 after 75 and 87 minutes while the release run signed off. Both are running
+again on the GDS of runs 106 and 107 with the machine otherwise idle; until their markers are
+read, the full rule deck on release 3.1 is not run, and R52's case (markers inside an SRAM
+macro) is not settled either way.
+
+Release run
+-----------
+
+Release 3.1 is commit 81d6600. From a clean clone of it, ``make signoff`` (``THREADS=8``,
+``SIGNOFF_CORES=6``) rebuilt both revisions from the RTL to GDS with their views, ran the
+sign-off command at the release bars on both side by side, and passed every own check on each,
+the views' comparison and read-back of both revisions included, with nothing pending, in 3,541 s.
+CI ran beside it for its first 18 minutes (17 of 17 steps from a clean clone of the same commit
+in 1,083 s), and the extra-rule and density configurations ran beside it until the
+out-of-memory killer ended the extra rules. Its final DEFs are those of runs 106 and 107 byte
+for byte::
+
+    SIGNOFF PASS terrace_dft: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS terrace_dft_eco: 31 passed; not applicable: rebuilt, levels, faults
+    ir drop/VDD 0.39325 % (at most 3), 4.72 mV at clkbuf_leaf_11_clk (1412.88, 1508.73)
+    mutants all 93.333 % (at least 85), 28 of 30 caught
+    mutants control 95 % (at least 70), 19 of 20 caught
+    rtl registers 10460 of 11535 registers' next states proved equal to the RTL
+
+The record check compared every figure with ``runs/signoff.csv`` within 2% (slacks within 2%
+of the period); the file's timed endpoints (49,392) are release 3.0's, since the run that renewed
+it left that check out, and the release run measured 50,088, 1.4% more. Sign-off's RTL
+comparison rests 1,075 registers' next states on random runs rather than a proof. Release 3.0
+still builds from a clean clone of 56f288c: ``make final eco`` on 3 threads gave the final DEFs
+of runs 85 and 86 byte for byte in 511 s.
