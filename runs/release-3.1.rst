@@ -218,17 +218,19 @@ M4Fil.h                                                    15          15
 M5Fil.h                                                    30          30
 =========================================================  ==========  ==========
 
-The extra-rule configurations (``signoff/terrace_dft_drc.toml`` and its ECO twin) have not given
-a result on release 3.1 yet. The extra rules run on one core in a single KLayout process that
-grows to about 8 GB, and none of the attempts has finished. On release 3.0's GDS the base
-revision's run was ended by the kernel's out-of-memory killer after 40 minutes, and the ECO
-revision's was stopped after about 95 minutes to free memory. On runs 104 and 106 and 107 the
-runs were started with a raised out-of-memory score, so that the killer would take them rather
-than a sign-off run beside them, and it did: on run 104 while its sign-off record ran, and on
-runs 106 and 107 after 75 and 87 minutes while the release run signed off. Both are running
-again on the GDS of runs 106 and 107 with the machine otherwise idle; until their markers are
-read, the full rule deck on release 3.1 is not run, and R52's case (markers inside an SRAM
-macro) is not settled either way.
+The extra-rule configurations (``signoff/terrace_dft_drc.toml`` and its ECO twin) gave no result
+on release 3.1. The extra rules run on one core in a single KLayout process that grows to about
+8 GB, and none of the attempts finished. On release 3.0's GDS the base revision's run was ended
+by the kernel's out-of-memory killer after 40 minutes, and the ECO revision's was stopped after
+about 95 minutes to free memory. On runs 104, 106 and 107 the runs were started with a raised
+out-of-memory score, so that the killer would take them rather than a sign-off run beside them,
+and it did: on run 104 while its sign-off record ran, and on runs 106 and 107 after 75 and 87
+minutes while the release run signed off. A last pair on the GDS of runs 106 and 107, with the
+machine otherwise idle after the release run, had run 73 minutes at about 7.9 GB each without a
+result when work on the release stopped, and stopping ended them. The full rule deck on release
+3.1 is therefore not run, and R52's case (markers inside an SRAM macro) is not settled either
+way. It needs a machine, or a time, in which each revision's run has about 10 GB and well over
+an hour to itself.
 
 Release run
 -----------
