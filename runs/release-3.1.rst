@@ -226,11 +226,11 @@ about 95 minutes to free memory. On runs 104, 106 and 107 the runs were started 
 out-of-memory score, so that the killer would take them rather than a sign-off run beside them,
 and it did: on run 104 while its sign-off record ran, and on runs 106 and 107 after 75 and 87
 minutes while the release run signed off. A last pair on the GDS of runs 106 and 107, with the
-machine otherwise idle after the release run, had run 73 minutes at about 7.9 GB each without a
-result when work on the release stopped, and stopping ended them. The full rule deck on release
-3.1 is therefore not run, and R52's case (markers inside an SRAM macro) is not settled either
-way. It needs a machine, or a time, in which each revision's run has about 10 GB and well over
-an hour to itself.
+machine otherwise idle after the release run, was stopped after 73 minutes at about 7.9 GB each
+without a result, to leave the machine to CI at the end of the work. The full rule deck on
+release 3.1 is therefore not run, and R52's case (markers inside an SRAM macro) is not settled
+either way. It needs a machine, or a time, in which each revision's run has about 10 GB and well
+over an hour to itself.
 
 Release run
 -----------
