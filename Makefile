@@ -50,6 +50,7 @@ include tests/unit/unit.mk
 include eco/eco.mk
 include flow/views.mk
 include flow/seeds.mk
+include flow/correlation.mk
 include signoff.mk
 include ci.mk
 

@@ -35,6 +35,7 @@ own-checks: final views
 	$(MAKE) check-clock-tree
 	$(MAKE) views-compare
 	$(MAKE) views-readback
+	$(MAKE) correlation
 	$(MAKE) gate-enables
 	$(MAKE) scan-sim SCAN_DEF=$(BUILD_DIR)/6_final.def
 	$(MAKE) x-check SCAN_DEF=$(BUILD_DIR)/6_final.def
@@ -51,6 +52,7 @@ own-checks-eco: eco eco-views
 	    CLOCK_SPEF_FAST=$(ECO_BUILD)/views/$(DESIGN)_fast_1p32V_m40C.spef
 	$(MAKE) eco-views-compare
 	$(MAKE) eco-views-readback
+	$(MAKE) correlation-eco
 	$(MAKE) gate-enables CHECK_REPORTS=$(ECO_BUILD)/reports GATE_ENABLES_DEF=$(ECO_BUILD)/6_final.def \
 	    GATE_ENABLES_TIMING=build/signoff/$(DESIGN)_eco/timing/func/slow_1p08V_125C/sta.tsv
 	$(MAKE) scan-sim SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco

@@ -841,12 +841,52 @@ def seed_cases(work):
            ["seed 9 global route"], "FAIL")
 
 
+def correlation_cases(work):
+    corners = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
+    start, end = "u_a/q_reg/Q", "u_b/d_reg/D"
+
+    def folders(name, worst_off=0.0, path_off=0.0, drop=None):
+        root = os.path.join(work, "correlation", name)
+        signoff, sessions = os.path.join(root, "signoff"), os.path.join(root, "sessions")
+        os.makedirs(sessions, exist_ok=True)
+        header = "class\tmode\tcorner\tcheck\tstart\tend\tsignoff\tslack\tlaunch\tcell\twire\tcapture\tcrpr\tcheck_rest\tderate\tpoints\n"
+        for mode in ("func", "shift"):
+            for corner in corners:
+                folder = os.path.join(signoff, "timing", mode, corner)
+                os.makedirs(folder, exist_ok=True)
+                with open(os.path.join(folder, "sta.tsv"), "w") as handle:
+                    handle.write("worst\tmax\t0.061551\nworst\tmin\t0.132086\n")
+                    handle.write(f"slack\tmax\tsetup\t0\t0.300000\t{end}\t{start}\n")
+                    handle.write(f"slack\tmin\thold\t0\t0.200000\t{end}\t{start}\n")
+                with open(os.path.join(sessions, f"worst_{mode}_{corner}.tsv"), "w") as handle:
+                    handle.write(f"max\t{0.0616 + worst_off:.4f}\nmin\t0.1321\n")
+                with open(os.path.join(sessions, f"paths_{mode}_{corner}.tsv"), "w") as handle:
+                    handle.write(header)
+                    for check, slack in (("max", 0.3), ("min", 0.2)):
+                        handle.write(f"listed\t{mode}\t{corner}\t{check}\t{start}\t{end}\t{slack:.4f}\t"
+                                     f"{slack + path_off:.4f}\t2.0\t3.0\t0.5\t9.6\t0.1\t-0.5\t-0.3\t9\n")
+        if drop:
+            os.remove(os.path.join(sessions, drop))
+        return ["--signoff", signoff, "--sessions", sessions]
+
+    command = [sys.executable, os.path.join(SCRIPTS, "correlation.py"), "--name", "t",
+               "--table", os.path.join(work, "correlation", "table.rst")]
+    expect("correlation: the final stage within both limits", command + folders("good", 0.004, 0.015),
+           ["correlation t worst slacks", "correlation t listed paths"], "PASS")
+    expect("correlation: a worst setup slack 12 ps from sign-off's", command + folders("worst", 0.012),
+           ["correlation t worst slacks"], "FAIL")
+    expect("correlation: a listed path 25 ps from sign-off's", command + folders("path", 0.0, -0.025),
+           ["correlation t listed paths"], "FAIL")
+    expect("correlation: a session that wrote no worst slacks",
+           command + folders("missing", drop="worst_shift_typ_1p20V_25C.tsv"), ["correlation t inputs"], "FAIL")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed_def", help="placed and stitched DEF used as the good input")
     parser.add_argument("--settings", default="flow/terrace_dft/setup.tcl")
     parser.add_argument("--work", default="build/checks/selftest")
-    parser.add_argument("--only", choices=["floorplan", "spares", "tm2", "clock", "seeds"])
+    parser.add_argument("--only", choices=["floorplan", "spares", "tm2", "clock", "seeds", "correlation"])
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -866,6 +906,8 @@ def main():
         clock_cases(arguments.work)
     if arguments.only in (None, "seeds"):
         seed_cases(arguments.work)
+    if arguments.only in (None, "correlation"):
+        correlation_cases(arguments.work)
 
     failed = outcomes.count(False)
     print(f"selftest: {len(outcomes) - failed} passed, {failed} failed")

@@ -1,11 +1,51 @@
-proc read_libraries {} {
+# The LEF and the Liberty files of the corners named; a session of several corners defines them,
+# one of a single corner times it as the session's only one, as sign-off does.
+proc read_stage_libraries {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
     read_lef $::tech_lef
     read_lef $::cell_lef
     foreach lef $::macro_lefs {
         read_lef $lef
     }
-    foreach lib $::slow_libs {
-        read_liberty $lib
+    foreach corner $corners {
+        foreach lib [corner_libraries $corner] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
+}
+
+proc read_libraries {} {
+    read_stage_libraries slow
+}
+
+# The platform's wire resistance and capacitance per layer for estimated wires, each corner's
+# capacitance scaled by its factor in estimate_cap_factors (setup.tcl).
+proc set_corner_wire_rc {corners} {
+    set source [open $::rc_file]
+    set lines [split [read $source] "\n"]
+    close $source
+    foreach corner $corners {
+        set factor [dict get $::estimate_cap_factors $corner]
+        set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach line $lines {
+            set words [regexp -inline -all {\S+} $line]
+            set command [lindex $words 0]
+            if {$command ni {set_layer_rc set_wire_rc}} {
+                continue
+            }
+            set arguments [lrange $words 1 end]
+            set at [lsearch -exact $arguments -capacitance]
+            if {$at >= 0} {
+                lset arguments [expr {$at + 1}] [expr {[lindex $arguments [expr {$at + 1}]] * $factor}]
+            }
+            $command {*}$corner_args {*}$arguments
+        }
     }
 }
 
@@ -13,7 +53,7 @@ proc load_stage {name} {
     read_libraries
     read_db $::build_dir/$name.odb
     read_sdc $::env(FLOW_SDC)
-    source $::rc_file
+    set_corner_wire_rc slow
     set_dont_use $::layout_dont_use
 }
 
@@ -485,40 +525,60 @@ proc place_macro_outputs {depth halo} {
     puts "regions: $moved output registers moved to their SRAM pins"
 }
 
-# Sign-off times the slow corner with 1.12 times the capacitance of the extraction rules and the
-# fast corner with 0.88 times, and the rules hold nominal values only. Each corner is extracted
-# here from a copy of the rules, written into the build folder, with every coupling and fringe
-# capacitance scaled and the resistance tables left as they are.
-proc corner_extraction_rules {corner} {
-    set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-    set path $::build_dir/extraction_$corner.rules
-    set source [open $::extraction_rules]
-    set lines [split [read $source] "\n"]
-    close $source
-    set scaled {}
-    set resistance 0
-    foreach line $lines {
-        if {[regexp {^Metal \d+ (\S+)$} $line -> kind]} {
-            set resistance [expr {$kind eq "RESOVER"}]
-        }
-        if {!$resistance && [regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> distance coupling fringe wire]
-            && [string is double -strict $distance] && [string is double -strict $wire]} {
-            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $wire]
-        }
-        lappend scaled $line
+# Sign-off extracts each routed layout once with the platform's rules and times the slow corner with
+# 1.12 times that capacitance and the fast corner with 0.88 times, by the SPEF's capacitance unit.
+# The layout is written as DEF and extracted by OpenROAD as sign-off extracts it
+# (flow/stages/extract.tcl); each corner's copy differs from the nominal SPEF only in its unit.
+# Returns a dict of corner and SPEF file.
+proc extract_layout {name corners} {
+    set def $::build_dir/$name.def
+    set nominal $::build_dir/${name}_nominal.spef
+    write_def $def
+    set lefs [concat [list $::tech_lef $::cell_lef] $::macro_lefs]
+    set log $::build_dir/${name}_extraction.log
+    if {[catch {exec env EXTRACT_DEF=$def EXTRACT_LEFS=$lefs EXTRACT_RULES=$::extraction_rules \
+            EXTRACT_SPEF=$nominal $::extractor -exit -no_splash $::env(FLOW_DIR)/stages/extract.tcl >& $log} failure]} {
+        error "extraction of $def failed ($failure), see $log"
     }
-    set sink [open $path.new w]
-    puts -nonewline $sink [join $scaled "\n"]
-    close $sink
-    file rename -force $path.new $path
-    return $path
+    if {![file exists $nominal]} {
+        error "extraction of $def wrote no SPEF, see $log"
+    }
+    set files {}
+    foreach corner $corners {
+        set factor [dict get $::corner_cap_factors $corner]
+        set path $::build_dir/${name}_$corner.spef
+        set source [open $nominal]
+        set sink [open $path.new w]
+        set header 1
+        while {[gets $source line] >= 0} {
+            if {$header && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * $factor}] $unit"
+                set header 0
+            }
+            puts $sink $line
+        }
+        close $source
+        close $sink
+        if {$header} {
+            error "no capacitance unit in $nominal"
+        }
+        file rename -force $path.new $path
+        dict set files $corner $path
+    }
+    file delete $nominal $def
+    return $files
 }
 
 # each corner of the session on its own parasitics
-proc extract_corners {} {
-    foreach corner {slow fast} {
-        extract_parasitics -ext_model_file [corner_extraction_rules $corner]
-        write_spef $::build_dir/extracted_$corner.spef
-        read_spef -corner $corner $::build_dir/extracted_$corner.spef
+proc extract_corners {{name extracted}} {
+    set ::extracted_spefs [extract_layout $name {slow fast}]
+    reread_extracted
+}
+
+# Sign-off reads its parasitics again after its constraints, since the timer takes a port's load from
+# the constraints only then; the stages that extract before they read the constraints do the same.
+proc reread_extracted {} {
+    dict for {corner path} $::extracted_spefs {
+        read_spef -corner $corner $path
     }
 }

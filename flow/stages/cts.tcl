@@ -6,22 +6,10 @@ set_thread_count $::env(THREADS)
 
 # Hold into the SRAM inputs is tightest at the fast corner, which sign-off times too, so the stage
 # times and repairs both corners.
-define_corners slow fast
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master [list $bank_master $weight_master] {
-    read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-}
+read_stage_libraries {slow fast}
 read_db $build_dir/3_place.odb
 read_sdc $::env(FLOW_SDC)
-source $rc_file
+set_corner_wire_rc {slow fast}
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
@@ -72,7 +60,11 @@ puts "clock gates at their sinks' centre, with $enable_registers enable register
 
 source $::env(BLOCK_DIR)/clock.tcl
 
-# port budgets count from the mean arrival once the tree exists, so the constraints are read again
+# Port budgets count from the mean arrival once the tree exists, so the constraints are read again,
+# after the tree's wires are estimated, since the reference pin is taken from the arrivals that the
+# constraints see; the estimates are made again after them for the ports' loads, as sign-off reads
+# its parasitics again after its constraints.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -85,6 +77,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
+stage_path_table 4_cts {slow fast}
 detailed_placement
 check_placement -verbose
 protect_spare_flops

@@ -40,29 +40,22 @@ proc signal_iterms {inst direction} {
     return $found
 }
 
-define_corners slow fast
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master [list $bank_master $weight_master] {
-    read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-}
+read_stage_libraries {slow fast}
 read_db $base_dir/$base_stage.odb
+# The routed wires are extracted before the constraints are read, as sign-off reads them, since the
+# port budgets take their reference pin from the clock arrivals that the constraints see.
+file mkdir $build_dir
+extract_corners
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $rc_file
+set_corner_wire_rc {slow fast}
 set_dont_use $layout_dont_use
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
+reread_extracted
 
 # the route stage's adjustments, so that the new guides see the same capacity as the old ones
-foreach {layer adjustment} {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
+foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -72,7 +65,6 @@ set summary $reports/eco.rpt
 file delete $summary
 
 # base timing under the new budgets, pins still on the east edge
-extract_corners
 report_corner_slacks $summary "base"
 
 set block [ord::get_db_block]
@@ -343,6 +335,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05
+stage_path_table eco_estimated {slow fast}
 
 foreach object $held {
     $object setDoNotTouch 0
@@ -445,6 +438,7 @@ tee -append -file $summary {report_wire_length -summary -detailed_route}
 # timing on extracted wires
 extract_corners
 report_corner_slacks $summary "eco"
+stage_path_table eco_routed {slow fast}
 report_placed_timing $reports/6_final_timing_flow.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_placed_timing $reports/6_final_timing.rpt

@@ -8,7 +8,7 @@ read_libraries
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(FLOW_SDC)
-source $rc_file
+set_corner_wire_rc slow
 
 source $::env(BLOCK_DIR)/floorplan.tcl
 

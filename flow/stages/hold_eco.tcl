@@ -22,39 +22,26 @@ proc report_corner_slacks {file title} {
     }
 }
 
-# Sign-off times the cells with the platform's Liberty and the earlier stages read the kit's, so this
-# stage repairs with the platform's.
-define_corners slow fast
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib [lrange $slow_libs 1 end] {
-    read_liberty -corner slow $lib
-}
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master [list $bank_master $weight_master] {
-    read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-}
+read_stage_libraries {slow fast}
 read_db $build_dir/5_route.odb
+# The routed wires are extracted before the constraints are read, as sign-off reads them, since the
+# port budgets take their reference pin from the clock arrivals that the constraints see.
+file mkdir $build_dir
+extract_corners
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $rc_file
+set_corner_wire_rc {slow fast}
 set_dont_use $layout_dont_use
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
 
-# Shift mode times every input from the scan clock's mean arrival, which the clk tree sets about
-# 0.2 ns ahead of the reg_clk leaves at the fast corner. Hold is repaired here with the inputs of the
-# reg_clk domain held from the clk reference as well, so that it covers the shift mode's margin.
-set register_inputs [get_ports {reg_rst_n s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
-    s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 -add_delay $register_inputs
+# The flow's tightening for shift mode (setup.tcl): the reg_clk domain's inputs held from clk's
+# mean arrival as well.
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 -add_delay [get_ports $hold_register_inputs]
+reread_extracted
 
 # the route stage's adjustments, so that the new guides see the same capacity as the old ones
-foreach {layer adjustment} {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
+foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -64,8 +51,8 @@ set summary $reports/5_hold_eco.rpt
 file delete $summary
 
 # timing on the routed wires
-extract_corners
 report_corner_slacks $summary "routed"
+stage_path_table 5_hold_routed {slow fast}
 
 # repair
 set block [ord::get_db_block]
@@ -78,13 +65,14 @@ global_route -start_incremental
 
 # Setup repair may only size cells and add buffers. Pin swaps, clones and removed buffers would
 # change nets on cells that keep their master, and those nets would keep their old wires.
+# The targets are sign-off's bars plus this stage's largest error against sign-off among the paths
+# near them, measured on run 106's layout with the stage's timing as aligned here (flow reference,
+# "Repair targets"): setup 0.050 + 0.001 ns, hold 0.090 + 0.001 ns, each rounded up to 5 ps and
+# given 5 ps for the wires that the repaired nets get when they are routed again.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 0.06 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
-
-# Hold is repaired to 0.11 ns, so that sign-off's fast corner keeps 0.09 ns. With 0.05 ns and the
-# kit's cells a bank's read address kept +0.089 ns here and +0.087 ns at sign-off (run 104).
-repair_timing -hold -hold_margin 0.11
+repair_timing -hold -hold_margin 0.10
 
 # Only new, resized and moved cells may move again, so that the wires of all others stay valid.
 set added 0
@@ -138,6 +126,7 @@ save_stage 5_hold_eco
 
 extract_corners
 report_corner_slacks $summary "repaired"
+stage_path_table 5_hold_repaired {slow fast}
 set report [open $summary a]
 puts $report "cells added $added, resized or moved $modified, nets routed again [dict size $nets]"
 puts $report "router violations $routed"

@@ -126,6 +126,7 @@ foreach net $held_nets {
     $net setDoNotTouch 1
 }
 repair_timing -setup -setup_margin 0
+stage_path_table 3_place slow
 foreach net $held_nets {
     $net setDoNotTouch 0
 }

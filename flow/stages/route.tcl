@@ -6,30 +6,13 @@ set_thread_count $::env(THREADS)
 
 # Sign-off times hold at the fast corner, where the SRAM inputs had 3 ps left after a repair at the
 # slow corner alone, so this stage times and repairs both.
-define_corners slow fast
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master [list $bank_master $weight_master] {
-    read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-}
+read_stage_libraries {slow fast}
 read_db $build_dir/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source $rc_file
+set_corner_wire_rc {slow fast}
 set_dont_use $layout_dont_use
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
 
-# The placement's Metal2 and Metal3 adjustments left the write crossbar's pins (up to 800 in a
-# 40 um square) without global-route capacity, so the router gets more of both layers.
-set route_layer_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# more Metal2 and Metal3 for the router than for the placer (setup.tcl)
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -62,6 +45,12 @@ file mkdir $reports
 set global_only [expr {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"}]
 set route_stage [expr {$global_only ? "5_global_route" : "5_route"}]
 global_route -congestion_report_file $reports/${route_stage}_congestion_first.rpt
+# The constraints are read once the global route's wires are estimated, so that the port budgets'
+# reference pin comes from those arrivals, and the estimates are made again after them.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
 # Detailed routing took the wide butterfly's paths up to 0.09 ns below their global-route slack at
@@ -72,6 +61,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${route_stage}_congestion.rpt
+stage_path_table 5_route_global {slow fast}
 
 # A global-route check ends here, with the guides from which the nets at each gcell edge are counted.
 if {$global_only} {
@@ -93,6 +83,7 @@ check_placement -verbose
 save_stage 5_route
 
 extract_corners
+stage_path_table 5_route_extracted {slow fast}
 report_placed_timing $reports/5_route_timing_flow.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_placed_timing $reports/5_route_timing.rpt

@@ -55,11 +55,10 @@ set_mode model
 read_sdc $undriven(func)
 set_propagated_clock [all_clocks]
 
-# Each corner is extracted with the capacitance that sign-off gives it, from the copy of the rules
-# that the hold stage extracts with.
+# Each corner is extracted as sign-off extracts it, with the capacitance that sign-off gives that
+# corner (extract_layout).
 set role [lindex [split $corner _] 0]
-extract_parasitics -ext_model_file [corner_extraction_rules $role]
-write_spef $views/${design}_$corner.spef
+file rename -force [dict get [extract_layout views_$corner $role] $role] $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 report_worst_slack -max -digits 3

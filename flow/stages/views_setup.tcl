@@ -1,7 +1,5 @@
-# Sign-off times the cells with the platform's Liberty (revision 0.1.3), and the layout stages read
-# the kit's (0.1.4). On run 85 a wide butterfly path had 0.022 ns of setup with the kit's and 0.404
-# ns at sign-off, so the views take the platform's and hold sign-off's timing. The fast SRAM views
-# are characterized at -55 C, the cells at -40 C.
+# The views time the cells with the platform's Liberty (revision 0.1.3), which sign-off and every
+# layout stage read (setup.tcl). The fast SRAM views are characterized at -55 C, the cells at -40 C.
 proc view_libraries {corner} {
     set sram_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
     set files [list $::platform/lib/sg13g2_stdcell_$corner.lib]

@@ -1,6 +1,15 @@
 set design terrace_dft
 set build_dir $::env(BUILD_DIR)
 
+# the cell and SRAM Liberty files of one corner
+proc corner_libraries {corner} {
+    set files [list $::cell_lib_dir/sg13g2_stdcell_[dict get $::cell_corners $corner].lib]
+    foreach master [list $::bank_master $::weight_master] {
+        lappend files $::kit/sg13g2_sram/lib/${master}_[dict get $::sram_corners $corner].lib
+    }
+    return $files
+}
+
 # libraries; the technology and cell LEF are the platform's, which sign-off reads the layout with
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -9,12 +18,29 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set weight_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_lefs {}
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master [list $bank_master $weight_master] {
     lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
-    lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
+# Every stage times the cells with the flow platform's Liberty (revision 0.1.3), which sign-off
+# reads. The kit's (0.1.4) has the same delay tables but gives each input pin a capacitance range
+# about 8% either side of its capacitance, and the timer loads late arrivals with the top of the
+# range, so a wide butterfly path read 0.37 ns less setup slack with it on one layout and one set
+# of parasitics. The SRAMs keep the kit's models, as in sign-off.
+set cell_lib_dir $platform/lib
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set slow_libs [corner_libraries slow]
 set rc_file $platform/setRC.tcl
+# Sign-off's parasitics carry 1.12 times the nominal extracted capacitance at the slow corner and
+# 0.88 times at the fast one, and the routed stages extract alike. The platform's wire capacitance
+# for estimated wires already lies above this layout's nominal extraction: on run 106's layout,
+# global-route estimates at the platform's values read setup a median 0.023 ns better than the
+# routed timing at the slow corner, and scaled by 1.12 a median 0.026 ns worse, with one path in
+# ten 0.79 ns or more worse, which would have repair size paths that routing leaves with margin
+# (release 3.2 record, "Estimated wires"). The estimates keep the platform's values at the slow
+# corner and are scaled by 0.88 at the fast one.
+set corner_cap_factors {slow 1.12 typ 1.0 fast 0.88}
+set estimate_cap_factors {slow 1.0 typ 1.0 fast 0.88}
 
 # cells kept out of layout; the delay cells stay free for hold repair
 set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
@@ -53,6 +79,10 @@ set west_pin_top 855.0
 # layers
 set signal_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The placement's Metal2 and Metal3 adjustments left the write crossbar's pins (up to 800 in a
+# 40 um square) without global-route capacity, so the router gets more of both layers; the stages
+# after it keep these, so that new guides see the same capacity as the old ones.
+set route_layer_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set north_pin_layers {Metal2 Metal4}
 set west_pin_layer Metal3
 set east_pin_layer Metal5
@@ -119,6 +149,13 @@ set spare_reach_margin 10.0
 # the incremental round, at 97% of its area, moves about a point of logic into the radix band.
 set bank_block_density 97
 
+# Shift mode times every input from the scan clock's mean arrival, which the clk tree sets about
+# 0.2 ns ahead of the reg_clk leaves at the fast corner. The hold stage holds the inputs of the
+# reg_clk domain from the clk reference as well, so that it covers the shift mode's margin; this is
+# a tightening of the flow's own, not of the specification's budgets.
+set hold_register_inputs {reg_rst_n s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
+    s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}
+
 # clock tree and repair; hold into the SRAM inputs needs a margin
 set hold_margin 0.1
 
@@ -127,3 +164,5 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share 0.5
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $platform/IHP_rcx_patterns.rules
+# routed layouts are extracted by OpenROAD, as sign-off extracts them (flow/stages/extract.tcl)
+set extractor openroad
