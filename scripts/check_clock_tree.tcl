@@ -3,7 +3,10 @@ source $script_dir/outline.tcl
 
 set max_insertion 3.0
 set max_skew 0.6
-set max_dout_offset 0.15
+# weight memory DOUT registers are clocked late on purpose too, inside this window at the slow
+# corner, and below the bound of the banks at the fast corner (release 3.2)
+set weight_offset_window {0.10 0.20}
+set max_weight_offset_fast 2.0
 # bank DOUT registers are clocked late on purpose, inside this window at the slow corner; at the fast
 # corner only hold bounds them: the fastest read of 2.35 ns less uncertainty and the flop's hold time
 set bank_offset_window {0.30 0.45}
@@ -260,25 +263,29 @@ foreach inst [$block getInsts] {
 set note [expr {[llength $loose] ? ", [llength $loose] not ([lindex $loose 0])" : ""}]
 report "sram dout flops" "$bits dout bits, $direct straight into a flop$note" [expr {$bits > 0 && [llength $loose] == 0}]
 
-# weight memories: within the rule at both corners
-foreach corner $corners {
-    set worst 0
-    set where "none"
-    dict for {key values} $offsets {
-        lassign $key master macro key_corner
-        if {$master ne [lindex $macro_masters 1] || $key_corner ne $corner} {
-            continue
-        }
-        foreach value $values {
-            if {abs($value) >= $worst} {
-                set worst [expr {abs($value)}]
-                set where $macro
-            }
-        }
+# weight memories: the designed offset, per weight memory
+lassign $weight_offset_window low high
+set weights 0
+foreach key [lsort -dictionary [dict keys $offsets]] {
+    lassign $key master macro corner
+    if {$master ne [lindex $macro_masters 1]} {
+        continue
     }
-    report "weight memory clock to dout flops, $corner" "[ns $worst] ns ($where), at most $max_dout_offset" \
-        [expr {$where ne "none" && $worst <= $max_dout_offset * 1e-9 + 1e-15}]
+    set values [dict get $offsets $key]
+    set least [tcl::mathfunc::min {*}$values]
+    set most [tcl::mathfunc::max {*}$values]
+    set weight [regsub {\.u_memory/u_sram$} $macro {}]
+    if {$corner eq "slow"} {
+        incr weights
+        report "weight read offset, $weight, slow" "[ns $least] to [ns $most] ns over [llength $values] dout flops, within $low to $high" \
+            [expr {$least >= $low * 1e-9 - 1e-15 && $most <= $high * 1e-9 + 1e-15}]
+    } else {
+        report "weight read offset, $weight, $corner" "[ns $least] to [ns $most] ns over [llength $values] dout flops, at most $max_weight_offset_fast" \
+            [expr {$least >= 0 && $most <= $max_weight_offset_fast * 1e-9 + 1e-15}]
+    }
 }
+set weight_count [setting CHECK_WEIGHTS 4]
+report "weight memories with a read offset" "$weights weight memories, $weight_count expected" [expr {$weights == $weight_count}]
 
 # banks: the designed offset, per bank
 lassign $bank_offset_window low high

@@ -648,6 +648,10 @@ def tm2_cases(source, work):
 
 # clock tree cases
 
+# the stage ahead of the synthetic weight memory's dout leaf, which puts them inside the offset window
+WEIGHT_READ_DELAY = "sg13g2_buf_1"
+
+
 def clock_def(path, variant):
     components = []
     nets = {}
@@ -714,9 +718,18 @@ def clock_def(path, variant):
             connect(f"dout_{bit}_data", "bank", f"B_DOUT[{bit}]")
             connect(f"dout_{bit}_data", flop, "D")
 
-    # weight memory leaf
+    # weight memory: clock pin on a leaf of its own, dout flops behind a short read delay stage; with
+    # "weight_early" the clock pin shares the flops' leaf, as before release 3.2, and with "sram" it
+    # stands behind a delay cell
+    weight_delay = {"weight_early": None, "sram": None}.get(variant, WEIGHT_READ_DELAY)
     place("weight_leaf", "sg13g2_buf_4", 1150, 210)
-    connect(trunk, "weight_leaf", "A")
+    if weight_delay:
+        place("weight_read_delay", weight_delay, 1120, 210)
+        connect(trunk, "weight_read_delay", "A")
+        connect("weight_read_delay_out", "weight_read_delay", "X")
+        connect("weight_read_delay_out", "weight_leaf", "A")
+    else:
+        connect(trunk, "weight_leaf", "A")
     connect("weight_leaf_out", "weight_leaf", "X")
     if variant == "sram":
         place("sram_delay", "sg13g2_dlygate4sd3_1", 1130, 220)
@@ -726,6 +739,11 @@ def clock_def(path, variant):
         connect("sram_delay_out", "sram_leaf", "A")
         connect("sram_leaf_out", "sram_leaf", "X")
         connect("sram_leaf_out", "weight", "A_CLK")
+    elif weight_delay:
+        place("weight_pin_leaf", "sg13g2_buf_4", 1150, 220)
+        connect(trunk, "weight_pin_leaf", "A")
+        connect("weight_pin_leaf_out", "weight_pin_leaf", "X")
+        connect("weight_pin_leaf_out", "weight", "A_CLK")
     else:
         connect("weight_leaf_out", "weight", "A_CLK")
     for bit in range(4):
@@ -784,11 +802,14 @@ def clock_cases(work):
     variants = [
         ("good", "tree meeting every limit", None,
          ["insertion delay, slow", "skew, slow", "skew, fast", "sram dout flops",
-          "weight memory clock to dout flops, slow", "bank read offset, bank, slow", "bank read offset, bank, fast",
+          "weight read offset, weight, slow", "weight read offset, weight, fast", "weight memories with a read offset",
+          "bank read offset, bank, slow", "bank read offset, bank, fast",
           "banks with a read offset", "free leaf capacity, lower west"]),
         ("insertion", "four delay cells ahead of one leaf", "FAIL", ["insertion delay, slow"]),
         ("skew", "one delay cell ahead of one leaf", "FAIL", ["skew, slow"]),
-        ("sram", "weight memory clock pins behind a delay cell", "FAIL", ["weight memory clock to dout flops, slow"]),
+        ("sram", "weight memory clock pins behind a delay cell", "FAIL", ["weight read offset, weight, slow"]),
+        ("weight_early", "weight memory dout flops clocked with the weight memory", "FAIL",
+         ["weight read offset, weight, slow"]),
         ("early", "bank dout flops clocked with the bank", "FAIL", ["bank read offset, bank, slow"]),
         ("late", "bank dout flops behind a long delay cell", "FAIL", ["bank read offset, bank, slow"]),
         ("dout", "buffer between B_DOUT[0] and its flop", "FAIL", ["sram dout flops"]),
@@ -797,7 +818,7 @@ def clock_cases(work):
     for variant, label, wanted, rules in variants:
         path = os.path.join(work, f"clock_{variant}.def")
         clock_def(path, variant)
-        environment = {"CHECK_DEF": path, "CHECK_SDC": sdc, "CHECK_BANKS": "1"}
+        environment = {"CHECK_DEF": path, "CHECK_SDC": sdc, "CHECK_BANKS": "1", "CHECK_WEIGHTS": "1"}
         if wanted is None:
             code, output = run(check, environment)
             failing = [line for line in output.splitlines() if line.rstrip().endswith("FAIL")]

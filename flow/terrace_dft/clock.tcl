@@ -87,13 +87,15 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
     -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter 60 -max_skew 0.25
 
 # SRAM clock pins onto their branch
-# A weight memory joins the leaf of its DOUT registers nearest to its clock pins that has room. Where
-# no leaf has room, a copy of the nearest leaf buffer whose parent has room drives them from the same
-# net. A bank gets a leaf buffer of its own on the branch net, and its DOUT leaves follow a delay stage.
+# Each SRAM gets a leaf buffer of its own on the branch net, and its DOUT leaves follow a delay stage
+# (read leaves, below). With weight_read_offset at 0, a weight memory joins the leaf of its DOUT
+# registers nearest to its clock pins that has room instead, and where no leaf has room, a copy of
+# the nearest leaf buffer whose parent has room drives them from the same net.
+set weight_read_offset 1
 set bank_branches {}
 foreach branch $branches {
     lassign $branch macro_pins register_pins
-    if {[[[[lindex $macro_pins 0] getInst] getMaster] getName] eq $bank_master} {
+    if {[[[[lindex $macro_pins 0] getInst] getMaster] getName] eq $bank_master || $weight_read_offset} {
         lappend bank_branches $branch
         continue
     }
@@ -150,9 +152,16 @@ foreach branch $branches {
 # them has about 1.7 ns to give. The stage takes the candidate whose offset at the slow corner comes
 # nearest the aim, measured on this placement. The bank itself keeps its place in the tree, so its
 # input registers keep their timing into it.
-set read_delay_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set read_offset_aim 0.37
-set read_offset_window {0.32 0.43}
+# A weight memory's read takes 6.42 ns at the slow corner, and sign-off's worst setup path was one
+# (+0.062 ns in release 3.1), while the equalizer paths behind its DOUT registers had 3.69 ns or more
+# on sign-off's timing of run 106. Its DOUT registers are clocked 0.10 to 0.20 ns after it, aimed at
+# 0.15 ns. Its own leaf buffer already puts them 0.15 to 0.21 ns after it, and a delay stage of
+# sg13g2_buf_16 0.32 ns (run 108's placement), so a weight memory has no stage, and the size of its
+# leaf buffer is chosen instead.
+set read_delay_cells [dict create $bank_master {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} \
+    $weight_master {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_1}]
+set read_offset_aim [dict create $bank_master 0.37 $weight_master 0.15]
+set read_offset_window [dict create $bank_master {0.32 0.43} $weight_master {0.10 0.20}]
 
 proc rise_arrival {pin corner} {
     set text [with_output_to_variable report {report_arrival -scene $corner -digits 5 $pin}]
@@ -177,6 +186,7 @@ set read_stages {}
 foreach branch $bank_branches {
     lassign $branch macro_pins register_pins
     set macro_name [[[lindex $macro_pins 0] getInst] getName]
+    set kind [[[[lindex $macro_pins 0] getInst] getMaster] getName]
     # names that insert_buffer makes from a hierarchical name break the SPEF, so the stage gets a plain one
     set bank_name [string trim [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_memory.*$} [string map {\\ {}} $macro_name] {}] _] _]
     set branch_net [$block findNet "${macro_name}_clock_net"]
@@ -204,44 +214,56 @@ foreach branch $bank_branches {
         $pin connect $pin_net
     }
 
+    if {$kind eq $weight_master} {
+        lappend read_stages [list [sta::db_inst_to_sta $pin_buffer] $pin_buffer $macro_pins $register_pins $kind]
+        continue
+    }
     lassign [pin_centre [[$block findInst "${macro_name}_clock"] findITerm X]] branch_x branch_y
-    set stage [insert_buffer -load_pins $leaf_loads -buffer_cell [lindex $read_delay_cells 0] \
+    set stage [insert_buffer -load_pins $leaf_loads -buffer_cell [lindex [dict get $read_delay_cells $kind] 0] \
         -location [list [ord::dbu_to_microns $branch_x] [ord::dbu_to_microns $branch_y]] \
         -buffer_name ${bank_name}_read_delay -net_name ${bank_name}_read_delay_net]
-    lappend read_stages [list $stage $pin_buffer $macro_pins $register_pins]
+    lappend read_stages [list $stage $pin_buffer $macro_pins $register_pins $kind]
 }
 set_propagated_clock [all_clocks]
 
-# one candidate at a time on every bank, the nearest kept per bank
+# one candidate at a time on every SRAM, the nearest to its kind's aim kept per SRAM
 array set best {}
-foreach cell $read_delay_cells {
+set candidates [tcl::mathfunc::max {*}[lmap {kind cells} $read_delay_cells {llength $cells}]]
+for {set index 0} {$index < $candidates} {incr index} {
+    set tried {}
     foreach item $read_stages {
-        replace_cell [get_cells [get_full_name [lindex $item 0]]] $cell
+        set cell [lindex [dict get $read_delay_cells [lindex $item 4]] $index]
+        if {$cell ne ""} {
+            replace_cell [get_cells [get_full_name [lindex $item 0]]] $cell
+            lappend tried [list $item $cell]
+        }
     }
     estimate_parasitics -placement
-    foreach item $read_stages {
-        lassign $item stage pin_buffer macro_pins register_pins
+    foreach entry $tried {
+        lassign $entry item cell
+        lassign $item stage pin_buffer macro_pins register_pins kind
+        set aim [dict get $read_offset_aim $kind]
         set offset [read_offset $macro_pins $register_pins slow]
         set key [get_full_name $stage]
-        if {![info exists best($key)] || abs($offset - $read_offset_aim) < abs([lindex $best($key) 1] - $read_offset_aim)} {
+        if {![info exists best($key)] || abs($offset - $aim) < abs([lindex $best($key) 1] - $aim)} {
             set best($key) [list $cell $offset]
         }
     }
 }
 foreach item $read_stages {
-    lassign $item stage pin_buffer macro_pins register_pins
+    lassign $item stage pin_buffer macro_pins register_pins kind
     lassign $best([get_full_name $stage]) cell offset
     replace_cell [get_cells [get_full_name $stage]] $cell
-    lassign $read_offset_window low high
+    lassign [dict get $read_offset_window $kind] low high
     if {$offset < $low || $offset > $high} {
-        error [format "bank read leaf %s: best offset %.3f ns lies outside %.2f to %.2f ns" [get_full_name $stage] $offset $low $high]
+        error [format "read leaf %s: best offset %.3f ns lies outside %.2f to %.2f ns" [get_full_name $stage] $offset $low $high]
     }
     set_dont_touch [list $stage [sta::db_inst_to_sta $pin_buffer]]
 }
 estimate_parasitics -placement
 foreach item $read_stages {
     lassign $item stage pin_buffer macro_pins register_pins
-    puts [format "clock: %s %s, DOUT registers %.3f ns after the bank at the slow corner, %.3f ns at the fast" \
+    puts [format "clock: %s %s, DOUT registers %.3f ns after the SRAM at the slow corner, %.3f ns at the fast" \
         [get_full_name $stage] [get_property $stage ref_name] [read_offset $macro_pins $register_pins slow] \
         [read_offset $macro_pins $register_pins fast]]
 }
