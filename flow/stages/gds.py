@@ -45,6 +45,8 @@ def main():
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
     save.write_context_info = False
+    # no dates in the library and structure headers, so that a rebuild gives the same GDS byte for byte
+    save.gds2_write_timestamps = False
     top.write(args.output, save)
     print(f"{args.output}: {top.name}, {len(list(top.each_child_cell()))} masters, "
           f"{top.dbbox().width():.2f} x {top.dbbox().height():.2f} um")
