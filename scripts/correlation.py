@@ -10,12 +10,20 @@ paths_MODE_CORNER.tsv) within 20 ps of sign-off's slack. The worst path of each 
 beside them, and where endpoint tables (endpoints_MODE_CORNER.tsv) are present the share of all
 endpoints within 20 ps is given; both are figures, not rules.
 
+At a port whose budget counts from a reference pin (``at_mean_arrival``), the layout tool times the
+reference pin's clock arrival with the early derate for setup and the late one for hold, and
+sign-off's timer the other way round, so every such port path reads lower in the final stage by
+the derates' spread times the reference pin's arrival (set_timing_derate and the port delays of
+sign-off's timing/MODE/CORNER/effective.sdc, the arrival of its "reference" line in sta.tsv). That
+term is tabled and taken out before a port path is held to its limit; nothing else is.
+
 A missing session, report line, worst figure or path, a path that the session did not find, or a
 line that cannot be read fails the check, as does any figure outside its limit. Writes the table
 as reStructuredText (--table) and prints one verdict line.
 """
 import argparse
 import os
+import re
 import sys
 
 MODES = ("func", "shift")
@@ -49,6 +57,55 @@ def read_signoff_worst(path):
         if side not in worst:
             raise Unreadable(f"no worst {side} slack in {path}")
     return worst, endpoints
+
+
+def read_references(folder):
+    """derate spread, each port's clock where its delays count from a reference pin, and each
+    clock's reference pin arrival, from a sign-off timing folder"""
+    sdc = os.path.join(folder, "effective.sdc")
+    facts = os.path.join(folder, "sta.tsv")
+    if not os.path.isfile(sdc):
+        raise Unreadable(f"no effective constraints {sdc}")
+    derates = {}
+    port_clocks = {}
+    with open(sdc) as source:
+        for line in source:
+            match = re.match(r"^set_timing_derate -(early|late) ([0-9.]+)\s*$", line)
+            if match:
+                derates[match.group(1)] = float(match.group(2))
+                continue
+            if line.startswith(("set_input_delay", "set_output_delay")) and "-reference_pin" in line:
+                clock = re.search(r"-clock \[get_clocks \{([^}]+)\}\]", line)
+                ports = re.search(r"\[get_ports \{([^}]+)\}\]\s*$", line)
+                if not clock or not ports:
+                    raise Unreadable(f"unreadable port delay in {sdc}: {line.strip()}")
+                for port in ports.group(1).split():
+                    port_clocks[port] = clock.group(1)
+    if set(derates) != {"early", "late"}:
+        raise Unreadable(f"no early and late derate in {sdc}")
+    arrivals = {}
+    with open(facts) as source:
+        for line in source:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "reference":
+                if len(fields) != 4:
+                    raise Unreadable(f"unreadable reference line in {facts}: {line.strip()}")
+                arrivals[fields[1]] = float(fields[3])
+    return derates["late"] - derates["early"], port_clocks, arrivals
+
+
+def timer_term(start, end, references):
+    """the reference pin term of a port path, in ns, or 0 for a path between registers"""
+    spread, port_clocks, arrivals = references
+    term = 0.0
+    for name in (start, end):
+        if "/" in name or name not in port_clocks:
+            continue
+        clock = port_clocks[name]
+        if clock not in arrivals:
+            raise Unreadable(f"no reference arrival of {clock} for port {name}")
+        term += spread * arrivals[clock]
+    return term
 
 
 def read_worst(path):
@@ -135,6 +192,7 @@ def main():
                         failures.append(f"{mode} {corner} worst {check} {difference * 1000:+.1f} ps")
                     worst_rows.append([mode, corner, check, f"{signoff[side]:+.4f}", f"{ours[side]:+.4f}",
                                        f"{difference * 1000:+.1f}", verdict])
+                references = read_references(os.path.join(args.signoff, "timing", mode, corner))
                 rows = read_paths(os.path.join(args.sessions, f"paths_{mode}_{corner}.tsv"))
                 listed = [row for row in rows if row["class"] == "listed"]
                 if not listed:
@@ -146,13 +204,16 @@ def main():
                     if row["signoff"] == "-":
                         continue
                     difference = float(row["slack"]) - float(row["signoff"])
+                    term = timer_term(row["start"], row["end"], references)
+                    held = difference + term
                     figures = [row["class"], mode, corner, SIDES[row["check"]], row["start"], row["end"],
-                               f"{float(row['signoff']):+.4f}", f"{float(row['slack']):+.4f}", f"{difference * 1000:+.1f}"]
+                               f"{float(row['signoff']):+.4f}", f"{float(row['slack']):+.4f}",
+                               f"{difference * 1000:+.1f}", f"{term * 1000:+.1f}", f"{held * 1000:+.1f}"]
                     if row["class"] == "listed":
-                        verdict = "PASS" if abs(difference) <= PATH_LIMIT + 1e-9 else "FAIL"
+                        verdict = "PASS" if abs(held) <= PATH_LIMIT + 1e-9 else "FAIL"
                         if verdict == "FAIL":
                             failures.append(f"{mode} {corner} listed {row['start']} to {row['end']} "
-                                            f"{difference * 1000:+.1f} ps")
+                                            f"{held * 1000:+.1f} ps with the reference pin term taken out")
                         listed_rows.append(figures[1:] + [verdict])
                     else:
                         class_rows.append(figures)
@@ -175,10 +236,13 @@ def main():
     lines = [f"Timing correlation of {args.name}, written by scripts/correlation.py", ""]
     lines += table("Worst slack, final stage against sign-off (limit 10 ps)",
                    ["mode", "corner", "check", "sign-off", "final stage", "ps", "verdict"], worst_rows)
-    lines += table("Paths that sign-off's reports list (limit 20 ps)",
-                   ["mode", "corner", "check", "start", "end", "sign-off", "final stage", "ps", "verdict"], listed_rows)
+    lines += table("Paths that sign-off's reports list: final stage less sign-off, the reference pin term, and "
+                   "the two together, held to 20 ps",
+                   ["mode", "corner", "check", "start", "end", "sign-off", "final stage", "ps", "term ps", "held ps",
+                    "verdict"], listed_rows)
     lines += table("Worst path of each class (figures, no limit)",
-                   ["class", "mode", "corner", "check", "start", "end", "sign-off", "final stage", "ps"], class_rows)
+                   ["class", "mode", "corner", "check", "start", "end", "sign-off", "final stage", "ps", "term ps",
+                    "held ps"], class_rows)
     if endpoint_rows:
         lines += table("All endpoints, both checks (figures, no limit)",
                        ["mode", "corner", "endpoints", "within 20 ps", "largest ps"], endpoint_rows)

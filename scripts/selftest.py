@@ -866,7 +866,7 @@ def correlation_cases(work):
     corners = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
     start, end = "u_a/q_reg/Q", "u_b/d_reg/D"
 
-    def folders(name, worst_off=0.0, path_off=0.0, drop=None):
+    def folders(name, worst_off=0.0, path_off=0.0, drop=None, port_off=0.0):
         root = os.path.join(work, "correlation", name)
         signoff, sessions = os.path.join(root, "signoff"), os.path.join(root, "sessions")
         os.makedirs(sessions, exist_ok=True)
@@ -875,8 +875,14 @@ def correlation_cases(work):
             for corner in corners:
                 folder = os.path.join(signoff, "timing", mode, corner)
                 os.makedirs(folder, exist_ok=True)
+                with open(os.path.join(folder, "effective.sdc"), "w") as handle:
+                    handle.write("set_timing_derate -early 0.950000\nset_timing_derate -late 1.050000\n"
+                                 "set_input_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay "
+                                 "-reference_pin [get_pins {u_a/q_reg/CLK}] [get_ports {in_a}]\n")
                 with open(os.path.join(folder, "sta.tsv"), "w") as handle:
                     handle.write("worst\tmax\t0.061551\nworst\tmin\t0.132086\n")
+                    handle.write("reference\tclk\tu_a/q_reg/CLK\t0.950000\n")
+                    handle.write("slack\tmin\thold\t1\t0.400000\tu_b/d_reg/D\tin_a\n")
                     handle.write(f"slack\tmax\tsetup\t0\t0.300000\t{end}\t{start}\n")
                     handle.write(f"slack\tmin\thold\t0\t0.200000\t{end}\t{start}\n")
                 with open(os.path.join(sessions, f"worst_{mode}_{corner}.tsv"), "w") as handle:
@@ -886,6 +892,9 @@ def correlation_cases(work):
                     for check, slack in (("max", 0.3), ("min", 0.2)):
                         handle.write(f"listed\t{mode}\t{corner}\t{check}\t{start}\t{end}\t{slack:.4f}\t"
                                      f"{slack + path_off:.4f}\t2.0\t3.0\t0.5\t9.6\t0.1\t-0.5\t-0.3\t9\n")
+                    # an input port path, which the layout tool reads 95 ps under sign-off (0.1 of 0.95 ns)
+                    handle.write(f"listed\t{mode}\t{corner}\tmin\tin_a\t{end}\t0.4000\t"
+                                 f"{0.4 - 0.095 + port_off:.4f}\t1.0\t0.2\t0.1\t1.0\t0.0\t0.05\t-0.1\t3\n")
         if drop:
             os.remove(os.path.join(sessions, drop))
         return ["--signoff", signoff, "--sessions", sessions]
@@ -898,6 +907,8 @@ def correlation_cases(work):
            ["correlation t worst slacks"], "FAIL")
     expect("correlation: a listed path 25 ps from sign-off's", command + folders("path", 0.0, -0.025),
            ["correlation t listed paths"], "FAIL")
+    expect("correlation: a port path 40 ps under sign-off beyond the reference pin term",
+           command + folders("port", port_off=-0.040), ["correlation t listed paths"], "FAIL")
     expect("correlation: a session that wrote no worst slacks",
            command + folders("missing", drop="worst_shift_typ_1p20V_25C.tsv"), ["correlation t inputs"], "FAIL")
 
