@@ -170,7 +170,7 @@ def endpoint_errors(run, models, tables):
     limits = {"max": ("slow_1p08V_125C", 1.0), "min": ("fast_1p32V_m40C", 0.3)}
     header = ["model", "check", "endpoints", "median", "tenth", "ninetieth", "most optimistic"]
     rows = []
-    for (name, _), table in zip(models, tables):
+    for (name, rows_of_model), table in zip(models, tables):
         path = table[:-len(".tsv")] + ".endpoints.tsv"
         if not os.path.isfile(path):
             sys.exit(f"correlation models: no endpoint table {path}")
@@ -181,7 +181,8 @@ def endpoint_errors(run, models, tables):
                 check, end, start, slack = line.rstrip("\n").split("\t")
                 ours[(check, end)] = float(slack)
         for side, (corner, limit) in limits.items():
-            if not any(key[0] == side for key in ours):
+            # a session without the fast corner, such as placement's, times hold at the slow one
+            if not any(key[0] == side for key in ours) or not any(key[2] == corner for key in rows_of_model):
                 continue
             reference = signoff_slacks(os.path.join(run, "timing", "func", corner, "sta.tsv"), side)
             errors = sorted(ours[(side, end)] - slack for end, slack in reference.items()
