@@ -32,13 +32,13 @@ set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set slow_libs [corner_libraries slow]
 set rc_file $platform/setRC.tcl
 # Sign-off's parasitics carry 1.12 times the nominal extracted capacitance at the slow corner and
-# 0.88 times at the fast one, and the routed stages extract alike. The platform's wire capacitance
-# for estimated wires already lies above this layout's nominal extraction: on run 106's layout,
-# global-route estimates at the platform's values read setup a median 0.023 ns better than the
-# routed timing at the slow corner, and scaled by 1.12 a median 0.026 ns worse, with one path in
-# ten 0.79 ns or more worse, which would have repair size paths that routing leaves with margin
-# (release 3.2 record, "Estimated wires"). The estimates keep the platform's values at the slow
-# corner and are scaled by 0.88 at the fast one.
+# 0.88 times at the fast one, and the routed stages extract alike. The estimated wires keep the
+# platform's capacitance at the slow corner and are scaled by 0.88 at the fast one: on run 106's
+# layout, global-route estimates at the platform's values read setup a median 0.016 ns under
+# sign-off over the endpoints within 1 ns of the bar, one in ten 0.54 ns or more under, and scaled
+# by 1.12 as well a median 0.024 ns and one in ten 0.77 ns under, so that repair sized paths that
+# routing left with margin (run 108, with them scaled, added 2,159 cells more than run 106 in the
+# route stage). Record "Timing correlation".
 set corner_cap_factors {slow 1.12 typ 1.0 fast 0.88}
 set estimate_cap_factors {slow 1.0 typ 1.0 fast 0.88}
 
