@@ -155,11 +155,13 @@ foreach branch $branches {
 # A weight memory's read takes 6.42 ns at the slow corner, and sign-off's worst setup path was one
 # (+0.062 ns in release 3.1), while the equalizer paths behind its DOUT registers had 3.69 ns or more
 # on sign-off's timing of run 106. Its DOUT registers are clocked 0.10 to 0.20 ns after it, aimed at
-# 0.15 ns. Its own leaf buffer already puts them 0.15 to 0.21 ns after it, and a delay stage of
-# sg13g2_buf_16 0.32 ns (run 108's placement), so a weight memory has no stage, and the size of its
-# leaf buffer is chosen instead.
-set read_delay_cells [dict create $bank_master {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} \
-    $weight_master {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_1}]
+# 0.15 ns. Its own leaf buffer alone already puts them 0.15 to 0.22 ns after it (runs 112 and seed 2's
+# placement), and a delay stage of sg13g2_buf_16 on their side 0.32 ns, so a weight memory has no
+# stage. The stage chooses instead between one leaf buffer of several sizes and two in a row, whose
+# second takes about 0.07 ns off the offset (weight_pin_candidates below).
+set read_delay_cells [dict create $bank_master {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}]
+set weight_pin_candidates {{sg13g2_buf_4} {sg13g2_buf_2} {sg13g2_buf_8} {sg13g2_buf_1}
+    {sg13g2_buf_2 sg13g2_buf_2} {sg13g2_buf_2 sg13g2_buf_1}}
 set read_offset_aim [dict create $bank_master 0.37 $weight_master 0.15]
 set read_offset_window [dict create $bank_master {0.32 0.43} $weight_master {0.10 0.20}]
 
@@ -183,6 +185,7 @@ proc read_offset {macro_pins register_pins corner} {
 }
 
 set read_stages {}
+set weight_stages {}
 foreach branch $bank_branches {
     lassign $branch macro_pins register_pins
     set macro_name [[[lindex $macro_pins 0] getInst] getName]
@@ -215,7 +218,7 @@ foreach branch $bank_branches {
     }
 
     if {$kind eq $weight_master} {
-        lappend read_stages [list [sta::db_inst_to_sta $pin_buffer] $pin_buffer $macro_pins $register_pins $kind]
+        lappend weight_stages [list $pin_buffer $pin_net $macro_pins $register_pins $bank_name]
         continue
     }
     lassign [pin_centre [[$block findInst "${macro_name}_clock"] findITerm X]] branch_x branch_y
@@ -226,7 +229,69 @@ foreach branch $bank_branches {
 }
 set_propagated_clock [all_clocks]
 
-# one candidate at a time on every SRAM, the nearest to its kind's aim kept per SRAM
+# each weight memory's clock pins behind one leaf buffer or two, the candidate nearest to the aim kept
+set aim [dict get $read_offset_aim $weight_master]
+lassign [dict get $read_offset_window $weight_master] low high
+foreach item $weight_stages {
+    lassign $item pin_buffer pin_net macro_pins register_pins name
+    set best_offset {}
+    set second NULL
+    foreach candidate $weight_pin_candidates {
+        if {[llength $candidate] == 1 && $second ne "NULL"} {
+            foreach pin $macro_pins {
+                $pin disconnect
+                $pin connect $pin_net
+            }
+            set second_net [[$second findITerm X] getNet]
+            odb::dbInst_destroy $second
+            odb::dbNet_destroy $second_net
+            set second NULL
+        }
+        replace_cell [sta::db_inst_to_sta $pin_buffer] [lindex $candidate 0]
+        if {[llength $candidate] == 2} {
+            if {$second eq "NULL"} {
+                set second [sta::sta_to_db_inst [insert_buffer -load_pins [lmap pin $macro_pins {sta_pin $pin}] \
+                    -buffer_cell [lindex $candidate 1] -buffer_name ${name}_pin_second -net_name ${name}_pin_second_net]]
+                $second setPlacementStatus PLACED
+            } else {
+                replace_cell [sta::db_inst_to_sta $second] [lindex $candidate 1]
+            }
+        }
+        estimate_parasitics -placement
+        set offset [read_offset $macro_pins $register_pins slow]
+        if {$best_offset eq {} || abs($offset - $aim) < abs($best_offset - $aim)} {
+            set best_offset $offset
+            set best_candidate $candidate
+        }
+    }
+    # the last candidate tried has two buffers; one that has one goes back to a single buffer
+    if {[llength $best_candidate] == 1} {
+        foreach pin $macro_pins {
+            $pin disconnect
+            $pin connect $pin_net
+        }
+        set second_net [[$second findITerm X] getNet]
+        odb::dbInst_destroy $second
+        odb::dbNet_destroy $second_net
+        set second NULL
+    } else {
+        replace_cell [sta::db_inst_to_sta $second] [lindex $best_candidate 1]
+    }
+    replace_cell [sta::db_inst_to_sta $pin_buffer] [lindex $best_candidate 0]
+    if {$best_offset < $low || $best_offset > $high} {
+        error [format "read leaf of %s: best offset %.3f ns lies outside %.2f to %.2f ns" $name $best_offset $low $high]
+    }
+    set_dont_touch [sta::db_inst_to_sta $pin_buffer]
+    if {$second ne "NULL"} {
+        set_dont_touch [sta::db_inst_to_sta $second]
+    }
+    estimate_parasitics -placement
+    puts [format "clock: %s behind %s, DOUT registers %.3f ns after the SRAM at the slow corner, %.3f ns at the fast" \
+        $name [join $best_candidate " and "] [read_offset $macro_pins $register_pins slow] \
+        [read_offset $macro_pins $register_pins fast]]
+}
+
+# one candidate at a time on every bank, the nearest to the aim kept per bank
 array set best {}
 set candidates [tcl::mathfunc::max {*}[lmap {kind cells} $read_delay_cells {llength $cells}]]
 for {set index 0} {$index < $candidates} {incr index} {
