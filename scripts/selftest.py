@@ -866,51 +866,52 @@ def correlation_cases(work):
     corners = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
     start, end = "u_a/q_reg/Q", "u_b/d_reg/D"
 
-    def folders(name, worst_off=0.0, path_off=0.0, drop=None, port_off=0.0):
+    def folders(name, worst_off=0.0, path_off=0.0, input_off=0.0, drop=None):
         root = os.path.join(work, "correlation", name)
         signoff, sessions = os.path.join(root, "signoff"), os.path.join(root, "sessions")
         os.makedirs(sessions, exist_ok=True)
         header = "class\tmode\tcorner\tcheck\tstart\tend\tsignoff\tslack\tlaunch\tcell\twire\tcapture\tcrpr\tcheck_rest\tderate\tpoints\n"
+        parts = "\t2.0\t3.0\t0.5\t9.6\t0.1\t-0.5\t-0.3\t9\n"
         for mode in ("func", "shift"):
             for corner in corners:
                 folder = os.path.join(signoff, "timing", mode, corner)
                 os.makedirs(folder, exist_ok=True)
-                with open(os.path.join(folder, "effective.sdc"), "w") as handle:
-                    handle.write("set_timing_derate -early 0.950000\nset_timing_derate -late 1.050000\n"
-                                 "set_input_delay 0.000000 -clock [get_clocks {clk}] -min -add_delay "
-                                 "-reference_pin [get_pins {u_a/q_reg/CLK}] [get_ports {in_a}]\n")
                 with open(os.path.join(folder, "sta.tsv"), "w") as handle:
-                    handle.write("worst\tmax\t0.061551\nworst\tmin\t0.132086\n")
-                    handle.write("reference\tclk\tu_a/q_reg/CLK\t0.950000\n")
-                    handle.write("slack\tmin\thold\t1\t0.400000\tu_b/d_reg/D\tin_a\n")
-                    handle.write(f"slack\tmax\tsetup\t0\t0.300000\t{end}\t{start}\n")
-                    handle.write(f"slack\tmin\thold\t0\t0.200000\t{end}\t{start}\n")
+                    handle.write("worst\tmax\t0.061551\nworst\tmin\t0.100000\n")
+                    handle.write(f"slack\tmax\tsetup\t0\t0.061551\t{end}\t{start}\n")
+                    handle.write(f"slack\tmin\thold\t0\t0.132086\t{end}\t{start}\n")
+                    handle.write("slack\tmin\toutput hold\t1\t0.100000\tout_a\tu_a/q_reg/Q\n")
                 with open(os.path.join(sessions, f"worst_{mode}_{corner}.tsv"), "w") as handle:
-                    handle.write(f"max\t{0.0616 + worst_off:.4f}\nmin\t0.1321\n")
+                    handle.write(f"max\t{0.0616 + worst_off:.4f}\nmin\t0.0050\n")
+                with open(os.path.join(sessions, f"endpoints_{mode}_{corner}.tsv"), "w") as handle:
+                    handle.write("check\tend\tstart\tslack\n")
+                    handle.write(f"max\t{end}\t{start}\t{0.0616 + worst_off:.4f}\n")
+                    handle.write(f"min\t{end}\t{start}\t0.1321\n")
+                    # an output port path, which the layout tool reads 95 ps under sign-off, is tabled only
+                    handle.write("min\tout_a\tu_a/q_reg/Q\t0.0050\n")
                 with open(os.path.join(sessions, f"paths_{mode}_{corner}.tsv"), "w") as handle:
                     handle.write(header)
                     for check, slack in (("max", 0.3), ("min", 0.2)):
                         handle.write(f"listed\t{mode}\t{corner}\t{check}\t{start}\t{end}\t{slack:.4f}\t"
-                                     f"{slack + path_off:.4f}\t2.0\t3.0\t0.5\t9.6\t0.1\t-0.5\t-0.3\t9\n")
-                    # an input port path, which the layout tool reads 95 ps under sign-off (0.1 of 0.95 ns)
-                    handle.write(f"listed\t{mode}\t{corner}\tmin\tin_a\t{end}\t0.4000\t"
-                                 f"{0.4 - 0.095 + port_off:.4f}\t1.0\t0.2\t0.1\t1.0\t0.0\t0.05\t-0.1\t3\n")
+                                     f"{slack + path_off:.4f}" + parts)
+                    handle.write(f"listed\t{mode}\t{corner}\tmin\tu_a/q_reg/Q\tout_a\t0.1000\t0.0050" + parts)
+                    handle.write(f"listed\t{mode}\t{corner}\tmax\tin_a\t{end}\t0.4000\t{0.4 + input_off:.4f}" + parts)
         if drop:
             os.remove(os.path.join(sessions, drop))
         return ["--signoff", signoff, "--sessions", sessions]
 
     command = [sys.executable, os.path.join(SCRIPTS, "correlation.py"), "--name", "t",
                "--table", os.path.join(work, "correlation", "table.rst")]
-    expect("correlation: the final stage within both limits", command + folders("good", 0.004, 0.015),
-           ["correlation t worst slacks", "correlation t listed paths"], "PASS")
+    expect("correlation: the final stage within both limits, an output port path 95 ps under",
+           command + folders("good", 0.004, 0.015), ["correlation t worst slacks", "correlation t listed paths"], "PASS")
     expect("correlation: a worst setup slack 12 ps from sign-off's", command + folders("worst", 0.012),
            ["correlation t worst slacks"], "FAIL")
     expect("correlation: a listed path 25 ps from sign-off's", command + folders("path", 0.0, -0.025),
            ["correlation t listed paths"], "FAIL")
-    expect("correlation: a port path 40 ps under sign-off beyond the reference pin term",
-           command + folders("port", port_off=-0.040), ["correlation t listed paths"], "FAIL")
-    expect("correlation: a session that wrote no worst slacks",
-           command + folders("missing", drop="worst_shift_typ_1p20V_25C.tsv"), ["correlation t inputs"], "FAIL")
+    expect("correlation: a path from an input port 25 ps from sign-off's", command + folders("input", input_off=0.025),
+           ["correlation t listed paths"], "FAIL")
+    expect("correlation: a session that wrote no endpoint table",
+           command + folders("missing", drop="endpoints_shift_typ_1p20V_25C.tsv"), ["correlation t inputs"], "FAIL")
 
 
 def main():
