@@ -422,8 +422,11 @@ skew, slow and fast                 latest less earliest arrival over all sinks 
                                     clocks at most 0.6 ns
 sram dout flops                     every connected DOUT bit drives the D pin of a
                                     flip-flop directly
-weight memory clock to dout flops   each weight memory's clock pin within 0.15 ns of its
-                                    DOUT flip-flops, at both corners
+weight read offset, slow            each weight memory's DOUT flip-flops clocked 0.10 to
+                                    0.20 ns after its clock pin (``A_CLK``), every
+                                    flip-flop (release 3.2; 0.15 ns either way before)
+weight read offset, fast            the same offset at most 2.0 ns
+weight memories with a read offset  as many weight memories as ``CHECK_WEIGHTS`` (4)
 bank read offset, slow              each bank's DOUT flip-flops clocked 0.30 to 0.45 ns
                                     after its clock pin (``B_CLK``), every flip-flop
 bank read offset, fast              the same offset at most 2.0 ns
@@ -545,11 +548,17 @@ tm2        GDS, two 8 um lines 3 um apart over 100 um                 TM2.bR spa
 tm2        GDS, a 6 um and a 1 um line 3 um apart over 100 um         TM2.bR spacing
 clock      four delay cells ahead of one leaf                         insertion delay, slow
 clock      one delay cell ahead of one leaf                           skew, slow
-clock      weight memory clock pins behind a delay cell               weight memory clock to dout flops, slow
+clock      weight memory clock pins behind a delay cell               weight read offset, slow
+clock      weight memory DOUT flip-flops clocked with the memory      weight read offset, slow
 clock      bank DOUT flip-flops clocked with the bank                 bank read offset, slow
 clock      bank DOUT flip-flops behind a long delay cell              bank read offset, slow
 clock      a buffer between ``B_DOUT[0]`` and its flip-flop           sram dout flops
 clock      lower west leaves loaded with 8 sinks each                 free leaf capacity, lower west
+correl.    a worst setup slack 12 ps from sign-off's                  correlation t worst slacks
+correl.    a listed path 25 ps from sign-off's                        correlation t listed paths
+correl.    a port path 40 ps under sign-off beyond the reference      correlation t listed paths
+           pin term
+correl.    a session that wrote no worst slacks                       correlation t inputs
 =========  =========================================================  ==========================================
 
 Some inputs must pass. The good input of each group must pass every rule that its

@@ -207,6 +207,35 @@ carrier pins again stand centred under the carrier output's port registers, whic
 placement puts 86.4 um further east than in release 3.0 (runs 106 and 107), so the
 chip top's route to them moves with them.
 
+Release 3.2
+-----------
+
+Release 3.2 builds both revisions again with layout stages that time as sign-off
+does (record "Timing correlation") and clocks each weight memory's DOUT registers
+0.10 to 0.20 ns after its clock pin at the slow corner, as the banks' are clocked
+0.30 to 0.45 ns after theirs. The logic, the outline, the straps, the port budgets,
+the scan chains and the base revision's pins are those of release 3.1. For the chip
+top:
+
+=========================  =========================  =========================
+item                       release 3.1                release 3.2
+=========================  =========================  =========================
+carrier pins, ECO          south, x 481.4 to 602.4    south, x 420.0 to 541.0,
+                                                      61.4 um west
+power on the workload      75.69 and 75.61 mW         76.90 and 76.82 mW
+window of ``reg_clk``      0.51 ns before to 0.23 ns  0.44 ns before to 0.20 ns
+                           after ``clk``              after ``clk`` ("Clocks")
+views' parasitics          the layout tool's          OpenROAD's, as sign-off
+                           extraction, scaled rules   extracts
+=========================  =========================  =========================
+
+The window is narrower because the views' parasitics are now sign-off's: a chip top
+that met release 3.1's window must check ``reg_clk``'s edge against the new one.
+The ECO revision's carrier pins again stand centred under the carrier output's port
+registers, which placement puts 61.4 um further west than in release 3.1 (runs 114
+and 115). The kit's extra DRC rules have not yet run on release 3.2's GDS, and the
+fill table below is that of release 3.1 until the density rules run on it.
+
 Fill and density
 ~~~~~~~~~~~~~~~~
 
@@ -277,20 +306,22 @@ revision  corner            earliest  latest    setup,    hold,     setup,    ho
                                                 clk to    clk to    reg_clk   reg_clk
                                                 reg_clk   reg_clk   to clk    to clk
 ========  ================  ========  ========  ========  ========  ========  ========
-base      slow_1p08V_125C   -1.21     +0.77     2.791     0.779     1.143     1.213
-base      typ_1p20V_25C     -0.74     +0.44     3.077     0.443     2.331     0.741
-base      fast_1p32V_m40C   -0.51     +0.23     3.254     0.234     2.959     0.511
-ECO       slow_1p08V_125C   -1.21     +0.77     2.792     0.778     1.137     1.212
-ECO       typ_1p20V_25C     -0.74     +0.44     3.078     0.443     2.328     0.741
-ECO       fast_1p32V_m40C   -0.51     +0.23     3.254     0.234     2.958     0.510
+base      slow_1p08V_125C   -1.17     +0.63     2.708     0.637     1.211     1.176
+base      typ_1p20V_25C     -0.70     +0.37     2.993     0.377     2.373     0.708
+base      fast_1p32V_m40C   -0.44     +0.20     3.181     0.201     3.001     0.448
+ECO       slow_1p08V_125C   -1.17     +0.63     2.709     0.635     1.211     1.178
+ECO       typ_1p20V_25C     -0.69     +0.37     2.993     0.376     2.373     0.698
+ECO       fast_1p32V_m40C   -0.44     +0.20     3.181     0.201     3.000     0.442
 ========  ================  ========  ========  ========  ========  ========  ========
 
-The slacks are those of the views of release 3.1 on the layouts of runs 106 and 107.
-At every corner the latest arrival is set by the hold of the event bits that the
-transform control passes to the register file (``u_transform_control/event_bits``
-to ``u_register_file/events``), and the earliest by the hold of the register file's
-settings into the input mapper. At all three corners together ``reg_clk`` may
-arrive from 0.51 ns before to 0.23 ns after ``clk``, in both revisions (from 0.48 ns
+The slacks are those of the views of release 3.2 on the layouts of runs 114 and 115.
+The latest arrival is set by the hold of the transform control's status into the
+register file (``u_transform_control/core_busy`` to ``u_register_file/busy`` at the
+slow corner, ``event_kind`` to ``last_kind`` at the typical and fast ones), and the
+earliest by the hold of the register file's settings into the input mapper. At all
+three corners together ``reg_clk`` may arrive from 0.44 ns before to 0.20 ns after
+``clk``, in both revisions (0.51 ns before to 0.23 ns after in release 3.1, whose
+views were extracted by the layout tool rather than as sign-off extracts; 0.48 ns
 before to 0.17 ns after on runs 85 and 86, before the hold stage added its buffers). The setup
 slack from ``clk`` to ``reg_clk`` is that of the scan lockup latches into the
 register file's scan inputs, which the functional mode times as well, and the setup
@@ -385,15 +416,17 @@ hides hold misses at the top. The models are written from the mode constraints
 without their ``set_driving_cell`` lines, because the driving cell of the clock port
 would otherwise enter every arc.
 
-From release 3.1 the views are timed as sign-off times the block. Each corner's
-SPEF is extracted with the capacitance that sign-off gives it, 1.12 times the
-nominal rules at the slow corner, the nominal rules at the typical corner and 0.88
-times at the fast corner, from the same copies of the rules that the hold stage
-extracts with. The cells are timed with the flow platform's Liberty files, which
-sign-off reads, and not with the kit's, which the layout stages read and whose newer
-revision put a wide butterfly path of run 85 at +0.022 ns against sign-off's +0.404
-ns. The SRAM models are the kit's in both. The port slack check and the clock tree
-check read the same SPEF files.
+The views are timed as sign-off times the block. From release 3.2 each corner's
+SPEF is extracted as sign-off extracts it, by OpenROAD from the final DEF with the
+platform's rules, and carries the capacitance that sign-off gives the corner in its
+unit: 1.12 times nominal at the slow corner, nominal at the typical corner and 0.88
+times at the fast corner (release 3.1 extracted with the layout tool's own extractor
+from scaled copies of the rules, which gave nets from 0.80 to 1.35 times sign-off's
+capacitance). The cells are timed with the flow platform's Liberty files, which
+sign-off and every layout stage read; the kit's newer revision gives the input pins
+capacitance ranges that take long paths up to 0.3 ns slower (record "Timing
+correlation"). The SRAM models are the kit's in both. The port slack check and the
+clock tree check read the same SPEF files.
 
 The models of both revisions are written at 133.3 MHz, from the functional constraints
 with ``clk`` at 7.5 ns and ``reg_clk`` at 15.0 ns. Their ``minimum_period`` of ``clk``
@@ -405,20 +438,21 @@ corner            minimum_period  7.5 ns less       sign-off's worst setup path
                                   sign-off's worst
                                   setup slack
 ================  ==============  ================  ================================
-slow_1p08V_125C   7.449 ns        7.450 ns          weight memory W1 to its read
-                                                    register, between registers
-typ_1p20V_25C     4.541 ns        5.821 ns (base),  from the input ``sync_out_ready``
-                                  6.093 ns (ECO)    (base), ``carrier_ready`` (ECO)
-fast_1p32V_m40C   3.014 ns        5.265 ns (base),  from the same inputs
-                                  5.400 ns (ECO)
+slow_1p08V_125C   7.267 ns        7.266 ns          ``u_radix[1]``'s wide butterfly,
+                                                    between registers
+typ_1p20V_25C     4.549 ns        5.881 ns          from the input ``sync_out_ready``
+fast_1p32V_m40C   3.090 ns        5.283 ns          from the same input
 ================  ==============  ================  ================================
 
-The figures are those of runs 85 and 86, and the models' periods of both revisions
-agree to 1 ps. At the slow corner the model's period lies 0.9 ps below sign-off's. At the typical and the
-fast corner sign-off's worst path starts at an input port, whose budget the model
+The figures are those of runs 114 and 115, and the models' periods of both revisions
+agree to 1 ps (their sign-off slacks at the typical and fast corner to 0.4 ps). At
+the slow corner the model's period lies 0.8 ps above sign-off's. At the typical and
+the fast corner sign-off's worst path starts at an input port, whose budget the model
 holds as a setup arc instead, so there the period is held to the block's own worst
-path between registers. In release 3.0 the models came from nominal wires and the
-kit's cells. The pin list gives each pin's clock and period.
+path between registers. In release 3.1 the worst path at the slow corner was a
+weight memory's read (7.450 ns); its DOUT registers are now clocked later
+("Clocks"). In release 3.0 the models came from nominal wires and the kit's cells.
+The pin list gives each pin's clock and period.
 
 In the shift mode the tester drives one clock, ``scan_clk``, at 40 ns on both clock
 ports, with ``test_mode`` and ``scan_en`` high. The shift models are written from
@@ -954,49 +988,49 @@ pin                       edge    layer    x          y          edge    layer  
 ``scan_in[0]``            west    Metal3   0.36       349.44     west    Metal3   0.36       349.44
 ``test_mode``             west    Metal3   0.36       346.92     west    Metal3   0.36       346.92
 ``scan_en``               west    Metal3   0.36       344.40     west    Metal3   0.36       344.40
-``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   602.40     0.36
-``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   599.52     0.36
-``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   596.64     0.36
-``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   593.76     0.36
-``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   590.88     0.36
-``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   588.00     0.36
-``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   585.12     0.36
-``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   582.24     0.36
-``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   579.36     0.36
-``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   576.48     0.36
-``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   573.60     0.36
-``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   570.72     0.36
-``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   567.84     0.36
-``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   564.96     0.36
-``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   562.08     0.36
-``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   559.20     0.36
-``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   556.32     0.36
-``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   553.44     0.36
-``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   551.52     0.36
-``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   546.72     0.36
-``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   544.80     0.36
-``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   541.92     0.36
-``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   539.04     0.36
-``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   536.16     0.36
-``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   533.28     0.36
-``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   530.40     0.36
-``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   527.52     0.36
-``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   524.64     0.36
-``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   521.76     0.36
-``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   518.88     0.36
-``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   516.00     0.36
-``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   513.12     0.36
-``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   510.24     0.36
-``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   507.36     0.36
-``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   504.48     0.36
-``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   501.60     0.36
-``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   498.72     0.36
-``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   495.84     0.36
-``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   492.96     0.36
-``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   490.08     0.36
-``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   487.20     0.36
-``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   484.32     0.36
-``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   481.44     0.36
+``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   540.96     0.36
+``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   538.08     0.36
+``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   535.20     0.36
+``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   532.32     0.36
+``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   529.44     0.36
+``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   526.56     0.36
+``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   523.68     0.36
+``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   520.80     0.36
+``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   517.92     0.36
+``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   515.04     0.36
+``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   512.16     0.36
+``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   509.28     0.36
+``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   506.40     0.36
+``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   503.52     0.36
+``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   500.64     0.36
+``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   497.76     0.36
+``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   494.88     0.36
+``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   492.00     0.36
+``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   489.12     0.36
+``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   486.24     0.36
+``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   483.36     0.36
+``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   480.48     0.36
+``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   477.60     0.36
+``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   476.16     0.36
+``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   470.88     0.36
+``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   468.96     0.36
+``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   466.08     0.36
+``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   463.20     0.36
+``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   460.32     0.36
+``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   457.44     0.36
+``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   454.56     0.36
+``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   451.68     0.36
+``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   448.80     0.36
+``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   445.92     0.36
+``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   443.04     0.36
+``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   440.16     0.36
+``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   437.28     0.36
+``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   434.40     0.36
+``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   431.52     0.36
+``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   428.64     0.36
+``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   425.76     0.36
+``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   422.88     0.36
+``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   420.00     0.36
 ========================  ======  =======  =========  =========  ======  =======  =========  =========
 
 .. end of the generated pin positions

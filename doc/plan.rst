@@ -345,7 +345,8 @@ the clock of those flip-flops is set per memory kind:
 memory              DOUT flip-flop clock against the macro's pin    at the fast corner
 ==================  ==============================================  ==========================
 bank (8)            0.30 to 0.45 ns later at the slow corner        below 2.0 ns later
-weight memory (4)   within 0.15 ns                                  within 0.15 ns
+weight memory (4)   0.10 to 0.20 ns later at the slow corner        below 2.0 ns later
+                    (release 3.2; within 0.15 ns before)
 ==================  ==============================================  ==========================
 
 Each bank's DOUT flip-flops hang on leaves below one buffer that stands between
@@ -359,8 +360,16 @@ keeps +1.83 ns after the move in run 85, since synthesis at 7.5 ns built it fast
 cells are about twice as fast at the fast corner, so the offset there is 0.13 to
 0.17 ns, and only hold bounds it: the fastest read (2.35 ns) less hold time and
 uncertainty leaves about 2.0 ns. The weight memories read about 0.14 ns faster
-than a bank, so they keep the 0.15 ns rule without an offset, and their DOUT
-flip-flops feed the equalizer, which has no slack to give.
+than a bank, and up to release 3.1 they kept the 0.15 ns rule without an offset,
+because the equalizer paths behind their DOUT flip-flops read no slack in the layout
+stages. Timed as sign-off times them (run 106), those paths had 3.69 ns or more
+while the weight reads were the worst setup paths at +0.062 ns, so from release 3.2
+the DOUT flip-flops of each weight memory are clocked 0.10 to 0.20 ns after it at
+the slow corner, aimed at 0.15 ns. The macro's clock pins take one leaf buffer or
+two in a row of their own on the branch net and the DOUT flip-flops stay on their
+leaves, with no delay stage, since those leaves alone come 0.15 to 0.22 ns after one
+such buffer; the flow keeps per weight memory the choice nearest the aim. At the fast
+corner the offset is 0.06 to 0.08 ns, far under the fastest read.
 
 The resets are sequenced as the interface document ("terrace-dft interface") states: each one drops its flag to
 the other domain at once and clears the registers that the other domain reads
