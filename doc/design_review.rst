@@ -655,3 +655,96 @@ the spare flip-flops were first built in runs 100 to 102 ("Runs").
        minimum-density shortfall per layer that the chip top's fill must cover.
      - the density configurations (``signoff/terrace_dft_density.toml``,
        ``signoff/terrace_dft_eco_density.toml``) on the GDS of runs 106 and 107
+
+Rows R58 to R64 come from the review of the plan for release 3.2, timing that agrees with
+sign-off in every layout stage and the kit's full rule deck on the released GDS. The layouts
+of release 3.2 are runs 114 (base) and 115 (carrier pin ECO); the stage timings were taken
+apart on run 106's layout (record "Timing correlation").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R58
+     - Had every stage read sign-off's mode constraints, the base would repair
+       ``carrier_ready``'s cone at its own 3.6 ns budget, where it has about
+       +1.0 ns, and leave it at release 2.1's sizing, where the ECO revision read
+       -0.323 ns (run 49).
+     - serious
+     - The base's flow constraints keep the 4.0 ns input delay, named in them and
+       in the flow reference as a tightening of the flow's own. The correlation
+       times each revision with its mode constraints, so the line is no error;
+       the base's ``carrier_ready`` endpoints are set beside the ECO revision's
+       sign-off in the record.
+     - the correlation tables of runs 114 and 115 (``make correlation``,
+       ``make correlation-eco``), the ECO revision's sign-off and port slack check
+       on run 115
+   * - R59
+     - The hold stage's minimum input delay on ``reg_rst_n`` and the ``s_axi_*``
+       inputs from ``clk``'s arrival stands in for shift mode's reference. Counted
+       as error against the functional mode, it would fail the 20 ps rule and
+       raise the hold target of the whole block.
+     - serious
+     - The allowance stays as a named tightening of the flow's own
+       (``hold_register_inputs`` in ``flow/terrace_dft/setup.tcl``), outside the
+       error, and each mode is compared with its own sign-off session.
+     - the correlation's functional and shift sessions per corner on runs 114
+       and 115; sign-off's hold in shift mode on both
+   * - R60
+     - Running the extra rules on release 3.1's GDS first and then on release 3.2's,
+       each with up to four hours and never beside sign-off, needs 240 + 59 + 240
+       minutes against 360 to land, and two sign-off runs cannot share the memory
+       with two rule runs.
+     - serious
+     - Release 3.1's GDS is not run again. The pair runs first in a session on
+       release 3.2's final GDS, beside only CI and the own checks, the release run
+       follows, and both GDS are shown equal by checksum; a run unfinished after
+       four hours alone is recorded and stays open.
+     - the extra-rule configurations on the GDS of runs 114 and 115 (open: not
+       yet run, README "Open, or not run")
+   * - R61
+     - Cutting every repair margin to the bars plus the model error would cut the
+       ECO stage's carrier margin too, which covers the change when the carrier
+       nets it repairs on placement estimates are routed: at 0.02 ns the port slack
+       check read -0.049 ns (run 83).
+     - serious
+     - The ECO stage keeps 0.3 ns on the carrier nets, and its own estimated and
+       routed timings of the same carrier paths are recorded beside each other.
+     - the ECO stage's path tables of run 115 (record "Timing correlation"), the
+       ECO revision's port slack check and sign-off on run 115
+   * - R62
+     - The hold target added only the worst slack's error (2 ps in run 104), while
+       the comparison allows 20 ps a path and repair leaves thousands of endpoints
+       at the target.
+     - minor
+     - The hold target adds the largest per-path error among the endpoints near the
+       bar: 0.090 ns plus 0.001 ns, the most optimistic of the hold stage's timing
+       over the 16,536 functional register endpoints under 0.3 ns at the fast
+       corner of run 106, rounded up and given 5 ps for the repaired nets' new
+       wires, 0.10 ns.
+     - sign-off's hold at the fast corner in both modes on runs 114 and 115
+   * - R63
+     - The 20 worst setup paths at sign-off are probably all weight memory reads,
+       which share one access arc and cannot separate cell, wire, clock and derate.
+     - minor
+     - The stage timings are taken apart on the worst path of each class: weight
+       memory and bank reads, SRAM inputs, wide butterfly, twiddle engine,
+       equalizer, link, carrier and bus ports, ``reg_rst_n``, scan ports, both
+       directions between ``clk`` and ``reg_clk``, resets, and run 85's wide
+       butterfly path.
+     - ``make correlation-models`` on run 106's layout (record "Timing
+       correlation")
+   * - R64
+     - The route stage's setup margin also covers detailed routing (run 69: a wide
+       butterfly path from +0.02 to -0.071 ns), so cutting it before that change is
+       measured could leave paths short at sign-off.
+     - minor
+     - The route stage keeps 0.1 ns, and the same paths are followed from its
+       global-route estimates to the routed layout in its own session.
+     - the route stage's path tables of run 114 (record "Timing correlation"),
+       sign-off's setup on runs 114 and 115
