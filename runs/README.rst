@@ -249,6 +249,25 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
       cells, to 0.11 ns
 107   carrier pins to the south   ECO           final   +0.062  0.000    +0.132   incremental, 0       0    1.645
       on run 106                                                                  violations
+108   stages on sign-off's cells  final         hold    +0.061  0.000    +0.136   5 gcell edges over   0    --
+      and extraction, estimates
+      scaled 1.12 and 0.88
+109   carrier pins to the south   ECO           --      --      --       --       incremental, 0       0    --
+      on run 108                                                                  violations
+110   run 108 with the weight     final         hold    +0.256  0.000    +0.114   6 gcell edges over   0    --
+      memories' read offset
+111   carrier pins to the south   ECO           --      --      --       --       incremental, 0       0    --
+      on run 110                                                                  violations
+112   run 110 with estimates at   final         final   +0.234  0.000    +0.128   5 gcell edges over   0    1.661
+      the platform's values at
+      the slow corner
+113   carrier pins to the south   ECO           final   +0.234  0.000    +0.128   incremental, 0       0    1.660
+      on run 112                                                                  violations
+114   run 112, weight leaf        final         final   +0.234  0.000    +0.128   5 gcell edges over   0    1.661
+      buffers one or two in a
+      row (release 3.2)
+115   carrier pins to the south   ECO           final   +0.234  0.000    +0.128   incremental, 0       0    1.660
+      on run 114 (release 3.2)                                                    violations
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 (a) Run 32's overflow and area were not read before its settings (11 planned clusters in the bank
@@ -354,3 +373,6 @@ The records of the runs that decided something:
 - ``spare-flops.rst``, runs 100 to 102 and their sign-off
 - ``release-3.1.rst``, runs 87 to 90 and 103 to 107, the full rule deck and the release run of
   release 3.1
+- ``correlation.rst``, the stage timings taken apart on run 106's layout, and runs 114 and 115
+  followed path by path
+- ``release-3.2.rst``, runs 108 to 115 and their sign-off
