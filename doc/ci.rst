@@ -121,6 +121,13 @@ run of the same commit beside it, passed all 17 steps in 1,083 s: the flow took 
 s, the two equivalence steps 248 s and 332 s, the self-test 710 s (with the seed check's four
 cases) and the sign-off step 636 s, the bench's rounding run among its twelve.
 
+On release 3.2's layouts, a run from a clean clone of commit b94bce5, with an empty ``HOME`` and the
+kit's extra-rule runs on the GDS of runs 114 and 115 beside it, passed all 17 steps in 1,046 s: the
+flow took 445 s, now with the layout extracted by OpenROAD in the route, hold and final stages, the
+ECO 167 s, the two equivalence steps 208 s and 204 s, the self-test 523 s (with the correlation
+check's five cases) and the sign-off step 451 s. Its flow gave the final DEFs and GDS of runs 114
+and 115 byte for byte.
+
 Flow gate
 ---------
 
