@@ -78,8 +78,8 @@ estimated wires        See "Estimated wires" below.
 
 The kit's Liberty is therefore the cause of most of release 3.1's gap on the wide butterfly, as
 release 3.1's documents said, but through the pin capacitance ranges, not the delay tables, and the
-layout tool's extraction adds a quarter of it. The plan's estimate that the revision explains a few
-picoseconds rests on the delay, transition and constraint tables, which do agree.
+layout tool's extraction adds a quarter of it. Compared by their delay, transition and constraint
+tables alone, which do agree, the two revisions would differ by a few picoseconds.
 
 Run 85's wide butterfly path
 ----------------------------

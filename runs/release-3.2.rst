@@ -126,6 +126,6 @@ Not run
 -------
 
 The kit's extra DRC rules, the density rules and the release run from a clean clone have not run on
-runs 114 and 115. The plan gives the extra-rule pair up to four hours each, first in a session and
+runs 114 and 115. Release 3.2 gives the extra-rule pair up to four hours each, first in a session and
 beside nothing but CI and the own checks, and the release run after it, whose GDS must equal the
 GDS that the deck read; the session that built these layouts had not that much time left.
