@@ -122,10 +122,18 @@ renewed for the new layouts (0.44 ns before to 0.20 ns after ``clk``, from 0.51 
 and the pin table was renewed by ``make pin-table``: the ECO revision's carrier pins stand at
 x 420.0 to 541.0 um, 61.4 um west of release 3.1's.
 
-Not run
--------
+Full rule deck, not finished
+----------------------------
 
-The kit's extra DRC rules, the density rules and the release run from a clean clone have not run on
-runs 114 and 115. Release 3.2 gives the extra-rule pair up to four hours each, first in a session and
-beside nothing but CI and the own checks, and the release run after it, whose GDS must equal the
-GDS that the deck read; the session that built these layouts had not that much time left.
+Release 3.2 gives the extra-rule pair up to four hours each, first in a session and beside nothing
+but CI and the own checks, and the release run after it, whose GDS must equal the GDS that the deck
+read. The session that built runs 114 and 115 started the pair late, on copies of their GDS
+(sha256 ``0cc8a59721cd8916``, ``1106fe5b16286b1e``): ``signoff run signoff/terrace_dft_drc.toml
+--only drc -j 2`` and its ECO twin, side by side from 10:12, with CI beside them for its first 17
+minutes and nothing else. The main deck's runs inside them finished by 10:48 with no marker on
+either revision (front, back and wells). The extra rules (``sg13g2_maximal.drc``, flat, one thread)
+started at 10:20 and had written neither log nor report when they were stopped at 11:37, after 77
+minutes, to land the session; each process had grown to 7.8 GB (8.1 GB at most in the samples
+taken each minute) and stayed there from about 11:05. So the extra rules have no result on release
+3.2 yet, R52 and R60 stay open, and the pair runs again first in a session, with its four hours,
+before the release run. The density rules have not run on these GDS either.
