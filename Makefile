@@ -151,6 +151,28 @@ $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views.digest
 	    VIEW_CORNER=$$corner $(call run_layout,views_$$corner,$(FLOW_DIR)/stages/views.tcl) || exit 1; \
 	done
 
+# Hold at the fast corner in each mode of a routed revision, one session each with the fast corner
+# alone: build folder, constraints prefix, fast-corner parasitics.
+HOLD_MODES := func shift
+define hold_fast_rules
+.PRECIOUS: $(1)/hold_fast_%.digest
+$(1)/hold_fast_%.digest: $(1)/6_final.odb FORCE
+	$$(call digest,$(1)/6_final.odb $(3) $(2)_$$*.sdc $$(FLOW_LIB) $$(BLOCK_SETUP) $$(FLOW_DIR)/stages/hold_fast.tcl $$(TOOL_FILES),)
+
+$(1)/reports/6_final_hold_fast_%.rpt: private LOGS := $(1)/logs
+$(1)/reports/6_final_hold_fast_%.rpt: $(1)/hold_fast_%.digest
+	@mkdir -p $$(@D) $(1)/logs
+	HOLD_DB=$(1)/6_final.odb HOLD_SDC=$(2)_$$*.sdc HOLD_SPEF=$(3) HOLD_REPORT=$$@ \
+	    $$(call run_layout_threads,hold_fast_$$*,$$(FLOW_DIR)/stages/hold_fast.tcl,$$(HOLD_THREADS))
+	@grep -m 1 '^worst slack' $$@
+endef
+HOLD_THREADS ?= 4
+$(eval $(call hold_fast_rules,$(BUILD_DIR),constraints/$(DESIGN),$(BUILD_DIR)/final_timing_fast.spef))
+$(eval $(call hold_fast_rules,$(ECO_DIR),constraints/$(DESIGN)_eco,$(ECO_DIR)/extracted_fast.spef))
+HOLD_FAST_REPORTS := $(foreach dir,$(BUILD_DIR) $(ECO_DIR),$(foreach mode,$(HOLD_MODES),$(dir)/reports/6_final_hold_fast_$(mode).rpt))
+.PHONY: hold-fast
+hold-fast: $(HOLD_FAST_REPORTS)
+
 # the README's pictures of both revisions, committed with these rules as their generator
 PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 doc/layout.png: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/stages/picture.py

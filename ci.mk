@@ -86,9 +86,12 @@ equivalence-fault: equivalence-inputs
 
 # reports and database of the last stage; the libraries come from the Makefile's exports
 FLOW_GATE_THREADS ?= 2
+# with hold at the fast corner in each mode of both revisions (make hold-fast)
+FLOW_GATE_HOLDS = $(foreach design,$(DESIGN) $(DESIGN)_eco,$(foreach mode,$(HOLD_MODES),\
+    --hold-report $(design):$(mode):build/$(design)/reports/6_final_hold_fast_$(mode).rpt))
 flow-gate:
 	@$(CI_PYTHON) scripts/ci_flow_gate.py --stage $(CI_STAGE) --def $(BUILD_DIR)/$(CI_STAGE).def \
-	    --reports $(BUILD_DIR)/reports --work $(CI_LOGS) --threads $(FLOW_GATE_THREADS)
+	    --reports $(BUILD_DIR)/reports --work $(CI_LOGS) --threads $(FLOW_GATE_THREADS) $(FLOW_GATE_HOLDS)
 
 ci-programs:
 	@missing=""; \
@@ -118,6 +121,9 @@ ci_title.checks-selftest = layout checks on altered layouts
 # rewrites a digest of one under the steps that read the base.
 ci_command.eco = $(CI_MAKE) eco -o $(BUILD_DIR)/6_final.odb
 ci_title.eco = ECO revision on the routed base
+ci_command.hold-fast = $(CI_MAKE) hold-fast HOLD_THREADS=$(CI_LANE_THREADS) -o $(BUILD_DIR)/6_final.odb \
+    -o $(ECO_DIR)/6_final.odb
+ci_title.hold-fast = fast-corner hold of both revisions in each mode
 ci_command.flow-gate = $(CI_MAKE) flow-gate
 ci_title.flow-gate = reports and database of $(CI_STAGE)
 ci_command.signoff-early = signoff run $(CI_SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def -j $(CI_LANE_THREADS) \
@@ -146,7 +152,7 @@ ci_title.x-check = control outputs known after reset
 # programs are given no more than 13 threads at once.
 CI_LANE_THREADS := 4
 CI_FUNCTION_STEPS := bank-map model-selftest unit bench signoff
-CI_LAYOUT_STEPS := flow-gate signoff-early floorplan eco-floorplan spares
+CI_LAYOUT_STEPS := hold-fast flow-gate signoff-early floorplan eco-floorplan spares
 CI_PROOF_STEPS := equivalence eco-equivalence scan-sim x-check
 CI_STEPS := $(CI_FUNCTION_STEPS) flow checks-selftest eco $(CI_LAYOUT_STEPS) $(CI_PROOF_STEPS)
 

@@ -12,7 +12,7 @@ machine. ``make ci-programs`` checks for them and for OpenROAD, Python, ``sha256
 Steps
 -----
 
-``make ci`` has 17 steps in five lanes. The steps of a lane run one after another, and the lanes run
+``make ci`` has 18 steps in five lanes. The steps of a lane run one after another, and the lanes run
 side by side, each started when the results it reads exist. A lane never waits for the verdict of
 another, so every step runs, also after a failure, and one run shows every fault.
 
@@ -22,7 +22,7 @@ lane         steps                                             starts           
 function     bank-map, model-selftest, unit, bench, signoff    at once             4
 build        flow, then eco                                    at once             8 (``THREADS``)
 self-test    checks-selftest                                   when flow ends      1
-layout       flow-gate, signoff-early, floorplan,              when eco ends       4
+layout       hold-fast, flow-gate, signoff-early, floorplan,   when eco ends       4
              eco-floorplan, spares
 proof        equivalence, eco-equivalence, scan-sim, x-check   when eco ends       4
 ===========  ================================================  ==================  ================
@@ -62,6 +62,8 @@ flow                ``make final`` (``make route`` with a          exit 0
                     Makefile that has no final stage)
 checks-selftest     ``make check-selftest``                        every altered layout is caught
 eco                 ``make eco -o build/terrace_dft/6_final.odb``  exit 0
+hold-fast           ``make hold-fast HOLD_THREADS=4`` with both    every session writes its report
+                    final databases as the flow left them
 flow-gate           ``make flow-gate``                             every item below passes
 signoff-early       ``signoff run ... --early                      the verdict is PASS, OPEN or
                     build/terrace_dft/3_place.def -j 4``           PARTIAL
@@ -133,7 +135,13 @@ Flow gate
 
 ``make flow-gate`` runs ``scripts/ci_flow_gate.py``, which reads the reports of the last stage in
 ``build/terrace_dft/reports`` and opens its DEF in OpenROAD (``scripts/ci_flow_gate.tcl``), once for
-each mode of ``signoff/terrace_dft.toml``. The sessions run side by side with ``FLOW_GATE_THREADS``
+each mode of ``signoff/terrace_dft.toml``. The final stage times only the slow corner, so hold at
+the fast corner, where the block's worst hold lies, is timed by ``make hold-fast``: one layout
+session for each revision and mode (``flow/stages/hold_fast.tcl``), with the fast corner's Liberty
+alone, the mode's own constraints and the fast-corner parasitics that the final stage and the ECO
+stage extracted from the routed layout, as sign-off times them. Its reports are
+``6_final_hold_fast_func.rpt`` and ``6_final_hold_fast_shift.rpt`` in the reports folder of each
+revision. The sessions run side by side with ``FLOW_GATE_THREADS``
 threads each (2). A report that is missing or cannot be parsed fails its item. The OpenROAD logs are
 in ``build/ci``.
 
@@ -144,6 +152,8 @@ timing func setup, hold     ``<stage>_timing.rpt``                  negative sla
                                                                     ``signoff/pending``
 timing flow hold            ``<stage>_timing_flow.rpt``             negative slack not in
                                                                     ``signoff/pending``
+fast hold, both revisions   ``6_final_hold_fast_<mode>.rpt`` of     negative slack not in
+and modes                   each revision                           ``signoff/pending``
 router drc                  ``<stage>_drc.rpt``                     any marker
 router, antenna, wiring     ``6_final_layout.rpt``                  a count above zero
 constraints matched         the mode's SDC read on the DEF          a name that matches nothing
@@ -163,7 +173,10 @@ nets routed                 the DEF                                 a net of two
 Setup in the flow's view is printed and not judged, because that view times ``scan_en`` as a
 functional input within one ``clk`` period. Slack is waived only by a row of ``signoff/pending``
 whose key matches ``terrace_dft:slack:setup/func/slow_1p08V_125C`` (or ``hold/...``), such as
-``terrace_dft:slack:setup/func/*``.
+``terrace_dft:slack:setup/func/*``, and fast-corner hold by one that matches
+``terrace_dft:slack:hold/shift/fast_1p32V_m40C`` or ``terrace_dft_eco:slack:hold/func/fast_1p32V_m40C``.
+The check self-test gives the fast-hold items a report at -0.004 ns and one without its worst slack,
+and both must fail.
 
 Equivalence
 -----------

@@ -127,6 +127,25 @@ def judge_reports(args, keys):
                 report(name, match.group(1), int(match.group(1)) == 0)
 
 
+def judge_fast_holds(args, keys):
+    """hold at the fast corner, one report a revision and mode, each from the mode's own session"""
+    for entry in args.hold_report:
+        design, mode, path = entry.split(":", 2)
+        name = f"fast hold {design} {mode}"
+        try:
+            with open(path) as handle:
+                match = re.search(r"^worst slack min (\S+)$", handle.read(), re.M)
+            if not match:
+                raise ValueError("no 'worst slack min' line")
+            figure = float(match.group(1))
+        except (OSError, ValueError) as error:
+            report(name, f"{path}: {error}", False)
+            continue
+        waived = pending(keys, design, "slack", f"hold/{mode}/{args.fast_corner}")
+        text = f"{figure:+.3f} ns" + (f", listed as {waived}" if waived and figure < 0 else "")
+        report(name, text, figure >= 0 or waived is not None)
+
+
 def run_session(args, mode, sdc, layout):
     log = os.path.join(args.work, f"flow_gate_{mode}.log")
     environment = dict(os.environ, GATE_DEF=args.def_file, GATE_SDC=sdc, GATE_LAYOUT=str(int(layout)))
@@ -216,12 +235,23 @@ def main():
     parser.add_argument("--work", default="build/ci")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--fast-corner", default="fast_1p32V_m40C")
+    parser.add_argument("--hold-report", action="append", default=[], metavar="DESIGN:MODE:PATH",
+                        help="a fast-corner hold report of one revision and mode")
+    parser.add_argument("--holds-only", action="store_true",
+                        help="judge only the fast-corner hold reports")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
     keys = read_pending(args.pending)
     if keys:
         note(f"{args.pending} lists {len(keys)} open item{'s' if len(keys) > 1 else ''}")
+
+    if args.holds_only:
+        judge_fast_holds(args, keys)
+        failed = results.count(False)
+        print(f"flow gate: {len(results) - failed} passed, {failed} failed")
+        sys.exit(1 if failed or not results else 0)
 
     with open(args.config, "rb") as handle:
         modes = tomllib.load(handle).get("mode", [])
@@ -242,6 +272,7 @@ def main():
                 sessions.append((mode["name"], *run_session(args, mode["name"], sdc, layout), layout))
 
     judge_reports(args, keys)
+    judge_fast_holds(args, keys)
     for mode, process, log, layout in sessions:
         judge_session(mode, process, log, layout)
 

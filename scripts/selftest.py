@@ -914,12 +914,37 @@ def correlation_cases(work):
            command + folders("missing", drop="endpoints_shift_typ_1p20V_25C.tsv"), ["correlation t inputs"], "FAIL")
 
 
+def hold_cases(work):
+    folder = os.path.join(work, "holds")
+    os.makedirs(folder, exist_ok=True)
+
+    def report(name, text):
+        path = os.path.join(folder, f"{name}.rpt")
+        with open(path, "w") as handle:
+            handle.write(text)
+        return path
+
+    pending_file = os.path.join(folder, "pending")
+    with open(pending_file, "w") as handle:
+        handle.write("# none open\n")
+    command = [sys.executable, os.path.join(SCRIPTS, "ci_flow_gate.py"), "--holds-only", "--pending", pending_file]
+    good = report("good", "worst slack min 0.128\n")
+    expect("fast hold: both modes at +0.128 ns", command + ["--hold-report", f"t:func:{good}",
+           "--hold-report", f"t:shift:{good}"], ["fast hold t func", "fast hold t shift"], "PASS")
+    negative = report("negative", "worst slack min -0.004\n")
+    expect("fast hold: shift mode at -0.004 ns", command + ["--hold-report", f"t:func:{good}",
+           "--hold-report", f"t:shift:{negative}"], ["fast hold t shift"], "FAIL")
+    empty = report("empty", "Error: no paths\n")
+    expect("fast hold: a report without its worst slack", command + ["--hold-report", f"t:func:{empty}"],
+           ["fast hold t func"], "FAIL")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed_def", help="placed and stitched DEF used as the good input")
     parser.add_argument("--settings", default="flow/terrace_dft/setup.tcl")
     parser.add_argument("--work", default="build/checks/selftest")
-    parser.add_argument("--only", choices=["floorplan", "spares", "tm2", "clock", "seeds", "correlation"])
+    parser.add_argument("--only", choices=["floorplan", "spares", "tm2", "clock", "seeds", "correlation", "holds"])
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -941,6 +966,8 @@ def main():
         seed_cases(arguments.work)
     if arguments.only in (None, "correlation"):
         correlation_cases(arguments.work)
+    if arguments.only in (None, "holds"):
+        hold_cases(arguments.work)
 
     failed = outcomes.count(False)
     print(f"selftest: {len(outcomes) - failed} passed, {failed} failed")

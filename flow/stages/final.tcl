@@ -26,8 +26,9 @@ puts $report "wiring faults $wiring"
 close $report
 tee -append -file $reports/6_final_layout.rpt {report_wire_length -summary -detailed_route}
 
-# timing on extracted wires, slow corner, as sign-off extracts them
-read_spef [dict get [extract_layout final_timing slow] slow]
+# timing on extracted wires, as sign-off extracts them; the session times the slow corner, and the
+# fast corner's parasitics are kept for hold in each mode (hold_fast.tcl)
+read_spef [dict get [extract_layout final_timing {slow fast}] slow]
 report_placed_timing $reports/6_final_timing_flow.rpt
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_placed_timing $reports/6_final_timing.rpt
