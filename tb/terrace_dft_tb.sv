@@ -502,6 +502,9 @@ module terrace_dft_tb;
 
   int carrier_index = 0;
   int link_index = 0;
+  // blocks made up in a test have no model output, so only the position of
+  // sync_out_last is checked on their link beats
+  bit link_unreferenced = 1'b0;
   longint last_link_cycle = -1;
   bit carrier_transfer = 1'b0;
   bit link_transfer = 1'b0;
@@ -607,7 +610,14 @@ module terrace_dft_tb;
     if (link_transfer) begin
       link_transfer = 1'b0;
       progress_cycle = cycle;
-      if (link_index >= link_count) begin
+      if (link_unreferenced) begin
+        if (link_word[64] !== (link_index % LINK_BEATS == LINK_BEATS - 1)) begin
+          stream_fail(link_faults, $sformatf("link beat m=%0d of inverse %0d: last=%0d", link_index % LINK_BEATS,
+                         link_index / LINK_BEATS, link_word[64]));
+        end
+        if (link_index % LINK_BEATS == 0) note_first_output(KIND_INVERSE);
+        if (link_word[64]) last_link_cycle = cycle;
+      end else if (link_index >= link_count) begin
         stream_fail(link_faults, $sformatf("link beat beyond the %0d that case %s expects: %s", link_count, case_name, link_text(link_word)));
       end else begin
         if (link_word !== link_memory[link_index]) begin
@@ -728,6 +738,8 @@ module terrace_dft_tb;
   int reads_done = 0;
   logic [2:0] write_results[$];
   logic [34:0] read_results[$];
+  // clk edge of each read's address handshake, by request number
+  longint read_cycles[int];
 
   function automatic void axi_drive_ready();
     if (b_handshake) begin
@@ -991,6 +1003,7 @@ module terrace_dft_tb;
       bit exact = register_static(address) && !(write_uncertain && uncertain_address[4:2] == address[4:2]);
       logic [1:0] response = register_mapped(address) ? RESPONSE_OKAY : RESPONSE_SLVERR;
       last_ar_edge = next_edge;
+      read_cycles[reads_done + r_expected.size()] = cycle + 1;
       r_expected.push_back({exact, address, response, value});
       r_due_edge = next_edge;
       progress_cycle = cycle;
@@ -1260,6 +1273,10 @@ module terrace_dft_tb;
   task automatic begin_case(string name);
     take_transfers();
     load_case(name);
+    restart_case();
+  endtask
+
+  function automatic void restart_case();
     input_next = 0;
     input_stop = 0;
     input_last_accept = -1;
@@ -1272,7 +1289,7 @@ module terrace_dft_tb;
     processed_inverses = 0;
     readout_watch_kind = -1;
     input_open = 1'b0;
-  endtask
+  endfunction
 
   // fold the blocks that ended into the state that later cases start from
   task automatic end_case(int ended);

@@ -621,6 +621,182 @@
     end
   endtask
 
+  // STATUS.BUSY through an abort and its bank clear (input A), and across the end
+  // of a readout while the next block waits in the input registers (input B)
+  bit status_polling = 1'b0;
+
+  // A read returns the core's status as it was after the clk edge before its
+  // address handshake. The core registers a beat before it sees the first flag,
+  // and it ends a readout as the last link beat enters the output buffer, two
+  // cycles before the port transfers it. BUSY is therefore judged from 2 cycles
+  // after a first beat to 2 cycles before the last link beat, and must read 0
+  // from 8 cycles after that beat, the bound within which events follow a
+  // readout end.
+  localparam int BUSY_RISE = 2;
+  localparam int BUSY_EARLY_FALL = 2;
+  localparam int BUSY_FALL = 8;
+
+  task automatic poll_status(int delay);
+    queue_read(STATUS_ADDRESS, delay);
+    while (status_polling) begin
+      if (ar_queue.size() < 2) queue_read(STATUS_ADDRESS);
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic void set_beat(int index, bit first, bit last);
+    beat_memory[index] = {first, last, 1'b0, KIND_INVERSE, 3'd0, 48'h000_0c0_000_400};
+    beat_block[index] = -1;
+  endfunction
+
+  function automatic void begin_made_blocks(string name, int beats);
+    take_transfers();
+    case_name = name;
+    beat_count = beats;
+    carrier_count = 0;
+    link_count = 0;
+    write_count = 0;
+    block_count = 0;
+    restart_case();
+  endfunction
+
+  // reads from ticket first on with their address handshake at a clk edge from
+  // earliest to latest must show BUSY at due; returns how many were judged
+  function automatic int check_busy(string label, int first, longint origin, longint earliest, longint latest, bit due);
+    int judged = 0;
+    int faults = 0;
+    longint first_fault = -1;
+    longint last_fault = -1;
+    for (int ticket = first; ticket < reads_done; ticket++) begin
+      longint taken;
+      logic [31:0] status;
+      if (!read_cycles.exists(ticket) || read_results[ticket][34]) continue;
+      taken = read_cycles[ticket];
+      status = read_results[ticket][31:0];
+      if (taken < earliest || taken > latest) continue;
+      judged++;
+      if (status[STATUS_BUSY] !== due) begin
+        stream_fail(faults, $sformatf("input %s: STATUS 0x%08h read at cycle %0d (first beat + %0d), BUSY %0d where %0d is due",
+                                      label, status, taken, taken - origin, status[STATUS_BUSY], due));
+        if (first_fault < 0) first_fault = taken;
+        last_fault = taken;
+      end
+    end
+    if (faults > 0) begin
+      fail($sformatf("input %s: BUSY not %0d on %0d of %0d reads, first beat + %0d to + %0d", label, due, faults, judged,
+                     first_fault - origin, last_fault - origin));
+    end
+    return judged;
+  endfunction
+
+  function automatic int count_reads(int first, longint earliest, longint latest);
+    int count = 0;
+    for (int ticket = first; ticket < reads_done; ticket++) begin
+      if (read_cycles.exists(ticket) && read_cycles[ticket] >= earliest && read_cycles[ticket] <= latest) count++;
+    end
+    return count;
+  endfunction
+
+  // The link beats of these blocks have no model output, so they are taken
+  // without comparison. Each round starts at a rising clk edge at which reg_clk
+  // falls, so that the beats and the reads keep their place in every round.
+  task automatic test_status_busy();
+    bit [32:0] covered = '0;
+    cycle_limit = 25000;
+    start_up();
+    carrier_policy = READY_ALWAYS;
+    link_policy = READY_ALWAYS;
+    link_unreferenced = 1'b1;
+
+    // input A: four beats of an inverse block, then a one-beat inverse block that aborts it
+    begin
+      int first;
+      longint origin;
+      longint abort;
+      longint readout_end;
+
+      begin_made_blocks("busy_abort", 5);
+      set_beat(0, 1'b1, 1'b0);
+      for (int index = 1; index < 4; index++) set_beat(index, 1'b0, 1'b0);
+      set_beat(4, 1'b1, 1'b1);
+      first = reads_issued;
+      do @(posedge clk); while (reg_clk != 1'b0);
+      status_polling = 1'b1;
+      fork
+        poll_status(0);
+      join_none
+      input_stop = beat_count;
+      wait (input_next >= beat_count);
+      origin = first_accept_cycle;
+      abort = input_last_accept;
+      if (abort != origin + 4) fail($sformatf("input A: aborting beat taken at first beat + %0d, not + 4", abort - origin));
+
+      wait (last_link_cycle >= 0);
+      readout_end = last_link_cycle;
+      wait_until_cycle(readout_end + 64);
+      status_polling = 1'b0;
+      wait_bus_idle();
+      $display("status busy: input A, aborting beat at + %0d, last link beat at + %0d", abort - origin,
+               readout_end - origin);
+
+      void'(check_busy("A", first, origin, origin + BUSY_RISE, readout_end - BUSY_EARLY_FALL, 1'b1));
+      if (count_reads(first, abort + 1, abort + 512) == 0) fail("input A: no STATUS read during the bank clear");
+      if (check_busy("A", first, origin, readout_end + BUSY_FALL, cycle, 1'b0) == 0) begin
+        fail("input A: no STATUS read after the readout");
+      end
+    end
+
+    // input B: a one-beat inverse block, then the first beat of the next block,
+    // which waits until the readout ends. The second round moves the reads by one
+    // reg_clk cycle, so that the two rounds read at every reg_clk edge near the end.
+    for (int round = 0; round < 2; round++) begin
+      int first;
+      longint origin;
+      longint readout_end;
+
+      between_cases();
+      begin_made_blocks("busy_wait", 2);
+      set_beat(0, 1'b1, 1'b1);
+      set_beat(1, 1'b1, 1'b0);
+      first = reads_issued;
+      do @(posedge clk); while (reg_clk != 1'b0);
+      status_polling = 1'b1;
+      fork
+        poll_status(round);
+      join_none
+      input_stop = beat_count;
+      wait (input_next >= beat_count);
+      origin = first_accept_cycle;
+      if (input_last_accept != origin + 1) begin
+        fail($sformatf("input B: second first beat taken at first beat + %0d, not + 1", input_last_accept - origin));
+      end
+
+      wait (last_link_cycle >= 0);
+      readout_end = last_link_cycle;
+      wait_until_cycle(readout_end + 64);
+      status_polling = 1'b0;
+      wait_bus_idle();
+      $display("status busy: input B round %0d, last link beat at + %0d", round, readout_end - origin);
+
+      if (check_busy("B", first, origin, origin + BUSY_RISE, cycle, 1'b1) == 0) fail("input B: no STATUS read");
+      for (int offset = -16; offset <= 16; offset++) begin
+        if (count_reads(first, readout_end + offset, readout_end + offset) > 0) covered[offset + 16] = 1'b1;
+      end
+    end
+
+    // together the rounds must read at every reg_clk edge, one clk edge in two
+    for (int offset = -16; offset < 16; offset++) begin
+      if (!covered[offset + 16] && !covered[offset + 17]) begin
+        fail($sformatf("input B: neither round read STATUS %0d or %0d cycles from the last link beat", offset, offset + 1));
+      end
+    end
+
+    // the rst_n of between_cases ends the waiting block
+    between_cases();
+    expect_register(STATUS_ADDRESS, 32'h0, "STATUS after the core reset that ends input B");
+    link_unreferenced = 1'b0;
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -636,6 +812,7 @@
       "both_resets": test_both_resets();
       "config_sweep": test_config_sweep();
       "status_sweep": test_status_sweep();
+      "status_busy": test_status_busy();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
