@@ -16,6 +16,7 @@ module input_mapper (
   input  logic             weights_valid,
   input  logic [1:0]       header_mode,
   output logic             block_start,
+  output logic             first_waiting,
   output logic [40:0]      block_configuration,
   output logic             block_configured,
   output logic [1:0]       block_kind,
@@ -146,6 +147,7 @@ module input_mapper (
   end
 
   assign block_start = start_now;
+  assign first_waiting = (head_valid & head.first & !consume) | (spare_valid & spare.first);
   assign block_configuration = head.configuration;
   assign block_configured = head.configured;
   assign block_kind = start_now ? head.kind : kind;

@@ -117,6 +117,7 @@ module terrace_dft #(
 
   // control
   logic                   block_start;
+  logic                   first_waiting;
   logic [40:0]            block_configuration;
   logic                   block_configured;
   logic                   configuration_alive;
@@ -171,6 +172,7 @@ module terrace_dft #(
     .event_bits          (event_bits),
     .event_kind          (event_kind),
     .block_start         (block_start),
+    .first_waiting       (first_waiting),
     .block_configuration (block_configuration),
     .block_configured    (block_configured),
     .block_kind          (block_kind),
@@ -231,6 +233,7 @@ module terrace_dft #(
     .weights_valid       (weights_valid),
     .header_mode         (header_copy),
     .block_start         (block_start),
+    .first_waiting       (first_waiting),
     .block_configuration (block_configuration),
     .block_configured    (block_configured),
     .block_kind          (block_kind),

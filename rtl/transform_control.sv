@@ -18,6 +18,7 @@ module transform_control #(
 
   // input mapper
   input  logic                   block_start,
+  input  logic                   first_waiting,
   input  logic [40:0]            block_configuration,
   input  logic                   block_configured,
   input  logic [1:0]             block_kind,
@@ -357,10 +358,11 @@ module transform_control #(
         event_bits <= pending_events;
         event_kind <= pending_kind;
       end
-      // a one-beat dropped block starts and finishes in the same cycle
+      // a one-beat dropped block starts and finishes in the same cycle, and a
+      // first beat that waits in the input registers already counts as started
       if (finish)
-        core_busy <= 1'b0;
-      else if (block_start)
+        core_busy <= first_waiting;
+      else if (block_start | first_waiting)
         core_busy <= 1'b1;
       // an aborted CIR has already replaced the configuration of the weights
       if ((state == STATE_READOUT) & (kind == KIND_CIR) & weights_done)
