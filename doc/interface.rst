@@ -79,13 +79,15 @@ Beats are accepted and dropped, with ``sync_in_ready`` high, in these cases:
   ``sync_in_first`` (the dropped beats set no event);
 * samples beyond the kind's limit (``EVENTS.EXCESS``);
 * a body block while no CIR has completed its weights since ``rst_n``
-  (``EVENTS.NO_WEIGHTS``), and a reserved block (``EVENTS.RESERVED``).
+  (``EVENTS.NO_WEIGHTS``), judged when its load starts, so a body behind a CIR uses
+  that CIR's weights, and a reserved block (``EVENTS.RESERVED``).
 
 A beat with ``sync_in_first`` inside an open block ends that block: its samples are
 discarded, the banks are cleared (512 cycles, ``sync_in_ready`` low), ``EVENTS.ABORT``
-is set, and the beat starts a new block. An aborted CIR also invalidates the
-weights, because its configuration copy has already replaced the previous one, so
-bodies are dropped until a CIR completes.
+is set, and the beat starts a new block. A block that was being dropped also sets
+its own event and is not counted. An aborted CIR also invalidates the weights,
+because its configuration copy has already replaced the previous one, so bodies are
+dropped until a CIR completes.
 
 ``sync_in_ready`` is low while ``rst_n`` is asserted, until the bank clear after
 ``rst_n`` has finished, while
@@ -106,9 +108,11 @@ Carrier output
 Each body block that is processed returns 3,780 carriers in carrier order k = 0 ..
 3,779, with ``carrier_last`` on k = 3,779.
 
-Blocks are processed one at a time in arrival order, so the outputs of a block
-appear after those of every block before it and before the next block's load
-starts.
+Blocks are processed one at a time in arrival order. On each output a block's
+outputs follow those of every earlier block, while between the two outputs the
+order is free. A readout ends when its last output enters its output's buffer (20
+carriers or 11 link beats deep), so the next block's load can start while up to
+that many outputs still wait.
 
 CSI of a carrier
 ^^^^^^^^^^^^^^^^
@@ -152,7 +156,9 @@ is full. The write is made in the cycle after both are held, and ``s_axi_bvalid`
 rises with it. Both buffers empty on that cycle, and a new address or data beat
 can be accepted from the next. ``s_axi_arready`` is high while no read response is
 waiting. The read data is taken in the cycle of the address handshake and
-``s_axi_rvalid`` rises in the next cycle.
+``s_axi_rvalid`` rises in the next cycle. While an earlier write response waits,
+a new write is made at the edge at which that response is taken, and
+``s_axi_bvalid`` stays high.
 
 A read whose address handshake is in the cycle of a write, or later, returns the
 value after that write. An event that is set in the cycle of a write that clears
@@ -175,15 +181,21 @@ address  name             access  reset         fields
 0x1c     ``BLOCKS``       RO      0x00000000    COUNT (15:0), LAST_KIND (17:16)
 =======  ===============  ======  ============  ==============================================================
 
-Unlisted bits read as zero. ``CONTROL.ENABLE`` acts at once on the input. The
-header mode, both scaling registers and ``EQ_CONFIG`` are copied when a CIR block
-starts (its first beat is taken), and the copies serve every block up to the next
-CIR. A write whose response has been given before a CIR's first beat is transferred
-is taken by that CIR. Before the first CIR after ``rst_n`` the reset values serve.
+Unlisted bits read as zero. ``sync_in_ready`` follows ``CONTROL.ENABLE`` at the
+first ``clk`` edge after the edge that makes the write. The header mode, both
+scaling registers and ``EQ_CONFIG`` are copied when a CIR block starts (its first
+beat is taken), and the copies serve every block up to the next CIR. A write whose
+``s_axi_bvalid`` rose before the edge that transfers a CIR's first beat is taken by
+that CIR, and a later one is not. Before the first CIR after ``rst_n`` the reset
+values serve.
 
-``STATUS.BUSY`` is high from a block's first beat until its readout ends.
-``STATUS.WEIGHTS`` is high once a CIR has completed its weights since ``rst_n``.
-``STATUS.CORE_RESET`` is high while the core domain is in reset. Events of a block
+``STATUS.BUSY`` is high from a block's first beat until its readout ends, or until
+its last beat for a dropped block. A first beat counts from its transfer, also
+while it waits in the input for a bank clear or for the previous readout to end.
+``STATUS.BUSY`` is low during the bank clear after ``rst_n``. ``STATUS.WEIGHTS`` is
+high once a CIR has completed its weights since ``rst_n``. ``STATUS.CORE_RESET``
+rises within three ``reg_clk`` cycles after ``rst_n`` falls and falls within four
+after its release, before the bank clear ends. Events of a block
 are collected in the core and set in ``EVENTS`` at most 8 ``clk`` cycles after the
 block's readout ends (after its load, for a dropped or aborted block), together
 with the increment of ``BLOCKS.COUNT`` and the block's kind in
@@ -204,11 +216,14 @@ reset             minimum length  effect
                                   weights become invalid and the configuration copies return to their reset
                                   values. After release the banks are cleared and the input waits for a
                                   first beat. The register file keeps its contents, shows
-                                  ``STATUS.CORE_RESET`` and receives no events.
+                                  ``STATUS.CORE_RESET`` and receives no events. The events and
+                                  count of a block whose readout ends in the last 8 ``clk``
+                                  cycles before ``rst_n`` falls may be lost, both together.
 ``reg_rst_n``     8 ``reg_clk``   the register bus stops at once: ready and valid outputs fall and an
                   cycles          outstanding access gets no response. The registers return to their reset
                                   values, so ``CONTROL.ENABLE`` becomes 0 and the input stops taking beats.
                                   The core finishes the block in progress with its configuration copies.
+                                  Events and counts that fall due while it is asserted are lost.
 ================  ==============  ========================================================================
 
 Each reset is sequenced so that the other domain never captures a register while
@@ -219,15 +234,17 @@ stages of its clock) and are cleared only then: the configuration registers
 three ``reg_clk`` cycles after ``reg_rst_n`` falls, and the core's status and event
 registers eight ``clk`` cycles after ``rst_n`` falls. The minimum lengths cover
 these waits. The core copies the configuration only while its flag says that the
-register domain is out of reset, and the register file takes status and events
-only while its flag says that the core is out of reset.
+register domain is out of reset, so a CIR whose first beat is taken while the flag
+is low keeps the previous copies. The register file takes status and events only
+while its flag says that the core is out of reset.
 
 After release, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise at the
 third rising ``reg_clk`` edge. A request that is valid from the first cycle after
-release is accepted then. After ``rst_n`` is released, ``sync_in_ready`` rises at
-the 517th rising ``clk`` edge (two synchronizer stages, the 512-cycle bank clear
-and three cycles of pipeline) if ``CONTROL.ENABLE`` is 1, and a beat that is valid
-from the first cycle after release is taken then.
+release is accepted at the fourth rising ``reg_clk`` edge. After ``rst_n`` is
+released, ``sync_in_ready`` rises at the 517th rising ``clk`` edge (two synchronizer
+stages, the 512-cycle bank clear and three cycles of pipeline) if ``CONTROL.ENABLE``
+is 1, and a beat that is valid from the first cycle after release is taken at the
+518th rising ``clk`` edge.
 
 In shift mode (``test_mode`` = 1) both resets go to their flip-flops straight
 from the pins.

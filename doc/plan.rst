@@ -464,7 +464,9 @@ events are these edges:
   pass 5. The radix gates stay open through all six passes and their drains.
 * A CIR's readout ends at the edge after the one that writes the last weight word
   into its weight memory. A body's readout ends at the edge at which carrier 3,779
-  leaves the equalizer for the carrier output buffer.
+  leaves the equalizer for the carrier output buffer, and an inverse block's at the
+  edge at which link beat 1,889 leaves the bank scheduler for the link output
+  buffer.
 * The input mapper takes the beat in its input register onward (to start, load or
   drop it) at every edge at which it holds one and is not waiting for the banks. A
   first beat that arrives inside an open block is not taken, because it aborts the
