@@ -56,14 +56,14 @@ interface                               edge    layer            position       
 ``rst_n``, ``reg_rst_n``                north   Metal2, Metal4   x 1,296.5 and 1,297.4     ``clk``,      3.2 ns
                                                                                            ``reg_clk``
 AXI4-Lite (``s_axi_*``, 98 pins)        north   Metal2, Metal4   x 1,298.4 to 1,395.4, 1   ``reg_clk``   6.4 ns of
-                                                                 um apart                                16 ns
+                                                                 um apart                                15 ns
 synchronizer link in (``sync_in_*``)    west    Metal3           y 678.7 to 814.8          ``clk``       4.0 ns
 synchronizer link out (``sync_out_*``)  west    Metal3           y 470.0 to 636.3          ``clk``       4.0 ns
 test (``scan_en``, ``test_mode``,       west    Metal3           y 344.4 to 427.6          scan clock    16 ns of
 ``scan_in``, ``scan_out``)                                                                               40 ns
 carrier output, base                    east    Metal5           y 989.1 to 1,094.9,       ``clk``       3.6 ns
                                                                  2.52 um apart
-carrier output, ECO                     south   Metal4           x 395.0 to 516.0, 2.88    ``clk``       4.0 ns
+carrier output, ECO                     south   Metal4           x 328.3 to 449.3, 2.88    ``clk``       4.0 ns
                                                                  um apart
 ======================================  ======  ===============  ========================  ============  =========
 
@@ -236,6 +236,34 @@ registers, which placement puts 61.4 um further west than in release 3.1 (runs 1
 and 115). The kit's extra DRC rules have not yet run on release 3.2's GDS, and the
 fill table below is that of release 3.1 until the density rules run on it.
 
+Release 3.3
+-----------
+
+Release 3.3 builds both revisions again with one change to the logic:
+``STATUS.BUSY`` stays high while a transferred first beat waits in the block's input
+registers (interface document, "Register map"). The outline, the straps, the port
+budgets, the scan chains and the base revision's pins are those of release 3.2. For
+the chip top:
+
+=========================  =========================  =========================
+item                       release 3.2                release 3.3
+=========================  =========================  =========================
+carrier pins, ECO          south, x 420.0 to 541.0    south, x 328.3 to 449.3,
+                                                      91.7 um west
+power on the workload      76.90 and 76.82 mW         76.83 and 76.73 mW
+window of ``reg_clk``      0.44 ns before to 0.20 ns  0.43 ns before to 0.20 ns
+                           after ``clk``              after ``clk`` in the base,
+                                                      0.44 ns before in the ECO
+                                                      revision ("Clocks")
+worst port hold, read      not stated                 0.107 ns ("Hold at the
+back at the fast corner                               ports")
+=========================  =========================  =========================
+
+The ECO revision's carrier pins again stand centred under the carrier output's port
+registers, which placement puts 91.7 um further west than in release 3.2 (runs 116
+and 117). The kit's extra DRC rules and density rules have not run on release 3.3's
+GDS either, so the fill table below is still that of release 3.1.
+
 Fill and density
 ~~~~~~~~~~~~~~~~
 
@@ -277,10 +305,11 @@ alternate rising edges of ``clk``. The block times every path between the two as
 synchronous, and pads its ``reg_clk`` tree to the mean insertion delay of its
 ``clk`` tree, so the chip top must deliver both clocks with their edges aligned at
 the pins, within the window below. Insertion delay
-inside the block is 1.98 to 2.44 ns at the slow corner and 0.79 to 0.97 ns at the
-fast corner, and the skew over both trees 0.46 ns and 0.18 ns, the banks' read
-offsets included (the project's clock tree check on run 85, with the parasitics of
-the views of release 3.1). The gates of release 2.0 and later stand at the roots of
+inside the block is 2.15 to 2.61 ns at the slow corner and 0.87 to 1.09 ns at the
+fast corner, and the skew over both trees 0.46 ns and 0.22 ns, the read offsets of
+the banks and the weight memories included (the project's clock tree check on run
+116 with the parasitics of the views of release 3.3; the ECO revision differs by at
+most 5 ps). The gates of release 2.0 and later stand at the roots of
 their subtrees, so their registers are clocked later than those of release 1.1
 (1.77 to 2.12 ns at the slow corner in run 30). The Liberty models
 give the earliest and latest arrival as clock tree arcs. In scan shift the tester
@@ -306,26 +335,26 @@ revision  corner            earliest  latest    setup,    hold,     setup,    ho
                                                 clk to    clk to    reg_clk   reg_clk
                                                 reg_clk   reg_clk   to clk    to clk
 ========  ================  ========  ========  ========  ========  ========  ========
-base      slow_1p08V_125C   -1.17     +0.63     2.708     0.637     1.211     1.176
-base      typ_1p20V_25C     -0.70     +0.37     2.993     0.377     2.373     0.708
-base      fast_1p32V_m40C   -0.44     +0.20     3.181     0.201     3.001     0.448
-ECO       slow_1p08V_125C   -1.17     +0.63     2.709     0.635     1.211     1.178
-ECO       typ_1p20V_25C     -0.69     +0.37     2.993     0.376     2.373     0.698
-ECO       fast_1p32V_m40C   -0.44     +0.20     3.181     0.201     3.000     0.442
+base      slow_1p08V_125C   -1.06     +0.66     2.678     0.664     1.183     1.066
+base      typ_1p20V_25C     -0.64     +0.38     2.968     0.386     2.298     0.644
+base      fast_1p32V_m40C   -0.43     +0.20     3.161     0.209     2.914     0.439
+ECO       slow_1p08V_125C   -1.07     +0.65     2.684     0.659     1.180     1.074
+ECO       typ_1p20V_25C     -0.64     +0.38     2.971     0.383     2.296     0.649
+ECO       fast_1p32V_m40C   -0.44     +0.20     3.163     0.207     2.913     0.442
 ========  ================  ========  ========  ========  ========  ========  ========
 
-The slacks are those of the views of release 3.2 on the layouts of runs 114 and 115.
-The latest arrival is set by the hold of the transform control's status into the
-register file (``u_transform_control/core_busy`` to ``u_register_file/busy`` at the
-slow corner, ``event_kind`` to ``last_kind`` at the typical and fast ones), and the
-earliest by the hold of the register file's settings into the input mapper. At all
-three corners together ``reg_clk`` may arrive from 0.44 ns before to 0.20 ns after
-``clk``, in both revisions (0.51 ns before to 0.23 ns after in release 3.1, whose
-views were extracted by the layout tool rather than as sign-off extracts; 0.48 ns
-before to 0.17 ns after on runs 85 and 86, before the hold stage added its buffers). The setup
-slack from ``clk`` to ``reg_clk`` is that of the scan lockup latches into the
-register file's scan inputs, which the functional mode times as well, and the setup
-slack back that of the register file's read data to ``scan_out[14]``.
+The slacks are those of the views of release 3.3 on the layouts of runs 116 and 117.
+The latest arrival is set by the hold of the transform control's events into the
+register file (``u_transform_control/event_bits`` to ``u_register_file/events``),
+and the earliest by the hold of the register file's reset flag into the transform
+control (``u_register_file/u_reset_synchronizer/second_stage`` to
+``u_transform_control/register_alive_copy[0]``). At all three corners together
+``reg_clk`` may arrive from 0.43 ns before to 0.20 ns after ``clk`` in the base and
+from 0.44 ns before in the ECO revision (0.44 ns before to 0.20 ns after in release
+3.2). The setup slack from ``clk`` to ``reg_clk`` is that of the scan lockup latches
+into the register file's scan inputs, which the functional mode times as well, and
+the setup slack back that of the register file's ``s_axi_bvalid`` register to
+``scan_out[13]``.
 
 Resets
 ------
@@ -342,8 +371,8 @@ are held by the tester.
 Hold at the ports
 -----------------
 
-Read back from the views at the fast corner, the block leaves 0.112 ns of hold at
-its worst port (run 85 with the views of release 3.1, 0.100 ns in release 2.1) when
+Read back from the views at the fast corner, the block leaves 0.107 ns of hold at
+its worst port in both revisions (runs 116 and 117 with the views of release 3.3) when
 the chip top drives and loads the ports as the budgets assume, with the block's
 hold uncertainty of 0.05 ns included. The chip top must keep any further
 uncertainty and the skew between its clock and the block's pins inside that
@@ -360,9 +389,9 @@ the chip as in release 2.0. The chip grid's TopMetal2 lines
 continue the straps past the die edge, so the block is fed at both ends of each
 strap, and a strap beside the notch at its west end alone. Signal routing uses
 Metal1 to Metal5 and TopMetal1, so TopMetal2 above the block belongs to the chip
-grid. The block's own static drop, from those feed points to the cells, is 4.44 mV (0.37%)
-on the workload's 74.80 mW at 7.5 ns, as sign-off measured it on run 85, and the ECO
-revision's the same. The chip grid's drop adds to it, and the 3% of the chip budget must leave
+grid. The block's own static drop, from those feed points to the cells, is 4.71 mV (0.39%)
+on the workload's 76.83 mW at 7.5 ns, as sign-off measured it on run 116, and the ECO
+revision's the same on its 76.73 mW (run 117). The chip grid's drop adds to it, and the 3% of the chip budget must leave
 that share to the block.
 
 What the chip top provides
@@ -438,20 +467,20 @@ corner            minimum_period  7.5 ns less       sign-off's worst setup path
                                   sign-off's worst
                                   setup slack
 ================  ==============  ================  ================================
-slow_1p08V_125C   7.267 ns        7.266 ns          ``u_radix[1]``'s wide butterfly,
-                                                    between registers
-typ_1p20V_25C     4.549 ns        5.881 ns          from the input ``sync_out_ready``
-fast_1p32V_m40C   3.090 ns        5.283 ns          from the same input
+slow_1p08V_125C   7.228 ns        7.228 ns          weight memory W3's read into its
+                                                    output register
+typ_1p20V_25C     4.408 ns        5.838 ns          from the input ``sync_in_valid``
+fast_1p32V_m40C   2.877 ns        5.257 ns          from the same input
 ================  ==============  ================  ================================
 
-The figures are those of runs 114 and 115, and the models' periods of both revisions
-agree to 1 ps (their sign-off slacks at the typical and fast corner to 0.4 ps). At
-the slow corner the model's period lies 0.8 ps above sign-off's. At the typical and
+The figures are those of runs 116 and 117, and the models' periods of both revisions
+agree to 1 ps (their sign-off slacks at the typical and fast corner to 5 ps). At
+the slow corner the model's period lies 0.6 ps above sign-off's. At the typical and
 the fast corner sign-off's worst path starts at an input port, whose budget the model
 holds as a setup arc instead, so there the period is held to the block's own worst
 path between registers. In release 3.1 the worst path at the slow corner was a
-weight memory's read (7.450 ns); its DOUT registers are now clocked later
-("Clocks"). In release 3.0 the models came from nominal wires and the kit's cells.
+weight memory's read (7.450 ns); its DOUT registers have been clocked later since
+release 3.2 ("Clocks"), and with them the read leaves +0.272 ns. In release 3.0 the models came from nominal wires and the kit's cells.
 The pin list gives each pin's clock and period.
 
 In the shift mode the tester drives one clock, ``scan_clk``, at 40 ns on both clock
@@ -462,8 +491,8 @@ parasitics. Because one clock reaches both pins, the timer relates every arc of 
 shift model to ``clk``, whose clock tree arcs then cover the registers on the
 ``reg_clk`` tree as well, and gives ``reg_clk`` no arc. The arcs hold for the shift
 mode's one edge on both pins. The budgets of the shift mode count from the scan
-clock's mean arrival at the registers, 2.108, 1.340 and 0.893 ns at the slow,
-typical and fast corner (sign-off on run 85):
+clock's mean arrival at the registers, 2.331, 1.464 and 0.962 ns at the slow,
+typical and fast corner (sign-off on run 116):
 
 =================================  =========  =========  ====================
 ports                              max, ns    min, ns    in the shift mode
@@ -684,27 +713,26 @@ and label against the LEF's pin shapes, with one database unit allowed.
 ========  =====  ======  =========  ========  ====================================
 revision  mode   corner  setup, ns  hold, ns  unconstrained
 ========  =====  ======  =========  ========  ====================================
-base      func   slow    0.531      0.351     9 outputs tied to a constant
-base      func   typ     1.752      0.186     9 outputs tied to a constant
-base      func   fast    2.295      0.112     9 outputs tied to a constant
-base      shift  slow    17.701     0.336     9 outputs tied to a constant
-base      shift  typ     20.047     0.129     9 outputs tied to a constant
-base      shift  fast    21.399     0.034     9 outputs tied to a constant
-ECO       func   slow    0.186      0.351     9 outputs tied to a constant
-ECO       func   typ     1.414      0.186     9 outputs tied to a constant
-ECO       func   fast    2.109      0.112     9 outputs tied to a constant
-ECO       shift  slow    17.721     0.331     9 outputs tied to a constant
-ECO       shift  typ     20.057     0.126     9 outputs tied to a constant
-ECO       shift  fast    21.405     0.033     9 outputs tied to a constant
+base      func   slow    0.324      0.335     9 outputs tied to a constant
+base      func   typ     1.704      0.175     9 outputs tied to a constant
+base      func   fast    2.288      0.107     9 outputs tied to a constant
+base      shift  slow    18.007     0.344     9 outputs tied to a constant
+base      shift  typ     20.242     0.158     9 outputs tied to a constant
+base      shift  fast    21.535     0.071     9 outputs tied to a constant
+ECO       func   slow    0.699      0.335     9 outputs tied to a constant
+ECO       func   typ     1.730      0.175     9 outputs tied to a constant
+ECO       func   fast    2.287      0.107     9 outputs tied to a constant
+ECO       shift  slow    18.004     0.346     9 outputs tied to a constant
+ECO       shift  typ     20.240     0.157     9 outputs tied to a constant
+ECO       shift  fast    21.534     0.070     9 outputs tied to a constant
 ========  =====  ======  =========  ========  ====================================
 
-The figures are those of the views of release 3.1 on runs 85 and 86. The read-back
+The figures are those of the views of release 3.3 on runs 116 and 117. The read-back
 reads hold at the outputs below the port slack check, because the midpoint is not
 derated as the block's reference register is. In the shift mode the midpoint of
-``clk``'s arcs also covers the later ``reg_clk`` tree, 0.941 ns at the fast corner
-against 0.801 ns in the functional model and the scan clock's mean arrival of
-0.893 ns, so ``sync_out_data[53]`` has 0.034 ns of hold there against 0.228 ns at
-sign-off. A chip top that counts the shift budgets from the mean arrival given in
+``clk``'s arcs also covers the later ``reg_clk`` tree, 1.054 ns at the fast corner
+against 0.921 ns in the functional model and the scan clock's mean arrival of
+0.962 ns, so the shift model's worst port reads 0.071 ns of hold there. A chip top that counts the shift budgets from the mean arrival given in
 "Views" keeps sign-off's margin.
 
 In both revisions every instance and pin linked and all 301 wrapper pins were
@@ -988,49 +1016,49 @@ pin                       edge    layer    x          y          edge    layer  
 ``scan_in[0]``            west    Metal3   0.36       349.44     west    Metal3   0.36       349.44
 ``test_mode``             west    Metal3   0.36       346.92     west    Metal3   0.36       346.92
 ``scan_en``               west    Metal3   0.36       344.40     west    Metal3   0.36       344.40
-``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   540.96     0.36
-``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   538.08     0.36
-``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   535.20     0.36
-``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   532.32     0.36
-``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   529.44     0.36
-``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   526.56     0.36
-``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   523.68     0.36
-``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   520.80     0.36
-``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   517.92     0.36
-``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   515.04     0.36
-``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   512.16     0.36
-``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   509.28     0.36
-``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   506.40     0.36
-``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   503.52     0.36
-``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   500.64     0.36
-``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   497.76     0.36
-``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   494.88     0.36
-``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   492.00     0.36
-``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   489.12     0.36
-``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   486.24     0.36
-``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   483.36     0.36
-``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   480.48     0.36
-``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   477.60     0.36
-``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   476.16     0.36
-``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   470.88     0.36
-``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   468.96     0.36
-``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   466.08     0.36
-``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   463.20     0.36
-``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   460.32     0.36
-``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   457.44     0.36
-``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   454.56     0.36
-``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   451.68     0.36
-``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   448.80     0.36
-``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   445.92     0.36
-``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   443.04     0.36
-``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   440.16     0.36
-``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   437.28     0.36
-``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   434.40     0.36
-``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   431.52     0.36
-``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   428.64     0.36
-``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   425.76     0.36
-``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   422.88     0.36
-``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   420.00     0.36
+``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   449.28     0.36
+``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   446.40     0.36
+``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   443.52     0.36
+``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   440.64     0.36
+``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   437.76     0.36
+``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   434.88     0.36
+``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   432.00     0.36
+``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   429.12     0.36
+``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   426.24     0.36
+``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   423.36     0.36
+``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   420.48     0.36
+``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   417.60     0.36
+``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   414.72     0.36
+``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   411.84     0.36
+``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   408.96     0.36
+``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   406.08     0.36
+``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   403.20     0.36
+``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   400.32     0.36
+``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   395.52     0.36
+``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   394.56     0.36
+``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   391.68     0.36
+``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   388.80     0.36
+``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   385.92     0.36
+``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   383.04     0.36
+``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   380.16     0.36
+``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   377.28     0.36
+``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   374.40     0.36
+``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   371.52     0.36
+``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   368.64     0.36
+``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   365.76     0.36
+``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   362.88     0.36
+``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   360.00     0.36
+``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   357.12     0.36
+``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   354.24     0.36
+``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   351.36     0.36
+``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   348.48     0.36
+``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   345.60     0.36
+``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   342.72     0.36
+``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   339.84     0.36
+``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   336.96     0.36
+``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   334.08     0.36
+``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   331.20     0.36
+``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   328.32     0.36
 ========================  ======  =======  =========  =========  ======  =======  =========  =========
 
 .. end of the generated pin positions
