@@ -268,6 +268,11 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
       row (release 3.2)
 115   carrier pins to the south   ECO           final   +0.234  0.000    +0.128   incremental, 0       0    1.660
       on run 114 (release 3.2)                                                    violations
+116   STATUS.BUSY held while a    final         final   +0.272  0.000    +0.120   1 gcell edge over    0    1.674
+      first beat waits (release                                                   capacity after
+      3.3)                                                                        repair, free tracks
+117   carrier pins to the south   ECO           final   +0.272  0.000    +0.120   incremental, 0       0    1.673
+      on run 116 (release 3.3)                                                    violations
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 (a) Run 32's overflow and area were not read before its settings (11 planned clusters in the bank
@@ -376,3 +381,4 @@ The records of the runs that decided something:
 - ``correlation.rst``, the stage timings taken apart on run 106's layout, and runs 114 and 115
   followed path by path
 - ``release-3.2.rst``, runs 108 to 115 and their sign-off
+- ``release-3.3.rst``, runs 116 and 117, their sign-off and CI's fast-corner hold
