@@ -26,37 +26,45 @@ check-frozen-exceptions: eco
 	$(CHECK_PYTHON) scripts/frozen_exceptions.py --check $(ECO_BUILD)/reports/eco_cells.rpt $(SIGNOFF_ECO_CONFIG)
 
 # The views' comparison runs the port slack check first and reads the sign-off run's report, so
-# the own checks follow the sign-off runs.
+# the own checks follow the sign-off runs. Each check runs also after another has failed, and the
+# failed ones are named at the end.
+own_check = echo "make $(1)"; $(MAKE) --no-print-directory $(1) || failed="$$failed $(firstword $(1))";
+own_checks_verdict = if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi; echo "$(1): all passed"
+
 own-checks: final views
-	$(MAKE) check-power-sources
-	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def
-	$(MAKE) check-spares SPARES_DEF=$(BUILD_DIR)/6_final.def
-	$(MAKE) check-tm2
-	$(MAKE) check-clock-tree
-	$(MAKE) views-compare
-	$(MAKE) views-readback
-	$(MAKE) correlation
-	$(MAKE) gate-enables
-	$(MAKE) scan-sim SCAN_DEF=$(BUILD_DIR)/6_final.def
-	$(MAKE) x-check SCAN_DEF=$(BUILD_DIR)/6_final.def
+	@failed=""; \
+	$(call own_check,check-power-sources) \
+	$(call own_check,check-floorplan FLOORPLAN_DEF=$(BUILD_DIR)/6_final.def) \
+	$(call own_check,check-spares SPARES_DEF=$(BUILD_DIR)/6_final.def) \
+	$(call own_check,check-tm2) \
+	$(call own_check,check-clock-tree) \
+	$(call own_check,views-compare) \
+	$(call own_check,views-readback) \
+	$(call own_check,correlation) \
+	$(call own_check,gate-enables) \
+	$(call own_check,scan-sim SCAN_DEF=$(BUILD_DIR)/6_final.def) \
+	$(call own_check,x-check SCAN_DEF=$(BUILD_DIR)/6_final.def) \
+	$(call own_checks_verdict,own checks)
 
 own-checks-eco: eco eco-views
-	$(MAKE) check-frozen-exceptions
-	$(MAKE) check-pin-table
-	$(MAKE) check-floorplan CHECK_REPORTS=$(ECO_BUILD)/reports FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def \
-	    FLOORPLAN_OPTIONS="--carrier-edge south"
-	$(MAKE) check-spares CHECK_REPORTS=$(ECO_BUILD)/reports SPARES_DEF=$(ECO_BUILD)/6_final.def
-	$(MAKE) check-tm2 CHECK_REPORTS=$(ECO_BUILD)/reports TM2_LAYOUT=$(ECO_BUILD)/6_final.def
-	$(MAKE) check-clock-tree CHECK_REPORTS=$(ECO_BUILD)/reports CLOCK_DEF=$(ECO_BUILD)/6_final.def \
+	@failed=""; \
+	$(call own_check,check-frozen-exceptions) \
+	$(call own_check,check-pin-table) \
+	$(call own_check,check-floorplan CHECK_REPORTS=$(ECO_BUILD)/reports FLOORPLAN_DEF=$(ECO_BUILD)/6_final.def \
+	    FLOORPLAN_OPTIONS="--carrier-edge south") \
+	$(call own_check,check-spares CHECK_REPORTS=$(ECO_BUILD)/reports SPARES_DEF=$(ECO_BUILD)/6_final.def) \
+	$(call own_check,check-tm2 CHECK_REPORTS=$(ECO_BUILD)/reports TM2_LAYOUT=$(ECO_BUILD)/6_final.def) \
+	$(call own_check,check-clock-tree CHECK_REPORTS=$(ECO_BUILD)/reports CLOCK_DEF=$(ECO_BUILD)/6_final.def \
 	    CLOCK_SPEF_SLOW=$(ECO_BUILD)/views/$(DESIGN)_slow_1p08V_125C.spef \
-	    CLOCK_SPEF_FAST=$(ECO_BUILD)/views/$(DESIGN)_fast_1p32V_m40C.spef
-	$(MAKE) eco-views-compare
-	$(MAKE) eco-views-readback
-	$(MAKE) correlation-eco
-	$(MAKE) gate-enables CHECK_REPORTS=$(ECO_BUILD)/reports GATE_ENABLES_DEF=$(ECO_BUILD)/6_final.def \
-	    GATE_ENABLES_TIMING=build/signoff/$(DESIGN)_eco/timing/func/slow_1p08V_125C/sta.tsv
-	$(MAKE) scan-sim SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
-	$(MAKE) x-check SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco
+	    CLOCK_SPEF_FAST=$(ECO_BUILD)/views/$(DESIGN)_fast_1p32V_m40C.spef) \
+	$(call own_check,eco-views-compare) \
+	$(call own_check,eco-views-readback) \
+	$(call own_check,correlation-eco) \
+	$(call own_check,gate-enables CHECK_REPORTS=$(ECO_BUILD)/reports GATE_ENABLES_DEF=$(ECO_BUILD)/6_final.def \
+	    GATE_ENABLES_TIMING=build/signoff/$(DESIGN)_eco/timing/func/slow_1p08V_125C/sta.tsv) \
+	$(call own_check,scan-sim SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco) \
+	$(call own_check,x-check SCAN_DEF=$(ECO_BUILD)/6_final.def SCAN_WORK=build/scan-eco) \
+	$(call own_checks_verdict,own checks of the ECO revision)
 
 # Both revisions from the RTL, the whole sign-off of each at the release bars side by side, then
 # the own checks; every step runs even after a failure.

@@ -706,21 +706,26 @@ target                         action
 ``own-checks``                 on the base, after ``final`` and ``views``:
                                ``check-power-sources``, ``check-floorplan`` and
                                ``check-spares`` on ``6_final.def``, ``check-tm2``,
-                               ``check-clock-tree``, ``port-slacks``, ``gate-enables``,
-                               ``scan-sim`` and ``x-check`` on ``6_final.def``
+                               ``check-clock-tree``, ``views-compare`` (with
+                               ``port-slacks``), ``views-readback``, ``correlation``,
+                               ``gate-enables``, ``scan-sim`` and ``x-check`` on
+                               ``6_final.def``
 ``own-checks-eco``             on the ECO revision, after ``eco`` and ``eco-views``:
                                ``check-frozen-exceptions``, ``check-pin-table``,
                                ``check-floorplan`` on its
                                ``6_final.def`` with ``--carrier-edge south``,
                                ``check-spares``, ``check-tm2``, ``check-clock-tree``
-                               and ``port-slacks`` on its DEF and SPEF with the ECO's
-                               constraints, ``gate-enables``, ``scan-sim`` and
-                               ``x-check`` on its DEF
+                               on its DEF and SPEF, ``eco-views-compare`` (with
+                               ``port-slacks`` on the ECO's constraints),
+                               ``eco-views-readback``, ``correlation-eco``,
+                               ``gate-enables``, ``scan-sim`` and ``x-check`` on its DEF
 =============================  ==========================================================
 
 ``make signoff`` rebuilds the base and the ECO revision, runs the sign-off command
 on both configurations at the release bars side by side, and then ``own-checks`` and
-``own-checks-eco``, every step also after a failure. ``make signoff-record`` runs
+``own-checks-eco``, every step also after a failure. Each own-check target runs
+every one of its checks also after another has failed, names the failed ones on its
+last line and then fails. ``make signoff-record`` runs
 both whole sign-offs side by side with ``--record``, which renews their rows of
 ``runs/signoff.csv``. Each own-check target writes the logs of its ``check-*``
 targets to the ``reports`` folder of its revision's build folder, and the scan runs
