@@ -130,6 +130,13 @@ ECO 167 s, the two equivalence steps 208 s and 204 s, the self-test 523 s (with 
 check's five cases) and the sign-off step 451 s. Its flow gave the final DEFs and GDS of runs 114
 and 115 byte for byte.
 
+On release 3.3's layouts, a run from a clean clone of commit 7631c01, with an empty ``HOME``, no
+other environment than ``PATH`` and the own checks of the base revision beside it, passed all 18
+steps in 1,186 s: the flow took 509 s, the ECO 196 s, the fast-corner hold sessions 16 s, the two
+equivalence steps 229 s and 223 s, the self-test 675 s and the sign-off step 527 s. Its flow gave
+the final DEFs and GDS of runs 116 and 117 byte for byte, and its processes held at most 2.2 GB in
+any one process.
+
 Flow gate
 ---------
 
