@@ -87,7 +87,9 @@ The worst setup path is weight memory W3's read (``A_DOUT[44]`` into ``read_data
 output registers are clocked 0.143 to 0.164 ns after it. The netlist differs from release 3.2's
 only in the transform control's status logic and the mapper's new output, yet synthesis and
 placement take another course from it, so area, hold cells and the routing figures move with the
-layout. Cell counts are not compared with release 3.2's, whose counting was not kept.
+layout. Sign-off counts 108,688 placed cells without fillers and decoupling cells, and 23,367
+decoupling cells stand in the base. Release 3.2's record counted its cells in the layout
+databases, and those databases were not kept, so the counts are not set side by side.
 
 Sign-off and own checks
 -----------------------
@@ -132,8 +134,20 @@ figures lie within 5 ps. The seed check (``make seed-check`` in a clone of fd8cb
 1, 2 and 3 leave 1, 12 and 1 gcell edges over capacity after repair (2, 11 and 1 after the first
 route), regions at most 66.9%.
 
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_CORES=6`` from a clean clone of 4bba1da, with ``build`` a link
+to an empty folder and the machine to itself, ran for 1 h 49 min 32 s (peak 11.3 GB in one
+process). It rebuilt both revisions with the DEF and GDS checksums above, gave SIGNOFF PASS on
+``terrace_dft`` (30 checks) and ``terrace_dft_eco`` (31 checks) at the release bars, and ran
+every own check of both revisions. Every one passed except the base's views' comparison, again
+on ``carrier_q[9]`` at 10.1 ps, so the run exited with status 2::
+
+    own checks: failed: views-compare
+    own checks of the ECO revision: all passed
+
 Not run
 -------
 
-The release run from a clean clone, the kit's extra DRC rules and its density rules have not run
-on runs 116 and 117.
+The kit's extra DRC rules and its density rules have not run on the GDS of runs 116 and 117.
