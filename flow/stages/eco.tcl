@@ -81,8 +81,9 @@ if {[llength $carrier_ports] != 43} {
 }
 
 # Each output pin goes back onto its register's net. The repeaters between them, inverter pairs
-# among them, stood along the old route to the east edge and are taken out. A net that branches
-# ends the walk, and so does an odd count of inverters.
+# among them, stood along the old route to the east edge and are taken out. The base holds them
+# against repair, so each is released first. A net that branches ends the walk, and so does an odd
+# count of inverters.
 set removed_repeaters 0
 foreach name $carrier_ports {
     set bterm [$block findBTerm $name]
@@ -127,6 +128,7 @@ foreach name $carrier_ports {
     set old_nets {}
     foreach inst [lrange $chain 0 [expr {$length - 1}]] {
         lappend old_nets [[lindex [signal_iterms $inst out] 0] getNet]
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed_repeaters
     }

@@ -90,6 +90,34 @@ foreach net $constant_nets {
 estimate_parasitics -placement
 buffer_ports
 repair_design -max_wire_length $max_wire_length
+
+# The carrier pins stand on the east edge, about 2 mm from the carrier output unit, so each output
+# path crosses the die through one or two repeaters. Repair leaves these at drive 1 or 2, with
+# slews of up to 1.5 ns at the slow corner, and on such stages the Liberty model's late
+# clock-to-output arcs read up to 10 ps above the block's own timing (record "Release 3.4"). The
+# repeaters and port buffers of these paths are therefore set to drive 8 and kept from later repair.
+set carrier_outputs [port_names {carrier_valid carrier_i[*] carrier_q[*] carrier_csi[*] carrier_last}]
+set carrier_repeaters 0
+foreach name $carrier_outputs {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    while 1 {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(sg13g2_(buf|inv))_\d+$} [[$driver getMaster] getName] -> family]} {
+            break
+        }
+        $driver swapMaster [[ord::get_db] findMaster ${family}_8]
+        $driver setDoNotTouch 1
+        incr carrier_repeaters
+        set net [[$driver findITerm A] getNet]
+    }
+}
+puts "carrier outputs: [llength $carrier_outputs] paths, $carrier_repeaters repeaters and port buffers at drive 8"
+
 share_macro_ties $tie_fanout $tie_span
 
 # The incremental round below pushes cells that belong to no group out of the fences. Without
