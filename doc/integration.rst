@@ -63,7 +63,7 @@ test (``scan_en``, ``test_mode``,       west    Metal3           y 344.4 to 427.
 ``scan_in``, ``scan_out``)                                                                               40 ns
 carrier output, base                    east    Metal5           y 989.1 to 1,094.9,       ``clk``       3.6 ns
                                                                  2.52 um apart
-carrier output, ECO                     south   Metal4           x 328.3 to 449.3, 2.88    ``clk``       4.0 ns
+carrier output, ECO                     south   Metal4           x 328.1 to 449.0, 2.88    ``clk``       4.0 ns
                                                                  um apart
 ======================================  ======  ===============  ========================  ============  =========
 
@@ -335,26 +335,25 @@ revision  corner            earliest  latest    setup,    hold,     setup,    ho
                                                 clk to    clk to    reg_clk   reg_clk
                                                 reg_clk   reg_clk   to clk    to clk
 ========  ================  ========  ========  ========  ========  ========  ========
-base      slow_1p08V_125C   -1.06     +0.66     2.678     0.664     1.183     1.066
-base      typ_1p20V_25C     -0.64     +0.38     2.968     0.386     2.298     0.644
-base      fast_1p32V_m40C   -0.43     +0.20     3.161     0.209     2.914     0.439
-ECO       slow_1p08V_125C   -1.07     +0.65     2.684     0.659     1.180     1.074
-ECO       typ_1p20V_25C     -0.64     +0.38     2.971     0.383     2.296     0.649
-ECO       fast_1p32V_m40C   -0.44     +0.20     3.163     0.207     2.913     0.442
+base      slow_1p08V_125C   -1.15     +0.67     2.782     0.676     1.421     1.159
+base      typ_1p20V_25C     -0.67     +0.39     3.033     0.391     2.437     0.678
+base      fast_1p32V_m40C   -0.43     +0.21     3.198     0.216     3.010     0.440
+ECO       slow_1p08V_125C   -1.17     +0.66     2.794     0.664     1.409     1.173
+ECO       typ_1p20V_25C     -0.68     +0.38     3.042     0.383     2.430     0.686
+ECO       fast_1p32V_m40C   -0.44     +0.20     3.201     0.210     3.005     0.446
 ========  ================  ========  ========  ========  ========  ========  ========
 
-The slacks are those of the views of release 3.3 on the layouts of runs 116 and 117.
+The slacks are those of the views of release 3.4 on the layouts of runs 118 and 119.
 The latest arrival is set by the hold of the transform control's events into the
 register file (``u_transform_control/event_bits`` to ``u_register_file/events``),
-and the earliest by the hold of the register file's reset flag into the transform
-control (``u_register_file/u_reset_synchronizer/second_stage`` to
-``u_transform_control/register_alive_copy[0]``). At all three corners together
-``reg_clk`` may arrive from 0.43 ns before to 0.20 ns after ``clk`` in the base and
-from 0.44 ns before in the ECO revision (0.44 ns before to 0.20 ns after in release
-3.2). The setup slack from ``clk`` to ``reg_clk`` is that of the scan lockup latches
-into the register file's scan inputs, which the functional mode times as well, and
-the setup slack back that of the register file's ``s_axi_bvalid`` register to
-``scan_out[13]``.
+and the earliest by the hold of the register file's settings into the input mapper
+(``u_register_file/output_shift[1]`` to ``u_input_mapper/spare[60]``). At all three
+corners together ``reg_clk`` may arrive from 0.43 ns before to 0.21 ns after ``clk``
+in the base and from 0.44 ns before to 0.20 ns after in the ECO revision (0.43 and
+0.44 ns before to 0.20 ns after in release 3.3). The setup slack from ``clk`` to
+``reg_clk`` is that of the scan lockup latches into the register file's scan inputs,
+which the functional mode times as well, and the setup slack back that of the
+register file's ``read_error`` register to ``scan_out[14]``.
 
 Resets
 ------
@@ -1016,49 +1015,49 @@ pin                       edge    layer    x          y          edge    layer  
 ``scan_in[0]``            west    Metal3   0.36       349.44     west    Metal3   0.36       349.44
 ``test_mode``             west    Metal3   0.36       346.92     west    Metal3   0.36       346.92
 ``scan_en``               west    Metal3   0.36       344.40     west    Metal3   0.36       344.40
-``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   449.28     0.36
-``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   446.40     0.36
-``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   443.52     0.36
-``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   440.64     0.36
-``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   437.76     0.36
-``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   434.88     0.36
-``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   432.00     0.36
-``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   429.12     0.36
-``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   426.24     0.36
-``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   423.36     0.36
-``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   420.48     0.36
-``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   417.60     0.36
-``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   414.72     0.36
-``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   411.84     0.36
-``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   408.96     0.36
-``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   406.08     0.36
-``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   403.20     0.36
+``carrier_last``          east    Metal5   2,689.64   1,094.94   south   Metal4   448.80     0.36
+``carrier_csi[7]``        east    Metal5   2,689.64   1,092.42   south   Metal4   445.92     0.36
+``carrier_csi[6]``        east    Metal5   2,689.64   1,089.90   south   Metal4   443.04     0.36
+``carrier_csi[5]``        east    Metal5   2,689.64   1,087.38   south   Metal4   440.16     0.36
+``carrier_csi[4]``        east    Metal5   2,689.64   1,084.86   south   Metal4   437.28     0.36
+``carrier_csi[3]``        east    Metal5   2,689.64   1,082.34   south   Metal4   434.40     0.36
+``carrier_csi[2]``        east    Metal5   2,689.64   1,079.82   south   Metal4   431.52     0.36
+``carrier_csi[1]``        east    Metal5   2,689.64   1,077.30   south   Metal4   428.64     0.36
+``carrier_csi[0]``        east    Metal5   2,689.64   1,074.78   south   Metal4   425.76     0.36
+``carrier_q[15]``         east    Metal5   2,689.64   1,072.26   south   Metal4   422.88     0.36
+``carrier_q[14]``         east    Metal5   2,689.64   1,069.74   south   Metal4   420.00     0.36
+``carrier_q[13]``         east    Metal5   2,689.64   1,067.22   south   Metal4   417.12     0.36
+``carrier_q[12]``         east    Metal5   2,689.64   1,064.70   south   Metal4   414.24     0.36
+``carrier_q[11]``         east    Metal5   2,689.64   1,062.18   south   Metal4   411.36     0.36
+``carrier_q[10]``         east    Metal5   2,689.64   1,059.66   south   Metal4   408.48     0.36
+``carrier_q[9]``          east    Metal5   2,689.64   1,057.14   south   Metal4   405.60     0.36
+``carrier_q[8]``          east    Metal5   2,689.64   1,054.62   south   Metal4   402.72     0.36
 ``carrier_q[7]``          east    Metal5   2,689.64   1,052.10   south   Metal4   400.32     0.36
 ``carrier_q[6]``          east    Metal5   2,689.64   1,049.58   south   Metal4   395.52     0.36
-``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   394.56     0.36
-``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   391.68     0.36
-``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   388.80     0.36
-``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   385.92     0.36
-``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   383.04     0.36
-``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   380.16     0.36
-``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   377.28     0.36
-``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   374.40     0.36
-``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   371.52     0.36
-``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   368.64     0.36
-``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   365.76     0.36
-``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   362.88     0.36
-``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   360.00     0.36
-``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   357.12     0.36
-``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   354.24     0.36
-``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   351.36     0.36
-``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   348.48     0.36
-``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   345.60     0.36
-``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   342.72     0.36
-``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   339.84     0.36
-``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   336.96     0.36
-``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   334.08     0.36
-``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   331.20     0.36
-``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   328.32     0.36
+``carrier_q[5]``          east    Metal5   2,689.64   1,047.06   south   Metal4   394.08     0.36
+``carrier_q[4]``          east    Metal5   2,689.64   1,044.54   south   Metal4   391.20     0.36
+``carrier_q[3]``          east    Metal5   2,689.64   1,042.02   south   Metal4   388.32     0.36
+``carrier_q[2]``          east    Metal5   2,689.64   1,039.50   south   Metal4   385.44     0.36
+``carrier_q[1]``          east    Metal5   2,689.64   1,036.98   south   Metal4   382.56     0.36
+``carrier_q[0]``          east    Metal5   2,689.64   1,034.46   south   Metal4   379.68     0.36
+``carrier_i[15]``         east    Metal5   2,689.64   1,031.94   south   Metal4   376.80     0.36
+``carrier_i[14]``         east    Metal5   2,689.64   1,029.42   south   Metal4   373.92     0.36
+``carrier_i[13]``         east    Metal5   2,689.64   1,026.90   south   Metal4   371.04     0.36
+``carrier_i[12]``         east    Metal5   2,689.64   1,024.38   south   Metal4   368.16     0.36
+``carrier_i[11]``         east    Metal5   2,689.64   1,021.86   south   Metal4   365.28     0.36
+``carrier_i[10]``         east    Metal5   2,689.64   1,019.34   south   Metal4   362.40     0.36
+``carrier_i[9]``          east    Metal5   2,689.64   1,016.82   south   Metal4   359.52     0.36
+``carrier_i[8]``          east    Metal5   2,689.64   1,014.30   south   Metal4   356.64     0.36
+``carrier_i[7]``          east    Metal5   2,689.64   1,011.78   south   Metal4   353.76     0.36
+``carrier_i[6]``          east    Metal5   2,689.64   1,009.26   south   Metal4   350.88     0.36
+``carrier_i[5]``          east    Metal5   2,689.64   1,006.74   south   Metal4   348.00     0.36
+``carrier_i[4]``          east    Metal5   2,689.64   1,004.22   south   Metal4   345.12     0.36
+``carrier_i[3]``          east    Metal5   2,689.64   1,001.70   south   Metal4   342.24     0.36
+``carrier_i[2]``          east    Metal5   2,689.64   999.18     south   Metal4   339.36     0.36
+``carrier_i[1]``          east    Metal5   2,689.64   996.66     south   Metal4   336.48     0.36
+``carrier_i[0]``          east    Metal5   2,689.64   994.14     south   Metal4   333.60     0.36
+``carrier_ready``         east    Metal5   2,689.64   991.62     south   Metal4   330.72     0.36
+``carrier_valid``         east    Metal5   2,689.64   989.10     south   Metal4   327.84     0.36
 ========================  ======  =======  =========  =========  ======  =======  =========  =========
 
 .. end of the generated pin positions
