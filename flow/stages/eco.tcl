@@ -80,10 +80,33 @@ if {[llength $carrier_ports] != 43} {
     error "expected 43 carrier ports, found [llength $carrier_ports]"
 }
 
+# The base holds every buffer and inverter between a carrier output's register and its pin
+# against repair, also beyond a net that branches. They are released, so that the walk below can
+# remove them and buffer_ports and repair can treat those that stay.
+foreach name $carrier_ports {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    while 1 {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            break
+        }
+        $driver setDoNotTouch 0
+        set net [[lindex [signal_iterms $driver in] 0] getNet]
+    }
+}
+
 # Each output pin goes back onto its register's net. The repeaters between them, inverter pairs
-# among them, stood along the old route to the east edge and are taken out. The base holds them
-# against repair, so each is released first. A net that branches ends the walk, and so does an odd
-# count of inverters.
+# among them, stood along the old route to the east edge and are taken out. A net that branches
+# ends the walk, and so does an odd count of inverters.
 set removed_repeaters 0
 foreach name $carrier_ports {
     set bterm [$block findBTerm $name]
@@ -128,7 +151,6 @@ foreach name $carrier_ports {
     set old_nets {}
     foreach inst [lrange $chain 0 [expr {$length - 1}]] {
         lappend old_nets [[lindex [signal_iterms $inst out] 0] getNet]
-        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed_repeaters
     }
