@@ -137,6 +137,13 @@ equivalence steps 229 s and 223 s, the self-test 675 s and the sign-off step 527
 the final DEFs and GDS of runs 116 and 117 byte for byte, and its processes held at most 2.2 GB in
 any one process.
 
+On release 3.4's layouts, a run from a clean clone of commit dc613fb, with an empty ``HOME``, no
+other environment than ``PATH``, at low priority beside the release run and the seed check,
+passed all 18 steps in 1,110 s: the flow took 418 s, the ECO 219 s, the fast-corner hold sessions
+18 s, the two equivalence steps 219 s and 228 s, the self-test 641 s and the sign-off step 515 s.
+Its flow gave the final DEFs and GDS of runs 120 and 122 byte for byte, and its processes held at
+most 2.2 GB in any one process.
+
 Flow gate
 ---------
 

@@ -264,6 +264,39 @@ registers, which placement puts 91.7 um further west than in release 3.2 (runs 1
 and 117). The kit's extra DRC rules and density rules have not run on release 3.3's
 GDS either, so the fill table below is still that of release 3.1.
 
+Release 3.4
+-----------
+
+Release 3.4 builds both revisions again with the repeaters and port buffers of the base's
+carrier output paths at drive 8 (flow reference, "Placement"), since the late
+clock-to-output arcs of release 3.3's base model lay up to 10.1 ps above the block's own
+timing, over the 10 ps of "Model and block". The logic, the outline, the straps, the
+port budgets, the scan chains and the base revision's pins are those of release 3.3,
+which it replaces. For the chip top:
+
+=========================  =========================  =========================
+item                       release 3.3                release 3.4
+=========================  =========================  =========================
+carrier outputs, base      port buffers at drive 1    port buffers at drive 8,
+                                                      clock-to-output 0.28 to
+                                                      1.86 ns earlier at the
+                                                      slow corner
+carrier pins, ECO          south, x 328.3 to 449.3    south, x 328.1 to 449.0
+power on the workload      76.83 and 76.73 mW         76.76 and 76.64 mW
+window of ``reg_clk``      0.43 ns before to 0.20 ns  0.43 ns before to 0.21 ns
+                           after ``clk`` in the base  after ``clk`` in the base,
+                                                      0.44 ns before to 0.20 ns
+                                                      after in the ECO revision
+                                                      ("Clocks")
+worst port hold, read      0.107 ns                   0.103 ns
+back at the fast corner
+=========================  =========================  =========================
+
+The base's carrier outputs now change earlier after ``clk``, so a chip top that met
+release 3.3's hold at its carrier inputs must check it again against the models of
+release 3.4. The kit's extra DRC rules and density rules have not run on release
+3.4's GDS, and the fill table below is still that of release 3.1.
+
 Fill and density
 ~~~~~~~~~~~~~~~~
 
@@ -305,11 +338,11 @@ alternate rising edges of ``clk``. The block times every path between the two as
 synchronous, and pads its ``reg_clk`` tree to the mean insertion delay of its
 ``clk`` tree, so the chip top must deliver both clocks with their edges aligned at
 the pins, within the window below. Insertion delay
-inside the block is 2.15 to 2.61 ns at the slow corner and 0.87 to 1.09 ns at the
-fast corner, and the skew over both trees 0.46 ns and 0.22 ns, the read offsets of
+inside the block is 2.02 to 2.49 ns at the slow corner and 0.84 to 1.07 ns at the
+fast corner, and the skew over both trees 0.47 ns and 0.23 ns, the read offsets of
 the banks and the weight memories included (the project's clock tree check on run
-116 with the parasitics of the views of release 3.3; the ECO revision differs by at
-most 5 ps). The gates of release 2.0 and later stand at the roots of
+120 with the parasitics of the views of release 3.4; the ECO revision differs by at
+most 12 ps). The gates of release 2.0 and later stand at the roots of
 their subtrees, so their registers are clocked later than those of release 1.1
 (1.77 to 2.12 ns at the slow corner in run 30). The Liberty models
 give the earliest and latest arrival as clock tree arcs. In scan shift the tester
@@ -338,12 +371,12 @@ revision  corner            earliest  latest    setup,    hold,     setup,    ho
 base      slow_1p08V_125C   -1.15     +0.67     2.782     0.676     1.421     1.159
 base      typ_1p20V_25C     -0.67     +0.39     3.033     0.391     2.437     0.678
 base      fast_1p32V_m40C   -0.43     +0.21     3.198     0.216     3.010     0.440
-ECO       slow_1p08V_125C   -1.17     +0.66     2.794     0.664     1.409     1.173
+ECO       slow_1p08V_125C   -1.17     +0.66     2.794     0.664     1.409     1.172
 ECO       typ_1p20V_25C     -0.68     +0.38     3.042     0.383     2.430     0.686
 ECO       fast_1p32V_m40C   -0.44     +0.20     3.201     0.210     3.005     0.446
 ========  ================  ========  ========  ========  ========  ========  ========
 
-The slacks are those of the views of release 3.4 on the layouts of runs 118 and 119.
+The slacks are those of the views of release 3.4 on the layouts of runs 120 and 122.
 The latest arrival is set by the hold of the transform control's events into the
 register file (``u_transform_control/event_bits`` to ``u_register_file/events``),
 and the earliest by the hold of the register file's settings into the input mapper
@@ -370,8 +403,8 @@ are held by the tester.
 Hold at the ports
 -----------------
 
-Read back from the views at the fast corner, the block leaves 0.107 ns of hold at
-its worst port in both revisions (runs 116 and 117 with the views of release 3.3) when
+Read back from the views at the fast corner, the block leaves 0.103 ns of hold at
+its worst port in both revisions (runs 120 and 122 with the views of release 3.4) when
 the chip top drives and loads the ports as the budgets assume, with the block's
 hold uncertainty of 0.05 ns included. The chip top must keep any further
 uncertainty and the skew between its clock and the block's pins inside that
@@ -388,9 +421,9 @@ the chip as in release 2.0. The chip grid's TopMetal2 lines
 continue the straps past the die edge, so the block is fed at both ends of each
 strap, and a strap beside the notch at its west end alone. Signal routing uses
 Metal1 to Metal5 and TopMetal1, so TopMetal2 above the block belongs to the chip
-grid. The block's own static drop, from those feed points to the cells, is 4.71 mV (0.39%)
-on the workload's 76.83 mW at 7.5 ns, as sign-off measured it on run 116, and the ECO
-revision's the same on its 76.73 mW (run 117). The chip grid's drop adds to it, and the 3% of the chip budget must leave
+grid. The block's own static drop, from those feed points to the cells, is 4.25 mV (0.35%)
+on the workload's 76.76 mW at 7.5 ns, as sign-off measured it on run 120, and the ECO
+revision's the same on its 76.64 mW (run 122). The chip grid's drop adds to it, and the 3% of the chip budget must leave
 that share to the block.
 
 What the chip top provides
@@ -466,20 +499,21 @@ corner            minimum_period  7.5 ns less       sign-off's worst setup path
                                   sign-off's worst
                                   setup slack
 ================  ==============  ================  ================================
-slow_1p08V_125C   7.228 ns        7.228 ns          weight memory W3's read into its
+slow_1p08V_125C   7.241 ns        7.241 ns          weight memory W0's read into its
                                                     output register
-typ_1p20V_25C     4.408 ns        5.838 ns          from the input ``sync_in_valid``
-fast_1p32V_m40C   2.877 ns        5.257 ns          from the same input
+typ_1p20V_25C     4.414 ns        5.989 ns          from the input ``sync_in_valid``
+fast_1p32V_m40C   2.921 ns        5.377 ns          from the same input
 ================  ==============  ================  ================================
 
-The figures are those of runs 116 and 117, and the models' periods of both revisions
-agree to 1 ps (their sign-off slacks at the typical and fast corner to 5 ps). At
-the slow corner the model's period lies 0.6 ps above sign-off's. At the typical and
+The figures are those of runs 120 and 122. The models' periods of both revisions
+agree to 1 ps at the slow and typical corner and to 8 ps at the fast one, and their
+sign-off slacks at the typical and fast corner to 8 ps. At the slow corner the
+model's period lies 0.1 ps above sign-off's. At the typical and
 the fast corner sign-off's worst path starts at an input port, whose budget the model
 holds as a setup arc instead, so there the period is held to the block's own worst
 path between registers. In release 3.1 the worst path at the slow corner was a
 weight memory's read (7.450 ns); its DOUT registers have been clocked later since
-release 3.2 ("Clocks"), and with them the read leaves +0.272 ns. In release 3.0 the models came from nominal wires and the kit's cells.
+release 3.2 ("Clocks"), and with them the read leaves +0.259 ns. In release 3.0 the models came from nominal wires and the kit's cells.
 The pin list gives each pin's clock and period.
 
 In the shift mode the tester drives one clock, ``scan_clk``, at 40 ns on both clock
@@ -490,8 +524,8 @@ parasitics. Because one clock reaches both pins, the timer relates every arc of 
 shift model to ``clk``, whose clock tree arcs then cover the registers on the
 ``reg_clk`` tree as well, and gives ``reg_clk`` no arc. The arcs hold for the shift
 mode's one edge on both pins. The budgets of the shift mode count from the scan
-clock's mean arrival at the registers, 2.331, 1.464 and 0.962 ns at the slow,
-typical and fast corner (sign-off on run 116):
+clock's mean arrival at the registers, 2.200, 1.392 and 0.926 ns at the slow,
+typical and fast corner (sign-off on run 120):
 
 =================================  =========  =========  ====================
 ports                              max, ns    min, ns    in the shift mode
@@ -561,71 +595,76 @@ session, before the clock uncertainty is set to zero, finds the worst setup path
 between registers of each clock and the worst setup and hold paths between the
 clocks.
 
-Base revision, views of release 3.1 on run 85::
+Base revision, views of release 3.4 on run 120::
 
     group            arc    corner           ports     model     block difference    by port  port
-    link inputs      setup  slow_1p08V_125C     55    0.4517    0.4517     0.0000     0.0000  sync_in_data[33]
-    link inputs      hold   slow_1p08V_125C     55    1.3550    1.3550     0.0000     0.0000  sync_in_data[23]
-    link outputs     max    slow_1p08V_125C     67    4.1433    4.1402     0.0031     0.0034  sync_out_data[58]
-    link outputs     min    slow_1p08V_125C     67    2.5998    2.6000    -0.0003    -0.0028  sync_out_data[54]
-    carrier inputs   setup  slow_1p08V_125C      1    0.3579    0.3579     0.0000     0.0000  carrier_ready
-    carrier inputs   hold   slow_1p08V_125C      1    1.1527    1.1527     0.0000     0.0000  carrier_ready
-    carrier outputs  max    slow_1p08V_125C     42    5.0921    5.0916     0.0005     0.0053  carrier_q[15]
-    carrier outputs  min    slow_1p08V_125C     42    3.4739    3.4748    -0.0009    -0.0032  carrier_csi[7]
-    bus inputs       setup  slow_1p08V_125C     38    2.2951    2.2951     0.0000     0.0041  s_axi_araddr[6]
-    bus inputs       hold   slow_1p08V_125C     38    1.3689    1.3689     0.0000     0.0000  s_axi_wdata[5]
-    bus outputs      max    slow_1p08V_125C     32    3.5599    3.5598     0.0001     0.0015  s_axi_rdata[28]
-    bus outputs      min    slow_1p08V_125C     32    2.6268    2.6270    -0.0002    -0.0004  s_axi_rdata[6]
-    reset inputs     setup  slow_1p08V_125C      2   -0.8177   -0.8177     0.0000     0.0000  rst_n
-    reset inputs     hold   slow_1p08V_125C      2    1.2517    1.2517     0.0000     0.0000  reg_rst_n
-    test inputs      setup  slow_1p08V_125C     16    0.1979    0.1979     0.0000     0.0000  scan_in[13]
-    test inputs      hold   slow_1p08V_125C     16    1.2381    1.2381     0.0000     0.0000  scan_in[7]
-    test outputs     max    slow_1p08V_125C     16    4.9153    4.9147     0.0006     0.0040  scan_out[9]
-    test outputs     min    slow_1p08V_125C     16    2.6515    2.6522    -0.0007    -0.0012  scan_out[7]
-    link inputs      setup  typ_1p20V_25C       55    0.2321    0.2321     0.0000     0.0000  sync_in_data[42]
-    link inputs      hold   typ_1p20V_25C       55    0.8236    0.8236     0.0000     0.0000  sync_in_data[12]
-    link outputs     max    typ_1p20V_25C       67    2.4966    2.4947     0.0019     0.0021  sync_out_data[57]
-    link outputs     min    typ_1p20V_25C       67    1.5854    1.5856    -0.0001    -0.0005  sync_out_data[52]
-    carrier inputs   setup  typ_1p20V_25C        1    0.2461    0.2461     0.0000     0.0000  carrier_ready
-    carrier inputs   hold   typ_1p20V_25C        1    0.6757    0.6757     0.0000     0.0000  carrier_ready
-    carrier outputs  max    typ_1p20V_25C       42    3.0391    3.0388     0.0003     0.0025  carrier_q[5]
-    carrier outputs  min    typ_1p20V_25C       42    2.0839    2.0846    -0.0008    -0.0019  carrier_csi[5]
-    bus inputs       setup  typ_1p20V_25C       38    1.3439    1.3439     0.0000     0.0046  s_axi_araddr[6]
-    bus inputs       hold   typ_1p20V_25C       38    0.8558    0.8558     0.0000     0.0000  s_axi_araddr[5]
-    bus outputs      max    typ_1p20V_25C       32    2.1800    2.1799     0.0000     0.0009  s_axi_rdata[28]
-    bus outputs      min    typ_1p20V_25C       32    1.6349    1.6350    -0.0001    -0.0004  s_axi_rdata[28]
-    reset inputs     setup  typ_1p20V_25C        2   -0.5138   -0.5138     0.0000     0.0000  rst_n
-    reset inputs     hold   typ_1p20V_25C        2    0.7834    0.7834     0.0000     0.0000  reg_rst_n
-    test inputs      setup  typ_1p20V_25C       16    0.0344    0.0344     0.0000     0.0000  scan_in[4]
-    test inputs      hold   typ_1p20V_25C       16    0.7826    0.7827     0.0000     0.0000  scan_in[8]
-    test outputs     max    typ_1p20V_25C       16    2.9136    2.9130     0.0006     0.0023  scan_out[9]
-    test outputs     min    typ_1p20V_25C       16    1.6054    1.6058    -0.0004    -0.0004  scan_out[15]
-    link inputs      setup  fast_1p32V_m40C     55    0.1290    0.1290     0.0000     0.0000  sync_in_data[0]
-    link inputs      hold   fast_1p32V_m40C     55    0.5290    0.5290     0.0000     0.0000  sync_in_data[21]
-    link outputs     max    fast_1p32V_m40C     67    1.5698    1.5685     0.0013     0.0013  sync_out_data[33]
-    link outputs     min    fast_1p32V_m40C     67    1.0254    1.0256    -0.0002    -0.0005  sync_out_data[54]
-    carrier inputs   setup  fast_1p32V_m40C      1    0.1698    0.1698     0.0000     0.0000  carrier_ready
-    carrier inputs   hold   fast_1p32V_m40C      1    0.4093    0.4093     0.0000     0.0000  carrier_ready
-    carrier outputs  max    fast_1p32V_m40C     42    1.8740    1.8737     0.0002     0.0019  carrier_csi[5]
-    carrier outputs  min    fast_1p32V_m40C     42    1.3227    1.3238    -0.0010    -0.0010  carrier_q[12]
-    bus inputs       setup  fast_1p32V_m40C     38    0.7832    0.7832     0.0000     0.0027  s_axi_araddr[7]
-    bus inputs       hold   fast_1p32V_m40C     38    0.5769    0.5769     0.0000     0.0000  s_axi_wdata[3]
-    bus outputs      max    fast_1p32V_m40C     32    1.4274    1.4274     0.0000     0.0007  s_axi_rresp[1]
-    bus outputs      min    fast_1p32V_m40C     32    1.1009    1.1009    -0.0001    -0.0002  s_axi_rdata[1]
-    reset inputs     setup  fast_1p32V_m40C      2   -0.3536   -0.3536     0.0000     0.0000  reg_rst_n
-    reset inputs     hold   fast_1p32V_m40C      2    0.5049    0.5049     0.0000     0.0000  rst_n
-    test inputs      setup  fast_1p32V_m40C     16   -0.0442   -0.0442     0.0000     0.0000  scan_in[5]
-    test inputs      hold   fast_1p32V_m40C     16    0.5357    0.5357     0.0000     0.0000  scan_in[13]
-    test outputs     max    fast_1p32V_m40C     16    1.8523    1.8522     0.0000     0.0013  scan_out[13]
-    test outputs     min    fast_1p32V_m40C     16    1.0327    1.0332    -0.0004    -0.0006  scan_out[7]
+    link inputs      setup  slow_1p08V_125C     55    0.6004    0.6004     0.0000     0.0000  sync_in_data[20]
+    link inputs      hold   slow_1p08V_125C     55    1.5372    1.5372     0.0000     0.0000  sync_in_data[15]
+    link outputs     max    slow_1p08V_125C     67    3.4072    3.4070     0.0002     0.0013  sync_out_data[46]
+    link outputs     min    slow_1p08V_125C     67    2.7676    2.7678    -0.0003    -0.0014  sync_out_data[17]
+    carrier inputs   setup  slow_1p08V_125C      1    0.3567    0.3567     0.0000     0.0000  carrier_ready
+    carrier inputs   hold   slow_1p08V_125C      1    1.1516    1.1516     0.0000     0.0000  carrier_ready
+    carrier outputs  max    slow_1p08V_125C     42    4.6943    4.6931     0.0011     0.0025  carrier_i[8]
+    carrier outputs  min    slow_1p08V_125C     42    3.0930    3.0940    -0.0011    -0.0028  carrier_csi[7]
+    bus inputs       setup  slow_1p08V_125C     38    2.0303    2.0303     0.0000     0.0021  s_axi_awaddr[7]
+    bus inputs       hold   slow_1p08V_125C     38    1.3872    1.3872     0.0000     0.0000  s_axi_awaddr[4]
+    bus outputs      max    slow_1p08V_125C     32    3.6701    3.6701     0.0000     0.0016  s_axi_rdata[20]
+    bus outputs      min    slow_1p08V_125C     32    2.7202    2.7206    -0.0003    -0.0005  s_axi_rdata[3]
+    reset inputs     setup  slow_1p08V_125C      2   -0.9084   -0.9084     0.0000     0.0000  rst_n
+    reset inputs     hold   slow_1p08V_125C      2    1.3984    1.3984     0.0000     0.0000  reg_rst_n
+    test inputs      setup  slow_1p08V_125C     16    0.1026    0.1026     0.0000     0.0000  scan_in[13]
+    test inputs      hold   slow_1p08V_125C     16    1.4274    1.4274     0.0000     0.0000  scan_in[5]
+    test outputs     max    slow_1p08V_125C     16    4.6236    4.6236     0.0000     0.0007  scan_out[7]
+    test outputs     min    slow_1p08V_125C     16    2.8511    2.8516    -0.0005    -0.0017  scan_out[7]
+    link inputs      setup  typ_1p20V_25C       55    0.3268    0.3268     0.0000     0.0000  sync_in_data[23]
+    link inputs      hold   typ_1p20V_25C       55    0.9610    0.9610     0.0000     0.0000  sync_in_data[46]
+    link outputs     max    typ_1p20V_25C       67    2.0952    2.0949     0.0004     0.0012  sync_out_data[59]
+    link outputs     min    typ_1p20V_25C       67    1.7258    1.7262    -0.0004    -0.0004  sync_out_data[62]
+    carrier inputs   setup  typ_1p20V_25C        1    0.2382    0.2382     0.0000     0.0000  carrier_ready
+    carrier inputs   hold   typ_1p20V_25C        1    0.6883    0.6883     0.0000     0.0000  carrier_ready
+    carrier outputs  max    typ_1p20V_25C       42    2.9070    2.9059     0.0010     0.0016  carrier_i[8]
+    carrier outputs  min    typ_1p20V_25C       42    1.9656    1.9669    -0.0013    -0.0028  carrier_csi[7]
+    bus inputs       setup  typ_1p20V_25C       38    1.1663    1.1663     0.0000     0.0024  s_axi_awaddr[6]
+    bus inputs       hold   typ_1p20V_25C       38    0.8809    0.8809     0.0000     0.0000  s_axi_araddr[3]
+    bus outputs      max    typ_1p20V_25C       32    2.2626    2.2626     0.0001     0.0010  s_axi_rdata[2]
+    bus outputs      min    typ_1p20V_25C       32    1.7037    1.7039    -0.0002    -0.0005  s_axi_rresp[1]
+    reset inputs     setup  typ_1p20V_25C        2   -0.5794   -0.5794     0.0000     0.0000  rst_n
+    reset inputs     hold   typ_1p20V_25C        2    0.9045    0.9046     0.0000     0.0000  reg_rst_n
+    test inputs      setup  typ_1p20V_25C       16   -0.0370   -0.0370     0.0000     0.0000  scan_in[5]
+    test inputs      hold   typ_1p20V_25C       16    0.9224    0.9224     0.0000     0.0000  scan_in[11]
+    test outputs     max    typ_1p20V_25C       16    2.8504    2.8504     0.0000     0.0007  scan_out[7]
+    test outputs     min    typ_1p20V_25C       16    1.7483    1.7487    -0.0004    -0.0011  scan_out[7]
+    link inputs      setup  fast_1p32V_m40C     55    0.1831    0.1831     0.0000     0.0000  sync_in_data[6]
+    link inputs      hold   fast_1p32V_m40C     55    0.6414    0.6414     0.0000     0.0000  sync_in_data[18]
+    link outputs     max    fast_1p32V_m40C     67    1.3532    1.3529     0.0003     0.0009  sync_out_data[60]
+    link outputs     min    fast_1p32V_m40C     67    1.1290    1.1293    -0.0004    -0.0004  sync_out_data[62]
+    carrier inputs   setup  fast_1p32V_m40C      1    0.1574    0.1574     0.0000     0.0000  carrier_ready
+    carrier inputs   hold   fast_1p32V_m40C      1    0.4407    0.4407     0.0000     0.0000  carrier_ready
+    carrier outputs  max    fast_1p32V_m40C     42    1.8836    1.8852    -0.0016    -0.0018  carrier_q[9]
+    carrier outputs  min    fast_1p32V_m40C     42    1.3231    1.3248    -0.0017    -0.0025  carrier_csi[7]
+    bus inputs       setup  fast_1p32V_m40C     38    0.6922    0.6922     0.0000     0.0015  s_axi_awaddr[6]
+    bus inputs       hold   fast_1p32V_m40C     38    0.6307    0.6307     0.0000     0.0000  s_axi_wdata[10]
+    bus outputs      max    fast_1p32V_m40C     32    1.4957    1.4957     0.0000     0.0008  s_axi_rdata[2]
+    bus outputs      min    fast_1p32V_m40C     32    1.1567    1.1569    -0.0002    -0.0003  s_axi_rdata[3]
+    reset inputs     setup  fast_1p32V_m40C      2   -0.4100   -0.4100     0.0000     0.0000  reg_rst_n
+    reset inputs     hold   fast_1p32V_m40C      2    0.6155    0.6155     0.0000     0.0000  reg_rst_n
+    test inputs      setup  fast_1p32V_m40C     16   -0.1135   -0.1135     0.0000     0.0000  scan_in[0]
+    test inputs      hold   fast_1p32V_m40C     16    0.6284    0.6285     0.0000     0.0000  scan_in[3]
+    test outputs     max    fast_1p32V_m40C     16    1.8841    1.8840     0.0000     0.0005  scan_out[7]
+    test outputs     min    fast_1p32V_m40C     16    1.1451    1.1455    -0.0004    -0.0006  scan_out[13]
 
-The largest difference is 5.3 ps in the base (``carrier_q[15]``, the latest output at
-the slow corner) and 4.6 ps in the ECO revision, whose rows lie within 60 ps of the
-base's outside the carrier group. It comes from the linear interpolation between
-the load and transition points of the tables. With every output loaded with 5, 100
-or 250 fF, or every input and clock given a transition of 0.2 or 0.8 ns, the largest
-difference on the frozen layout stayed at 5.3 ps. The chip top can rely on
-the model to within 10 ps, about twice the largest difference seen, which leaves a
+The largest difference is 2.8 ps in the base (``carrier_csi[7]``, the early arc at
+the typical corner) and 2.4 ps in the ECO revision (``s_axi_awaddr[6]``, setup at the
+typical corner), whose rows lie within 21 ps of the base's outside the carrier group.
+Differences of this size were put down to the linear interpolation between the load
+and transition points of the tables in release 3.1. The late clock-to-output arcs add
+a share of their own where an output's
+path crosses long wires through weak stages: the layout tool writes them above its own
+timing there, by up to 10.1 ps on release 3.3's carrier outputs, whose repeaters had
+drive 1 or 2, and by at most 2.5 ps since those stages have drive 8 (record "Release
+3.4"). With every output loaded with 5, 100 or 250 fF, or every input and clock given
+a transition of 0.2 or 0.8 ns, the largest difference on release 3.1's layout (run 85)
+stayed at 5.3 ps. The chip top can rely on the model to within 10 ps, which leaves a
 margin for loads and transitions outside the ranges tried. ``views-compare`` fails
 above this tolerance (``VIEW_TOLERANCE`` in ``flow/views.mk``).
 
@@ -641,32 +680,32 @@ test ports are not in its groups and are held by the first comparison only.
 Base revision::
 
     group            arc    corner           ports     model     check difference    by port  port
-    link inputs      setup  slow_1p08V_125C     55    0.6940    0.6911     0.0029     0.0031  sync_in_valid
-    link outputs     max    slow_1p08V_125C     67    1.1234    1.1301    -0.0066    -0.0066  sync_out_data[33]
-    carrier inputs   setup  slow_1p08V_125C      1    1.0430    1.0455    -0.0025    -0.0025  carrier_ready
-    carrier outputs  max    slow_1p08V_125C     42    0.5747    0.5792    -0.0045    -0.0085  carrier_q[15]
-    bus inputs       setup  slow_1p08V_125C     38    3.7054    3.7053     0.0002    -0.0037  s_axi_araddr[7]
-    bus outputs      max    slow_1p08V_125C     32    7.0958    7.0964    -0.0007    -0.0020  s_axi_rdata[28]
-    link inputs      hold   fast_1p32V_m40C     55    0.1731    0.1774    -0.0044    -0.0046  sync_in_first
-    link outputs     min    fast_1p32V_m40C     67    0.2372    0.2344     0.0028     0.0029  sync_out_data[16]
-    carrier inputs   hold   fast_1p32V_m40C      1    0.3272    0.3305    -0.0033    -0.0033  carrier_ready
-    carrier outputs  min    fast_1p32V_m40C     42    0.5345    0.5329     0.0017     0.0033  carrier_i[2]
-    bus inputs       hold   fast_1p32V_m40C     38    0.2674    0.2673     0.0001    -0.0149  s_axi_wvalid
-    bus outputs      min    fast_1p32V_m40C     32    0.1730    0.1729     0.0001     0.0002  s_axi_rdata[9]
+    link inputs      setup  slow_1p08V_125C     55    0.4222    0.4184     0.0039     0.0044  sync_in_data[43]
+    link outputs     max    slow_1p08V_125C     67    2.0258    2.0310    -0.0053    -0.0068  sync_out_data[17]
+    carrier inputs   setup  slow_1p08V_125C      1    1.0422    1.0395     0.0028     0.0028  carrier_ready
+    carrier outputs  max    slow_1p08V_125C     42    1.1387    1.1439    -0.0051    -0.0083  carrier_i[8]
+    bus inputs       setup  slow_1p08V_125C     38    3.8626    3.8618     0.0008    -0.0022  s_axi_wdata[6]
+    bus outputs      max    slow_1p08V_125C     32    7.0915    7.0930    -0.0015    -0.0037  s_axi_rresp[1]
+    link inputs      hold   fast_1p32V_m40C     55    0.1613    0.1655    -0.0042    -0.0066  sync_in_data[18]
+    link outputs     min    fast_1p32V_m40C     67    0.2416    0.2379     0.0037     0.0040  sync_out_data[61]
+    carrier inputs   hold   fast_1p32V_m40C      1    0.3610    0.3649    -0.0039    -0.0039  carrier_ready
+    carrier outputs  min    fast_1p32V_m40C     42    0.4357    0.4334     0.0024     0.0029  carrier_i[11]
+    bus inputs       hold   fast_1p32V_m40C     38    0.2693    0.2713    -0.0020    -0.0137  s_axi_awvalid
+    bus outputs      min    fast_1p32V_m40C     32    0.1705    0.1698     0.0008     0.0008  s_axi_rdata[26]
 
 ECO revision, the carrier rows. The other rows differ from the base's by at most
-0.055 ns in the slacks and not at all in the differences::
+0.010 ns in the slacks and 0.1 ps in the differences::
 
     group            arc    corner           ports     model     check difference    by port  port
-    carrier inputs   setup  slow_1p08V_125C      1    0.1255    0.1234     0.0020     0.0020  carrier_ready
-    carrier outputs  max    slow_1p08V_125C     42    0.9400    0.9435    -0.0035    -0.0047  carrier_q[6]
-    carrier inputs   hold   fast_1p32V_m40C      1    0.2735    0.2767    -0.0032    -0.0032  carrier_ready
-    carrier outputs  min    fast_1p32V_m40C     42    0.2659    0.2632     0.0027     0.0028  carrier_i[0]
+    carrier inputs   setup  slow_1p08V_125C      1    0.7734    0.7706     0.0029     0.0029  carrier_ready
+    carrier outputs  max    slow_1p08V_125C     42    1.6805    1.6854    -0.0049    -0.0065  carrier_valid
+    carrier inputs   hold   fast_1p32V_m40C      1    0.2347    0.2387    -0.0039    -0.0039  carrier_ready
+    carrier outputs  min    fast_1p32V_m40C     42    0.2620    0.2583     0.0037     0.0041  carrier_q[5]
 
-The largest difference is 14.9 ps in both revisions (``s_axi_wvalid``, hold at the
-fast corner), and the model's worst slack of each group lies within 6.6 ps of the
-figure that the port slack check prints for it. ``minimum_period`` lies 0.9 ps below 7.5 ns less sign-off's worst
-setup slack at the slow corner and equals the block's own figure at the other two,
+The largest difference is 13.7 ps in both revisions (``s_axi_awvalid``, hold at the
+fast corner), and the model's worst slack of each group lies within 5.3 ps of the
+figure that the port slack check prints for it. ``minimum_period`` lies 0.1 ps above
+7.5 ns less sign-off's worst setup slack at the slow corner and equals the block's own figure at the other two,
 in both revisions (Views, above). ``VIEW_SIGNOFF_TOLERANCE`` in ``flow/views.mk``
 sets the 20 ps.
 
@@ -712,26 +751,27 @@ and label against the LEF's pin shapes, with one database unit allowed.
 ========  =====  ======  =========  ========  ====================================
 revision  mode   corner  setup, ns  hold, ns  unconstrained
 ========  =====  ======  =========  ========  ====================================
-base      func   slow    0.324      0.335     9 outputs tied to a constant
-base      func   typ     1.704      0.175     9 outputs tied to a constant
-base      func   fast    2.288      0.107     9 outputs tied to a constant
-base      shift  slow    18.007     0.344     9 outputs tied to a constant
-base      shift  typ     20.242     0.158     9 outputs tied to a constant
-base      shift  fast    21.535     0.071     9 outputs tied to a constant
-ECO       func   slow    0.699      0.335     9 outputs tied to a constant
-ECO       func   typ     1.730      0.175     9 outputs tied to a constant
-ECO       func   fast    2.287      0.107     9 outputs tied to a constant
-ECO       shift  slow    18.004     0.346     9 outputs tied to a constant
-ECO       shift  typ     20.240     0.157     9 outputs tied to a constant
-ECO       shift  fast    21.534     0.070     9 outputs tied to a constant
+base      func   slow    0.528      0.338     9 outputs tied to a constant
+base      func   typ     1.576      0.175     9 outputs tied to a constant
+base      func   fast    2.160      0.103     9 outputs tied to a constant
+base      shift  slow    18.227     0.348     9 outputs tied to a constant
+base      shift  typ     20.368     0.159     9 outputs tied to a constant
+base      shift  fast    21.594     0.068     9 outputs tied to a constant
+ECO       func   slow    0.516      0.338     9 outputs tied to a constant
+ECO       func   typ     1.569      0.175     9 outputs tied to a constant
+ECO       func   fast    2.155      0.103     9 outputs tied to a constant
+ECO       shift  slow    18.171     0.353     9 outputs tied to a constant
+ECO       shift  typ     20.335     0.163     9 outputs tied to a constant
+ECO       shift  fast    21.575     0.065     9 outputs tied to a constant
 ========  =====  ======  =========  ========  ====================================
 
-The figures are those of the views of release 3.3 on runs 116 and 117. The read-back
+The figures are those of the views of release 3.4 on runs 120 and 122. The read-back
 reads hold at the outputs below the port slack check, because the midpoint is not
 derated as the block's reference register is. In the shift mode the midpoint of
-``clk``'s arcs also covers the later ``reg_clk`` tree, 1.054 ns at the fast corner
-against 0.921 ns in the functional model and the scan clock's mean arrival of
-0.962 ns, so the shift model's worst port reads 0.071 ns of hold there. A chip top that counts the shift budgets from the mean arrival given in
+``clk``'s arcs also covers the later ``reg_clk`` tree, 1.011 ns at the fast corner
+against 0.897 ns in the functional model and the scan clock's mean arrival of
+0.926 ns, so the shift model's worst port reads 0.068 ns of hold there in the base
+and 0.065 ns in the ECO revision. A chip top that counts the shift budgets from the mean arrival given in
 "Views" keeps sign-off's margin.
 
 In both revisions every instance and pin linked and all 301 wrapper pins were

@@ -114,8 +114,10 @@ from ``flow/terrace_dft/eco.tcl``. The steps are:
    written to the report.
 2. The plain fillers are removed by name, which keeps the decoupling cells that
    ``remove_fillers`` would also take out, and the incremental global route is started.
-3. Each output pin is joined again to its register's net, and the buffers and inverter pairs
-   between them are removed. A net that branches ends the walk, and so does an odd count of
+3. The base holds every buffer and inverter between a carrier output's register and its pin
+   against repair, also beyond a net that branches, and these are released first. Each output
+   pin is then joined again to its register's net, and the buffers and inverter pairs between
+   them are removed. A net that branches ends the walk, and so does an odd count of
    inverters. The buffers behind ``carrier_ready`` are removed with ``remove_buffers``. Any layer
    limit on the carrier nets is cleared, although the route stage of the base sets none.
 4. The carrier pins are placed on the south edge, centred under their drivers, and the stage stops
