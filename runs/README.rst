@@ -273,6 +273,21 @@ run   change                      reached       timed   WNS ns  TNS ns   hold ns
       3.3)                                                                        repair, free tracks
 117   carrier pins to the south   ECO           final   +0.272  0.000    +0.120   incremental, 0       0    1.673
       on run 116 (release 3.3)                                                    violations
+118   carrier output paths        final         --      --      --       --       --                   0    --
+      repaired again at 500 um
+      (trial, record "Release
+      3.4")
+119   run 118 with the            final         --      --      --       --       --                   --   --
+      repeaters held (trial)
+120   carrier output repeaters    final         final   +0.259  0.000    +0.119   2 gcell edges over   0    1.660
+      and port buffers at drive                                                   capacity after
+      8, held (release 3.4)                                                       repair, free tracks
+121   carrier pins to the south   ECO           final   +0.259  0.000    +0.119   incremental, 0       0    --
+      on run 120 (carrier_valid                                                   violations
+      unbuffered)
+122   run 121 with the carrier    ECO           final   +0.259  0.000    +0.119   incremental, 0       0    1.657
+      paths released first                                                        violations
+      (release 3.4)
 ====  ==========================  ============  ======  ======  =======  =======  ===================  ===  =====
 
 (a) Run 32's overflow and area were not read before its settings (11 planned clusters in the bank
@@ -382,3 +397,5 @@ The records of the runs that decided something:
   followed path by path
 - ``release-3.2.rst``, runs 108 to 115 and their sign-off
 - ``release-3.3.rst``, runs 116 and 117, their sign-off and CI's fast-corner hold
+- ``release-3.4.rst``, runs 118 to 122, the cause of release 3.3's failed views' comparison and
+  the release runs of release 3.4
