@@ -50,3 +50,13 @@ equivalence_rtl_keys = echo "coarse_cells: true"; echo "golden_x: dont_care"; \
 # answer within the budget
 equivalence_verdict = sed -n 's/.*Verdict: \([^:]*\).*/\1/p' $(1)/$(2).log | tail -1
 equivalence_claim = sed -n 's/.*Verdict: //p' $(1)/$(2).log | tail -1
+
+# What a job that did not pass left behind, so that a run's log tells how it ended: the report's end
+# and reason, whether the hints served, its restarts, time and memory, and the first lines of the
+# checker's diagnosis. A missing or unreadable report is said as such.
+equivalence_diagnosis = { python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); u = r.get("resources") or {}; \
+    print("report: end", r.get("end"), "|", r.get("why") or "no reason given", "| hints:", r.get("hints"), \
+    "| restarts:", len(r.get("restarts") or []), "| second start:", u.get("second_start"), \
+    "| wall", u.get("wall_s"), "s, cpu", u.get("cpu_s"), "s, peak", u.get("peak_rss_mb"), "MB")' \
+    $(1)/$(2).json 2>/dev/null || echo "report: $(2).json missing or unreadable"; \
+    grep -m 4 'diagnosis:' $(1)/$(2).log | sed 's/.*diagnosis: /diagnosis: /'; }
