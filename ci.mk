@@ -21,22 +21,35 @@ EQUIVALENCE_CONSTANTS := scan_en=0 test_mode=0
 EQUIVALENCE_REMOVED_PORTS := scan_out
 EQUIVALENCE_SYNTH ?= $(SYNTH_NETLIST)
 EQUIVALENCE_STAGES ?= $(SYNTH_STAGES)
+# The ECO revision is laid out from the base's synthesized netlist, so the RTL job of its proof is the
+# base's. With EQUIVALENCE_RTL_FROM naming the work folder where that job ran, it is not run again:
+# its verdict there counts, and only if it is EQUIVALENT on the same RTL, synthesized netlist and job
+# settings, which each step writes to inputs.sha256 in its work folder before its jobs start.
+EQUIVALENCE_RTL_FROM ?=
 
 .PHONY: equivalence equivalence-fault equivalence-inputs flow-gate ci ci-programs
+
+# what the RTL job's claim rests on: the RTL, the synthesized netlist and the settings of the job
+equivalence_inputs_digest = { sha256sum $(RTL_FILES) $(EQUIVALENCE_SYNTH); \
+    echo 'radix units: $(RADIX_UNITS); clocks: $(EQUIVALENCE_CLOCKS); resets: $(EQUIVALENCE_RESETS);' \
+        'constants: $(EQUIVALENCE_CONSTANTS); removed ports: $(EQUIVALENCE_REMOVED_PORTS)'; }
 
 # Inputs of the jobs. The hints are the inner stages of synthesis, copied so that they lie below the
 # work folder as well.
 equivalence-inputs:
 	@rm -rf $(EQUIVALENCE_WORK)
 	@mkdir -p $(EQUIVALENCE_WORK)/in
-	@work=$$(cd $(EQUIVALENCE_WORK) && pwd -P); \
+	@test -f $(EQUIVALENCE_SYNTH) || { echo "$(EQUIVALENCE_SYNTH) missing"; exit 1; }
+	@$(equivalence_inputs_digest) > $(EQUIVALENCE_WORK)/inputs.sha256
+	@$(if $(EQUIVALENCE_RTL_FROM),echo "reference: not written; the RTL job's verdict is read from $(EQUIVALENCE_RTL_FROM)"; exit 0;) \
+	work=$$(cd $(EQUIVALENCE_WORK) && pwd -P); \
 	if ! $(call equivalence_reference,$$work); then \
 	    tail -20 $$work/reference.log; echo "reference not written from $(RTL_LIST)"; exit 1; \
 	fi; \
 	echo "reference: $(EQUIVALENCE_WORK)/in/reference.v from $(RTL_LIST)"
-	@if [ -d $(EQUIVALENCE_STAGES) ]; then cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_WORK)/in/stages; \
+	@$(if $(EQUIVALENCE_RTL_FROM),exit 0;) \
+	if [ -d $(EQUIVALENCE_STAGES) ]; then cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_WORK)/in/stages; \
 	else mkdir -p $(EQUIVALENCE_WORK)/in/stages; echo "note: no $(EQUIVALENCE_STAGES), the jobs run without hints"; fi
-	@test -f $(EQUIVALENCE_SYNTH) || { echo "$(EQUIVALENCE_SYNTH) missing"; exit 1; }
 	@$(CI_PYTHON) scripts/remove_ports.py $(EQUIVALENCE_SYNTH) $(EQUIVALENCE_WORK)/in/synth.v --top $(DESIGN) \
 	    $(foreach port,$(EQUIVALENCE_REMOVED_PORTS),--port $(port))
 	@case "$(EQUIVALENCE_LAYOUT)" in \
@@ -58,7 +71,23 @@ if ( $(call equivalence_job,$$work,$(1),$(2),$(3),$(4)) ); then result=PASS; \
 else result=FAIL; failed=$$((failed + 1)); fi; \
 printf '%-20s %-70s %4d s  %s\n' "equivalence $(1)" "$(5): $$($(call equivalence_verdict,$$work,$(1)))" \
     $$(($$(date +%s) - start)) $$result; \
-$(call equivalence_claim,$$work,$(1)) | fold -s -w 100 | sed 's/^/    /';
+$(call equivalence_claim,$$work,$(1)) | fold -s -w 100 | sed 's/^/    /'; \
+if [ $$result = FAIL ]; then $(call equivalence_diagnosis,$$work,$(1)) | fold -s -w 100 | sed 's/^/    /'; fi;
+endef
+
+# The RTL job's verdict read from EQUIVALENCE_RTL_FROM, with the same line: it passes only where that
+# folder's inputs equal this step's and its verdict is EQUIVALENT with exit 0.
+define equivalence_reused_line
+from=$$(cd $(EQUIVALENCE_RTL_FROM) 2> /dev/null && pwd -P); verdict=; why=; \
+if [ -z "$$from" ]; then why="no folder $(EQUIVALENCE_RTL_FROM)"; \
+elif ! cmp -s $$from/inputs.sha256 $$work/inputs.sha256; then \
+    why="$(EQUIVALENCE_RTL_FROM) proved other inputs (inputs.sha256 differs or is missing)"; \
+else verdict=$$($(call equivalence_verdict,$$from,synth)); \
+    [ "$$verdict" = "EQUIVALENT (exit 0)" ] || why="verdict in $(EQUIVALENCE_RTL_FROM): $${verdict:-none}"; fi; \
+if [ -z "$$why" ]; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+printf '%-20s %-70s %4d s  %s\n' "equivalence synth" "$(1): $${why:-$$verdict, read from $(EQUIVALENCE_RTL_FROM)}" \
+    0 $$result; \
+if [ $$result = PASS ]; then $(call equivalence_claim,$$from,synth) | fold -s -w 100 | sed 's/^/    /'; fi;
 endef
 
 # The layout netlist is proved equal to the synthesized one, which is proved equal to the RTL. A
@@ -66,7 +95,8 @@ endef
 # of layout change; between two netlists it takes seconds.
 equivalence: equivalence-inputs
 	@work=$$(cd $(EQUIVALENCE_WORK) && pwd -P); failed=0; \
-	$(call equivalence_line,synth,in/reference.v in/reference.v.boxes,in/synth.v in/reference.v.boxes,$(call equivalence_rtl_keys,in/stages),RTL = $(notdir $(EQUIVALENCE_SYNTH))) \
+	$(if $(EQUIVALENCE_RTL_FROM),$(call equivalence_reused_line,RTL = $(notdir $(EQUIVALENCE_SYNTH))), \
+	    $(call equivalence_line,synth,in/reference.v in/reference.v.boxes,in/synth.v in/reference.v.boxes,$(call equivalence_rtl_keys,in/stages),RTL = $(notdir $(EQUIVALENCE_SYNTH)))) \
 	$(call equivalence_line,layout,in/synth.v,in/layout.v,,$(notdir $(EQUIVALENCE_SYNTH)) = $(notdir $(EQUIVALENCE_LAYOUT))) \
 	echo "equivalence: $$((2 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -139,7 +169,8 @@ ci_title.spares = spare clusters of $(CI_STAGE).def
 ci_command.equivalence = $(CI_MAKE) equivalence THREADS=$(CI_LANE_THREADS)
 ci_title.equivalence = synthesized and $(CI_STAGE) netlists against the RTL
 ci_command.eco-equivalence = $(CI_MAKE) equivalence THREADS=$(CI_LANE_THREADS) \
-    EQUIVALENCE_LAYOUT=build/$(DESIGN)_eco/6_final.v EQUIVALENCE_WORK=build/equivalence-eco
+    EQUIVALENCE_LAYOUT=build/$(DESIGN)_eco/6_final.v EQUIVALENCE_WORK=build/equivalence-eco \
+    EQUIVALENCE_RTL_FROM=build/equivalence
 ci_title.eco-equivalence = ECO netlist against the RTL
 ci_command.scan-sim = $(CI_MAKE) scan-sim SCAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def
 ci_title.scan-sim = scan shift of every chain

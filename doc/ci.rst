@@ -74,8 +74,10 @@ eco-floorplan       ``make check-floorplan`` on the ECO DEF with   every rule pa
                     ``--carrier-edge=south``
 spares              ``make check-spares`` on the last DEF          every rule passes
 equivalence         ``make equivalence THREADS=4``                 both netlists proved equal
-eco-equivalence     ``make equivalence`` on the ECO netlist, in    both netlists proved equal
-                    ``build/equivalence-eco``
+eco-equivalence     ``make equivalence`` on the ECO netlist, in    the ECO netlist proved equal to
+                    ``build/equivalence-eco``, with the RTL        ``1_synth.v``, and the RTL job of
+                    job's verdict read from ``build/equivalence``  ``equivalence`` passed on the same
+                                                                   inputs
 scan-sim            ``make scan-sim``                              every chain shifts its pattern
 x-check             ``make x-check``                               control outputs known after reset
 ==================  =============================================  ===================================
@@ -218,3 +220,27 @@ target                 what is compared                                typical t
 
 The jobs, their logs and the verdicts with their assumptions are in ``build/equivalence``, and those
 of the ECO revision's proof in ``build/equivalence-eco``.
+
+The ECO revision is laid out from the base's ``1_synth.v``, so its proof against the RTL is the
+base's RTL job followed by its own layout job. CI's ``eco-equivalence`` step therefore runs the layout
+job alone and reads the RTL job's verdict from ``build/equivalence`` (``EQUIVALENCE_RTL_FROM``), which
+the ``equivalence`` step wrote earlier in the same lane. Each step writes ``inputs.sha256`` into its
+work folder before its jobs start: the checksums of every RTL file and of the synthesized netlist,
+and the job's clocks, resets, constants and removed ports. The verdict read counts only where that
+file equals the step's own and the verdict is EQUIVALENT with exit 0; a missing folder, other inputs
+or any other verdict fail the step. Each case was seen to fail on the working build of release 3.4:
+the folder of a job cut off at a 30 s budget (INCONCLUSIVE, exit 2), a folder that does not exist,
+and a copy of ``1_synth.v`` with one comment line added.
+
+A job that does not pass prints, below its verdict, what the checker's report says of it: how it
+ended and why, whether the synthesis stages served as hints, its restarts, its wall and processor
+time and peak memory, and the first lines of its diagnosis.
+
+The RTL job took 196 to 380 s in eight runs on release 3.4's inputs, up to three at once beside the
+kit's DRC runs, the slowest beside ten more busy processes. One run in CI on commit ec8ddb9, in the
+``eco-equivalence`` step that then ran the job again on the same inputs, ended undecided at the
+1,800 s budget with 7,359 compare points open, naming the write clock gates of the banks. A run cut
+off at 30 s names the same gates among 3,172 open points, so that run was still inside the proof
+that the hints guide. Its cause was not found; without the hints the job ends undecided at the
+budget with 333 points open (one run). The RTL job now runs once in CI, and a repeat of that slow
+run would fail the ``equivalence`` step.
