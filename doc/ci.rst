@@ -146,6 +146,13 @@ passed all 18 steps in 1,110 s: the flow took 418 s, the ECO 219 s, the fast-cor
 Its flow gave the final DEFs and GDS of runs 120 and 122 byte for byte, and its processes held at
 most 2.2 GB in any one process.
 
+With the ECO proof step reading the RTL job's verdict (section "Equivalence"), a run from a clean
+clone of commit e03ddb5, with an empty ``HOME``, no other environment than ``PATH`` and the kit's
+extra-rule runs on release 3.4's GDS beside it, passed all 18 steps in 1,174 s: the flow took
+577 s, the ECO 185 s, the fast-corner hold sessions 15 s, the equivalence step 215 s, the ECO's
+equivalence step 22 s, the self-test 586 s and the sign-off step 487 s. Its flow gave the final
+DEFs and GDS of runs 120 and 122 byte for byte.
+
 Flow gate
 ---------
 

@@ -172,6 +172,32 @@ at the worst port at the fast corner in both revisions; the correlation 12 of 12
 within 10 ps and 146 of 146 listed paths on registers within 20 ps in both revisions, with four
 paths into output ports tabled; regions after placement at most 66.9% (lower west).
 
+CI of the hand-off commit
+-------------------------
+
+CI's run of ec8ddb9 failed one step of 18 after 2,830 s: the ECO's equivalence step, which then
+ran the RTL job a second time on the inputs that the base's step had just proved, ended it
+undecided at its budget::
+
+    equivalence synth    RTL = 1_synth.v: INCONCLUSIVE (exit 2)    1796 s  FAIL
+        INCONCLUSIVE (exit 2): budget-exhausted 7359 compare points are not decided:
+        u_bank[6].u_memory.u_write_gate.u_icg, u_bank[4].u_memory.u_write_gate.u_icg, ...
+    equivalence layout   1_synth.v = 6_final.v: EQUIVALENT (exit 0)   13 s  PASS
+
+The job was run again here on the inputs of the clean-clone CI run of dc613fb (reference,
+synthesized netlist and synthesis stages, byte for byte those of the base's step): three runs at
+once took 237 to 239 s, three more at once 249 to 252 s, one beside ten more busy processes 380 s,
+and one in ``make equivalence`` on the working build 196 s, each EQUIVALENT. The reference is the
+same byte for byte in six runs of its writer. Without the hints the job ended undecided at 1,794 s
+with 333 points open; cut off at 30 s with the hints, it named the banks' write clock gates among
+3,172 open points, as CI's run did. The cause of CI's slow run was not found.
+
+Commit e03ddb5 lets the ECO's step read the RTL job's verdict from the base's step, held to the
+same inputs by a checksum file, and d9c90c5 prints the checker's report below any job that does
+not pass (CI notes, section "Equivalence"). CI from a clean clone of e03ddb5, with an empty
+``HOME``, passed its 18 steps in 1,174 s (the ECO's equivalence step 22 s) and rebuilt the final
+DEFs and GDS of runs 120 and 122 byte for byte.
+
 Not run
 -------
 
