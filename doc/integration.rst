@@ -233,8 +233,8 @@ The window is narrower because the views' parasitics are now sign-off's: a chip 
 that met release 3.1's window must check ``reg_clk``'s edge against the new one.
 The ECO revision's carrier pins again stand centred under the carrier output's port
 registers, which placement puts 61.4 um further west than in release 3.1 (runs 114
-and 115). The kit's extra DRC rules have not yet run on release 3.2's GDS, and the
-fill table below is that of release 3.1 until the density rules run on it.
+and 115). The kit's extra DRC rules and density rules did not run on release 3.2's
+GDS.
 
 Release 3.3
 -----------
@@ -261,8 +261,8 @@ back at the fast corner                               ports")
 
 The ECO revision's carrier pins again stand centred under the carrier output's port
 registers, which placement puts 91.7 um further west than in release 3.2 (runs 116
-and 117). The kit's extra DRC rules and density rules have not run on release 3.3's
-GDS either, so the fill table below is still that of release 3.1.
+and 117). The kit's extra DRC rules and density rules did not run on release 3.3's
+GDS.
 
 Release 3.4
 -----------
@@ -294,41 +294,43 @@ back at the fast corner
 
 The base's carrier outputs now change earlier after ``clk``, so a chip top that met
 release 3.3's hold at its carrier inputs must check it again against the models of
-release 3.4. The kit's extra DRC rules and density rules have not run on release
-3.4's GDS, and the fill table below is still that of release 3.1.
+release 3.4. The kit's density rules ran on release 3.4's GDS and give the fill table
+below.
 
 Fill and density
 ~~~~~~~~~~~~~~~~
 
 The block holds no fill: the chip top fills it. The kit's density rules ran on the
-GDS of both revisions (runs 106 and 107) in configurations of their own. Every
-maximum-density rule passes, globally and in every window, so fill at the chip top
-cannot be stopped by the block's own shapes. The minimum rules fail as the table
-shows. The deck takes the global density over the block's bounding box, 5.485 mm2,
-notch included; over the block's own outline, 4.364 mm2, the figures are 1.26 times
-higher. The fill that the chip top must add inside the outline to reach each global
-minimum there is in the last column (base; the ECO revision differs by at most 0.2
-points):
+GDS of both revisions of release 3.4 (runs 120 and 122) in configurations of their
+own. Every maximum-density rule passes, globally and in every window, so fill at the
+chip top cannot be stopped by the block's own shapes. The minimum rules fail as the
+table shows. The deck takes the global density over the block's bounding box, 5.485
+mm2, notch included; over the block's own outline, 4.364 mm2, the figures are 1.26
+times higher. The fill that the chip top must add inside the outline to reach each
+global minimum there is in the last column: the shortfall of the layer's area against
+the minimum times the outline (base; the ECO revision differs by at most 0.35 points
+and 0.015 mm2):
 
 ==========  ==========  ===========  =======  ===========  ==================
 layer       deck's      within the   minimum  800 um       fill within the
             density     outline               windows      outline to reach
                                               under 25%    the minimum, mm2
 ==========  ==========  ===========  =======  ===========  ==================
-Activ       29.6%       37.2%        35%      6            none
-GatPoly     15.5%       19.4%        15%      0            none
-Metal1      28.0%       35.1%        35%      6            none
-Metal2      17.9%       22.5%        35%      17           0.544
-Metal3      20.3%       25.6%        35%      14           0.412
-Metal4      20.6%       25.9%        35%      15           0.396
-Metal5      8.3%        10.4%        35%      30           1.074
-TopMetal1   13.2%       16.6%        25%      n/a          0.365
+Activ       29.7%       37.3%        35%      6            none
+GatPoly     15.4%       19.4%        15%      0            none
+Metal1      28.0%       35.2%        35%      6            none
+Metal2      17.8%       22.4%        35%      17           0.549
+Metal3      20.2%       25.3%        35%      14           0.422
+Metal4      20.5%       25.8%        35%      15           0.401
+Metal5      8.6%        10.8%        35%      30           1.055
+TopMetal1   12.3%       15.4%        25%      n/a          0.418
 TopMetal2   15.5%       19.5%        25%      n/a          0.242
 ==========  ==========  ===========  =======  ===========  ==================
 
 The window counts are the markers of AFil.g2 and M1Fil.h to M5Fil.h, windows of 800 x
 800 um stepped over the bounding box, and some of them lie over the notch, where
-the block has no shapes. The deck's run took 38 minutes and 4.7 GB per revision.
+the block has no shapes. The density configuration's run took 46 minutes per revision, two
+side by side.
 
 Clocks
 ------

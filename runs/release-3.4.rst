@@ -198,8 +198,35 @@ not pass (CI notes, section "Equivalence"). CI from a clean clone of e03ddb5, wi
 ``HOME``, passed its 18 steps in 1,174 s (the ECO's equivalence step 22 s) and rebuilt the final
 DEFs and GDS of runs 120 and 122 byte for byte.
 
+Full rule deck
+--------------
+
+The density configurations (``signoff/terrace_dft_density.toml`` and its ECO twin, the kit's
+main and density rules) ran on copies of the GDS of runs 120 and 122 (sha256 ``7afcfe710e60e683``
+and ``d6602d8d31ee1459``), side by side with ``-j 2``, in 2,730 and 2,766 s, beside the extra-rule
+pair below and CI. The GDS matched its database (no shape missing, no cell different), and of the
+590 rules of the main and density decks only the minimum-density rules gave markers, the same
+counts on both revisions and the same as on release 3.1, as a block without fill must:
+
+=========================================================  ==========  ==========
+rule                                                       base        ECO
+=========================================================  ==========  ==========
+AFil.g, M1.j, M2.j to M5.j, TM1.c, TM2.c (global minimum)  1 each      1 each
+AFil.g2 (Activ in an 800 um window)                        6           6
+M1Fil.h                                                    6           6
+M2Fil.h                                                    17          17
+M3Fil.h                                                    14          14
+M4Fil.h                                                    15          15
+M5Fil.h                                                    30          30
+=========================================================  ==========  ==========
+
+Every maximum-density rule passed, globally and in every window. The deck's global densities
+(base) are Activ 29.69%, GatPoly 15.41%, Metal1 28.01%, Metal2 17.84%, Metal3 20.16%, Metal4
+20.54%, Metal5 8.62%, TopMetal1 12.28% and TopMetal2 15.48% of the bounding box (5.485 mm2); the
+ECO revision's lie within 0.28 points of them. The integration notes ("Fill and density") turn
+them into the fill that the chip top must add inside the outline (4.364 mm2).
+
 Not run
 -------
 
-The kit's extra DRC rules and its density rules have not run on the GDS of runs 120 and 122, so
-the fill table of the integration notes stays that of release 3.1.
+The kit's extra DRC rules have not given a result on the GDS of runs 120 and 122.
