@@ -705,8 +705,9 @@ apart on run 106's layout (record "Timing correlation").
        release 3.2's final GDS, beside only CI and the own checks, the release run
        follows, and both GDS are shown equal by checksum; a run unfinished after
        four hours alone is recorded and stays open.
-     - the extra-rule configurations on the GDS of runs 114 and 115 (open: not
-       yet run, README "Open, or not run")
+     - the extra-rule configurations on the GDS of runs 120 and 122 (open: stopped
+       by the sign-off command's 180-minute time-out without a result, record
+       "Release 3.4"; README "Open, or not run")
    * - R61
      - Cutting every repair margin to the bars plus the model error would cut the
        ECO stage's carrier margin too, which covers the change when the carrier

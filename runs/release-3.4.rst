@@ -226,7 +226,17 @@ Every maximum-density rule passed, globally and in every window. The deck's glob
 ECO revision's lie within 0.28 points of them. The integration notes ("Fill and density") turn
 them into the fill that the chip top must add inside the outline (4.364 mm2).
 
-Not run
--------
+Extra rules, not finished
+-------------------------
 
-The kit's extra DRC rules have not given a result on the GDS of runs 120 and 122.
+The extra-rule configurations (``signoff/terrace_dft_drc.toml`` and its ECO twin) started first
+in the session on copies of the same GDS, ``-j 2`` each, beside the density pair, the equivalence
+runs above and CI. The main deck inside them found no marker on either revision (front, back and
+wells reports empty). The extra rules (``sg13g2_maximal.drc``, one thread, run flat) grew to about
+9.3 GB each and were stopped by the sign-off command at its default time-out of 180 minutes, with
+no result, after 3 h 10 min in all::
+
+    run error klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+So R52 and R60 stay open on release 3.4. Both extra-rule configurations now set ``patience = 3``
+(540 minutes), read by the command's lock-only run; they have not run with it.

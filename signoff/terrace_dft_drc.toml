@@ -3,6 +3,9 @@
 include = "signoff/terrace_dft.limits.toml"
 name = "terrace_dft"
 design = "design.json"
+# The extra rules ran over 180 minutes on release 3.4 (single thread, about 9.3 GB) and the
+# command stopped them at its default time-out; three times that gives them room.
+patience = 3
 
 [vars]
 layout = "build/terrace_dft"
