@@ -152,6 +152,8 @@ extra-rule runs on release 3.4's GDS beside it, passed all 18 steps in 1,174 s: 
 577 s, the ECO 185 s, the fast-corner hold sessions 15 s, the equivalence step 215 s, the ECO's
 equivalence step 22 s, the self-test 586 s and the sign-off step 487 s. Its flow gave the final
 DEFs and GDS of runs 120 and 122 byte for byte.
+A run from a clean clone of commit 3672d74, in the same way with the machine otherwise idle,
+passed all 18 steps in 1,136 s (the ECO's equivalence step 17 s) with the same DEFs and GDS.
 
 Flow gate
 ---------
