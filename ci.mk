@@ -63,16 +63,27 @@ equivalence-inputs:
 	    --top $(DESIGN) $(foreach port,$(EQUIVALENCE_REMOVED_PORTS),--port $(port))
 	@rm $(EQUIVALENCE_WORK)/layout_full.v
 
-# One line a job: name, golden, candidate, keys, what is compared. The full verdict follows it,
-# with what the proof assumed.
+# One line a job: name, golden, candidate, keys, what is compared. A line for each run of the
+# checker follows it (verdict, time, whether the part of the search that the hints guide ended,
+# and the room that the run found), then the full verdict with what the proof assumed.
 define equivalence_line
 start=$$(date +%s); \
 if ( $(call equivalence_job,$$work,$(1),$(2),$(3),$(4)) ); then result=PASS; \
 else result=FAIL; failed=$$((failed + 1)); fi; \
 printf '%-20s %-70s %4d s  %s\n' "equivalence $(1)" "$(5): $$($(call equivalence_verdict,$$work,$(1)))" \
     $$(($$(date +%s) - start)) $$result; \
+{ cat $$work/$(1).attempts 2> /dev/null || echo "no attempt recorded"; } | fold -s -w 100 | sed 's/^/    /'; \
 $(call equivalence_claim,$$work,$(1)) | fold -s -w 100 | sed 's/^/    /'; \
-if [ $$result = FAIL ]; then $(call equivalence_diagnosis,$$work,$(1)) | fold -s -w 100 | sed 's/^/    /'; fi;
+if [ $$result = FAIL ]; then failed_jobs="$$failed_jobs $(1)"; fi;
+endef
+
+# After the jobs, each failed job's runs and what the checker's report says of its last, so that
+# they stand at the end of the log.
+define equivalence_failed_jobs
+for job in $$failed_jobs; do \
+    echo "$$job: failed"; \
+    { cat $$work/$$job.attempts 2> /dev/null; $(call equivalence_diagnosis,$$work,$$job); } | fold -s -w 100 | sed 's/^/    /'; \
+done;
 endef
 
 # The RTL job's verdict read from EQUIVALENCE_RTL_FROM, with the same line: it passes only where that
@@ -94,10 +105,11 @@ endef
 # direct proof against the RTL ran out of time on the butterfly adders, whose structure the repairs
 # of layout change; between two netlists it takes seconds.
 equivalence: equivalence-inputs
-	@work=$$(cd $(EQUIVALENCE_WORK) && pwd -P); failed=0; \
+	@work=$$(cd $(EQUIVALENCE_WORK) && pwd -P); failed=0; failed_jobs=; \
 	$(if $(EQUIVALENCE_RTL_FROM),$(call equivalence_reused_line,RTL = $(notdir $(EQUIVALENCE_SYNTH))), \
 	    $(call equivalence_line,synth,in/reference.v in/reference.v.boxes,in/synth.v in/reference.v.boxes,$(call equivalence_rtl_keys,in/stages),RTL = $(notdir $(EQUIVALENCE_SYNTH)))) \
 	$(call equivalence_line,layout,in/synth.v,in/layout.v,,$(notdir $(EQUIVALENCE_SYNTH)) = $(notdir $(EQUIVALENCE_LAYOUT))) \
+	$(equivalence_failed_jobs) \
 	echo "equivalence: $$((2 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -106,7 +118,7 @@ equivalence: equivalence-inputs
 EQUIVALENCE_FAULT ?= layout
 equivalence-fault: equivalence-inputs
 	@$(CI_PYTHON) scripts/swap_gate_inputs.py $(EQUIVALENCE_WORK)/in/$(EQUIVALENCE_FAULT).v $(EQUIVALENCE_WORK)/in/fault.v
-	@work=$$(cd $(EQUIVALENCE_WORK) && pwd -P); failed=0; \
+	@work=$$(cd $(EQUIVALENCE_WORK) && pwd -P); failed=0; failed_jobs=; \
 	$(if $(filter synth,$(EQUIVALENCE_FAULT)), \
 	    $(call equivalence_line,fault,in/reference.v in/reference.v.boxes,in/fault.v in/reference.v.boxes,$(call equivalence_rtl_keys,in/stages),RTL = altered $(notdir $(EQUIVALENCE_SYNTH))), \
 	    $(call equivalence_line,fault,in/synth.v,in/fault.v,,$(notdir $(EQUIVALENCE_SYNTH)) = altered $(notdir $(EQUIVALENCE_LAYOUT)))) \
@@ -178,9 +190,11 @@ ci_command.x-check = $(CI_MAKE) x-check SCAN_DEF=$(BUILD_DIR)/$(CI_STAGE).def
 ci_title.x-check = control outputs known after reset
 
 # Lanes. The function lane runs beside the flow and all that follows it. When the flow ends, the
-# check self-test starts beside the ECO, and when the ECO ends, the layout and proof lanes start.
-# The flow and the ECO take THREADS (8) and every other lane at most CI_LANE_THREADS, so the
-# programs are given no more than 13 threads at once.
+# check self-test starts beside the ECO, and when the ECO ends, the layout lane starts. The proof
+# lane starts when the layout lane and the self-test have ended, so that the equivalence checker,
+# whose search takes another course where memory or processors are short, runs beside nothing but
+# the function lane, if that has not ended. The flow and the ECO take THREADS (8) and every other
+# lane at most CI_LANE_THREADS, so the programs are given no more than 13 threads at once.
 CI_LANE_THREADS := 4
 CI_FUNCTION_STEPS := bank-map model-selftest unit bench signoff
 CI_LAYOUT_STEPS := hold-fast flow-gate signoff-early floorplan eco-floorplan spares
@@ -188,7 +202,9 @@ CI_PROOF_STEPS := equivalence eco-equivalence scan-sim x-check
 CI_STEPS := $(CI_FUNCTION_STEPS) flow checks-selftest eco $(CI_LAYOUT_STEPS) $(CI_PROOF_STEPS)
 
 # One step, its log in build/ci. Steps of different lanes end in any order, so each writes its line,
-# after the end of its log when it failed, to a result file that is printed once all have ended.
+# after the end of its log when it failed, to a result file. Once all have ended, the step lines are
+# printed in order, then the end of each failed step's log, the first failed step's last, so that the
+# last lines of the run show its first fault, then the time and the count.
 define ci_step
 start=$$(date +%s); \
 if ( $(ci_command.$(1)) ) > $(CI_LOGS)/$(1).log 2>&1 < /dev/null; then result=PASS; \
@@ -208,20 +224,23 @@ ci: | ci-programs
 	    $(call ci_lane,flow) \
 	    { $(call ci_lane,checks-selftest) } & \
 	    $(call ci_lane,eco) \
-	    { $(call ci_lane,$(CI_LAYOUT_STEPS)) } & \
-	    { $(call ci_lane,$(CI_PROOF_STEPS)) } & \
+	    $(call ci_lane,$(CI_LAYOUT_STEPS)) \
 	    wait; \
+	    $(call ci_lane,$(CI_PROOF_STEPS)) \
 	} & \
 	wait; \
-	passed=0; failed=0; \
+	passed=0; failed=0; failed_steps=; \
 	for step in $(CI_STEPS); do \
 	    test -f $(CI_LOGS)/$$step.result || printf '%-16s %-56s %5s    %s\n' $$step "no result" - FAIL > $(CI_LOGS)/$$step.result; \
-	    cat $(CI_LOGS)/$$step.result; \
+	    tail -1 $(CI_LOGS)/$$step.result; \
 	    if tail -1 $(CI_LOGS)/$$step.result | grep -q ' PASS$$'; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); fi; \
+	    else failed=$$((failed + 1)); failed_steps="$$step $$failed_steps"; fi; \
+	done; \
+	for step in $$failed_steps; do \
+	    echo "$$step: the end of build/ci/$$step.log"; sed '$$d' $(CI_LOGS)/$$step.result; \
 	done; \
 	echo "ci: $$(($$(date +%s) - ci_start)) s"; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed$${failed_steps:+ ($$(echo $$failed_steps | tr ' ' '\n' | tac | paste -sd' '))}"; \
 	[ $$failed -eq 0 ]
 
 endif

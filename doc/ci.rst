@@ -24,7 +24,9 @@ build        flow, then eco                                    at once          
 self-test    checks-selftest                                   when flow ends      1
 layout       hold-fast, flow-gate, signoff-early, floorplan,   when eco ends       4
              eco-floorplan, spares
-proof        equivalence, eco-equivalence, scan-sim, x-check   when eco ends       4
+proof        equivalence, eco-equivalence, scan-sim, x-check   when the layout     4
+                                                               lane and the
+                                                               self-test end
 ===========  ================================================  ==================  ================
 
 The function lane reads only the sources and writes ``build/unitrun``, ``build/tb`` and
@@ -35,15 +37,20 @@ lane, so no two steps write the same file at once. The lanes beside the flow or 
 and ``FLOW_GATE_THREADS`` (2 for each of its two sessions), so the programs are given no more than
 13 threads at once on the 15 cores of the machine.
 
+The proof lane waits for the layout lane and the self-test, so that the equivalence checker runs
+beside nothing but the end of the function lane, if that has not ended: its search takes another
+course where memory or processors are short (section "Equivalence").
+
 The ECO step is run with ``make -o build/terrace_dft/6_final.odb``, so it takes the base as the
 flow left it. Without that option its make would check the digests of the base stages again, and
 would rebuild a failed base stage while the self-test reads the base.
 
 Each step writes its log to ``build/ci/<step>.log`` and its result line to ``<step>.result``
 beside it. When every lane has ended, the lines are printed in the order of the table below, each
-with its time and PASS or FAIL, a failed step with the last 25 lines of its log above its line. A
-step that left no result counts as failed. The last lines give the total time and
-``N passed, M failed``, and ``make ci`` exits non-zero when a step failed.
+with its time and PASS or FAIL. The last 25 lines of each failed step's log follow, the first
+failed step's last, so that the end of the run's output shows its first fault. A step that left no
+result counts as failed. The last lines give the total time and ``N passed, M failed`` with the
+names of the failed steps, and ``make ci`` exits non-zero when a step failed.
 
 ==================  =============================================  ===================================
 step                command                                        passes when
@@ -245,11 +252,27 @@ A job that does not pass prints, below its verdict, what the checker's report sa
 ended and why, whether the synthesis stages served as hints, its restarts, its wall and processor
 time and peak memory, and the first lines of its diagnosis.
 
-The RTL job took 196 to 380 s in eight runs on release 3.4's inputs, up to three at once beside the
-kit's DRC runs, the slowest beside ten more busy processes. One run in CI on commit ec8ddb9, in the
-``eco-equivalence`` step that then ran the job again on the same inputs, ended undecided at the
-1,800 s budget with 7,359 compare points open, naming the write clock gates of the banks. A run cut
-off at 30 s names the same gates among 3,172 open points, so that run was still inside the proof
-that the hints guide. Its cause was not found; without the hints the job ends undecided at the
-budget with 333 points open (one run). The RTL job now runs once in CI, and a repeat of that slow
-run would fail the ``equivalence`` step.
+The checker's search is not repeatable, and the RTL job can end undecided on inputs that it proves
+in other runs. The search is first guided by the inner stages of synthesis; where that guided part
+has not ended within its share of the budget (about three quarters of it), the rest of the run goes
+on without it and leaves thousands of compare points open. Two runs in CI ended so at the old single
+budget of 1,800 s (commits ec8ddb9 and 3672d74), the first with 7,359 points open, the figure that a
+run cut off at 120 s leaves. The same stall was brought about here by a work folder on a file system
+with 300 MB free (three runs of three; 600 MB and more passed) and by a memory budget of 3 GB, and a
+memory limit of 2.5 GB made the checker leave the guided part out from the start. Memory limits of 4
+and 8 GB, one of 16 GB with 13 GB taken by another process, 6.5 GB of file cache in the same control
+group, limits on address space and open files, an empty environment and one thread did not stall it.
+What the two CI runs met is not known, since their folders were not kept (record "Undecided
+proofs of the RTL", beside the tool reference). Against it:
+
+* the proof lane runs after the layout lane and the self-test, beside nothing of the build;
+* a job that ends undecided starts again from the beginning, up to three runs of 600 s each, and
+  only a proof of equality passes; a difference ends it at once;
+* each run's line (printed below the job's) gives its verdict, its time, whether the guided part
+  ended, and the free disk, the available memory, the control group's memory limit and use, the
+  load and the cores that it found when it started; a failed job repeats them with the checker's
+  report at the end of the step's log, where the end of CI's output shows them.
+
+The guided part ended after 124 to 142 s on four threads (eleven runs here) and after 362 s on one
+(two runs), inside its share of a 600 s run. A job with a 30 s budget and two runs was seen to fail
+with both lines printed, and the fault job to end at its first run.
