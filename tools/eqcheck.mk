@@ -1,7 +1,13 @@
 # The checker refuses a path through a symbolic link and inputs in its own working folder, so a job
 # runs in the resolved work folder (first argument below) with every input one level down, in in/.
 
-EQUIVALENCE_BUDGET ?= 1800
+# The checker's search is not repeatable: its course depends on timing and on the disk and memory
+# that it finds free, and on the same inputs a run may end undecided where another passes. A job that
+# ends undecided (exit 2) is started again from the beginning, up to EQUIVALENCE_ATTEMPTS runs of
+# EQUIVALENCE_BUDGET seconds each; a difference (exit 1) or a refusal ends it at once, and only exit 0
+# passes.
+EQUIVALENCE_BUDGET ?= 600
+EQUIVALENCE_ATTEMPTS ?= 3
 EQUIVALENCE_LIBS = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 
 comma := ,
@@ -37,7 +43,22 @@ cd $(1) && { \
     echo "threads: $(THREADS)"; \
     echo "report_json: '$(2).json'"; \
     echo "log_file: '$(2).detail.log'"; \
-} > $(2).yaml && $(EQUIVALENCE) --config $(2).yaml > $(2).log 2>&1
+} > $(2).yaml && rm -f $(2).attempts $(2).*.log $(2).*.json && attempt=1 && \
+while :; do \
+    $(or $(CI_PYTHON),python3) $(CURDIR)/scripts/machine_room.py . > $(2).$$attempt.room; \
+    start=$$(date +%s); rm -f $(2).json; \
+    EQCHECK_VERBOSE=1 $(EQUIVALENCE) --config $(2).yaml > $(2).log 2>&1; status=$$?; \
+    cp $(2).log $(2).$$attempt.log; cp $(2).json $(2).$$attempt.json 2> /dev/null; \
+    ladder=$$(sed -n 's/^ladder: \([0-9.]*s\), \(ended\|budget-exhausted [0-9]* compare points\).*/\2 at \1/p' \
+        $(2).log | tail -1); \
+    grep -q '^ladder: ' $(2).log || ladder="not used"; \
+    grep -q 'passed its share' $(2).log && ladder="$${ladder:+$$ladder, }passed its share"; \
+    verdict=$$($(call equivalence_verdict,.,$(2))); \
+    echo "attempt $$attempt: $${verdict:-no verdict, exit $$status}, $$(($$(date +%s) - start)) s;" \
+        "ladder: $${ladder:-not ended}; $$(sed 's/^room: //' $(2).$$attempt.room)" >> $(2).attempts; \
+    if [ $$status -ne 2 ] || [ $$attempt -ge $(EQUIVALENCE_ATTEMPTS) ]; then exit $$status; fi; \
+    attempt=$$((attempt + 1)); \
+done
 endef
 
 # RTL against a netlist: the reference holds word-level cells, and the inner stages of synthesis
