@@ -161,6 +161,17 @@ equivalence step 22 s, the self-test 586 s and the sign-off step 487 s. Its flow
 DEFs and GDS of runs 120 and 122 byte for byte.
 A run from a clean clone of commit 3672d74, in the same way with the machine otherwise idle,
 passed all 18 steps in 1,136 s (the ECO's equivalence step 17 s) with the same DEFs and GDS.
+CI's own run of 3672d74 failed the two equivalence steps: the RTL job ended undecided at 1,800 s
+(section "Equivalence").
+
+With the proof lane after the layout lane and up to three runs of each equivalence job, a run from
+a clean clone of commit f5ad49f, with an empty ``HOME`` and no other environment than ``PATH``,
+beside the kit's extra-rule DRC runs of both revisions, passed all 18 steps in 1,515 s: the flow
+took 566 s, the ECO 288 s, the equivalence step 166 s (the RTL job one run of 148 s, its guided part
+ended at 133 s, with 67.8 GB of disk and 28.3 GB of memory free and no memory limit), the ECO's
+equivalence step 19 s, the self-test 723 s and the sign-off step 574 s. Its processes held at most
+3.9 GB resident together (sampled every five seconds), and its flow gave the final DEFs and GDS of
+runs 120 and 122 byte for byte.
 
 Flow gate
 ---------
