@@ -198,6 +198,19 @@ not pass (CI notes, section "Equivalence"). CI from a clean clone of e03ddb5, wi
 ``HOME``, passed its 18 steps in 1,174 s (the ECO's equivalence step 22 s) and rebuilt the final
 DEFs and GDS of runs 120 and 122 byte for byte.
 
+CI's run of 3672d74 failed both equivalence steps after 2,620 s: the base's step ran the RTL job
+for 1,821 s and it ended undecided, and the ECO's step failed on that verdict, as it must. The
+lines that would have said why were above the part of CI's output that was kept. Runs made next
+(record "Undecided proofs of the RTL", beside the tool reference) showed that the part of the search
+that the synthesis stages guide has a share of about three quarters of the budget and stalls where
+the work folder's disk (300 MB free) or the memory budget (3 GB) is short, and that the course of
+the search differs from run to run on the same inputs, at one thread too. Commit 995e178 runs the
+proof lane after the layout lane and the self-test and prints the end of the first failed step's
+log last; f5ad49f starts an undecided job again, up to three runs of 600 s, and prints each run's
+verdict, time and room. CI from a clean clone of f5ad49f passed its 18 steps in 1,515 s, beside
+the extra-rule DRC runs, with the RTL job passing in one run of 148 s, and rebuilt the same DEFs
+and GDS.
+
 Full rule deck
 --------------
 
