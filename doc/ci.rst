@@ -171,7 +171,8 @@ took 566 s, the ECO 288 s, the equivalence step 166 s (the RTL job one run of 14
 ended at 133 s, with 67.8 GB of disk and 28.3 GB of memory free and no memory limit), the ECO's
 equivalence step 19 s, the self-test 723 s and the sign-off step 574 s. Its processes held at most
 3.9 GB resident together (sampled every five seconds), and its flow gave the final DEFs and GDS of
-runs 120 and 122 byte for byte.
+runs 120 and 122 byte for byte. A run from a clean clone of commit fe75611, in the same way,
+passed all 18 steps in 1,235 s (the RTL job one run of 126 s) with the same DEFs and GDS.
 
 Flow gate
 ---------
