@@ -601,7 +601,9 @@ the spare flip-flops were first built in runs 100 to 102 ("Runs").
        deck, with rule, cell and count.
      - the extra-rule configurations (``signoff/terrace_dft_drc.toml``,
        ``signoff/terrace_dft_eco_drc.toml``) on the GDS of runs 106 and 107
-       (record "Release 3.1")
+       (record "Release 3.1"); on the GDS of runs 120 and 122 they found no
+       marker, so no case arose (record "Release 3.4", section "Extra rules,
+       finished")
    * - R53
      - A spare flip-flop with its ``D`` on a tie has a setup check and no clocked
        arrival, so 117 ``spare_*/D`` endpoints would be unconstrained, which CI's
@@ -705,9 +707,9 @@ apart on run 106's layout (record "Timing correlation").
        release 3.2's final GDS, beside only CI and the own checks, the release run
        follows, and both GDS are shown equal by checksum; a run unfinished after
        four hours alone is recorded and stays open.
-     - the extra-rule configurations on the GDS of runs 120 and 122 (open: stopped
-       by the sign-off command's 180-minute time-out without a result, record
-       "Release 3.4"; README "Open, or not run")
+     - the extra-rule configurations on the GDS of runs 120 and 122, run with
+       ``patience = 3``: no error on either revision, after 10,299 and 10,292 s
+       (record "Release 3.4", section "Extra rules, finished")
    * - R61
      - Cutting every repair margin to the bars plus the model error would cut the
        ECO stage's carrier margin too, which covers the change when the carrier

@@ -251,5 +251,23 @@ no result, after 3 h 10 min in all::
 
     run error klayout had not finished after 180 minutes (patience = 3 triples every time-out)
 
-So R52 and R60 stay open on release 3.4. Both extra-rule configurations now set ``patience = 3``
-(540 minutes), read by the command's lock-only run; they have not run with it.
+Both extra-rule configurations then set ``patience = 3`` (540 minutes), read by the command's
+lock-only run.
+
+Extra rules, finished
+---------------------
+
+The pair ran again, with ``patience = 3``, on the same copies of the GDS (sha256 beginning
+``7afcfe710e60e683`` and ``d6602d8d31ee1459``, the release run's), ``-j 2`` each, started at the
+beginning of the session that followed CI's refusal of 3672d74, beside the equivalence runs and two
+CI runs of that session. Both ended with the drc item passed; the extra rules took 10,299 s (base)
+and 10,292 s (ECO) on one thread at about 9.3 and 9.5 GB, and found no error::
+
+    PASS  drc          3 of 3 items passed, 10974 s                    (base)
+    PASS  drc          3 of 3 items passed, 10927 s                    (ECO)
+    Number of DRC errors for maximum rule set: 0                       (each revision's extra rules)
+
+The main deck again found no marker. With no marker anywhere, none lies inside an SRAM macro, so
+R52's case does not arise on release 3.4, and R60's plan (the pair alone with its time, the GDS
+shown equal to the release run's by checksum) is met. The SRAM macros are black boxes to the
+command and are not checked inside.
